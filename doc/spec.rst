@@ -1,0 +1,443 @@
+..
+   ==================================================================
+   spec.rst: egeria-cts and its test chip, specification
+   ==================================================================
+
+##########################################
+egeria-cts specification
+##########################################
+
+1 Design
+========
+
+egeria-cts builds the top-level clock trunks of a partitioned ASAP7 chip.
+It runs at the clock-tree step of the top-level flow, after the
+partitions are placed and hardened, and it replaces the stock tree
+builder on the top-level clock nets. For every clock it balances the
+top-level arrival at each partition clock pin plus that instance's own
+insertion delay, at the slow (SS) and the fast (FF) corner and in every
+mode at once. It writes a replayable Tcl change list of trunk buffers and
+routing guides, and a report that gives a reason for every pin it left
+outside the window.
+
+The tool has two halves. A Tcl extractor runs inside OpenROAD, reads the
+top-level database and every view, and writes the planning problem as
+one JSON file. A planner written in Python (standard library and NumPy)
+reads that file and writes the change list and the report. The planner
+never opens a database, so it is tested without OpenROAD. The change list
+is replayed inside OpenROAD by a small Tcl library that checks the
+database against the list's fingerprint before it edits anything.
+
+The tool knows no design by name. Every input is named in a
+configuration file, and every clock, sink and instance comes from the
+database and the constraints.
+
+1.1 Terms
+---------
+
+The terms below are used throughout.
+
+============== ==========================================================
+Term           Meaning
+============== ==========================================================
+sink           a clock pin of a partition instance at the top level
+insertion      the partition's own clock latency from that pin, taken as
+               the mean latency of its registers and SRAM clock pins at
+               the given corner and input slew, as its model carries it
+total          top-level arrival at the sink plus its insertion
+spread         largest minus smallest total of one clock, mode, corner
+               and analysis (late or early)
+window         5% of the clock's period in that mode
+offset         a scheduled difference in total, chosen to gain setup
+trunk          the buffers and nets that the tool adds between a clock's
+               root pin and its sinks
+root           the top-level pin that drives a clock into the trunk: the
+               clock mux output, the pin of a generated clock, or a port
+============== ==========================================================
+
+2 Commands
+==========
+
+The tool is called as ``egeria-cts COMMAND``. Every command reads a
+configuration file (section 3) except ``plan``, which reads a problem
+file (section 4). A command that meets bad or unsupported input prints
+one line that starts with ``egeria-cts: error:`` and names the input and
+the rule, exits with status 2 and writes no file.
+
+The commands are listed in the table below.
+
+=========== ================================== =====================================================
+Command     Arguments                          Action
+=========== ================================== =====================================================
+check       CONFIG                             extracts and validates every input, prints a summary,
+                                               plans nothing and writes nothing
+build       CONFIG [--out DIR]                 extracts, plans and writes the problem, the change
+                                               list and the report to DIR
+plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``
+eco         CONFIG --previous CHANGES          rebalances an existing trunk after a partition's views
+                                               change (section 5.6)
+=========== ================================== =====================================================
+
+The exit status is 0 when the change list was written, 2 on bad input and
+3 when the refinement loop reached its bound (section 6.7). A status of
+0 does not mean that every sink is inside the window: the report says
+which are not, and why.
+
+``build`` and ``plan`` write the files listed in the table below into the
+output folder (default ``egeria-out`` beside the configuration).
+
+================= =========================================================
+File              Contents
+================= =========================================================
+problem.json      the extracted problem (section 4); ``build`` only
+changes.tcl       the change list (section 5)
+report.json       the report (section 7), read by scripts
+report.txt        the same report laid out for a reader
+================= =========================================================
+
+3 Configuration
+===============
+
+The configuration is a TOML file. Paths are relative to the file's own
+folder, and ``$NAME`` expands an environment variable. An unknown key is
+an error. An example follows.
+
+.. code-block:: toml
+
+   [design]
+   odb      = "../build/top/full/chip9/tool/3_place.odb"
+   lefs     = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
+               "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+   sdc      = { func = "../flow/top/func.sdc", bypass = "../flow/top/bypass.sdc" }
+
+   [[corner]]
+   name     = "ss"
+   role     = "slow"
+   libs     = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"]
+
+   [[corner]]
+   name     = "ff"
+   role     = "fast"
+   libs     = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"]
+
+   [[partition]]
+   master   = "mc_channel"
+   lef      = "../build/views/full/mc_channel/mc_channel.lef"
+   lib      = { ss = "../build/views/full/mc_channel/mc_channel_ss.lib",
+                ff = "../build/views/full/mc_channel/mc_channel_ff.lib" }
+
+   [[clock]]
+   name       = "clk_div"
+   lag_window = { ss = [80, 240], ff = [40, 140] }
+
+   [trunk]
+   buffers    = ["BUFx12f_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx4f_ASAP7_75t_R"]
+   max_slew   = 90
+   layers     = [["M6", "M5"]]
+   prefix     = "egeria_"
+
+   [wire]
+   M5 = { r = 19.3, c = 0.172 }
+   M6 = { r = 11.9, c = 0.176 }
+
+   [schedule]
+   hold_margin = 20
+
+The keys are listed in the table below. Times are in ps, lengths in um,
+capacitance in fF and resistance in ohm.
+
+======================== ======== ===============================================================
+Key                      Default  Meaning
+======================== ======== ===============================================================
+design.odb               required placed top-level database, before the clock-tree step
+design.lefs              required technology LEF first, then cell LEFs (partition LEFs come from
+                                  ``partition``)
+design.sdc               required one SDC per mode, keyed by mode name
+design.def               none     optional DEF of the same placement, used only for its
+                                  fingerprint when the database is absent
+corner                   required exactly one corner of role ``slow`` and one of role ``fast``,
+                                  each with the standard-cell Liberty files that hold the trunk
+                                  buffers and the root drivers
+partition                required one entry per master placed at the top: LEF, and Liberty per
+                                  corner with the clock-tree-path groups of section 8.2; ``spef``
+                                  per corner is optional and used by the judge only
+clock.lag_window         none     for a generated clock: the allowed lag of its arrival behind
+                                  its master's, at each sink instance's pins, per corner
+trunk.buffers            required buffer masters the planner may use
+trunk.max_slew           90       slew limit on every trunk pin at the slow corner
+trunk.layers             required layer pairs (horizontal, vertical) the trunk may route on
+trunk.prefix             egeria\_ name prefix of every trunk instance and net
+wire.LAYER               required resistance (ohm/um) and capacitance (fF/um) per layer, calibrated
+                                  against extraction (section 9.3)
+schedule.hold_margin     required hold margin at FF kept by the schedule (section 9.2)
+schedule.enable          true     set false to plan zero offsets
+window.fraction          0.05     window as a fraction of the period
+window.target            0.4      planning target as a fraction of the window (section 9.1)
+refine.iterations        4        bound of the refinement loop
+======================== ======== ===============================================================
+
+4 Problem file
+==============
+
+The extractor writes the problem as one JSON object. Its top-level keys
+are listed in the table below. Every coordinate is the absolute location
+on the die after the instance's orientation is applied.
+
+================ ==============================================================================
+Key              Contents
+================ ==============================================================================
+format           ``"egeria-problem/1"``
+units            ``{"time": "ps", "length": "um", "cap": "fF", "res": "ohm"}``
+die, core        ``[x0, y0, x1, y1]``
+corners          ``[{"name": "ss", "role": "slow"}, {"name": "ff", "role": "fast"}]``
+modes            ``[{"name": "func", "periods": {"clk_ctrl": 1000, ...}}, ...]``
+clocks           one object per clock that reaches a sink (4.1)
+sinks            one object per sink (4.2)
+instances        partition instances and top-level macros: ``name``, ``master``, ``orient``,
+                 ``rect``, ``halo``
+blockages        ``placement``: list of rectangles; ``routing``: list of ``{"layers", "rect"}``
+rows             free placement intervals in the channels: ``{"y", "x0", "x1", "site_width",
+                 "height", "orient"}``, after partitions, halos, macros, placement blockages and
+                 placed cells are removed
+layers           ``{"M5": {"dir": "H", "pitch", "r", "c"}, ...}`` for the layers in trunk.layers
+pairs            the configured layer pairs
+buffers          one object per trunk buffer master (4.3)
+dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
+paths            inter-partition timing at zero top-level arrival (4.4)
+settings         max_slew, prefix, hold_margin, window fraction and target, iterations,
+                 schedule enable
+fingerprint      section 5.2
+================ ==============================================================================
+
+4.1 Clocks
+----------
+
+A clock object holds ``name``, ``root`` and ``generated``. ``root`` gives
+the root pin (``"pin"``, ``"x"``, ``"y"``), the driver's master, the
+driver's output slew and delay tables per corner (as in 4.3), and
+``arrival``, the arrival at the root pin per mode and corner from the
+clock's source (for example the path through the clock mux). A clock
+whose source is a port has a driver of ``null`` and the port's input
+transition from the SDC. ``generated`` is ``null`` for a source clock.
+For a generated clock it holds ``master`` (the master clock's name),
+``through`` (the sink id of the master clock pin on the generating
+instance), ``delay`` per corner as ``{"slew": [...], "value": [...]}``
+(the generating instance's arc from that pin to the root pin, from its
+model), and ``lag_window`` per corner as ``[min, max]``.
+
+4.2 Sinks
+---------
+
+A sink object holds the fields in the table below.
+
+=============== =============================================================================
+Field           Contents
+=============== =============================================================================
+id              ``INSTANCE/PIN``
+instance        instance name
+master          master name
+clock           clock name
+x, y            centre of the pin shape on the die, orientation applied
+layer           layer of the pin shape
+cap             pin capacitance per corner
+insertion       per corner: ``{"slew": [...], "early": [...], "late": [...]}`` from the model's
+                min_clock_tree_path and max_clock_tree_path groups (rise)
+=============== =============================================================================
+
+4.3 Buffers
+-----------
+
+A buffer object holds ``master``, ``width``, ``height``, ``area``,
+``input_pin``, ``output_pin``, and per corner ``cap`` (input pin),
+``max_cap``, ``max_slew``, and the rising tables ``delay`` and ``slew``
+as ``{"slew": [...], "load": [...], "value": [[...], ...]}`` with
+``value[i][j]`` at ``slew[i]`` and ``load[j]``. The trunk carries only
+rising edges into positive-edge registers, so the planner uses the rising
+tables; the falling tables are checked only for slew.
+
+4.4 Paths
+---------
+
+A path object gives the worst inter-partition path between two sinks in
+one mode, with every sink's top-level arrival set to zero:
+``launch``, ``capture`` (sink ids), ``mode``, ``setup`` (slack at the
+slow corner) and ``hold`` (slack at the fast corner). Slack with a trunk
+then follows as ``setup + a_capture - a_launch`` and
+``hold - a_capture + a_launch``, where ``a`` is the top-level arrival.
+
+5 Change list
+=============
+
+5.1 Format
+----------
+
+The change list is a Tcl file for OpenROAD. It is sourced after
+``egeria_cts/tcl/replay.tcl``, which defines the commands in the table
+below. Every command before ``egeria::commit`` only records; ``commit``
+checks everything and then applies the edits, so a rejected list leaves
+the database untouched.
+
+======================================================== ===================================================
+Command                                                  Meaning
+======================================================== ===================================================
+``egeria::begin KIND VERSION``                           starts a list; KIND is ``full`` or ``delta``
+``egeria::fingerprint {KEY DIGEST ...}``                 digests of what the list was planned on (5.2)
+``egeria::expect_trunk {NAME MASTER X Y ...}``           the trunk instances that must exist before replay;
+                                                         empty for a full list
+``egeria::buffer NAME MASTER X Y ORIENT``                a trunk buffer, lower-left corner on a legal site
+``egeria::remove NAME``                                  removes a trunk buffer (delta lists only)
+``egeria::net NAME DRIVER {LOAD ...}``                   a trunk net from DRIVER to the loads, each
+                                                         ``INSTANCE/PIN``; loads leave their old net
+``egeria::guide NET HLAYER VLAYER {X Y X Y ...}``        the net's layer pair and its corridor as a
+                                                         polyline through its pins
+``egeria::commit``                                       checks and applies
+======================================================== ===================================================
+
+``commit`` stops with an error and edits nothing when a fingerprint
+digest differs from the database's, when an expected trunk instance is
+missing or extra, when a master, instance or pin is unknown, when a
+buffer is off the site grid, outside a row or overlaps a placed cell,
+or when a net would touch a dont-touch net. Trunk buffers are placed
+FIRM and given dont_touch, and trunk nets are given dont_touch, so that
+repair steps leave them alone.
+
+5.2 Fingerprint
+---------------
+
+The fingerprint is computed by one Tcl procedure, used both by the
+extractor and by ``commit``, as SHA-256 digests of text in a fixed order.
+Its keys are listed in the table below.
+
+============ ==================================================================
+Key          Digest of
+============ ==================================================================
+instances    every partition instance and macro: name, master, location,
+             orientation
+pins         every sink's pin shapes after orientation
+models       every partition Liberty file named in the configuration, by
+             content
+sites        rows and the placed non-trunk cells and placement blockages in
+             them
+============ ==================================================================
+
+5.3 Delta lists
+---------------
+
+A delta list, written by ``eco``, carries the trunk it expects in
+``expect_trunk`` and changes only what the new views require. ``eco``
+also writes a merged full list for a fresh run of the flow.
+
+6 Method
+========
+
+6.1 Targets
+-----------
+
+Every sink of a clock needs the same total plus its offset. The total
+combines the trunk delay, which the tool controls, with the insertion
+delay, which is fixed by the partition, so a sink with a short insertion
+delay gets a longer trunk path. Targets are kept per corner, because
+buffer delay and wire delay scale differently between SS and FF.
+
+A generated clock is rooted at its generating instance's output pin.
+Its root arrival is that instance's master-clock arrival plus the
+generating arc. Its target is chosen so that the lag at every sink
+instance, clk_div pin arrival minus clk_ctrl pin arrival, sits at the
+middle of the lag window at both corners. ``check`` stops with an error
+naming the clock and the window when the smallest reachable lag is
+already past the window's upper end.
+
+6.2 Topology
+------------
+
+Sinks are merged bottom-up by deferred-merge embedding on the channel
+graph, a grid graph over the free space between partitions for each
+layer pair. Each sink enters with its downstream delay (its insertion
+delay minus its offset), so the embedding hands the longer path to the
+shorter insertion. The merge uses Elmore delay and the fixed root.
+
+6.3 Buffering
+-------------
+
+Buffers are placed on free row sites only, at a spacing that keeps every
+trunk slew under trunk.max_slew at SS. This limit lies well inside
+Liberty's, because both the delay estimate and the slew-dependent
+insertion delay of a partition degrade with slow edges.
+
+6.4 Two-corner balance
+----------------------
+
+Each branch is balanced at SS and FF at once by choosing its split
+between buffer delay (stages and size) and wire delay (length and
+detour). Every wire length that the balance relies on is anchored by
+placed buffers, so a detour ends in a buffer at its far point and the
+router cannot shorten it.
+
+6.5 Schedule
+------------
+
+Offsets are chosen to raise the worst inter-partition setup slack at SS
+in every mode: the largest ``t`` such that ``setup + s_capture -
+s_launch >= t`` for every path, with hold at FF no less than
+schedule.hold_margin and the offsets inside the planning target as hard
+constraints. Each trial ``t`` is a system of difference constraints
+tested by Bellman-Ford, and a binary search finds the largest. TNS is
+then compared with zero offsets, and a schedule that makes setup WNS or
+TNS worse, in any mode, is replaced by zero offsets.
+
+6.6 Refinement
+--------------
+
+The planned trunk is checked against OpenSTA on a scratch copy of the
+database, with parasitics from global routing of the trunk nets, in
+every mode and corner. The balance and the schedule are repeated until
+the spread is inside the planning target. A branch that needs more than
+they can give sends the loop back to the topology.
+
+6.7 Bound
+---------
+
+The loop runs at most refine.iterations times. If it ends outside the
+planning target, the list and the report are still written, and the
+command exits with status 3.
+
+7 Report
+========
+
+report.json holds ``format`` (``"egeria-report/1"``), ``status`` (``ok``,
+``outside`` or ``bound``), and the groups below. report.txt lays out the
+same figures.
+
+============ =========================================================================
+Group        Contents
+============ =========================================================================
+clocks       per clock, mode, corner and analysis: window, target, predicted spread
+sinks        per sink: insertion and offset per corner, predicted arrival and total
+             per mode and corner, inside or outside, and a reason code when outside
+lag          per generated clock, sink instance, mode and corner: predicted lag and
+             the window
+schedule     worst setup slack and TNS per mode before and after, and whether the
+             schedule was kept
+trunk        buffer count and area, wire length per layer, worst slew per corner
+============ =========================================================================
+
+Every sink outside the window carries one of the reason codes in the
+table below.
+
+====================== =================================================================
+Code                   Reason
+====================== =================================================================
+BLOCKED_CHANNEL        no route through the channels reaches the sink within the
+                       required delay, because of blockages
+DONT_TOUCH             the only routes cross a dont-touch net's region
+INSERTION_OUT_OF_REACH the sink's insertion delay exceeds every other sink's total
+CORNER_RATIO           the delay ratio between corners that the sink needs lies outside
+                       what buffer and wire delay can give together
+NO_SITE                no free site where the branch needs a buffer
+====================== =================================================================
+
+.. include:: spec_bars.rst
+
+.. include:: spec_testchip.rst
+
+.. include:: spec_chip.rst
