@@ -1,0 +1,174 @@
+# ------------------------------------------------------------------
+# emit.py: change list writer
+# ------------------------------------------------------------------
+
+import re
+
+SAFE = re.compile(r"[A-Za-z0-9_./:\-]+")
+
+
+def word(text):
+    """One Tcl word, braced when it holds anything but plain name characters."""
+    text = str(text)
+    if SAFE.fullmatch(text):
+        return text
+    if "{" in text or "}" in text or "\\" in text:
+        raise ValueError(f"name {text!r} cannot be written as a Tcl word")
+    return "{" + text + "}"
+
+
+def words(items):
+    return "{" + " ".join(word(item) for item in items) + "}"
+
+
+def number(value):
+    text = f"{value:.4f}".rstrip("0").rstrip(".")
+    return "0" if text in ("-0", "") else text
+
+
+def safe_name(text):
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+class Netlist:
+    """Trunk buffers and nets of every clock, named in a fixed walk order."""
+
+    def __init__(self, problem, plan):
+        self.problem = problem
+        self.buffers = []
+        self.nets = []
+        prefix = problem.settings["prefix"]
+        for name in problem.order:
+            clock_plan = plan.clocks.get(name)
+            if clock_plan is None or not clock_plan.tree.root.children:
+                continue
+            self._clock(clock_plan, f"{prefix}{safe_name(name)}_", clock_plan.pair)
+
+    def _clock(self, clock_plan, stem, pair):
+        problem = self.problem
+        counters = {"buffer": 0, "net": 0}
+
+        def new_buffer(placed):
+            name = f"{stem}buf{counters['buffer']}"
+            counters["buffer"] += 1
+            self.buffers.append((name, placed))
+            return name
+
+        def new_net(driver, loads, guide):
+            name = f"{stem}net{counters['net']}"
+            counters["net"] += 1
+            self.nets.append((name, driver, loads, guide, pair))
+
+        def pins(name, placed):
+            master = problem.buffer(placed.master)
+            return f"{name}/{master.input_pin}", f"{name}/{master.output_pin}"
+
+        def node_input(node, names):
+            if node.kind == "sink":
+                return node.sink.id
+            return pins(names[id(node)], node.buffer)[0]
+
+        names = {}
+
+        def fan_out(node, driver):
+            """The net from a root or tap to the first stage of each child edge."""
+            children = [edge for edge in node.children if edge.child.kind == "sink" or edge.child.buffer]
+            loads, wires = [], []
+            for edge in children:
+                if edge.buffers:
+                    first = new_buffer(edge.buffers[0])
+                    names[(id(edge), 0)] = first
+                    loads.append(pins(first, edge.buffers[0])[0])
+                else:
+                    if edge.child.kind == "tap":
+                        names[id(edge.child)] = new_buffer(edge.child.buffer)
+                    loads.append(node_input(edge.child, names))
+                wires.append(edge.wires[0])
+            if not loads:
+                return
+            if len(wires) == 2:
+                guide = list(reversed(wires[0])) + wires[1][1:]
+            else:
+                guide = [point for wire in wires for point in wire]
+            new_net(driver, loads, guide)
+            for edge in children:
+                run_edge(edge)
+
+        def run_edge(edge):
+            child = edge.child
+            if child.kind == "tap" and child.buffer is None:
+                return
+            for position, placed in enumerate(edge.buffers):
+                name = names[(id(edge), position)]
+                if position + 1 < len(edge.buffers):
+                    following = new_buffer(edge.buffers[position + 1])
+                    names[(id(edge), position + 1)] = following
+                    load = pins(following, edge.buffers[position + 1])[0]
+                else:
+                    if child.kind == "tap":
+                        names[id(child)] = new_buffer(child.buffer)
+                    load = node_input(child, names)
+                new_net(pins(name, placed)[1], [load], edge.wires[position + 1])
+            if child.kind == "tap":
+                fan_out(child, pins(names[id(child)], child.buffer)[1])
+
+        fan_out(clock_plan.tree.root, problem.clocks[clock_plan.clock.name].root.pin)
+
+
+def write(path, problem, netlist, kind="full", expect=(), removals=()):
+    lines = [f"# egeria-cts change list ({kind})",
+             f"egeria::begin {kind} 1",
+             "egeria::fingerprint " + words([item for key, digest in problem.fingerprint.items()
+                                              for item in (key, digest)]),
+             "egeria::expect_trunk " + words([item for entry in expect for item in entry])]
+    for name in removals:
+        lines.append(f"egeria::remove {word(name)}")
+    for name, placed in netlist.buffers:
+        lines.append(f"egeria::buffer {word(name)} {word(placed.master)} {number(placed.x)} "
+                     f"{number(placed.y)} {placed.orient}")
+    for name, driver, loads, guide, pair in netlist.nets:
+        lines.append(f"egeria::net {word(name)} {word(driver)} {words(loads)}")
+    for name, driver, loads, guide, pair in netlist.nets:
+        flat = [number(value) for point in _clean(guide) for value in point]
+        lines.append(f"egeria::guide {word(name)} {pair[0]} {pair[1]} {{{' '.join(flat)}}}")
+    lines.append("egeria::commit")
+    text = "\n".join(lines) + "\n"
+    with open(path, "w") as handle:
+        handle.write(text)
+    return text
+
+
+def _clean(points, tolerance=0.05):
+    """Guide corners with sub-tolerance jogs between pin and track straightened out."""
+    out = []
+    for point in points:
+        if out and abs(point[0] - out[-1][0]) < tolerance and abs(point[1] - out[-1][1]) < tolerance:
+            continue
+        if out and abs(point[0] - out[-1][0]) < tolerance:
+            point = (out[-1][0], point[1])
+        elif out and abs(point[1] - out[-1][1]) < tolerance:
+            point = (point[0], out[-1][1])
+        out.append(point)
+    last = points[-1]
+    if len(out) > 1 and abs(last[0] - out[-1][0]) < tolerance and abs(last[1] - out[-1][1]) < tolerance:
+        out[-1] = last
+    elif out[-1] != last:
+        out.append(last)
+
+    # The last pin keeps its exact place, so the run into it is moved onto it.
+    for axis in (0, 1):
+        index = len(out) - 2
+        while index >= 1 and abs(out[index][axis] - last[axis]) < tolerance:
+            moved = list(out[index])
+            moved[axis] = last[axis]
+            out[index] = tuple(moved)
+            index -= 1
+    merged = []
+    for point in out:
+        if len(merged) >= 2:
+            (ax, ay), (bx, by) = merged[-2], merged[-1]
+            if (ax == bx == point[0]) or (ay == by == point[1]):
+                merged[-1] = point
+                continue
+        merged.append(point)
+    return [(round(x, 4), round(y, 4)) for x, y in merged]

@@ -1,0 +1,245 @@
+# ------------------------------------------------------------------
+# flow.py: plan, schedule and refinement of one problem
+# ------------------------------------------------------------------
+
+import json
+import os
+import subprocess
+
+from egeria_cts import emit, schedule
+from egeria_cts.errors import InputError
+from egeria_cts.model import Model
+from egeria_cts.planner import Plan
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TCL = os.path.join(REPO, "egeria_cts", "tcl")
+
+
+# ------------------------------------------------------------------
+# planning with the schedule
+# ------------------------------------------------------------------
+
+def spreads(problem, plan):
+    """Largest predicted late spread of each clock over modes and corners."""
+    out = {}
+    for name, clock_plan in plan.clocks.items():
+        worst = 0.0
+        for mode in problem.modes:
+            if problem.period(mode, name) is None:
+                continue
+            for corner in problem.corners:
+                totals = []
+                for sink in clock_plan.clock.sinks:
+                    arrival = plan.arrival(sink.id, mode, corner)
+                    if arrival is not None:
+                        totals.append(arrival + sink.insertion(corner, plan.sink_slew(sink.id, corner)))
+                if totals:
+                    worst = max(worst, max(totals) - min(totals))
+        out[name] = worst
+    return out
+
+
+def trunk_ratio(problem, plan):
+    """Mean slow-to-fast ratio of the planned trunk delay, used to scale offsets."""
+    ratios = []
+    for name, clock_plan in plan.clocks.items():
+        for sink in clock_plan.clock.sinks:
+            slow = plan.trunk_arrival(sink.id, problem.slow)
+            fast = plan.trunk_arrival(sink.id, problem.fast)
+            if slow and fast and fast > 0:
+                ratios.append(slow / fast)
+    ratio = sum(ratios) / len(ratios) if ratios else 1.7
+    return min(max(ratio, plan.cone.low), plan.cone.high)
+
+
+def make_plan(problem, corrections=None, slew_scale=1.0):
+    """Zero-offset plan, then a scheduled one if it gains setup slack without losing any."""
+    plan0 = Plan(problem, Model(problem, slew_scale), None, corrections).run()
+    before = schedule.Slacks(problem, plan0.arrival)
+    info = {"enabled": problem.settings["schedule_enable"], "kept": False, "offsets": 0,
+            "worst_before": None, "worst_after": None, "note": ""}
+    chosen, after = plan0, before
+    if not info["enabled"]:
+        info["note"] = "schedule disabled, zero offsets"
+    elif not problem.paths:
+        info["note"] = "no inter-partition paths, zero offsets"
+    else:
+        ratio = trunk_ratio(problem, plan0)
+        spread = spreads(problem, plan0)
+        ranges = {}
+        for name in problem.clocks:
+            target = problem.planning_target(name)
+            ranges[name] = max(0.0, (target or 0.0) - spread.get(name, 0.0) - 2.0)
+        why = None
+        for attempt in range(2):
+            offsets, worst, best = schedule.plan_offsets(problem, plan0.arrival, ratio, ranges)
+            if attempt == 0:
+                info["worst_before"] = worst
+            info["worst_after"] = best
+            if not offsets or best is None or best - worst < 0.5:
+                why = "no gain in worst setup slack"
+                break
+            try:
+                plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
+            except InputError as error:
+                why = f"offsets break a lag window ({error})"
+                break
+            trial = schedule.Slacks(problem, plan1.arrival)
+            why = trial.worse_than(before, problem.settings["hold_margin"])
+            if why is not None:
+                break
+
+            # The balance leaves more residual with offsets than without, so a clock
+            # that passes its planning target gets a narrower range and one more try.
+            over = {}
+            for name, value in spreads(problem, plan1).items():
+                target = problem.planning_target(name) or 0.0
+                if value > target and value > spread.get(name, 0.0):
+                    over[name] = value - target
+            if not over:
+                chosen, after = plan1, trial
+                info["kept"] = True
+                info["offsets"] = len(offsets)
+                info["note"] = f"worst setup slack {worst:.1f} -> {best:.1f} ps"
+                break
+            name = min(over)
+            why = f"clock {name} spread passes its planning target by {over[name]:.1f} ps"
+            for name, excess in over.items():
+                ranges[name] = max(0.0, ranges[name] - excess - 1.0)
+        if not info["kept"]:
+            info["worst_after"] = info["worst_before"]
+            info["note"] = f"rejected, {why}; zero offsets kept"
+    info["modes"] = {mode: {"before": before.modes[mode], "after": after.modes[mode]} for mode in problem.modes}
+    for figures in info["modes"].values():
+        for side in figures.values():
+            for key, value in side.items():
+                if isinstance(value, float):
+                    side[key] = round(value, 2)
+    for key in ("worst_before", "worst_after"):
+        if info[key] is not None:
+            info[key] = round(info[key], 2)
+    return chosen, info
+
+
+# ------------------------------------------------------------------
+# OpenROAD steps
+# ------------------------------------------------------------------
+
+def openroad(script, env_extra, what):
+    """Run one Tcl script in OpenROAD; pass its error line on as bad input."""
+    env = dict(os.environ)
+    env.update(env_extra)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", os.path.join(TCL, script)]
+    try:
+        result = subprocess.run(command, env=env, capture_output=True, text=True)
+    except FileNotFoundError:
+        raise InputError(f"{what}: openroad is not on PATH")
+    if result.returncode != 0:
+        for line in (result.stdout + "\n" + result.stderr).splitlines():
+            if line.startswith("egeria-cts: error:"):
+                raise InputError(line[len("egeria-cts: error:"):].strip())
+        tail = (result.stderr or result.stdout).strip().splitlines()[-1:] or ["no output"]
+        raise InputError(f"{what} failed with status {result.returncode}: {tail[0]}")
+    return result
+
+
+def extract(config_json, problem_path):
+    openroad("extract.tcl", {"EGERIA_CONFIG": config_json, "EGERIA_PROBLEM": problem_path}, "extractor")
+    if not os.path.isfile(problem_path):
+        raise InputError(f"extractor wrote no problem file {problem_path}")
+
+
+def measure(config_json, changes, timing_path):
+    openroad("refine.tcl", {"EGERIA_CONFIG": config_json, "EGERIA_CHANGES": changes,
+                            "EGERIA_TIMING": timing_path}, "refinement timer")
+    try:
+        with open(timing_path) as handle:
+            timing = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise InputError(f"refinement timer wrote no readable timing file {timing_path}: {error}")
+    if timing.get("format") != "egeria-timing/1" or not isinstance(timing.get("sinks"), dict):
+        raise InputError(f"timing file {timing_path} is not egeria-timing/1")
+    return timing
+
+
+# ------------------------------------------------------------------
+# refinement
+# ------------------------------------------------------------------
+
+def measured_spreads(problem, timing):
+    """Spread per clock, mode and corner from measured arrival and slew, with model insertion."""
+    out = {}
+    for name, clock in problem.clocks.items():
+        for mode in problem.modes:
+            if problem.period(mode, name) is None:
+                continue
+            for corner in problem.corners:
+                totals = []
+                for sink in clock.sinks:
+                    point = timing["sinks"].get(sink.id, {}).get(mode, {}).get(corner)
+                    if point is None:
+                        continue
+                    totals.append(point["arrival"] + sink.insertion(corner, point["slew"]))
+                if len(totals) > 1:
+                    out[f"{name}/{mode}/{corner}"] = max(totals) - min(totals)
+    return out
+
+
+def corrections_from(problem, plan, timing, previous):
+    """Per-sink arrival error of the model, averaged over modes, added to earlier ones."""
+    out = {sink: dict(values) for sink, values in (previous or {}).items()}
+    for sink_id in sorted(problem.sinks):
+        for corner in problem.corners:
+            errors = []
+            for mode in problem.modes:
+                point = timing["sinks"].get(sink_id, {}).get(mode, {}).get(corner)
+                predicted = plan.arrival(sink_id, mode, corner)
+                if point is None or predicted is None:
+                    continue
+                errors.append(point["arrival"] - predicted)
+            if errors:
+                out.setdefault(sink_id, {})
+                out[sink_id][corner] = out[sink_id].get(corner, 0.0) + sum(errors) / len(errors)
+    return out
+
+
+def worst_trunk_slew(problem, timing):
+    values = [corners.get(problem.slow, {}).get("max_slew") for corners in timing.get("nets", {}).values()]
+    values = [v for v in values if isinstance(v, (int, float))]
+    return max(values) if values else None
+
+
+def refine(problem, config_json, folder, iterations):
+    """Plan, time on a scratch database, correct and plan again, up to the bound."""
+    corrections = None
+    slew_scale = 1.0
+    steps = []
+    plan, info = make_plan(problem)
+    inside = done = False
+    for iteration in range(1, iterations + 1):
+        netlist = emit.Netlist(problem, plan)
+        changes = os.path.join(folder, f"refine_{iteration}.tcl")
+        emit.write(changes, problem, netlist)
+        timing = measure(config_json, changes, os.path.join(folder, f"timing_{iteration}.json"))
+        spread = measured_spreads(problem, timing)
+        targets = {}
+        for key in spread:
+            name, mode, _ = key.split("/")
+            targets[key] = problem.settings["window_target"] * problem.window(mode, name)
+        inside = all(spread[key] <= targets[key] + 1e-6 for key in spread)
+        worst = worst_trunk_slew(problem, timing)
+        steps.append({"iteration": iteration, "spread": {k: round(v, 2) for k, v in spread.items()},
+                      "inside_target": inside, "worst_slew": worst})
+        slew_ok = worst is None or worst <= problem.settings["max_slew"]
+        done = inside and slew_ok
+        if done:
+            break
+        if iteration == iterations:
+            break
+        corrections = corrections_from(problem, plan, timing, corrections)
+        if not slew_ok:
+            slew_scale *= problem.settings["max_slew"] / worst * 0.98
+        plan, info = make_plan(problem, corrections, slew_scale)
+    note = ("measured spread inside the planning target" if done
+            else "bound reached with the measured spread or slew outside its limit")
+    return plan, info, {"iterations": steps, "note": note}, not done

@@ -1,0 +1,273 @@
+# ------------------------------------------------------------------
+# report.py: report.json and report.txt writers
+# ------------------------------------------------------------------
+
+import json
+
+from egeria_cts.graph import pieces
+
+FORMAT = "egeria-report/1"
+ANALYSES = ("late", "early")
+
+
+def _round(value, digits=2):
+    return None if value is None else round(value, digits)
+
+
+def _window(values, width):
+    """Placement of a window of the given width that holds the most values."""
+    ordered = sorted(values)
+    best = None
+    for low in ordered:
+        inside = [v for v in ordered if low - 1e-6 <= v <= low + width + 1e-6]
+        middle = 0.5 * (inside[0] + inside[-1])
+        centre = ordered[len(ordered) // 2]
+        key = (-len(inside), abs(middle - centre), low)
+        if best is None or key < best[0]:
+            best = (key, low)
+    return best[1], best[1] + width
+
+
+class Report:
+    def __init__(self, problem, plan, netlist, schedule, refinement=None, bound=False):
+        self.problem = problem
+        self.plan = plan
+        self.data = {"format": FORMAT, "status": "ok"}
+        self.outside = {}
+        self._clocks()
+        self._sinks()
+        self._lag()
+        self.data["schedule"] = schedule
+        self._trunk(netlist)
+        if refinement is not None:
+            self.data["refinement"] = refinement
+        if bound:
+            self.data["status"] = "bound"
+        elif any(not sink["inside"] for sink in self.data["sinks"]):
+            self.data["status"] = "outside"
+
+    # ------------------------------------------------------------------
+    # groups
+    # ------------------------------------------------------------------
+
+    def total(self, sink, mode, corner, analysis):
+        arrival = self.plan.arrival(sink.id, mode, corner)
+        if arrival is None:
+            return None
+        slew = self.plan.sink_slew(sink.id, corner)
+        return arrival + sink.insertion(corner, slew, analysis)
+
+    def _clocks(self):
+        problem = self.problem
+        rows = []
+        for name in problem.order:
+            clock = problem.clocks[name]
+            if not clock.sinks:
+                continue
+            for mode in problem.modes:
+                window = problem.window(mode, name)
+                if window is None:
+                    continue
+                target = problem.settings["window_target"] * window
+                for corner in problem.corners:
+                    for analysis in ANALYSES:
+                        totals = {s.id: self.total(s, mode, corner, analysis) for s in clock.sinks}
+                        values = [v for v in totals.values() if v is not None]
+                        spread = max(values) - min(values) if values else None
+                        if values:
+                            low, high = _window(values, window)
+                            for sink_id, value in totals.items():
+                                if value is None or not low - 1e-6 <= value <= high + 1e-6:
+                                    self.outside.setdefault(sink_id, []).append(
+                                        (mode, corner, analysis, value, low, high))
+                        rows.append({"clock": name, "mode": mode, "corner": corner, "analysis": analysis,
+                                     "period": problem.period(mode, name), "window": _round(window),
+                                     "target": _round(target), "spread": _round(spread),
+                                     "inside_target": spread is not None and spread <= target + 1e-6,
+                                     "sinks": len(values)})
+        self.data["clocks"] = rows
+
+    def _reason(self, sink):
+        clock_plan = self.plan.clocks.get(sink.clock)
+        if clock_plan is None:
+            return "BLOCKED_CHANNEL"
+        trouble = self.plan.trouble(sink.id)
+        if trouble:
+            return trouble
+        if sink.id in (clock_plan.targets.excluded or set()):
+            return "INSERTION_OUT_OF_REACH"
+        misses = self.outside.get(sink.id, [])
+        corners = {corner for _, corner, _, _, _, _ in misses}
+        directions = {"late" if value is not None and value > high else "early"
+                      for _, _, _, value, _, high in misses}
+        if len(corners) < len(self.problem.corners) or len(directions) > 1:
+            return "CORNER_RATIO"
+        return "INSERTION_OUT_OF_REACH" if directions == {"late"} else "BLOCKED_CHANNEL"
+
+    def _sinks(self):
+        problem, plan = self.problem, self.plan
+        rows = []
+        for sink_id in sorted(problem.sinks):
+            sink = problem.sinks[sink_id]
+            slews = {c: plan.sink_slew(sink_id, c) for c in problem.corners}
+            row = {
+                "id": sink_id, "clock": sink.clock, "instance": sink.instance,
+                "insertion": {c: _round(sink.insertion(c, slews[c])) if slews[c] is not None else None
+                              for c in problem.corners},
+                "offset": {c: _round(plan.offset(sink_id, c)) for c in problem.corners},
+                "slew": {c: _round(slews[c]) for c in problem.corners},
+                "arrival": {}, "total": {},
+            }
+            for mode in problem.modes:
+                if problem.period(mode, sink.clock) is None:
+                    continue
+                row["arrival"][mode] = {c: _round(plan.arrival(sink_id, mode, c)) for c in problem.corners}
+                row["total"][mode] = {c: {a: _round(self.total(sink, mode, c, a)) for a in ANALYSES}
+                                      for c in problem.corners}
+            row["inside"] = sink_id not in self.outside
+            row["reason"] = None if row["inside"] else self._reason(sink)
+            rows.append(row)
+        self.data["sinks"] = rows
+
+    def _lag(self):
+        problem, plan = self.problem, self.plan
+        rows = []
+        for name in problem.order:
+            clock = problem.clocks[name]
+            generated = clock.generated
+            if generated is None or generated.lag_window is None or not clock.sinks:
+                continue
+            for instance, sink_id, master_id in plan.lag_pairs(name):
+                for mode in problem.modes:
+                    if problem.period(mode, name) is None:
+                        continue
+                    for corner in problem.corners:
+                        divided = plan.arrival(sink_id, mode, corner)
+                        master = plan.arrival(master_id, mode, corner)
+                        lag = None if divided is None or master is None else divided - master
+                        low, high = generated.lag_window[corner]
+                        rows.append({"clock": name, "instance": instance, "mode": mode, "corner": corner,
+                                     "lag": _round(lag), "window": [low, high],
+                                     "inside": lag is not None and low <= lag <= high})
+        self.data["lag"] = rows
+
+    def _trunk(self, netlist):
+        problem, plan = self.problem, self.plan
+        by_master = {}
+        area = 0.0
+        for _, placed in netlist.buffers:
+            by_master[placed.master] = by_master.get(placed.master, 0) + 1
+            area += problem.buffer(placed.master).area
+        wire = {}
+        for _, _, _, guide, pair in netlist.nets:
+            for length, horizontal in pieces(guide):
+                layer = pair[0] if horizontal else pair[1]
+                wire[layer] = wire.get(layer, 0.0) + length
+        worst = {}
+        for corner in problem.corners:
+            values = [clock_plan.timings[corner].worst_slew for clock_plan in plan.clocks.values()]
+            worst[corner] = _round(max(values)) if values else None
+        self.data["trunk"] = {
+            "buffers": len(netlist.buffers), "area": _round(area, 3),
+            "by_master": dict(sorted(by_master.items())),
+            "nets": len(netlist.nets),
+            "wire": {layer: _round(length, 1) for layer, length in sorted(wire.items())},
+            "worst_slew": worst, "max_slew": problem.settings["max_slew"],
+        }
+
+    # ------------------------------------------------------------------
+    # output
+    # ------------------------------------------------------------------
+
+    def write(self, json_path, text_path):
+        with open(json_path, "w") as handle:
+            json.dump(self.data, handle, indent=1, sort_keys=False)
+            handle.write("\n")
+        with open(text_path, "w") as handle:
+            handle.write(self.text())
+
+    def text(self):
+        data = self.data
+        out = []
+
+        def rule(title):
+            out.append("")
+            out.append("-" * 72)
+            out.append(title)
+            out.append("-" * 72)
+
+        out.append(f"egeria-cts report    status {data['status']}")
+
+        rule("Clocks")
+        out.append(f"{'clock':<12}{'mode':<10}{'corner':<8}{'analysis':<10}{'window':>8}{'target':>8}"
+                   f"{'spread':>8}  {'':<6}")
+        for row in data["clocks"]:
+            spread = "-" if row["spread"] is None else f"{row['spread']:.1f}"
+            mark = "ok" if row["inside_target"] else "OVER"
+            out.append(f"{row['clock']:<12}{row['mode']:<10}{row['corner']:<8}{row['analysis']:<10}"
+                       f"{row['window']:>8.1f}{row['target']:>8.1f}{spread:>8}  {mark:<6}")
+
+        rule("Sinks")
+        corners = self.problem.corners
+        modes = self.problem.modes
+        header = f"{'sink':<22}{'clock':<10}"
+        for corner in corners:
+            header += f"{'ins ' + corner:>9}{'off ' + corner:>9}{'slew ' + corner:>10}"
+        for mode in modes:
+            for corner in corners:
+                header += f"{'tot ' + mode[:6] + ' ' + corner:>16}"
+        out.append(header + "  reason")
+        for row in data["sinks"]:
+            line = f"{row['id']:<22}{row['clock']:<10}"
+            for corner in corners:
+                line += _cell(row["insertion"][corner], 9) + _cell(row["offset"][corner], 9) + _cell(row["slew"][corner], 10)
+            for mode in modes:
+                for corner in corners:
+                    value = row["total"].get(mode, {}).get(corner, {}).get("late")
+                    line += _cell(value, 16)
+            line += "  " + (row["reason"] or "")
+            out.append(line.rstrip())
+
+        if data["lag"]:
+            rule("Lag of generated clocks")
+            out.append(f"{'clock':<12}{'instance':<14}{'mode':<10}{'corner':<8}{'lag':>8}{'window':>14}  ")
+            for row in data["lag"]:
+                window = f"[{row['window'][0]:g}, {row['window'][1]:g}]"
+                out.append(f"{row['clock']:<12}{row['instance']:<14}{row['mode']:<10}{row['corner']:<8}"
+                           f"{_cell(row['lag'], 8)}{window:>14}  {'ok' if row['inside'] else 'OUTSIDE'}")
+
+        rule("Schedule")
+        schedule = data["schedule"]
+        out.append(f"enabled {schedule['enabled']}    kept {schedule['kept']}    "
+                   f"offsets {schedule['offsets']}    {schedule['note']}")
+        out.append(f"{'mode':<10}{'paths':>7}{'wns before':>12}{'wns after':>12}{'tns before':>12}"
+                   f"{'tns after':>12}{'hold before':>13}{'hold after':>12}")
+        for mode, figures in schedule["modes"].items():
+            before, after = figures["before"], figures["after"]
+            out.append(f"{mode:<10}{before['paths']:>7}{_cell(before['wns'], 12)}{_cell(after['wns'], 12)}"
+                       f"{_cell(before['tns'], 12)}{_cell(after['tns'], 12)}"
+                       f"{_cell(before['hold_worst'], 13)}{_cell(after['hold_worst'], 12)}")
+
+        rule("Trunk")
+        trunk = data["trunk"]
+        out.append(f"buffers {trunk['buffers']}    area {trunk['area']:.3f} um2    nets {trunk['nets']}")
+        for master, count in trunk["by_master"].items():
+            out.append(f"  {master:<28}{count:>5}")
+        for layer, length in trunk["wire"].items():
+            out.append(f"  wire {layer:<23}{length:>10.1f} um")
+        for corner, slew in trunk["worst_slew"].items():
+            out.append(f"  worst slew {corner:<17}{_cell(slew, 10)} ps    limit {trunk['max_slew']:g} ps at the slow corner")
+
+        if "refinement" in data:
+            rule("Refinement")
+            for step in data["refinement"]["iterations"]:
+                spreads = "  ".join(f"{key} {value:.1f}" for key, value in sorted(step["spread"].items()))
+                out.append(f"iteration {step['iteration']}    {spreads}")
+            if data["refinement"].get("note"):
+                out.append(data["refinement"]["note"])
+        out.append("")
+        return "\n".join(out)
+
+
+def _cell(value, width):
+    return f"{'-':>{width}}" if value is None else f"{value:>{width}.1f}"
