@@ -75,7 +75,7 @@ build       CONFIG [--out DIR]                 extracts, plans and writes the pr
                                                list and the report to DIR
 plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``
 eco         CONFIG --previous CHANGES          rebalances an existing trunk after a partition's views
-                                               change (section 5.6)
+                                               change (section 5.3)
 =========== ================================== =====================================================
 
 The exit status is 0 when the change list was written, 2 on bad input and
@@ -204,8 +204,8 @@ pairs            the configured layer pairs
 buffers          one object per trunk buffer master (4.3)
 dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
 paths            inter-partition timing at zero top-level arrival (4.4)
-settings         max_slew, prefix, hold_margin, window fraction and target, iterations,
-                 schedule enable
+settings         ``max_slew``, ``prefix``, ``hold_margin``, ``window_fraction``,
+                 ``window_target``, ``iterations``, ``schedule_enable``
 fingerprint      section 5.2
 ================ ==============================================================================
 
@@ -342,8 +342,10 @@ buffer delay and wire delay scale differently between SS and FF.
 A generated clock is rooted at its generating instance's output pin.
 Its root arrival is that instance's master-clock arrival plus the
 generating arc. Its target is chosen so that the lag at every sink
-instance, clk_div pin arrival minus clk_ctrl pin arrival, sits at the
-middle of the lag window at both corners. ``check`` stops with an error
+instance (the generated clock's pin arrival minus the master clock's pin
+arrival on the same instance) sits as near the middle of the lag window
+as it can at both corners. The smallest reachable lag is taken from each
+corner's lowest trunk delay, which is a lower bound. ``check`` stops with an error
 naming the clock and the window when the smallest reachable lag is
 already past the window's upper end.
 
@@ -362,7 +364,14 @@ shorter insertion. The merge uses Elmore delay and the fixed root.
 Buffers are placed on free row sites only, at a spacing that keeps every
 trunk slew under trunk.max_slew at SS. This limit lies well inside
 Liberty's, because both the delay estimate and the slew-dependent
-insertion delay of a partition degrade with slow edges.
+insertion delay of a partition degrade with slow edges. The planner aims
+at 95% of the limit, and a stage spans at most 0.65 of the slew-limited
+reach of the strongest buffer. Slew along a wire is taken as
+``sqrt(s_in^2 + (ln 9 * Elmore)^2)``.
+
+Every trunk net has one driver and at most two loads. A net branches
+only at a buffer placed at the merge point, and its guide is one
+polyline from one load through the driver to the other.
 
 6.4 Two-corner balance
 ----------------------
@@ -376,7 +385,9 @@ router cannot shorten it.
 6.5 Schedule
 ------------
 
-Offsets are chosen to raise the worst inter-partition setup slack at SS
+An offset is planned at SS. Its FF value is the SS value divided by
+the clock's mean SS-to-FF trunk delay ratio, because the trunk delivers
+both from one set of buffers and wires. Offsets are chosen to raise the worst inter-partition setup slack at SS
 in every mode: the largest ``t`` such that ``setup + s_capture -
 s_launch >= t`` for every path, with hold at FF no less than
 schedule.hold_margin and the offsets inside the planning target as hard

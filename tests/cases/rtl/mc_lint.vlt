@@ -1,0 +1,18 @@
+// ====================================================================
+// mc_lint.vlt        Verilator lint waivers
+// ====================================================================
+`verilator_config
+
+// Kit models are read as delivered, so their own warnings are not ours.
+// Their specify blocks warn while parsing, before a file waiver applies,
+// and this RTL has no specify blocks of its own.
+lint_off -file "*/platforms/asap7/verilog/*"
+lint_off -rule SPECIFYIGN
+
+// Outputs that a use of a shared block does not need are left open.
+lint_off -rule PINCONNECTEMPTY
+
+// The crossing resets are also read synchronously, as a flag that the
+// other clock domain is in reset.
+lint_off -rule SYNCASYNCNET -file "*/mc_frontend.sv" -match "*xing_*_rst_n*"
+lint_off -rule SYNCASYNCNET -file "*/mc_channel.sv" -match "*xing_ctrl_rst_n*"
