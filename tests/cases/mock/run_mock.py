@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# run_mock.py: runs the OpenROAD scripts on the mock top
+# ------------------------------------------------------------------
+"""Usage: run_mock.py [--skip-route]
+
+Exits 1 when any check below behaves otherwise than expected. Work
+files go to build/tcl/mock/run.
+"""
+
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
+TCL = os.path.join(REPO, "egeria_cts", "tcl")
+MOCK = os.path.join(REPO, "build", "tcl", "mock")
+RUN = os.path.join(MOCK, "run")
+
+results = []
+
+
+def record(name, ok, detail):
+    results.append((name, ok))
+    print(f"{'PASS' if ok else 'FAIL'}  {name:34s} {detail}", flush=True)
+
+
+def openroad(script, log, **env):
+    full = dict(os.environ, EGERIA_TCL=TCL)
+    for key in ("EGERIA_CONFIG", "EGERIA_PROBLEM", "EGERIA_CHANGES", "EGERIA_TIMING",
+                "EGERIA_ODB", "EGERIA_JOB"):
+        full.pop(key, None)
+    full.update(env)
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
+                                env=full, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=1200)
+    with open(log) as handle:
+        return result.returncode, handle.read()
+
+
+def error_line(text):
+    for line in text.splitlines():
+        if line.startswith("egeria-cts: error:"):
+            return line
+    return ""
+
+
+def case_dir(name):
+    path = os.path.join(RUN, name)
+    os.makedirs(path, exist_ok=True)
+    return path
+
+
+def edit_db(source, edit, target):
+    code, text = openroad(os.path.join(HERE, "edit_db.tcl"), target + ".log",
+                          MOCK_IN=source, MOCK_EDIT=edit, MOCK_OUT=target)
+    if code != 0 or not os.path.exists(target):
+        raise SystemExit(f"run_mock.py: edit '{edit}' failed, see {target}.log")
+    return target
+
+
+def write_config(config, path):
+    with open(path, "w") as handle:
+        json.dump(config, handle, indent=2)
+    return path
+
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+def extract(config_path, directory):
+    problem = os.path.join(directory, "problem.json")
+    code, text = openroad(os.path.join(TCL, "extract.tcl"), os.path.join(directory, "extract.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_PROBLEM=problem)
+    return code, text, problem
+
+
+def check_problem(problem):
+    with open(problem) as handle:
+        data = json.load(handle)
+    sinks = {sink["id"]: sink for sink in data["sinks"]}
+    instances = {item["name"]: item for item in data["instances"]}
+    clocks = {clock["name"]: clock for clock in data["clocks"]}
+    issues = []
+    if len(sinks) != 7:
+        issues.append(f"{len(sinks)} sinks, expected 7")
+    if set(clocks) != {"clk_ctrl", "clk_div"}:
+        issues.append(f"clocks {sorted(clocks)}")
+    else:
+        if clocks["clk_ctrl"]["root"]["pin"] != "u_clkmux/Y":
+            issues.append("clk_ctrl root is not u_clkmux/Y")
+        generated = clocks["clk_div"]["generated"] or {}
+        if generated.get("through") != "u_gen/clk" or generated.get("master") != "clk_ctrl":
+            issues.append(f"clk_div generated as {generated}")
+        if clocks["clk_ctrl"]["sdc_names"].get("bypass") != "clk_byp":
+            issues.append("bypass clock clk_byp is not mapped onto clk_ctrl")
+    # Mirrored copies: MY puts the left-edge clock pin on the right edge,
+    # MX moves a pin 10 um above the bottom to 10 um below the top.
+    rect = instances["u_p1"]["rect"]
+    if abs(sinks["u_p1/clk"]["x"] - (rect[2] - 0.25)) > 0.01:
+        issues.append(f"u_p1/clk at x {sinks['u_p1/clk']['x']}, expected near {rect[2]}")
+    rect = instances["u_p2"]["rect"]
+    if abs(sinks["u_p2/clk"]["y"] - (rect[3] - 10.0)) > 0.01:
+        issues.append(f"u_p2/clk at y {sinks['u_p2/clk']['y']}, expected {rect[3] - 10.0}")
+    for sink in sinks.values():
+        for corner in ("ss", "ff"):
+            table = sink["insertion"][corner]
+            if not table["slew"] or len(table["late"]) != len(table["slew"]):
+                issues.append(f"insertion table of {sink['id']} at {corner}")
+    modes = {mode["name"]: mode for mode in data["modes"]}
+    if modes.get("bypass", {}).get("periods", {}).get("clk_ctrl") != 1250:
+        issues.append("bypass period of clk_ctrl is not 1250")
+    if not data["paths"] or not data["rows"] or len(data["buffers"]) != 3:
+        issues.append("paths, rows or buffers empty")
+    if set(data["fingerprint"]) != {"instances", "pins", "models", "sites"}:
+        issues.append("fingerprint keys")
+    if [item["name"] for item in data["dont_touch"]] != ["spare_n"]:
+        issues.append("dont_touch nets")
+    return data, issues
+
+
+def run_extract(config, config_path):
+    directory = case_dir("extract")
+    code, text, problem = extract(config_path, directory)
+    if code != 0:
+        record("extract", False, error_line(text) or f"exit {code}")
+        raise SystemExit(1)
+    data, issues = check_problem(problem)
+    record("extract", not issues, "; ".join(issues) or
+           f"{len(data['sinks'])} sinks, {len(data['paths'])} paths, {len(data['rows'])} row intervals")
+    return data, problem
+
+    
+def bad_extracts(config):
+    views = os.path.join(MOCK, "views")
+    cases = []
+
+    broken = json.loads(json.dumps(config))
+    broken["design"]["sdc"]["bypass"] = os.path.join(MOCK, "missing.sdc")
+    cases.append(("missing file", broken, "does not exist"))
+
+    broken = json.loads(json.dumps(config))
+    broken["clock"].append({"name": "clk_nope"})
+    cases.append(("unknown clock", broken, "clk_nope"))
+
+    directory = case_dir("bad_rotated")
+    broken = json.loads(json.dumps(config))
+    broken["design"]["odb"] = edit_db(config["design"]["odb"], "rotate u_p1 R90",
+                                      os.path.join(directory, "rotated.odb"))
+    cases.append(("rotated instance", broken, "u_p1 is placed R90"))
+
+    broken = json.loads(json.dumps(config))
+    del broken["partition"][0]["lib"]["ff"]
+    cases.append(("missing corner", broken, "no Liberty for corner ff"))
+
+    directory = case_dir("bad_group")
+    with open(os.path.join(views, "mock_part_ss.lib")) as handle:
+        text = handle.read()
+    text, count = re.subn(r"      timing \(\) \{\n        timing_type : max_clock_tree_path;.*?\n      \}\n",
+                          "", text, count=1, flags=re.S)
+    assert count == 1
+    model = os.path.join(directory, "mock_part_ss.lib")
+    with open(model, "w") as handle:
+        handle.write(text)
+    broken = json.loads(json.dumps(config))
+    broken["partition"][0]["lib"]["ss"] = model
+    cases.append(("missing clock-tree-path group", broken, "no max_clock_tree_path group"))
+
+    directory = case_dir("bad_dont_touch")
+    broken = json.loads(json.dumps(config))
+    broken["design"]["odb"] = edit_db(config["design"]["odb"], "dont_touch clk_ctrl",
+                                      os.path.join(directory, "dont_touch.odb"))
+    cases.append(("dont-touch root net", broken, "is dont_touch"))
+
+    for name, broken, expected in cases:
+        directory = case_dir("bad_" + name.replace(" ", "_").replace("-", "_"))
+        code, text, problem = extract(write_config(broken, os.path.join(directory, "config.json")),
+                                      directory)
+        line = error_line(text)
+        ok = code == 2 and expected in line and not os.path.exists(problem)
+        record(f"extract rejects {name}", ok, line or f"exit {code}")
+
+
+# ------------------------------------------------------------------
+# Replay
+# ------------------------------------------------------------------
+def change_list(data, path, extra=""):
+    head = ["egeria::begin full 1",
+            "egeria::fingerprint {" + " ".join(f"{key} {value}" for key, value
+                                              in data["fingerprint"].items()) + "}",
+            "egeria::expect_trunk {}", ""]
+    with open(os.path.join(HERE, "trunk_body.tcl")) as handle:
+        body = handle.read()
+    if extra:
+        body = body.replace("egeria::commit", extra + "\negeria::commit")
+    with open(path, "w") as handle:
+        handle.write("\n".join(head) + body)
+    return path
+
+
+DELTA = """egeria::expect_trunk {{egeria_b0 BUFx12f_ASAP7_75t_R 52.002 8.1 egeria_b1 BUFx8_ASAP7_75t_R 11.016 8.1
+                       egeria_b2 BUFx4f_ASAP7_75t_R 96.012 8.1 egeria_b3 BUFx4f_ASAP7_75t_R {b3_x} 55.08
+                       egeria_b4 BUFx12f_ASAP7_75t_R 48.006 35.1}}
+egeria::remove egeria_b3
+egeria::buffer egeria_b5 BUFx8_ASAP7_75t_R 54.0 59.94 R0
+egeria::net egeria_n1 egeria_b0/Y {{egeria_b1/A egeria_b2/A egeria_b5/A}}
+egeria::net egeria_n4 egeria_b5/Y {{u_p2/clk}}
+egeria::guide egeria_n1 M6 M5 {{11.1 8.2 96.1 8.2 54.1 8.2 54.1 60.1}}
+egeria::guide egeria_n4 M6 M5 {{54.1 60.1 54.1 83.15 63.32 83.15}}
+egeria::commit
+"""
+
+
+def delta_list(data, path, b3_x):
+    lines = ["egeria::begin delta 1",
+             "egeria::fingerprint {" + " ".join(f"{key} {value}" for key, value
+                                               in data["fingerprint"].items()) + "}",
+             DELTA.format(b3_x=b3_x)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return path
+
+
+def replay(name, odb, changes, config_path, out=""):
+    directory = case_dir("replay_" + name)
+    code, text = openroad(os.path.join(HERE, "replay_case.tcl"), os.path.join(directory, "replay.log"),
+                          MOCK_ODB=odb, MOCK_CHANGES=changes, EGERIA_CONFIG=config_path,
+                          MOCK_OUT=out)
+    lines = {line.split()[0]: line for line in text.splitlines()
+             if line.split() and line.split()[0] in ("REPLAY", "EDITS", "PLACEMENT")}
+    return code, text, lines
+
+
+def run_replays(data, config, config_path):
+    directory = case_dir("replay_good")
+    good = change_list(data, os.path.join(directory, "changes.tcl"))
+    replayed = os.path.join(directory, "replayed.odb")
+    code, text, lines = replay("good", config["design"]["odb"], good, config_path, replayed)
+    ok = (code == 0 and lines.get("REPLAY") == "REPLAY applied" and lines.get("EDITS") == "EDITS made"
+          and lines.get("PLACEMENT") == "PLACEMENT legal")
+    record("replay applies a good list", ok, " / ".join(lines.values()))
+
+    cases = []
+    directory = case_dir("replay_moved")
+    moved = edit_db(config["design"]["odb"], "move u_p0 0.54 0", os.path.join(directory, "moved.odb"))
+    cases.append(("moved instance", moved, good, config_path, "fingerprint instances differs"))
+
+    directory = case_dir("replay_model")
+    with open(os.path.join(MOCK, "views", "mock_part_ff.lib")) as handle:
+        text = handle.read()
+    model = os.path.join(directory, "mock_part_ff.lib")
+    with open(model, "w") as handle:
+        handle.write(text.replace("index_1 (\"10.000, 20.000", "index_1 (\"11.000, 20.000", 1))
+    changed = json.loads(json.dumps(config))
+    changed["partition"][0]["lib"]["ff"] = model
+    cases.append(("changed model", config["design"]["odb"], good,
+                  write_config(changed, os.path.join(directory, "config.json")),
+                  "fingerprint models differs"))
+
+    directory = case_dir("replay_overlap")
+    overlap = change_list(data, os.path.join(directory, "changes.tcl"))
+    with open(overlap) as handle:
+        text = handle.read()
+    with open(overlap, "w") as handle:
+        handle.write(text.replace("11.016  8.1   R0", "52.002  5.13  MX"))
+    cases.append(("buffer on a placed cell", config["design"]["odb"], overlap, config_path,
+                  "overlaps u_clkmux"))
+
+    directory = case_dir("replay_dont_touch")
+    touch = change_list(data, os.path.join(directory, "changes.tcl"),
+                        "egeria::net egeria_n9 u_spare/Y {u_p0/ddin}")
+    cases.append(("edit of a dont-touch net", config["design"]["odb"], touch, config_path,
+                  "dont-touch net spare_n"))
+
+    directory = case_dir("replay_delta")
+    delta = delta_list(data, os.path.join(directory, "delta.tcl"), "54.0")
+    code, text, lines = replay("delta", replayed, delta, config_path, os.path.join(directory, "delta.odb"))
+    ok = (code == 0 and lines.get("REPLAY") == "REPLAY applied" and lines.get("EDITS") == "EDITS made"
+          and lines.get("PLACEMENT") == "PLACEMENT legal")
+    record("replay applies a delta list", ok, " / ".join(lines.values()))
+
+    directory = case_dir("replay_stale_delta")
+    stale = delta_list(data, os.path.join(directory, "delta.tcl"), "54.054")
+    cases.append(("delta on another trunk", replayed, stale, config_path, "trunk instance egeria_b3 is at"))
+
+    for name, odb, changes, config_used, expected in cases:
+        code, text, lines = replay(name.replace(" ", "_").replace("-", "_"), odb, changes, config_used)
+        all_errors = " | ".join(line for line in text.splitlines() if line.startswith("egeria-cts:"))
+        ok = (lines.get("REPLAY", "").startswith("REPLAY rejected") and lines.get("EDITS") == "EDITS none"
+              and expected in all_errors)
+        record(f"replay rejects {name}", ok,
+               (error_line(text) or lines.get("REPLAY", "no REPLAY line")) + " / " + lines.get("EDITS", ""))
+    return good, replayed
+
+
+# ------------------------------------------------------------------
+# Refinement
+# ------------------------------------------------------------------
+def run_refine(config_path, good, data):
+    directory = case_dir("refine")
+    timing = os.path.join(directory, "timing.json")
+    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing)
+    issues = []
+    if code != 0 or not os.path.exists(timing):
+        issues.append(error_line(text) or f"exit {code}")
+    else:
+        with open(timing) as handle:
+            result = json.load(handle)
+        if result.get("format") != "egeria-timing/1":
+            issues.append("format")
+        if len(result["sinks"]) != 7:
+            issues.append(f"{len(result['sinks'])} sinks")
+        for sink, modes in result["sinks"].items():
+            for mode in ("func", "bypass"):
+                for corner in ("ss", "ff"):
+                    if "arrival" not in modes.get(mode, {}).get(corner, {}):
+                        issues.append(f"no arrival at {sink} {mode} {corner}")
+        if len(result["nets"]) != 7 or len(result["stages"]) != 12:
+            issues.append(f"{len(result['nets'])} nets, {len(result['stages'])} stages")
+    worst = ""
+    if not issues:
+        worst = "worst slew at ss {:.1f} ps".format(max(net["ss"]["max_slew"] for net in result["nets"].values()))
+    record("refine times a good list", not issues, "; ".join(issues) or worst)
+
+    directory = case_dir("refine_stale")
+    stale = dict(data, fingerprint=dict(data["fingerprint"], sites="0" * 64))
+    changes = change_list(stale, os.path.join(directory, "changes.tcl"))
+    timing = os.path.join(directory, "timing.json")
+    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=changes, EGERIA_TIMING=timing)
+    line = error_line(text)
+    record("refine rejects a stale list", code == 2 and "fingerprint sites" in line
+           and not os.path.exists(timing), line or f"exit {code}")
+
+
+# ------------------------------------------------------------------
+# Post-route check
+# ------------------------------------------------------------------
+def trunk_check(name, odb, changes, config_path):
+    directory = case_dir("trunk_" + name)
+    env = {"EGERIA_CHANGES": changes, "EGERIA_CONFIG": config_path}
+    if odb:
+        env["EGERIA_ODB"] = odb
+    return openroad(os.path.join(TCL, "trunk_check.tcl"), os.path.join(directory, "trunk_check.log"), **env)
+
+
+def run_trunk_checks(replayed, good, config_path):
+    directory = case_dir("route")
+    routed = os.path.join(directory, "routed.odb")
+    code, text = openroad(os.path.join(HERE, "route.tcl"), os.path.join(directory, "route.log"),
+                          MOCK_IN=replayed, MOCK_OUT=routed)
+    if code != 0 or not os.path.exists(routed):
+        record("route the replayed mock", False, f"exit {code}, see {directory}/route.log")
+        return
+    record("route the replayed mock", True, routed)
+
+    code, text = trunk_check("good", routed, good, config_path)
+    summary = [line for line in text.splitlines() if line.startswith("egeria-cts: trunk check:")]
+    record("trunk_check passes the routed trunk", code == 0, summary[0] if summary else f"exit {code}")
+
+    cases = [("moved buffer", "move egeria_b3 0.54 0", "MOVED"),
+             ("rerouted net", "detour egeria_n3", "LENGTH"),
+             ("unrouted net", "unroute egeria_n4", "UNROUTED")]
+    for name, edit, expected in cases:
+        tag = name.replace(" ", "_")
+        damaged = edit_db(routed, edit, os.path.join(case_dir("trunk_" + tag), tag + ".odb"))
+        code, text = trunk_check(tag, damaged, good, config_path)
+        flagged = [line for line in text.splitlines() if expected in line]
+        record(f"trunk_check flags a {name}", code == 1 and bool(flagged),
+               (flagged[0].split()[0] + " " + expected) if flagged else f"exit {code}")
+
+    directory = case_dir("trunk_stock")
+    stock = os.path.join(directory, "stock.odb")
+    code, text = openroad(os.path.join(HERE, "stock_cts.tcl"), os.path.join(directory, "stock_cts.log"),
+                          EGERIA_CONFIG=config_path, MOCK_OUT=stock)
+    if code != 0 or not os.path.exists(stock):
+        record("trunk_check flags a stock-built trunk", False, f"stock tree failed, exit {code}")
+    else:
+        code, text = trunk_check("stock", stock, good, config_path)
+        missing = [line.split()[0] for line in text.splitlines() if line.rstrip().endswith("MISSING")]
+        record("trunk_check flags a stock-built trunk", code == 1 and len(missing) == 12,
+               f"{len(missing)} planned instances and nets missing, exit {code}")
+
+    code, text = trunk_check("no_list", routed, os.path.join(RUN, "missing.tcl"), config_path)
+    line = error_line(text)
+    record("trunk_check rejects a missing list", code == 2 and "does not exist" in line, line or f"exit {code}")
+
+
+def main(argv):
+    shutil.rmtree(RUN, ignore_errors=True)
+    os.makedirs(RUN)
+    result = subprocess.run([sys.executable, os.path.join(HERE, "make_mock.py"), MOCK])
+    if result.returncode != 0:
+        record("make_mock", False, f"exit {result.returncode}")
+        return 1
+    with open(os.path.join(MOCK, "config.json")) as handle:
+        config = json.load(handle)
+    config_path = os.path.join(MOCK, "config.json")
+
+    data, problem = run_extract(config, config_path)
+    bad_extracts(config)
+    good, replayed = run_replays(data, config, config_path)
+    run_refine(config_path, good, data)
+    if "--skip-route" not in argv:
+        run_trunk_checks(replayed, good, config_path)
+
+    failed = [name for name, ok in results if not ok]
+    print(f"\n{len(results) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
