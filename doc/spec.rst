@@ -199,7 +199,7 @@ blockages        ``placement``: list of rectangles; ``routing``: list of ``{"lay
 rows             free placement intervals in the channels: ``{"y", "x0", "x1", "site_width",
                  "height", "orient"}``, after partitions, halos, macros, placement blockages and
                  placed cells are removed
-layers           ``{"M5": {"dir": "H", "pitch", "r", "c"}, ...}`` for the layers in trunk.layers
+layers           ``{"M5": {"dir": "V", "pitch", "r", "c"}, ...}`` for the layers in trunk.layers
 pairs            the configured layer pairs
 buffers          one object per trunk buffer master (4.3)
 dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
@@ -388,8 +388,9 @@ router cannot shorten it.
 An offset is planned at SS. Its FF value is the SS value divided by
 the clock's mean SS-to-FF trunk delay ratio, because the trunk delivers
 both from one set of buffers and wires. Offsets are chosen to raise the worst inter-partition setup slack at SS
-in every mode: the largest ``t`` such that ``setup + s_capture -
-s_launch >= t`` for every path, with hold at FF no less than
+in every mode: the largest ``t`` such that ``setup + a_capture -
+a_launch >= t`` for every path, where ``a`` is the planned top-level
+arrival with the offsets included (section 4.4), with hold at FF no less than
 schedule.hold_margin and the offsets inside the planning target as hard
 constraints. Each trial ``t`` is a system of difference constraints
 tested by Bellman-Ford, and a binary search finds the largest. TNS is
@@ -415,21 +416,28 @@ command exits with status 3.
 7 Report
 ========
 
-report.json holds ``format`` (``"egeria-report/1"``), ``status`` (``ok``,
-``outside`` or ``bound``), and the groups below. report.txt lays out the
-same figures.
+report.json holds ``format`` (``"egeria-report/1"``), ``status`` and the
+groups below. ``status`` is ``ok`` when every sink is inside its window,
+``outside`` when some sink is not, and ``bound`` when the refinement loop
+reached its bound. A group over its planning target is marked in
+``inside_target`` and in report.txt, which lays out the same figures.
+The groups and their keys are listed in the table below.
 
 ============ =========================================================================
-Group        Contents
+Group        Keys
 ============ =========================================================================
-clocks       per clock, mode, corner and analysis: window, target, predicted spread
-sinks        per sink: insertion and offset per corner, predicted arrival and total
-             per mode and corner, inside or outside, and a reason code when outside
-lag          per generated clock, sink instance, mode and corner: predicted lag and
-             the window
-schedule     worst setup slack and TNS per mode before and after, and whether the
-             schedule was kept
-trunk        buffer count and area, wire length per layer, worst slew per corner
+clocks       list, one per clock, mode, corner and analysis: ``clock``, ``mode``,
+             ``corner``, ``analysis`` (late, early), ``period``, ``window``,
+             ``target``, ``spread``, ``inside_target``, ``sinks``
+sinks        list, one per sink: ``id``, ``clock``, ``instance``, ``insertion``,
+             ``offset`` and ``slew`` per corner, ``arrival`` and ``total`` per
+             mode and corner, ``inside``, ``reason``
+lag          list, one per generated clock, instance, mode and corner: ``clock``,
+             ``instance``, ``mode``, ``corner``, ``lag``, ``window``, ``inside``
+schedule     ``enabled``, ``kept``, ``offsets``, ``worst_before``, ``worst_after``,
+             ``note``, and per mode ``before`` and ``after`` with WNS and TNS
+trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
+             ``worst_slew`` per corner, ``max_slew``
 ============ =========================================================================
 
 Every sink outside the window carries one of the reason codes in the
