@@ -31,6 +31,19 @@ The trunk after the clock mux is shared by both modes, so a trunk that
 balances clk_ctrl also balances clk_byp. Only the window changes, with
 the period.
 
+Every chip pin is timed against the clock of its group, with 30% of
+that clock's period taken by logic outside the chip as the maximum
+input and output delay, and zero as the minimum. The groups are listed
+in the table below.
+
+=================================================== ==========
+Pins                                                Clock
+=================================================== ==========
+host port and rst_host_n                            clk_host
+rst_ctrl_n, por_n and div_phase                     clk_ctrl
+DRAM port and rst_div_n                             clk_div
+=================================================== ==========
+
 11.2 Divided-clock lag window
 -----------------------------
 
