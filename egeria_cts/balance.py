@@ -117,7 +117,7 @@ class Balancer:
 
     def context(self, edge, timings):
         model = self.model
-        parent, slew, other = {}, {}, {}
+        parent, slew, other, moments = {}, {}, {}, {}
         for corner in model.corners:
             timing = timings[corner]
             if edge.parent.kind == "root":
@@ -129,7 +129,8 @@ class Balancer:
             slew[corner] = timing.parent_in.get(edge.index, (0.0, default_slew))[1]
             guess = (len(edge.parent.children) - 1) * (model.cell(model.main, corner).cap + 10.0)
             other[corner] = timing.other_load.get(edge.index, guess)
-        return buffering.EdgeContext(model, edge, parent, slew, other, edge.first_limit)
+            moments[corner] = timing.other_moments.get(edge.index, (other[corner], 0.0, 0.0))
+        return buffering.EdgeContext(model, edge, parent, slew, other, edge.first_limit, moments)
 
     def start(self):
         """Fastest legal chain on every edge."""
@@ -294,7 +295,7 @@ class Balancer:
 
     def restore(self, saved):
         for edge, _, _, _, _ in saved:
-            self.sites.release(("edge", edge.index))
+            self.sites.release(edge.owner)
         for edge, plan, buffers, wires, no_site in saved:
             edge.plan, edge.buffers, edge.wires, edge.no_site = plan, buffers, wires, no_site
             for placed in buffers:
@@ -351,3 +352,4 @@ class _Guess:
     def __init__(self):
         self.parent_in = {}
         self.other_load = {}
+        self.other_moments = {}

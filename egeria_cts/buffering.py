@@ -5,7 +5,7 @@
 import bisect
 import math
 
-from egeria_cts.delay import PS_PER_OHM_FF, degrade, elmore_path
+from egeria_cts.delay import PS_PER_OHM_FF, add_moments, degrade, elmore_path, line_moments, lumped
 from egeria_cts.graph import manhattan_link, pieces, simplify
 from egeria_cts.tree import Placed
 
@@ -100,6 +100,9 @@ class SiteMap:
         while index < len(self.rows) and abs(self.rows[index].y - placed.y) < 1e-6:
             row = self.rows[index]
             if row.x0 - 1e-6 <= placed.x and placed.x + placed.width <= row.x1 + 1e-6:
+                for left, right, owner in self.used[index]:
+                    if placed.x < right - 1e-6 and left < placed.x + placed.width - 1e-6:
+                        raise RuntimeError(f"a saved buffer of {placed.owner} overlaps one of {owner}")
                 self.used[index].append((placed.x, placed.x + placed.width, placed.owner))
                 self.used[index].sort()
                 self.owners.setdefault(placed.owner, []).append((index, placed.x))
@@ -180,22 +183,26 @@ def segment_lengths(count, total, first_limit):
 def chain(parent, parent_slew, other_load, cells, child_cap, lengths, r, c, wires=None):
     """Delay from the parent's input and worst slew through a buffer chain to the child.
 
-    wires gives each segment its own (r, c, k), where k scales the wire's own
-    Elmore term for the order of its horizontal and vertical pieces.
+    other_load is the parent's other branches, as a cap or as admittance
+    moments. wires gives each segment its own (r, c, k), where k scales the
+    wire's own Elmore term for the order of its horizontal and vertical pieces.
     """
     caps = [cell.cap for cell in cells] + [child_cap]
+    other = other_load if isinstance(other_load, tuple) else lumped(other_load)
     arrival = 0.0
     worst = 0.0
     slew = parent_slew
     for index, length in enumerate(lengths):
         load = caps[index]
         driver = parent if index == 0 else cells[index - 1]
-        extra = other_load if index == 0 else 0.0
         r_w, c_w, k_w = wires[index] if wires is not None else (r, c, 1.0)
         if driver is None:
             out = slew
         else:
-            delay, out = driver.drive(slew, c_w * length + load + extra)
+            moments = line_moments(r_w, c_w, length, lumped(load))
+            if index == 0:
+                moments = add_moments(moments, other)
+            delay, out = driver.drive_net(slew, moments)
             arrival += delay
         elmore = r_w * length * (0.5 * k_w * c_w * length + load) * PS_PER_OHM_FF
         arrival += elmore
@@ -207,12 +214,13 @@ def chain(parent, parent_slew, other_load, cells, child_cap, lengths, r, c, wire
 class EdgeContext:
     """What a plan search needs to know about one edge and its parent."""
 
-    def __init__(self, model, edge, parent, parent_slew, other_load, first_limit):
+    def __init__(self, model, edge, parent, parent_slew, other_load, first_limit, other_moments=None):
         self.model = model
         self.base = edge.length
         self.parent = parent
         self.parent_slew = parent_slew
         self.other_load = other_load
+        self.other_moments = other_moments or {corner: lumped(load) for corner, load in other_load.items()}
         self.first_limit = first_limit
         horizontal = sum(length for length, flag in pieces(edge.points) if flag)
         share = horizontal / self.base if self.base > 0 else 0.5
@@ -234,7 +242,7 @@ class EdgeContext:
             wires = [part[1:] for part in shape]
         else:
             lengths = segment_lengths(len(masters), length, self.first_limit)
-        return chain(self.parent[corner], self.parent_slew[corner], self.other_load[corner],
+        return chain(self.parent[corner], self.parent_slew[corner], self.other_moments[corner],
                      cells, self.child_cap[corner], lengths, self.r, self.c, wires)
 
 
@@ -364,7 +372,7 @@ def place_buffer(sites, model, master, point, owner, radius=SITE_RADIUS):
 
 def realize(edge, plan, graph, sites, model):
     """Buffers on sites and the wires between them for one edge's plan."""
-    owner = ("edge", edge.index)
+    owner = edge.owner
     sites.release(owner)
     edge.buffers, edge.wires, edge.no_site = [], [edge.points], False
     edge.plan = plan

@@ -12,6 +12,12 @@ LN9 = math.log(9.0)
 # Elmore in ps from ohm and fF
 PS_PER_OHM_FF = 1e-3
 
+# A 10-90% slew spans this fraction of a linear ramp
+RAMP_SPAN = 0.8
+
+# Slew look-ups spent on each effective capacitance
+CEFF_LOOKUPS = 4
+
 
 def _bracket(axis, value):
     """Index pair and weight for interpolation, extrapolating past the edges."""
@@ -85,6 +91,15 @@ class Cell:
     def drive(self, slew_in, load):
         return self.delay(slew_in, load), self.slew(slew_in, load)
 
+    def drive_net(self, slew_in, moments):
+        """Delay and slew into an RC load given by its admittance moments.
+
+        The delay is read at the effective load and the slew at the lumped one,
+        which keeps slew limits on the safe side and follows the far-end slew of
+        long wires more closely than the effective load does.
+        """
+        return self.delay(slew_in, effective_cap(self, slew_in, moments)), self.slew(slew_in, moments[0])
+
 
 class Wire:
     """Resistance (ohm/um) and capacitance (fF/um) of a layer pair's two directions."""
@@ -114,6 +129,74 @@ def elmore_path(wire, segments, load):
 def elmore_uniform(wire, length, load):
     r, c = wire.r_mean, wire.c_mean
     return r * length * (0.5 * c * length + load) * PS_PER_OHM_FF
+
+
+# ------------------------------------------------------------------
+# effective capacitance
+# ------------------------------------------------------------------
+
+def lumped(cap):
+    return (cap, 0.0, 0.0)
+
+
+def add_moments(a, b):
+    return (a[0] + b[0], a[1] + b[1], a[2] + b[2])
+
+
+def line_moments(r, c, length, down):
+    """Admittance moments seen into a uniform RC line ending on a load with moments down."""
+    resistance, cap = r * length, c * length
+    y1, y2, y3 = down
+    return (y1 + cap,
+            y2 - resistance * (y1 * y1 + y1 * cap + cap * cap / 3.0),
+            y3 - resistance * (2.0 * y1 * y2 + y2 * cap)
+            + resistance * resistance * (y1 ** 3 + 4.0 / 3.0 * y1 * y1 * cap
+                                         + 2.0 / 3.0 * y1 * cap * cap + 2.0 / 15.0 * cap ** 3))
+
+
+def path_moments(wire, segments, load):
+    """Moments of a chain of (length, horizontal) pieces ending on a load."""
+    moments = lumped(load)
+    for length, horizontal in reversed(segments):
+        r, c = wire.rc(horizontal)
+        moments = line_moments(r, c, length, moments)
+    return moments
+
+
+def effective_cap(cell, slew_in, moments):
+    """Charge-matched load of a pi model driven by a ramp up to its 50% point.
+
+    The wire resistance shields the far capacitance from the driver, so the
+    driver's tables are read at C_near + k * C_far rather than the lumped sum,
+    with k from the ramp time against the pi model's own time constant.
+    """
+    y1, y2, y3 = moments
+    if y2 >= 0.0 or y3 <= 0.0:
+        return y1
+    far = y2 * y2 / y3
+    near = y1 - far
+    tau = -y3 * y3 / (y2 ** 3) * far * PS_PER_OHM_FF
+    if far <= 0.0 or near < 0.0 or tau <= 1e-6:
+        return y1
+
+    def gap(cap):
+        ramp = max(cell.slew(slew_in, cap) / RAMP_SPAN, 1e-3)
+        x = 0.5 * ramp / tau
+        return near + far * (1.0 - (1.0 - math.exp(-x)) / x) - cap
+
+    # Plain substitution settles slowly on weak drivers with long wires, so the
+    # fixed point is found by secant steps kept inside [near, y1].
+    previous, previous_gap = y1, gap(y1)
+    current = min(max(y1 + previous_gap, near), y1)
+    current_gap = gap(current)
+    for _ in range(CEFF_LOOKUPS - 2):
+        if abs(current_gap - previous_gap) < 1e-12:
+            break
+        step = current - current_gap * (current - previous) / (current_gap - previous_gap)
+        previous, previous_gap = current, current_gap
+        current = min(max(step, near), y1)
+        current_gap = gap(current)
+    return current
 
 
 def degrade(slew, elmore):

@@ -43,6 +43,18 @@ class Netlist:
             if clock_plan is None or not clock_plan.tree.root.children:
                 continue
             self._clock(clock_plan, f"{prefix}{safe_name(name)}_", clock_plan.pair)
+        self._check_overlap()
+
+    def _check_overlap(self):
+        """Stop on two trunk buffers sharing a site, which replay would reject."""
+        rows = {}
+        for name, placed in self.buffers:
+            rows.setdefault(round(placed.y, 4), []).append((placed.x, placed.x + placed.width, name))
+        for cells in rows.values():
+            cells.sort()
+            for (_, right, first), (left, _, second) in zip(cells, cells[1:]):
+                if left < right - 1e-6:
+                    raise RuntimeError(f"trunk buffers {first} and {second} overlap")
 
     def _clock(self, clock_plan, stem, pair):
         problem = self.problem
@@ -163,11 +175,16 @@ def _clean(points, tolerance=0.05):
             moved[axis] = last[axis]
             out[index] = tuple(moved)
             index -= 1
+    # A collinear corner is dropped only when it lies between its neighbours. A
+    # fan-out guide runs out to the driver and back along the same track, and
+    # that turning point is the driver pin.
     merged = []
     for point in out:
         if len(merged) >= 2:
             (ax, ay), (bx, by) = merged[-2], merged[-1]
-            if (ax == bx == point[0]) or (ay == by == point[1]):
+            px, py = point
+            if ((ax == bx == px and min(ay, py) <= by <= max(ay, py))
+                    or (ay == by == py and min(ax, px) <= bx <= max(ax, px))):
                 merged[-1] = point
                 continue
         merged.append(point)

@@ -43,6 +43,17 @@ class Model:
     def root_slew(self, clock, corner):
         return self.problem.clocks[clock].root.input_slew[corner]
 
+    def root_delay(self, clock, corner):
+        """Root driver's delay in the extracted arrival, as a mean over modes, or None."""
+        record = self.problem.clocks[clock]
+        root = record.root
+        if record.generated or not root.cells or not root.input_arrival:
+            return None
+        if set(root.input_arrival) != set(root.arrival):
+            return None
+        values = [root.arrival[mode][corner] - root.input_arrival[mode][corner] for mode in root.arrival]
+        return sum(values) / len(values)
+
     def use_wire(self, pair):
         self.wire = self.wires[pair]
         self._spacing = {}

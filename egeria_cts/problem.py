@@ -143,6 +143,16 @@ class Root:
                     raise InputError(f"problem: {where} has no arrival in mode {mode} at corner {corner}")
                 self.arrival[mode][corner] = _number(value, f"{where} arrival")
 
+        # driver input arrival, optional
+        self.input_arrival = {}
+        inputs = record.get("input") if self.driver else None
+        if isinstance(inputs, dict):
+            for mode in self.arrival:
+                entry = inputs.get(mode)
+                values = entry.get("arrival") if isinstance(entry, dict) else None
+                if isinstance(values, dict) and all(isinstance(values.get(c), (int, float)) for c in corners):
+                    self.input_arrival[mode] = {c: float(values[c]) for c in corners}
+
 
 class Generated:
     def __init__(self, clock, record, corners, lag_override):

@@ -2,7 +2,7 @@
 # tree.py: trunk tree, its stages and timing
 # ------------------------------------------------------------------
 
-from egeria_cts.delay import degrade, elmore_path
+from egeria_cts.delay import add_moments, degrade, elmore_path, lumped, path_moments
 from egeria_cts.graph import pieces
 
 
@@ -55,6 +55,7 @@ class Edge:
         self.no_site = False
         self.force_stages = 0
         self.index = 0
+        self.owner = None
         parent.children.append(self)
         child.parent_edge = self
 
@@ -74,6 +75,10 @@ class Tree:
 
     def add_edge(self, edge):
         edge.index = len(self.edges)
+
+        # The site map is shared by every clock, and an owner key that names the
+        # clock keeps one clock's edge from releasing another's buffers.
+        edge.owner = (self.clock, "edge", edge.index)
         self.edges.append(edge)
         return edge
 
@@ -105,6 +110,7 @@ class Timing:
         self.edge_slew = {}
         self.parent_in = {}
         self.other_load = {}
+        self.other_moments = {}
         self.worst_slew = 0.0
         self.worst_pin = None
         self.net_slew = {}
@@ -133,18 +139,21 @@ def evaluate(tree, model, corner):
         """One net: the driver's stage delay and each load's wire."""
         elmores, branches = [], []
         for points, load in loads:
-            elmore, wire_cap = elmore_path(wire, pieces(points), load)
+            elmore, _ = elmore_path(wire, pieces(points), load)
             elmores.append(elmore)
-            branches.append(wire_cap + load)
-        total = sum(branches)
+            branches.append(path_moments(wire, pieces(points), load))
+        total = lumped(0.0)
+        for branch in branches:
+            total = add_moments(total, branch)
         if cell is None:
             out_arrival, out_slew = arrival, slew
         else:
-            delay, out_slew = cell.drive(slew, total)
+            delay, out_slew = cell.drive_net(slew, total)
             out_arrival = arrival + delay
         results = [(out_arrival + elmore, degrade(out_slew, elmore)) for elmore in elmores]
         timing.net_slew[owner] = max([out_slew] + [s for _, s in results])
-        return out_arrival, out_slew, results, [total - branch for branch in branches]
+        others = [tuple(t - b for t, b in zip(total, branch)) for branch in branches]
+        return out_arrival, out_slew, results, others
 
     def run_edge(edge, arrival, slew):
         for position, placed in enumerate(edge.buffers):
@@ -166,7 +175,8 @@ def evaluate(tree, model, corner):
         for edge, (edge_arrival, edge_slew), other in zip(node.children, results, others):
             timing.edge_slew[edge.index] = start_slew
             timing.parent_in[edge.index] = (arrival, slew)
-            timing.other_load[edge.index] = other
+            timing.other_load[edge.index] = other[0]
+            timing.other_moments[edge.index] = other
             run_edge(edge, edge_arrival, edge_slew)
 
     def visit(node, arrival, slew):
@@ -182,11 +192,18 @@ def evaluate(tree, model, corner):
         cell = model.root_cell(tree.clock, corner)
         slew_in = model.root_slew(tree.clock, corner)
         if cell is not None:
-            # The extracted root arrival already holds the driver's delay at its old
-            # load, so the driver's table delay is taken out again at the root pin.
-            loads = [(edge.wires[0], first_cap(model, corner, edge)) for edge in root.children]
-            total = sum(elmore_path(wire, pieces(points), load)[1] + load for points, load in loads)
-            fan(root, _Offset(cell, cell.drive(slew_in, total)[0]), 0.0, slew_in, ("root",))
+            # The extracted root arrival holds the driver's delay at the old clock
+            # net, so that delay is taken out again and the trunk's own added.
+            # Without the driver's input arrival the old delay is not known, and
+            # the driver is then timed as if its load had not changed.
+            old = model.root_delay(tree.clock, corner)
+            if old is None:
+                total = lumped(0.0)
+                for edge in root.children:
+                    total = add_moments(total, path_moments(wire, pieces(edge.wires[0]),
+                                                            first_cap(model, corner, edge)))
+                old = cell.drive_net(slew_in, total)[0]
+            fan(root, _Offset(cell, old), 0.0, slew_in, ("root",))
         else:
             fan(root, None, 0.0, slew_in, ("root",))
     return timing
@@ -200,6 +217,6 @@ class _Offset:
         self.offset = delay
         self.cap = cell.cap
 
-    def drive(self, slew, load):
-        delay, out = self.cell.drive(slew, load)
+    def drive_net(self, slew, moments):
+        delay, out = self.cell.drive_net(slew, moments)
         return delay - self.offset, out
