@@ -78,6 +78,12 @@ def main():
     options = parser.parse_args()
 
     rows = read_table(options.table)
+
+    # Equivalent faults stay listed with their reason and are not planted
+    for row in rows:
+        if row["check"].startswith("equivalent:"):
+            print(f"{row['id']:6} listed  {row['check']}")
+    rows = [row for row in rows if not row["check"].startswith("equivalent:")]
     if options.only:
         rows = [row for row in rows if row["id"] in options.only]
     if not rows:
