@@ -34,6 +34,21 @@ def read_table(path):
     return rows
 
 
+def read_pending(path):
+    """Faults known to be missed, each with its reason: id, then the reason."""
+    pending = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for text in handle:
+                text = text.strip()
+                if text and not text.startswith("#"):
+                    fault, _, reason = text.partition(" ")
+                    if not reason.strip():
+                        sys.exit(f"run.py: pending fault {fault} has no reason")
+                    pending[fault] = reason.strip()
+    return pending
+
+
 def copy_checkout(target):
     listed = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
                             check=True, capture_output=True, text=True).stdout.split("\n")
@@ -78,6 +93,7 @@ def main():
     options = parser.parse_args()
 
     rows = read_table(options.table)
+    pending = read_pending(os.path.join(os.path.dirname(options.table), "pending"))
 
     # Equivalent faults stay listed with their reason and are not planted
     for row in rows:
@@ -121,9 +137,15 @@ def main():
             verdict = "caught"
         else:
             verdict = "MISSED"
+        print(f"{row['id']:6} {verdict:7} {row['operator']:15} {row['file']}: {row['before'].strip()[:60]}")
+        if row["id"] in pending:
+            if verdict == "MISSED":
+                print(f"       pending: {pending[row['id']]}")
+                continue
+            print(f"       {row['id']} is on the pending list but was not missed: remove the row")
+            verdict = "STALE"
         caught += verdict == "caught"
         missed += verdict != "caught"
-        print(f"{row['id']:6} {verdict:7} {row['operator']:15} {row['file']}: {row['before'].strip()[:60]}")
 
     print(f"{caught} passed, {missed} failed")
     return 0 if missed == 0 else 1

@@ -277,6 +277,16 @@ def run_replays(data, config, config_path):
     cases.append(("edit of a dont-touch net", config["design"]["odb"], touch, config_path,
                   "dont-touch net spare_n"))
 
+    directory = case_dir("replay_undriven")
+    partial = change_list(data, os.path.join(directory, "changes.tcl"))
+    with open(partial) as handle:
+        text = handle.read()
+    with open(partial, "w") as handle:
+        handle.write(text.replace("egeria::net egeria_n4 egeria_b3/Y {u_p2/clk}",
+                                  "egeria::net egeria_n4 egeria_b3/Y {}"))
+    cases.append(("list that leaves a sink without a driver", config["design"]["odb"], partial,
+                  config_path, "without a driver"))
+
     directory = case_dir("replay_delta")
     delta = delta_list(data, os.path.join(directory, "delta.tcl"), "54.0")
     code, text, lines = replay("delta", replayed, delta, config_path, os.path.join(directory, "delta.odb"))
