@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import glob
+import json
 import os
 import re
 import subprocess
@@ -10,7 +11,6 @@ import subprocess
 import pytest
 
 REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BUILD = os.environ.get("EGERIA_SHARED_BUILD", os.path.join(REPO, "build"))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 # Clock table of the specification, in ps
@@ -29,29 +29,63 @@ PIN_CLOCKS = [
 ]
 
 
-def top_netlist():
-    path = os.path.join(BUILD, "top/mini/chip9/base/results/asap7/mc_chip/base/1_2_yosys.v")
-    if not os.path.exists(path):
-        pytest.fail(f"top netlist {path} is missing: build mini first")
-    return path
+MASTERS = ["mc_channel", "mc_ecc", "mc_frontend"]
+CLOCK_PINS = {"clk_ctrl", "clk_div", "clk_host"}
+STANDARD_CELLS = ["asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"]
 
 
-def partition_libs():
-    libs = sorted(glob.glob(os.path.join(BUILD, "views/mini/*/*_slow.lib")))
-    if len(libs) != 3:
-        pytest.fail(f"expected three slow partition models, found {libs}")
-    return libs
-
-
-def written_sdc(mode, tmp_path):
+@pytest.fixture(scope="module")
+def design(tmp_path_factory):
+    """Mini chip netlist with the partitions as stub cells, built from the RTL."""
+    folder = tmp_path_factory.mktemp("constraints")
     platform = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
-    cells = [os.path.join(platform, name) for name in (
-        "asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")]
+    cells = [os.path.join(platform, name) for name in STANDARD_CELLS]
+    rtl = sorted(glob.glob(os.path.join(REPO, "tests/cases/rtl/*.sv")))
+    rtl = [path for path in rtl if path.endswith("mc_pkg.sv")] + \
+          [path for path in rtl if not path.endswith("mc_pkg.sv")]
+    # The SRAM macros must be known to the reader even inside black boxes
+    macros = sorted(glob.glob(os.path.join(platform, "fakeram7_*.lib")))
+    environment = dict(os.environ, LIB_FILES=" ".join(cells + macros), DESIGN_NAME="mc_chip",
+                       TOP_MASTERS=" ".join(MASTERS), VERILOG_TOP_PARAMS="MINI 1",
+                       VERILOG_FILES=" ".join(rtl), TOP_GEN_DIR=str(folder), TMPDIR="/tmp")
+    result = subprocess.run(["yosys", "-q", "-c", os.path.join(REPO, "flow/top/netlist.tcl")],
+                            env=environment, capture_output=True, text=True, timeout=600)
+    if result.returncode != 0:
+        pytest.fail(f"yosys failed:\n{result.stdout[-2000:]}\n{result.stderr[-2000:]}")
+    netlist = folder / "mc_chip.v"
+    result = subprocess.run(["python3", os.path.join(REPO, "flow/top/netlist.py"),
+                             str(folder / "mc_chip.json"), "mc_chip", str(netlist)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        pytest.fail(f"netlist.py failed: {result.stderr}")
+
+    # Stub models: pins and directions only, which is all the SDC needs
+    modules = json.load(open(folder / "mc_chip.json"))["modules"]
+    cells_used = {cell["type"] for cell in modules["mc_chip"]["cells"].values()}
+    stub = ["library (partition_stubs) {", "  time_unit : \"1ps\";", "  capacitive_load_unit (1, ff);"]
+    for master in MASTERS:
+        if master not in cells_used:
+            pytest.fail(f"{master} is not instantiated in mc_chip")
+        stub.append(f"  cell ({master}) {{")
+        for name, entry in modules[master]["ports"].items():
+            direction = {"input": "input", "output": "output"}[entry["direction"]]
+            width = len(entry["bits"])
+            names = [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+            for pin in names:
+                clock = "      clock : true;" if name in CLOCK_PINS else ""
+                stub.append(f"    pin (\"{pin}\") {{ direction : {direction}; {clock} }}")
+        stub.append("  }")
+    stub.append("}")
+    (folder / "stubs.lib").write_text("\n".join(stub) + "\n")
+    return {"netlist": str(netlist), "libs": cells + [str(folder / "stubs.lib")]}
+
+
+def written_sdc(design, mode, tmp_path):
     output = tmp_path / f"{mode}.sdc"
     script = tmp_path / f"{mode}.tcl"
-    reads = "\n".join(f"read_liberty {path}" for path in cells + partition_libs())
+    reads = "\n".join(f"read_liberty {path}" for path in design["libs"])
     script.write_text(f"""{reads}
-read_verilog {top_netlist()}
+read_verilog {design['netlist']}
 link_design mc_chip
 read_sdc {os.path.join(REPO, 'flow/top', mode + '.sdc')}
 write_sdc -no_timestamp {output}
@@ -81,8 +115,8 @@ def delays(text, command):
 
 
 @pytest.mark.parametrize("mode", ["func", "bypass"])
-def test_clocks_match_table(mode, tmp_path):
-    text = written_sdc(mode, tmp_path)
+def test_clocks_match_table(design, mode, tmp_path):
+    text = written_sdc(design, mode, tmp_path)
     for name, (period, port) in CLOCKS[mode].items():
         pattern = rf"create(_generated)?_clock -name {name} .*"
         line = re.search(pattern, text)
@@ -100,8 +134,8 @@ def test_clocks_match_table(mode, tmp_path):
 
 
 @pytest.mark.parametrize("mode", ["func", "bypass"])
-def test_io_delays_match_budget(mode, tmp_path):
-    text = written_sdc(mode, tmp_path)
+def test_io_delays_match_budget(design, mode, tmp_path):
+    text = written_sdc(design, mode, tmp_path)
     periods = {name: period for name, (period, _) in CLOCKS[mode].items()}
     checked = 0
     for command in ("set_input_delay", "set_output_delay"):
