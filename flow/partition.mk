@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------
+# partition.mk: partition hardening and views
+# ------------------------------------------------------------------
+# make part-views MASTER=mc_ecc SIZE=mini   harden one master and write its views
+# make parts SIZE=mini                      all three masters side by side, then READY.txt
+# make part-tests                           the view tests on the mini views
+# make part-clean MASTER=mc_ecc SIZE=mini   remove one master's build and views
+
+PART_REPO    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PART_FLOW     = $(PART_REPO)/flow/partition
+PART_MASTERS  = mc_channel mc_ecc mc_frontend
+PART_CORNERS  = slow fast
+PART_SLEWS    = 10 20 40 60 90 120
+PART_LOADS    = 2 5 10 20 40 80
+
+MASTER       ?= mc_ecc
+SIZE         ?= mini
+
+PART_CORES_mini = 2
+PART_CORES_full = 4
+PART_WORK     = $(PART_REPO)/build/part/$(SIZE)/$(MASTER)
+PART_VIEWS    = $(PART_REPO)/build/views/$(SIZE)/$(MASTER)
+PART_RESULTS  = $(PART_WORK)/results/asap7/$(MASTER)/base
+PART_STAMPS   = $(PART_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on
+# the command line. DFFHQx4 has no scan twin.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PART_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_FLOW)/config.mk MASTER=$(MASTER) SIZE=$(SIZE) \
+  WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_CORES_$(SIZE)) \
+  DONT_USE_CELLS="$(PART_DONT_USE)" SKIP_REPORT_METRICS=1
+
+# Each stage reruns when the content of its inputs changes. A stage's
+# stamp is an input of the next, so a rerun carries down the chain.
+PART_STAGE = python3 $(PART_REPO)/flow/stage.py
+PART_ENV   = --env CORE_UTILIZATION SYNTH_ARGS ASAP7_USE_VT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+PART_RTL   = $(PART_REPO)/tests/cases/rtl
+PART_SETUP = $(PART_FLOW)/config.mk $(PART_FLOW)/masters.mk $(PART_FLOW)/$(MASTER).sdc
+
+# ------------------------------------------------------------------
+# One master
+# ------------------------------------------------------------------
+.PHONY: part-views part-clean
+part-views:
+	@mkdir -p $(PART_STAMPS) $(PART_VIEWS)
+	$(PART_STAGE) $(PART_STAMPS)/synth --in $(PART_RTL) $(PART_SETUP) $(PART_ENV) -- \
+	  $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PART_STAGE) $(PART_STAMPS)/floorplan --in $(PART_STAMPS)/synth $(PART_FLOW)/pdn.tcl \
+	  $(PART_FLOW)/macros.tcl $(PART_ENV) -- \
+	  $(PART_ORFS) do-floorplan
+	$(PART_STAGE) $(PART_STAMPS)/place --in $(PART_STAMPS)/floorplan $(PART_FLOW)/pins.tcl $(PART_ENV) -- \
+	  $(PART_ORFS) do-place
+	$(PART_STAGE) $(PART_STAMPS)/cts --in $(PART_STAMPS)/place $(PART_FLOW)/pre_cts.tcl \
+	  $(PART_FLOW)/post_cts.tcl $(PART_ENV) -- \
+	  $(PART_ORFS) do-cts
+	$(PART_STAGE) $(PART_STAMPS)/route --in $(PART_STAMPS)/cts $(PART_ENV) -- \
+	  $(PART_ORFS) do-route
+	$(PART_STAGE) $(PART_STAMPS)/finish --in $(PART_STAMPS)/route $(PART_FLOW)/corner_report.tcl $(PART_ENV) -- \
+	  $(PART_ORFS) SKIP_REPORT_METRICS=0 do-finish do-gds
+	$(PART_STAGE) $(PART_STAMPS)/views --in $(PART_STAMPS)/finish $(PART_FLOW)/views.tcl \
+	  $(PART_FLOW)/clock_tree_path.py -- \
+	  $(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-write-views \
+	  MASTER=$(MASTER) SIZE=$(SIZE)
+
+part-clean:
+	rm -rf $(PART_WORK) $(PART_VIEWS)
+
+# ------------------------------------------------------------------
+# Views of one routed master
+# ------------------------------------------------------------------
+# Each corner is written in an openroad session of its own
+.PHONY: part-write-views
+part-write-views:
+	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
+	$(foreach corner,$(PART_CORNERS), \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) \
+	    VIEW_CORNER=$(corner) VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" && \
+	  python3 $(PART_FLOW)/clock_tree_path.py $(PART_RESULTS)/$(MASTER)_$(corner)_etm.lib \
+	    $(PART_VIEWS)/$(MASTER)_$(corner).insertion.json $(PART_VIEWS)/$(MASTER)_$(corner).lib && ) true
+	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/$(MASTER).gds
+	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/$(MASTER).v
+
+# ------------------------------------------------------------------
+# All three masters
+# ------------------------------------------------------------------
+.PHONY: parts part-tests
+parts:
+	$(MAKE) --no-print-directory -j3 -f $(PART_REPO)/flow/partition.mk SIZE=$(SIZE) \
+	  $(addprefix part-master-,$(PART_MASTERS))
+	@{ echo "Partition views, $(SIZE) size. Corners: slow (SS, WC libraries) and fast (FF, BC libraries)."; \
+	   echo "Per master: NAME.lef NAME.gds NAME.v NAME_CORNER.lib NAME_CORNER.spef NAME_CORNER.insertion.json"; \
+	   echo "Clock pins carry min/max_clock_tree_path tables of the mean insertion over input slew."; \
+	   echo "mc_frontend clk_div_o carries a rising_edge arc from clk_ctrl for the divided clock."; \
+	   echo "Routed databases: build/part/$(SIZE)/NAME/results/asap7/NAME/base/6_final.odb"; \
+	   for master in $(PART_MASTERS); do \
+	     echo "$$master $(PART_REPO)/build/views/$(SIZE)/$$master"; \
+	     ls $(PART_REPO)/build/views/$(SIZE)/$$master | sed 's/^/  /'; \
+	   done; } > $(PART_REPO)/build/views/$(SIZE)/READY.txt
+	@cat $(PART_REPO)/build/views/$(SIZE)/READY.txt
+
+part-master-%:
+	@mkdir -p $(PART_REPO)/build/part/$(SIZE)/$*
+	@$(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-views MASTER=$* SIZE=$(SIZE) \
+	  > $(PART_REPO)/build/part/$(SIZE)/$*/make.log 2>&1 \
+	  || { tail -30 $(PART_REPO)/build/part/$(SIZE)/$*/make.log; exit 1; }
+	@echo "$* ($(SIZE)) done"
+
+part-tests:
+	python3 -m pytest -q $(PART_REPO)/tests/views

@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------
+# top.mk: make rules of the mc_chip top level
+# ------------------------------------------------------------------
+# make top-place ARR=chip9 SIZE=mini          synthesis, floorplan and placement of the baseline
+# make top-base  ARR=chip9 SIZE=mini          baseline: stock clock tree, repair, routing, final report
+# make top-rerun ARR=chip9 SIZE=mini          the baseline's later stages again from its 3_place.odb
+# make top-tool  ARR=chip9 SIZE=mini CHANGES=FILE   the same with the change list replayed before the clock step
+# make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
+
+TOP_MK          := $(abspath $(lastword $(MAKEFILE_LIST)))
+TOP_REPO        := $(abspath $(dir $(TOP_MK))/..)
+
+ARR             ?= chip9
+SIZE            ?= mini
+TOP_CORES_mini   = 3
+TOP_CORES_full   = 6
+TOP_CORES       ?= $(TOP_CORES_$(SIZE))
+
+TOP_SRC          = $(TOP_REPO)/flow/top
+TOP_BUILD        = $(TOP_REPO)/build/top/$(SIZE)/$(ARR)
+TOP_GEN          = $(TOP_BUILD)/gen
+TOP_WORK         = $(TOP_BUILD)/$(RUN)
+TOP_RESULTS      = $(TOP_WORK)/results/asap7/mc_chip/$(RUN)
+TOP_BASE_RESULTS = $(TOP_BUILD)/base/results/asap7/mc_chip/base
+TOP_STAMPS       = $(TOP_WORK)/stamps
+TOP_REPORTS      = $(TOP_WORK)/reports/asap7/mc_chip/$(RUN)
+TOP_VIEWS        = $(TOP_REPO)/build/views/$(SIZE)
+TOP_MASTERS      = mc_channel mc_ecc mc_frontend
+TOP_ARRANGEMENT  = $(TOP_SRC)/arrangements/$(ARR).toml
+
+TOP_STAGE        = python3 $(TOP_REPO)/flow/stage.py
+TOP_ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                     DESIGN_CONFIG=$(TOP_SRC)/config.mk WORK_HOME=$(TOP_WORK) \
+                     SIZE=$(SIZE) ARR=$(ARR) RUN=$(RUN) NUM_CORES=$(TOP_CORES) \
+                     $(if $(CHANGES),CHANGES=$(abspath $(CHANGES)))
+
+# ------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------
+TOP_RTL          = $(sort $(wildcard $(TOP_REPO)/tests/cases/rtl/*.sv))
+TOP_SETTINGS     = $(TOP_SRC)/config.mk $(TOP_SRC)/sizes.mk $(TOP_SRC)/func.sdc
+TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).lef \
+                     $(TOP_VIEWS)/$(name)/$(name).gds $(TOP_VIEWS)/$(name)/$(name)_*.lib)
+TOP_ENV          = --env SIZE ARR RUN FLOW_HOME
+
+.PHONY: top-place top-base top-rerun top-tool top-clean
+top-place:
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
+
+top-base: top-place
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-late RUN=base
+
+top-rerun: top-place
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-late RUN=rerun
+
+top-tool: top-place
+	@test -n "$(CHANGES)" || { echo "top-tool needs CHANGES=FILE"; exit 2; }
+	@test -f "$(CHANGES)" || { echo "change list $(CHANGES) is missing"; exit 2; }
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-late RUN=tool
+
+top-clean:
+	@test -n "$(RUN)" || { echo "top-clean needs RUN=base, rerun or tool"; exit 2; }
+	rm -rf $(TOP_WORK)
+
+# ------------------------------------------------------------------
+# Synthesis to placement (baseline only)
+# ------------------------------------------------------------------
+.PHONY: top-early top-gen top-synth top-floorplan top-placement
+top-early: top-placement
+	@printf '%s\n' "mc_chip $(SIZE) $(ARR): placed top level" \
+	  "odb     $(TOP_RESULTS)/3_place.odb" \
+	  "sdc     $(TOP_SRC)/func.sdc $(TOP_SRC)/bypass.sdc" \
+	  "views   $(TOP_VIEWS)" \
+	  "corners slow fast" > $(TOP_BUILD)/READY.txt
+
+top-gen:
+	$(TOP_STAGE) $(TOP_GEN)/gen.stamp \
+	  --in $(TOP_ARRANGEMENT) $(TOP_SRC)/place_gen.py $(TOP_VIEW_FILES) $(TOP_ENV) -- \
+	  python3 $(TOP_SRC)/place_gen.py $(TOP_ARRANGEMENT) --size $(SIZE) --views $(TOP_VIEWS) --out $(TOP_GEN)
+
+top-synth: top-gen
+	$(TOP_STAGE) $(TOP_STAMPS)/1_synth.stamp \
+	  --in $(TOP_RTL) $(TOP_SETTINGS) $(TOP_SRC)/netlist.tcl $(TOP_SRC)/netlist.py \
+	    $(TOP_VIEW_FILES) $(TOP_ENV) -- \
+	  sh -c 'mkdir -p $(TOP_GEN) && \
+	    $(TOP_ORFS) run-yosys RUN_YOSYS_ARGS="-c $(TOP_SRC)/netlist.tcl" > $(TOP_GEN)/netlist.log 2>&1 && \
+	    python3 $(TOP_SRC)/netlist.py $(TOP_GEN)/mc_chip.json mc_chip $(TOP_GEN)/mc_chip.v && \
+	    $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth'
+
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_STAMPS)/2_floorplan.stamp \
+	  --in $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_GEN)/floorplan.mk \
+	    $(TOP_GEN)/placement.tcl $(TOP_SRC)/macro_place.tcl $(TOP_SRC)/pdn.tcl $(TOP_SETTINGS) $(TOP_VIEW_FILES) $(TOP_ENV) -- \
+	  $(TOP_ORFS) do-floorplan
+
+top-placement: top-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/3_place.stamp \
+	  --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_GEN)/pins.tcl \
+	    $(TOP_SRC)/io_pins.tcl $(TOP_SETTINGS) $(TOP_ENV) -- \
+	  $(TOP_ORFS) do-place
+
+# ------------------------------------------------------------------
+# Clock step to outputs (every run)
+# ------------------------------------------------------------------
+TOP_CTS_INPUTS   = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS)
+ifeq ($(RUN),tool)
+  TOP_CTS_INPUTS += $(TOP_SRC)/tool_cts.tcl $(abspath $(CHANGES)) $(TOP_REPO)/egeria_cts/tcl \
+                    $(wildcard $(dir $(abspath $(CHANGES)))config.json)
+endif
+
+.PHONY: top-late top-seed top-cts top-route top-finish top-out
+top-late: top-out
+
+top-seed:
+ifneq ($(RUN),base)
+	$(TOP_STAGE) $(TOP_STAMPS)/3_seed.stamp \
+	  --in $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_ENV) -- \
+	  sh -c 'mkdir -p $(TOP_RESULTS) && cp $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_RESULTS)/'
+endif
+
+top-cts: top-seed
+	$(TOP_STAGE) $(TOP_STAMPS)/4_cts.stamp --in $(TOP_CTS_INPUTS) $(TOP_ENV) -- \
+	  $(TOP_ORFS) do-cts
+
+top-route: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/5_route.stamp \
+	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_ENV) -- \
+	  $(TOP_ORFS) do-route
+
+top-finish: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/6_final.stamp \
+	  --in $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SRC)/pre_final.tcl \
+	    $(TOP_SRC)/final_corners.tcl $(TOP_SRC)/timing_report.tcl $(TOP_SETTINGS) \
+	    $(TOP_VIEW_FILES) $(TOP_ENV) -- \
+	  sh -c '$(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds'
+
+top-out: top-finish
+	$(TOP_STAGE) $(TOP_STAMPS)/7_out.stamp \
+	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds \
+	    $(TOP_RESULTS)/6_final_slow.spef $(TOP_RESULTS)/6_final_fast.spef $(TOP_SRC)/bypass.sdc \
+	    $(TOP_SRC)/mode_report.tcl $(TOP_SRC)/timing_report.tcl $(TOP_SRC)/image.tcl \
+	    $(TOP_SRC)/collect.py $(TOP_SETTINGS) $(TOP_ENV) -- \
+	  sh -c 'rm -rf $(TOP_WORK)/out $(TOP_REPORTS)/7_*.fig && \
+	    for mode in func bypass; do for corner in slow fast; do \
+	      $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SRC)/mode_report.tcl RUN_LOG_NAME_STEM=7_$${mode}_$${corner} \
+	        TOP_MODE=$$mode TOP_CORNER=$$corner || exit 1; done; done && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SRC)/image.tcl RUN_LOG_NAME_STEM=7_image TOP_OUT=$(TOP_WORK)/out && \
+	    python3 $(TOP_SRC)/collect.py $(TOP_WORK) $(RUN)'

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# bypass.sdc: mc_chip bypass mode, in ps
+# ------------------------------------------------------------------
+
+set ctrl_period 1250
+set host_period 1250
+set div_period  [expr { 2 * $ctrl_period }]
+
+# Logic outside the chip takes 30% of the period at every pin, which
+# leaves 10% of each partition's 40% port budget to the top's wiring.
+set outside     0.3
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+# The controller clock keeps its name in this mode and enters at
+# clk_byp_i, which the mux passes while bypass_en is high.
+create_clock -name clk_ctrl -period $ctrl_period [get_ports clk_byp_i]
+create_clock -name clk_host -period $host_period [get_ports clk_host_i]
+set_case_analysis 1 [get_ports bypass_en]
+
+# clk_div leaves the front end at its clk_div_o pin. The partition
+# model carries the arc from clk_ctrl, so the generated clock's latency
+# follows the front end's divider.
+create_generated_clock -name clk_div -source [get_pins u_fe/clk_ctrl] -divide_by 2 \
+  [get_pins u_fe/clk_div_o]
+
+# clk_host has no phase relation to clk_ctrl. Every crossing goes
+# through the front end's asynchronous FIFOs and synchronizers.
+set_clock_groups -asynchronous -group {clk_host} -group {clk_ctrl clk_div}
+
+set_input_transition 20 [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------
+# Host port, clk_host
+# ------------------------------------------------------------------
+set host_inputs [get_ports {
+  host_req_valid host_req_op[*] host_req_addr[*] host_req_data[*] host_req_tag[*]
+  host_rsp_ready rst_host_n
+}]
+set host_outputs [get_ports {
+  host_req_ready host_rsp_valid host_rsp_data[*] host_rsp_tag[*] host_rsp_status[*]
+}]
+set_input_delay  -clock clk_host -max [expr { $outside * $host_period }] $host_inputs
+set_input_delay  -clock clk_host -min 0                                  $host_inputs
+set_output_delay -clock clk_host -max [expr { $outside * $host_period }] $host_outputs
+set_output_delay -clock clk_host -min 0                                  $host_outputs
+
+# ------------------------------------------------------------------
+# Controller pins, clk_ctrl
+# ------------------------------------------------------------------
+# div_phase tells the DRAM side which clk_ctrl edge clk_div rises on
+set ctrl_inputs  [get_ports {rst_ctrl_n por_n}]
+set ctrl_outputs [get_ports div_phase]
+set_input_delay  -clock clk_ctrl -max [expr { $outside * $ctrl_period }] $ctrl_inputs
+set_input_delay  -clock clk_ctrl -min 0                                  $ctrl_inputs
+set_output_delay -clock clk_ctrl -max [expr { $outside * $ctrl_period }] $ctrl_outputs
+set_output_delay -clock clk_ctrl -min 0                                  $ctrl_outputs
+
+# ------------------------------------------------------------------
+# DRAM pins, clk_div
+# ------------------------------------------------------------------
+set dram_inputs  [get_ports {dram_dq_in[*] rst_div_n}]
+set dram_outputs [get_ports {dram_cmd[*] dram_bank[*] dram_addr[*] dram_dq_out[*] dram_dq_oe[*]}]
+set_input_delay  -clock clk_div -max [expr { $outside * $div_period }] $dram_inputs
+set_input_delay  -clock clk_div -min 0                                 $dram_inputs
+set_output_delay -clock clk_div -max [expr { $outside * $div_period }] $dram_outputs
+set_output_delay -clock clk_div -min 0                                 $dram_outputs

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------
+# tool_cts.tcl: trunk change list replayed ahead of the clock step
+# ------------------------------------------------------------------
+
+if { [file exists $::env(TOP_REPLAY_TCL)] } {
+  source $::env(TOP_REPLAY_TCL)
+}
+source $::env(TOP_CHANGES)
+
+# ------------------------------------------------------------------
+# Nets left to the stock tree builder
+# ------------------------------------------------------------------
+# Every partition clock pin on a trunk net is the trunk's. Any other
+# clock net that reaches a partition clock pin still gets a stock tree,
+# and only through -clk_nets, so that no trunk net is buffered again.
+set trunk_prefix egeria_
+set block [ord::get_db_block]
+set stock_nets {}
+set trunk_pins 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "" || ![get_property $pin is_clock] } {
+      continue
+    }
+    if { [string match $trunk_prefix* [$net getName]] } {
+      incr trunk_pins
+    } elseif { [lsearch -exact $stock_nets [$net getName]] < 0 } {
+      lappend stock_nets [$net getName]
+    }
+  }
+}
+if { $trunk_pins == 0 } {
+  error "the change list put no partition clock pin on a $trunk_prefix net"
+}
+
+set ::top_stock_nets $stock_nets
+utl::info FLW 910 "$trunk_pins partition clock pins on trunk nets, stock trees on: [expr { [llength $stock_nets] ? $stock_nets : {none} }]"
+
+rename ::clock_tree_synthesis ::stock_clock_tree_synthesis
+proc ::clock_tree_synthesis { args } {
+  if { [llength $::top_stock_nets] } {
+    ::stock_clock_tree_synthesis {*}$args -clk_nets $::top_stock_nets
+  } else {
+    utl::info FLW 911 "clock_tree_synthesis skipped: every partition clock pin is on a trunk net."
+  }
+  set_propagated_clock [all_clocks]
+}

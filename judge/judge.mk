@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# judge.mk: make rules of the judge
+# ------------------------------------------------------------------
+# judge SIZE=mini ARR=chip9 RUN=base     measure one run against the bars (build/judge/SIZE/ARR/RUN)
+# compare SIZE=mini ARR=chip9            the tool's run against base (and rerun, if judged), bar by bar
+# judge-signoff SIZE=.. ARR=.. RUN=..    signoff checks of the top on one run, into the judge's folder
+# judge-png SIZE=.. ARR=.. RUN=..        placement picture with the trunk, unless the run has one
+# judge-all SIZE=.. ARR=..               signoff and judge base, rerun and tool, then compare
+# judge-test                             the judge's own tests on mini's outputs
+
+JUDGE_DIR      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+JUDGE_REPO     := $(abspath $(JUDGE_DIR)/..)
+JUDGE_BUILD     = $(JUDGE_REPO)/build/judge/$(SIZE)/$(ARR)
+JUDGE_RUN_OUT   = $(JUDGE_REPO)/build/top/$(SIZE)/$(ARR)/$(RUN)/out
+JUDGE_JOBS     ?= 4
+JUDGE_SIGNOFF_CHECKS ?= placement,grid,routing,antenna,drc,lvs,corners,parasitics,electrical,sdc,constrained,exceptions,slack,clocks
+JUDGE_SIGNOFF_VARS    = -D size=$(SIZE) -D arr=$(ARR) -D run=$(RUN)
+
+.PHONY: judge compare judge-signoff judge-png judge-all judge-test judge-vars
+
+judge-vars:
+	@test -n "$(SIZE)" || { echo "judge: give SIZE=mini or SIZE=full"; exit 2; }
+	@test -n "$(ARR)" || { echo "judge: give ARR, for example ARR=chip9"; exit 2; }
+
+judge: judge-vars
+	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
+	python3 $(JUDGE_DIR)/judge.py --size $(SIZE) --arr $(ARR) --run $(RUN) --jobs $(JUDGE_JOBS)
+
+compare: judge-vars
+	python3 $(JUDGE_DIR)/compare.py --base $(JUDGE_BUILD)/base/judge.json \
+	    $(if $(wildcard $(JUDGE_BUILD)/rerun/judge.json),--rerun $(JUDGE_BUILD)/rerun/judge.json) \
+	    --tool $(JUDGE_BUILD)/tool/judge.json --text $(JUDGE_BUILD)/compare.txt
+
+# signoff empties its --out folder, so each run gets one of its own.
+# The checks that read cell functions need a typical corner and run
+# from their own file.
+judge-signoff: judge-vars
+	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
+	mkdir -p $(JUDGE_BUILD)/$(RUN)
+	cd $(JUDGE_REPO) && signoff run signoff/mc_chip.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
+	    --only $(JUDGE_SIGNOFF_CHECKS) --out build/judge/$(SIZE)/$(ARR)/$(RUN)/signoff; \
+	    test $$? -le 1
+	cd $(JUDGE_REPO) && signoff run signoff/mc_chip_logic.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
+	    --only macros,equiv,structure,size,crossings --out build/judge/$(SIZE)/$(ARR)/$(RUN)/signoff_logic; \
+	    test $$? -le 1
+
+judge-png: judge-vars
+	@if ls $(JUDGE_RUN_OUT)/*.png >/dev/null 2>&1; then \
+	    echo "judge: $(JUDGE_RUN_OUT) has its own picture"; \
+	else \
+	    python3 $(JUDGE_DIR)/png.py $(firstword $(wildcard $(JUDGE_RUN_OUT)/*.odb)) \
+	        $(JUDGE_BUILD)/$(RUN)/placement.png --judge $(JUDGE_BUILD)/$(RUN)/judge.json; \
+	fi
+
+judge-all: judge-vars
+	for run in base rerun tool; do \
+	    $(MAKE) -f $(JUDGE_DIR)/judge.mk judge-signoff judge SIZE=$(SIZE) ARR=$(ARR) RUN=$$run || exit 1; \
+	done
+	$(MAKE) -f $(JUDGE_DIR)/judge.mk compare SIZE=$(SIZE) ARR=$(ARR)
+
+judge-test:
+	cd $(JUDGE_REPO) && python3 -m pytest tests/judge -q

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# mc_chip.toml: signoff checks of the top level of one run
+# ------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+name = "mc_chip-$size-$arr-$run"
+design = "signoff/mc_chip.design.json"
+# The synthesised top holds only the clock mux and its select inverter
+cells = 2
+patience = 3
+
+[vars]
+size = "mini"
+arr = "chip9"
+run = "base"
+
+[files]
+synth = "build/top/$size/$arr/$run/results/asap7/mc_chip/$run/1_2_yosys.v"
+odb = "build/top/$size/$arr/$run/out/mc_chip.odb"
+gds = "build/top/$size/$arr/$run/out/mc_chip.gds"
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+# The partitions were hardened and modelled at SS and FF alone, so the
+# top has no typical corner. A partition's typical entry names its slow
+# model for mc_chip_logic.toml, whose checks read cell functions only.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# ------------------------------------------------------------------
+# Partitions and their memories
+# ------------------------------------------------------------------
+[[macro]]
+name = "mc_channel"
+lef = "build/views/$size/mc_channel/mc_channel.lef"
+gds = "build/views/$size/mc_channel/mc_channel.gds"
+[macro.lib]
+slow    = "build/views/$size/mc_channel/mc_channel_slow.lib"
+fast    = "build/views/$size/mc_channel/mc_channel_fast.lib"
+typical = "build/views/$size/mc_channel/mc_channel_slow.lib"
+
+[[macro]]
+name = "mc_ecc"
+lef = "build/views/$size/mc_ecc/mc_ecc.lef"
+gds = "build/views/$size/mc_ecc/mc_ecc.gds"
+[macro.lib]
+slow    = "build/views/$size/mc_ecc/mc_ecc_slow.lib"
+fast    = "build/views/$size/mc_ecc/mc_ecc_fast.lib"
+typical = "build/views/$size/mc_ecc/mc_ecc_slow.lib"
+
+[[macro]]
+name = "mc_frontend"
+lef = "build/views/$size/mc_frontend/mc_frontend.lef"
+gds = "build/views/$size/mc_frontend/mc_frontend.gds"
+[macro.lib]
+slow    = "build/views/$size/mc_frontend/mc_frontend_slow.lib"
+fast    = "build/views/$size/mc_frontend/mc_frontend_fast.lib"
+typical = "build/views/$size/mc_frontend/mc_frontend_slow.lib"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["build/top/$size/$arr/$run/out/func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["build/top/$size/$arr/$run/out/bypass.sdc"]
+
+# ------------------------------------------------------------------
+# Timing limits
+# ------------------------------------------------------------------
+[[timing.clock]]
+name = "clk_div"
+period_ns = 2.5
+
+[[timing.clock]]
+name = "*"
+period_ns = 1.25
+uncertainty_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [10, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# conftest.py: view tests import their helpers from this folder
+# ------------------------------------------------------------------
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))

@@ -1,0 +1,137 @@
+# Partition hardening runs
+
+## 1 Design
+
+The test chip has three partition masters: mc_channel, mc_ecc and mc_frontend. Each is hardened once, alone, with OpenROAD-flow-scripts on ASAP7, and closed at the slow corner (SS libraries, 0.63 V, 100 C) and the fast corner (FF libraries, 0.77 V, 25 C). Its views are then written for the top. Two sizes are built: full, with every RTL parameter at its default, and mini, with the small parameter set of the test chip's specification, for CI.
+
+The make targets are `make part-views MASTER=NAME SIZE=full|mini` for one master and `make parts SIZE=full|mini` for all three side by side, which also writes build/views/SIZE/READY.txt. Each stage of a master (synthesis, floorplan, placement, clock tree, routing, finish, views) runs under a content-digest stamp, so it is redone when the content of its inputs changes and not when their dates do. The installed ORFS scripts and kit files are not part of the digest.
+
+## 2 Flow settings
+
+The settings that differ from the platform's defaults are listed in the table below, by stage.
+
+| Stage | Setting | Value | Reason |
+|---|---|---|---|
+| Synthesis | CORNER | WC | the platform's default corner is the fast one |
+| Synthesis | ADDER_MAP_FILE, SYNTH_ARGS | empty, -noabc | faster logic at this clock on ASAP7 |
+| Synthesis | ASAP7_USE_VT | RVT (platform default) | every master met 1000 ps without LVT or SLVT |
+| All | DONT_USE_CELLS | platform list and DFFHQx4 | on make's command line, because the platform overwrites it |
+| All | CORNERS | slow fast | SLOW_LIB_FILES = WC_NLDM_LIB_FILES, FAST_LIB_FILES = BC_NLDM_LIB_FILES, fakeram7 Liberty in both |
+| Floorplan | CORE_UTILIZATION, CORE_MARGIN | 65, 2 um | about 65% utilization inside each partition |
+| Floorplan | SRAM placement | columns at the left core edge, mirrored (MY) | pins face the logic, and sit on the M4 tracks |
+| Floorplan | MIN_ROUTING_LAYER, MAX_ROUTING_LAYER | M2, M6 | M7 is power only, see section 4 |
+| Floorplan | power grid | M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um as pins | the top reaches M7 from M8 and M9 |
+| Placement | pin layers | M4 and M5 | pins on the partition edges |
+| Placement | pin grouping | clk_ctrl beside clk_div_o | the divider sits at the clk_ctrl pin |
+| Clock tree | SKIP_CTS_REPAIR_TIMING | 1 | repair runs in the post-tree hook, after the SDC is read again |
+| Clock tree | HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN | 10 ps, 0 | 4 to 6 ps of hold are lost between a block alone and flat timing |
+| Clock tree | HB delay cells | allowed in the post-tree repair | see section 7 |
+| Final report | SKIP_REPORT_METRICS | 1, except in the final report | saves about half a minute a stage |
+| Final report | SPEF per corner | read_spef -corner for each corner | the stock report reads it once, and fast hold comes out a few ps off |
+
+set_wire_rc -clock -layer M5 was not tried. No M8 or M9 resistance is set, because the partitions have no straps there.
+
+## 3 Constraints
+
+The clocks of each master are listed in the table below. All times are in ps.
+
+| Master | Clock | Period | Definition |
+|---|---|---|---|
+| all | clk_ctrl | 1000 | port clk_ctrl |
+| mc_frontend | clk_host | 1250 | port clk_host, asynchronous to clk_ctrl and clk_div |
+| mc_frontend | clk_div | 2000 | generated, divide by 2 from clk_ctrl, on u_clk_div_buf/Y |
+| mc_channel | clk_div | 2000 | port clk_div, 40 to 240 after clk_ctrl |
+
+The channel is closed against the whole clk_div lag window at its pins, the union of the slow window (80 to 240) and the fast window (40 to 140). It is written as a source latency of 140 on clk_div and an uncertainty of 100 between clk_ctrl and clk_div in both directions, for setup and hold. Between the two clocks this gives exactly the checks of an early latency of 40 and a late latency of 240. Written as early and late source latency, the window also split clk_div from itself at the DRAM ports, whose budgets count from a clk_div register, and cost each of those ports 200 ps of setup and hold (section 7). Paths between clk_ctrl and clk_div are timed as ordinary paths.
+
+Every interface port is budgeted against its own clock: 40% of the period is left to the logic outside it, as input or output delay, with a minimum of 0. The budget counts from the mean clock arrival at the registers once the tree is built (at_mean_arrival of the sign-off tool's SDC helper, which adds a -reference_pin), so the partition's own insertion delay is not counted against it. Host ports count against clk_host, DRAM ports against clk_div and all others against clk_ctrl. The resets (rst_ctrl_n, rst_div_n, rst_host_n, por_n) are asserted asynchronously and released through a two-stage synchronizer in every domain they reach, so they carry a delay bound of 500 and no hold check. No SDC sets a driving cell, so the same SDC serves the hardening and the views.
+
+## 4 Views
+
+The views of each master are written to build/views/SIZE/NAME/, one openroad session for each corner with only that corner's libraries read. They are listed in the table below.
+
+| File | Contents |
+|---|---|
+| NAME.lef | abstract from write_abstract_lef -bloat_occupied_layers: M1 to M7 obstructed over the whole partition, signal pins on M4 and M5, VDD and VSS pins on M7 |
+| NAME.gds, NAME.v | the final layout and netlist (6_final) |
+| NAME_slow.spef, NAME_fast.spef | extraction of the routed partition (the ASAP7 rules have one RC set, so both are the same) |
+| NAME_slow.lib, NAME_fast.lib | write_timing_model on the routed database with that corner's SPEF, then post-processed |
+| NAME_slow.insertion.json, NAME_fast.insertion.json | insertion delay per clock pin and slew, sink counts, and the divided clock's delay |
+
+The partition routes signals on M2 to M6 only, and its power grid puts straps on M7. The abstract therefore obstructs every layer that the top routes on (M2 to M7), and the top has M8 and M9 free above the partitions for its power grid, which joins the partitions' M7 straps.
+
+write_timing_model already writes min_clock_tree_path and max_clock_tree_path groups on each clock pin, but as scalars at zero slew that hold the earliest and the latest sink (on the front end, 0.2 ps for the divider register at the pin and the latest SRAM). The post-processor replaces them with tables over input_net_transition (10, 20, 40, 60, 90 and 120 ps) in which both groups carry the mean latency of the registers and SRAM clock pins that the pin reaches, measured on the routed partition with that corner's SPEF at each slew, for the rising and the falling edge. The front end's divider register is clocked ahead of the tree and is left out. OpenSTA reads the tables back and interpolates between slews (report_clock_latency -include_internal_latency gave 88.79 ps at 30 ps on a trial model whose table held 85.03 and 92.56 at 20 and 40).
+
+write_timing_model leaves no arc on clk_div_o, because that output carries a clock rather than data, and a top-level generated clock on it then finds no path from clk_ctrl (OpenSTA warning 1062). The front end's model therefore gets a rising_edge arc from clk_ctrl to clk_div_o, with delay and transition tables over the clk_ctrl slew and the load on clk_div_o (2 to 80 fF), measured with the generated clock removed so that the path is timed as data. OpenSTA caches a generated clock's source latency at the first slew it sees, so the source latency that a top reads through this arc does not follow the clk_ctrl slew.
+
+## 5 Results at full size
+
+@@FULL@@
+
+## 6 Results at mini size
+
+@@MINI@@
+
+## 7 Failures and fixes
+
+The runs that decided the flow are described below in the order they were met. Times are wall clock on this machine, which was shared with other work.
+
+**Macro placement.** On a trial block and on the mini front end the stock macro placer stopped with MPL-0006 and MPL-0040 (no valid annealing solution), because a mini core of about 29 um holds two 5.5 by 11.2 um SRAMs and their halos. The SRAMs are now placed by the flow in columns from the lower left corner of the core, mirrored so that their pins face the logic, and fixed before the macro placer runs.
+
+**SRAM pins off the M4 tracks.** With the SRAMs stacked on row boundaries, the second SRAM of the mini front end stood at y = 17.55 um, which left its M4 pins between tracks, and detailed routing stopped with DRT-0255 (no path for u_req_queue.sram_rdata[21]). Each SRAM now stands on a multiple of 2.16 um, the least common multiple of the row height (0.27 um) and the M4 pitch (0.048 um).
+
+**Bus patterns and parallel goals.** In the mini channel, BANK_W is 1, so cmd_bank is a scalar port, and `get_ports cmd_bank[*]` stopped the SDC with `stoi`; the SDCs now match ports as `cmd_bank*`. The same run showed that the job server of `make -j3` reached the ORFS sub-make, which then ran do-1_synth beside do-yosys on a stale netlist; every ORFS call now has -j1.
+
+**Resets.** The first mini channel missed timing at both corners, with every failing path on a reset synchronizer's RESETN pin: rst_div_n was budgeted against clk_div and also reaches the clk_ctrl synchronizers, and the removal checks saw the whole clk_div window. The resets are now asynchronous inputs with a delay bound (section 3). The table below gives the mini channel before and after this fix and the two that follow.
+
+@@MINICH@@
+
+**The clk_div window and hold.** The window asks for about 240 ps of hold delay on every path from clk_ctrl to clk_div at the fast corner. The first mini channel took 1,261 BUFx2 hold buffers for it and ended at 80% utilization. On the full channel, the post-tree hold repair started at a WNS of -210.6 ps and a TNS of -124.3 ns over 858 endpoints, and ten minutes later it had reached -192.2 ps, about ten endpoints every three minutes. The HB delay cells, which the platform's *xp* pattern bars, are now allowed in that repair, and every endpoint short of two delay cells or more first gets a chain of HB4xp67 cells in front of its pin, as far as its setup slack allows. On the full channel that placed 2,656 HB4 cells on 813 endpoints, and the repair then ended at +10.4 ps in 19 s (the whole clock tree stage took 57 s). The hook calls insert_buffer with names of its own, because without them it crashed in makeNewInstName, and copies the path ends' pins and slacks out before the next timing query, because the path ends go stale and get_property on them crashed.
+
+**The clk_div window at the DRAM ports.** Written as early and late source latency, the window also applied between a DRAM port and the clk_div register that its budget counts from, so every DRAM input needed 200 ps more hold delay and every DRAM output lost 200 ps of setup and needed hold delay too (dram_addr[12] at -154.8 ps of hold in the full channel). The window is now a source latency of 140 ps and an uncertainty of 100 ps between the two clocks (section 3), which leaves the checks between clk_ctrl and clk_div as they were.
+
+**SRAM clocks on the register tree.** Hung directly on the nearest register leaf, the trial block's SRAM clock pin (25 fF, about fifty registers) slowed that leaf to a 69 ps slew and was clocked 23 ps after the mean of the registers at SS. Each SRAM clock pin now gets its own copy of the largest leaf buffer of the tree, fed from the input net of the nearest leaf buffer of its clock. On the full masters the SRAMs then sat 16.7 ps (mc_ecc) and 11.4 and -0.4 ps (mc_frontend, clk_host) from the mean at SS and 60 ps slew, where the stock macro tree can clock an SRAM 150 ps ahead of the registers (signoff's closing notes, asap7 section).
+
+**The divided clock output.** Port buffering put a BUFx2 between u_clk_div_buf and clk_div_o, which gave 428 ps from clk_ctrl and a 572 ps transition into 80 fF at SS on the mini front end. That buffer is now made a BUFx12f and placed at the pins with the divider. On the full front end, clk_div_o follows clk_ctrl by 174.0 ps at SS and 83.9 ps at FF (10 ps slew, 2 fF), with transitions under 20 ps up to 10 fF.
+
+**Runs stopped from outside.** The first full runs of mc_ecc and mc_frontend were stopped in detailed routing when the channel's run was stopped, because all three had been started in one process group; each run now has a session of its own. Their reruns were stopped again in detailed routing at 11:51 by a SIGTERM that did not come from this flow, and were restarted from routing, which the stamps allowed.
+
+## 8 Checks
+
+Two tests in tests/views hold the views to the routed partitions. They read build/views/mini by default (PARTITION_VIEWS names another folder) and run with `make part-tests` or `python3 -m pytest tests/views`.
+
+| Test | What it compares | Tolerance |
+|---|---|---|
+| test_model_insertion_matches_routed_partition | for each master and corner, the min and max clock tree path tables (rise and fall) at the first and the last slew of the table, against the mean clock latency of the registers and SRAM clock pins measured in a fresh sta on the final netlist and that corner's SPEF; the sink count is checked against the insertion data | 1 ps |
+| test_divided_clock_arc_matches_routed_partition | the front end's clk_ctrl to clk_div_o arc at two slews and 5 fF, against the same path timed in a fresh sta | 1 ps |
+| test_model_hold_matches_flat_partition | for each master at the fast corner, the hold constraint of every input with a hold arc, against the hold that the partition's own netlist and SPEF need at that pin with zero arrival, no driver and no slew | 5 ps |
+| test_interface_hold_gaps_flags_only_pairs_outside_tolerance | the comparison function that the top's model-against-flat hold check calls, on two made-up pairs and on an empty list | exact |
+
+The chip-level half of the hold check needs the top, which is built elsewhere. `interface_hold_gaps(pairs, tolerance_ps=5.0)` in tests/views/partition_timing.py takes a mapping from an instance pin to its hold slack with the models and its flat hold slack, and returns the pairs further apart than the tolerance. It raises on an empty mapping. The partition-level functions `model_hold_ps(library, pin, clock_pin)` and `flat_hold_ps(view, pairs)` read the Liberty constraint and time the same pin on the partition's netlist and SPEF.
+
+Each check was seen to fail once on a bad input, on copies of the mini views under build/part/checks:
+
+| Bad input | Result |
+|---|---|
+| max_clock_tree_path rise of mc_ecc slow raised by 2 ps | `model 136.29 ps, routed partition 134.29 ps`, failed |
+| min_clock_tree_path group of mc_ecc fast removed | `no min_clock_tree_path cell_rise`, failed |
+| hold constraint of mc_ecc rd_valid (fast, rise) raised by 6 ps | `1 of 112 arcs apart: mc_ecc/rd_valid rise -6.0 ps`, failed |
+| clk_div_o cell_rise of mc_frontend slow raised by 3 ps | `model 190.96 ps, routed partition 187.96 ps`, failed |
+| views folder missing | FileNotFoundError in every test, failed |
+| sta not on PATH | `sta is not on PATH`, failed |
+| insertion data naming a clock pin that the model lacks | clock_tree_path.py exits 1: `clock pin clk_bogus is not in the model` |
+
+On the good views the tests agree far inside their tolerances (insertion within 0.001 ps, hold within 0.0001 ps), because the model writer and the test time the same netlist and parasitics. They check the view writing and post-processing, not how OpenSTA compares with sign-off.
+
+## 9 Not run
+
+The following were not run or not met.
+
+- DRC, LVS and antenna checks of the partition layouts were not run (make drc and make lvs of ORFS, or signoff). Detailed routing ended each run with the violation count of its last iteration, which the logs hold.
+- The final report's IR drop, with every M7 strap as a source, is above the partition's 2% share on some masters (section 5). The power grid was not changed for it.
+- The chip-level comparison of model hold with flat hold needs the top and was not run. Only its function and the partition-level comparison exist.
+- The fast corner pays for the whole window (late 240 ps), since the flow's one SDC serves both corners. The fast window alone (40 to 140 ps) would ask for about 100 ps less hold delay on each path from clk_ctrl to clk_div.
+- The mini masters take 15 to 25 minutes each on two cores on this machine, most of it in detailed routing, so CI does not build them in a few minutes.
+- The SRAM clock pins arrive 11 to 17 ps after the registers' mean at SS on the full masters. A stronger or duplicated SRAM leaf buffer was not tried.
+- LVT and SLVT cells, set_wire_rc -clock -layer M5 and other adder maps were not tried, because every master met setup at SS with RVT cells.
+- The model's clock-to-output arcs (hold seen from the receiving side) are not compared with flat timing by the tests.
