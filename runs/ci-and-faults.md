@@ -1,0 +1,43 @@
+# CI trial and fault campaign
+
+## 1 CI from a clean clone
+
+`.ci/run` was run in a fresh clone of commit 56e0b83 in /tmp, with an
+empty HOME and an empty build folder, while other runs loaded the
+machine. It exited 0 in about 18 minutes. Its closing lines:
+
+```
+12000 passed, 0 failed          smoke testbench, mini and full parameter sets
+50 passed in 86.18s             planner unit tests
+4 passed in 9.77s               constraints test
+24 passed, 0 failed             mock top
+5 passed, 0 failed              fault campaign
+```
+
+## 2 Fault table
+
+The table in tests/faults/table.tsv was drawn by draw.py with fixed
+seeds and committed before the first fault run. Two planted faults were
+shown to be equivalent and one more was drawn for each. The results are
+listed in the table below.
+
+| Fault | Where | Operator | Result |
+|---|---|---|---|
+| P1 | buffering.py, overlap test | relational | equivalent, listed with the proof |
+| P2 | report.py, report.txt format | relational | caught by the unit tests |
+| P3 | balance.py, fastest-stage cache | boolean | caught by the unit tests |
+| P4 | buffering.py, preference for the current masters | equality | missed, on the pending list |
+| C1 | func.sdc, min input delay | constant | caught by the constraints test |
+| C2 | func.sdc, bypass_en case analysis | constant | caught by the constraints test |
+| T1 | replay.tcl, error message text | boolean | equivalent, listed |
+| T2 | replay.tcl, port or pin split | relational | equivalent, listed with the proof |
+| T3 | replay.tcl, undriven-net check | constant | missed at first, caught after a mock case was added |
+
+T3 disabled replay's refusal of a list that leaves a sink on its old
+net without a driver. No mock case exercised that rule, so the mock
+runner gained a list that drops one sink, and the fault is now caught.
+P4 flips a tie-break in the balance loop. It changes the plan (clk_ctrl
+spread 4.5/12.3 ps becomes 8.9/7.8 ps at SS/FF on the chip-like unit
+case), but no figure the specification bounds moves past its limit, so
+no test can tell the two apart. It stays on tests/faults/pending until
+a stability rule for the balance loop is specified and tested.
