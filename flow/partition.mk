@@ -32,9 +32,14 @@ PART_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_CORES_$(SIZE)) \
   DONT_USE_CELLS="$(PART_DONT_USE)" SKIP_REPORT_METRICS=1
 
+# The full channel carries about 1,800 hold delay cells for the clk_div
+# window and lost 10 to 26 ps of setup between global and detailed
+# routing, so its repairs keep a larger margin.
+PART_MARGINS_full_mc_channel = SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20
+
 # Each stage reruns when the content of its inputs changes. A stage's
 # stamp is an input of the next, so a rerun carries down the chain.
-PART_STAGE = python3 $(PART_REPO)/flow/stage.py
+PART_STAGE = env $(PART_MARGINS_$(SIZE)_$(MASTER)) python3 $(PART_REPO)/flow/stage.py
 PART_ENV   = --env CORE_UTILIZATION SYNTH_ARGS ASAP7_USE_VT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 PART_RTL   = $(PART_REPO)/tests/cases/rtl
 PART_SETUP = $(PART_FLOW)/config.mk $(PART_FLOW)/masters.mk $(PART_FLOW)/$(MASTER).sdc

@@ -37,6 +37,8 @@ TOP_ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------
+# Every stage from placement on times the partitions by their models,
+# so the views are inputs of each.
 TOP_RTL          = $(sort $(wildcard $(TOP_REPO)/tests/cases/rtl/*.sv))
 TOP_SETTINGS     = $(TOP_SRC)/config.mk $(TOP_SRC)/sizes.mk $(TOP_SRC)/func.sdc
 TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).lef \
@@ -96,13 +98,13 @@ top-floorplan: top-synth
 top-placement: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/3_place.stamp \
 	  --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_GEN)/pins.tcl \
-	    $(TOP_SRC)/io_pins.tcl $(TOP_SETTINGS) $(TOP_ENV) -- \
+	    $(TOP_SRC)/io_pins.tcl $(TOP_SETTINGS) $(TOP_VIEW_FILES) $(TOP_ENV) -- \
 	  $(TOP_ORFS) do-place
 
 # ------------------------------------------------------------------
 # Clock step to outputs (every run)
 # ------------------------------------------------------------------
-TOP_CTS_INPUTS   = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS)
+TOP_CTS_INPUTS   = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS) $(TOP_VIEW_FILES)
 ifeq ($(RUN),tool)
   TOP_CTS_INPUTS += $(TOP_SRC)/tool_cts.tcl $(abspath $(CHANGES)) $(TOP_REPO)/egeria_cts/tcl \
                     $(wildcard $(dir $(abspath $(CHANGES)))config.json)
@@ -124,7 +126,8 @@ top-cts: top-seed
 
 top-route: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/5_route.stamp \
-	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_ENV) -- \
+	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_VIEW_FILES) \
+	    $(if $(filter tool,$(RUN)),$(TOP_SRC)/tool_guides.tcl $(TOP_REPO)/egeria_cts/tcl) $(TOP_ENV) -- \
 	  $(TOP_ORFS) do-route
 
 top-finish: top-route
@@ -139,7 +142,7 @@ top-out: top-finish
 	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds \
 	    $(TOP_RESULTS)/6_final_slow.spef $(TOP_RESULTS)/6_final_fast.spef $(TOP_SRC)/bypass.sdc \
 	    $(TOP_SRC)/mode_report.tcl $(TOP_SRC)/timing_report.tcl $(TOP_SRC)/image.tcl \
-	    $(TOP_SRC)/collect.py $(TOP_SETTINGS) $(TOP_ENV) -- \
+	    $(TOP_SRC)/collect.py $(TOP_SETTINGS) $(TOP_VIEW_FILES) $(TOP_ENV) -- \
 	  sh -c 'rm -rf $(TOP_WORK)/out $(TOP_REPORTS)/7_*.fig && \
 	    for mode in func bypass; do for corner in slow fast; do \
 	      $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SRC)/mode_report.tcl RUN_LOG_NAME_STEM=7_$${mode}_$${corner} \

@@ -10,7 +10,11 @@ file cannot be read or lacks a figure.
 
 import argparse
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from judge import LAG_WINDOW, WINDOW_FRACTION  # noqa: E402
 
 AREA_LIMIT = 1.03
 
@@ -98,15 +102,18 @@ def compare(runs):
     groups = {name: keyed(runs[name]["balance"], "clock", "mode", "corner", "analysis") for name in order}
     rows = []
     ok = True
+    if set(groups["tool"]) != set(groups["base"]):
+        raise CompareError("base and tool judge different clocks, modes or corners")
     for key in sorted(groups["tool"]):
         item = groups["tool"][key]
-        window = count(item["window"], "balance window")
+        period = count(item["period"], "clock period")
+        if period != groups["base"][key]["period"]:
+            raise CompareError(f"the period of {key[0]} in {key[1]} differs from the baseline's")
+        window = WINDOW_FRACTION * period
         passed = count(item["spread"], "balance spread") <= window and item["pass"] is True
         ok &= passed
         rows.append(list(key) + [groups[name][key]["spread"] if key in groups[name] else "-" for name in order]
-                    + [window, mark(passed)])
-    if set(groups["tool"]) != set(groups["base"]):
-        raise CompareError("base and tool judge different clocks, modes or corners")
+                    + [round(window, 3), mark(passed)])
     bars["balance"] = ok
     lines += ["Balance (spread, ps)"] + table(["Clock", "Mode", "Corner", "Analysis"] + order + ["Window", "Bar"], rows)
 
@@ -116,8 +123,10 @@ def compare(runs):
     lags = {name: keyed(runs[name]["lag"], "instance", "mode", "corner", "analysis") for name in order}
     for key in sorted(lags["tool"]):
         item = lags["tool"][key]
-        low, high = item["window"]
-        passed = low <= count(item["lag"], "lag") <= high
+        if item["role"] not in LAG_WINDOW:
+            raise CompareError(f"lag of {key} has no corner role")
+        low, high = LAG_WINDOW[item["role"]]
+        passed = low <= count(item["lag"], "lag") <= high and item["pass"] is True
         ok &= passed
         rows.append(list(key) + [lags[name][key]["lag"] if key in lags[name] else "-" for name in order]
                     + [f"{low:g}..{high:g}", mark(passed)])

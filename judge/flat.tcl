@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------
 
 judge::read_design $judge(libraries) $judge(netlists) $judge(design)
-judge::quietly spef read_spef $judge(spef)
+judge::capture spef read_spef $judge(spef)
 foreach {instance path} $judge(instance_spefs) {
-    judge::quietly spef read_spef -path $instance $path
+    judge::capture spef read_spef -path $instance $path
 }
 judge::annotation flat
 judge::read_constraints $judge(sdc)

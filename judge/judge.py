@@ -464,6 +464,10 @@ def balance_and_lag(inputs, top, flat, models, insertion):
             instances = dict(records.get("instance", []))
             if set(instances) != set(inputs["instances"]):
                 fail(f"{where}: partition instances differ from the netlist's")
+            for kind in ("unconnected", "unclocked"):
+                pins = [f"{instance}/{pin}" for instance, pin in records.get(kind, [])]
+                if pins:
+                    fail(f"{where}: partition clock pin(s) {kind}: {', '.join(pins[:5])}")
 
             sinks = {}
             for instance, pin, clock, late, early, late_slew, early_slew in records.get("sink", []):
@@ -698,7 +702,7 @@ def placement_figures(records):
 SIGNOFF_RUNS = ("signoff", "signoff_logic")
 
 
-def signoff_figures(work):
+def signoff_figures(work, run_key):
     """Per-check status and failing item count of the signoff runs in the judge's folder, if any was made."""
     runs = {}
     checks = {}
@@ -712,8 +716,16 @@ def signoff_figures(work):
                 report = json.load(handle)
         except ValueError as error:
             fail(f"{path}: {error}")
-        if not isinstance(report.get("checks"), dict) or "verdict" not in report:
+        if not isinstance(report.get("checks"), dict) or "verdict" not in report or not report.get("inputs"):
             fail(f"{path}: not a signoff report")
+
+        # A report on other files than the run's own is of no use
+        for relative, expected in sorted(report["inputs"].items()):
+            current = os.path.join(REPO, relative)
+            if not os.path.isfile(current) or digest(current) != expected:
+                fail(f"{path} is stale: {relative} has changed since that signoff run")
+        if f"build/top/{'/'.join(run_key)}/out" not in "".join(report["inputs"]):
+            fail(f"{path} did not judge build/top/{'/'.join(run_key)}")
         runs[name] = {"verdict": report["verdict"], "figures": report.get("figures", {})}
         for check, entry in report["checks"].items():
             if check in checks:
@@ -817,7 +829,18 @@ def write_text(result, path):
     rows.append(("chip", "-", area["chip_cells"], area["chip_area"]))
     lines += table_lines(("Instance", "Master", "Cells", "Area um2"), rows)
 
-    lines += ["", "6 Bars", "======"]
+    lines += ["", "6 Other checks", "=============="]
+    signoff = result.get("signoff")
+    if signoff is None:
+        lines.append("No signoff run was found in the judge's folder.")
+    else:
+        if signoff["missing"]:
+            lines.append(f"Missing signoff runs: {', '.join(signoff['missing'])}")
+        rows = [(name, item["status"], item["items"], item["failed_items"])
+                for name, item in sorted(signoff["checks"].items())]
+        lines += table_lines(("Check", "Status", "Items", "Failing"), rows)
+
+    lines += ["", "7 Bars", "======"]
     lines += table_lines(("Bar", "Result"), [(name, value) for name, value in result["bars"].items()])
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -957,7 +980,7 @@ def judge(args):
         result["trunk"] = trunk_figures(inputs, top, checks)
         result["placement"] = placement_figures(read_records(placement_session.records))
         result["area"] = area_figures(inputs, flat)
-        result["signoff"] = signoff_figures(work)
+        result["signoff"] = signoff_figures(work, (args.size, args.arr, args.run))
 
     bars = {
         "balance": verdict(all(item["pass"] for item in result["balance"])),

@@ -9,7 +9,9 @@ namespace eval judge {
     variable unannotated {}
 }
 
+# ------------------------------------------------------------------
 # Records
+# ------------------------------------------------------------------
 proc judge::emit {args} {
     variable records
     lappend records [join $args "\t"]
@@ -28,7 +30,9 @@ proc judge::ps {seconds} {
     return [format %.3f [expr {$seconds * 1e12}]]
 }
 
-# Design loading
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
 proc judge::read_design {libraries netlists top} {
     foreach path $libraries { read_liberty $path }
     foreach path $netlists { read_verilog $path }
@@ -53,8 +57,8 @@ proc judge::annotation {tag} {
     if {![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
         error "report_parasitic_annotation gave no count of partially unannotated drivers"
     }
-    # A driver without parasitics counts only if it has loads: CTS dummy
-    # loads and unused memory outputs have none.
+    # A driver without parasitics counts only if it has loads, which CTS
+    # dummy loads and unused memory outputs lack.
     set unannotated {}
     set loaded 0
     set section whole
@@ -72,7 +76,9 @@ proc judge::annotation {tag} {
     emit annotation $tag $whole $partial $loaded
 }
 
+# ------------------------------------------------------------------
 # Constraints
+# ------------------------------------------------------------------
 # Every create_generated_clock is recorded on its way in, because
 # OpenSTA keeps no master clock that a script can ask for.
 rename create_generated_clock judge::create_generated_clock_sta
@@ -83,7 +89,7 @@ proc create_generated_clock {args} {
 
 # Warnings of a command go to the records, so that a constraint or a
 # parasitic that did not apply is seen.
-proc judge::quietly {kind args} {
+proc judge::capture {kind args} {
     global judge
     set path $judge(records).$kind
     sta::redirect_file_begin $path
@@ -101,7 +107,7 @@ proc judge::quietly {kind args} {
 
 proc judge::read_constraints {sdc} {
     set ::clock_tree_built 1
-    quietly sdc read_sdc $sdc
+    capture sdc read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
@@ -109,8 +115,8 @@ proc judge::read_constraints {sdc} {
     # The arrival property crashes OpenSTA 3.1 on a graph that has not
     # been searched when a generated clock exists, so search first. The
     # search also warns of a generated clock that its master cannot reach.
-    quietly search sta::worst_slack_cmd max
-    quietly search sta::worst_slack_cmd min
+    capture search sta::worst_slack_cmd max
+    capture search sta::worst_slack_cmd min
 }
 
 proc judge::option_value {words option} {
@@ -178,9 +184,12 @@ proc judge::emit_clocks {} {
     }
 }
 
+# ------------------------------------------------------------------
 # Clock arrivals
-# {clock {min ps max ps}} for the rising edge at a pin, from propagated
-# clock tags only (a generated clock's source tags are left out).
+# ------------------------------------------------------------------
+# {clock {min seconds max seconds}} of the rising edge at a pin, from
+# propagated clock tags only, so a generated clock's source tags are
+# left out.
 proc judge::rise_arrivals {pin} {
     set found {}
     set vertex [lindex [$pin vertices] 0]

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 judge::read_design $judge(libraries) $judge(netlists) $judge(design)
-judge::quietly spef read_spef $judge(spef)
+judge::capture spef read_spef $judge(spef)
 judge::annotation top
 judge::read_constraints $judge(sdc)
 judge::emit_clocks
@@ -82,8 +82,7 @@ if {$judge(prefix) ne ""} {
     }
 }
 
-set checks [open $judge(checks) w]
-close $checks
+close [open $judge(checks) w]
 foreach net_name [lsort [dict keys $trunk]] {
     set net [get_nets $net_name]
     set worst 0.0

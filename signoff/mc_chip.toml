@@ -15,8 +15,10 @@ size = "mini"
 arr = "chip9"
 run = "base"
 
+# Every run starts from the baseline's placement, so all share its
+# synthesised netlist.
 [files]
-synth = "build/top/$size/$arr/$run/results/asap7/mc_chip/$run/1_2_yosys.v"
+synth = "build/top/$size/$arr/base/results/asap7/mc_chip/base/1_2_yosys.v"
 odb = "build/top/$size/$arr/$run/out/mc_chip.odb"
 gds = "build/top/$size/$arr/$run/out/mc_chip.gds"
 
@@ -25,7 +27,7 @@ gds = "build/top/$size/$arr/$run/out/mc_chip.gds"
 # ------------------------------------------------------------------
 # The partitions were hardened and modelled at SS and FF alone, so the
 # top has no typical corner. A partition's typical entry names its slow
-# model for mc_chip_logic.toml, whose checks read cell functions only.
+# model for mc_chip_logic.toml, whose checks read pins and cell functions.
 [[corner]]
 name = "SS"
 role = "slow"
@@ -87,18 +89,33 @@ sdc = ["build/top/$size/$arr/$run/out/bypass.sdc"]
 # ------------------------------------------------------------------
 # Timing limits
 # ------------------------------------------------------------------
+# The controller clock keeps its name clk_ctrl in bypass mode
 [[timing.clock]]
-name = "clk_div"
+name      = "clk_ctrl"
+modes     = ["func"]
+period_ns = 1.0
+
+[[timing.clock]]
+name      = "clk_ctrl"
+modes     = ["bypass"]
+period_ns = 1.25
+
+[[timing.clock]]
+name      = "clk_div"
+modes     = ["func"]
+period_ns = 2.0
+
+[[timing.clock]]
+name      = "clk_div"
+modes     = ["bypass"]
 period_ns = 2.5
 
 [[timing.clock]]
-name = "*"
+name      = "clk_host"
 period_ns = 1.25
-uncertainty_ns = [0.0, 0.0]
 
+# Logic outside the chip takes 30% of the period at every pin
 [[timing.port]]
-name = "*"
-input_pct = [10, 40]
-output_pct = [0, 40]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
+name       = "*"
+input_pct  = [0, 30]
+output_pct = [0, 30]

@@ -46,7 +46,6 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export TOP_SDC_FUNC       = $(TOP_FLOW_DIR)/func.sdc
 export TOP_SDC_BYPASS     = $(TOP_FLOW_DIR)/bypass.sdc
 export SDC_FILE           = $(TOP_SDC_FUNC)
-export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ------------------------------------------------------------------
 # Partition views and corners
@@ -88,6 +87,7 @@ export MAX_ROUTING_LAYER  = M7
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/io_pins.tcl
+
 # The top places only port buffers and the clock mux among fixed
 # partitions. The quadratic initial placement is enough for them, and
 # the Nesterov step spends minutes on fillers in the empty channels.
@@ -108,6 +108,7 @@ ifeq ($(RUN),tool)
   export TOP_CHANGES      = $(abspath $(CHANGES))
   export TOP_REPLAY_TCL   = $(REPO_DIR)/egeria_cts/tcl/replay.tcl
   export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/tool_cts.tcl
+  export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tool_guides.tcl
 endif
 
 # ------------------------------------------------------------------

@@ -149,3 +149,21 @@ def test_partial_judge_is_an_error(judged, tmp_path):
     tool["partial"] = "top-level sessions only"
     result = run_compare(*files(tmp_path, as_run(judged["data"], "base"), tool))
     assert result.returncode == 2
+
+
+def test_widened_window_in_the_tool_file_does_not_pass(judged, tmp_path):
+    tool = passing_tool(judged["data"])
+    tool["balance"][0]["window"] *= 10
+    tool["balance"][0]["spread"] = tool["balance"][0]["window"] / 2
+    result = run_compare(*files(tmp_path, as_run(judged["data"], "base"), tool))
+    assert result.returncode == 1
+    assert "balance" in result.stderr
+
+
+def test_widened_lag_window_in_the_tool_file_does_not_pass(judged, tmp_path):
+    tool = passing_tool(judged["data"])
+    tool["lag"][0]["window"] = [0, 1000]
+    tool["lag"][0]["lag"] = 500
+    result = run_compare(*files(tmp_path, as_run(judged["data"], "base"), tool))
+    assert result.returncode == 1
+    assert "lag" in result.stderr

@@ -123,3 +123,49 @@ def test_top_spef_without_a_trunk_net_fails_the_trunk(case, judged, tmp_path):
     result = run_judge(tmp_path / "work", out=out, extra=("--only", "top"))
     assert result.returncode == 2
     assert f"trunk net {trunk_net} has no parasitics" in result.stderr
+
+
+def test_sink_without_a_clock_stops_the_judge(case, judged, tmp_path):
+    sink = judged["data"]["balance"][0]["sinks"][0]["sink"]
+    out = clone(case["out"], tmp_path / "out")
+    with open(os.path.join(case["out"], "func.sdc")) as handle:
+        text = handle.read()
+    replace(out, "func.sdc", text + f"\nset_case_analysis 0 [get_pins {{{sink}}}]\n")
+    result = run_judge(tmp_path / "work", out=out, extra=("--only", "top"))
+    assert result.returncode == 2
+    assert f"unclocked: {sink}" in result.stderr
+
+
+def test_session_over_its_time_fails_the_judge(case, tmp_path):
+    result = run_judge(tmp_path / "work", extra=("--only", "top", "--timeout", "1"))
+    assert result.returncode == 2
+    assert "timed out" in result.stderr
+
+
+def test_netlist_with_an_unknown_cell_fails_the_link(case, tmp_path):
+    out = clone(case["out"], tmp_path / "out")
+    name = next(name for name in os.listdir(case["out"]) if name.endswith(".v"))
+    with open(os.path.join(case["out"], name)) as handle:
+        text = handle.read()
+    text, count = re.subn(r"\bBUFx2_ASAP7_75t_R\b", "BUFx2_NO_SUCH_CELL", text, count=1)
+    assert count == 1
+    replace(out, name, text)
+    result = run_judge(tmp_path / "work", out=out, extra=("--only", "top"))
+    assert result.returncode == 2
+    assert "link_design" in result.stderr
+
+
+def test_partition_spef_of_another_master_fails_the_flat_sessions(case, tmp_path):
+    views = clone(case["views"], tmp_path / "views")
+    masters = sorted(name for name in os.listdir(case["views"])
+                     if os.path.isfile(os.path.join(case["views"], name, f"{name}.v")))
+    first, second = masters[0], masters[1]
+    spefs = sorted(glob.glob(os.path.join(case["views"], first, f"{first}_*.spef")))
+    relative = os.path.relpath(spefs[0], case["views"])
+    corner = os.path.basename(spefs[0])[len(first) + 1:-len(".spef")]
+    os.remove(os.path.join(views, relative))
+    os.symlink(os.path.join(case["views"], second, f"{second}_{corner}.spef"), os.path.join(views, relative))
+    result = run_judge(tmp_path / "work", views=views)
+    assert result.returncode == 2
+    assert "flat_" in result.stderr
+    assert "have no parasitics" in result.stderr or "spef:" in result.stderr

@@ -148,3 +148,24 @@ def test_insertion_file_without_latest_is_rejected(tmp_path):
     del data["pins"]["clk"]["rise_latest_ps"]
     with pytest.raises(judge.JudgeError, match="rise_latest_ps"):
         judge.read_insertion(write(tmp_path, "i.json", json.dumps(data)))
+
+
+def signoff_report(tmp_path, inputs):
+    folder = tmp_path / "signoff"
+    folder.mkdir()
+    report = {"verdict": "FAIL", "figures": {}, "inputs": inputs,
+              "checks": {"drc": {"status": "pass", "items": [{"name": "rule/x", "status": "pass"}]}}}
+    (folder / "report.json").write_text(json.dumps(report))
+
+
+def test_stale_signoff_report_is_rejected(tmp_path):
+    signoff_report(tmp_path, {"judge/README.md": "0" * 64})
+    with pytest.raises(judge.JudgeError, match="stale"):
+        judge.signoff_figures(str(tmp_path), ("mini", "chip9", "base"))
+
+
+def test_signoff_report_of_another_run_is_rejected(tmp_path):
+    readme = f"{judge.REPO}/judge/README.md"
+    signoff_report(tmp_path, {"judge/README.md": judge.digest(readme)})
+    with pytest.raises(judge.JudgeError, match="did not judge"):
+        judge.signoff_figures(str(tmp_path), ("mini", "chip9", "base"))

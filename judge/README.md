@@ -22,10 +22,10 @@ The targets are listed in the table below.
 | `make judge-test` | runs `python3 -m pytest tests/judge -q` on mini's outputs |
 
 `judge-signoff` must run before `judge` for the other-checks bar,
-because the judge copies the signoff figures into `judge.json`.
-Mini takes a few minutes. The full chip takes about ten, because each
-of the four flat sessions loads about 120,000 cells. At most four
-sessions run side by side (`JUDGE_JOBS`).
+because the judge copies the signoff figures into `judge.json`. The
+judge of mini takes about a minute, and its tests about a minute and a
+half. At most four sessions run side by side (`JUDGE_JOBS`), and each
+session has a time-out of 30 minutes (`--timeout`).
 
 ## 2 Sessions
 

@@ -66,11 +66,38 @@ write_timing_model leaves no arc on clk_div_o, because that output carries a clo
 
 ## 5 Results at full size
 
-@@FULL@@
+The full-size masters were still being hardened when this record was written. Their figures follow once they are frozen.
 
 ## 6 Results at mini size
 
-@@MINI@@
+The mini masters are built from scratch with `make parts SIZE=mini`, two cores each. This chain is not part of CI yet. Their figures from the final report and the views are given in the three tables below. Insertion delay is quoted at a clock pin slew of 60 ps. Skew is the latest minus the earliest register or SRAM clock pin of that clock.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 6180 | 3742 | 598 | 2 | 485 | 123 | 811 | 74.9 | 2.46 / 2.20 | 21 |
+| mc_ecc | 4721 | 2468 | 410 | 1 | 334 | 62 | 567 | 69.8 | 2.44 / 2.19 | 16 |
+| mc_frontend | 6951 | 3696 | 629 | 2 | 476 | 123 | 842 | 71.2 | 1.99 / 1.78 | 20 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 16.4 | 0.0 | 66.9 | 388.7 | 0.0 | 10.4 |
+| mc_ecc | 182.3 | 0.0 | 24.6 | 406.1 | 0.0 | 11.1 |
+| mc_frontend | 172.8 | 0.0 | 31.8 | 430.0 | 0.0 | 9.7 |
+
+| Master | Clock pin | Corner | Registers | SRAM pins | Mean (ps) | Earliest (ps) | Latest (ps) | Skew (ps) |
+|---|---|---|---|---|---|---|---|---|
+| mc_channel | clk_ctrl | slow | 336 | 2 | 147.5 | 139.6 | 161.5 | 21.9 |
+| mc_channel | clk_div | slow | 260 | 0 | 139.9 | 132.1 | 147.9 | 15.8 |
+| mc_channel | clk_ctrl | fast | 336 | 2 | 82.4 | 77.1 | 89.4 | 12.3 |
+| mc_channel | clk_div | fast | 260 | 0 | 79.4 | 73.8 | 85.1 | 11.4 |
+| mc_ecc | clk_ctrl | slow | 409 | 1 | 152.4 | 144.0 | 166.1 | 22.1 |
+| mc_ecc | clk_ctrl | fast | 409 | 1 | 84.9 | 79.6 | 91.3 | 11.7 |
+| mc_frontend | clk_ctrl | slow | 371 | 0 | 146.5 | 137.4 | 155.6 | 18.2 |
+| mc_frontend | clk_host | slow | 255 | 2 | 140.1 | 134.1 | 152.7 | 18.6 |
+| mc_frontend | clk_ctrl | fast | 371 | 0 | 82.4 | 76.6 | 88.1 | 11.5 |
+| mc_frontend | clk_host | fast | 255 | 2 | 78.6 | 75.1 | 84.9 | 9.9 |
+
+Each mini master took 16 to 21 minutes on this machine, shared with other work, most of it in detailed routing. All three close at both corners, and all view tests pass on them.
 
 ## 7 Failures and fixes
 
@@ -84,7 +111,15 @@ The runs that decided the flow are described below in the order they were met. T
 
 **Resets.** The first mini channel missed timing at both corners, with every failing path on a reset synchronizer's RESETN pin: rst_div_n was budgeted against clk_div and also reaches the clk_ctrl synchronizers, and the removal checks saw the whole clk_div window. The resets are now asynchronous inputs with a delay bound (section 3). The table below gives the mini channel before and after this fix and the two that follow.
 
-@@MINICH@@
+| mc_channel, mini | First run | Final run |
+|---|---|---|
+| Standard cells | 4,522 | 3,742 |
+| Hold cells | 1,261 BUFx2 | 354 HB4 (padding) and 139 (repair) |
+| Utilization | 80.1% | 74.9% |
+| SS setup WNS, TNS | -83.6 ps, -275.9 ps | +16.4 ps, 0 |
+| SS hold WNS | -52.3 ps | +66.9 ps |
+| FF setup WNS | -57.0 ps | +388.7 ps |
+| FF hold WNS, TNS | -127.0 ps, -423.7 ps | +10.4 ps, 0 |
 
 **The clk_div window and hold.** The window asks for about 240 ps of hold delay on every path from clk_ctrl to clk_div at the fast corner. The first mini channel took 1,261 BUFx2 hold buffers for it and ended at 80% utilization. On the full channel, the post-tree hold repair started at a WNS of -210.6 ps and a TNS of -124.3 ns over 858 endpoints, and ten minutes later it had reached -192.2 ps, about ten endpoints every three minutes. The HB delay cells, which the platform's *xp* pattern bars, are now allowed in that repair, and every endpoint short of two delay cells or more first gets a chain of HB4xp67 cells in front of its pin, as far as its setup slack allows. On the full channel that placed 2,656 HB4 cells on 813 endpoints, and the repair then ended at +10.4 ps in 19 s (the whole clock tree stage took 57 s). The hook calls insert_buffer with names of its own, because without them it crashed in makeNewInstName, and copies the path ends' pins and slacks out before the next timing query, because the path ends go stale and get_property on them crashed.
 
