@@ -121,9 +121,9 @@ part not yet built, each with its reason.
    arrangements (chip11, chip9-ecc2) are not built.
 8. The routing guides are stored as net properties and applied by
    `egeria::apply_guides` after global routing, because the global
-   router has no per-net layer range or corridor. The top flow does not
-   call it yet, so the trunk's layers and corridors are not enforced in
-   the tool's run.
+   router has no per-net layer range or corridor. The tool's run calls
+   it from its post-global-route hook (flow/top/tool_guides.tcl), which
+   has not yet run on a planned trunk.
 9. Refinement gives exactly zero wire delay on some mock nets into the
    partitions' pins, which reads those stages 2 to 4 ps low.
 10. The mini baseline was routed again after the partitions' views
