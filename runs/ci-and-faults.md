@@ -2,14 +2,15 @@
 
 ## 1 CI from a clean clone
 
-`.ci/run` was run in a fresh clone of commit 56e0b83 in /tmp, with an
-empty HOME and an empty build folder, while other runs loaded the
-machine. It exited 0 in about 18 minutes. Its closing lines:
+`.ci/run` was run in a fresh clone in /tmp, with an empty HOME and an
+empty build folder, while other runs loaded the machine: once on commit
+56e0b83 (about 18 minutes) and again on commit 498ff2a (about 19
+minutes). Both exited 0. The closing lines of the second:
 
 ```
 12000 passed, 0 failed          smoke testbench, mini and full parameter sets
-50 passed in 86.18s             planner unit tests
-4 passed in 9.77s               constraints test
+50 passed in 90.61s             planner unit tests
+4 passed in 10.53s              constraints test
 24 passed, 0 failed             mock top
 5 passed, 0 failed              fault campaign
 ```
