@@ -9,7 +9,7 @@ import subprocess
 import tempfile
 from pathlib import Path
 
-import liberty
+import liberty_reader
 
 REPO = Path(__file__).resolve().parents[2]
 VIEWS = Path(os.environ.get("PARTITION_VIEWS", REPO / "build" / "views" / "mini"))
@@ -127,10 +127,10 @@ def measured_insertion(view, slews):
 
 def model_insertion(view):
     """{port: {(kind, table): (slews ps, values ps)}} from the model's clock pins."""
-    library = liberty.read(view.library)
-    scale = liberty.time_scale_ps(library)
+    library = liberty_reader.read(view.library)
+    scale = liberty_reader.time_scale_ps(library)
     tables = {}
-    for name, pin in liberty.cell_pins(library).items():
+    for name, pin in liberty_reader.cell_pins(library).items():
         if pin.attributes.get("clock") != "true" or pin.attributes.get("direction") != "input":
             continue
         found = {}
@@ -142,8 +142,8 @@ def model_insertion(view):
                 group = timing.children(table)
                 if len(group) != 1 or "index_1" not in group[0].complex:
                     raise ValueError(f"{view.library}: {name} {kind} has no {table} slew table")
-                slews = [value * scale for value in liberty.floats(group[0].complex["index_1"][0])]
-                values = [value * scale for value in liberty.floats(group[0].complex["values"][0])]
+                slews = [value * scale for value in liberty_reader.floats(group[0].complex["index_1"][0])]
+                values = [value * scale for value in liberty_reader.floats(group[0].complex["values"][0])]
                 if len(slews) != len(values):
                     raise ValueError(f"{view.library}: {name} {kind} {table} is ragged")
                 found[(kind, table)] = (slews, values)
@@ -182,9 +182,9 @@ def measured_generated(view, port, related_pin, load, slews):
 
 def model_generated(view, port):
     """(related pin, slews ps, loads, {table: rows}) of the rising_edge arc on port."""
-    library = liberty.read(view.library)
-    scale = liberty.time_scale_ps(library)
-    pin = liberty.cell_pins(library).get(port)
+    library = liberty_reader.read(view.library)
+    scale = liberty_reader.time_scale_ps(library)
+    pin = liberty_reader.cell_pins(library).get(port)
     if pin is None:
         raise ValueError(f"{view.library}: no pin {port}")
     for timing in pin.children("timing"):
@@ -196,11 +196,11 @@ def model_generated(view, port):
             if len(group) != 1:
                 raise ValueError(f"{view.library}: {port} has no {table}")
             template = library.find("lu_table_template", group[0].names[0])
-            rows = [[value * scale for value in liberty.floats(row)]
+            rows = [[value * scale for value in liberty_reader.floats(row)]
                     for row in group[0].complex["values"]]
             tables[table] = rows
-        slews = [value * scale for value in liberty.floats(template.complex["index_1"][0])]
-        loads = liberty.floats(template.complex["index_2"][0])
+        slews = [value * scale for value in liberty_reader.floats(template.complex["index_1"][0])]
+        loads = liberty_reader.floats(template.complex["index_2"][0])
         return timing.attributes["related_pin"], slews, loads, tables
     raise ValueError(f"{view.library}: {port} has no rising_edge arc")
 
@@ -210,9 +210,9 @@ def model_generated(view, port):
 # ------------------------------------------------------------------
 def model_hold_ps(library_path, pin, clock_pin):
     """{'rise': ps, 'fall': ps}: the model's hold_rising constraint of pin against clock_pin."""
-    library = liberty.read(library_path)
-    scale = liberty.time_scale_ps(library)
-    group = liberty.cell_pins(library).get(pin)
+    library = liberty_reader.read(library_path)
+    scale = liberty_reader.time_scale_ps(library)
+    group = liberty_reader.cell_pins(library).get(pin)
     if group is None:
         raise ValueError(f"{library_path}: no pin {pin}")
     for timing in group.children("timing"):
@@ -222,7 +222,7 @@ def model_hold_ps(library_path, pin, clock_pin):
             for edge in ("rise", "fall"):
                 table = timing.children(f"{edge}_constraint")
                 if table:
-                    constraint[edge] = max(liberty.floats(table[0].complex["values"][0])) * scale
+                    constraint[edge] = max(liberty_reader.floats(table[0].complex["values"][0])) * scale
             return constraint
     return {}
 

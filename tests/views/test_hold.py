@@ -4,7 +4,7 @@
 
 import pytest
 
-import liberty
+import liberty_reader
 from partition_timing import MASTERS, View, flat_hold_ps, interface_hold_gaps, model_hold_ps
 
 TOLERANCE_PS = 5.0
@@ -14,7 +14,7 @@ CORNER = "fast"
 def hold_pairs(view):
     """(pin, clock pin) of every input that has a hold arc in the model."""
     pairs = []
-    for name, pin in liberty.cell_pins(liberty.read(view.library)).items():
+    for name, pin in liberty_reader.cell_pins(liberty_reader.read(view.library)).items():
         for timing in pin.children("timing"):
             if timing.attributes.get("timing_type") == "hold_rising":
                 pairs.append((name, timing.attributes["related_pin"]))

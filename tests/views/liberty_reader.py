@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# liberty.py: small Liberty reader for the view tests
+# liberty_reader.py: small Liberty reader for the view tests
 # ------------------------------------------------------------------
 
 import re

@@ -77,7 +77,7 @@ names the commit and run it comes from, and each run has its record in
 | Mini partitions and views | built | `runs/partitions.md` |
 | Mini baseline, stock tree | routed and judged | clk_ctrl spread 59.2 ps at SS against a 50 ps window, worst trunk slew 171.5 ps (`runs/mini-chip9.md`, rerun) |
 | Tool on mini | stopped at check | lag window unreachable: 312.6 ps against 240 ps (`runs/mini-chip9.md`) |
-| Full-size partitions | hardening | not frozen in this session (`runs/partitions.md`) |
+| Full-size partitions and views | built | close setup and hold at SS and FF (worst SS setup +24.2 ps on mc_channel, worst FF hold +5.5 ps on mc_frontend); view tests 12 passed (`runs/partitions.md`) |
 | chip9 baseline, rerun and tool run | not run | needs the full-size views |
 
 No bar of the requirements has been measured on chip9, so none is met
@@ -100,7 +100,8 @@ part not yet built, each with its reason.
    has been routed, so the calibration test of trunk delay against
    extraction (review finding R8) does not exist yet.
 3. chip9's baseline, its rerun and the tool's run have not been built,
-   because the full-size partitions were still being hardened. The
+   because the full-size partitions were only hardened at the end of the
+   session, and their frozen figures are not yet recorded as chip9's start. The
    floorplan condition (baseline setup WNS of -50 to -100 ps) is
    therefore unchecked, and chip9's sources are not frozen.
 4. Mini is not in CI. Its partitions take about 20 minutes and each
@@ -108,10 +109,11 @@ part not yet built, each with its reason.
    mini chain runs as make targets outside CI. The view tests
    (`tests/views`) and the judge's tests (`tests/judge`) read mini's
    outputs and are not in CI for the same reason.
-5. The full-size channel's IR drop was 2.23% in its final report, over
-   the 2% share a partition has (section 11.3). This was read from one
-   run that was later redone and has not been checked on the frozen
-   partition.
+5. IR drop inside the partitions is above the 2% share of section 11.3:
+   2.73% on the full mc_ecc, 2.23% on the full channel's VSS and up to
+   2.46% on the mini masters. DRC and LVS of the partitions were not run,
+   and fast-corner hold ends at 5 to 6 ps on the full channel and front
+   end, under the partitions' 10 ps margin.
 6. The planner's balance loop does not settle on its own. It keeps its
    best state, which leaves 3 to 8 ps of residual spread without
    offsets, and its outcome depends on a tie-break (planted fault P4,

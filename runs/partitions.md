@@ -24,7 +24,7 @@ The settings that differ from the platform's defaults are listed in the table be
 | Placement | pin layers | M4 and M5 | pins on the partition edges |
 | Placement | pin grouping | clk_ctrl beside clk_div_o | the divider sits at the clk_ctrl pin |
 | Clock tree | SKIP_CTS_REPAIR_TIMING | 1 | repair runs in the post-tree hook, after the SDC is read again |
-| Clock tree | HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN | 10 ps, 0 | 4 to 6 ps of hold are lost between a block alone and flat timing |
+| Clock tree | HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN | 10 ps, 0 (full mc_channel 20 ps, 25 ps) | 4 to 6 ps of hold are lost between a block alone and flat timing, and the full channel lost setup in routing (section 5) |
 | Clock tree | HB delay cells | allowed in the post-tree repair | see section 7 |
 | Final report | SKIP_REPORT_METRICS | 1, except in the final report | saves about half a minute a stage |
 | Final report | SPEF per corner | read_spef -corner for each corner | the stock report reads it once, and fast hold comes out a few ps off |
@@ -66,7 +66,62 @@ write_timing_model leaves no arc on clk_div_o, because that output carries a clo
 
 ## 5 Results at full size
 
-The full-size masters were still being hardened when this record was written. Their figures follow once they are frozen.
+All three masters close at both corners at full size. Their figures from the final report and the views are given in the three tables below. Cells count every instance, standard cells leave out fill, decap and tap cells, and utilization is standard cell and SRAM area over core area. IR drop is the final report's static analysis at the slow corner's 0.63 V with every M7 strap as a source. Run time is the sum of the stages of the last run on four cores. Insertion delay is quoted at a clock pin slew of 60 ps, and skew is the latest minus the earliest register or SRAM clock pin of that clock.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 32147 | 17850 | 2220 | 2 | 2250 | 726 | 4077 | 73.0 | 1.92 / 2.23 | 69 |
+| mc_ecc | 25830 | 13092 | 2035 | 1 | 1781 | 351 | 3082 | 69.2 | 2.73 / 2.41 | 54 |
+| mc_frontend | 36853 | 18251 | 3237 | 2 | 2382 | 702 | 4534 | 68.0 | 0.90 / 0.97 | 58 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 24.2 | 0.0 | 67.7 | 344.9 | 0.0 | 6.1 |
+| mc_ecc | 61.1 | 0.0 | 26.2 | 380.1 | 0.0 | 11.2 |
+| mc_frontend | 27.5 | 0.0 | 27.6 | 395.9 | 0.0 | 5.5 |
+
+| Master | Clock pin | Corner | Registers | SRAM pins | Mean (ps) | Earliest (ps) | Latest (ps) | Skew (ps) |
+|---|---|---|---|---|---|---|---|---|
+| mc_channel | clk_ctrl | slow | 849 | 2 | 147.8 | 136.4 | 160.5 | 24.1 |
+| mc_channel | clk_div | slow | 1369 | 0 | 186.0 | 167.0 | 203.3 | 36.2 |
+| mc_channel | clk_ctrl | fast | 849 | 2 | 88.3 | 80.0 | 97.9 | 17.9 |
+| mc_channel | clk_div | fast | 1369 | 0 | 110.6 | 98.6 | 122.1 | 23.4 |
+| mc_ecc | clk_ctrl | slow | 2034 | 1 | 161.6 | 151.1 | 178.3 | 27.2 |
+| mc_ecc | clk_ctrl | fast | 2034 | 1 | 97.4 | 89.4 | 108.5 | 19.1 |
+| mc_frontend | clk_ctrl | slow | 1695 | 0 | 160.8 | 144.5 | 179.9 | 35.5 |
+| mc_frontend | clk_host | slow | 1539 | 2 | 177.8 | 158.2 | 191.5 | 33.3 |
+| mc_frontend | clk_ctrl | fast | 1695 | 0 | 98.8 | 86.4 | 115.0 | 28.6 |
+| mc_frontend | clk_host | fast | 1539 | 2 | 104.8 | 92.0 | 113.7 | 21.7 |
+
+The lines below are from the final report's corner summary and the end of detailed routing of each master.
+
+```
+mc_channel   Corner slow: setup_wns_ps 24.23 setup_tns_ps 0.00 hold_wns_ps 67.65 hold_tns_ps 0.00
+mc_channel   Corner fast: setup_wns_ps 344.91 setup_tns_ps 0.00 hold_wns_ps 6.12 hold_tns_ps 0.00
+mc_channel   [INFO DRT-0199]   Number of violations = 0.
+mc_ecc       Corner slow: setup_wns_ps 61.15 setup_tns_ps 0.00 hold_wns_ps 26.25 hold_tns_ps 0.00
+mc_ecc       Corner fast: setup_wns_ps 380.09 setup_tns_ps 0.00 hold_wns_ps 11.22 hold_tns_ps 0.00
+mc_ecc       [INFO DRT-0199]   Number of violations = 0.
+mc_frontend  Corner slow: setup_wns_ps 27.48 setup_tns_ps 0.00 hold_wns_ps 27.59 hold_tns_ps 0.00
+mc_frontend  Corner fast: setup_wns_ps 395.85 setup_tns_ps 0.00 hold_wns_ps 5.47 hold_tns_ps 0.00
+mc_frontend  [INFO DRT-0199]   Number of violations = 0.
+```
+
+The worst master at SS is mc_channel, with 24.2 ps (2.4% of the controller period) to spare, and mc_frontend follows with 27.5 ps. Fast-corner hold ended at 6.1 ps and 5.5 ps on these two, under the margin that the repair aimed at, because routing moved it after the last repair. The full channel carries 1,797 HB4 delay cells, placed on 731 endpoints from clk_ctrl to clk_div by the hold padding, and 19 more hold cells from the repair.
+
+The SRAM clock pins arrive -0.6 to 16.7 ps after the mean of their clock at SS and 60 ps slew (mc_channel 10.1 and 8.8 ps, mc_ecc 16.7 ps, mc_frontend 11.2 and -0.6 ps). The front end's report_clock_skew for clk_ctrl reads 150.7 ps, from a synchronizer on the tree to the divider register at the pin. The divider is not part of the tree and is left out of the insertion figures.
+
+The divided clock leaves the front end on clk_div_o 174.4 ps after clk_ctrl at SS and 84.0 ps at FF, at a clk_ctrl slew of 10 ps and 2 fF on clk_div_o, and 190.4 ps and 93.4 ps at 60 ps of slew, with an output transition under 20 ps up to 10 fF.
+
+The full channel closed on its fifth run, as the table below shows. The first two wrote the window as early and late source latency (section 7) and were stopped in the post-tree repair. Padding to the hold margin counted 100 ps of setup for each HB4 cell. The fourth and fifth runs counted 120 ps, kept 40 ps for routing and left the last cell to the resizer, and the fifth kept a setup margin of 25 ps and a hold margin of 20 ps in the repairs of this master only.
+
+| Full mc_channel run | Window | HB4 padding | SS setup WNS, TNS | FF hold WNS, TNS | Utilization |
+|---|---|---|---|---|---|
+| 1 | early 40, late 240 | none | stopped in the hold repair at -192.2 ps | | |
+| 2 | early 40, late 240 | 2,886 cells on 813 endpoints, to the margin | stopped in the repair, DRAM ports at -154.8 ps of hold | | |
+| 3 | 140 and 100 between the clocks | 2,656 cells on 813 endpoints, to the margin | -26.3 ps, -335.7 ps | +4.6 ps, 0 | 74.5% |
+| 4 | as 3 | 1,791 cells on 731 endpoints, with setup reserve | -10.6 ps, -32.6 ps | -1.9 ps, -3.8 ps | 72.8% |
+| 5 | as 3, margins 25 and 20 ps | 1,797 cells on 731 endpoints, with setup reserve | +24.2 ps, 0 | +6.1 ps, 0 | 73.0% |
 
 ## 6 Results at mini size
 
@@ -107,7 +162,7 @@ The runs that decided the flow are described below in the order they were met. T
 
 **SRAM pins off the M4 tracks.** With the SRAMs stacked on row boundaries, the second SRAM of the mini front end stood at y = 17.55 um, which left its M4 pins between tracks, and detailed routing stopped with DRT-0255 (no path for u_req_queue.sram_rdata[21]). Each SRAM now stands on a multiple of 2.16 um, the least common multiple of the row height (0.27 um) and the M4 pitch (0.048 um).
 
-**Bus patterns and parallel goals.** In the mini channel, BANK_W is 1, so cmd_bank is a scalar port, and `get_ports cmd_bank[*]` stopped the SDC with `stoi`; the SDCs now match ports as `cmd_bank*`. The same run showed that the job server of `make -j3` reached the ORFS sub-make, which then ran do-1_synth beside do-yosys on a stale netlist; every ORFS call now has -j1.
+**Bus patterns and parallel goals.** In the mini channel, BANK_W is 1, so cmd_bank is a scalar port, and `get_ports cmd_bank[*]` stopped the SDC with `stoi`. The SDCs now match ports as `cmd_bank*`. The same run showed that the job server of `make -j3` reached the ORFS sub-make, which then ran do-1_synth beside do-yosys on a stale netlist. Every ORFS call now has -j1.
 
 **Resets.** The first mini channel missed timing at both corners, with every failing path on a reset synchronizer's RESETN pin: rst_div_n was budgeted against clk_div and also reaches the clk_ctrl synchronizers, and the removal checks saw the whole clk_div window. The resets are now asynchronous inputs with a delay bound (section 3). The table below gives the mini channel before and after this fix and the two that follow.
 
@@ -121,15 +176,15 @@ The runs that decided the flow are described below in the order they were met. T
 | FF setup WNS | -57.0 ps | +388.7 ps |
 | FF hold WNS, TNS | -127.0 ps, -423.7 ps | +10.4 ps, 0 |
 
-**The clk_div window and hold.** The window asks for about 240 ps of hold delay on every path from clk_ctrl to clk_div at the fast corner. The first mini channel took 1,261 BUFx2 hold buffers for it and ended at 80% utilization. On the full channel, the post-tree hold repair started at a WNS of -210.6 ps and a TNS of -124.3 ns over 858 endpoints, and ten minutes later it had reached -192.2 ps, about ten endpoints every three minutes. The HB delay cells, which the platform's *xp* pattern bars, are now allowed in that repair, and every endpoint short of two delay cells or more first gets a chain of HB4xp67 cells in front of its pin, as far as its setup slack allows. On the full channel that placed 2,656 HB4 cells on 813 endpoints, and the repair then ended at +10.4 ps in 19 s (the whole clock tree stage took 57 s). The hook calls insert_buffer with names of its own, because without them it crashed in makeNewInstName, and copies the path ends' pins and slacks out before the next timing query, because the path ends go stale and get_property on them crashed.
+**The clk_div window and hold.** The window asks for about 240 ps of hold delay on every path from clk_ctrl to clk_div at the fast corner. The first mini channel took 1,261 BUFx2 hold buffers for it and ended at 80% utilization. On the full channel, the post-tree hold repair started at a WNS of -210.6 ps and a TNS of -124.3 ns over 858 endpoints, and ten minutes later it had reached -192.2 ps, about ten endpoints every three minutes. The HB delay cells, which the platform's *xp* pattern bars, are now allowed in that repair, and every endpoint short of two delay cells or more first gets a chain of HB4xp67 cells in front of its pin, as far as its setup slack allows. On the full channel, with the window written as in section 3, the padding placed 2,656 HB4 cells on 813 endpoints, and the repair then ended at +10.4 ps in 19 s (the whole clock tree stage took 57 s). That padding took too much setup (section 5), so it now stops 40 ps short of the setup slack, counts 120 ps for each cell and leaves the last cell to the resizer. The hook calls insert_buffer with names of its own, because without them it crashed in makeNewInstName, and copies the path ends' pins and slacks out before the next timing query, because the path ends go stale and get_property on them crashed.
 
 **The clk_div window at the DRAM ports.** Written as early and late source latency, the window also applied between a DRAM port and the clk_div register that its budget counts from, so every DRAM input needed 200 ps more hold delay and every DRAM output lost 200 ps of setup and needed hold delay too (dram_addr[12] at -154.8 ps of hold in the full channel). The window is now a source latency of 140 ps and an uncertainty of 100 ps between the two clocks (section 3), which leaves the checks between clk_ctrl and clk_div as they were.
 
-**SRAM clocks on the register tree.** Hung directly on the nearest register leaf, the trial block's SRAM clock pin (25 fF, about fifty registers) slowed that leaf to a 69 ps slew and was clocked 23 ps after the mean of the registers at SS. Each SRAM clock pin now gets its own copy of the largest leaf buffer of the tree, fed from the input net of the nearest leaf buffer of its clock. On the full masters the SRAMs then sat 16.7 ps (mc_ecc) and 11.4 and -0.4 ps (mc_frontend, clk_host) from the mean at SS and 60 ps slew, where the stock macro tree can clock an SRAM 150 ps ahead of the registers (signoff's closing notes, asap7 section).
+**SRAM clocks on the register tree.** Hung directly on the nearest register leaf, the trial block's SRAM clock pin (25 fF, about fifty registers) slowed that leaf to a 69 ps slew and was clocked 23 ps after the mean of the registers at SS. Each SRAM clock pin now gets its own copy of the largest leaf buffer of the tree, fed from the input net of the nearest leaf buffer of its clock. On the full masters the SRAMs then sat -0.6 to 16.7 ps from the mean at SS and 60 ps slew (section 5), where the stock macro tree can clock an SRAM 150 ps ahead of the registers (signoff's closing notes, asap7 section).
 
-**The divided clock output.** Port buffering put a BUFx2 between u_clk_div_buf and clk_div_o, which gave 428 ps from clk_ctrl and a 572 ps transition into 80 fF at SS on the mini front end. That buffer is now made a BUFx12f and placed at the pins with the divider. On the full front end, clk_div_o follows clk_ctrl by 174.0 ps at SS and 83.9 ps at FF (10 ps slew, 2 fF), with transitions under 20 ps up to 10 fF.
+**The divided clock output.** Port buffering put a BUFx2 between u_clk_div_buf and clk_div_o, which gave 428 ps from clk_ctrl and a 572 ps transition into 80 fF at SS on the mini front end. That buffer is now made a BUFx12f and placed at the pins with the divider. On the full front end, clk_div_o now follows clk_ctrl by 174.4 ps at SS and 84.0 ps at FF (10 ps slew, 2 fF), with transitions under 20 ps up to 10 fF.
 
-**Runs stopped from outside.** The first full runs of mc_ecc and mc_frontend were stopped in detailed routing when the channel's run was stopped, because all three had been started in one process group; each run now has a session of its own. Their reruns were stopped again in detailed routing at 11:51 by a SIGTERM that did not come from this flow, and were restarted from routing, which the stamps allowed.
+**Stopped runs.** The first full runs of mc_ecc and mc_frontend were stopped in routing when the channel's run was stopped, because all three had been started in one process group. Each run now has a session of its own. Their reruns were stopped again in detailed routing at 11:51 by a SIGTERM that did not come from this flow, and were restarted from routing, which the stamps allowed.
 
 ## 8 Checks
 
@@ -137,7 +192,7 @@ Two tests in tests/views hold the views to the routed partitions. They read buil
 
 | Test | What it compares | Tolerance |
 |---|---|---|
-| test_model_insertion_matches_routed_partition | for each master and corner, the min and max clock tree path tables (rise and fall) at the first and the last slew of the table, against the mean clock latency of the registers and SRAM clock pins measured in a fresh sta on the final netlist and that corner's SPEF; the sink count is checked against the insertion data | 1 ps |
+| test_model_insertion_matches_routed_partition | for each master and corner, the min and max clock tree path tables (rise and fall) at the first and the last slew of the table, against the mean clock latency of the registers and SRAM clock pins measured in a fresh sta on the final netlist and that corner's SPEF, with the sink count checked against the insertion data | 1 ps |
 | test_divided_clock_arc_matches_routed_partition | the front end's clk_ctrl to clk_div_o arc at two slews and 5 fF, against the same path timed in a fresh sta | 1 ps |
 | test_model_hold_matches_flat_partition | for each master at the fast corner, the hold constraint of every input with a hold arc, against the hold that the partition's own netlist and SPEF need at that pin with zero arrival, no driver and no slew | 5 ps |
 | test_interface_hold_gaps_flags_only_pairs_outside_tolerance | the comparison function that the top's model-against-flat hold check calls, on two made-up pairs and on an empty list | exact |
@@ -162,11 +217,11 @@ On the good views the tests agree far inside their tolerances (insertion within 
 
 The following were not run or not met.
 
-- DRC, LVS and antenna checks of the partition layouts were not run (make drc and make lvs of ORFS, or signoff). Detailed routing ended each run with the violation count of its last iteration, which the logs hold.
-- The final report's IR drop, with every M7 strap as a source, is above the partition's 2% share on some masters (section 5). The power grid was not changed for it.
+- DRC and LVS of the partition layouts were not run (make drc and make lvs of ORFS, or signoff). Only the router's own checks ran: detailed routing ended with 0 violations and the antenna check with 0 net and 0 pin violations on every master.
+- The final report's IR drop, with every M7 strap as a source, is above the partition's 2% share on mc_ecc (2.73% on VDD at full size), on the full channel's VSS (2.23%) and on the mini masters (up to 2.46%). The power grid was not changed for it.
 - The chip-level comparison of model hold with flat hold needs the top and was not run. Only its function and the partition-level comparison exist.
 - The fast corner pays for the whole window (late 240 ps), since the flow's one SDC serves both corners. The fast window alone (40 to 140 ps) would ask for about 100 ps less hold delay on each path from clk_ctrl to clk_div.
-- The mini masters take 15 to 25 minutes each on two cores on this machine, most of it in detailed routing, so CI does not build them in a few minutes.
-- The SRAM clock pins arrive 11 to 17 ps after the registers' mean at SS on the full masters. A stronger or duplicated SRAM leaf buffer was not tried.
+- The mini masters take 16 to 21 minutes each on two cores on this machine, most of it in detailed routing, so they are not built in a few minutes.
+- The SRAM clock pins arrive up to 17 ps after the registers' mean at SS on the full masters. A stronger or duplicated SRAM leaf buffer was not tried.
 - LVT and SLVT cells, set_wire_rc -clock -layer M5 and other adder maps were not tried, because every master met setup at SS with RVT cells.
 - The model's clock-to-output arcs (hold seen from the receiving side) are not compared with flat timing by the tests.
