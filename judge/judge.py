@@ -719,11 +719,18 @@ def signoff_figures(work, run_key):
         if not isinstance(report.get("checks"), dict) or "verdict" not in report or not report.get("inputs"):
             fail(f"{path}: not a signoff report")
 
-        # A report on other files than the run's own is of no use
+        # A report on other files than the run's own is of no use. signoff
+        # takes its digests at the end of a run and writes its mark file at
+        # the start, so a file that is newer than the mark was rewritten
+        # while the checks ran.
+        mark = os.path.join(work, name, ".signoff")
+        started = os.path.getmtime(mark) if os.path.isfile(mark) else None
         for relative, expected in sorted(report["inputs"].items()):
             current = os.path.join(REPO, relative)
             if not os.path.isfile(current) or digest(current) != expected:
                 fail(f"{path} is stale: {relative} has changed since that signoff run")
+            if started is None or os.path.getmtime(current) > started:
+                fail(f"{path} is stale: {relative} was rewritten during that signoff run")
         if f"build/top/{'/'.join(run_key)}/out" not in "".join(report["inputs"]):
             fail(f"{path} did not judge build/top/{'/'.join(run_key)}")
         runs[name] = {"verdict": report["verdict"], "figures": report.get("figures", {})}

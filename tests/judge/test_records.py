@@ -156,6 +156,7 @@ def signoff_report(tmp_path, inputs):
     report = {"verdict": "FAIL", "figures": {}, "inputs": inputs,
               "checks": {"drc": {"status": "pass", "items": [{"name": "rule/x", "status": "pass"}]}}}
     (folder / "report.json").write_text(json.dumps(report))
+    (folder / ".signoff").write_text("")
 
 
 def test_stale_signoff_report_is_rejected(tmp_path):
@@ -168,4 +169,12 @@ def test_signoff_report_of_another_run_is_rejected(tmp_path):
     readme = f"{judge.REPO}/judge/README.md"
     signoff_report(tmp_path, {"judge/README.md": judge.digest(readme)})
     with pytest.raises(judge.JudgeError, match="did not judge"):
+        judge.signoff_figures(str(tmp_path), ("mini", "chip9", "base"))
+
+
+def test_signoff_report_without_its_mark_is_rejected(tmp_path):
+    readme = f"{judge.REPO}/judge/README.md"
+    signoff_report(tmp_path, {"judge/README.md": judge.digest(readme)})
+    (tmp_path / "signoff" / ".signoff").unlink()
+    with pytest.raises(judge.JudgeError, match="rewritten during"):
         judge.signoff_figures(str(tmp_path), ("mini", "chip9", "base"))

@@ -104,33 +104,40 @@ part not yet built, each with its reason.
    session, and their frozen figures are not yet recorded as chip9's start. The
    floorplan condition (baseline setup WNS of -50 to -100 ps) is
    therefore unchecked, and chip9's sources are not frozen.
-4. Mini is not in CI. Its partitions take about 20 minutes and each
+4. The judge has run on mini's baseline only. It has not judged a tool run
+   or a full-size top, and `compare` has only been tried on doctored
+   files. The signoff checks sdc, constrained and exceptions fail on mini
+   because the specification gives no figures for uncertainty, driving
+   cell and load, and no reset crossing bound is set at u_fe; rtl, bench,
+   gatesim, coverage, mutants, power, ir and levels could not run under
+   signoff, with the reasons in judge/README.md.
+5. Mini is not in CI. Its partitions take about 20 minutes and each
    top-level detailed route about 28 minutes on this machine, so the
    mini chain runs as make targets outside CI. The view tests
    (`tests/views`) and the judge's tests (`tests/judge`) read mini's
    outputs and are not in CI for the same reason.
-5. IR drop inside the partitions is above the 2% share of section 11.3:
+6. IR drop inside the partitions is above the 2% share of section 11.3:
    2.73% on the full mc_ecc, 2.23% on the full channel's VSS and up to
    2.46% on the mini masters. DRC and LVS of the partitions were not run,
    and fast-corner hold ends at 5 to 6 ps on the full channel and front
    end, under the partitions' 10 ps margin.
-6. The planner's balance loop does not settle on its own. It keeps its
+7. The planner's balance loop does not settle on its own. It keeps its
    best state, which leaves 3 to 8 ps of residual spread without
    offsets, and its outcome depends on a tie-break (planted fault P4,
    on the pending list) that no test can see.
-7. `eco` replans from scratch instead of reusing the previous topology,
+8. `eco` replans from scratch instead of reusing the previous topology,
    so a changed view moves many buffers. The second release's
    arrangements (chip11, chip9-ecc2) are not built.
-8. The routing guides are stored as net properties and applied by
+9. The routing guides are stored as net properties and applied by
    `egeria::apply_guides` after global routing, because the global
    router has no per-net layer range or corridor. The tool's run calls
    it from its post-global-route hook (flow/top/tool_guides.tcl), which
    has not yet run on a planned trunk.
-9. Refinement gives exactly zero wire delay on some mock nets into the
+10. Refinement gives exactly zero wire delay on some mock nets into the
    partitions' pins, which reads those stages 2 to 4 ps low.
-10. The mini baseline was routed again after the partitions' views
+11. The mini baseline was routed again after the partitions' views
    changed, so the noise between the baseline and its rerun has not been
    measured, and the baseline's own signoff run had not finished.
-11. The fakeram7 Verilog models of the kit OR the write data into the
+12. The fakeram7 Verilog models of the kit OR the write data into the
    stored word. The smoke testbench patches a run-time copy to a plain
    write, and stops if it cannot find the statement.
