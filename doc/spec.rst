@@ -128,7 +128,7 @@ an error. An example follows.
 
    [[clock]]
    name       = "clk_div"
-   lag_window = { ss = [80, 240], ff = [40, 140] }
+   lag_window = { ss = [340, 500], ff = [180, 280] }
 
    [trunk]
    buffers    = ["BUFx12f_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx4f_ASAP7_75t_R"]
@@ -339,6 +339,17 @@ delay, which is fixed by the partition, so a sink with a short insertion
 delay gets a longer trunk path. Targets are kept per corner, because
 buffer delay and wire delay scale differently between SS and FF.
 
+The floor of a sink is its total with the fastest legal chain on every
+edge of its route, at the route's own length. The common target is the
+lowest pair of SS and FF totals that every sink can reach from its floor
+with pads whose SS-to-FF ratio lies in the range that buffers and wire
+give. An edge without a buffer can only be padded by a whole stage, so a
+sink whose last edge has none and that needs less than a stage is left
+early by that amount. A residual of up to 0.1 of the planning target per
+sink, from such a pad or from a pad ratio outside that range, is
+accepted before the target is raised. The target is kept from pass to
+pass while it is as good as a new choice and at most 3 ps later.
+
 A generated clock is rooted at its generating instance's output pin.
 Its root arrival is that instance's master-clock arrival plus the
 generating arc. Its target is chosen so that the lag at every sink
@@ -352,11 +363,22 @@ already past the window's upper end.
 6.2 Topology
 ------------
 
-Sinks are merged bottom-up by deferred-merge embedding on the channel
-graph, a grid graph over the free space between partitions for each
-layer pair. Each sink enters with its downstream delay (its insertion
-delay minus its offset), so the embedding hands the longer path to the
-shorter insertion. The merge uses Elmore delay and the fixed root.
+The tree is grown from the fixed root on the channel graph, a grid
+graph over the free space between partitions for each layer pair. Each
+sink is timed at SS by its direct arrival, which is the delay of a route
+from the root repeated at the stage length of 6.3, plus its downstream
+delay (its insertion delay minus its offset). Sinks join the tree in
+order of direct arrival, latest first. A sink joins at the node of an
+existing route where a new tap delays no sink past the latest arrival so
+far. Among those nodes it takes the one that brings its own arrival
+nearest its direct arrival, with every um of new branch priced at half
+its repeated delay. A root driver that can drive two loads at half a
+stage each inside the slew limit may take a second branch of its own.
+When every sink has joined, each is taken out and joined again while
+that lowers the latest arrival, or at the same latest arrival lowers the
+summed lateness and priced wire. An early sink thereby keeps a short
+route and takes its pad near its own pin rather than on a detour of the
+trunk.
 
 6.3 Buffering
 -------------
@@ -366,12 +388,14 @@ trunk slew under trunk.max_slew at SS. This limit lies well inside
 Liberty's, because both the delay estimate and the slew-dependent
 insertion delay of a partition degrade with slow edges. The planner aims
 at 95% of the limit, and a stage spans at most 0.65 of the slew-limited
-reach of the strongest buffer. Slew along a wire is taken as
+reach of the strongest buffer. An edge no longer than one stage may be
+left without a buffer. Slew along a wire is taken as
 ``sqrt(s_in^2 + (ln 9 * Elmore)^2)``.
 
 Every trunk net has one driver and at most two loads. A net branches
-only at a buffer placed at the merge point, and its guide is one
-polyline from one load through the driver to the other.
+only at its driver, which is a buffer placed at the merge point or the
+root pin, and its guide is one polyline from one load through the driver
+to the other.
 
 6.4 Two-corner balance
 ----------------------
@@ -380,7 +404,8 @@ Each branch is balanced at SS and FF at once by choosing its split
 between buffer delay (stages and size) and wire delay (length and
 detour). Every wire length that the balance relies on is anchored by
 placed buffers, so a detour ends in a buffer at its far point and the
-router cannot shorten it.
+router cannot shorten it. Added wire is priced, so that a pad is built
+from buffers wherever they meet both corners as well as a detour would.
 
 6.5 Schedule
 ------------

@@ -62,8 +62,11 @@ clk_ctrl is selected from two pads by u_clkmux (AO22x2_ASAP7_75t_R)
 and u_clkmux_sel (INVx2_ASAP7_75t_R). bypass_en is static and may only
 change while por_n is asserted. clk_div is made in mc_frontend by the
 toggle register clk_div_reg on clk_ctrl, followed by u_clk_div_buf
-(BUFx4_ASAP7_75t_R), whose output is the pin clk_div_o. The generated
-clock is defined on that buffer output. clk_div goes from clk_div_o to
+(BUFx4_ASAP7_75t_R in the RTL), whose output drives the pin clk_div_o.
+The generated clock is defined on that buffer's output. Because the
+ASAP7 flip-flops have only a QN output, the partition flow folds the
+inverter that synthesis places after the register into u_clk_div_buf,
+which becomes an INVx4 driven by QN (section 11.2). clk_div goes from clk_div_o to
 the clk_div pin of every channel.
 
 The clock periods of both modes are given in the following table.
@@ -91,8 +94,9 @@ The clock periods of both modes are given in the following table.
 clk_host is asynchronous to clk_ctrl. clk_div is synchronous to
 clk_ctrl and lags it by the divider and its buffer, so paths between
 the two are timed as ordinary paths. Data cross between clk_ctrl and
-clk_div through FIFOs whose binary pointers are read directly by the
-other side (mc_related_fifo), and between clk_host and clk_ctrl through
+clk_div through FIFOs whose binary pointers are registered once by the
+other side before they are compared (mc_related_fifo), so that every
+path between the two clocks runs from one register to one register, and between clk_host and clk_ctrl through
 Gray-pointer FIFOs with two-stage synchronizers (mc_async_fifo).
 
 The DRAM device sees only the pad clocks. div_phase is a clk_ctrl

@@ -45,7 +45,7 @@ DRAM port and rst_div_n                             clk_div
 =================================================== ==========
 
 11.2 Divided-clock lag window
------------------------------
+------------------------------
 
 clk_div is synchronous to clk_ctrl but always lags it at the channels,
 because it is made by a register in the front end and then crosses the
@@ -56,37 +56,65 @@ the channel's clk_div port, so the tool, the bar and the hardened
 channel all speak of one number.
 
 With clk_ctrl balanced, the front end's clk_ctrl pin is reached
-``ins_ctrl(ch) - ins_ctrl(fe)`` before a channel's. The lag at a
-channel is therefore
+``ins_ctrl(ch) - ins_ctrl(fe)`` before a channel's, and the balanced
+clk_div trunk brings every channel to the farthest one's arrival. The
+lag at a channel is therefore
 
-``lag = ins_ctrl(ch) - ins_ctrl(fe) + gen + trunk_div(fe, ch)``
+``lag = ins_ctrl(ch) - ins_ctrl(fe) + gen + trunk_div(fe, far)``
 
 where ``gen`` is the front end's arc from its clk_ctrl pin to
-clk_div_o and ``trunk_div`` the clk_div trunk delay. The divider is
-clocked from the clk_ctrl pin ahead of the front end's own tree, so
-``gen`` is one clock-to-output and one buffer, estimated at 150 ps at SS
-and 80 ps at FF before hardening. A direct clk_div trunk to the farthest
-channel of chip9 (about 250 um) was estimated at 50 ps at SS and 30 ps
-at FF, and the difference of insertion delays between masters at
-plus or minus 40 ps at SS and 25 ps at FF. The window is centred on
-the resulting smallest reachable lag and extends by 80 ps at SS and
-50 ps at FF on each side, which covers the spread of the estimates with
-room for the balance. The windows are listed in the table below.
+clk_div_o and ``trunk_div`` the clk_div trunk delay to the farthest
+channel. The divider register is clocked from the clk_ctrl pin ahead of
+the front end's own tree, and its QN drives u_clk_div_buf, one inverter,
+and the port buffer (a BUFx12f). The terms were measured on the hardened
+partitions and on the placed chip9 and mini tops with the planner's
+estimate of the shortest clk_div trunk, and are listed in the table
+below at SS and FF, in ps.
 
-====== ============ ============ ============
-Corner Minimum (ps) Centre (ps)  Maximum (ps)
-====== ============ ============ ============
-SS     80           160          240
-FF     40           90           140
-====== ============ ============ ============
+================================== ============ ============ ============ ============
+Term                               full SS      full FF      mini SS      mini FF
+================================== ============ ============ ============ ============
+ins_ctrl(ch) - ins_ctrl(fe)        -13          -11          1            0
+gen, register, inverter and buffer 152          73           152          73
+trunk_div to the farthest channel  295          175          127          71
+smallest reachable lag             about 420    about 230    about 270    about 140
+================================== ============ ============ ============ ============
 
-Each channel is hardened against the union of both windows (early
-source latency 40 ps, late 240 ps on clk_div), because the partition
-flow loads both corners with one SDC. The tool aims at the centre at
-both corners. The register lag, which adds the channel's own clk_div
-insertion minus its clk_ctrl insertion, is reported beside the bar, and
-clk_ctrl to clk_div paths inside the channels are part of the flat setup
-and hold checks.
+The generation delay is about 100 ps of clock-to-output of the
+DFFASRHQNx1 at SS, which the ASAP7 library cannot shorten much, and
+about 50 ps of gates. An earlier estimate of 150 ps for ``gen`` and 50
+ps for the trunk gave a window of 80 to 240 ps at SS, which no trunk can
+reach on either size, because the clk_div pins of chip9's far channels
+lie about 310 um from the front end's output. The window is centred on
+the smallest reachable lag and extends by 80 ps at SS and 50 ps at FF on
+each side, which covers the error of the estimates with room for the
+balance. Because chip9 and mini place their partitions differently,
+each size has its own window. The windows are listed in the table
+below.
+
+====== ====== ============ ============ ============
+Size   Corner Minimum (ps) Centre (ps)  Maximum (ps)
+====== ====== ============ ============ ============
+full   SS     340          420          500
+full   FF     180          230          280
+mini   SS     190          270          350
+mini   FF     90           140          190
+====== ====== ============ ============ ============
+
+Each channel is hardened against its size's window. The partition flow
+loads both corners with one SDC, so the window is written as one source
+latency on clk_div (the FF maximum) and one clock uncertainty for each
+check between clk_ctrl and clk_div, so that setup between the clocks is
+checked over the SS window and hold over the FF window. A lag inside the
+window then costs the channel no logic depth, because mc_related_fifo
+compares each side's pointer with a registered copy of the other side's.
+Setup at FF and hold at SS between the two clocks, which the SDC checks
+with the other corner's window, are timed on the routed channel at both
+ends of each corner's own window, one corner a session (view test
+``test_lag_window``). The tool aims at the centre at both corners. The
+register lag, which adds the channel's own clk_div insertion minus its
+clk_ctrl insertion, is reported beside the bar, and clk_ctrl to clk_div
+paths inside the channels are part of the flat setup and hold checks.
 
 11.3 Power
 ----------

@@ -53,7 +53,7 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/synth --in $(PART_RTL) $(PART_SETUP) $(PART_ENV) -- \
 	  $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PART_STAGE) $(PART_STAMPS)/floorplan --in $(PART_STAMPS)/synth $(PART_FLOW)/pdn.tcl \
-	  $(PART_FLOW)/macros.tcl $(PART_ENV) -- \
+	  $(PART_FLOW)/macros.tcl $(PART_FLOW)/divider.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) do-floorplan
 	$(PART_STAGE) $(PART_STAMPS)/place --in $(PART_STAMPS)/floorplan $(PART_FLOW)/pins.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) do-place

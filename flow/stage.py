@@ -24,7 +24,8 @@ def digest(paths, env_names):
         for path in matches:
             if os.path.isdir(path):
                 files = sorted(os.path.join(root, name)
-                               for root, _, names in os.walk(path) for name in names)
+                               for root, _, names in os.walk(path) for name in names
+                               if "__pycache__" not in root.split(os.sep))
             else:
                 files = [path]
             for name in files:

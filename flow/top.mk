@@ -5,6 +5,8 @@
 # make top-base  ARR=chip9 SIZE=mini          baseline: stock clock tree, repair, routing, final report
 # make top-rerun ARR=chip9 SIZE=mini          the baseline's later stages again from its 3_place.odb
 # make top-tool  ARR=chip9 SIZE=mini CHANGES=FILE   the same with the change list replayed before the clock step
+# make top-plan  ARR=chip9 SIZE=mini          egeria-cts build on the baseline's placement
+# make top-egeria ARR=chip9 SIZE=mini         top-plan, then top-tool with its change list
 # make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
 
 TOP_MK          := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -45,7 +47,7 @@ TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).le
                      $(TOP_VIEWS)/$(name)/$(name).gds $(TOP_VIEWS)/$(name)/$(name)_*.lib)
 TOP_ENV          = --env SIZE ARR RUN FLOW_HOME
 
-.PHONY: top-place top-base top-rerun top-tool top-clean
+.PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-clean
 top-place:
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
 
@@ -59,6 +61,26 @@ top-tool: top-place
 	@test -n "$(CHANGES)" || { echo "top-tool needs CHANGES=FILE"; exit 2; }
 	@test -f "$(CHANGES)" || { echo "change list $(CHANGES) is missing"; exit 2; }
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-late RUN=tool
+
+# The tool plans on the baseline's 3_place.odb, which every run starts
+# from. It exits 3 when its refinement loop reached the bound, with the
+# change list written.
+TOP_PLAN         = $(TOP_BUILD)/plan
+TOP_PLAN_INPUTS  = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_SRC)/func.sdc $(TOP_SRC)/bypass.sdc \
+                   $(TOP_SRC)/egeria_config.py $(TOP_REPO)/flow/partition/masters.mk $(TOP_VIEW_FILES) \
+                   $(TOP_REPO)/egeria_cts $(TOP_REPO)/bin/egeria-cts
+top-plan: top-place
+	@mkdir -p $(TOP_PLAN)
+	$(TOP_STAGE) $(TOP_PLAN)/plan.stamp --in $(TOP_PLAN_INPUTS) $(TOP_ENV) -- \
+	  sh -c 'python3 $(TOP_SRC)/egeria_config.py --size $(SIZE) --odb $(TOP_BASE_RESULTS)/3_place.odb \
+	      --views $(TOP_VIEWS) --out $(TOP_PLAN)/egeria.toml && \
+	    rm -rf $(TOP_PLAN)/out && \
+	    { /usr/bin/time -f "egeria-cts build: %e s" $(TOP_REPO)/bin/egeria-cts build $(TOP_PLAN)/egeria.toml \
+	        --out $(TOP_PLAN)/out > $(TOP_PLAN)/build.log 2>&1; status=$$?; }; \
+	    tail -3 $(TOP_PLAN)/build.log; test $$status -eq 0 -o $$status -eq 3'
+
+top-egeria: top-plan
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-tool CHANGES=$(TOP_PLAN)/out/changes.tcl
 
 top-clean:
 	@test -n "$(RUN)" || { echo "top-clean needs RUN=base, rerun or tool"; exit 2; }

@@ -29,7 +29,7 @@ REPO = os.path.dirname(JUDGE_DIR)
 
 MODES = ("func", "bypass")
 WINDOW_FRACTION = 0.05
-LAG_WINDOW = {"slow": (80.0, 240.0), "fast": (40.0, 140.0)}
+LAG_WINDOW = {}
 DERATE = {"early": 0.95, "late": 1.05}
 TRUNK_PREFIX = "egeria_"
 
@@ -45,6 +45,23 @@ class JudgeError(Exception):
 
 def fail(message):
     raise JudgeError(message)
+
+
+def lag_window(size):
+    """The clk_div lag window of one size, from the partition settings."""
+    path = os.path.join(REPO, "flow/partition/masters.mk")
+    need(path, "partition settings")
+    with open(path) as stream:
+        match = re.search(rf"^LAG_WINDOW_{re.escape(size)}\s*=\s*(.*)$", stream.read(), re.M)
+    if not match:
+        fail(f"{path}: no LAG_WINDOW_{size}")
+    try:
+        values = [float(value) for value in match.group(1).split()]
+    except ValueError:
+        fail(f"{path}: LAG_WINDOW_{size} is not four numbers: {match.group(1)}")
+    if len(values) != 4 or values[0] > values[1] or values[2] > values[3]:
+        fail(f"{path}: LAG_WINDOW_{size} is not two ranges: {match.group(1)}")
+    return {"slow": tuple(values[:2]), "fast": tuple(values[2:])}
 
 
 def digest(path):
@@ -888,6 +905,8 @@ def work_folder(args):
 
 
 def judge(args):
+    LAG_WINDOW.clear()
+    LAG_WINDOW.update(lag_window(args.size))
     work = work_folder(args)
     os.makedirs(work, exist_ok=True)
     for name in ("judge.json", "judge.txt"):

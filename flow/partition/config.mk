@@ -67,6 +67,7 @@ export PLACE_DENSITY_LB_ADDON ?= 0.10
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
 export PDN_TCL            = $(PARTITION_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_DIR)/divider.tcl
 
 # Signals stay on M2 to M6. M7 carries only the power straps that the
 # top reaches from M8, and the abstract blocks M1 to M7 whole.

@@ -17,19 +17,41 @@ create_clock -name clk_ctrl -period $ctrl_period [get_ports clk_ctrl]
 create_clock -name clk_div  -period $div_period  [get_ports clk_div]
 
 # clk_div is clk_ctrl divided by two in the front end, and reaches the
-# clk_div pin 80 to 240 ps (slow) or 40 to 140 ps (fast) after clk_ctrl
-# reaches clk_ctrl. The channel is closed against the union, 40 to 240
-# ps, written as the window's middle in source latency and its half
-# width in uncertainty between the two clocks. Early and late source
-# latency would give the same checks between the clocks, but would also
-# split clk_div from itself at the DRAM ports and cost them 200 ps of
-# setup and hold. Paths between the two clocks are timed as ordinary
-# paths.
-set_clock_latency -source 140 [get_clocks clk_div]
-set_clock_uncertainty -setup 100 -from [get_clocks clk_ctrl] -to [get_clocks clk_div]
-set_clock_uncertainty -hold  100 -from [get_clocks clk_ctrl] -to [get_clocks clk_div]
-set_clock_uncertainty -setup 100 -from [get_clocks clk_div]  -to [get_clocks clk_ctrl]
-set_clock_uncertainty -hold  100 -from [get_clocks clk_div]  -to [get_clocks clk_ctrl]
+# clk_div pin a lag after clk_ctrl reaches clk_ctrl. The lag window has
+# its own range at each corner (CLK_DIV_LAG_WINDOW: slow minimum and
+# maximum, fast minimum and maximum). One SDC serves both corners, so
+# the window is written as one source latency on clk_div and an
+# uncertainty for each check between the two clocks, so that each check
+# sees the lag of the corner at which it binds: setup the slow window,
+# hold the fast window.
+#   clk_ctrl to clk_div setup: lag = latency - uncertainty = slow minimum
+#   clk_div to clk_ctrl setup: lag = latency + uncertainty = slow maximum
+#   clk_ctrl to clk_div hold:  lag = latency + uncertainty = fast maximum
+#   clk_div to clk_ctrl hold:  lag = latency - uncertainty = fast minimum
+# The latency is the fast maximum. Where the slow minimum lies above it,
+# the first check uses the fast maximum, which is the harder case. Setup
+# at the fast corner and hold at the slow corner are then checked with
+# the other corner's lag; the channel's record times both at their own
+# window, one corner a session. Early and late source latency would
+# also split clk_div from itself at the DRAM ports, whose budgets count
+# from a clk_div register. Paths between the two clocks are timed as
+# ordinary paths.
+if { ![info exists ::env(CLK_DIV_LAG_WINDOW)] || [llength $::env(CLK_DIV_LAG_WINDOW)] != 4 } {
+  error "mc_channel.sdc: CLK_DIV_LAG_WINDOW must give four numbers"
+}
+lassign $::env(CLK_DIV_LAG_WINDOW) slow_min slow_max fast_min fast_max
+if { $slow_min > $slow_max || $fast_min > $fast_max } {
+  error "mc_channel.sdc: CLK_DIV_LAG_WINDOW minimum above maximum"
+}
+set lag_latency $fast_max
+set_clock_latency -source $lag_latency [get_clocks clk_div]
+set_clock_uncertainty -setup [expr { max(0, $lag_latency - $slow_min) }] \
+  -from [get_clocks clk_ctrl] -to [get_clocks clk_div]
+set_clock_uncertainty -setup [expr { max(0, $slow_max - $lag_latency) }] \
+  -from [get_clocks clk_div] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -hold 0 -from [get_clocks clk_ctrl] -to [get_clocks clk_div]
+set_clock_uncertainty -hold [expr { $lag_latency - $fast_min }] \
+  -from [get_clocks clk_div] -to [get_clocks clk_ctrl]
 
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   set_propagated_clock [all_clocks]

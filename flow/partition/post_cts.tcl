@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 if { $::divider_clock_pin != "" } {
   $::divider_clock_pin connect [[$block findBTerm clk_ctrl] getNet]
+  unset_dont_touch [get_cells u_clk_div_buf]
 }
 
 # ------------------------------------------------------------------
@@ -113,9 +114,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 
-# The clk_div window asks for about 240 ps of hold delay on every path
-# from clk_ctrl to clk_div. The HB delay cells, which the platform's
-# *xp* pattern bars, give it with a fraction of the BUFx2 count.
+# The clk_div window asks for its fast maximum (280 ps at full size,
+# 190 ps at mini) of hold delay on every path from clk_ctrl to clk_div.
+# The HB delay cells, which the platform's *xp* pattern bars, give it
+# with a fraction of the BUFx2 count.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # ------------------------------------------------------------------

@@ -68,6 +68,12 @@ if { $divider_buffer != "NULL" } {
   $::divider_clock_pin disconnect
   lappend chain $register
 
+  # repair_clock_inverters, which the flow runs next, clones the
+  # inverter that sources clk_div and the tree builder then crashes
+  # (signal 11 in checkFanoutPreamble), so the cell is kept untouched
+  # until the tree is built
+  set_dont_touch [get_cells u_clk_div_buf]
+
   # A port buffer on clk_div_o drives the top's clk_div trunk, so it is
   # made as strong as a tree buffer
   set port_driver [[[$block findBTerm clk_div_o] getNet] getFirstOutput]
@@ -76,8 +82,7 @@ if { $divider_buffer != "NULL" } {
     if { ![get_property [sta::find_instance [$port_buffer getName]] is_buffer] } {
       error "clk_div_o is driven by [$port_buffer getName], not by a buffer"
     }
-    set strong [string map {BUFx4 BUFx12f} [[$divider_buffer getMaster] getName]]
-    $port_buffer swapMaster [[ord::get_db] findMaster $strong]
+    $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
     lappend chain $port_buffer
   }
 

@@ -45,7 +45,8 @@ def test_late_arrival_is_not_before_early(judged):
 
 
 def test_lag_is_judged_against_the_corner_window(judged):
-    windows = {"slow": [80.0, 240.0], "fast": [40.0, 140.0]}
+    # mini's window, test chip specification section 11.2
+    windows = {"slow": [190.0, 350.0], "fast": [90.0, 190.0]}
     for item in judged["data"]["lag"]:
         assert item["window"] == windows[item["role"]]
         assert item["pass"] == (item["window"][0] <= item["lag"] <= item["window"][1])

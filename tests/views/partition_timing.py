@@ -18,6 +18,19 @@ CORNERS = ("slow", "fast")
 STA_TIMEOUT_S = 900
 
 
+def lag_window(size=VIEWS.name):
+    """clk_div lag window of one size: (slow min, slow max, fast min, fast max) in ps."""
+    text = (REPO / "flow" / "partition" / "masters.mk").read_text()
+    for line in text.splitlines():
+        name, _, value = line.partition("=")
+        if name.strip() == f"LAG_WINDOW_{size}":
+            values = [float(item) for item in value.split()]
+            if len(values) != 4:
+                raise ValueError(f"LAG_WINDOW_{size} is not four numbers: {value}")
+            return values
+    raise ValueError(f"masters.mk has no LAG_WINDOW_{size}")
+
+
 class View:
     """The files that the flow wrote for one master at one corner."""
 
@@ -47,8 +60,10 @@ def run_sta(script, prefix):
         handle.write(script)
         path = handle.name
     try:
+        # The channel's SDC reads its lag window from the environment
+        env = dict(os.environ, CLK_DIV_LAG_WINDOW=" ".join(f"{value:g}" for value in lag_window()))
         result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", path],
-                                capture_output=True, text=True, timeout=STA_TIMEOUT_S)
+                                capture_output=True, text=True, timeout=STA_TIMEOUT_S, env=env)
     finally:
         os.unlink(path)
     if result.returncode != 0 or "Error" in result.stdout:

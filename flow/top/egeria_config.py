@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------
+# egeria_config.py: egeria-cts configuration of one top level
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+MASTERS = ("mc_channel", "mc_ecc", "mc_frontend")
+KIT_GROUPS = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123"))
+CORNERS = (("ss", "slow", "SS"), ("ff", "fast", "FF"))
+
+# Trunk settings, test chip specification section 9.3
+TRUNK_BUFFERS = ("BUFx12f_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx4f_ASAP7_75t_R")
+TRUNK_MAX_SLEW = 90
+WIRE = {"M5": (19.3, 0.172), "M6": (11.9, 0.176)}
+HOLD_MARGIN = 20
+
+
+def fail(message):
+    sys.exit(f"egeria_config.py: {message}")
+
+
+def lag_window(size):
+    path = os.path.join(REPO, "flow/partition/masters.mk")
+    with open(path) as stream:
+        match = re.search(rf"^LAG_WINDOW_{re.escape(size)}\s*=\s*(.*)$", stream.read(), re.M)
+    if not match:
+        fail(f"{path} has no LAG_WINDOW_{size}")
+    values = match.group(1).split()
+    if len(values) != 4 or not all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in values):
+        fail(f"LAG_WINDOW_{size} is not four numbers: {match.group(1)}")
+    return values
+
+
+def kit_lib(group, date, tag):
+    suffix = "" if group == "SEQ" else ".gz"
+    return f"$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_RVT_{tag}_nldm_{date}.lib{suffix}"
+
+
+def quoted(items):
+    return ", ".join(f'"{item}"' for item in items)
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="write the egeria-cts configuration of a top level")
+    parser.add_argument("--size", required=True, choices=("mini", "full"))
+    parser.add_argument("--odb", required=True, help="placed top-level database")
+    parser.add_argument("--views", required=True, help="partition views of this size")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+
+    for path in (args.odb, args.views):
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+    for master in MASTERS:
+        for name in (f"{master}.lef", f"{master}_slow.lib", f"{master}_fast.lib"):
+            if not os.path.isfile(os.path.join(args.views, master, name)):
+                fail(f"missing view {os.path.join(args.views, master, name)}")
+    slow_min, slow_max, fast_min, fast_max = lag_window(args.size)
+
+    lines = [f"# egeria-cts configuration, {args.size} size, written by flow/top/egeria_config.py", "",
+             "[design]",
+             f'odb  = "{os.path.abspath(args.odb)}"',
+             'lefs = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",',
+             '        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]',
+             f'sdc  = {{ func = "{REPO}/flow/top/func.sdc", bypass = "{REPO}/flow/top/bypass.sdc" }}']
+
+    for name, role, tag in CORNERS:
+        libs = [kit_lib(group, date, tag) for group, date in KIT_GROUPS]
+        lines += ["", "[[corner]]", f'name = "{name}"', f'role = "{role}"', f"libs = [{quoted(libs)}]"]
+
+    views = os.path.abspath(args.views)
+    for master in MASTERS:
+        folder = os.path.join(views, master)
+        lines += ["", "[[partition]]", f'master = "{master}"', f'lef    = "{folder}/{master}.lef"',
+                  f'lib    = {{ ss = "{folder}/{master}_slow.lib", ff = "{folder}/{master}_fast.lib" }}']
+
+    lines += ["", "[[clock]]", 'name       = "clk_div"',
+              f"lag_window = {{ ss = [{slow_min}, {slow_max}], ff = [{fast_min}, {fast_max}] }}",
+              "", "[trunk]", f"buffers  = [{quoted(TRUNK_BUFFERS)}]", f"max_slew = {TRUNK_MAX_SLEW}",
+              'layers   = [["M6", "M5"]]', 'prefix   = "egeria_"', "", "[wire]"]
+    lines += [f"{layer} = {{ r = {r}, c = {c} }}" for layer, (r, c) in WIRE.items()]
+    lines += ["", "[schedule]", f"hold_margin = {HOLD_MARGIN}", ""]
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
