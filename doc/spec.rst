@@ -89,6 +89,8 @@ output folder (default ``egeria-out`` beside the configuration).
 ================= =========================================================
 File              Contents
 ================= =========================================================
+config.json       the configuration as read, which the replay checks the
+                  fingerprint against; ``build`` only
 problem.json      the extracted problem (section 4); ``build`` only
 changes.tcl       the change list (section 5)
 report.json       the report (section 7), read by scripts
@@ -343,10 +345,10 @@ The floor of a sink is its total with the fastest legal chain on every
 edge of its route, at the route's own length. The common target is the
 lowest pair of SS and FF totals that every sink can reach from its floor
 with pads whose SS-to-FF ratio lies in the range that buffers and wire
-give. An edge without a buffer can only be padded by a whole stage, so a
-sink whose last edge has none and that needs less than a stage is left
-early by that amount. A residual of up to 0.1 of the planning target per
-sink, from such a pad or from a pad ratio outside that range, is
+give. An edge without a buffer can only be padded by at least what one
+buffer adds to it at its own length, so a sink whose last edge has none
+and that needs less than that is left early by that amount. A residual
+of up to 0.1 of the planning target per sink, from such a pad or from a pad ratio outside that range, is
 accepted before the target is raised. The target is kept from pass to
 pass while it is as good as a new choice and at most 3 ps later.
 
@@ -363,22 +365,11 @@ already past the window's upper end.
 6.2 Topology
 ------------
 
-The tree is grown from the fixed root on the channel graph, a grid
-graph over the free space between partitions for each layer pair. Each
-sink is timed at SS by its direct arrival, which is the delay of a route
-from the root repeated at the stage length of 6.3, plus its downstream
-delay (its insertion delay minus its offset). Sinks join the tree in
-order of direct arrival, latest first. A sink joins at the node of an
-existing route where a new tap delays no sink past the latest arrival so
-far. Among those nodes it takes the one that brings its own arrival
-nearest its direct arrival, with every um of new branch priced at half
-its repeated delay. A root driver that can drive two loads at half a
-stage each inside the slew limit may take a second branch of its own.
-When every sink has joined, each is taken out and joined again while
-that lowers the latest arrival, or at the same latest arrival lowers the
-summed lateness and priced wire. An early sink thereby keeps a short
-route and takes its pad near its own pin rather than on a detour of the
-trunk.
+Sinks are merged bottom-up by deferred-merge embedding on the channel
+graph, a grid graph over the free space between partitions for each
+layer pair. Each sink enters with its downstream delay (its insertion
+delay minus its offset), so the embedding hands the longer path to the
+shorter insertion. The merge uses Elmore delay and the fixed root.
 
 6.3 Buffering
 -------------
@@ -393,9 +384,8 @@ left without a buffer. Slew along a wire is taken as
 ``sqrt(s_in^2 + (ln 9 * Elmore)^2)``.
 
 Every trunk net has one driver and at most two loads. A net branches
-only at its driver, which is a buffer placed at the merge point or the
-root pin, and its guide is one polyline from one load through the driver
-to the other.
+only at a buffer placed at the merge point, and its guide is one
+polyline from one load through the driver to the other.
 
 6.4 Two-corner balance
 ----------------------

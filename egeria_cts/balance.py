@@ -25,21 +25,30 @@ class Cone:
         self.slow, self.fast = slow, fast
         self.low, self.high = low, high
 
-    def residual(self, points, slow_grid, fast_grid):
-        """Worst error over points that pads inside the cone leave, on a grid of targets."""
+    def residual(self, points, slow_grid, fast_grid, steps=None):
+        """Worst error over points that pads inside the cone leave, on a grid of targets.
+
+        A point with a step can only be padded by whole buffer stages, so a pad
+        short of one stage leaves the smaller of the pad and what the stage overshoots.
+        """
         worst = np.zeros(np.broadcast(slow_grid, fast_grid).shape)
-        for point in points:
+        for index, point in enumerate(points):
             u = slow_grid - point[self.slow]
             w = fast_grid - point[self.fast]
             late = np.maximum(-u, 0.0) + np.maximum(-w, 0.0)
             u, w = np.maximum(u, 0.0), np.maximum(w, 0.0)
             over = np.maximum(u - self.high * w, 0.0) / (1.0 + self.high)
             under = np.maximum(self.low * w - u, 0.0) / (1.0 + self.low)
-            worst = np.maximum(worst, late + over + under)
+            error = late + over + under
+            step = steps[index] if steps else None
+            if step is not None:
+                for need, size in ((u, step[self.slow]), (w, step[self.fast])):
+                    error = error + np.where(need < size, np.minimum(need, size - need), 0.0)
+            worst = np.maximum(worst, error)
         return worst
 
-    def best(self, points, cost=None, reach=(150.0, 100.0)):
-        """Common target with the least residual, plus a small price on every ps of raise."""
+    def best(self, points, cost=None, reach=(150.0, 100.0), steps=None, allowance=0.0):
+        """Common target with the least residual past the allowance, plus a small price on every ps of raise."""
         slow0 = max(point[self.slow] for point in points)
         fast0 = max(point[self.fast] for point in points)
         centre = None
@@ -51,7 +60,7 @@ class Cone:
                 slow_axis = np.arange(centre[0] - span, centre[0] + span + 1e-9, step)
                 fast_axis = np.arange(centre[1] - span, centre[1] + span + 1e-9, step)
             slow_grid, fast_grid = np.meshgrid(slow_axis, fast_axis, indexing="ij")
-            value = self.residual(points, slow_grid, fast_grid)
+            value = np.maximum(self.residual(points, slow_grid, fast_grid, steps) - allowance, 0.0)
             value = value + RAISE_PRICE * (np.maximum(slow_grid - slow0, 0.0) + np.maximum(fast_grid - fast0, 0.0))
             if cost is not None:
                 value = value + cost(slow_grid, fast_grid)
@@ -143,12 +152,28 @@ class Balancer:
                               self.graph, self.sites, self.model)
 
     def quickest(self, edge, context):
-        """Fastest legal chain for an edge as its input slew now stands."""
-        key = (edge.index, edge.force_stages) + tuple(
+        """Fastest legal chain for an edge at its own length as its input slew now stands.
+
+        A stage forced by a slew repair belongs to the longer plan that needed it,
+        so it is left out here and the floor stays that of the plain route.
+        """
+        key = (edge.index,) + tuple(
             (round(context.parent_slew[c] / 2.0), round(context.other_load[c] / 2.0)) for c in self.model.corners)
         if key not in self.fastest:
-            self.fastest[key] = buffering.choose(context, {corner: 0.0 for corner in self.model.corners})
+            self.fastest[key] = buffering.choose(context, {corner: 0.0 for corner in self.model.corners}, force=0)
         return self.fastest[key]
+
+    def smallest_pad(self, context, least):
+        """Least delay pair that one buffer adds to a bare edge at its own length."""
+        slow = self.model.slow
+        best = None
+        for master in self.model.masters:
+            if buffering.longest(context, (master,)) is None:
+                continue
+            step = {c: context.run((master,), context.base, c)[0] - least[c] for c in self.model.corners}
+            if best is None or step[slow] < best[slow]:
+                best = step
+        return best or self.min_pad
 
     def run(self, wanted_total, iterations=24, tolerance=0.3):
         """Iterate plans until every sink meets its wanted total at both corners."""
@@ -165,15 +190,19 @@ class Balancer:
             contexts = {edge.index: self.context(edge, timings) for edge in tree.edges}
             excess = {}
             least = {}
+            bare = {}
             for edge in tree.edges:
                 context = contexts[edge.index]
                 quick = self.quickest(edge, context)
                 shape = edge.plan.shape if quick.masters == edge.plan.masters else None
                 least[edge.index] = {c: context.run(quick.masters, context.base, c, shape)[0] for c in corners}
+                if not quick.masters:
+                    bare[edge.index] = self.smallest_pad(context, least[edge.index])
                 for corner in corners:
                     planned = context.run(edge.plan.masters, edge.plan.length, corner, edge.plan.shape)[0]
                     excess[(edge.index, corner)] = planned - least[edge.index][corner]
             lowest = {}
+            coarse = {}
             for sink in tree.sinks():
                 sink_id = sink.sink.id
                 if sink_id not in totals:
@@ -181,9 +210,11 @@ class Balancer:
                 path = tree.path_edges(sink)
                 lowest[sink_id] = {corner: totals[sink_id][corner]
                                    - sum(excess[(edge.index, corner)] for edge in path) for corner in corners}
+                if sink.parent_edge.index in bare:
+                    coarse[sink_id] = bare[sink.parent_edge.index]
             if not lowest:
                 return timings
-            target, wanted = wanted_total.target(lowest, self.min_pad)
+            target, wanted = wanted_total.target(lowest, coarse)
             error = max(abs(totals[s][c] - wanted[s][c]) for s in wanted for c in corners)
             history.append(error)
             if best is None or error < best[0] - 1e-9:

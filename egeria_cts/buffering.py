@@ -12,7 +12,7 @@ from egeria_cts.tree import Placed
 SITE_RADIUS = 12.0
 
 # Longest bare wire as a fraction of the planned segment
-UNBUFFERED = 0.5
+UNBUFFERED = 1.0
 
 
 # ------------------------------------------------------------------
@@ -297,9 +297,10 @@ def _longest(context, masters):
     return low
 
 
-def choose(context, wanted, current=None):
+def choose(context, wanted, current=None, force=None):
     """Best buffer chain and length for a wanted delay pair, keeping the current chain when it is nearly as good."""
     model = context.model
+    force = context.force if force is None else force
     shape_of = {}
     if current is not None and current.shape is not None:
         shape_of[current.masters] = current.shape
@@ -340,8 +341,8 @@ def choose(context, wanted, current=None):
             delay = {corner: run(length, corner)[0] for corner in model.corners}
             error = abs(delay[slow] - wanted[slow]) + abs(delay[fast] - wanted[fast])
             area = sum(model.buffers[m].area for m in masters)
-            score = error + 0.2 * len(masters) + 0.5 * area + 0.002 * (length - bottom)
-            if count < context.force:
+            score = error + 0.2 * len(masters) + 0.5 * area + 0.02 * (length - bottom)
+            if count < force:
                 score += 1000.0
             if current is not None and masters == current.masters:
                 score -= 0.3
@@ -349,7 +350,7 @@ def choose(context, wanted, current=None):
                 best = (score, Plan(masters, length, delay, shape))
         if found and first is None:
             first = count
-        if first is not None and count >= first + 4 + context.force:
+        if first is not None and count >= first + 4 + force:
             break
         count += 1
     if best is None:

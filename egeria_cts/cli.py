@@ -17,6 +17,9 @@ from egeria_cts.report import Report
 
 OUTPUTS = ("problem.json", "changes.tcl", "report.json", "report.txt")
 
+# The replay checks the list's fingerprint against this copy of the configuration
+CONFIG_OUTPUT = ("config.json",)
+
 
 class Usage(Exception):
     pass
@@ -151,7 +154,7 @@ def run_build(args):
     with tempfile.TemporaryDirectory(prefix="egeria-build-") as staging:
         problem, plan, info, refinement, bound, _ = extract_and_plan(config, staging, args.no_refine)
         report, _ = finish(problem, plan, info, staging, out, refinement, bound)
-        publish(staging, out, OUTPUTS)
+        publish(staging, out, CONFIG_OUTPUT + OUTPUTS)
     print(f"egeria-cts: wrote {out} ({report.data['status']})")
     return status_code(report)
 
@@ -177,7 +180,7 @@ def run_eco(args):
         problem, plan, info, refinement, bound, _ = extract_and_plan(config, staging, args.no_refine)
         report, netlist = finish(problem, plan, info, staging, out, refinement, bound)
         eco.write_delta(os.path.join(staging, "changes_delta.tcl"), problem, netlist, previous)
-        publish(staging, out, OUTPUTS + ("changes_delta.tcl",))
+        publish(staging, out, CONFIG_OUTPUT + OUTPUTS + ("changes_delta.tcl",))
     print(f"egeria-cts: wrote {out} ({report.data['status']})")
     return status_code(report)
 

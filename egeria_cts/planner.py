@@ -11,6 +11,12 @@ from egeria_cts.graph import ChannelGraph, grid_pitch
 # Price in ps of a lag one half-window away from the middle of its window
 LAG_PRICE = 20.0
 
+# Largest drop in ps of the common target that still keeps the previous one
+DRIFT = 3.0
+
+# Residual per sink, as a fraction of the planning target, that is worth no raise
+ALLOWANCE = 0.1
+
 
 # ------------------------------------------------------------------
 # targets
@@ -30,6 +36,11 @@ class Targets:
         periods = [p for p in (plan.problem.period(m, clock.name) for m in plan.problem.modes) if p]
         self.reach = 0.3 * min(periods) if periods else 300.0
 
+        # Pads on a bare edge come in whole stages, so a target at the latest sink
+        # leaves the sinks just below it a little early. That small residual costs
+        # less than raising every sink by a stage.
+        self.allowance = ALLOWANCE * (plan.problem.planning_target(clock.name) or 0.0)
+
     def totals(self, timings):
         self.timings = timings
         out = {}
@@ -47,41 +58,35 @@ class Targets:
     def shifted(self, lowest):
         return {s: {c: lowest[s][c] - self.plan.offset(s, c) for c in self.model.corners} for s in lowest}
 
-    def target(self, lowest, pad):
+    def target(self, lowest, coarse=None):
+        """Common target and each sink's wanted total; a coarse sink's pad is nothing or at least its step."""
+        slow, fast = self.model.slow, self.model.fast
         points = self.shifted(lowest)
         if self.excluded is None:
             self.excluded = self.out_of_reach(points)
         kept = {s: p for s, p in points.items() if s not in self.excluded}
         if not kept:
             kept = points
-        common = self.choose(kept, kept)
-        if not self.buildable(kept, common, pad):
-            padded = {s: {c: p[c] + pad[c] for c in p} for s, p in kept.items()}
-            common = self.choose(padded, kept)
+        order = sorted(kept)
+        steps = [(coarse or {}).get(s) for s in order]
+        common = self.choose(kept, kept, steps)
+
+        # The previous target is kept while it is as good and not much later, so
+        # the plans do not chase small moves of the floor from pass to pass.
         if self.target_value is not None:
-            ordered = list(kept[s] for s in sorted(kept))
-            before = self.cone.residual(ordered, self.target_value[self.model.slow], self.target_value[self.model.fast])
-            after = self.cone.residual(ordered, common[self.model.slow], common[self.model.fast])
-            if float(before) <= float(after) + 0.5:
-                common = self.target_value
+            ordered = [kept[s] for s in order]
+            previous = self.target_value
+            before = float(self.cone.residual(ordered, previous[slow], previous[fast], steps)) - self.allowance
+            after = float(self.cone.residual(ordered, common[slow], common[fast], steps)) - self.allowance
+            drift = max(previous[c] - common[c] for c in (slow, fast))
+            if max(before, 0.0) <= max(after, 0.0) + 0.5 and drift <= DRIFT:
+                common = previous
         self.target_value = common
         wanted = {s: {c: common[c] + self.plan.offset(s, c) for c in self.model.corners} for s in kept}
         return common, wanted
 
-    def choose(self, points, floor):
-        return self.cone.best(list(points[s] for s in sorted(points)))
-
-    def buildable(self, points, common, pad):
-        """True when every sink needs either nothing or at least one buffer stage."""
-        corners = self.model.corners
-        for point in points.values():
-            need = [common[c] - point[c] for c in corners]
-            if all(value < 1.5 for value in need):
-                continue
-            if all(value >= pad[c] for value, c in zip(need, corners)):
-                continue
-            return False
-        return True
+    def choose(self, points, floor, steps=None):
+        return self.cone.best(list(points[s] for s in sorted(points)), steps=steps, allowance=self.allowance)
 
     def out_of_reach(self, points):
         """Sinks whose insertion alone puts them past what every other sink can be padded to."""
@@ -104,11 +109,11 @@ class LagTargets(Targets):
         self.master_plan = master_plan
         self.checked = False
 
-    def choose(self, points, floor):
+    def choose(self, points, floor, steps=None):
         plan, clock, model = self.plan, self.clock, self.model
         generated = clock.generated
         corners = model.corners
-        lowest = self.cone.best(list(floor[s] for s in sorted(floor)))
+        lowest = self.cone.best(list(floor[s] for s in sorted(floor)), steps=steps, allowance=self.allowance)
 
         # Each corner on its own gives a bound that no common target can beat.
         least = {corner: max(point[corner] for point in floor.values()) for corner in corners}
@@ -151,7 +156,7 @@ class LagTargets(Targets):
 
         ordered = list(points[s] for s in sorted(points))
         reach = (max(150.0, wanted[slow] - lowest[slow] + 80.0), max(100.0, wanted[fast] - lowest[fast] + 80.0))
-        return self.cone.best(ordered, cost, reach)
+        return self.cone.best(ordered, cost, reach, steps, self.allowance)
 
     def branch_trouble(self, sink_id):
         for edge in self.tree.path_edges(self.leaves[sink_id]) if sink_id in self.leaves else []:
