@@ -452,7 +452,11 @@ lag          list, one per generated clock, instance, mode and corner: ``clock``
 schedule     ``enabled``, ``kept``, ``offsets``, ``worst_before``, ``worst_after``,
              ``note``, and per mode ``before`` and ``after`` with WNS and TNS
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
-             ``worst_slew`` per corner, ``max_slew``
+             ``worst_slew`` per corner, ``max_slew``, and ``stages``: one per load of
+             a buffer-driven trunk net, with ``net``, ``from`` (the driver's input
+             pin), ``to`` (the load's input pin) and the planned ``delay`` between
+             them per corner, which the calibration test of section 9.3 compares
+             with the routed chip
 ============ =========================================================================
 
 Every sink outside the window carries one of the reason codes in the

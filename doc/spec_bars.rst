@@ -92,9 +92,10 @@ limit. At the longer stage the estimate's layer resistance errs by about
 ps, which together break the window budget.
 
 Resistance and capacitance per layer are calibrated against extraction
-on mini's routed trunk. The calibration test compares the estimated and
-the extracted delay of every trunk stage and fails when one differs by
-more than 5%.
+on mini's routed trunk. The calibration test (tests/calibration) compares
+the planned delay of every buffer-driven trunk stage in the report with
+the same stage of the routed chip, timed with its extracted parasitics at
+each corner alone, and fails when one differs by more than 5%.
 
 10 Bars
 =======

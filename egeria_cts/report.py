@@ -173,7 +173,38 @@ class Report:
             "nets": len(netlist.nets),
             "wire": {layer: _round(length, 1) for layer, length in sorted(wire.items())},
             "worst_slew": worst, "max_slew": problem.settings["max_slew"],
+            "stages": self._stages(netlist),
         }
+
+    def _stages(self, netlist):
+        """Planned delay of every buffer-driven stage, driver input to load input."""
+        problem, plan = self.problem, self.plan
+        by_name = {name: placed for name, placed in netlist.buffers}
+
+        def arrival(corner, pin):
+            name = pin.rsplit("/", 1)[0]
+            for clock_plan in plan.clocks.values():
+                timing = clock_plan.timings[corner]
+                if name in by_name and id(by_name[name]) in timing.buffer_in:
+                    return timing.buffer_in[id(by_name[name])][0]
+                if pin in timing.sink:
+                    return timing.sink[pin][0]
+            return None
+
+        rows = []
+        for net, driver, loads, _, _ in netlist.nets:
+            name = driver.rsplit("/", 1)[0]
+            if name not in by_name:
+                continue
+            master = problem.buffer(by_name[name].master)
+            driver_in = f"{name}/{master.input_pin}"
+            for load in loads:
+                delay = {}
+                for corner in problem.corners:
+                    start, stop = arrival(corner, driver_in), arrival(corner, load)
+                    delay[corner] = None if start is None or stop is None else _round(stop - start)
+                rows.append({"net": net, "from": driver_in, "to": load, "delay": delay})
+        return rows
 
     # ------------------------------------------------------------------
     # output

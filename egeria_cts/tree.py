@@ -114,6 +114,7 @@ class Timing:
         self.worst_slew = 0.0
         self.worst_pin = None
         self.net_slew = {}
+        self.buffer_in = {}
 
 
 def input_cap(model, corner, node):
@@ -158,6 +159,7 @@ def evaluate(tree, model, corner):
     def run_edge(edge, arrival, slew):
         for position, placed in enumerate(edge.buffers):
             note(slew, f"{placed.master} in edge {edge.index}")
+            timing.buffer_in[id(placed)] = (arrival, slew)
             cell = model.cell(placed.master, corner)
             if position + 1 < len(edge.buffers):
                 load = model.cell(edge.buffers[position + 1].master, corner).cap
@@ -185,6 +187,8 @@ def evaluate(tree, model, corner):
             timing.sink[node.sink.id] = (arrival, slew)
             return
         owner = ("tap", node.parent_edge.index if node.parent_edge else -1)
+        if node.buffer is not None:
+            timing.buffer_in[id(node.buffer)] = (arrival, slew)
         fan(node, model.cell(node.master, corner), arrival, slew, owner)
 
     root = tree.root

@@ -126,7 +126,8 @@ top-placement: top-floorplan
 # ------------------------------------------------------------------
 # Clock step to outputs (every run)
 # ------------------------------------------------------------------
-TOP_CTS_INPUTS   = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS) $(TOP_VIEW_FILES)
+TOP_CTS_INPUTS   = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SRC)/post_cts.tcl \
+                   $(TOP_SETTINGS) $(TOP_VIEW_FILES)
 ifeq ($(RUN),tool)
   TOP_CTS_INPUTS += $(TOP_SRC)/tool_cts.tcl $(abspath $(CHANGES)) $(TOP_REPO)/egeria_cts/tcl \
                     $(wildcard $(dir $(abspath $(CHANGES)))config.json)

@@ -101,6 +101,8 @@ export GLOBAL_PLACEMENT_ARGS = -skip_nesterov_place
 # ------------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(TOP_FLOW_DIR)/post_cts.tcl
 ifeq ($(RUN),tool)
   ifeq ($(CHANGES),)
     $(error RUN=tool needs CHANGES, the change list to replay)
