@@ -125,8 +125,8 @@ an error. An example follows.
    [[partition]]
    master   = "mc_channel"
    lef      = "../build/views/full/mc_channel/mc_channel.lef"
-   lib      = { ss = "../build/views/full/mc_channel/mc_channel_ss.lib",
-                ff = "../build/views/full/mc_channel/mc_channel_ff.lib" }
+   lib      = { ss = "../build/views/full/mc_channel/mc_channel_slow.lib",
+                ff = "../build/views/full/mc_channel/mc_channel_fast.lib" }
 
    [[clock]]
    name       = "clk_div"

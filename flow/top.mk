@@ -7,6 +7,7 @@
 # make top-tool  ARR=chip9 SIZE=mini CHANGES=FILE   the same with the change list replayed before the clock step
 # make top-plan  ARR=chip9 SIZE=mini          egeria-cts build on the baseline's placement
 # make top-egeria ARR=chip9 SIZE=mini         top-plan, then top-tool with its change list
+# make top-trunk-check ARR=chip9 SIZE=mini RUN=tool   routed trunk against the planned change list
 # make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
 
 TOP_MK          := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -47,7 +48,7 @@ TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).le
                      $(TOP_VIEWS)/$(name)/$(name).gds $(TOP_VIEWS)/$(name)/$(name)_*.lib)
 TOP_ENV          = --env SIZE ARR RUN FLOW_HOME
 
-.PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-clean
+.PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-trunk-check top-clean
 top-place:
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
 
@@ -81,6 +82,15 @@ top-plan: top-place
 
 top-egeria: top-plan
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-tool CHANGES=$(TOP_PLAN)/out/changes.tcl
+
+# On RUN=tool it must pass; on RUN=base, whose clock nets the stock
+# builder made, it must fail with the planned trunk missing.
+top-trunk-check:
+	@test -n "$(RUN)" || { echo "top-trunk-check needs RUN=tool or RUN=base"; exit 2; }
+	cd $(TOP_WORK) && EGERIA_CHANGES=$(TOP_PLAN)/out/changes.tcl EGERIA_CONFIG=$(TOP_PLAN)/out/config.json \
+	  EGERIA_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit \
+	  $(TOP_REPO)/egeria_cts/tcl/trunk_check.tcl > $(TOP_WORK)/trunk_check.log 2>&1; \
+	  status=$$?; grep "egeria-cts: trunk check" $(TOP_WORK)/trunk_check.log | tail -2; exit $$status
 
 top-clean:
 	@test -n "$(RUN)" || { echo "top-clean needs RUN=base, rerun or tool"; exit 2; }

@@ -22,10 +22,12 @@ are listed in the table below in ps.
 | clk_ctrl trunk arrival at the channel | 222.1 | 125.1 | 308.0 | 191.2 |
 | smallest reachable lag | 311.6 | 159.1 | 464.2 | 253.6 |
 
-The front end's arc from clk_ctrl to clk_div_o measured 186 ps at SS
-(60 ps slew, 20 fF), made of the divider's clock-to-QN (107 ps on
-DFFASRHQNx1), an INVx1 that synthesis adds because the flip-flop has no
-Q (20 ps), the RTL's BUFx4 (39 ps) and the port buffer (34 ps). The
+The front end's arc from clk_ctrl to clk_div_o measured 202 ps at SS
+(60 ps slew, 20 fF) in the full model. A timing report of the routed
+front end at that slew and load gave 204 ps, made of the divider's
+clock-to-QN (107 ps on DFFASRHQNx1), an INVx1 that synthesis adds
+because the flip-flop has no Q (20 ps), the RTL's BUFx4 (39 ps), the
+port buffer (34 ps) and wire. The
 clk_div pins of chip9's far channels lie about 310 um from clk_div_o.
 
 The channels hardened against the first window were swept over the lag

@@ -225,3 +225,74 @@ The following were not run or not met.
 - The SRAM clock pins arrive up to 17 ps after the registers' mean at SS on the full masters. A stronger or duplicated SRAM leaf buffer was not tried.
 - LVT and SLVT cells, set_wire_rc -clock -layer M5 and other adder maps were not tried, because every master met setup at SS with RVT cells.
 - The model's clock-to-output arcs (hold seen from the receiving side) are not compared with flat timing by the tests.
+
+## 10 Second hardening, for the lag window of each size
+
+All three masters were hardened again at both sizes after the clk_div
+lag window was derived per size (test chip specification, section 11.2,
+and runs/lag-window.md). Three inputs changed: mc_related_fifo registers
+the other side's pointer before its compare, the front end's divider
+output is one INVx4 ahead of the port buffer (flow/partition/divider.tcl),
+and the channel's SDC writes the window of its size as one source
+latency with one uncertainty per check between the clocks. The figures
+below replace those of sections 5 and 6 for the views that the chip9 and
+mini tops now use (full views written 19:42 to 20:06, mini views 19:17
+to 19:27). mc_ecc at full size came out identical to its first build.
+
+The full-size masters are listed in the two tables below.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 32536 | 18199 | 2234 | 2 | 2261 | 726 | 4102 | 72.8 | 1.22 / 1.21 | 62 |
+| mc_ecc | 25830 | 13092 | 2035 | 1 | 1781 | 351 | 3082 | 69.2 | 2.73 / 2.41 | 39 |
+| mc_frontend | 36602 | 18258 | 3237 | 2 | 2382 | 702 | 4534 | 68.0 | 0.75 / 0.81 | 44 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 3.5 | 0.0 | 63.9 | 310.1 | 0.0 | 20.4 |
+| mc_ecc | 61.1 | 0.0 | 26.2 | 380.1 | 0.0 | 11.2 |
+| mc_frontend | 48.6 | 0.0 | 26.0 | 398.9 | 0.0 | 6.0 |
+
+The mini masters are listed in the two tables below.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 6243 | 3532 | 610 | 2 | 466 | 123 | 813 | 72.5 | 2.46 / 2.20 | 17 |
+| mc_ecc | 4721 | 2468 | 410 | 1 | 334 | 62 | 567 | 69.8 | 2.44 / 2.19 | 14 |
+| mc_frontend | 7009 | 3694 | 629 | 2 | 477 | 123 | 842 | 71.2 | 1.99 / 1.78 | 16 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 75.2 | 0.0 | 60.1 | 334.8 | 0.0 | 10.2 |
+| mc_ecc | 182.3 | 0.0 | 24.6 | 406.1 | 0.0 | 11.1 |
+| mc_frontend | 128.3 | 0.0 | 25.9 | 433.0 | 0.0 | 12.8 |
+
+The full channel now carries 2,534 HB4 delay cells (1,797 before),
+because its fast window reaches 280 ps against 240 ps before, and the
+mini channel 277. The front end's arc from clk_ctrl to clk_div_o at 60 ps
+of slew and 20 fF is listed in the table below, in ps.
+
+| Size | SS before | SS after | FF before | FF after |
+|---|---|---|---|---|
+| full | 202.0 | 182.7 | 98.9 | 89.4 |
+| mini | 201.2 | 182.7 | 98.4 | 89.2 |
+
+The fold saved less than its two gates, because QN now drives the INVx4's
+larger input (3.1 fF against 1.4 fF) and its clock-to-output rose from
+107 to 124 ps at SS. An INVx1 or INVx2 there would save another 15 ps or
+so, which was not tried.
+
+The routed channels were timed across their windows, one corner a
+session (tests/views/test_lag_window.py, three tests passed at each
+size). The slack of the binding check at each end is listed below, in ps.
+
+| Size | SS window | clk_div to clk_ctrl setup at the SS maximum | FF window | clk_ctrl to clk_div hold at the FF maximum |
+|---|---|---|---|---|
+| full | 340 to 500 | +154.5 | 180 to 280 | +25.0 |
+| mini | 190 to 350 | +329.4 | 90 to 190 | +13.1 |
+
+Hold from clk_ctrl to clk_div at SS, which the SDC checks with the fast
+window, has +146.2 ps (full) and +72.0 ps (mini) at the SS maximum.
+
+The fast-corner hold of the full front end ends at 6.0 ps, under the
+10 ps margin of the partition flow, as in the first build.
