@@ -139,8 +139,8 @@ an error. An example follows.
    prefix     = "egeria_"
 
    [wire]
-   M5 = { r = 19.3, c = 0.172 }
-   M6 = { r = 11.9, c = 0.176 }
+   M5 = { r = 22.1, c = 0.082 }
+   M6 = { r = 15.0, c = 0.133 }
 
    [schedule]
    hold_margin = 20

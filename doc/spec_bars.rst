@@ -92,7 +92,20 @@ limit. At the longer stage the estimate's layer resistance errs by about
 ps, which together break the window budget.
 
 Resistance and capacitance per layer are calibrated against extraction
-on mini's routed trunk. The calibration test (tests/calibration) compares
+on mini's routed trunk, by a least-squares fit of each trunk net's
+extracted capacitance and resistance to its routed length per layer,
+vias and pin stubs included. On mini's first tool run this gave the
+figures in the table below, against the platform's estimate, with which
+32 of 38 stages came out 5% to 27% slower in the plan than routed at SS.
+
+===== ================ ================ ================ ================
+Layer r estimate       r fitted         c estimate       c fitted
+      (ohm/um)         (ohm/um)         (fF/um)          (fF/um)
+===== ================ ================ ================ ================
+M5    19.3             22.1             0.172            0.082
+M6    11.9             15.0             0.176            0.133
+===== ================ ================ ================ ================
+ The calibration test (tests/calibration) compares
 the planned delay of every buffer-driven trunk stage in the report with
 the same stage of the routed chip, timed with its extracted parasitics at
 each corner alone, and fails when one differs by more than 5%.

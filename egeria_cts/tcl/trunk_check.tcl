@@ -28,7 +28,12 @@ proc egeria::trunk_check::layer_lengths {net} {
   if {$wire eq "NULL"} {
     return $lengths
   }
-  set decoder [odb::dbWireDecoder]
+  # One decoder serves every net. Deleting it explicitly freed it twice
+  # on a routed chip (the Tcl wrapper frees it again).
+  variable decoder
+  if {![info exists decoder]} {
+    set decoder [odb::dbWireDecoder]
+  }
   $decoder begin $wire
   set layer ""
   set last ""
@@ -57,7 +62,6 @@ proc egeria::trunk_check::layer_lengths {net} {
       set layer [other_layer $layer [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
     }
   }
-  odb::delete_dbWireDecoder $decoder
   set result [dict create]
   dict for {name length} $lengths {
     dict set result $name [um $length]

@@ -29,6 +29,10 @@ read_spef {%(spef)s}
 set ::clock_tree_built 1
 read_sdc {%(sdc)s}
 set_propagated_clock [all_clocks]
+
+# The arrival property crashes the timer on a graph that has not been
+# searched once a generated clock exists, so search first
+sta::worst_slack_cmd max
 foreach pin [list %(pins)s] {
   set found [get_pins -quiet $pin]
   if { $found eq "" } {
