@@ -32,6 +32,11 @@ set_clock_groups -asynchronous -group {clk_host} -group {clk_ctrl clk_div}
 set_input_transition 20 [all_inputs]
 set_load 5 [all_outputs]
 
+# The partition models carry no transition limit on their pins, so
+# without the library's limit here the flow left 300 um nets between
+# partitions unbuffered (1.75 ns of slew into a chip9 channel).
+set_max_transition 320 [current_design]
+
 # ------------------------------------------------------------------
 # Host port, clk_host
 # ------------------------------------------------------------------
