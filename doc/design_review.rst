@@ -90,12 +90,18 @@ that is not open is listed in the table below.
 ==== ===========================================================================================
 ID   Test or run, and what is still missing
 ==== ===========================================================================================
-R1   tests/unit/test_lag.py stops on an unreachable window. On mini, ``check`` stops with
-     ``clock clk_div lag window [80, 240] at ss cannot be met: smallest reachable lag 312.6 ps
-     at u_ch1``, so the window of the specification must be derived again (see the README's
-     known issues). The chip9 lag figure has not been measured.
-R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net. The check on
-     a routed full-size chip has not been run.
+R1   tests/unit/test_lag.py stops on an unreachable window. The first window of the
+     specification was unreachable on both sizes, and the window is now derived per size
+     from the measured generation delay, trunk and insertion (section 11.2); the routed
+     channels close across it at each corner alone (tests/views/test_lag_window.py, which
+     also fails on a lag two windows past the maximum). The tool's predicted lag on mini
+     is 304 to 312 ps at SS and 165 to 169 ps at FF, inside 190-350 and 90-190. The judge's
+     lag figures of the chip9 runs are in runs/chip9.md where measured.
+R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net. On mini's
+     routed chip (``make top-trunk-check``) it flags the baseline's stock trunk (65
+     mismatches, every planned buffer and net missing) and passes every buffer of the
+     tool's run, with 3 short nets 12 to 21% shorter than their corridors. The check on
+     chip9 has not been run.
 R3   tests/unit/test_schedule.py: loop, negative cycle and hold-bound cases.
 R4   views are written one corner a session from an SDC without set_driving_cell. The model
      against flat hold test (tests/views/test_hold.py) has no full-size baseline to run on.
@@ -105,6 +111,11 @@ R6   the mock runner's replay refuses a moved instance, a changed model, an over
      dont-touch edit, a delta planned on another trunk and a list that leaves a sink undriven,
      each with the database unchanged, and applies a delta on the previous trunk.
 R7   tests/unit/test_balance.py two-sink case.
+R8   trunk slew is held under 90 ps at SS, and tests/calibration compares every planned
+     stage with mini's routed chip. With the platform's wire estimate 32 of 38 stages at SS
+     were 5 to 27% slow in the plan; with the fitted wire figures (section 9.3) 11 of 42 at
+     SS and 21 of 42 at FF are still outside 5% (plan up to 17% fast), so the test fails
+     and the row stays open.
 S1   the window is defined at the channel's pins (section 11.2), and the judge prints the pin
      and register lag. Flat intra-channel crossings are judged on mini only.
 S2   tests/unit/test_schedule.py loop case (-80 and +40 ps).

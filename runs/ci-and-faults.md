@@ -42,3 +42,15 @@ spread 4.5/12.3 ps becomes 8.9/7.8 ps at SS/FF on the chip-like unit
 case), but no figure the specification bounds moves past its limit, so
 no test can tell the two apart. It stays on tests/faults/pending until
 a stability rule for the balance loop is specified and tested.
+
+## Third clean-clone trial
+
+`.ci/run` was run again from a fresh clone of commit 833e7b9 with an
+empty HOME, on a machine busy with four top-level runs (about 14 of 15
+cores). It passed in 13 minutes of wall time. The counts were: smoke
+testbench 12,001 checks (4,757 mini, 7,240 full, and the reset and
+first-access checks), unit tests 69 (19 new ones on the report's trunk
+stages), flow tests 28 (24 new ones on the tool's configuration and the
+lag window's source), mock top 24 checks, and the fault campaign 5
+caught, 3 equivalent and P4 still pending. P3 still finds its line in
+balance.py after the planner's changes of this session, and is caught.
