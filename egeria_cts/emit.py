@@ -66,9 +66,16 @@ class Netlist:
             self.buffers.append((name, placed))
             return name
 
+        root = problem.clocks[clock_plan.clock.name].root
+
         def new_net(driver, loads, guide):
-            name = f"{stem}net{counters['net']}"
-            counters["net"] += 1
+            # A port keeps its own net, whose name the netlist writer and the
+            # parasitics must agree on; every other trunk net gets a new name
+            if driver == root.pin and not root.driver:
+                name = root.pin
+            else:
+                name = f"{stem}net{counters['net']}"
+                counters["net"] += 1
             self.nets.append((name, driver, loads, guide, pair))
 
         def pins(name, placed):
@@ -124,7 +131,7 @@ class Netlist:
             if child.kind == "tap":
                 fan_out(child, pins(names[id(child)], child.buffer)[1])
 
-        fan_out(clock_plan.tree.root, problem.clocks[clock_plan.clock.name].root.pin)
+        fan_out(clock_plan.tree.root, root.pin)
 
 
 def write(path, problem, netlist, kind="full", expect=(), removals=()):

@@ -362,11 +362,18 @@ proc egeria::check {config} {
   set moved [dict create]
   dict for {name net} [dict get $state nets] {
     lassign $net driver loads
-    if {![string match $prefix* $name]} {
+    # A net driven by a port keeps the port's name and its database net
+    set port_net 0
+    set port [$block findBTerm $driver]
+    if {$port ne "NULL" && $name eq $driver && [$port getNet] ne "NULL"
+        && [[$port getNet] getName] eq $name} {
+      set port_net 1
+    }
+    if {![string match $prefix* $name] && !$port_net} {
       lappend problems "net $name does not start with the trunk prefix $prefix"
     }
     set existing_net [$block findNet $name]
-    if {$existing_net ne "NULL" && ($kind eq "full" || ![string match $prefix* $name])} {
+    if {$existing_net ne "NULL" && !$port_net && ($kind eq "full" || ![string match $prefix* $name])} {
       lappend problems "net $name already exists in the database"
     }
     set terminal [terminal $driver $buffers]
