@@ -14,7 +14,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from judge import LAG_WINDOW, WINDOW_FRACTION  # noqa: E402
+from judge import WINDOW_FRACTION, lag_window  # noqa: E402
 
 AREA_LIMIT = 1.03
 
@@ -121,11 +121,15 @@ def compare(runs):
     rows = []
     ok = True
     lags = {name: keyed(runs[name]["lag"], "instance", "mode", "corner", "analysis") for name in order}
+    sizes = {runs[name]["run"]["size"] for name in order}
+    if len(sizes) != 1:
+        raise CompareError(f"the runs are of different sizes: {', '.join(sorted(sizes))}")
+    windows = lag_window(sizes.pop())
     for key in sorted(lags["tool"]):
         item = lags["tool"][key]
-        if item["role"] not in LAG_WINDOW:
+        if item["role"] not in windows:
             raise CompareError(f"lag of {key} has no corner role")
-        low, high = LAG_WINDOW[item["role"]]
+        low, high = windows[item["role"]]
         passed = low <= count(item["lag"], "lag") <= high and item["pass"] is True
         ok &= passed
         rows.append(list(key) + [lags[name][key]["lag"] if key in lags[name] else "-" for name in order]
