@@ -94,14 +94,14 @@ R1   tests/unit/test_lag.py stops on an unreachable window. The first window of 
      specification was unreachable on both sizes, and the window is now derived per size
      from the measured generation delay, trunk and insertion (section 11.2); the routed
      channels close across it at each corner alone (tests/views/test_lag_window.py, which
-     also fails on a lag two windows past the maximum). The tool's predicted lag on mini
-     is 304 to 312 ps at SS and 165 to 169 ps at FF, inside 190-350 and 90-190. The judge's
-     lag figures of the chip9 runs are in runs/chip9.md where measured.
-R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net. On mini's
-     routed chip (``make top-trunk-check``) it flags the baseline's stock trunk (65
-     mismatches, every planned buffer and net missing) and passes every buffer of the
-     tool's run, with 3 short nets 12 to 21% shorter than their corridors. The check on
-     chip9 has not been run.
+     also fails on a lag two windows past the maximum). The judge passes the lag bar on
+     mini and fails it on chip9 at u_ch2 and u_ch3 (up to 507 ps at SS and 289 ps at FF),
+     because the window leaves out the judge's 5% derate (README known issues).
+R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net. On the
+     routed chips (``make top-trunk-check``) it flags the stock trunks (65 mismatches on
+     mini, 83 on chip9, every planned buffer and net missing) and passes every buffer of
+     the tool's runs, with 3 nets flagged on each: short nets 10 to 21% shorter than their
+     corridors, and on chip9 one net with 74 um on M4.
 R3   tests/unit/test_schedule.py: loop, negative cycle and hold-bound cases.
 R4   views are written one corner a session from an SDC without set_driving_cell. The model
      against flat hold test (tests/views/test_hold.py) has no full-size baseline to run on.
@@ -113,9 +113,10 @@ R6   the mock runner's replay refuses a moved instance, a changed model, an over
 R7   tests/unit/test_balance.py two-sink case.
 R8   trunk slew is held under 90 ps at SS, and tests/calibration compares every planned
      stage with mini's routed chip. With the platform's wire estimate 32 of 38 stages at SS
-     were 5 to 27% slow in the plan; with the fitted wire figures (section 9.3) 11 of 42 at
-     SS and 21 of 42 at FF are still outside 5% (plan up to 17% fast), so the test fails
-     and the row stays open.
+     were 5 to 27% slow in the plan; with the fitted wire figures (section 9.3) 9 of 42 at
+     SS and 17 of 42 at FF are still outside 5% (plan up to 17% fast), so the test fails
+     and the row stays open. The judge's worst trunk slew is 83.3 ps on mini and 104.5 ps
+     on chip9 at SS.
 S1   the window is defined at the channel's pins (section 11.2), and the judge prints the pin
      and register lag. Flat intra-channel crossings are judged on mini only.
 S2   tests/unit/test_schedule.py loop case (-80 and +40 ps).

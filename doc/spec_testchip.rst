@@ -66,23 +66,23 @@ where ``gen`` is the front end's arc from its clk_ctrl pin to
 clk_div_o and ``trunk_div`` the clk_div trunk delay to the farthest
 channel. The divider register is clocked from the clk_ctrl pin ahead of
 the front end's own tree, and its QN drives u_clk_div_buf, one inverter,
-and the port buffer (a BUFx12f). The terms were measured on the hardened
-partitions and on the placed chip9 and mini tops with the planner's
-estimate of the shortest clk_div trunk, and are listed in the table
-below at SS and FF, in ps.
+and the port buffer (a BUFx12f). The windows were set from the terms
+estimated on the first hardening and the placed tops (a generation delay
+of 152 ps at SS and 73 ps at FF after the output stage was folded, and
+the planner's shortest clk_div trunk), and the terms measured after the
+second hardening are listed in the table below, in ps, at SS and FF.
 
 ================================== ============ ============ ============ ============
 Term                               full SS      full FF      mini SS      mini FF
 ================================== ============ ============ ============ ============
-ins_ctrl(ch) - ins_ctrl(fe)        -13          -11          1            0
-gen, register, inverter and buffer 152          73           152          73
-trunk_div to the farthest channel  295          175          127          71
-smallest reachable lag             about 420    about 230    about 270    about 140
+ins_ctrl(ch) - ins_ctrl(fe)        -9           -7           5            2
+gen at 20 fF, model of clk_div_o   183          89           183          89
+lag planned by the tool            413 to 422   230 to 238   281          137 to 139
 ================================== ============ ============ ============ ============
 
-The generation delay is about 100 ps of clock-to-output of the
+The generation delay is about 120 ps of clock-to-output of the
 DFFASRHQNx1 at SS, which the ASAP7 library cannot shorten much, and
-about 50 ps of gates. An earlier estimate of 150 ps for ``gen`` and 50
+about 60 ps of gates. An earlier estimate of 150 ps for ``gen`` and 50
 ps for the trunk gave a window of 80 to 240 ps at SS, which no trunk can
 reach on either size, because the clk_div pins of chip9's far channels
 lie about 310 um from the front end's output. The window is centred on
@@ -115,6 +115,9 @@ ends of each corner's own window, one corner a session (view test
 register lag, which adds the channel's own clk_div insertion minus its
 clk_ctrl insertion, is reported beside the bar, and clk_ctrl to clk_div
 paths inside the channels are part of the flat setup and hold checks.
+The windows do not yet allow for the 5% early and late derate of the
+bars (section 10.1), which on chip9's clock latencies adds about 35 ps
+to the lag that a hold check inside a channel sees at FF.
 
 11.3 Power
 ----------

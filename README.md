@@ -47,18 +47,26 @@ The repository is laid out as in the table below.
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing
-pytest. It runs the following, in about 20 minutes on this machine:
+pytest. It runs the following, in 13 to 20 minutes on this machine:
 
 - the smoke testbench of the test chip at both parameter sets
   (`bash tests/cases/tb/run.sh`),
 - the planner's unit tests (`python3 -m pytest tests/unit -q`),
-- the constraints test of the top-level SDC (`python3 -m pytest tests/flow -q`),
+- the flow tests: the top-level SDC, the tool's configuration and the
+  lag window's source (`python3 -m pytest tests/flow -q`),
 - the OpenROAD side on its mock top (`python3 tests/cases/mock/run_mock.py`),
 - the planted-fault campaign (`python3 tests/faults/run.py`).
 
-Full-size and mini runs are make targets outside CI: `make parts
-SIZE=mini|full`, `make top-base`, `make top-rerun`, `make top-tool`
-(with `ARR=chip9 SIZE=...`), and `make judge-all ARR=chip9 SIZE=...`.
+Full-size and mini results are make targets outside CI. `make chip
+SIZE=mini|full` runs one size end to end from committed files
+(partitions, baseline, rerun, the tool's plan and run, the judge of all
+three with the comparison, the trunk check on both runs and the
+calibration test), and `make results` runs both sizes. The steps are
+also targets of their own: `make parts`, `make top-base`, `make
+top-rerun`, `make top-egeria`, `make top-trunk-check`, `make judge-all`
+(with `ARR=chip9 SIZE=...`). The view tests (`tests/views`), the judge's
+tests (`tests/judge`) and the calibration test (`tests/calibration`)
+read those outputs.
 
 ## Status
 
@@ -68,76 +76,100 @@ names the commit and run it comes from, and each run has its record in
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst` |
-| Test chip RTL, full and mini | built | ORFS synthesis: mc_frontend 17,727, mc_ecc 12,785, mc_channel 15,281 cells at full size (commit cbb0574) |
-| Smoke testbench | passes | 12,000 checks at both parameter sets (CI trial, `runs/ci-and-faults.md`) |
-| Planner | built | 50 unit tests pass (CI trial); chip-like unit case predicts 4.5/12.3 ps clk_ctrl spread at SS/FF against a 20 ps target |
-| Extractor, replay, refinement timer, trunk check | built | mock top: 24 checks pass (CI trial) |
-| Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (`runs/ci-and-faults.md`) |
-| Mini partitions and views | built | `runs/partitions.md` |
-| Mini baseline, stock tree | routed and judged | clk_ctrl spread 59.2 ps at SS against a 50 ps window, worst trunk slew 171.5 ps (`runs/mini-chip9.md`, rerun) |
-| Tool on mini | stopped at check | lag window unreachable: 312.6 ps against 240 ps (`runs/mini-chip9.md`) |
-| Full-size partitions and views | built | close setup and hold at SS and FF (worst SS setup +24.2 ps on mc_channel, worst FF hold +5.5 ps on mc_frontend); view tests 12 passed (`runs/partitions.md`) |
-| chip9 baseline, rerun and tool run | not run | needs the full-size views |
+| Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst`; lag window derived per size from measured terms (section 11.2, `runs/lag-window.md`) |
+| Test chip RTL, full and mini | built | mc_related_fifo registers the other side's pointer (commit dcce426); smoke testbench 12,001 checks pass |
+| Planner, extractor, replay, refinement, trunk check | built | unit tests 69, flow tests 28, mock top 24 pass (CI trial, `runs/ci-and-faults.md`) |
+| Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (same trial) |
+| Partitions, both sizes | hardened twice | the second hardening closes the channels across the per-size lag window at each corner (`runs/partitions.md`, section 10) |
+| Mini: baseline and tool run | routed and judged, every bar passes | clk_ctrl spread at SS 61.3 ps stock, 17.7 ps tool (window 50); flat setup between partitions +91.8 and +104.4 ps; trunk slew 185.3 and 83.3 ps (commits 833e7b9 and 29cf009, `runs/mini-tool.md`) |
+| chip9: baseline, rerun and tool run | routed and judged; balance, trunk and area pass, lag, hold, setup and one other check fail | clk_ctrl spread at SS 204.7 ps stock, 22.9 ps tool; flat setup between partitions -192.9 and -232.3 ps; 130 hold failures inside channels with the tool (45 stock); rerun bit for bit equal to the baseline (same commits, `runs/chip9.md`) |
+| Trunk check on a routed chip | runs | fails on both stock trunks (65 and 83 mismatches); flags 3 nets on each tool run (`runs/mini-tool.md`, `runs/chip9.md`) |
+| Calibration test (review finding R8) | fails | 9 of 42 stages at SS and 17 of 42 at FF outside 5% on mini (`runs/mini-tool.md`) |
 
-No bar of the requirements has been measured on chip9, so none is met
-yet.
+On chip9 the tool meets the balance bar that the stock tree misses by a
+factor of four, and it fails the lag, hold and setup bars and the
+signoff check slack against the baseline, for the causes in the known
+issues below. chip9's floorplan does not meet the specification's
+condition, so it is not frozen.
 
 ## Known issues
 
 The list below holds every missed target, failing or missing test and
 part not yet built, each with its reason.
 
-1. The clk_div lag window of the specification (section 11.2) cannot be
-   met. It was centred on a 150 ps estimate of the front end's
-   generation delay, and the hardened front end measures 174 to 219 ps
-   at SS. On mini the smallest reachable lag is 312.6 ps at u_ch1
-   against the window's 240 ps, and the stock tree gives 257 to 308 ps.
-   The window must be derived again from the measured arc, and the
-   channels hardened against it. Until then `egeria-cts check` stops on
-   mini and chip9, as it should.
-2. The tool has not run end to end on mini or chip9. No planned trunk
-   has been routed, so the calibration test of trunk delay against
-   extraction (review finding R8) does not exist yet.
-3. chip9's baseline, its rerun and the tool's run have not been built,
-   because the full-size partitions were only hardened at the end of the
-   session, and their frozen figures are not yet recorded as chip9's start. The
-   floorplan condition (baseline setup WNS of -50 to -100 ps) is
-   therefore unchecked, and chip9's sources are not frozen.
-4. The judge has run on mini's baseline only. It has not judged a tool run
-   or a full-size top, and `compare` has only been tried on doctored
-   files. The signoff checks sdc, constrained and exceptions fail on mini
-   because the specification gives no figures for uncertainty, driving
-   cell and load, and no reset crossing bound is set at u_fe; rtl, bench,
-   gatesim, coverage, mutants, power, ir and levels could not run under
-   signoff, with the reasons in judge/README.md.
-5. Mini is not in CI. Its partitions take about 20 minutes and each
-   top-level detailed route about 28 minutes on this machine, so the
-   mini chain runs as make targets outside CI. The view tests
-   (`tests/views`) and the judge's tests (`tests/judge`) read mini's
-   outputs and are not in CI for the same reason.
-6. IR drop inside the partitions is above the 2% share of section 11.3:
-   2.73% on the full mc_ecc, 2.23% on the full channel's VSS and up to
-   2.46% on the mini masters. DRC and LVS of the partitions were not run,
-   and fast-corner hold ends at 5 to 6 ps on the full channel and front
-   end, under the partitions' 10 ps margin.
-7. The planner's balance loop does not settle on its own. It keeps its
-   best state, which leaves 3 to 8 ps of residual spread without
-   offsets, and its outcome depends on a tie-break (planted fault P4,
-   on the pending list) that no test can see.
-8. `eco` replans from scratch instead of reusing the previous topology,
-   so a changed view moves many buffers. The second release's
-   arrangements (chip11, chip9-ecc2) are not built.
-9. The routing guides are stored as net properties and applied by
-   `egeria::apply_guides` after global routing, because the global
-   router has no per-net layer range or corridor. The tool's run calls
-   it from its post-global-route hook (flow/top/tool_guides.tcl), which
-   has not yet run on a planned trunk.
-10. Refinement gives exactly zero wire delay on some mock nets into the
-   partitions' pins, which reads those stages 2 to 4 ps low.
-11. The mini baseline was routed again after the partitions' views
-   changed, so the noise between the baseline and its rerun has not been
-   measured, and the baseline's own signoff run had not finished.
-12. The fakeram7 Verilog models of the kit OR the write data into the
-   stored word. The smoke testbench patches a run-time copy to a plain
-   write, and stops if it cannot find the statement.
+1. Lag and hold on chip9. The judge reads the clk_div lag at u_ch2 and
+   u_ch3 up to 507 ps at SS and 289 ps at FF, above the windows' 500 and
+   280 ps, and 130 clk_ctrl to clk_div hold paths inside u_ch0, u_ch2 and
+   u_ch3 fail at FF by up to 28 ps. The tool planned 413 to 422 and 230
+   to 238 ps. The judge's 5% early and late derate adds about 35 ps of
+   lag at FF on those clock latencies, which the window's derivation
+   (section 11.2) leaves out, and u_ch2 and u_ch3 come out 45 ps later in
+   lag than planned. The window must take the derate in, and the planner
+   must aim the lag with it.
+2. Setup between partitions on chip9 is 39 ps worse than the baseline's
+   (-232.3 against -192.9 ps, flat), and the signoff check slack has one
+   more failing item. The stock tree's 167 ps of pin skew gives u_ch0 a
+   late clock that the worst front-end-to-channel paths need. The tool's
+   schedule saw those paths at +44.7 ps, because the extractor times
+   signal wires with the trunk layer's resistance and capacitance, and
+   it moved no clock. The schedule can in any case move a clock only
+   within the balance window.
+3. chip9's floorplan misses the condition of section 10.3: the
+   baseline's inter-partition setup WNS at SS is -25.4 ps in the flow's
+   report and -192.9 ps in the judge's flat timing, against -50 to -100
+   ps. chip9's sources and settings are therefore not frozen, and no
+   second floorplan was tried.
+4. The calibration test fails (review finding R8 stays open). With the
+   wire figures fitted to extraction, 9 of 42 stages at SS and 17 of 42 at
+   FF differ from the routed chip by more than 5%, the plan up to 17%
+   fast. The FF error does not come from the wires, which have one RC set.
+5. The trunk check flags three nets on each tool run: short nets whose
+   route is 2 to 4 um shorter than the corridor (over the 10% rule), and
+   on chip9 one net with 74 um on M4. The guides are applied after global
+   routing, and the detailed router still leaves them in places.
+6. The topology is deferred-merge embedding, as the plan asks. A root-
+   grown tree tried during development predicted clk_ctrl arrivals about
+   100 to 120 ps earlier on both sizes (planner figures only), because the
+   merge pairs the far channels in a column that the root reaches only
+   round a blockage.
+7. Mini is not in CI. Its partitions take about 20 minutes and each top
+   run 10 to 30 minutes on this machine, so mini runs as `make chip
+   SIZE=mini` outside CI, with the view, judge and calibration tests.
+8. DRC was not run on chip9's top (klayout's windowed deck took over half
+   an hour on mini's much smaller die); it passes on both mini runs.
+9. The signoff checks sdc, constrained, exceptions and electrical fail
+   on every run of both sizes, because the specification gives no
+   figures for uncertainty, driving cell and load, no reset crossing
+   bound is set at u_fe, and the top's DRAM and reset pins are budgeted
+   against ideal clocks at the pads. The same budgets make the top add
+   about 2,550 hold buffers on chip9 (420 on mini) on the DRAM inputs and
+   leave div_phase and u_ch2/rst_div_n about 200 ps short of setup; the
+   flow raises the resizer's buffer cap for it. rtl, bench, gatesim,
+   coverage, mutants, power, ir and levels do not run under signoff
+   (judge/README.md), and macros is open on mini because signoff
+   elaborates the RTL at its default parameters.
+10. IR drop inside the partitions is above the 2% share of section 11.3:
+    2.73% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
+    LVS of the partitions were not run. Fast-corner hold of the full
+    front end ends at 6.0 ps, under the partition flow's 10 ps margin.
+11. The front end's clk_div output stage saves less than planned: the
+    folded INVx4 loads the divider's QN with 3.1 fF, so the arc fell only
+    from 202 to 183 ps at SS. A smaller inverter was not tried.
+12. The full channel and ECC views came from runs whose tree-step hook
+    differed from the committed one only in the front end's divider
+    lines, so `make parts SIZE=full` (and mini) would redo those two
+    masters from the tree step. Their results should come out the same,
+    as a rebuild of mc_ecc did, but that was not checked.
+13. No mock case has a trunk driven by a port, the case that made the
+    judge stop on chip9 until the list kept the port's net name.
+14. The planner's balance loop does not settle on its own. It keeps its
+    best state, and its outcome depends on a tie-break (planted fault P4,
+    on the pending list) that no test can see. The chip9 build ended at
+    its refinement bound (status `bound`).
+15. `eco` replans from scratch instead of reusing the previous topology.
+    The second release's arrangements (chip11, chip9-ecc2) are not built.
+16. Refinement gives exactly zero wire delay on some mock nets into the
+    partitions' pins, which reads those stages 2 to 4 ps low.
+17. The fakeram7 Verilog models of the kit OR the write data into the
+    stored word. The smoke testbench patches a run-time copy to a plain
+    write, and stops if it cannot find the statement.
