@@ -81,8 +81,8 @@ names the commit and run it comes from, and each run has its record in
 | Planner, extractor, replay, refinement, trunk check | built | unit tests 69, flow tests 28, mock top 24 pass (CI trial, `runs/ci-and-faults.md`) |
 | Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (same trial) |
 | Partitions, both sizes | hardened twice | the second hardening closes the channels across the per-size lag window at each corner (`runs/partitions.md`, section 10) |
-| Mini: baseline and tool run | routed and judged, every bar passes | clk_ctrl spread at SS 61.3 ps stock, 17.7 ps tool (window 50); flat setup between partitions +91.8 and +104.4 ps; trunk slew 185.3 and 83.3 ps (commits 833e7b9 and 29cf009, `runs/mini-tool.md`) |
-| chip9: baseline, rerun and tool run | routed and judged; balance, trunk and area pass, lag, hold, setup and one other check fail | clk_ctrl spread at SS 204.7 ps stock, 22.9 ps tool; flat setup between partitions -192.9 and -232.3 ps; 130 hold failures inside channels with the tool (45 stock); rerun bit for bit equal to the baseline (same commits, `runs/chip9.md`) |
+| Mini: baseline and tool run | routed and judged, every bar passes | clk_ctrl spread at SS 61.3 ps stock, 17.7 ps tool (window 50); flat setup between partitions +91.8 and +104.4 ps; trunk slew 185.3 and 83.3 ps; `egeria-cts build` 49 s (commits 833e7b9 and 29cf009, `runs/mini-tool.md`) |
+| chip9: baseline, rerun and tool run | routed and judged; balance, trunk and area pass, lag, hold, setup and one other check fail | clk_ctrl spread at SS 204.7 ps stock, 22.9 ps tool; flat setup between partitions -192.9 and -232.3 ps; 130 hold failures inside channels with the tool (45 stock); rerun bit for bit equal to the baseline; `egeria-cts build` 224 s (same commits, `runs/chip9.md`) |
 | Trunk check on a routed chip | runs | fails on both stock trunks (65 and 83 mismatches); flags 3 nets on each tool run (`runs/mini-tool.md`, `runs/chip9.md`) |
 | Calibration test (review finding R8) | fails | 9 of 42 stages at SS and 17 of 42 at FF outside 5% on mini (`runs/mini-tool.md`) |
 
@@ -132,9 +132,11 @@ part not yet built, each with its reason.
    100 to 120 ps earlier on both sizes (planner figures only), because the
    merge pairs the far channels in a column that the root reaches only
    round a blockage.
-7. Mini is not in CI. Its partitions take about 20 minutes and each top
-   run 10 to 30 minutes on this machine, so mini runs as `make chip
-   SIZE=mini` outside CI, with the view, judge and calibration tests.
+7. Mini is not in CI, so neither is the tool end to end on mini with
+   its judge. Mini's partitions take about 20 minutes and each top run
+   10 to 30 minutes on this machine, against CI's 20-minute aim, so mini
+   runs as `make chip SIZE=mini` outside CI, with the view, judge and
+   calibration tests.
 8. DRC was not run on chip9's top (klayout's windowed deck took over half
    an hour on mini's much smaller die); it passes on both mini runs.
 9. The signoff checks sdc, constrained, exceptions and electrical fail
