@@ -54,3 +54,8 @@ stages), flow tests 28 (24 new ones on the tool's configuration and the
 lag window's source), mock top 24 checks, and the fault campaign 5
 caught, 3 equivalent and P4 still pending. P3 still finds its line in
 balance.py after the planner's changes of this session, and is caught.
+
+A fourth trial on commit cd0fb03 (after the port-net change of the
+replay and the comparison's window source), again from a fresh clone
+with an empty HOME, passed in 13.5 minutes with the same counts: smoke
+12,001, unit 69, flow 28, mock 24, faults 5 caught.
