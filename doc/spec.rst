@@ -295,6 +295,11 @@ Command                                                  Meaning
 ``egeria::commit``                                       checks and applies
 ======================================================== ===================================================
 
+Every trunk net name starts with trunk.prefix, except a net driven by a
+top-level port (a clock rooted at a chip pin): that net keeps the port's
+name and its database net, because the netlist writer names a port's
+net after the port and the parasitics must name the same net.
+
 ``commit`` stops with an error and edits nothing when a fingerprint
 digest differs from the database's, when an expected trunk instance is
 missing or extra, when a master, instance or pin is unknown, when a
