@@ -78,7 +78,7 @@ names the commit and run it comes from, and each run has its record in
 |---|---|---|
 | Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst`; lag window derived per size from measured terms (section 11.2, `runs/lag-window.md`) |
 | Test chip RTL, full and mini | built | mc_related_fifo registers the other side's pointer (commit dcce426); smoke testbench 12,001 checks pass |
-| Planner, extractor, replay, refinement, trunk check | built | unit tests 69, flow tests 28, mock top 24 pass (CI trial, `runs/ci-and-faults.md`) |
+| Planner, extractor, replay, refinement, trunk check | built | unit tests 69, flow tests 28, mock top 24 pass (CI trial, `runs/ci-and-faults.md`); 8 more unit tests on port-driven trunks pass (77 in all, commit after that trial) |
 | Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (same trial) |
 | Partitions, both sizes | hardened twice | the second hardening closes the channels across the per-size lag window at each corner (`runs/partitions.md`, section 10) |
 | Mini: baseline and tool run | routed and judged, every bar passes | clk_ctrl spread at SS 61.3 ps stock, 17.7 ps tool (window 50); flat setup between partitions +91.8 and +104.4 ps; trunk slew 185.3 and 83.3 ps; `egeria-cts build` 49 s (commits 833e7b9 and 29cf009, `runs/mini-tool.md`) |
@@ -163,7 +163,9 @@ part not yet built, each with its reason.
     masters from the tree step. Their results should come out the same,
     as a rebuild of mc_ecc did, but that was not checked.
 13. No mock case has a trunk driven by a port, the case that made the
-    judge stop on chip9 until the list kept the port's net name.
+    judge stop on chip9 until the list kept the port's net name. The unit
+    tests (tests/unit/test_port_root.py) cover the planner's side only,
+    and a delta list with a port root is not tested at all.
 14. The planner's balance loop does not settle on its own. It keeps its
     best state, and its outcome depends on a tie-break (planted fault P4,
     on the pending list) that no test can see. The chip9 build ended at
