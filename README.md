@@ -159,9 +159,10 @@ part not yet built, each with its reason.
     from 202 to 183 ps at SS. A smaller inverter was not tried.
 12. The full channel and ECC views came from runs whose tree-step hook
     differed from the committed one only in the front end's divider
-    lines, so `make parts SIZE=full` (and mini) would redo those two
-    masters from the tree step. Their results should come out the same,
-    as a rebuild of mc_ecc did, but that was not checked.
+    lines, so `make parts SIZE=full` would redo those two masters from
+    the tree step. At mini size that rebuild was run and gave the same
+    Liberty, LEF and netlist files bit for bit; at full size it was not
+    run.
 13. No mock case has a trunk driven by a port, the case that made the
     judge stop on chip9 until the list kept the port's net name. The unit
     tests (tests/unit/test_port_root.py) cover the planner's side only,
