@@ -126,7 +126,8 @@ part not yet built, each with its reason.
 5. The trunk check flags three nets on each tool run: short nets whose
    route is 2 to 4 um shorter than the corridor (over the 10% rule), and
    on chip9 one net with 74 um on M4. The guides are applied after global
-   routing, and the detailed router still leaves them in places.
+   routing, and the detailed router still strays off their layers in
+   places.
 6. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
    100 to 120 ps earlier on both sizes (planner figures only), because the
