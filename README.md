@@ -158,12 +158,11 @@ part not yet built, each with its reason.
 11. The front end's clk_div output stage saves less than planned: the
     folded INVx4 loads the divider's QN with 3.1 fF, so the arc fell only
     from 202 to 183 ps at SS. A smaller inverter was not tried.
-12. The full channel and ECC views came from runs whose tree-step hook
-    differed from the committed one only in the front end's divider
-    lines, so `make parts SIZE=full` would redo those two masters from
-    the tree step. At mini size that rebuild was run and gave the same
-    Liberty, LEF and netlist files bit for bit; at full size it was not
-    run.
+12. `make parts` was run again at both sizes with the committed tree
+    hook, after the views in use had come from runs whose hook differed
+    only in the front end's divider lines. It rebuilt mc_channel and
+    mc_ecc from the tree step and wrote the same Liberty, LEF and netlist
+    files bit for bit at both sizes, so the tops' inputs stand.
 13. No mock case has a trunk driven by a port, the case that made the
     judge stop on chip9 until the list kept the port's net name. The unit
     tests (tests/unit/test_port_root.py) cover the planner's side only,

@@ -296,3 +296,11 @@ window, has +146.2 ps (full) and +72.0 ps (mini) at the SS maximum.
 
 The fast-corner hold of the full front end ends at 6.0 ps, under the
 10 ps margin of the partition flow, as in the first build.
+
+After the tops were judged, `make parts` was run again at both sizes
+with the committed tree-step hook, because mc_channel and mc_ecc had
+been built while that hook still lacked the front end's dont_touch
+lines. Both were rebuilt from the tree step, and all twelve Liberty, LEF
+and netlist files of the views came out bit for bit the same at full size
+(and the fifteen checked at mini), so the stage stamps now match the
+committed sources.
