@@ -302,5 +302,5 @@ with the committed tree-step hook, because mc_channel and mc_ecc had
 been built while that hook still lacked the front end's dont_touch
 lines. Both were rebuilt from the tree step, and all twelve Liberty, LEF
 and netlist files of the views came out bit for bit the same at full size
-(and the fifteen checked at mini), so the stage stamps now match the
+(and the twelve checked at mini), so the stage stamps now match the
 committed sources.
