@@ -198,11 +198,12 @@ class Report:
                 continue
             master = problem.buffer(by_name[name].master)
             driver_in = f"{name}/{master.input_pin}"
+            start = {corner: arrival(corner, driver_in) for corner in problem.corners}
             for load in loads:
                 delay = {}
                 for corner in problem.corners:
-                    start, stop = arrival(corner, driver_in), arrival(corner, load)
-                    delay[corner] = None if start is None or stop is None else _round(stop - start)
+                    stop = arrival(corner, load)
+                    delay[corner] = None if start[corner] is None or stop is None else _round(stop - start[corner])
                 rows.append({"net": net, "from": driver_in, "to": load, "delay": delay})
         return rows
 

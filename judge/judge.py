@@ -29,7 +29,6 @@ REPO = os.path.dirname(JUDGE_DIR)
 
 MODES = ("func", "bypass")
 WINDOW_FRACTION = 0.05
-LAG_WINDOW = {}
 DERATE = {"early": 0.95, "late": 1.05}
 TRUNK_PREFIX = "egeria_"
 
@@ -468,7 +467,7 @@ def clocks_of(records, where):
     return clocks
 
 
-def balance_and_lag(inputs, top, flat, models, insertion):
+def balance_and_lag(inputs, top, flat, models, insertion, windows):
     balance = []
     lag = []
     for corner in inputs["corners"]:
@@ -534,7 +533,7 @@ def balance_and_lag(inputs, top, flat, models, insertion):
                     continue
                 if master_clock not in clocks:
                     fail(f"{where}: generated clock {clock} has unknown master {master_clock}")
-                low, high = LAG_WINDOW[role]
+                low, high = windows[role]
                 for analysis in ("late", "early"):
                     divided = {row["instance"]: row for row in sinks.get((clock, analysis), [])}
                     controller = {row["instance"]: row for row in sinks.get((master_clock, analysis), [])}
@@ -905,8 +904,7 @@ def work_folder(args):
 
 
 def judge(args):
-    LAG_WINDOW.clear()
-    LAG_WINDOW.update(lag_window(args.size))
+    windows = lag_window(args.size)
     work = work_folder(args)
     os.makedirs(work, exist_ok=True)
     for name in ("judge.json", "judge.txt"):
@@ -988,19 +986,19 @@ def judge(args):
         "run": {"size": args.size, "arrangement": args.arr, "run": args.run, "out_dir": inputs["out_dir"],
                 "views": inputs["views"], "design": inputs["design"]},
         "corners": inputs["corners"], "modes": list(MODES),
-        "settings": {"window_fraction": WINDOW_FRACTION, "lag_window": LAG_WINDOW, "derate": DERATE},
+        "settings": {"window_fraction": WINDOW_FRACTION, "lag_window": windows, "derate": DERATE},
         "seconds": {session.name: round(session.seconds, 1) for session in sessions},
         "inputs": {os.path.relpath(path, REPO): digest(path) for path in
                    [inputs["netlist"], inputs["odb"]] + list(inputs["spef"].values()) + list(inputs["sdc"].values())},
     }
     if args.only == "top":
         flat = {key: {"registers": []} for key in top}
-        result["balance"], result["lag"] = balance_and_lag(inputs, top, flat, models, insertion)
+        result["balance"], result["lag"] = balance_and_lag(inputs, top, flat, models, insertion, windows)
         result["trunk"] = trunk_figures(inputs, top, checks)
         result["partial"] = "top-level sessions only"
     else:
         flat = {key: read_records(session.records) for key, session in flat_sessions.items()}
-        result["balance"], result["lag"] = balance_and_lag(inputs, top, flat, models, insertion)
+        result["balance"], result["lag"] = balance_and_lag(inputs, top, flat, models, insertion, windows)
         result["flat"] = flat_timing(inputs, flat)
         result["registers"] = register_table(inputs, flat)
         result["trunk"] = trunk_figures(inputs, top, checks)
