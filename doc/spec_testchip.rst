@@ -148,3 +148,29 @@ chip9-ecc2   chip9 with mc_ecc re-hardened from a netlist drop that changes its 
              at least 10%; not built and not used before the second release
 mini         chip9's arrangement with the small parameter set, run end to end in CI; not a bar
 ============ =====================================================================================
+
+Each master's pins are placed on the edges that face its neighbours in
+the rows of chip9, so that mirrored copies face inwards as well. The
+pin placer then chooses the position along the edge. The edges are
+listed in the table below, in the master's own coordinates (before
+mirroring).
+
+============ ======================================= =====================================
+Master       Edge                                    Ports
+============ ======================================= =====================================
+mc_channel   east (towards its ECC slice and the     cmd_*, wr_*, rd_*
+             front end)
+mc_channel   west (chip edge)                        dram_*
+mc_ecc       west (towards its channel)              code_*, rd_*
+mc_ecc       east (towards the front end)            wr_*, log_*, rsp_*
+mc_frontend  west, upper half                        ch_* and ecc_* of copy 0
+mc_frontend  west, lower half                        ch_* and ecc_* of copy 1
+mc_frontend  east, upper half                        ch_* and ecc_* of copy 2
+mc_frontend  east, lower half                        ch_* and ecc_* of copy 3
+mc_frontend  north (chip edge)                       host_*
+============ ======================================= =====================================
+
+Clock, reset and mode pins are left to the placer. Before these edges
+were set, the placer put every channel's command pins on its west edge
+and the front end's on its east edge, and on chip9 those nets ran about
+430 um round the front end.
