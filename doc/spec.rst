@@ -145,6 +145,10 @@ an error. An example follows.
    [schedule]
    hold_margin = 20
 
+   [timing]
+   derate      = 0.05
+   signal_wire = { r = 32.3, c = 0.173 }
+
 The keys are listed in the table below. Times are in ps, lengths in um,
 capacitance in fF and resistance in ohm.
 
@@ -173,6 +177,13 @@ wire.LAYER               required resistance (ohm/um) and capacitance (fF/um) pe
                                   against extraction (section 9.3)
 schedule.hold_margin     required hold margin at FF kept by the schedule (section 9.2)
 schedule.enable          true     set false to plan zero offsets
+timing.derate            0.0      early and late derate of cell and net delays as a fraction
+                                  (0.05 times early paths by 0.95 and late paths by 1.05),
+                                  applied in every timing session of the tool and in the lag
+                                  target (section 6.1)
+timing.signal_wire       none     resistance (ohm/um) and capacitance (fF/um) of signal nets in
+                                  the tool's placement and global-route estimates; without it
+                                  signal nets take the values of the trunk's vertical layer
 window.fraction          0.05     window as a fraction of the period
 window.target            0.4      planning target as a fraction of the window (section 9.1)
 refine.iterations        4        bound of the refinement loop
@@ -207,7 +218,8 @@ buffers          one object per trunk buffer master (4.3)
 dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
 paths            inter-partition timing at zero top-level arrival (4.4)
 settings         ``max_slew``, ``prefix``, ``hold_margin``, ``window_fraction``,
-                 ``window_target``, ``iterations``, ``schedule_enable``
+                 ``window_target``, ``iterations``, ``schedule_enable``, ``derate``
+                 (timing.derate, 0.0 when not configured)
 fingerprint      section 5.2
 ================ ==============================================================================
 
@@ -367,6 +379,16 @@ corner's lowest trunk delay, which is a lower bound. ``check`` stops with an err
 naming the clock and the window when the smallest reachable lag is
 already past the window's upper end.
 
+Under a derate ``d`` (timing.derate) both clocks' late arrivals grow by
+the factor ``1 + d`` and their early arrivals shrink by ``1 - d``, so
+the late lag is ``(1 + d)`` times the lag without derate and the early
+lag ``(1 - d)`` times it. Both must lie in the window, so the lag
+without derate is aimed at the middle of ``[low / (1 - d), high / (1 +
+d)]`` at each corner, and the smallest reachable lag is compared with
+``high / (1 + d)``. When that range is empty, ``check`` stops with an
+error naming the clock, the corner and the derate. The report gives the
+lag at each corner for both analyses.
+
 6.2 Topology
 ------------
 
@@ -415,7 +437,11 @@ schedule.hold_margin and the offsets inside the planning target as hard
 constraints. Each trial ``t`` is a system of difference constraints
 tested by Bellman-Ford, and a binary search finds the largest. TNS is
 then compared with zero offsets, and a schedule that makes setup WNS or
-TNS worse, in any mode, is replaced by zero offsets.
+TNS worse, in any mode, is replaced by zero offsets. The path slacks are
+timed on the placed database with the derate of timing.derate, and
+signal nets are estimated with timing.signal_wire, because the trunk's
+layer values (wider spacing, one layer) read a signal net's delay about
+half too low.
 
 6.6 Refinement
 --------------
@@ -452,8 +478,9 @@ clocks       list, one per clock, mode, corner and analysis: ``clock``, ``mode``
 sinks        list, one per sink: ``id``, ``clock``, ``instance``, ``insertion``,
              ``offset`` and ``slew`` per corner, ``arrival`` and ``total`` per
              mode and corner, ``inside``, ``reason``
-lag          list, one per generated clock, instance, mode and corner: ``clock``,
-             ``instance``, ``mode``, ``corner``, ``lag``, ``window``, ``inside``
+lag          list, one per generated clock, instance, mode, corner and analysis:
+             ``clock``, ``instance``, ``mode``, ``corner``, ``analysis``, ``lag``,
+             ``window``, ``inside``
 schedule     ``enabled``, ``kept``, ``offsets``, ``worst_before``, ``worst_after``,
              ``note``, and per mode ``before`` and ``after`` with WNS and TNS
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,

@@ -159,7 +159,9 @@ lag bar. The top-level cell area is printed beside the area bar.
 The setup bar is judged on a floorplan where the baseline's
 inter-partition setup WNS at SS lies between -5% and -10% of the
 controller period, that is between -50 and -100 ps in the functional
-mode.
+mode. The figure is the judge's, from flat timing with the derate of
+section 10.1, as for the bar itself. The flow's own report, which times
+the partitions by their models without derate, is printed beside it.
 
 10.4 View tests
 ---------------

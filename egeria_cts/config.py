@@ -6,7 +6,7 @@ import os
 import re
 import tomllib
 
-from egeria_cts.errors import InputError
+from egeria_cts.errors import InputError, fmt
 
 VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 
@@ -16,6 +16,7 @@ SECTIONS = {
     "schedule": {"hold_margin", "enable"},
     "window": {"fraction", "target"},
     "refine": {"iterations"},
+    "timing": {"derate", "signal_wire"},
 }
 TABLE_LISTS = {
     "corner": {"name", "role", "libs"},
@@ -29,7 +30,11 @@ DEFAULTS = {
     ("window", "fraction"): 0.05,
     ("window", "target"): 0.4,
     ("refine", "iterations"): 4,
+    ("timing", "derate"): 0.0,
 }
+
+# Derates at or above this fraction are refused
+MAX_DERATE = 0.2
 
 
 class Config:
@@ -68,6 +73,17 @@ def _number(value, where, low=None):
     if low is not None and value < low:
         raise InputError(f"{where} must be at least {low}")
     return float(value)
+
+
+def _rc(values, where, positive=False):
+    if not isinstance(values, dict) or set(values) != {"r", "c"}:
+        raise InputError(f"{where} must hold exactly r and c")
+    out = {}
+    for key in ("r", "c"):
+        out[key] = _number(values[key], f"{where}.{key}", None if positive else 0)
+        if positive and out[key] <= 0:
+            raise InputError(f"{where}.{key} must be above 0")
+    return out
 
 
 def _require(table, key, path, section):
@@ -236,12 +252,7 @@ def load(path):
     wire = raw.get("wire")
     if not isinstance(wire, dict):
         raise InputError(f"{_where(path, 'wire')} is required")
-    data["wire"] = {}
-    for layer, values in wire.items():
-        if not isinstance(values, dict) or set(values) != {"r", "c"}:
-            raise InputError(f"{_where(path, 'wire', layer)} must hold exactly r and c")
-        data["wire"][layer] = {"r": _number(values["r"], _where(path, "wire", layer, "r"), 0),
-                               "c": _number(values["c"], _where(path, "wire", layer, "c"), 0)}
+    data["wire"] = {layer: _rc(values, _where(path, "wire", layer)) for layer, values in wire.items()}
     for pair in layers:
         for layer in pair:
             if layer not in data["wire"]:
@@ -270,6 +281,16 @@ def load(path):
     if isinstance(iterations, bool) or not isinstance(iterations, int) or iterations < 0:
         raise InputError(f"{_where(path, 'refine', 'iterations')} must be a whole number, at least 0")
     data["refine"] = {"iterations": iterations}
+
+    # timing
+    timing = raw.get("timing", {})
+    where = _where(path, "timing", "derate")
+    derate = _number(timing.get("derate", DEFAULTS[("timing", "derate")]), where)
+    if not 0 <= derate < MAX_DERATE:
+        raise InputError(f"{where} must lie in [0, {fmt(MAX_DERATE)}), not {fmt(derate)}")
+    data["timing"] = {"derate": derate}
+    if "signal_wire" in timing:
+        data["timing"]["signal_wire"] = _rc(timing["signal_wire"], _where(path, "timing", "signal_wire"), True)
 
     return Config(path, data)
 

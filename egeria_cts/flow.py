@@ -55,7 +55,7 @@ def trunk_ratio(problem, plan):
 def make_plan(problem, corrections=None, slew_scale=1.0):
     """Zero-offset plan, then a scheduled one if it gains setup slack without losing any."""
     plan0 = Plan(problem, Model(problem, slew_scale), None, corrections).run()
-    before = schedule.Slacks(problem, plan0.arrival)
+    before = schedule.Slacks(problem, plan0.clock_terms)
     info = {"enabled": problem.settings["schedule_enable"], "kept": False, "offsets": 0,
             "worst_before": None, "worst_after": None, "note": ""}
     chosen, after = plan0, before
@@ -72,7 +72,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             ranges[name] = max(0.0, (target or 0.0) - spread.get(name, 0.0) - 2.0)
         why = None
         for attempt in range(2):
-            offsets, worst, best = schedule.plan_offsets(problem, plan0.arrival, ratio, ranges)
+            offsets, worst, best = schedule.plan_offsets(problem, plan0.clock_terms, ratio, ranges)
             if attempt == 0:
                 info["worst_before"] = worst
             info["worst_after"] = best
@@ -84,7 +84,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             except InputError as error:
                 why = f"offsets break a lag window ({error})"
                 break
-            trial = schedule.Slacks(problem, plan1.arrival)
+            trial = schedule.Slacks(problem, plan1.clock_terms)
             why = trial.worse_than(before, problem.settings["hold_margin"])
             if why is not None:
                 break
@@ -186,7 +186,7 @@ def measured_spreads(problem, timing):
 
 
 def corrections_from(problem, plan, timing, previous):
-    """Per-sink arrival error of the model, averaged over modes, added to earlier ones."""
+    """Per-sink late arrival error of the model without derate, averaged over modes, added to earlier ones."""
     out = {sink: dict(values) for sink, values in (previous or {}).items()}
     for sink_id in sorted(problem.sinks):
         for corner in problem.corners:
@@ -196,7 +196,7 @@ def corrections_from(problem, plan, timing, previous):
                 predicted = plan.arrival(sink_id, mode, corner)
                 if point is None or predicted is None:
                     continue
-                errors.append(point["arrival"] - predicted)
+                errors.append((point["arrival"] - predicted) / problem.factor("late"))
             if errors:
                 out.setdefault(sink_id, {})
                 out[sink_id][corner] = out[sink_id].get(corner, 0.0) + sum(errors) / len(errors)
@@ -221,6 +221,7 @@ def refine(problem, config_json, folder, iterations):
         changes = os.path.join(folder, f"refine_{iteration}.tcl")
         emit.write(changes, problem, netlist)
         timing = measure(config_json, changes, os.path.join(folder, f"timing_{iteration}.json"))
+        plan.measured = timing
         spread = measured_spreads(problem, timing)
         targets = {}
         for key in spread:

@@ -44,7 +44,7 @@ class Model:
         return self.problem.clocks[clock].root.input_slew[corner]
 
     def root_delay(self, clock, corner):
-        """Root driver's delay in the extracted arrival, as a mean over modes, or None."""
+        """Root driver's delay without derate in the extracted late arrival, as a mean over modes, or None."""
         record = self.problem.clocks[clock]
         root = record.root
         if record.generated or not root.cells or not root.input_arrival:
@@ -52,7 +52,7 @@ class Model:
         if set(root.input_arrival) != set(root.arrival):
             return None
         values = [root.arrival[mode][corner] - root.input_arrival[mode][corner] for mode in root.arrival]
-        return sum(values) / len(values)
+        return sum(values) / len(values) / self.problem.factor("late")
 
     def use_wire(self, pair):
         self.wire = self.wires[pair]

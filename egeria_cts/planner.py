@@ -122,7 +122,7 @@ class LagTargets(Targets):
             return lowest
         wanted, scale, smallest = {}, {}, {}
         for corner in corners:
-            low, high = generated.lag_window[corner]
+            low, high = plan.problem.lag_range(clock.name, corner)
             middle = 0.5 * (low + high)
             scale[corner] = max(1.0, 0.5 * (high - low))
             base = plan.generated_root(clock.name, corner)
@@ -140,14 +140,17 @@ class LagTargets(Targets):
             wanted[corner] = sum(estimates) / len(estimates) if estimates else lowest[corner]
         if not self.checked:
             self.checked = True
+            derate = plan.problem.settings["derate"]
             for corner in corners:
                 low, high = generated.lag_window[corner]
+                upper = plan.problem.lag_range(clock.name, corner)[1]
                 if smallest[corner]:
                     lag, instance = max(smallest[corner], key=lambda item: (item[0], item[1]))
-                    if lag > high:
+                    if lag > upper:
+                        under = f", above {upper:.1f} ps under derate {fmt(derate)}" if derate else ""
                         raise InputError(f"clock {clock.name} lag window [{fmt(low)}, {fmt(high)}] at "
                                          f"{corner} cannot be met: smallest reachable lag {lag:.1f} ps "
-                                         f"at {instance}")
+                                         f"at {instance}{under}")
         slow, fast = model.slow, model.fast
 
         def cost(slow_grid, fast_grid):
@@ -193,6 +196,7 @@ class Plan:
         self.offsets = offsets or {}
         self.corrections = corrections or {}
         self.clocks = {}
+        self.measured = None
         self.sites = SiteMap(problem.rows)
         self.pitch = grid_pitch(problem)
         self.graphs = {}
@@ -232,7 +236,7 @@ class Plan:
             return None
         return clock_plan.timings[corner].sink[sink_id][1]
 
-    def generated_root(self, clock_name, corner, mode=None):
+    def generated_root(self, clock_name, corner, mode=None, analysis="late"):
         """Root arrival of a generated clock relative to its master's root (or absolute in a mode)."""
         generated = self.problem.clocks[clock_name].generated
         through = generated.through
@@ -242,24 +246,75 @@ class Plan:
             return 0.0
         value = trunk + generated.delay[corner](slew)
         if mode is not None:
-            value += self.root_arrival(generated.master, mode, corner) or 0.0
+            value = (self.problem.factor(analysis) * value
+                     + (self.root_arrival(generated.master, mode, corner, analysis) or 0.0))
         return value
 
-    def root_arrival(self, clock_name, mode, corner):
+    def root_arrival(self, clock_name, mode, corner, analysis="late"):
         clock = self.problem.clocks[clock_name]
-        if clock.generated:
-            if self.clocks.get(clock.generated.master) is None:
-                return clock.root.arrival.get(mode, {}).get(corner)
-            return self.generated_root(clock_name, corner, mode)
-        return clock.root.arrival.get(mode, {}).get(corner)
+        if clock.generated and self.clocks.get(clock.generated.master) is not None:
+            return self.generated_root(clock_name, corner, mode, analysis)
+        return clock.root.at(mode, corner, analysis)
 
-    def arrival(self, sink_id, mode, corner):
+    def arrival(self, sink_id, mode, corner, analysis="late"):
+        """Arrival at a sink, with the trunk's delay derated for the analysis."""
         sink = self.problem.sinks[sink_id]
         trunk = self.trunk_arrival(sink_id, corner)
-        root = self.root_arrival(sink.clock, mode, corner)
+        root = self.root_arrival(sink.clock, mode, corner, analysis)
         if trunk is None or root is None:
             return None
-        return root + trunk
+        return root + self.problem.factor(analysis) * trunk
+
+    def clock_path(self, sink_id, corner):
+        """Source clock and the branch points from its root to a sink, each with its trunk arrival."""
+        sink = self.problem.sinks[sink_id]
+        clock_plan = self.clocks.get(sink.clock)
+        node = clock_plan.leaves.get(sink_id) if clock_plan else None
+        if node is None:
+            return None
+        generated = clock_plan.clock.generated
+        if generated and generated.master in self.clocks:
+            head = self.clock_path(generated.through, corner)
+            if head is None:
+                return None
+            source, points = head
+            base = self.generated_root(sink.clock, corner)
+        else:
+            source, points, base = sink.clock, [], 0.0
+        timing = clock_plan.timings[corner]
+        branches = [edge.parent for edge in reversed(clock_plan.tree.path_edges(node))]
+        return source, points + [(id(branch), base + timing.tap_out[id(branch)]) for branch in branches]
+
+    def pessimism(self, first, second, mode, corner):
+        """Late minus early arrival at the last pin that two sinks' clock paths share."""
+        paths = [self.clock_path(sink_id, corner) for sink_id in (first, second)]
+        if None in paths or paths[0][0] != paths[1][0]:
+            return 0.0
+        common = None
+        for (key, arrival), (other, _) in zip(paths[0][1], paths[1][1]):
+            if key != other:
+                break
+            common = arrival
+        late = self.root_arrival(paths[0][0], mode, corner, "late")
+        early = self.root_arrival(paths[0][0], mode, corner, "early")
+        if common is None or late is None or early is None:
+            return 0.0
+        return late - early + (self.problem.factor("late") - self.problem.factor("early")) * common
+
+    def clock_terms(self, path):
+        """Clock terms added to a path's setup slack at the slow corner and hold slack at the fast one.
+
+        Setup takes the capture's early and the launch's late arrival, hold the
+        other way round, and the pessimism of their common clock path is given back.
+        """
+        slow, fast = self.problem.slow, self.problem.fast
+        launch, capture, mode = path.launch, path.capture, path.mode
+        ends = (self.arrival(capture, mode, slow, "early"), self.arrival(launch, mode, slow, "late"),
+                self.arrival(launch, mode, fast, "early"), self.arrival(capture, mode, fast, "late"))
+        if None in ends:
+            return None
+        return (ends[0] - ends[1] + self.pessimism(launch, capture, mode, slow),
+                ends[2] - ends[3] + self.pessimism(launch, capture, mode, fast))
 
     def trouble(self, sink_id):
         """BLOCKED_CHANNEL, DONT_TOUCH or NO_SITE when a sink's branch could not be built, else None."""

@@ -5,6 +5,7 @@
 import json
 import math
 
+from egeria_cts.config import MAX_DERATE
 from egeria_cts.delay import Cell, Table1, Table2
 from egeria_cts.errors import InputError, fmt
 
@@ -19,9 +20,10 @@ SETTING_NAMES = {
     "window_target": ("window_target", "target", "window.target"),
     "iterations": ("iterations", "refine_iterations", "refine.iterations"),
     "schedule_enable": ("schedule_enable", "enable", "schedule.enable"),
+    "derate": ("derate", "timing.derate"),
 }
 SETTING_DEFAULTS = {"max_slew": 90.0, "prefix": "egeria_", "window_fraction": 0.05,
-                    "window_target": 0.4, "iterations": 4, "schedule_enable": True}
+                    "window_target": 0.4, "iterations": 4, "schedule_enable": True, "derate": 0.0}
 
 
 def per_corner(record, field, corner, where):
@@ -143,6 +145,15 @@ class Root:
                     raise InputError(f"problem: {where} has no arrival in mode {mode} at corner {corner}")
                 self.arrival[mode][corner] = _number(value, f"{where} arrival")
 
+        # early arrival, the late one where the problem gives none
+        early = record.get("arrival_early")
+        early = early if isinstance(early, dict) else {}
+        self.early = {}
+        for mode, late in self.arrival.items():
+            values = early.get(mode) if isinstance(early.get(mode), dict) else {}
+            self.early[mode] = {corner: _number(values[corner], f"{where} early arrival") if corner in values
+                                else value for corner, value in late.items()}
+
         # driver input arrival, optional
         self.input_arrival = {}
         inputs = record.get("input") if self.driver else None
@@ -152,6 +163,9 @@ class Root:
                 values = entry.get("arrival") if isinstance(entry, dict) else None
                 if isinstance(values, dict) and all(isinstance(values.get(c), (int, float)) for c in corners):
                     self.input_arrival[mode] = {c: float(values[c]) for c in corners}
+
+    def at(self, mode, corner, analysis="late"):
+        return (self.arrival if analysis == "late" else self.early).get(mode, {}).get(corner)
 
 
 class Generated:
@@ -355,8 +369,11 @@ class Problem:
                     raise InputError(f"problem: settings has no {key}")
                 found = SETTING_DEFAULTS[key]
             self.settings[key] = found
-        for key in ("max_slew", "hold_margin", "window_fraction", "window_target"):
+        for key in ("max_slew", "hold_margin", "window_fraction", "window_target", "derate"):
             self.settings[key] = _number(self.settings[key], f"settings {key}")
+        if not 0 <= self.settings["derate"] < MAX_DERATE:
+            raise InputError(f"problem: settings derate must lie in [0, {fmt(MAX_DERATE)}), "
+                             f"not {fmt(self.settings['derate'])}")
         self.settings["iterations"] = int(self.settings["iterations"])
         self.settings["schedule_enable"] = bool(self.settings["schedule_enable"])
         self.fingerprint = data.get("fingerprint", {})
@@ -390,6 +407,13 @@ class Problem:
             if through is None or through.clock != generated.master:
                 raise InputError(f"problem: generated clock {clock.name} goes through {generated.through}, "
                                  f"which is not a sink of clock {generated.master}")
+            for corner in self.corners if generated.lag_window else ():
+                low, high = self.lag_range(clock.name, corner)
+                if low > high:
+                    window = ", ".join(fmt(bound) for bound in generated.lag_window[corner])
+                    raise InputError(f"problem: clock {clock.name} lag window [{window}] at {corner} holds no "
+                                     f"lag under derate {fmt(self.settings['derate'])}: the late lag needs at "
+                                     f"most {high:.1f} ps and the early lag at least {low:.1f} ps without derate")
         self.order = self._clock_order()
 
         # paths
@@ -447,6 +471,16 @@ class Problem:
     def window(self, mode, clock):
         period = self.period(mode, clock)
         return None if period is None else self.settings["window_fraction"] * period
+
+    def factor(self, analysis):
+        """Derate factor of a delay in the late or the early analysis."""
+        derate = self.settings["derate"]
+        return 1 + derate if analysis == "late" else 1 - derate
+
+    def lag_range(self, clock, corner):
+        """Lag without derate that keeps both the late and the early lag inside the window."""
+        low, high = self.clocks[clock].generated.lag_window[corner]
+        return low / self.factor("early"), high / self.factor("late")
 
     def planning_target(self, clock):
         """Smallest planning target of a clock over the modes it runs in."""

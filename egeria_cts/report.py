@@ -51,7 +51,7 @@ class Report:
     # ------------------------------------------------------------------
 
     def total(self, sink, mode, corner, analysis):
-        arrival = self.plan.arrival(sink.id, mode, corner)
+        arrival = self.plan.arrival(sink.id, mode, corner, analysis)
         if arrival is None:
             return None
         slew = self.plan.sink_slew(sink.id, corner)
@@ -142,14 +142,25 @@ class Report:
                     if problem.period(mode, name) is None:
                         continue
                     for corner in problem.corners:
-                        divided = plan.arrival(sink_id, mode, corner)
-                        master = plan.arrival(master_id, mode, corner)
-                        lag = None if divided is None or master is None else divided - master
                         low, high = generated.lag_window[corner]
-                        rows.append({"clock": name, "instance": instance, "mode": mode, "corner": corner,
-                                     "lag": _round(lag), "window": [low, high],
-                                     "inside": lag is not None and low <= lag <= high})
+                        for analysis in ANALYSES:
+                            lag = self.lag(sink_id, master_id, mode, corner, analysis)
+                            rows.append({"clock": name, "instance": instance, "mode": mode, "corner": corner,
+                                         "analysis": analysis, "lag": _round(lag), "window": [low, high],
+                                         "inside": lag is not None and low <= lag <= high})
         self.data["lag"] = rows
+
+    def lag(self, sink_id, master_id, mode, corner, analysis):
+        """Lag at one instance as refinement measured it, else as planned."""
+        key = "arrival" if analysis == "late" else "early"
+        if self.plan.measured is not None:
+            points = [self.plan.measured["sinks"].get(pin, {}).get(mode, {}).get(corner) or {}
+                      for pin in (sink_id, master_id)]
+            if all(key in point for point in points):
+                return points[0][key] - points[1][key]
+        divided = self.plan.arrival(sink_id, mode, corner, analysis)
+        master = self.plan.arrival(master_id, mode, corner, analysis)
+        return None if divided is None or master is None else divided - master
 
     def _trunk(self, netlist):
         problem, plan = self.problem, self.plan
@@ -262,11 +273,13 @@ class Report:
 
         if data["lag"]:
             rule("Lag of generated clocks")
-            out.append(f"{'clock':<12}{'instance':<14}{'mode':<10}{'corner':<8}{'lag':>8}{'window':>14}  ")
+            out.append(f"{'clock':<12}{'instance':<14}{'mode':<10}{'corner':<8}{'analysis':<10}"
+                       f"{'lag':>8}{'window':>14}  ")
             for row in data["lag"]:
                 window = f"[{row['window'][0]:g}, {row['window'][1]:g}]"
                 out.append(f"{row['clock']:<12}{row['instance']:<14}{row['mode']:<10}{row['corner']:<8}"
-                           f"{_cell(row['lag'], 8)}{window:>14}  {'ok' if row['inside'] else 'OUTSIDE'}")
+                           f"{row['analysis']:<10}{_cell(row['lag'], 8)}{window:>14}  "
+                           f"{'ok' if row['inside'] else 'OUTSIDE'}")
 
         rule("Schedule")
         schedule = data["schedule"]

@@ -8,23 +8,18 @@ import math
 class Slacks:
     """Setup WNS and TNS at the slow corner and worst hold at the fast corner, per mode."""
 
-    def __init__(self, problem, arrival, offsets=None):
-        offsets = offsets or {}
-        slow, fast = problem.slow, problem.fast
+    def __init__(self, problem, clock_terms):
         self.modes = {}
         for mode in problem.modes:
             setups, holds = [], []
             for path in problem.paths:
                 if path.mode != mode:
                     continue
-                launch = arrival(path.launch, mode, slow)
-                capture = arrival(path.capture, mode, slow)
-                if launch is None or capture is None:
+                terms = clock_terms(path)
+                if terms is None:
                     continue
-                setups.append(path.setup + capture - launch)
-                launch = arrival(path.launch, mode, fast)
-                capture = arrival(path.capture, mode, fast)
-                holds.append(path.hold - capture + launch)
+                setups.append(path.setup + terms[0])
+                holds.append(path.hold + terms[1])
             self.modes[mode] = {
                 "paths": len(setups),
                 "wns": min(setups) if setups else None,
@@ -79,12 +74,12 @@ class Constraints:
         return None
 
 
-def plan_offsets(problem, arrival, ratio, ranges):
+def plan_offsets(problem, clock_terms, ratio, ranges):
     """Largest uniform worst setup slack and the offsets that reach it.
 
-    arrival(sink, mode, corner) gives the zero-offset plan's arrivals, ratio
-    scales a slow-corner offset to the fast corner, and ranges gives each
-    clock's allowed spread of offsets.
+    clock_terms(path) gives the zero-offset plan's clock terms of a path's
+    setup and hold slack, ratio scales a slow-corner offset to the fast
+    corner, and ranges gives each clock's allowed spread of offsets.
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
@@ -96,14 +91,11 @@ def plan_offsets(problem, arrival, ratio, ranges):
 
     worst = math.inf
     for path in problem.paths:
-        setup_launch = arrival(path.launch, path.mode, slow)
-        setup_capture = arrival(path.capture, path.mode, slow)
-        hold_launch = arrival(path.launch, path.mode, fast)
-        hold_capture = arrival(path.capture, path.mode, fast)
-        if None in (setup_launch, setup_capture, hold_launch, hold_capture):
+        terms = clock_terms(path)
+        if terms is None:
             continue
-        setup = path.setup + setup_capture - setup_launch
-        hold = path.hold - hold_capture + hold_launch
+        setup = path.setup + terms[0]
+        hold = path.hold + terms[1]
         worst = min(worst, setup)
 
         # setup: setup + o_capture - o_launch >= t

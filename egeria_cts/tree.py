@@ -115,6 +115,7 @@ class Timing:
         self.worst_pin = None
         self.net_slew = {}
         self.buffer_in = {}
+        self.tap_out = {}
 
 
 def input_cap(model, corner, node):
@@ -173,7 +174,8 @@ def evaluate(tree, model, corner):
 
     def fan(node, cell, arrival, slew, owner):
         loads = [(edge.wires[0], first_cap(model, corner, edge)) for edge in node.children]
-        _, start_slew, results, others = drive(cell, arrival, slew, loads, owner)
+        out_arrival, start_slew, results, others = drive(cell, arrival, slew, loads, owner)
+        timing.tap_out[id(node)] = out_arrival
         for edge, (edge_arrival, edge_slew), other in zip(node.children, results, others):
             timing.edge_slew[edge.index] = start_slew
             timing.parent_in[edge.index] = (arrival, slew)

@@ -14,6 +14,7 @@ namespace eval egeria::util {
     window.target     0.4
     refine.iterations 4
     schedule.enable   true
+    timing.derate     0.0
   }
 }
 
@@ -278,20 +279,38 @@ proc egeria::util::net_drivers {net} {
 
 # Layer resistance and capacitance from the configuration's wire table
 # (ohm/um and fF/um), converted to OpenSTA's user units. Placement
-# estimates use the vertical layer of the first trunk pair.
+# estimates of clock nets use the vertical layer of the first trunk
+# pair, and so do signal nets unless timing.signal_wire is given.
 proc egeria::util::set_wire_values {config} {
-  set ohm [sta::resistance_ui_sta 1.0]
-  set farad [sta::capacitance_ui_sta 1.0]
   dict for {layer values} [dict get $config wire] {
     if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
       fail "wire.$layer names a layer the technology does not have"
     }
-    set_layer_rc -layer $layer \
-      -resistance [expr {[dict get $values r] / $ohm}] \
-      -capacitance [expr {[dict get $values c] * 1e-15 / $farad}]
+    set_layer_rc -layer $layer {*}[rc_options $values]
   }
   set vertical [lindex [dict get $config trunk layers] 0 1]
-  set_wire_rc -clock -signal -layer $vertical
+  if {[dict exists $config timing signal_wire]} {
+    set_wire_rc -clock -layer $vertical
+    set_wire_rc -signal {*}[rc_options [dict get $config timing signal_wire]]
+  } else {
+    set_wire_rc -clock -signal -layer $vertical
+  }
+}
+
+proc egeria::util::rc_options {values} {
+  set ohm [sta::resistance_ui_sta 1.0]
+  set farad [sta::capacitance_ui_sta 1.0]
+  return [list -resistance [expr {[dict get $values r] / $ohm}] \
+              -capacitance [expr {[dict get $values c] * 1e-15 / $farad}]]
+}
+
+# Reads the SDC of a mode and derates every cell and net delay by
+# timing.derate, early and late.
+proc egeria::util::read_constraints {config mode} {
+  read_sdc [dict get $config design sdc $mode]
+  set derate [setting $config timing.derate]
+  set_timing_derate -early [expr {1 - $derate}]
+  set_timing_derate -late [expr {1 + $derate}]
 }
 
 # ------------------------------------------------------------------

@@ -21,7 +21,7 @@ proc egeria::extract::session {} {
   set corner [dict get $job corner]
   load_design $config $corner
   set_wire_values $config
-  read_sdc [dict get $config design sdc $mode]
+  read_constraints $config $mode
   estimate_parasitics -placement
   sta::find_timing 1
 
@@ -747,7 +747,8 @@ proc egeria::extract::problem {config sessions macros partitions} {
                     window_fraction [num [setting $config window.fraction]] \
                     window_target [num [setting $config window.target]] \
                     iterations [num [setting $config refine.iterations]] \
-                    schedule_enable [expr {[string is true -strict $enable] ? "true" : "false"}]]
+                    schedule_enable [expr {[string is true -strict $enable] ? "true" : "false"}] \
+                    derate [num [setting $config timing.derate]]]
   set digests {}
   dict for {key digest} [egeria::fp::digests $config] {
     lappend digests $key [str $digest]

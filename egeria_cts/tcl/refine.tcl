@@ -28,7 +28,7 @@ proc egeria::refine::session {} {
   foreach master [partition_masters $config] {
     read_liberty [partition_lib $config $master $corner]
   }
-  read_sdc [dict get $config design sdc $mode]
+  read_constraints $config $mode
   set_wire_values $config
   read_global_route_segments [dict get $job segments]
   estimate_parasitics -global_routing

@@ -21,6 +21,9 @@ TRUNK_MAX_SLEW = 90
 WIRE = {"M5": (22.1, 0.082), "M6": (15.0, 0.133)}
 HOLD_MARGIN = 20
 
+# Derate of the bars, specification section 10.1
+DERATE = 0.05
+
 
 def fail(message):
     sys.exit(f"egeria_config.py: {message}")
@@ -36,6 +39,26 @@ def lag_window(size):
     if len(values) != 4 or not all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in values):
         fail(f"LAG_WINDOW_{size} is not four numbers: {match.group(1)}")
     return values
+
+
+def signal_wire():
+    """Signal-net resistance and capacitance of the platform's estimate, in ohm/um and fF/um."""
+    if not os.environ.get("FLOW_HOME"):
+        fail("FLOW_HOME is not set, so the platform's signal wire values cannot be read")
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/setRC.tcl")
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror or error}")
+    number = r"(\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
+    match = re.search(rf"^\s*set_wire_rc\s+-signal\s+-resistance\s+{number}\s+-capacitance\s+{number}\s*$",
+                      text, re.M)
+    if not match:
+        fail(f"{path} has no line set_wire_rc -signal -resistance R -capacitance C")
+
+    # The platform gives resistance in kohm/um.
+    return 1000 * float(match.group(1)), float(match.group(2))
 
 
 def kit_lib(group, date, tag):
@@ -63,6 +86,7 @@ def main(argv):
             if not os.path.isfile(os.path.join(args.views, master, name)):
                 fail(f"missing view {os.path.join(args.views, master, name)}")
     slow_min, slow_max, fast_min, fast_max = lag_window(args.size)
+    signal_r, signal_c = signal_wire()
 
     lines = [f"# egeria-cts configuration, {args.size} size, written by flow/top/egeria_config.py", "",
              "[design]",
@@ -86,7 +110,9 @@ def main(argv):
               "", "[trunk]", f"buffers  = [{quoted(TRUNK_BUFFERS)}]", f"max_slew = {TRUNK_MAX_SLEW}",
               'layers   = [["M6", "M5"]]', 'prefix   = "egeria_"', "", "[wire]"]
     lines += [f"{layer} = {{ r = {r}, c = {c} }}" for layer, (r, c) in WIRE.items()]
-    lines += ["", "[schedule]", f"hold_margin = {HOLD_MARGIN}", ""]
+    lines += ["", "[schedule]", f"hold_margin = {HOLD_MARGIN}",
+              "", "[timing]", f"derate      = {DERATE}",
+              f"signal_wire = {{ r = {signal_r:.6g}, c = {signal_c:.6g} }}", ""]
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as stream:

@@ -301,6 +301,9 @@ FUNC_BYPASS = {"func": {"clk_ctrl": 1000.0, "clk_div": 2000.0},
 ROOT_ARRIVAL = {"func": {"ss": 60.0, "ff": 35.0}, "bypass": {"ss": 72.0, "ff": 41.0}}
 LAG_WINDOW = {"ss": [80.0, 240.0], "ff": [40.0, 140.0]}
 
+# Wide enough without derate, empty at SS under a 5% derate (215 / 1.05 < 200 / 0.95)
+NARROW_LAG_WINDOW = {"ss": [200.0, 215.0], "ff": [40.0, 140.0]}
+
 
 def two_sinks():
     """Two blocks at equal distance from the root, insertion 300 and 240 ps at SS."""
@@ -405,6 +408,12 @@ def out_of_reach(extra=250.0):
     return build.problem()
 
 
+def derated(problem, derate):
+    """Sets settings.derate as build copies it from timing.derate."""
+    problem["settings"]["derate"] = derate
+    return problem
+
+
 # ==================================================================
 # Bad inputs
 # ==================================================================
@@ -458,6 +467,9 @@ CASES = {
     "loop_negative": lambda: loop(-80.0, -20.0),
     "loop_hold_bound": lambda: loop(-80.0, 40.0, 20.0, 20.0),
     "out_of_reach": out_of_reach,
+    "chip_derate": lambda: derated(chip(), 0.05),
+    "chip_lag_narrow": lambda: chip(NARROW_LAG_WINDOW),
+    "chip_derate_narrow": lambda: derated(chip(NARROW_LAG_WINDOW), 0.05),
 }
 
 
