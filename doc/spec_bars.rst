@@ -91,10 +91,18 @@ limit. At the longer stage the estimate's layer resistance errs by about
 14 ps a stage, and the partitions' slew-dependent insertion by 5 to 6
 ps, which together break the window budget.
 
+The replay gives every trunk net a non-default rule with twice the
+default spacing on the trunk layers, because one capacitance per layer
+cannot carry the coupling of a signal net routed beside the trunk. On
+chip9's first tool run such coupling (up to 6.7 fF on one net) made
+routed stages up to 23 ps slower than planned, and the east channels'
+clk_div lag 41 ps longer than the west's.
+
 Resistance and capacitance per layer are calibrated against extraction
 on mini's routed trunk, by a least-squares fit of each trunk net's
 extracted capacitance and resistance to its routed length per layer,
-vias and pin stubs included. On mini's first tool run this gave the
+vias and pin stubs included (flow/top/fit_wire.py, which writes the
+figures into the tool's configuration). On mini's first tool run this gave the
 figures in the table below, against the platform's estimate, with which
 32 of 38 stages came out 5% to 27% slower in the plan than routed at SS.
 
@@ -105,7 +113,8 @@ Layer r estimate       r fitted         c estimate       c fitted
 M5    19.3             22.1             0.172            0.082
 M6    11.9             15.0             0.176            0.133
 ===== ================ ================ ================ ================
- The calibration test (tests/calibration) compares
+
+The calibration test (tests/calibration) compares
 the planned delay of every buffer-driven trunk stage in the report with
 the same stage of the routed chip, timed with its extracted parasitics at
 each corner alone, and fails when one differs by more than 5%.

@@ -529,6 +529,18 @@ proc egeria::apply {config} {
   set prefix [egeria::util::setting $config trunk.prefix]
   set buffers [dict get $state buffers]
 
+  # Trunk nets keep neighbours at double spacing on the trunk layers,
+  # because the planner's layer values carry no coupling. A database
+  # replayed before already holds the rule.
+  set rule ${prefix}trunk
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    set spacing {}
+    foreach layer [lsort -unique [concat {*}[dict get $config trunk layers]]] {
+      lappend spacing $layer *2
+    }
+    create_ndr -name $rule -spacing $spacing -width *1
+  }
+
   # Dont-touch stops connection edits, so the trunk drops it first.
   foreach inst [$block getInsts] {
     if {[string match $prefix* [$inst getName]]} {
@@ -573,6 +585,7 @@ proc egeria::apply {config} {
       }
     }
     $net setSigType CLOCK
+    assign_ndr -ndr $rule -net $name
     foreach pin [concat [list $driver] $loads] {
       set old [connect $block $pin $net $buffers]
       if {$old ne "NULL" && $old ne $net} {

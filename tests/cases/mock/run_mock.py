@@ -236,6 +236,40 @@ def replay(name, odb, changes, config_path, out=""):
     return code, text, lines
 
 
+def rule_faults(name, odb, changes, config_path):
+    """What is wrong with the routing rule of the list's nets on a database."""
+    directory = case_dir("rule_" + name)
+    code, text = openroad(os.path.join(HERE, "rule_case.tcl"), os.path.join(directory, "rule_case.log"),
+                          MOCK_ODB=odb, MOCK_CHANGES=changes)
+    nets = {}
+    ratios = {}
+    count = None
+    for words in (line.split() for line in text.splitlines()):
+        if words[:1] == ["NET"] and len(words) == 3:
+            nets[words[1]] = words[2]
+        elif words[:1] == ["LAYER"] and len(words) == 5:
+            ratios[words[1], words[2]] = (float(words[3]), float(words[4]))
+        elif words[:1] == ["RULES"] and len(words) == 2:
+            count = int(words[1])
+    if code != 0 or not nets:
+        return [error_line(text) or f"exit {code}, see {directory}/rule_case.log"]
+
+    faults = []
+    bare = [net for net, rule in sorted(nets.items()) if rule == "none"]
+    if bare:
+        faults.append("no rule on " + " ".join(bare))
+    with open(config_path) as handle:
+        layers = sorted({layer for pair in json.load(handle)["trunk"]["layers"] for layer in pair})
+    for rule in sorted(set(nets.values()) - {"none"}):
+        for (owner, layer), (spacing, width) in sorted(ratios.items()):
+            wanted = 2.0 if layer in layers else 0.0
+            if owner == rule and (spacing != wanted or width != 1.0):
+                faults.append(f"{rule} on {layer}: spacing x{spacing:.2f}, width x{width:.2f}")
+    if count != 1:
+        faults.append(f"{count} rules in the database")
+    return faults
+
+
 def run_replays(data, config, config_path):
     directory = case_dir("replay_good")
     good = change_list(data, os.path.join(directory, "changes.tcl"))
@@ -244,6 +278,19 @@ def run_replays(data, config, config_path):
     ok = (code == 0 and lines.get("REPLAY") == "REPLAY applied" and lines.get("EDITS") == "EDITS made"
           and lines.get("PLACEMENT") == "PLACEMENT legal")
     record("replay applies a good list", ok, " / ".join(lines.values()))
+    faults = rule_faults("good", replayed, good, config_path)
+    record("replay gives trunk nets the rule", not faults, "; ".join(faults) or "every net, spacing x2")
+
+    directory = case_dir("replay_port")
+    port = change_list(data, os.path.join(directory, "changes.tcl"),
+                       "egeria::net clk_byp_i clk_byp_i {u_clkmux/B1}")
+    code, text, lines = replay("port", config["design"]["odb"], port, config_path,
+                               os.path.join(directory, "port.odb"))
+    if lines.get("REPLAY") == "REPLAY applied":
+        faults = rule_faults("port", os.path.join(directory, "port.odb"), port, config_path)
+    else:
+        faults = [lines.get("REPLAY", f"exit {code}")]
+    record("replay gives a port net the rule", not faults, "; ".join(faults) or "clk_byp_i")
 
     cases = []
     directory = case_dir("replay_moved")
@@ -293,6 +340,8 @@ def run_replays(data, config, config_path):
     ok = (code == 0 and lines.get("REPLAY") == "REPLAY applied" and lines.get("EDITS") == "EDITS made"
           and lines.get("PLACEMENT") == "PLACEMENT legal")
     record("replay applies a delta list", ok, " / ".join(lines.values()))
+    faults = rule_faults("delta", os.path.join(directory, "delta.odb"), delta, config_path)
+    record("delta replay keeps one rule", not faults, "; ".join(faults) or "rule reused")
 
     directory = case_dir("replay_stale_delta")
     stale = delta_list(data, os.path.join(directory, "delta.tcl"), "54.054")
@@ -369,6 +418,8 @@ def run_trunk_checks(replayed, good, config_path):
         record("route the replayed mock", False, f"exit {code}, see {directory}/route.log")
         return
     record("route the replayed mock", True, routed)
+    faults = rule_faults("routed", routed, good, config_path)
+    record("routed trunk nets keep the rule", not faults, "; ".join(faults) or "every net")
 
     code, text = trunk_check("good", routed, good, config_path)
     summary = [line for line in text.splitlines() if line.startswith("egeria-cts: trunk check:")]
