@@ -155,14 +155,22 @@ def compare(runs):
                                                   for name in order] + ["0", mark(passed)])
         if item["role"] != "slow":
             continue
-        for group, label in (("setup", "setup"), ("crossing_setup", "crossing setup")):
-            for measure in ("wns", "tns"):
-                reference = count(flats["base"][key][group][measure], f"base {label} {measure}")
-                value = count(item[group][measure], f"tool {label} {measure}")
-                passed = value >= reference
-                setup_ok &= passed
-                rows.append(list(key) + [f"{label} {measure}"] + [flats[name][key][group][measure] for name in order]
-                            + [f">= {reference}", mark(passed)])
+        for measure in ("wns", "tns"):
+            reference = count(flats["base"][key]["setup"][measure], f"base setup {measure}")
+            value = count(item["setup"][measure], f"tool setup {measure}")
+            passed = value >= reference
+            setup_ok &= passed
+            rows.append(list(key) + [f"setup {measure}"] + [flats[name][key]["setup"][measure] for name in order]
+                        + [f">= {reference}", mark(passed)])
+
+        # The clk_ctrl and clk_div crossings inside a channel are not
+        # inter-partition paths, so they are held to no violation, as
+        # their hold is.
+        value = count(item["crossing_setup"]["wns"], "tool crossing setup wns")
+        passed = value >= 0
+        setup_ok &= passed
+        rows.append(list(key) + ["crossing setup wns"] + [flats[name][key]["crossing_setup"]["wns"] for name in order]
+                    + [">= 0", mark(passed)])
     bars["hold"] = hold_ok
     bars["setup"] = setup_ok
     lines += ["", "Flat timing (ps)"] + table(["Mode", "Corner", "Figure"] + order + ["Limit", "Bar"], rows)

@@ -64,6 +64,15 @@ def test_worse_setup_fails(judged, tmp_path):
     assert "failed bars: setup" in result.stderr
 
 
+def test_crossing_setup_violation_fails(judged, tmp_path):
+    tool = passing_tool(judged["data"])
+    slow = next(item for item in tool["flat"] if item["role"] == "slow")
+    slow["crossing_setup"]["wns"] = -0.5
+    result = run_compare(*files(tmp_path, as_run(judged["data"], "base"), tool))
+    assert result.returncode == 1
+    assert "failed bars: setup" in result.stderr
+
+
 def test_wider_spread_fails_balance(judged, tmp_path):
     tool = passing_tool(judged["data"])
     tool["balance"][0]["spread"] = tool["balance"][0]["window"] + 0.1
