@@ -10,6 +10,41 @@ set tech [ord::get_db_tech]
 # ------------------------------------------------------------------
 # Partitions
 # ------------------------------------------------------------------
+# place_macro puts a partition's pins on the top's tracks along one
+# axis only, chosen from the master's first pins. A channel whose clock
+# pin then sat 6 nm off the M5 tracks had no access point (DRT-0073), so
+# every pin is brought onto its layer's tracks here, along both axes.
+proc track_offset { block inst vertical } {
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } { continue }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } { continue }
+        if { ([$layer getDirection] eq "VERTICAL") != $vertical } { continue }
+        set grid [$block findTrackGrid $layer]
+        if { $grid eq "NULL" } { continue }
+        set pin [$iterm getBBox]
+        if { $vertical } {
+          lassign [$grid getGridPatternX 0] origin count step
+          set centre [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+        } else {
+          lassign [$grid getGridPatternY 0] origin count step
+          set centre [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+        }
+        set offset [expr { ($origin - $centre) % $step }]
+        if { $offset > $step / 2 } { set offset [expr { $offset - $step }] }
+        dict incr offsets $offset
+      }
+    }
+  }
+  if { [dict size $offsets] > 1 } {
+    error "[$inst getName]: pins lie on different track offsets ([dict keys $offsets]) along one axis"
+  }
+  return [expr { [dict size $offsets] ? [lindex [dict keys $offsets] 0] : 0 }]
+}
+
 set halo [ord::microns_to_dbu $partition_halo]
 foreach place $partition_places {
   lassign $place name x y orient
@@ -18,6 +53,10 @@ foreach place $partition_places {
     error "arrangement instance $name is not in the netlist"
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr { $inst_x + [track_offset $block $inst 1] }] \
+    [expr { $inst_y + [track_offset $block $inst 0] }]
   odb::dbBox_create $inst $halo $halo $halo $halo
   $inst setPlacementStatus FIRM
 }
