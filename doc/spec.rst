@@ -139,8 +139,8 @@ an error. An example follows.
    prefix     = "egeria_"
 
    [wire]
-   M5 = { r = 22.1, c = 0.082 }
-   M6 = { r = 15.0, c = 0.133 }
+   M5 = { r = 22.4, c = 0.077 }
+   M6 = { r = 15.4, c = 0.106 }
 
    [schedule]
    hold_margin = 20

@@ -102,17 +102,20 @@ Resistance and capacitance per layer are calibrated against extraction
 on mini's routed trunk, by a least-squares fit of each trunk net's
 extracted capacitance and resistance to its routed length per layer,
 vias and pin stubs included (flow/top/fit_wire.py, which writes the
-figures into the tool's configuration). On mini's first tool run this gave the
-figures in the table below, against the platform's estimate, with which
-32 of 38 stages came out 5% to 27% slower in the plan than routed at SS.
+figures into the tool's configuration). With the platform's estimate,
+32 of 38 stages of mini's first tool run came out 5% to 27% slower in
+the plan than routed at SS. The fits are listed in the table below,
+the first on that run and the second on mini's run with the spacing
+rule, which the configuration now carries. The rule left 0.41 fF of RMS
+capacitance residual over 28 nets, against 1.27 fF without it.
 
-===== ================ ================ ================ ================
-Layer r estimate       r fitted         c estimate       c fitted
-      (ohm/um)         (ohm/um)         (fF/um)          (fF/um)
-===== ================ ================ ================ ================
-M5    19.3             22.1             0.172            0.082
-M6    11.9             15.0             0.176            0.133
-===== ================ ================ ================ ================
+===== ============ ============ ============ ============ ============ ============
+Layer r estimate   r fitted     r fitted     c estimate   c fitted     c fitted
+      (ohm/um)     no rule      rule         (fF/um)      no rule      rule
+===== ============ ============ ============ ============ ============ ============
+M5    19.3         22.1         22.4         0.172        0.082        0.077
+M6    11.9         15.0         15.4         0.176        0.133        0.106
+===== ============ ============ ============ ============ ============ ============
 
 The calibration test (tests/calibration) compares
 the planned delay of every buffer-driven trunk stage in the report with

@@ -12,13 +12,13 @@ MASTERS = ("mc_channel", "mc_ecc", "mc_frontend")
 KIT_GROUPS = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123"))
 CORNERS = (("ss", "slow", "SS"), ("ff", "fast", "FF"))
 
-# Trunk settings, specification section 9.3. The wire figures were fitted
-# to the extracted trunk nets of mini's routed tool run, vias and pin
-# stubs included; the platform's estimate (19.3 and 11.9 ohm/um, 0.172
-# and 0.176 fF/um) put every stage about 11% late.
+# Trunk settings, specification section 9.3. flow/top/fit_wire.py wrote
+# the wire figures from the extracted trunk nets of mini's routed tool
+# run with the double-spacing rule; the platform's estimate (19.3 and
+# 11.9 ohm/um, 0.172 and 0.176 fF/um) put every stage about 11% late.
 TRUNK_BUFFERS = ("BUFx12f_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx4f_ASAP7_75t_R")
 TRUNK_MAX_SLEW = 90
-WIRE = {"M5": (22.1, 0.082), "M6": (15.0, 0.133)}
+WIRE = {"M5": (22.4, 0.077), "M6": (15.4, 0.106)}
 HOLD_MARGIN = 20
 
 # Derate of the bars, specification section 10.1
