@@ -6,10 +6,11 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 export REPO := $(CURDIR)
 
-.PHONY: help ci test unit smoke constraints mock faults chip results
+.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip results
 
 help:
-	@echo "ci       everything CI runs: test, mock and faults"
+	@echo "ci       everything CI runs: test, mock and faults beside mini end to end"
+	@echo "mini-ci  mini end to end: partitions, baseline, tool run, judge of both, comparison"
 	@echo "test     smoke testbench, planner unit tests and the constraints test"
 	@echo "mock     the OpenROAD side on its mock top: extract, replay, refine, trunk check"
 	@echo "faults   planted-fault campaign of the fault table"
@@ -21,7 +22,12 @@ help:
 # Tests
 # ------------------------------------------------------------------
 
-ci: test mock faults
+# The quick checks run beside mini, and make prints each one's output
+# when it ends.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target checks mini-ci
+
+checks: test mock faults
 
 unit:
 	$(PYTHON) -m pytest tests/unit -q
@@ -55,6 +61,41 @@ chip:
 	! $(MAKE) top-trunk-check ARR=$(or $(ARR),chip9) SIZE=$(SIZE) RUN=base
 	$(MAKE) top-trunk-check ARR=$(or $(ARR),chip9) SIZE=$(SIZE) RUN=tool
 	CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q
+
+# Mini in CI leaves out the rerun, the calibration test and signoff's
+# drc, which took 39 minutes on mini's top alone. The baseline and the
+# tool's run share the machine once the placement is done. Mini is not
+# a bar, so a bar that the comparison fails is printed and does not stop
+# CI; a judge or comparison that cannot run does. The trunk check must
+# find the stock trunk unlike the plan; on the tool's run its mismatches
+# (the router shortens some short nets) are a listed miss, and only a
+# check that cannot run stops CI.
+CI_CORES       ?= 15
+CI_HALF         = $(shell echo $$(( $(CI_CORES) / 2 )))
+CI_CHECKS       = placement,grid,routing,antenna,lvs,corners,parasitics,electrical,sdc,constrained,exceptions,slack,clocks
+CI_MINI         = ARR=chip9 SIZE=mini
+
+mini-ci:
+	$(MAKE) parts SIZE=mini PART_CORES_mini=$(shell echo $$(( $(CI_CORES) / 3 )))
+	$(MAKE) top-place $(CI_MINI) TOP_CORES=$(CI_CORES)
+	$(MAKE) -j2 mini-ci-base mini-ci-tool
+	$(MAKE) -j2 mini-ci-judge-base mini-ci-judge-tool
+	$(PYTHON) judge/compare.py --base build/judge/mini/chip9/base/judge.json \
+	    --tool build/judge/mini/chip9/tool/judge.json --text build/judge/mini/chip9/compare.txt; \
+	    test $$? -le 1
+	-$(MAKE) top-trunk-check $(CI_MINI) RUN=base
+	grep -q "trunk check: [0-9]* mismatches" build/top/mini/chip9/base/trunk_check.log
+	-$(MAKE) top-trunk-check $(CI_MINI) RUN=tool
+	grep -q "trunk check: \(trunk matches\|[0-9]* mismatches\)" build/top/mini/chip9/tool/trunk_check.log
+
+mini-ci-base:
+	$(MAKE) top-base $(CI_MINI) TOP_CORES=$(CI_HALF)
+
+mini-ci-tool:
+	$(MAKE) top-egeria $(CI_MINI) TOP_CORES=$(CI_HALF)
+
+mini-ci-judge-%:
+	$(MAKE) -f judge/judge.mk judge-signoff judge $(CI_MINI) RUN=$* JUDGE_SIGNOFF_CHECKS=$(CI_CHECKS)
 
 results:
 	$(MAKE) chip SIZE=mini

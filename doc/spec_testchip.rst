@@ -115,9 +115,16 @@ ends of each corner's own window, one corner a session (view test
 register lag, which adds the channel's own clk_div insertion minus its
 clk_ctrl insertion, is reported beside the bar, and clk_ctrl to clk_div
 paths inside the channels are part of the flat setup and hold checks.
-The windows do not yet allow for the 5% early and late derate of the
-bars (section 10.1), which on chip9's clock latencies adds about 35 ps
-to the lag that a hold check inside a channel sees at FF.
+The bars' 5% early and late derate (section 10.1) scales the lag that
+the judge reads by 1.05 late and 0.95 early, so the tool aims the lag
+without derate at the middle of ``[low / 0.95, high / 1.05]`` (section
+6.1): 358 to 476 ps at SS and 189 to 267 ps at FF for full size. A
+check between the two clocks inside a channel mixes the analyses (late
+capture against early launch), and there the derate adds 5% of both
+clocks' whole latency, about 37 ps at FF on chip9, which the channels'
+own hardening did not allow for. Hold from clk_ctrl to clk_div inside a
+channel therefore holds only while the lag without derate stays below
+about 250 ps at FF.
 
 11.3 Power
 ----------

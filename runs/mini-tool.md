@@ -89,3 +89,73 @@ The main figures are listed in the table below, in ps (functional mode).
 The balance bar fails on the baseline (61.3 ps against 50 ps at SS) and
 passes with the tool. The checks sdc, constrained, exceptions and
 electrical fail alike on both runs, for the reasons listed in the README.
+
+## 5 Second pair, partitions with facing pins and the derated tool
+
+Mini was run again after the partitions were rebuilt with their pins on
+the edges facing their neighbours (runs/partitions.md, section 11), and
+the tool timed with the bars' 5% derate and the platform's signal-wire
+values (commit 65a13f4). The baseline and the tool's run were made with
+`make top-base` and `make top-egeria` on 4 and 3 cores beside other
+runs, and judged with every signoff check but drc. `egeria-cts build`
+took 102 s and ended with status ok. The main figures are listed in the
+table below, in ps (functional mode).
+
+| Bar | Baseline | Tool run | Result |
+|---|---|---|---|
+| balance, clk_ctrl spread SS late (window 50) | 55.2 | 29.5 | pass |
+| balance, clk_div spread SS late (window 100) | 9.0 | 5.4 | pass |
+| lag, pin lag SS late (window 190 to 350) | 260.2 to 269.1 | 268.0 to 284.7 | pass |
+| lag, pin lag FF late (window 90 to 190) | 134.7 to 144.2 | 139.6 to 147.7 | pass |
+| hold, flat, both corners: failing endpoints | 0 | 0 | pass |
+| setup between partitions, flat, SS: WNS | +128.1 | +71.2 | FAIL |
+| setup of crossings inside the channels, SS: WNS | +407.0 | +379.1 | FAIL |
+| area, top-level standard cells (um2) | 52.6 | 55.6 | pass (chip) |
+
+The worst path in both runs is u_fe's command slot count register to
+u_ch0's command-queue SRAM address. Its data path is the same in both
+(839.8 ps from the launch clock). The stock tree clocked u_fe 42 ps
+before u_ch0 (totals 306.2 and 348.1 ps), which that path needs, and the
+tool clocked them within 3 ps of each other. The tool's schedule did
+move u_fe by -14 ps, but the refinement did not hold the offset: the
+routed totals came out 2.6 ps the other way. The schedule is confined to
+the planning target (20 ps of the 50 ps window, specification section
+9.1), so it could not have matched the stock tree's 42 ps in any case.
+The trunk check flags 2 short nets (egeria_clk_ctrl_net20 22% and
+egeria_clk_ctrl_net9 10% shorter than their corridors).
+
+## 6 Third tool run, with the trunk spacing rule and refitted wire
+
+A study of chip9's first tool run (runs/chip9.md) found signal nets
+routed beside the trunk, which the planner's per-layer figures cannot
+see. The replay now gives every trunk net a double-spacing rule (commit
+73b8db0). Mini's tool run was routed once with the rule and the old wire
+figures, `flow/top/fit_wire.py` refitted them on that run (commit
+a402c13: capacitance residual 0.41 fF RMS over 28 nets against 1.27 fF
+without the rule), and the tool ran again with them against the same
+baseline. `egeria-cts build` took 66 s, status ok.
+
+| Figure | Baseline | Run of section 5 | This run |
+|---|---|---|---|
+| clk_ctrl spread SS late (window 50) | 55.2 | 29.5 | 26.2 |
+| clk_ctrl spread FF late (window 50) | 44.7 | 14.9 | 21.5 |
+| lag SS late, u_ch0 to u_ch3 (window 190 to 350) | 260.2 to 269.1 | 268.0 to 284.7 | 281.2 to 289.1 |
+| setup between partitions, flat, SS: WNS | +128.1 | +71.2 | +111.6 |
+| u_fe total minus u_ch0 total, SS late | -42.0 | +2.6 | -14.1 |
+| top-level standard cells (um2) | 52.6 | 55.6 | 59.0 |
+
+The schedule's -11.9 ps offset on u_fe now survived routing (-14.1 ps
+measured against -14.8 planned), and setup rose by 40 ps, still 16.5
+ps short of the baseline's, whose stock tree clocked u_fe 42 ps early by
+chance. Every other bar passes.
+
+The calibration test did not improve: with the refitted figures 20 of
+43 stages at SS and 24 of 43 at FF lie outside 5%, most of them 5% to 9%
+faster in the plan than routed (7 of 36 and 12 of 36 with the earlier
+figures on the run with the rule, those slower in the plan). A fit on
+this run gives M5 23.8 ohm/um and 0.084 fF/um and M6 16.3 ohm/um and
+0.106 fF/um, within 6% of the configured values, so the remaining error
+lies in the stage model (buffer delay and pin load) more than in the
+wire figures, and was not refitted again. The trunk check flags four
+nets, three short ones 15% to 20% shorter than their corridors and
+egeria_clk_ctrl_net8 17% longer.

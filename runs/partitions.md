@@ -304,3 +304,44 @@ lines. Both were rebuilt from the tree step, and all twelve Liberty, LEF
 and netlist files of the views came out bit for bit the same at full size
 (and the twelve checked at mini), so the stage stamps now match the
 committed sources.
+
+## 11 Third hardening, with pin edges facing the neighbours
+
+The flat timing of chip9's first baseline showed its worst
+inter-partition path, u_fe to u_ch0's command queue, crossing about
+430 um of top-level wire: the pin placer had put every channel's
+command pins on the channel's west edge and the front end's channel
+ports on its east edge, so in chip9 those nets ran round the front end
+and past the far side of each channel. flow/partition/pins.tcl now
+puts each group of ports on the edge that faces its neighbour in the
+rows of chip9 (test chip specification, section 11.4), and the pin
+placer picks the position along the edge. Everything from placement on
+was rebuilt at both sizes. Synthesis and floorplan did not change.
+
+The full-size masters are listed in the two tables below.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 32402 | 18010 | 2234 | 2 | 2240 | 726 | 4102 | 72.3 | 1.27 / 1.24 | 60 |
+| mc_ecc | 25857 | 13082 | 2035 | 1 | 1778 | 351 | 3082 | 69.1 | 2.55 / 2.67 | 45 |
+| mc_frontend | 36768 | 18266 | 3237 | 2 | 2388 | 702 | 4534 | 68.1 | 0.98 / 0.81 | 49 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 0.7 | 0.0 | 37.0 | 335.4 | 0.0 | 15.3 |
+| mc_ecc | 9.3 | 0.0 | 24.2 | 399.0 | 0.0 | 7.5 |
+| mc_frontend | 47.2 | 0.0 | 25.1 | 399.3 | 0.0 | 7.0 |
+
+The mini masters are listed in the two tables below.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| mc_channel | 6240 | 3493 | 610 | 2 | 461 | 123 | 813 | 71.9 | 2.46 / 2.20 | 16 |
+| mc_ecc | 4837 | 2482 | 410 | 1 | 336 | 62 | 567 | 70.1 | 2.44 / 2.19 | 13 |
+| mc_frontend | 6929 | 3682 | 629 | 2 | 477 | 123 | 842 | 71.3 | 1.99 / 1.78 | 16 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| mc_channel | 34.6 | 0.0 | 57.6 | 311.9 | 0.0 | 11.8 |
+| mc_ecc | 194.0 | 0.0 | 32.8 | 409.6 | 0.0 | 14.3 |
+| mc_frontend | 132.8 | 0.0 | 20.6 | 429.5 | 0.0 | 3.9 |
