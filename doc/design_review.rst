@@ -90,21 +90,24 @@ that is not open is listed in the table below.
 ==== ===========================================================================================
 ID   Test or run, and what is still missing
 ==== ===========================================================================================
-R1   tests/unit/test_lag.py stops on an unreachable window. The first window of the
-     specification was unreachable on both sizes, and the window is now derived per size
-     from the measured generation delay, trunk and insertion (section 11.2); the routed
-     channels close across it at each corner alone (tests/views/test_lag_window.py, which
-     also fails on a lag two windows past the maximum). The judge passes the lag bar on
-     mini and fails it on chip9 at u_ch2 and u_ch3 (up to 507 ps at SS and 289 ps at FF),
-     because the window leaves out the judge's 5% derate (README known issues).
-R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net. On the
-     routed chips (``make top-trunk-check``) it flags the stock trunks (65 mismatches on
-     mini, 83 on chip9, every planned buffer and net missing) and passes every buffer of
-     the tool's runs, with 3 nets flagged on each: short nets 10 to 21% shorter than their
-     corridors, and on chip9 one net with 74 um on M4.
+R1   tests/unit/test_lag.py stops on an unreachable window, and tests/unit/test_derate.py on
+     a window that the 5% derate empties. The window is derived per size from the measured
+     generation delay, trunk and insertion (section 11.2); the routed channels close across
+     it at each corner alone (tests/views/test_lag_window.py, which also fails on a lag two
+     windows past the maximum). The judge passes the lag bar on mini and on chip9's tool
+     run (200.4 to 257.2 ps at FF, 352.5 to 453.4 ps at SS, late and early) and fails it on
+     chip9's baseline at u_ch3. Hold inside u_ch2 still fails by 7.2 ps at FF, because a
+     crossing inside a channel sees the derate on both clocks' whole latency.
+R2   the mock runner's trunk check flags a stock-built trunk and a rerouted net, and checks
+     that every trunk net carries the spacing rule. On the routed chips it flags the stock
+     trunks (77 mismatches on chip9, every planned buffer and net missing) and passes chip9's
+     tool run with every buffer, net, length and layer as planned; on mini's tool run it
+     flags four nets 15 to 20% off their corridors.
 R3   tests/unit/test_schedule.py: loop, negative cycle and hold-bound cases.
 R4   views are written one corner a session from an SDC without set_driving_cell. The model
-     against flat hold test (tests/views/test_hold.py) has no full-size baseline to run on.
+     against flat hold test (tests/views/test_hold.py) passes on the views of both sizes,
+     against each partition timed flat alone; it does not time the chip's interfaces.
+     chip9's tool run has no hold failure between partitions (60.8 ps at FF, flat).
 R5   both clock-tree-path groups carry the mean latency, and SRAM clock pins hang on the
      register tree. tests/views/test_insertion.py runs on mini's views.
 R6   the mock runner's replay refuses a moved instance, a changed model, an overlap, a
@@ -113,16 +116,17 @@ R6   the mock runner's replay refuses a moved instance, a changed model, an over
 R7   tests/unit/test_balance.py two-sink case.
 R8   trunk slew is held under 90 ps at SS, and tests/calibration compares every planned
      stage with mini's routed chip. With the platform's wire estimate 32 of 38 stages at SS
-     were 5 to 27% slow in the plan; with the fitted wire figures (section 9.3) 9 of 42 at
-     SS and 17 of 42 at FF are still outside 5% (plan up to 17% fast), so the test fails
-     and the row stays open. The judge's worst trunk slew is 83.3 ps on mini and 104.5 ps
-     on chip9 at SS.
+     were 5 to 27% slow in the plan. Trunk nets now carry a double-spacing rule, and the
+     wire figures are fitted on a routed run with it (flow/top/fit_wire.py, section 9.3);
+     on mini's latest run 20 of 43 stages at SS and 24 of 43 at FF are still outside 5%,
+     most of them 5 to 9% fast in the plan, while a fit on that run agrees with the
+     configured figures within 6%. The test fails and the row stays open.
 S1   the window is defined at the channel's pins (section 11.2), and the judge prints the pin
      and register lag. Flat intra-channel crossings are judged on mini only.
 S2   tests/unit/test_schedule.py loop case (-80 and +40 ps).
 S3   the smoke testbench resets clk_ctrl alone in mid-traffic, and the divider is cleared only
      by por_n.
 S4   the testbench's DRAM model samples from the pad clock and div_phase only.
-S5   HOLD_SLACK_MARGIN is 20 ps in both top-level runs (section 9.2). The chip9 hold figure
-     has not been measured.
+S5   HOLD_SLACK_MARGIN is 20 ps in both top-level runs (section 9.2). chip9's tool run has
+     no inter-partition hold failure; the 9 failures inside u_ch2 are those of R1.
 ==== ===========================================================================================

@@ -47,26 +47,42 @@ The repository is laid out as in the table below.
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing
-pytest. It runs the following, in 13 to 20 minutes on this machine:
+pytest. It runs two groups side by side and prints each one's output
+when it ends:
 
-- the smoke testbench of the test chip at both parameter sets
-  (`bash tests/cases/tb/run.sh`),
-- the planner's unit tests (`python3 -m pytest tests/unit -q`),
-- the flow tests: the top-level SDC, the tool's configuration and the
-  lag window's source (`python3 -m pytest tests/flow -q`),
-- the OpenROAD side on its mock top (`python3 tests/cases/mock/run_mock.py`),
-- the planted-fault campaign (`python3 tests/faults/run.py`).
+- the quick checks: the smoke testbench of the test chip at both
+  parameter sets (`bash tests/cases/tb/run.sh`), the planner's unit
+  tests (`python3 -m pytest tests/unit -q`), the flow tests
+  (`python3 -m pytest tests/flow -q`), the OpenROAD side on its mock top
+  (`python3 tests/cases/mock/run_mock.py`) and the planted-fault
+  campaign (`python3 tests/faults/run.py`);
+- mini end to end (`make mini-ci`): the three mini partitions, the
+  baseline and the tool's run of mini's top, signoff and the judge on
+  both in fresh processes, the comparison, and the trunk check on both
+  runs.
 
-Full-size and mini results are make targets outside CI. `make chip
+From a clean clone with an empty HOME, `.ci/run` passed in 2,132 s (35.5
+minutes) on this machine at commit 9dcdec6, mini's three partitions and
+two top runs taking most of it.
+
+Mini is not a bar. A bar that mini's comparison fails is printed and
+does not stop CI, while a judge, comparison or trunk check that cannot
+run does. CI leaves out mini's rerun, its calibration test and
+signoff's drc, which took 39 minutes on mini's top alone; `make chip
+SIZE=mini` runs them.
+
+Full-size results are make targets outside CI. `make chip
 SIZE=mini|full` runs one size end to end from committed files
 (partitions, baseline, rerun, the tool's plan and run, the judge of all
 three with the comparison, the trunk check on both runs and the
 calibration test), and `make results` runs both sizes. The steps are
 also targets of their own: `make parts`, `make top-base`, `make
 top-rerun`, `make top-egeria`, `make top-trunk-check`, `make judge-all`
-(with `ARR=chip9 SIZE=...`). The view tests (`tests/views`), the judge's
-tests (`tests/judge`) and the calibration test (`tests/calibration`)
-read those outputs.
+(with `ARR=chip9 SIZE=...`). `judge/condition.py` times one routed run's
+inter-partition setup at SS flat, the floorplan condition of the
+specification (section 10.3). The view tests (`tests/views`), the
+judge's tests (`tests/judge`) and the calibration test
+(`tests/calibration`) read those outputs.
 
 ## Status
 
@@ -76,105 +92,108 @@ names the commit and run it comes from, and each run has its record in
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst`; lag window derived per size from measured terms (section 11.2, `runs/lag-window.md`) |
-| Test chip RTL, full and mini | built | mc_related_fifo registers the other side's pointer (commit dcce426); smoke testbench 12,001 checks pass |
-| Planner, extractor, replay, refinement, trunk check | built | unit tests 69, flow tests 28, mock top 24 pass (CI trial, `runs/ci-and-faults.md`); 8 more unit tests on port-driven trunks pass (77 in all, commit after that trial) |
-| Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (same trial) |
-| Partitions, both sizes | hardened twice | the second hardening closes the channels across the per-size lag window at each corner (`runs/partitions.md`, section 10) |
-| Mini: baseline and tool run | routed and judged, every bar passes | clk_ctrl spread at SS 61.3 ps stock, 17.7 ps tool (window 50); flat setup between partitions +91.8 and +104.4 ps; trunk slew 185.3 and 83.3 ps; `egeria-cts build` 49 s (commits 833e7b9 and 29cf009, `runs/mini-tool.md`) |
-| chip9: baseline, rerun and tool run | routed and judged; balance, trunk and area pass, lag, hold, setup and one other check fail | clk_ctrl spread at SS 204.7 ps stock, 22.9 ps tool; flat setup between partitions -192.9 and -232.3 ps; 130 hold failures inside channels with the tool (45 stock); rerun bit for bit equal to the baseline; `egeria-cts build` 224 s (same commits, `runs/chip9.md`) |
-| Trunk check on a routed chip | runs | fails on both stock trunks (65 and 83 mismatches); flags 3 nets on each tool run (`runs/mini-tool.md`, `runs/chip9.md`) |
-| Calibration test (review finding R8) | fails | 9 of 42 stages at SS and 17 of 42 at FF outside 5% on mini (`runs/mini-tool.md`) |
+| Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst`; lag window per size (section 11.2, `runs/lag-window.md`) |
+| Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
+| Partitions, both sizes | hardened a third time, pins facing their neighbours | close at SS and FF at both sizes; view tests 15 of 15 pass at each size (`runs/partitions.md`, section 11) |
+| Planner, extractor, replay, refinement, trunk check | built | times with the bars' 5% derate (commit 65a13f4); trunk nets carry a double-spacing rule (commit 73b8db0); unit tests 87, flow tests 28 and mock top 28 pass |
+| Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (CI trial at commit 9dcdec6, `runs/ci-and-faults.md`) |
+| chip9: baseline, rerun | routed, judged, frozen | flat setup between partitions at SS -51.2 ps, inside the condition's -50 to -100 ps; rerun bit for bit equal to the baseline (commit ea3b899, `runs/chip9.md`) |
+| chip9: tool run | routed and judged; balance, lag, trunk and area pass; hold, setup and other checks fail | clk_ctrl spread at SS 147.1 ps stock, 25.3 ps tool (window 50); flat setup -51.2 and -77.8 ps; hold inside the channels 40 and 9 failing endpoints; `egeria-cts build` 104 s (commit a402c13, `runs/chip9.md`) |
+| Mini: baseline and tool run | routed and judged; every bar but setup passes | clk_ctrl spread at SS 55.2 ps stock, 26.2 ps tool; flat setup +128.1 and +111.6 ps (commit a402c13, `runs/mini-tool.md`, section 6) |
+| Trunk check on a routed chip | runs | chip9: tool run matches the list, 77 mismatches on the stock trunk; mini: 4 short or long nets flagged on the tool run |
+| Calibration test (review finding R8) | fails | mini: 20 of 43 stages at SS outside 5%; chip9: 16 of 48 |
 
-On chip9 the tool meets the balance bar that the stock tree misses by a
-factor of four, and it fails the lag, hold and setup bars and the
-signoff check slack against the baseline, for the causes in the known
-issues below. chip9's floorplan does not meet the specification's
-condition, so it is not frozen.
+On chip9 the tool brings the clk_ctrl spread from 147 ps to 25 ps and
+the clk_div lag inside its window at every channel, where the stock
+tree misses both. It fails the setup bar, because the stock tree's
+skew happens to favour the worst paths from the front end, and it
+leaves 9 hold failures inside one channel, for the causes in the known
+issues below.
 
 ## Known issues
 
 The list below holds every missed target, failing or missing test and
 part not yet built, each with its reason.
 
-1. Lag and hold on chip9. The judge reads the clk_div lag at u_ch2 and
-   u_ch3 up to 507 ps at SS and 289 ps at FF, above the windows' 500 and
-   280 ps, and 130 clk_ctrl to clk_div hold paths inside u_ch0, u_ch2 and
-   u_ch3 fail at FF by up to 28 ps. The tool planned 413 to 422 and 230
-   to 238 ps. The judge's 5% early and late derate adds about 35 ps of
-   lag at FF on those clock latencies, which the window's derivation
-   (section 11.2) leaves out, and u_ch2 and u_ch3 come out 45 ps later in
-   lag than planned. The window must take the derate in, and the planner
-   must aim the lag with it.
-2. Setup between partitions on chip9 is 39 ps worse than the baseline's
-   (-232.3 against -192.9 ps, flat), and the signoff check slack has one
-   more failing item. The stock tree's 167 ps of pin skew gives u_ch0 a
-   late clock that the worst front-end-to-channel paths need. The tool's
-   schedule saw those paths at +44.7 ps, because the extractor times
-   signal wires with the trunk layer's resistance and capacitance, and
-   it moved no clock. The schedule can in any case move a clock only
-   within the balance window.
-3. chip9's floorplan misses the condition of section 10.3: the
-   baseline's inter-partition setup WNS at SS is -25.4 ps in the flow's
-   report and -192.9 ps in the judge's flat timing, against -50 to -100
-   ps. chip9's sources and settings are therefore not frozen, and no
-   second floorplan was tried.
-4. The calibration test fails (review finding R8 stays open). With the
-   wire figures fitted to extraction, 9 of 42 stages at SS and 17 of 42 at
-   FF differ from the routed chip by more than 5%, the plan up to 17%
-   fast. The FF error does not come from the wires, which have one RC set.
-5. The trunk check flags three nets on each tool run: short nets whose
-   route is 2 to 4 um shorter than the corridor (over the 10% rule), and
-   on chip9 one net with 74 um on M4. The guides are applied after global
-   routing, and the detailed router still strays off their layers in
-   places.
+1. Setup between partitions on chip9 is 26.6 ps worse than the
+   baseline's (-77.8 against -51.2 ps flat at SS, TNS -1,645.9 against
+   -259.7 ps), and 16.5 ps worse on mini (+111.6 against +128.1 ps).
+   Every failing path runs from u_fe to a channel, and the stock tree
+   clocked u_fe 37 to 88 ps ahead of the channels. The schedule may
+   spend only the planning target (20 ps of the 50 ps window) on
+   offsets, and on chip9 it saw the paths at -36.5 ps on the placed
+   database against -77.8 ps flat after routing. Three attempts have
+   been made (trunk-layer estimate of signal wires; the platform's
+   signal wire and the derate; the spacing rule, which made mini's
+   offset survive routing); the bar stays missed with the best figure
+   above.
+2. Hold inside u_ch2 at FF: 9 clk_ctrl to clk_div paths fail by up to
+   7.2 ps on chip9's tool run (40 paths by up to 20.7 ps on the
+   baseline). u_ch2's lag came out 19 ps over plan, and a crossing
+   inside a channel sees the derate on both clocks' whole latency,
+   which the channels' hardening did not allow for (test chip
+   specification, section 11.2). The tool aims at the middle of the
+   derated window and does not yet narrow it for that effect.
+3. The signoff check slack has one more failing item on chip9's tool
+   run than on the baseline: u_fe/div_phase to its pad misses setup in
+   bypass mode at SS by 24.3 ps, because the tool's common target
+   clocks u_fe 84 ps later than the stock tree did and the pad budget
+   counts from an ideal clock (item 8).
+4. The calibration test fails (review finding R8 stays open). After the
+   spacing rule and a refit of the wire figures, 20 of 43 stages on
+   mini and 16 of 48 on chip9 differ from the routed chip by more than
+   5% at SS, most of them 5% to 9% fast in the plan. A fit on mini's
+   latest run agrees with the configured wire figures within 6%, so the
+   rest lies in the stage model.
+5. The trunk check flags nets on mini's tool run: three short nets 15%
+   to 20% shorter than their corridors and one 17% longer. On chip9's
+   tool run it flags none. In CI a mismatch on the tool's run is
+   printed and does not stop the run.
 6. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
-   100 to 120 ps earlier on both sizes (planner figures only), because the
-   merge pairs the far channels in a column that the root reaches only
-   round a blockage.
-7. Mini is not in CI, so neither is the tool end to end on mini with
-   its judge. Mini's partitions take about 20 minutes and each top run
-   10 to 30 minutes on this machine, against CI's 20-minute aim, so mini
-   runs as `make chip SIZE=mini` outside CI, with the view, judge and
-   calibration tests.
-8. DRC was not run on chip9's top (klayout's windowed deck took over half
-   an hour on mini's much smaller die); it passes on both mini runs.
-9. The signoff checks sdc, constrained, exceptions and electrical fail
-   on every run of both sizes, because the specification gives no
-   figures for uncertainty, driving cell and load, no reset crossing
-   bound is set at u_fe, and the top's DRAM and reset pins are budgeted
-   against ideal clocks at the pads. The same budgets make the top add
-   about 2,550 hold buffers on chip9 (420 on mini) on the DRAM inputs and
-   leave div_phase and u_ch2/rst_div_n about 200 ps short of setup; the
-   flow raises the resizer's buffer cap for it. rtl, bench, gatesim,
-   coverage, mutants, power, ir and levels do not run under signoff
-   (judge/README.md), and macros is open on mini because signoff
-   elaborates the RTL at its default parameters.
-10. IR drop inside the partitions is above the 2% share of section 11.3:
-    2.73% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
-    LVS of the partitions were not run. Fast-corner hold of the full
-    front end ends at 6.0 ps, under the partition flow's 10 ps margin.
-11. The front end's clk_div output stage saves less than planned: the
-    folded INVx4 loads the divider's QN with 3.1 fF, so the arc fell only
-    from 202 to 183 ps at SS. A smaller inverter was not tried.
-12. `make parts` was run again at both sizes with the committed tree
-    hook, after the views in use had come from runs whose hook differed
-    only in the front end's divider lines. It rebuilt mc_channel and
-    mc_ecc from the tree step and wrote the same Liberty, LEF and netlist
-    files bit for bit at both sizes, so the tops' inputs stand.
-13. No mock case has a trunk driven by a port, the case that made the
-    judge stop on chip9 until the list kept the port's net name. The unit
-    tests (tests/unit/test_port_root.py) cover the planner's side only,
-    and a delta list with a port root is not tested at all.
-14. The planner's balance loop does not settle on its own. It keeps its
+   100 to 120 ps earlier on both sizes (planner figures only).
+7. DRC was not run on chip9's top (klayout's windowed deck took over half
+   an hour on mini's much smaller die), nor in CI.
+8. The signoff checks sdc, constrained and exceptions fail on every run
+   of both sizes, because the specification gives no figures for
+   uncertainty, driving cell and load, no reset crossing bound is set at
+   u_fe, and the top's DRAM and reset pins are budgeted against ideal
+   clocks at the pads. The same budgets make the top add about 2,600
+   hold buffers on chip9 on the DRAM inputs and leave rst_div_n into
+   u_ch2 84 ps short of setup; the flow raises the resizer's buffer cap
+   for it. rtl, bench, gatesim, coverage, mutants, power, ir and levels
+   do not run under signoff (judge/README.md).
+9. IR drop inside the partitions is above the 2% share of section 11.3:
+   2.67% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
+   LVS of the partitions were not run. Fast-corner hold ends at 7.0 ps on
+   the full front end and 7.5 ps on the full mc_ecc, and at 3.9 ps on the
+   mini front end, under the partition flow's 10 ps margin.
+10. The front end's clk_div output stage saves less than planned: the
+    folded INVx4 loads the divider's QN with 3.1 fF. A smaller inverter
+    was not tried.
+11. No mock case has a trunk driven by a port end to end. The unit tests
+    (tests/unit/test_port_root.py) cover the planner's side, the mock
+    checks that a port net of a list gets the spacing rule, and a delta
+    list with a port root is not tested.
+12. The planner's balance loop does not settle on its own. It keeps its
     best state, and its outcome depends on a tie-break (planted fault P4,
-    on the pending list) that no test can see. The chip9 build ended at
-    its refinement bound (status `bound`).
-15. `eco` replans from scratch instead of reusing the previous topology.
+    on the pending list) that no test can see.
+13. `eco` replans from scratch instead of reusing the previous topology.
     The second release's arrangements (chip11, chip9-ecc2) are not built.
-16. Refinement gives exactly zero wire delay on some mock nets into the
+14. Refinement gives exactly zero wire delay on some mock nets into the
     partitions' pins, which reads those stages 2 to 4 ps low.
-17. The fakeram7 Verilog models of the kit OR the write data into the
+15. The fakeram7 Verilog models of the kit OR the write data into the
     stored word. The smoke testbench patches a run-time copy to a plain
     write, and stops if it cannot find the statement.
+16. masters.mk's LAG_WINDOW line is read by three parsers
+    (flow/top/egeria_config.py, judge/judge.py, tests/views), and
+    flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
+    option. The judge's flat sessions print about 970 OpenSTA warnings
+    ("object 'NULL' not found") whose source was not traced.
+17. CI takes 35.5 minutes, against its 20-minute aim, because mini's
+    partitions and two top runs are routed in it (mini's detailed
+    routing alone takes several minutes a run).
+18. No release run from a clean checkout (`make results`) has been made
+    on the current commits; the chip9 and mini runs above were made in
+    the working build folder, with the stages that their inputs left
+    standing.

@@ -1,6 +1,169 @@
-# chip9 at full size: stock baseline, rerun and the tool's run
+# chip9 at full size: frozen baseline, rerun and the tool's run
 
-## 1 Runs
+## 1 Build
+
+chip9 was built again after the partitions were hardened a third time
+with their pins on the edges facing their neighbours (runs/partitions.md,
+section 11). The arrangement is unchanged (flow/top/arrangements/chip9.toml:
+40 um column and row channels, 569 x 255 um die). The top floorplan now
+puts every partition pin on its layer's tracks along both axes (commit
+ea3b899): the first attempt stopped in global routing with DRT-0073 on
+three channel clock pins that place_macro had left 6 nm off the M5
+tracks.
+
+The runs were made with these commands, the baseline at commit ea3b899
+(no flow input changed after it) and the tool's run at commit a402c13:
+
+```
+make -f flow/top.mk top-base   ARR=chip9 SIZE=full TOP_CORES=5
+make -f flow/top.mk top-rerun  ARR=chip9 SIZE=full TOP_CORES=7
+make -f flow/top.mk top-egeria ARR=chip9 SIZE=full TOP_CORES=7
+make -f judge/judge.mk judge-signoff judge SIZE=full ARR=chip9 RUN=... JUDGE_SIGNOFF_CHECKS=(all but drc)
+make -f judge/judge.mk compare SIZE=full ARR=chip9
+```
+
+## 2 Floorplan condition and freeze
+
+The baseline's inter-partition setup WNS at SS, from the judge's flat
+timing with its 5% derate (`judge/condition.py`, then the full judge),
+is -51.2 ps, worst on u_fe to u_ch2, which lies inside the
+specification's -50 to -100 ps (section 10.3). The flow's own report on
+the partition models without derate gives +87.4 ps. On the first build,
+with the channels' command pins facing away from the front end, the same
+figure was -192.9 ps.
+
+Two wider floorplans (the channels either side of the front end 80 and
+120 um wide) were started beside it, because the facing pins were
+expected to move the figure past -50 ps. They were stopped in detailed
+routing once this one met the condition. The tool had planned on their
+placements: its estimate of the worst setup with a balanced trunk was
+-40.9, -85.0 and -131.5 ps for 40, 80 and 120 um.
+
+chip9's sources and settings were frozen at this point. The files that
+the baseline was built from, and the baseline's final database, are
+listed in the table below with the first 12 hex digits of their SHA-256
+(views under build/).
+
+| File | SHA-256 |
+|---|---|
+| flow/top/arrangements/chip9.toml | e5fb156e621f |
+| flow/top/config.mk | c5bc5ede0a97 |
+| flow/top/sizes.mk | 5125c29d7606 |
+| flow/top/func.sdc | 46fbf72bfb3b |
+| flow/top/bypass.sdc | b0ede3ec3bb9 |
+| flow/top/macro_place.tcl | 05299d5d9598 |
+| flow/top/pdn.tcl | 522b4ccddd80 |
+| flow/top/io_pins.tcl | a329267b65aa |
+| flow/top/post_cts.tcl | db9729b3ae96 |
+| flow/partition/pins.tcl | a5cfd87946a8 |
+| flow/partition/masters.mk | 4337419a117b |
+| flow/partition/config.mk | dc373473b785 |
+| views/full/mc_channel/mc_channel.lef | 1070b1d661d4 |
+| views/full/mc_channel/mc_channel_slow.lib | 9b52090f37e0 |
+| views/full/mc_channel/mc_channel_fast.lib | 66f7ae8cbacb |
+| views/full/mc_channel/mc_channel.v | 92a310e091ab |
+| views/full/mc_ecc/mc_ecc.lef | d7ea5bd623fd |
+| views/full/mc_ecc/mc_ecc_slow.lib | b2b88c1002ce |
+| views/full/mc_ecc/mc_ecc_fast.lib | 2eb833641079 |
+| views/full/mc_ecc/mc_ecc.v | 13fa81601409 |
+| views/full/mc_frontend/mc_frontend.lef | f2fd93164ba9 |
+| views/full/mc_frontend/mc_frontend_slow.lib | ae80ca237a57 |
+| views/full/mc_frontend/mc_frontend_fast.lib | 26f288b95106 |
+| views/full/mc_frontend/mc_frontend.v | e5fbd8f2b7b2 |
+| top/full/chip9/base 6_final.odb | 98bf06fd6806 |
+
+The rerun repeated every stage after placement from the baseline's
+3_place.odb, and its 6_final.odb is bit for bit the baseline's, so the
+noise between them is zero, as on every earlier pair.
+
+## 3 The tool's run
+
+`egeria-cts build` took 104 s and ended with status ok. It placed 37
+buffers (8.9 um2) on 40 nets (the 39 nets it named carry the
+double-spacing rule in the final database),
+and its schedule moved u_ch2 by -7.8 ps for a planned worst setup of
+-32.9 ps (-36.5 ps without offsets). The clock arrivals at the
+partition pins from the flow's report are listed in the table below, in
+ps (functional mode, SS).
+
+| Clock | Baseline earliest, latest, spread | Tool run earliest, latest, spread |
+|---|---|---|
+| clk_ctrl | 249.2, 405.5, 142.9 | 362.0, 417.3, 40.7 |
+| clk_div | 670.7, 836.6, 147.7 | 773.0, 836.8, 41.7 |
+
+The post-tree repair added 2,578 hold buffers on the baseline and 2,742
+on the tool's run, nearly all on the DRAM inputs (README known issues).
+Detailed routing took 2,438 s on the baseline and 846 s on the tool's
+run. The trunk check passes on the tool's run (every buffer, net, length
+and layer as planned) and finds 77 mismatches on the stock trunk, as it
+must. The placements are in chip9-base.png and chip9-tool.png.
+
+## 4 Judge
+
+The judge read each run's files in fresh sessions, one corner a session,
+with a 5% early and late derate, and `make compare` set the tool's run
+against the baseline and the rerun. The figures are listed in the table
+below, in ps (functional mode; both modes in the comparison).
+
+| Bar | Baseline (= rerun) | Tool run | Result |
+|---|---|---|---|
+| balance, clk_ctrl spread SS late / FF late (window 50) | 147.1 / 112.5 | 25.3 / 13.5 | pass |
+| balance, clk_div spread SS late / FF late (window 100) | 133.9 / 93.6 | 40.4 / 28.2 | pass |
+| lag, SS late and early (window 340 to 500) | 304.8 to 452.6 late | 352.5 to 453.4 | pass |
+| lag, FF late and early (window 180 to 280) | 170.6 to 276.1 late | 200.4 to 257.2 | pass |
+| hold between partitions, flat, FF: failing endpoints, WNS | 1, -0.6 | 0, +60.8 | pass |
+| hold of clk_ctrl to clk_div inside the channels, FF: failing, WNS | 40, -20.7 | 9, -7.2 (u_ch2) | FAIL |
+| setup between partitions, flat, SS: WNS, TNS | -51.2, -259.7 | -77.8, -1,645.9 | FAIL |
+| setup of the crossings inside the channels, SS: WNS | -93.5 | +1.4 | pass |
+| trunk: violations, worst slew SS | 0, 219.1 | 0, 77.3 | pass |
+| other checks: failing items of slack / electrical | 2 / 2 | 3 / 0 | FAIL |
+| area, chip standard cells (um2, limit +3%) | 18,751.6 | 18,764.4 | pass |
+
+The baseline fails the balance bar by a factor of three, the lag bar at
+u_ch3 (304.8 ps at SS, 170.6 ps at FF) and hold. The tool's run meets
+balance, lag, trunk and area, and fails three bars.
+
+Setup between partitions is 26.6 ps worse than the baseline's. Every
+failing path runs from u_fe to a channel. The stock tree clocked u_fe's
+pin 37 to 88 ps before the channels' totals (u_fe total 516.0 ps, the
+channels 553.4 to 603.6 ps), which those paths need, and the tool
+balanced the totals within 25 ps. Its schedule saw these paths at -36.5
+ps on the placed database against -77.8 ps flat after routing, and it may
+spend only the planning target (20 ps) on offsets.
+
+Hold fails on 9 clk_ctrl to clk_div paths inside u_ch2 at FF, by up to
+7.2 ps. u_ch2's lag came out 257.2 ps (late, derated) against 237.9 ps
+planned, 19 ps over; on the first build the east channels were 41 ps
+over plan, and the spacing rule took most of that away. A crossing
+inside a channel sees the derate on both clocks' whole latency, so the
+hardened channel holds only below about 250 ps of lag without derate
+at FF (test chip specification, section 11.2); u_ch2's is 245 ps.
+
+The other check that got worse is signoff's slack: the output path
+u_fe/div_phase to the div_phase pad misses setup in bypass mode at SS by
+24.3 ps (+8.3 ps on the baseline), because the tool's common target
+puts u_fe's total 84 ps later than the stock tree did (600.0
+against 516.0 ps) and the pad's budget
+counts from an ideal clock. electrical passes on the tool's run and
+fails on the baseline.
+
+## 5 Calibration
+
+The calibration test on this run finds 16 of 48 trunk stages at SS and
+24 of 48 at FF outside 5% (tests/calibration, CALIBRATION_SIZE=full).
+
+## 6 Not run
+
+DRC was left out of the full-size signoff runs (klayout's deck takes
+over half an hour on mini's die). The view tests ran on the new views at
+both sizes (15 passed at each).
+
+## 7 First build (superseded)
+
+The record of chip9's first build, from the second hardening's views,
+follows. Its floorplan missed the condition, so it was never frozen.
+
+### 1 Runs
 
 chip9 was built from the full-size views of the second hardening
 (runs/partitions.md, section 10) with the committed arrangement
@@ -24,7 +187,7 @@ a clk_ctrl spread of 17.6 ps at SS against 12.9 ps planned. It placed 40
 buffers. Detailed routing took 1,988 s on the baseline and 819 s on the
 tool's run. The placements are in chip9-base.png and chip9-tool.png.
 
-## 2 Two earlier pairs of runs
+### 2 Two earlier pairs of runs
 
 Two earlier pairs decided the flow. The first (commit a9a78c8) left the
 nets between partitions unbuffered, because the partition models carry
@@ -38,7 +201,7 @@ stopped the judge's flat timing, because the replay had moved the
 clk_host_i port onto a new net, whose parasitics the netlist no longer
 named (fixed in 29cf009).
 
-## 3 Flow figures
+### 3 Flow figures
 
 The figures of the flow's final report (functional mode, partition
 models, SPEF per corner, no derate) are listed in the table below, in ps.
@@ -54,7 +217,7 @@ models, SPEF per corner, no derate) are listed in the table below, in ps.
 | hold buffers at the top | 2,551 | 2,925 |
 | routing violations | 0 | 0 |
 
-## 4 Judge
+### 4 Judge
 
 The judge read each run's files in fresh sessions, one corner a session,
 with a 5% early and late derate (specification, section 10.1), and
@@ -96,7 +259,7 @@ M5 resistance and capacitance, and moved no clock. Inside the channels
 the crossings gained 167 ps of WNS.
 
 
-## 5 Trunk check
+### 5 Trunk check
 
 `make top-trunk-check RUN=base` fails on the stock trunk with 83
 mismatches (every planned buffer and net missing). On the tool's run
@@ -111,7 +274,7 @@ egeria_clk_ctrl_net9      2       25.9       22.8      -12 M3:0.0 M4:0.0 M5:8.7 
 The corridor guides are applied after global routing and the detailed
 router still took 74 um of one net on M4.
 
-## 6 Floorplan condition
+### 6 Floorplan condition
 
 The specification asks for a baseline inter-partition setup WNS at SS
 between -50 and -100 ps (section 10.3). The flow's own report gives
@@ -120,7 +283,7 @@ condition is not met on either reading, and chip9's sources and
 settings are not frozen. Both runs were compared on this floorplan all
 the same.
 
-## 7 Not run
+### 7 Not run
 
 DRC was left out of the full-size signoff runs, because klayout's
 windowed deck takes over half an hour on mini's die already. The

@@ -59,3 +59,32 @@ A fourth trial on commit cd0fb03 (after the port-net change of the
 replay and the comparison's window source), again from a fresh clone
 with an empty HOME, passed in 13.5 minutes with the same counts: smoke
 12,001, unit 69, flow 28, mock 24, faults 5 caught.
+
+## CI with mini end to end
+
+`make ci` now runs mini end to end (`make mini-ci`) beside the quick
+checks. A clean clone of commit 9dcdec6 was run with `.ci/run` under
+`env -i` with only PATH, HOME (an empty folder) and FLOW_HOME set. It
+passed in 2,132 s while two full-size judge runs shared the machine
+for its first quarter hour. The main lines of its log are these:
+
+```
+12001 passed, 0 failed
+87 passed in 130.22s (0:02:10)
+28 passed in 10.56s
+P2     caught  relational      egeria_cts/report.py: ...
+P3     caught  boolean         egeria_cts/balance.py: ...
+C1     caught  constant        flow/top/func.sdc: set_input_delay  -clock clk_ctrl -min 0
+C2     caught  constant        flow/top/func.sdc: set_case_analysis 0 [get_ports bypass_en]
+T3     caught  constant        egeria_cts/tcl/replay.tcl: set driven 0
+clk_ctrl  func    slow    late      55.229  26.221  50.0    pass
+func    slow    setup wns           128.099  111.567  >= 128.099  FAIL
+egeria-cts: trunk check: 66 mismatches        (baseline, as it must)
+egeria-cts: trunk check: 4 mismatches         (tool run, printed, listed)
+CI exit 0 after 2132 s
+```
+
+Mini's figures in CI equal those of the working build (runs/mini-tool.md,
+section 6) to the last digit, as the flow is deterministic here. The
+setup bar that mini fails is printed and does not stop CI, since mini is
+not a bar; the run misses CI's 20-minute aim.
