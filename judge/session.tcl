@@ -68,8 +68,9 @@ proc judge::annotation {tag} {
         dict set unannotated $driver 1
         set pin [get_pins -quiet $driver]
         if {$pin eq ""} { error "unannotated driver $driver is not in the netlist" }
+        # An unconnected output pin gives the net NULL, not an empty list
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+        if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
             incr loaded
         }
     }

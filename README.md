@@ -188,8 +188,7 @@ part not yet built, each with its reason.
 16. masters.mk's LAG_WINDOW line is read by three parsers
     (flow/top/egeria_config.py, judge/judge.py, tests/views), and
     flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
-    option. The judge's flat sessions print about 970 OpenSTA warnings
-    ("object 'NULL' not found") whose source was not traced.
+    option.
 17. CI takes 35.5 minutes, against its 20-minute aim, because mini's
     partitions and two top runs are routed in it (mini's detailed
     routing alone takes several minutes a run).
