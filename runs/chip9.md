@@ -151,6 +151,11 @@ fails on the baseline.
 
 The calibration test on this run finds 16 of 48 trunk stages at SS and
 24 of 48 at FF outside 5% (tests/calibration, CALIBRATION_SIZE=full).
+`flow/top/fit_wire.py` on this run's 40 trunk nets gives M5 21.3 ohm/um
+and 0.084 fF/um and M6 15.2 ohm/um and 0.105 fF/um (RMS residual 194 ohm
+and 0.83 fF), within 5% of the configured resistance and 9% of the
+configured capacitance, so the stage errors do not come from the wire
+figures, and the tool was not refitted on chip9.
 
 ## 6 Not run
 
