@@ -122,7 +122,12 @@ part not yet built, each with its reason.
    clocked u_fe 37 to 88 ps ahead of the channels. The schedule may
    spend only the planning target (20 ps of the 50 ps window) on
    offsets, and on chip9 it saw the paths at -36.5 ps on the placed
-   database against -77.8 ps flat after routing. Three attempts have
+   database against -77.8 ps flat after routing. Of the 82.6 ps by which
+   it misjudged u_fe to u_ch1, about 36 ps come from two defects of the
+   extractor that are not yet mended: it reads the models' insertion at
+   the placed clock net's slew, and a capture partition's internal
+   derate hides inside its model's setup arc (runs/chip9.md, section 4);
+   the rest is trunk and view accuracy. Three attempts have
    been made (trunk-layer estimate of signal wires; the platform's
    signal wire and the derate; the spacing rule, which made mini's
    offset survive routing); the bar stays missed with the best figure

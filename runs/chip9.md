@@ -131,6 +131,34 @@ balanced the totals within 25 ps. Its schedule saw these paths at -36.5
 ps on the placed database against -77.8 ps flat after routing, and it may
 spend only the planning target (20 ps) on offsets.
 
+The parts of that gap were timed afterwards, one corner a session on
+the placed and the routed databases, for the worst flat path from u_fe
+to each channel. The schedule's own worst path (-36.5 ps) runs from
+u_ch2 to u_fe and reads +27.5 ps flat; the plan put u_fe to u_ch1 at
++4.8 ps, and flat timing reads it at -77.8 ps. The table below splits
+that 82.6 ps, in ps of slack.
+
+| Part | u_fe to u_ch1 |
+|---|---|
+| schedule's estimate, offsets in | +4.8 |
+| insertion taken off at the placed clock net's 500 ps slew (extractor) | -8.2 |
+| top-level data wire and buffers, estimate against extracted | -4.3 |
+| clock arrivals at the pins, planned against routed | -14.9 |
+| u_fe model arc against flat (views written at 0 ps clock slew) | -23.9 |
+| channel model arc against flat | -4.1 |
+| derate on the channel's internal path, hidden inside its setup arc | -27.3 |
+| flat | -77.8 |
+
+Two of these are defects of the extractor (egeria_cts/tcl/extract.tcl,
+the inter-partition path block): its path slack is taken at zero
+register arrival with the models' insertion read at the placed clock
+net's slew, not at zero top-level arrival as section 4.4 states, and
+the 5% derate of a capture partition's internal path sits inside its
+model's setup arc, where a derate applied at the top cannot reach. The
+fixes (insertion at the models' own slew, added back by the planner at
+the planned slew and derated; views written with the derate inside, or
+a margin per capture pin) were not made in this session.
+
 Hold fails on 9 clk_ctrl to clk_div paths inside u_ch2 at FF, by up to
 7.2 ps. u_ch2's lag came out 257.2 ps (late, derated) against 237.9 ps
 planned, 19 ps over; on the first build the east channels were 41 ps
