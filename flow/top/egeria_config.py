@@ -41,21 +41,26 @@ def lag_window(size):
     return values
 
 
-def signal_wire():
-    """Signal-net resistance and capacitance of the platform's estimate, in ohm/um and fF/um."""
-    if not os.environ.get("FLOW_HOME"):
-        fail("FLOW_HOME is not set, so the platform's signal wire values cannot be read")
-    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/setRC.tcl")
+def platform_rc(command, flow_home=None):
+    """Resistance (ohm/um) and capacitance (fF/um) of one line of the platform's setRC.tcl.
+
+    command is the start of the line, for example "set_wire_rc -signal" or
+    "set_layer_rc -layer M5".
+    """
+    flow_home = flow_home or os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("FLOW_HOME is not set, so the platform's wire values cannot be read")
+    path = os.path.join(flow_home, "platforms/asap7/setRC.tcl")
     try:
         with open(path) as stream:
             text = stream.read()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror or error}")
     number = r"(\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
-    match = re.search(rf"^\s*set_wire_rc\s+-signal\s+-resistance\s+{number}\s+-capacitance\s+{number}\s*$",
-                      text, re.M)
+    words = r"\s+".join(re.escape(word) for word in command.split())
+    match = re.search(rf"^\s*{words}\s+-resistance\s+{number}\s+-capacitance\s+{number}\s*$", text, re.M)
     if not match:
-        fail(f"{path} has no line set_wire_rc -signal -resistance R -capacitance C")
+        fail(f"{path} has no line {command} -resistance R -capacitance C")
 
     # The platform gives resistance in kohm/um.
     return 1000 * float(match.group(1)), float(match.group(2))
@@ -86,7 +91,7 @@ def main(argv):
             if not os.path.isfile(os.path.join(args.views, master, name)):
                 fail(f"missing view {os.path.join(args.views, master, name)}")
     slow_min, slow_max, fast_min, fast_max = lag_window(args.size)
-    signal_r, signal_c = signal_wire()
+    signal_r, signal_c = platform_rc("set_wire_rc -signal")
 
     lines = [f"# egeria-cts configuration, {args.size} size, written by flow/top/egeria_config.py", "",
              "[design]",

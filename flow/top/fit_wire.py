@@ -141,22 +141,9 @@ def extracted(path, nets):
 # ------------------------------------------------------------------
 def platform_wire(layers):
     """Resistance (ohm/um) and capacitance (fF/um) per layer of the platform's estimate."""
-    path = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/setRC.tcl")
-    try:
-        with open(path) as stream:
-            text = stream.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror or error}")
-    values = {}
-    for layer in layers:
-        match = re.search(rf"^\s*set_layer_rc\s+-layer\s+{re.escape(layer)}\s+-resistance\s+(\S+)"
-                          r"\s+-capacitance\s+(\S+)", text, re.M)
-        if not match:
-            fail(f"{path} gives no resistance and capacitance of {layer}")
-
-        # The platform gives resistance in kohm/um.
-        values[layer] = (1000 * float(match.group(1)), float(match.group(2)))
-    return values
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    return {layer: egeria_config.platform_rc(f"set_layer_rc -layer {layer}", flow_home)
+            for layer in layers}
 
 
 # ------------------------------------------------------------------
