@@ -16,33 +16,25 @@ that follow this one.
 -----------
 
 The clocks are listed in the table below. Each mode has its own SDC,
-with case analysis on the static select pin bypass_en.
+with case analysis on the static select pin bypass_en (0 in func, 1 in
+bypass). The controller clock keeps the name clk_ctrl in both modes and
+enters at the pad that the mux passes.
 
 ========== ======================================= ============ ============ ==============================
 Clock      Source                                  func (ps)    bypass (ps)  Sinks in chip9
 ========== ======================================= ============ ============ ==============================
-clk_ctrl   pad clk_ctrl_i through the clock mux    1000         replaced     u_ch0-3, u_ecc0-3, u_fe
-clk_byp    pad clk_byp_i through the clock mux     absent       1250         as clk_ctrl
+clk_ctrl   pad clk_ctrl_i (func) or clk_byp_i      1000         1250         u_ch0-3, u_ecc0-3, u_fe
+           (bypass) through the clock mux
 clk_div    divide-by-2 in u_fe, pin clk_div_o      2000         2500         u_ch0-3
 clk_host   pad clk_host_i, asynchronous            1250         1250         u_fe
 ========== ======================================= ============ ============ ==============================
 
 The trunk after the clock mux is shared by both modes, so a trunk that
-balances clk_ctrl also balances clk_byp. Only the window changes, with
-the period.
+balances clk_ctrl in one mode balances it in the other. Only the window
+changes, with the period.
 
-Every chip pin is timed against the clock of its group, with 30% of
-that clock's period taken by logic outside the chip as the maximum
-input and output delay, and zero as the minimum. The groups are listed
-in the table below.
-
-=================================================== ==========
-Pins                                                Clock
-=================================================== ==========
-host port and rst_host_n                            clk_host
-rst_ctrl_n, por_n and div_phase                     clk_ctrl
-DRAM port and rst_div_n                             clk_div
-=================================================== ==========
+The constraints of both modes, for the top and for the partitions, are
+given in section 11.5.
 
 11.2 Divided-clock lag window
 ------------------------------
@@ -111,20 +103,23 @@ compares each side's pointer with a registered copy of the other side's.
 Setup at FF and hold at SS between the two clocks, which the SDC checks
 with the other corner's window, are timed on the routed channel at both
 ends of each corner's own window, one corner a session (view test
-``test_lag_window``). The tool aims at the centre at both corners. The
-register lag, which adds the channel's own clk_div insertion minus its
+``test_lag_window``). The register lag, which adds the channel's own clk_div insertion minus its
 clk_ctrl insertion, is reported beside the bar, and clk_ctrl to clk_div
 paths inside the channels are part of the flat setup and hold checks.
 The bars' 5% early and late derate (section 10.1) scales the lag that
-the judge reads by 1.05 late and 0.95 early, so the tool aims the lag
-without derate at the middle of ``[low / 0.95, high / 1.05]`` (section
-6.1): 358 to 476 ps at SS and 189 to 267 ps at FF for full size. A
-check between the two clocks inside a channel mixes the analyses (late
-capture against early launch), and there the derate adds 5% of both
-clocks' whole latency, about 37 ps at FF on chip9, which the channels'
-own hardening did not allow for. Hold from clk_ctrl to clk_div inside a
-channel therefore holds only while the lag without derate stays below
-about 250 ps at FF.
+the judge reads by 1.05 late and 0.95 early, so the lag without derate
+must lie in ``[low / 0.95, high / 1.05]``: 358 to 476 ps at SS and 189 to
+267 ps at FF for full size. A check between the two clocks inside a
+channel mixes the analyses (late capture against early launch for
+hold), and there the derate adds 5% of both clocks' whole latency, about
+37 ps at FF on chip9, which the channels' own hardening did not allow
+for, and the top's uncertainty applies as well. When the channel's
+views carry their crossings (section 4.5), the tool narrows that range
+per channel so that every crossing keeps the 20 ps hold margin at FF and
+a setup slack of at least zero at SS, and aims at the middle of what
+the channels share (section 6.1.1). With the crossing figures that
+chip9's judged run implies, hold from clk_ctrl to clk_div then holds
+only while the lag without derate stays below about 213 ps at FF.
 
 11.3 Power
 ----------
@@ -181,3 +176,81 @@ Clock, reset and mode pins are left to the placer. Before these edges
 were set, the placer put every channel's command pins on its west edge
 and the front end's on its east edge, and on chip9 those nets ran about
 430 um round the front end.
+
+11.5 Constraints
+----------------
+
+Each mode has one top-level SDC (flow/top/func.sdc and bypass.sdc), and
+each master one partition SDC that serves both corners. The top's
+constraints are the ones that the bars and signoff judge, and both top
+runs, the baseline's and the tool's, repair against them. Figures marked
+assumed stand for the devices and board outside the chip, which are not
+part of this design.
+
+The figures that apply to every clock and pin of the top are listed in
+the table below.
+
+============================ ====================================== ==========
+Item                         Figure                                 Source
+============================ ====================================== ==========
+Setup uncertainty            20 ps on every clock, both modes       assumed
+Hold uncertainty             5 ps on every clock, both modes        assumed
+Derate                       0.95 early and 1.05 late on every      section
+                             cell and net delay, clock and data     10.1
+Input driver                 BUFx4_ASAP7_75t_R at every input,      assumed
+                             clock inputs included
+Output load                  5 fF at every output                   assumed
+Transition limit             320 ps on every net                    Liberty
+============================ ====================================== ==========
+
+Every budget is stated against the clock that the device outside sees
+at the chip's pins. A host device sees clk_host_i. A DRAM device sees
+only the controller's pad clock (clk_ctrl_i, or clk_byp_i in bypass) and
+acts at the pad edges where div_phase is low, which are exactly the
+rising edges of clk_div. Every budget therefore counts from the pad
+edge, and the chip's own clock latency up to the capturing or launching
+register lies inside the path. The port groups are listed in the table
+below, with the delay taken outside the chip as a share of the named
+period (assumed) and zero as the minimum.
+
+==================== ============================== ================ =========== ======================
+Pins                 Clock seen outside             Period           Max delay   Exceptions
+==================== ============================== ================ =========== ======================
+host port            clk_host at clk_host_i         clk_host         30%         none
+div_phase            clk_ctrl at its pad            clk_ctrl         30%         none
+DRAM port            clk_ctrl at its pad, at        clk_div (twice   30%         two-cycle setup, hold
+                     clk_div edges                  clk_ctrl)                    on the same edge
+resets               asynchronous                   none             one         no hold check
+                                                                     clk_ctrl
+                                                                     period
+==================== ============================== ================ =========== ======================
+
+A DRAM transfer takes two pad cycles, because the device launches and
+samples only at clk_div edges. The paths from the DRAM inputs therefore
+carry a setup multiplier of two and a hold multiplier of one, both
+counted in launch periods, and the paths to the DRAM outputs the same
+counted in capture periods. The testbench asserts at every pad edge that div_phase is
+low exactly where clk_div rises. Because the budgets count from the pad,
+each DRAM input needs hold delay of about the clock latency of its
+channel's registers (roughly 880 ps at SS and 600 ps at FF on chip9),
+which the top's hold repair inserts.
+
+Each reset (por_n, rst_ctrl_n, rst_div_n, rst_host_n) is asserted
+asynchronously and released through a two-stage synchronizer in every
+domain that it reaches. From its pin to the first stage it keeps a bound
+of one controller period in the mode (1000 ps in func, 1250 ps in
+bypass), with clock latency ignored, and no hold check. The bound covers
+the crossing of por_n and rst_ctrl_n into the clk_host domain of u_fe and
+of rst_host_n into its clk_ctrl domain.
+
+Every partition SDC times each port against the mean clock arrival of
+the partition's own registers (signoff's at_mean_arrival), with 40% of
+the period taken outside the port and zero as the minimum. Its resets
+keep a bound of half the controller period with clock latency ignored
+and no hold check, and the channel's clk_div carries the lag window of
+section 11.2 as source latency and uncertainty. A partition SDC sets no
+uncertainty, derate, driving cell or load. The partitions were hardened
+without them, and the top applies its uncertainty and derate once, to
+flat timing and to the models alike. The models carry the derate of the
+partition's own delays inside their check arcs (section 8.1), so that it
+is counted neither twice nor not at all.

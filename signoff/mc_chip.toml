@@ -90,32 +90,45 @@ sdc = ["build/top/$size/$arr/$run/out/bypass.sdc"]
 # Timing limits
 # ------------------------------------------------------------------
 # The controller clock keeps its name clk_ctrl in bypass mode
+# Source jitter and margin, assumed (test chip specification,
+# section 11.5): hold 5 ps, setup 20 ps for every clock
 [[timing.clock]]
-name      = "clk_ctrl"
-modes     = ["func"]
-period_ns = 1.0
+name           = "clk_ctrl"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]
-name      = "clk_ctrl"
-modes     = ["bypass"]
-period_ns = 1.25
+name           = "clk_ctrl"
+modes          = ["bypass"]
+period_ns      = 1.25
+uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]
-name      = "clk_div"
-modes     = ["func"]
-period_ns = 2.0
+name           = "clk_div"
+modes          = ["func"]
+period_ns      = 2.0
+uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]
-name      = "clk_div"
-modes     = ["bypass"]
-period_ns = 2.5
+name           = "clk_div"
+modes          = ["bypass"]
+period_ns      = 2.5
+uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]
-name      = "clk_host"
-period_ns = 1.25
+name           = "clk_host"
+period_ns      = 1.25
+uncertainty_ns = [0.005, 0.02]
 
-# Logic outside the chip takes 30% of the period at every pin
+# Logic outside the chip takes 30% of the period at every pin. The
+# devices outside see the pad clocks, so budgets count from the pin edge.
+# Each input is driven by a mid-size buffer and each output sees an
+# assumed receiver of 5 fF.
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 30]
 output_pct = [0, 30]
+against    = "pin"
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
 # post_cts.tcl: repair after the top's clock step
 # ------------------------------------------------------------------
-# The DRAM inputs are budgeted against clk_div at the pads, so each
-# needs hold delay of about the clock's latency at its channel. On chip9
-# that is over 2,600 hold buffers, above the resizer's default cap of
-# 20% of the instance count (RSZ-0060), so the cap is raised here and
-# the flow's own repair in the clock step is skipped.
+# The DRAM inputs are budgeted from the pad clock's edge, so each needs
+# hold delay of about the clock latency of its channel's registers. On
+# chip9 that is thousands of hold buffers, above the resizer's default
+# cap of 20% of the instance count (RSZ-0060), so the cap is raised here
+# and the flow's own repair in the clock step is skipped.
 repair_timing_helper -max_buffer_percent 100
 
 set result [catch { detailed_placement } message]

@@ -2,18 +2,17 @@
 # tool_cts.tcl: trunk change list replayed ahead of the clock step
 # ------------------------------------------------------------------
 
-if { [file exists $::env(TOP_REPLAY_TCL)] } {
-  source $::env(TOP_REPLAY_TCL)
-}
+source $::env(TOP_REPLAY_TCL)
 source $::env(TOP_CHANGES)
 
 # ------------------------------------------------------------------
 # Nets left to the stock tree builder
 # ------------------------------------------------------------------
-# Every partition clock pin on a trunk net is the trunk's. Any other
-# clock net that reaches a partition clock pin still gets a stock tree,
-# and only through -clk_nets, so that no trunk net is buffered again.
-set trunk_prefix egeria_
+# Every partition clock pin on a net of the list is the trunk's, port
+# nets included. Any other clock net that reaches a partition clock pin
+# still gets a stock tree, and only through -clk_nets, so that no trunk
+# net is buffered again.
+set trunk_nets [dict keys [dict get $::egeria::state nets]]
 set block [ord::get_db_block]
 set stock_nets {}
 set trunk_pins 0
@@ -30,7 +29,7 @@ foreach inst [$block getInsts] {
     if { $pin eq "" || ![get_property $pin is_clock] } {
       continue
     }
-    if { [string match $trunk_prefix* [$net getName]] } {
+    if { [$net getName] in $trunk_nets } {
       incr trunk_pins
     } elseif { [lsearch -exact $stock_nets [$net getName]] < 0 } {
       lappend stock_nets [$net getName]
@@ -38,7 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $trunk_pins == 0 } {
-  error "the change list put no partition clock pin on a $trunk_prefix net"
+  error "the change list put no partition clock pin on one of its nets"
 }
 
 set ::top_stock_nets $stock_nets

@@ -100,6 +100,16 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------
+  // DRAM transfer phase
+  // ------------------------------------------------------------------
+  // The constraints time the DRAM port as two-cycle transfers on the pad
+  // clock, which holds only while the devices act exactly at clk_div's
+  // rising edges. clk_div is read before the edge updates it.
+  always @(posedge dev_clk) if (por_n)
+    check(div_phase === u_chip.clk_div, "div_phase marks clk_div edges",
+          $sformatf("div_phase %b clk_div %b", div_phase, u_chip.clk_div));
+
+  // ------------------------------------------------------------------
   // DRAM model access, constant scope indices only
   // ------------------------------------------------------------------
   int dram_errors [NCH];
@@ -790,7 +800,8 @@ module tb_top;
     "corrected total counts", "uncorrectable total counts", "bank corrected counter",
     "bank uncorrectable counter", "lane counter", "log entry address", "log entry syndrome",
     "log entry class", "repeat tracker holds the address",
-    "repeat tracker counts", "DRAM protocol clean", "refresh seen", "channel carried traffic"
+    "repeat tracker counts", "DRAM protocol clean", "refresh seen", "channel carried traffic",
+    "div_phase marks clk_div edges"
   };
 
   task automatic finish_run();
