@@ -127,6 +127,8 @@ an error. An example follows.
    lef      = "../build/views/full/mc_channel/mc_channel.lef"
    lib      = { ss = "../build/views/full/mc_channel/mc_channel_slow.lib",
                 ff = "../build/views/full/mc_channel/mc_channel_fast.lib" }
+   crossings = { ss = "../build/views/full/mc_channel/mc_channel_slow.insertion.json",
+                 ff = "../build/views/full/mc_channel/mc_channel_fast.insertion.json" }
 
    [[clock]]
    name       = "clk_div"
@@ -167,6 +169,10 @@ corner                   required exactly one corner of role ``slow`` and one of
 partition                required one entry per master placed at the top: LEF, and Liberty per
                                   corner with the clock-tree-path groups of section 8.2; ``spef``
                                   per corner is optional and used by the judge only
+partition.crossings      none     per corner, the partition's insertion view
+                                  (MASTER_CORNER.insertion.json) whose ``crossings`` list gives
+                                  the paths between its clocks (section 4.5); every corner must
+                                  be given
 clock.lag_window         none     for a generated clock: the allowed lag of its arrival behind
                                   its master's, at each sink instance's pins, per corner
 trunk.buffers            required buffer masters the planner may use
@@ -203,7 +209,9 @@ format           ``"egeria-problem/1"``
 units            ``{"time": "ps", "length": "um", "cap": "fF", "res": "ohm"}``
 die, core        ``[x0, y0, x1, y1]``
 corners          ``[{"name": "ss", "role": "slow"}, {"name": "ff", "role": "fast"}]``
-modes            ``[{"name": "func", "periods": {"clk_ctrl": 1000, ...}}, ...]``
+modes            ``[{"name": "func", "periods": {"clk_ctrl": 1000, ...}, "uncertainty":
+                 {"clk_ctrl": {"setup": 20, "hold": 5}, ...}}, ...]``, the uncertainty read from
+                 the mode's SDC (0 for a clock that has none)
 clocks           one object per clock that reaches a sink (4.1)
 sinks            one object per sink (4.2)
 instances        partition instances and top-level macros: ``name``, ``master``, ``orient``,
@@ -217,9 +225,10 @@ pairs            the configured layer pairs
 buffers          one object per trunk buffer master (4.3)
 dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
 paths            inter-partition timing at zero top-level arrival (4.4)
+crossings        paths between two clocks inside a partition, from its views (4.5)
 settings         ``max_slew``, ``prefix``, ``hold_margin``, ``window_fraction``,
                  ``window_target``, ``iterations``, ``schedule_enable``, ``derate``
-                 (timing.derate, 0.0 when not configured)
+                 (timing.derate, 0.0 when not configured), ``path_slew`` (4.4)
 fingerprint      section 5.2
 ================ ==============================================================================
 
@@ -273,11 +282,61 @@ tables; the falling tables are checked only for slew.
 ---------
 
 A path object gives the worst inter-partition path between two sinks in
-one mode, with every sink's top-level arrival set to zero:
-``launch``, ``capture`` (sink ids), ``mode``, ``setup`` (slack at the
-slow corner) and ``hold`` (slack at the fast corner). Slack with a trunk
-then follows as ``setup + a_capture - a_launch`` and
-``hold - a_capture + a_launch``, where ``a`` is the top-level arrival.
+one mode: ``launch``, ``capture`` (sink ids), ``mode``, ``setup`` (slack
+at the slow corner) and ``hold`` (slack at the fast corner). Its slacks
+are taken with every sink's top-level arrival set to zero and every
+sink's clock pin at the reference slew ``s0`` of settings.path_slew
+(trunk.max_slew), which the models' clock-to-output and check arcs both
+read. The placed database's unbuffered clock nets would otherwise give
+the pins slews of several hundred ps (about 500 ps on chip9), outside
+the models' tables.
+
+Slack with a trunk then follows as
+
+``setup + (a_capture,early + di_capture,early) - (a_launch,late + di_launch,late)``
+
+``hold - (a_capture,late + di_capture,late) + (a_launch,early + di_launch,early)``
+
+where ``a`` is the planned top-level arrival of the analysis and ``di``
+the change of the sink's insertion of that analysis (section 4.2) from
+``s0`` to the sink's planned slew at the corner, times ``1 + d`` late
+and ``1 - d`` early. The pessimism of the two sinks' common clock path is
+then given back. A problem without settings.path_slew takes ``di`` as
+zero.
+
+4.5 Crossings
+-------------
+
+A crossing object gives, for one partition master and corner, the worst
+slack of the paths inside the partition from one of its clocks to
+another. The fields are listed in the table below.
+
+=========== =================================================================================
+Field       Contents
+=========== =================================================================================
+master      partition master
+corner      corner name
+launch      the master's clock pin of the launching clock
+capture     the master's clock pin of the capturing clock
+check       ``setup`` or ``hold``
+slack       worst slack ``S`` in ps, with the derate on the partition's own cells and nets,
+            no uncertainty between the two clocks, and the capturing or launching clock of
+            the pair that is generated at the top given a source latency of ``lag``
+lag         the reference lag ``L0`` in ps at which ``slack`` was taken
+=========== =================================================================================
+
+The extractor copies them from the ``crossings`` list of each view file
+named by partition.crossings. Each entry there has the form ``{"launch":
+"clk_ctrl", "capture": "clk_div", "check": "hold", "slack_ps": S,
+"lag_ps": L0}``, with the clocks named as in the partition, and the
+file's ``pins`` table (each pin's ``clock``) gives their pins. The
+extractor stops with an error when a named file holds no ``crossings``
+list, belongs to another master or to the other corner role, or names a
+clock that no pin carries.
+
+Uncertainty is read per clock and check from each mode's SDC. An SDC
+that sets uncertainty between two clocks or on a pin is refused, because
+the planner applies one figure per clock and check.
 
 5 Change list
 =============
@@ -371,23 +430,128 @@ pass while it is as good as a new choice and at most 3 ps later.
 
 A generated clock is rooted at its generating instance's output pin.
 Its root arrival is that instance's master-clock arrival plus the
-generating arc. Its target is chosen so that the lag at every sink
-instance (the generated clock's pin arrival minus the master clock's pin
-arrival on the same instance) sits as near the middle of the lag window
-as it can at both corners. The smallest reachable lag is taken from each
-corner's lowest trunk delay, which is a lower bound. ``check`` stops with an error
-naming the clock and the window when the smallest reachable lag is
-already past the window's upper end.
+generating arc. The lag at a sink instance is the generated clock's pin
+arrival minus the master clock's pin arrival on the same instance.
 
 Under a derate ``d`` (timing.derate) both clocks' late arrivals grow by
 the factor ``1 + d`` and their early arrivals shrink by ``1 - d``, so
-the late lag is ``(1 + d)`` times the lag without derate and the early
-lag ``(1 - d)`` times it. Both must lie in the window, so the lag
-without derate is aimed at the middle of ``[low / (1 - d), high / (1 +
-d)]`` at each corner, and the smallest reachable lag is compared with
-``high / (1 + d)``. When that range is empty, ``check`` stops with an
-error naming the clock, the corner and the derate. The report gives the
-lag at each corner for both analyses.
+the late lag is ``(1 + d)`` times the lag without derate ``L`` and the
+early lag ``(1 - d)`` times it. Both must lie in the window ``[low,
+high]``, so at each corner every instance starts from the range ``[low /
+(1 - d), high / (1 + d)]`` of ``L``. When that range is empty, ``check``
+stops with an error naming the clock, the corner and the derate. The
+crossings inside the instance's partition then narrow the range
+(section 6.1.1).
+
+The master clock is planned first, so the lag at an instance is a fixed
+shift plus the generated clock's common target, and each instance's
+range gives a range of targets. The target is aimed at the middle of the
+range that all instances share, at both corners, and a target outside
+that range is priced at 50 ps per ps, against the residual of the
+balance. The report gives the lag at each corner for both analyses, and
+the range of each instance.
+
+The smallest reachable lag ``s`` of an instance is its lag with every
+trunk edge at its fastest chain, taken from each corner's lowest trunk
+delay, which is a lower bound. At each corner the pad that the target
+needs is ``need = max(b - s)`` and the pad that it may take is ``room =
+min(u - s)``, over the instances, where ``[b, u]`` is an instance's range.
+A pad of the common target adds at the slow corner between ``r_low`` and
+``r_high`` times what it adds at the fast one, the ratio range of the
+cone above. ``check`` (and ``build`` and ``plan``) stops with one of the
+errors in the table below, printed after ``egeria-cts: error:``, and
+writes no file. SOURCE names what sets a bound: ``the window under derate
+D`` (``the window`` without derate) or ``CHECK of LAUNCH to CAPTURE in
+mode MODE`` for a crossing. Figures are printed to 0.1 ps.
+
+====================================== ==================================================================
+Condition                              Message
+====================================== ==================================================================
+an instance's range is empty           ``clock CLOCK at INSTANCE: no lag at CORNER meets both the lag
+                                       window [LOW, HIGH] and the crossings inside MASTER: SOURCE allows
+                                       at most U ps and SOURCE needs at least B ps of lag without
+                                       derate``
+``room < 0`` at a corner               ``clock CLOCK lag window [LOW, HIGH] at CORNER cannot be met:
+                                       smallest reachable lag S ps at INSTANCE, above U ps allowed by
+                                       SOURCE``, where a bound set by the window reads ``, above U ps
+                                       under derate D`` instead, and nothing without derate
+``need > room`` at a corner            ``clock CLOCK lag window [LOW, HIGH] at CORNER cannot be met at
+                                       every instance: INSTANCE needs at least B ps (SOURCE) and
+                                       INSTANCE allows at most U ps (SOURCE) of lag without derate, and
+                                       no common target gives both``
+``max(need_fast+, need_slow+ /         ``clock CLOCK: no lag meets its limits at both corners: INSTANCE
+r_high) > min(room_fast, room_slow /   needs at least B ps at CORNER (SOURCE), a pad of P ps there that
+r_low)``, with ``x+ = max(x, 0)``      adds at least Q ps at CORNER, where INSTANCE allows at most U ps
+                                       (SOURCE) and so R ps of pad``
+====================================== ==================================================================
+
+6.1.1 Crossings inside a partition
+----------------------------------
+
+A path inside a partition between a generated clock and its master
+(clk_ctrl and clk_div inside a channel) takes its two clock latencies
+from the top's two trunks. In flat timing it sees the derate on both
+clocks' whole top-level latency, late capture against early launch for
+hold and the reverse for setup, and the top's uncertainty, neither of
+which the partition's own figure holds. The planner therefore narrows
+each instance's lag range so that every crossing of the problem file
+(section 4.5) keeps schedule.hold_margin ``M`` of hold slack at the fast
+corner and a setup slack of at least zero at the slow corner, in every
+mode in which both clocks run. Hold crossings at the slow corner and
+setup crossings at the fast corner are carried in the problem file and
+not used.
+
+The terms are listed in the table below, each for one instance, mode
+and corner.
+
+====== ===========================================================================
+Term   Meaning
+====== ===========================================================================
+S, L0  the crossing's slack and reference lag
+L      lag without derate
+A, E   the master clock's planned top-level arrival at the instance's pin in the
+       late and the early analysis, so the generated clock's are ``A + (1 + d) L``
+       and ``E + (1 - d) L``
+D      ``A - E``
+u      the capturing clock's uncertainty for the check in the mode
+R      ``M`` for hold and 0 for setup
+====== ===========================================================================
+
+The generated clock is on the late side of a check when it captures a
+hold check or launches a setup check, and on the early side otherwise.
+Slack moves one ps per ps of the late lag on the late side and of the
+early lag on the early side, so the slack at the top and the bound that
+keeps it at ``R`` are as in the table below.
+
+========================== ============================================== ==========================================
+Generated clock            Slack at the top                               Bound on L
+========================== ============================================== ==========================================
+late side (hold from the   ``S + L0 + E - (A + (1 + d) L) - u``,          ``L <= (S + L0 - u - D - R) / (1 + d)``
+master, setup to it)       that is ``S + L0 - u - D - (1 + d) L``
+early side (setup from     ``S - L0 + (E + (1 - d) L) - A - u``,          ``L >= (L0 - S + u + D + R) / (1 - d)``
+the master, hold to it)    that is ``S - L0 - u - D + (1 - d) L``
+========================== ============================================== ==========================================
+
+An instance's range at a corner is ``[low / (1 - d), high / (1 + d)]``
+cut by the bounds of every crossing kept at that corner, in every mode.
+The report lists each kept crossing in each mode with its slack taken
+from the arrivals in the first form, measured after refinement, and
+marks it met when the slack, rounded to 0.01 ps, is at least ``R``.
+Ranges that are each reachable can still leave a crossing short when the
+instances' lags differ by more than their shared range allows, so a
+report with a short crossing has the status ``outside``.
+
+On chip9's tool run the late lag at u_ch2 was 257.2 ps at FF, so ``L =
+257.2 / 1.05 = 245.0`` ps, and clk_ctrl reached u_ch2's pin at 247.3 ps
+late and 215.6 ps early, so ``D = 31.7`` ps. Take the hold crossing from
+clk_ctrl to clk_div at FF as ``S = -0.1`` ps at ``L0 = 280`` ps (the worst
+that chip9's judged crossings imply over the four channels), with ``u =
+5`` ps and ``M = 20`` ps. The slack at the top is then ``-0.1 + 280 - 5 -
+31.7 - 257.2 = -14.0`` ps, and the bound is ``L <= (-0.1 + 280 - 5
+- 31.7 - 20) / 1.05 = 212.6`` ps, a late lag of 223.2 ps. With the
+window's lower end of ``180 / 0.95 = 189.5`` ps, u_ch2's range at FF is
+189.5 to 212.6 ps, and a target at its middle puts the lag at 201.0 ps,
+44.0 ps below the run's.
 
 6.2 Topology
 ------------
@@ -423,6 +587,18 @@ detour). Every wire length that the balance relies on is anchored by
 placed buffers, so a detour ends in a buffer at its far point and the
 router cannot shorten it. Added wire is priced, so that a pad is built
 from buffers wherever they meet both corners as well as a detour would.
+
+Each edge's chain is chosen for a wanted delay pair by the score
+``|delay_slow - wanted_slow| + |delay_fast - wanted_fast| + 0.2 n + 0.5 A
++ 0.02 x``, where ``n`` is the number of buffers, ``A`` their area in um2
+and ``x`` the length in um added to the edge's route. The lowest score
+wins, and among equal scores the chain with fewer buffers, then the
+first in the order of the buffer list. An edge keeps its current masters
+whenever their best score is within 0.3 of the winner's, so that the
+passes do not trade chains of nearly equal score. The balance loop
+settles when a pass changes no edge or every total lies within 0.3 ps of
+its wanted total. Otherwise it stops after 5 passes without a new lowest
+error, or at 24 passes, and keeps the state of lowest error.
 
 6.5 Schedule
 ------------
@@ -463,9 +639,9 @@ command exits with status 3.
 ========
 
 report.json holds ``format`` (``"egeria-report/1"``), ``status`` and the
-groups below. ``status`` is ``ok`` when every sink is inside its window,
-``outside`` when some sink is not, and ``bound`` when the refinement loop
-reached its bound. A group over its planning target is marked in
+groups below. ``status`` is ``ok`` when every sink is inside its window
+and every crossing is met, ``outside`` when some sink or crossing is not,
+and ``bound`` when the refinement loop reached its bound. A group over its planning target is marked in
 ``inside_target`` and in report.txt, which lays out the same figures.
 The groups and their keys are listed in the table below.
 
@@ -480,7 +656,12 @@ sinks        list, one per sink: ``id``, ``clock``, ``instance``, ``insertion``,
              mode and corner, ``inside``, ``reason``
 lag          list, one per generated clock, instance, mode, corner and analysis:
              ``clock``, ``instance``, ``mode``, ``corner``, ``analysis``, ``lag``,
-             ``window``, ``inside``
+             ``window``, ``inside``, and ``range``, the instance's range of lag
+             without derate at the corner (section 6.1)
+crossings    list, one per generated clock, instance, mode and kept crossing
+             (section 6.1.1): ``clock``, ``instance``, ``mode``, ``corner``,
+             ``check``, ``launch`` and ``capture`` (clock names), ``slack``,
+             ``required``, ``met``
 schedule     ``enabled``, ``kept``, ``offsets``, ``worst_before``, ``worst_after``,
              ``note``, and per mode ``before`` and ``after`` with WNS and TNS
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,

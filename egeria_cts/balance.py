@@ -103,6 +103,9 @@ class Balancer:
         self.tree = tree
         self.cone = cone
         self.fastest = {}
+        self.history = []
+        self.passes = 0
+        self.settled = False
         self.first_limit()
         main = model.main
         typical = {model.slow: 0.6 * model.limit, model.fast: 0.35 * model.limit}
@@ -183,6 +186,7 @@ class Balancer:
         self.start()
         history = []
         best = None
+        self.settled = False
         for iteration in range(iterations + 1):
             timings = {corner: evaluate(tree, model, corner) for corner in corners}
             self.repair_slew(timings)
@@ -213,13 +217,17 @@ class Balancer:
                 if sink.parent_edge.index in bare:
                     coarse[sink_id] = bare[sink.parent_edge.index]
             if not lowest:
+                self.settled = True
                 return timings
             target, wanted = wanted_total.target(lowest, coarse)
             error = max(abs(totals[s][c] - wanted[s][c]) for s in wanted for c in corners)
             history.append(error)
             if best is None or error < best[0] - 1e-9:
                 best = (error, self.snapshot())
-            if error < tolerance or iteration == iterations:
+            if error < tolerance:
+                self.settled = True
+                break
+            if iteration == iterations:
                 break
 
             # Stop once the best state has not improved for several passes, because
@@ -254,8 +262,10 @@ class Balancer:
                 buffering.realize(edge, plan, self.graph, self.sites, model)
                 changed += 1
             if changed == 0:
+                self.settled = True
                 break
         self.history = history
+        self.passes = len(history)
         if best is not None and best[0] < history[-1] - 1e-9:
             self.restore(best[1])
         if wanted_total.target_value is not None:

@@ -14,6 +14,9 @@ SITE_RADIUS = 12.0
 # Longest bare wire as a fraction of the planned segment
 UNBUFFERED = 1.0
 
+# Score by which another chain must beat an edge's current chain to replace it
+KEEP = 0.3
+
 
 # ------------------------------------------------------------------
 # free sites
@@ -298,14 +301,17 @@ def _longest(context, masters):
 
 
 def choose(context, wanted, current=None, force=None):
-    """Best buffer chain and length for a wanted delay pair, keeping the current chain when it is nearly as good."""
+    """Best buffer chain and length for a wanted delay pair, keeping the current chain within KEEP of the best.
+
+    Ties go to the chain found first: fewer buffers, then the order of patterns().
+    """
     model = context.model
     force = context.force if force is None else force
     shape_of = {}
     if current is not None and current.shape is not None:
         shape_of[current.masters] = current.shape
     slow, fast = model.slow, model.fast
-    best = None
+    best = kept = None
     first = None
     count = 0
     while count <= 40:
@@ -344,10 +350,11 @@ def choose(context, wanted, current=None, force=None):
             score = error + 0.2 * len(masters) + 0.5 * area + 0.02 * (length - bottom)
             if count < force:
                 score += 1000.0
+            candidate = (score, Plan(masters, length, delay, shape))
             if current is not None and masters == current.masters:
-                score -= 0.3
+                kept = candidate
             if best is None or score < best[0] - 1e-9:
-                best = (score, Plan(masters, length, delay, shape))
+                best = candidate
         if found and first is None:
             first = count
         if first is not None and count >= first + 4 + force:
@@ -355,6 +362,11 @@ def choose(context, wanted, current=None, force=None):
         count += 1
     if best is None:
         return None
+
+    # The current chain stays unless another beats it by KEEP, so that the
+    # balance passes settle instead of trading chains of nearly equal score.
+    if kept is not None and kept[0] <= best[0] + KEEP:
+        return kept[1]
     return best[1]
 
 

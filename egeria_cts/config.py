@@ -20,7 +20,7 @@ SECTIONS = {
 }
 TABLE_LISTS = {
     "corner": {"name", "role", "libs"},
-    "partition": {"master", "lef", "lib", "spef"},
+    "partition": {"master", "lef", "lib", "spef", "crossings"},
     "clock": {"name", "lag_window"},
 }
 DEFAULTS = {
@@ -183,7 +183,7 @@ def load(path):
         item = {"master": master,
                 "lef": _expand(path, _require(entry, "lef", path, f"partition.{master}"),
                                _where(path, "partition", master, "lef"))}
-        for key in ("lib", "spef"):
+        for key in ("lib", "spef", "crossings"):
             if key not in entry:
                 if key == "lib":
                     raise InputError(f"{_where(path, 'partition', master, 'lib')} is required")
@@ -198,6 +198,9 @@ def load(path):
                 if corner not in table:
                     if key == "lib":
                         raise InputError(f"{_where(path, 'partition', master, 'lib')} has no model for corner {corner}")
+                    if key == "crossings":
+                        raise InputError(f"{_where(path, 'partition', master, 'crossings')} has no file "
+                                         f"for corner {corner}")
             item[key] = {corner: _expand(path, table[corner], _where(path, "partition", master, key, corner))
                          for corner in corner_names if corner in table}
         data["partition"].append(item)
@@ -307,6 +310,8 @@ def input_files(config):
         files.append((f"partition.{entry['master']}.lef", entry["lef"]))
         files += [(f"partition.{entry['master']}.lib.{corner}", item)
                   for corner, item in sorted(entry["lib"].items())]
+        files += [(f"partition.{entry['master']}.crossings.{corner}", item)
+                  for corner, item in sorted(entry.get("crossings", {}).items())]
     return files
 
 

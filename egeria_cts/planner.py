@@ -2,6 +2,8 @@
 # planner.py: per-clock planning from topology to balance
 # ------------------------------------------------------------------
 
+import numpy as np
+
 from egeria_cts import dme
 from egeria_cts.balance import Balancer, Cone
 from egeria_cts.buffering import SiteMap
@@ -16,6 +18,9 @@ DRIFT = 3.0
 
 # Residual per sink, as a fraction of the planning target, that is worth no raise
 ALLOWANCE = 0.1
+
+# Price in ps of every ps that a lag target lies outside the range all instances share
+OUTSIDE_PRICE = 50.0
 
 
 # ------------------------------------------------------------------
@@ -120,46 +125,115 @@ class LagTargets(Targets):
         pairs = plan.lag_pairs(clock.name)
         if not pairs or generated.lag_window is None:
             return lowest
-        wanted, scale, smallest = {}, {}, {}
+
+        # Each instance's lag is its shift plus the common target, so every
+        # instance's range of lag gives a range of target. The target is aimed
+        # at the middle of the range that all of them share.
+        wanted, scale, shared, limits = {}, {}, {}, {}
         for corner in corners:
-            low, high = plan.problem.lag_range(clock.name, corner)
-            middle = 0.5 * (low + high)
-            scale[corner] = max(1.0, 0.5 * (high - low))
             base = plan.generated_root(clock.name, corner)
-            estimates = []
-            smallest[corner] = []
-            for instance, sink_id, master_id in pairs:
+            bottoms, tops, widths = [], [], []
+            for pair in pairs:
+                instance, sink_id, master_id = pair
                 if sink_id not in points or plan.trouble(master_id) or self.branch_trouble(sink_id):
                     continue
-                trunk_master = plan.trunk_arrival(master_id, corner)
-                insertion = self.insertion(sink_id, corner)
-                offset = plan.offset(sink_id, corner)
-                estimates.append(middle - base + trunk_master + insertion - offset)
-                lag = base + least[corner] + offset - insertion - trunk_master
-                smallest[corner].append((lag, instance))
-            wanted[corner] = sum(estimates) / len(estimates) if estimates else lowest[corner]
+                shift = (base + plan.offset(sink_id, corner) - self.insertion(sink_id, corner)
+                         - plan.trunk_arrival(master_id, corner))
+                low, high = plan.lag_limits(pair, corner)
+                limits[(instance, corner)] = (shift + least[corner], low, high, plan.problem.sinks[sink_id].master)
+                bottoms.append(low[0] - shift)
+                tops.append(high[0] - shift)
+                widths.append(high[0] - low[0])
+            if not bottoms:
+                wanted[corner] = lowest[corner]
+                low, high = plan.problem.lag_range(clock.name, corner)
+                scale[corner] = max(1.0, 0.5 * (high - low))
+                continue
+            bottom, top = max(bottoms), min(tops)
+            wanted[corner] = 0.5 * (bottom + top)
+            scale[corner] = max(1.0, 0.5 * min(widths))
+            shared[corner] = (min(bottom, wanted[corner]), max(top, wanted[corner]))
         if not self.checked:
             self.checked = True
-            derate = plan.problem.settings["derate"]
-            for corner in corners:
-                low, high = generated.lag_window[corner]
-                upper = plan.problem.lag_range(clock.name, corner)[1]
-                if smallest[corner]:
-                    lag, instance = max(smallest[corner], key=lambda item: (item[0], item[1]))
-                    if lag > upper:
-                        under = f", above {upper:.1f} ps under derate {fmt(derate)}" if derate else ""
-                        raise InputError(f"clock {clock.name} lag window [{fmt(low)}, {fmt(high)}] at "
-                                         f"{corner} cannot be met: smallest reachable lag {lag:.1f} ps "
-                                         f"at {instance}{under}")
+            self.check_limits(limits)
         slow, fast = model.slow, model.fast
 
         def cost(slow_grid, fast_grid):
-            return LAG_PRICE * (((slow_grid - wanted[slow]) / scale[slow]) ** 2
-                                + ((fast_grid - wanted[fast]) / scale[fast]) ** 2)
+            value = LAG_PRICE * (((slow_grid - wanted[slow]) / scale[slow]) ** 2
+                                 + ((fast_grid - wanted[fast]) / scale[fast]) ** 2)
+            for corner, grid in ((slow, slow_grid), (fast, fast_grid)):
+                if corner in shared:
+                    bottom, top = shared[corner]
+                    value = value + OUTSIDE_PRICE * (np.maximum(grid - top, 0.0) + np.maximum(bottom - grid, 0.0))
+            return value
 
         ordered = list(points[s] for s in sorted(points))
         reach = (max(150.0, wanted[slow] - lowest[slow] + 80.0), max(100.0, wanted[fast] - lowest[fast] + 80.0))
         return self.cone.best(ordered, cost, reach, steps, self.allowance)
+
+    def check_limits(self, limits):
+        """Stops on lag limits that no trunk can meet, from each instance's smallest reachable lag.
+
+        Every pad of the common target adds to all instances alike, at the slow
+        corner between cone.low and cone.high times what it adds at the fast one.
+        """
+        clock = self.clock
+        plan, model, cone = self.plan, self.model, self.cone
+        windows = clock.generated.lag_window
+        derate = plan.problem.settings["derate"]
+
+        def window(corner):
+            return "[" + ", ".join(fmt(bound) for bound in windows[corner]) + "]"
+
+        for (instance, corner), (_, low, high, master) in sorted(limits.items()):
+            if low[0] > high[0]:
+                raise InputError(f"clock {clock.name} at {instance}: no lag at {corner} meets both the lag "
+                                 f"window {window(corner)} and the crossings inside {master}: {high[1]} allows at "
+                                 f"most {high[0]:.1f} ps and {low[1]} needs at least {low[0]:.1f} ps of lag "
+                                 f"without derate")
+
+        # pad needed and pad allowed per corner, with the instances that set them
+        need, room = {}, {}
+        for corner in model.corners:
+            entries = [(instance, smallest, low, high) for (instance, where), (smallest, low, high, _)
+                       in sorted(limits.items()) if where == corner]
+            if not entries:
+                return
+            need[corner] = max(((low[0] - smallest, instance, low) for instance, smallest, low, _ in entries),
+                               key=lambda item: item[0])
+            room[corner] = min(((high[0] - smallest, instance, high) for instance, smallest, _, high in entries),
+                               key=lambda item: item[0])
+            if room[corner][0] < 0:
+                _, instance, high = room[corner]
+                smallest = next(item[1] for item in entries if item[0] == instance)
+                if high[1].startswith("the window"):
+                    under = f", above {high[0]:.1f} ps under derate {fmt(derate)}" if derate else ""
+                else:
+                    under = f", above {high[0]:.1f} ps allowed by {high[1]}"
+                raise InputError(f"clock {clock.name} lag window {window(corner)} at {corner} cannot be met: "
+                                 f"smallest reachable lag {smallest:.1f} ps at {instance}{under}")
+            if need[corner][0] > room[corner][0]:
+                _, first, low = need[corner]
+                _, second, high = room[corner]
+                raise InputError(f"clock {clock.name} lag window {window(corner)} at {corner} cannot be met at "
+                                 f"every instance: {first} needs at least {low[0]:.1f} ps ({low[1]}) and {second} "
+                                 f"allows at most {high[0]:.1f} ps ({high[1]}) of lag without derate, and no "
+                                 f"common target gives both")
+
+        # pad at the fast corner that both corners leave
+        slow, fast = model.slow, model.fast
+        lower = max([(max(0.0, need[fast][0]), fast, need[fast]),
+                     (max(0.0, need[slow][0]) / cone.high, slow, need[slow])], key=lambda item: item[0])
+        upper = min([(room[fast][0], fast, room[fast]), (room[slow][0] / cone.low, slow, room[slow])],
+                    key=lambda item: item[0])
+        if lower[0] > upper[0] + 1e-9:
+            (_, first_corner, (pad, first, low)), (_, second_corner, (allowed, second, high)) = lower, upper
+            ratio = cone.high if first_corner == slow else cone.low
+            implied = pad / ratio if first_corner == slow else pad * ratio
+            raise InputError(f"clock {clock.name}: no lag meets its limits at both corners: {first} needs at "
+                             f"least {low[0]:.1f} ps at {first_corner} ({low[1]}), a pad of {pad:.1f} ps there "
+                             f"that adds at least {implied:.1f} ps at {second_corner}, where {second} allows at "
+                             f"most {high[0]:.1f} ps ({high[1]}) and so {allowed:.1f} ps of pad")
 
     def branch_trouble(self, sink_id):
         for edge in self.tree.path_edges(self.leaves[sink_id]) if sink_id in self.leaves else []:
@@ -178,14 +252,16 @@ class LagTargets(Targets):
 # ------------------------------------------------------------------
 
 class ClockPlan:
-    def __init__(self, clock, tree, timings, targets, pair, unrouted, history):
+    def __init__(self, clock, tree, timings, targets, pair, unrouted, balancer):
         self.clock = clock
         self.tree = tree
         self.timings = timings
         self.targets = targets
         self.pair = pair
         self.unrouted = unrouted
-        self.history = history
+        self.history = balancer.history
+        self.passes = balancer.passes
+        self.settled = balancer.settled
         self.leaves = {node.sink.id: node for node in tree.sinks()}
 
 
@@ -305,16 +381,28 @@ class Plan:
         """Clock terms added to a path's setup slack at the slow corner and hold slack at the fast one.
 
         Setup takes the capture's early and the launch's late arrival, hold the
-        other way round, and the pessimism of their common clock path is given back.
+        other way round, each with its insertion's change from the paths'
+        reference slew, and the pessimism of their common clock path is given back.
         """
         slow, fast = self.problem.slow, self.problem.fast
         launch, capture, mode = path.launch, path.capture, path.mode
-        ends = (self.arrival(capture, mode, slow, "early"), self.arrival(launch, mode, slow, "late"),
-                self.arrival(launch, mode, fast, "early"), self.arrival(capture, mode, fast, "late"))
+        sides = ((capture, slow, "early"), (launch, slow, "late"), (launch, fast, "early"), (capture, fast, "late"))
+        ends = [self.arrival(sink_id, mode, corner, analysis) for sink_id, corner, analysis in sides]
         if None in ends:
             return None
+        ends = [end + self.slew_change(*side) for end, side in zip(ends, sides)]
         return (ends[0] - ends[1] + self.pessimism(launch, capture, mode, slow),
                 ends[2] - ends[3] + self.pessimism(launch, capture, mode, fast))
+
+    def slew_change(self, sink_id, corner, analysis):
+        """Derated change of a sink's insertion from the paths' reference slew to its planned slew."""
+        reference = self.problem.settings["path_slew"]
+        slew = self.sink_slew(sink_id, corner)
+        if reference is None or slew is None:
+            return 0.0
+        sink = self.problem.sinks[sink_id]
+        return self.problem.factor(analysis) * (sink.insertion(corner, slew, analysis)
+                                                - sink.insertion(corner, reference, analysis))
 
     def trouble(self, sink_id):
         """BLOCKED_CHANNEL, DONT_TOUCH or NO_SITE when a sink's branch could not be built, else None."""
@@ -341,6 +429,87 @@ class Plan:
             if partner is not None:
                 pairs.append((sink.instance, sink.id, partner.id))
         return pairs
+
+    # ------------------------------------------------------------------
+    # crossings inside a partition
+    # ------------------------------------------------------------------
+
+    def lag_crossings(self, pair, corner=None):
+        """Crossings between the two clocks of a lag pair: hold at the fast corner, setup at the slow one."""
+        problem = self.problem
+        _, sink_id, master_id = pair
+        pins = {sink_id.rsplit("/", 1)[-1], master_id.rsplit("/", 1)[-1]}
+        master = problem.sinks[sink_id].master
+        out = []
+        for crossing in problem.crossings:
+            kept = problem.fast if crossing.check == "hold" else problem.slow
+            if (crossing.master == master and {crossing.launch, crossing.capture} == pins
+                    and crossing.corner == kept and corner in (None, kept)):
+                out.append(crossing)
+        return out
+
+    def crossing_modes(self, pair):
+        problem = self.problem
+        clocks = [problem.sinks[sink_id].clock for sink_id in pair[1:]]
+        return [mode for mode in problem.modes if all(problem.period(mode, clock) for clock in clocks)]
+
+    def generated_late(self, crossing, pair):
+        """True when the generated clock takes the late side of the check: capture for hold, launch for setup."""
+        generated_pin = pair[1].rsplit("/", 1)[-1]
+        return (crossing.capture == generated_pin) == (crossing.check == "hold")
+
+    def crossing_required(self, crossing):
+        return self.problem.settings["hold_margin"] if crossing.check == "hold" else 0.0
+
+    def crossing_uncertainty(self, crossing, pair, mode):
+        capture = f"{pair[0]}/{crossing.capture}"
+        return self.problem.uncertainty(mode, self.problem.sinks[capture].clock, crossing.check)
+
+    def crossing_name(self, crossing, pair, mode):
+        clock = {pin_id.rsplit("/", 1)[-1]: self.problem.sinks[pin_id].clock for pin_id in pair[1:]}
+        return f"{crossing.check} of {clock[crossing.launch]} to {clock[crossing.capture]} in mode {mode}"
+
+    def crossing_slack(self, crossing, pair, mode, arrival):
+        """Slack at the top from arrival(sink, analysis), late side against early side."""
+        _, sink_id, master_id = pair
+        if self.generated_late(crossing, pair):
+            early, late, lag = arrival(master_id, "early"), arrival(sink_id, "late"), crossing.lag
+        else:
+            early, late, lag = arrival(sink_id, "early"), arrival(master_id, "late"), -crossing.lag
+        if early is None or late is None:
+            return None
+        return crossing.slack + lag + early - late - self.crossing_uncertainty(crossing, pair, mode)
+
+    def lag_limits(self, pair, corner):
+        """Lowest and highest lag without derate at one instance, each with what sets it.
+
+        The master clock's late and early arrival at the instance are fixed once
+        it is planned, so each crossing bounds the lag on one side.
+        """
+        problem = self.problem
+        _, sink_id, master_id = pair
+        derate = problem.settings["derate"]
+        low, high = problem.lag_range(problem.sinks[sink_id].clock, corner)
+        window = f"the window under derate {fmt(derate)}" if derate else "the window"
+        low, high = (low, window), (high, window)
+        for crossing in self.lag_crossings(pair, corner):
+            for mode in self.crossing_modes(pair):
+                late = self.arrival(master_id, mode, corner, "late")
+                early = self.arrival(master_id, mode, corner, "early")
+                if late is None or early is None:
+                    continue
+                room = (crossing.slack - self.crossing_uncertainty(crossing, pair, mode) - (late - early)
+                        - self.crossing_required(crossing))
+                name = self.crossing_name(crossing, pair, mode)
+                if self.generated_late(crossing, pair):
+                    bound = (room + crossing.lag) / problem.factor("late")
+                    if bound < high[0]:
+                        high = (bound, name)
+                else:
+                    bound = (crossing.lag - room) / problem.factor("early")
+                    if bound > low[0]:
+                        low = (bound, name)
+        return low, high
 
     # ------------------------------------------------------------------
     # planning
@@ -406,7 +575,7 @@ class Plan:
         targets.tree = tree
         targets.leaves = {node.sink.id: node for node in tree.sinks()}
         timings = balancer.run(targets)
-        return ClockPlan(clock, tree, timings, targets, pair, unrouted, getattr(balancer, "history", []))
+        return ClockPlan(clock, tree, timings, targets, pair, unrouted, balancer)
 
 
 def plan(problem, model, offsets=None, corrections=None):

@@ -21,9 +21,11 @@ SETTING_NAMES = {
     "iterations": ("iterations", "refine_iterations", "refine.iterations"),
     "schedule_enable": ("schedule_enable", "enable", "schedule.enable"),
     "derate": ("derate", "timing.derate"),
+    "path_slew": ("path_slew",),
 }
 SETTING_DEFAULTS = {"max_slew": 90.0, "prefix": "egeria_", "window_fraction": 0.05,
-                    "window_target": 0.4, "iterations": 4, "schedule_enable": True, "derate": 0.0}
+                    "window_target": 0.4, "iterations": 4, "schedule_enable": True, "derate": 0.0,
+                    "path_slew": None}
 
 
 def per_corner(record, field, corner, where):
@@ -251,6 +253,30 @@ class Path:
         self.hold = _number(record["hold"], "path hold")
 
 
+class Crossing:
+    __slots__ = ("master", "corner", "launch", "capture", "check", "slack", "lag")
+
+    def __init__(self, record, corners):
+        where = "crossing"
+        for key in ("master", "corner", "launch", "capture", "check", "slack", "lag"):
+            if key not in record:
+                raise InputError(f"problem: a crossing has no {key}")
+        self.master = record["master"]
+        self.corner = record["corner"]
+        self.launch = record["launch"]
+        self.capture = record["capture"]
+        self.check = record["check"]
+        where = f"crossing {self.launch} to {self.capture} in {self.master}"
+        if self.corner not in corners:
+            raise InputError(f"problem: {where} names corner {self.corner}, which is not a corner")
+        if self.check not in ("setup", "hold"):
+            raise InputError(f"problem: {where} has check {self.check!r}, expected setup or hold")
+        if self.launch == self.capture:
+            raise InputError(f"problem: {where} launches and captures on one pin")
+        self.slack = _number(record["slack"], f"{where} slack")
+        self.lag = _number(record["lag"], f"{where} lag")
+
+
 class Problem:
     def __init__(self, data, source="problem", lag_windows=None):
         if not isinstance(data, dict):
@@ -278,6 +304,7 @@ class Problem:
         self.corners = [self.slow, self.fast]
         self.modes = []
         self.periods = {}
+        self.uncertainties = {}
         for mode in data["modes"]:
             name = mode["name"]
             self.modes.append(name)
@@ -286,6 +313,13 @@ class Problem:
                 if _number(period, f"mode {name} period of {clock}") <= 0:
                     raise InputError(f"problem: mode {name} gives clock {clock} a period of {fmt(period)}")
                 self.periods[name][clock] = float(period)
+            self.uncertainties[name] = {}
+            for clock, values in (mode.get("uncertainty") or {}).items():
+                where = f"mode {name} uncertainty of {clock}"
+                if not isinstance(values, dict) or set(values) != {"setup", "hold"}:
+                    raise InputError(f"problem: {where} must hold exactly setup and hold")
+                self.uncertainties[name][clock] = {check: _number(values[check], f"{where} {check}")
+                                                   for check in ("setup", "hold")}
         if not self.modes:
             raise InputError("problem: no modes")
 
@@ -353,6 +387,7 @@ class Problem:
                                              for p in record.get("pins", [])],
                                     "bbox": _rect(record["bbox"], f"dont_touch net {record['name']} bbox")})
         self.paths = [Path(record) for record in data.get("paths", [])]
+        self.crossings = [Crossing(record, self.corners) for record in data.get("crossings") or []]
 
         # settings
         settings = data.get("settings", {})
@@ -371,6 +406,10 @@ class Problem:
             self.settings[key] = found
         for key in ("max_slew", "hold_margin", "window_fraction", "window_target", "derate"):
             self.settings[key] = _number(self.settings[key], f"settings {key}")
+        if self.settings["path_slew"] is not None:
+            self.settings["path_slew"] = _number(self.settings["path_slew"], "settings path_slew")
+            if self.settings["path_slew"] <= 0:
+                raise InputError("problem: settings path_slew must be above 0")
         if not 0 <= self.settings["derate"] < MAX_DERATE:
             raise InputError(f"problem: settings derate must lie in [0, {fmt(MAX_DERATE)}), "
                              f"not {fmt(self.settings['derate'])}")
@@ -423,6 +462,18 @@ class Problem:
                     raise InputError(f"problem: path in mode {path.mode} names sink {end}, which is not a sink")
             if path.mode not in self.periods:
                 raise InputError(f"problem: path from {path.launch} names mode {path.mode}, which is not a mode")
+
+        # crossings inside partitions
+        pins_of = {}
+        for sink in self.sinks.values():
+            pins_of.setdefault(sink.master, set()).add(sink.id.rsplit("/", 1)[-1])
+        for crossing in self.crossings:
+            if crossing.master not in pins_of:
+                raise InputError(f"problem: a crossing names master {crossing.master}, which has no sink")
+            for pin in (crossing.launch, crossing.capture):
+                if pin not in pins_of[crossing.master]:
+                    raise InputError(f"problem: a crossing in {crossing.master} names pin {pin}, "
+                                     f"which is not a clock pin of its sinks")
 
         # root arrivals
         for clock in self.clocks.values():
@@ -481,6 +532,9 @@ class Problem:
         """Lag without derate that keeps both the late and the early lag inside the window."""
         low, high = self.clocks[clock].generated.lag_window[corner]
         return low / self.factor("early"), high / self.factor("late")
+
+    def uncertainty(self, mode, clock, check):
+        return self.uncertainties.get(mode, {}).get(clock, {}).get(check, 0.0)
 
     def planning_target(self, clock):
         """Smallest planning target of a clock over the modes it runs in."""

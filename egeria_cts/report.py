@@ -37,13 +37,15 @@ class Report:
         self._clocks()
         self._sinks()
         self._lag()
+        self._crossings()
         self.data["schedule"] = schedule
         self._trunk(netlist)
         if refinement is not None:
             self.data["refinement"] = refinement
         if bound:
             self.data["status"] = "bound"
-        elif any(not sink["inside"] for sink in self.data["sinks"]):
+        elif (any(not sink["inside"] for sink in self.data["sinks"])
+              or any(not row["met"] for row in self.data["crossings"])):
             self.data["status"] = "outside"
 
     # ------------------------------------------------------------------
@@ -143,12 +145,47 @@ class Report:
                         continue
                     for corner in problem.corners:
                         low, high = generated.lag_window[corner]
+                        limits = plan.lag_limits((instance, sink_id, master_id), corner)
                         for analysis in ANALYSES:
                             lag = self.lag(sink_id, master_id, mode, corner, analysis)
                             rows.append({"clock": name, "instance": instance, "mode": mode, "corner": corner,
                                          "analysis": analysis, "lag": _round(lag), "window": [low, high],
-                                         "inside": lag is not None and low <= lag <= high})
+                                         "inside": lag is not None and low <= lag <= high,
+                                         "range": [_round(limits[0][0]), _round(limits[1][0])]})
         self.data["lag"] = rows
+
+    def _crossings(self):
+        problem, plan = self.problem, self.plan
+        rows = []
+        for name in problem.order:
+            clock = problem.clocks[name]
+            if clock.generated is None or not clock.sinks:
+                continue
+            for pair in plan.lag_pairs(name):
+                for crossing in plan.lag_crossings(pair):
+                    corner = crossing.corner
+                    clocks = {pin_id.rsplit("/", 1)[-1]: problem.sinks[pin_id].clock for pin_id in pair[1:]}
+                    for mode in plan.crossing_modes(pair):
+                        def arrival(sink_id, analysis, mode=mode, corner=corner):
+                            return self.arrival(sink_id, mode, corner, analysis)
+
+                        slack = plan.crossing_slack(crossing, pair, mode, arrival)
+                        required = plan.crossing_required(crossing)
+                        rows.append({"clock": name, "instance": pair[0], "mode": mode, "corner": corner,
+                                     "check": crossing.check, "launch": clocks[crossing.launch],
+                                     "capture": clocks[crossing.capture], "slack": _round(slack),
+                                     "required": required,
+                                     "met": slack is not None and round(slack, 2) >= required})
+        self.data["crossings"] = rows
+
+    def arrival(self, sink_id, mode, corner, analysis):
+        """Arrival at a sink as refinement measured it, else as planned."""
+        if self.plan.measured is not None:
+            point = self.plan.measured["sinks"].get(sink_id, {}).get(mode, {}).get(corner) or {}
+            key = "arrival" if analysis == "late" else "early"
+            if key in point:
+                return point[key]
+        return self.plan.arrival(sink_id, mode, corner, analysis)
 
     def lag(self, sink_id, master_id, mode, corner, analysis):
         """Lag at one instance as refinement measured it, else as planned."""
@@ -280,6 +317,15 @@ class Report:
                 out.append(f"{row['clock']:<12}{row['instance']:<14}{row['mode']:<10}{row['corner']:<8}"
                            f"{row['analysis']:<10}{_cell(row['lag'], 8)}{window:>14}  "
                            f"{'ok' if row['inside'] else 'OUTSIDE'}")
+
+        if data["crossings"]:
+            rule("Crossings inside partitions")
+            out.append(f"{'instance':<14}{'mode':<10}{'corner':<8}{'check':<7}{'launch':<12}{'capture':<12}"
+                       f"{'slack':>8}{'required':>10}  ")
+            for row in data["crossings"]:
+                out.append(f"{row['instance']:<14}{row['mode']:<10}{row['corner']:<8}{row['check']:<7}"
+                           f"{row['launch']:<12}{row['capture']:<12}{_cell(row['slack'], 8)}"
+                           f"{row['required']:>10.1f}  {'ok' if row['met'] else 'SHORT'}")
 
         rule("Schedule")
         schedule = data["schedule"]

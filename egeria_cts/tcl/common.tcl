@@ -131,6 +131,12 @@ proc egeria::util::check_config {path config} {
         fail "partition $master has no Liberty for corner $corner"
       }
       need_file [dict get $partition lib $corner] "Liberty of partition $master at $corner"
+      if {[dict exists $partition crossings]} {
+        if {![dict exists $partition crossings $corner]} {
+          fail "partition $master has no crossings file for corner $corner"
+        }
+        need_file [dict get $partition crossings $corner] "crossings file of partition $master at $corner"
+      }
     }
   }
 

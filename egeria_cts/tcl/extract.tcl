@@ -22,6 +22,7 @@ proc egeria::extract::session {} {
   load_design $config $corner
   set_wire_values $config
   read_constraints $config $mode
+  set uncertainty [clock_uncertainty [dict get $job out].sdc]
   estimate_parasitics -placement
   sta::find_timing 1
 
@@ -97,6 +98,16 @@ proc egeria::extract::session {} {
   unset_propagated_clock [all_clocks]
   set_clock_latency 0 [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+
+  # The models' arcs are read at the reference slew, not at the placed
+  # clock net's own slew of several hundred ps. Clock-to-output arcs of
+  # ideal clocks read the clock transition and check arcs read the pin's
+  # slew, so both are set.
+  set path_slew [sta::time_sta_ui [expr {[dict get $job path_slew] * 1e-12}]]
+  set_clock_transition $path_slew [all_clocks]
+  if {[dict size $sinks] > 0} {
+    set_assigned_transition $path_slew [get_pins [dict keys $sinks]]
+  }
   set kind [expr {[dict get $job role] eq "slow" ? "max" : "min"}]
   set paths [dict create]
   foreach launch [lsort [dict keys $sinks]] {
@@ -123,7 +134,63 @@ proc egeria::extract::session {} {
   }
 
   write_result $job [dict create mode $mode corner $corner sinks $sinks roots $roots \
-                         clocks $clocks paths $paths]
+                         clocks $clocks paths $paths uncertainty $uncertainty]
+}
+
+# Setup and hold uncertainty of every clock in ps. OpenSTA's Tcl has no
+# query for it, so the constraints are written out and read back.
+# Inter-clock and pin uncertainty are refused, because the planner
+# applies one figure per clock and check.
+proc egeria::extract::clock_uncertainty {path} {
+  set result [dict create]
+  foreach clock [all_clocks] {
+    dict set result [get_name $clock] [dict create setup 0.0 hold 0.0]
+  }
+  write_sdc $path
+  set handle [open $path r]
+  set lines [split [read $handle] \n]
+  close $handle
+  file delete -force $path
+  foreach line $lines {
+    if {![string match "set_clock_uncertainty *" $line]} {
+      continue
+    }
+    if {[regexp {(^|\s)-(rise_|fall_)?(from|to)\M|get_pins|get_ports} $line]} {
+      fail "set_clock_uncertainty between clocks or on pins is not supported: [string trim $line]"
+    }
+    set checks {setup hold}
+    set value ""
+    set names {}
+    foreach word [lrange [split [string trim $line]] 1 end] {
+      switch -- $word {
+        -setup { set checks {setup} }
+        -hold { set checks {hold} }
+        "" {}
+        default {
+          if {$value eq ""} {
+            set value $word
+          } else {
+            lappend names [string trim $word "{}\[\]"]
+          }
+        }
+      }
+    }
+    if {![string is double -strict $value]} {
+      fail "cannot read the uncertainty value of: [string trim $line]"
+    }
+    foreach name $names {
+      if {$name in {get_clocks ""}} {
+        continue
+      }
+      if {![dict exists $result $name]} {
+        fail "set_clock_uncertainty names clock $name, which is not defined"
+      }
+      foreach check $checks {
+        dict set result $name $check [ps $value]
+      }
+    }
+  }
+  return $result
 }
 
 proc egeria::extract::pin_timing {pin} {
@@ -459,7 +526,8 @@ proc egeria::extract::run {} {
       foreach corner $corners {
         set role [expr {$corner eq $slow ? "slow" : "fast"}]
         lappend jobs [dict create tag $mode.$corner config $config_path mode $mode \
-                          corner $corner role $role pins $candidates]
+                          corner $corner role $role pins $candidates \
+                          path_slew [setting $config trunk.max_slew]]
       }
     }
     set sessions [run_sessions [file join $::egeria_dir extract.tcl] $jobs $work]
@@ -624,9 +692,21 @@ proc egeria::extract::problem {config sessions macros partitions} {
         lappend renamed [dict get $clock_names $root] [str [dict get $sdc_names $root $mode]]
       }
     }
+    set margins {}
+    set uncertainty [dict get $sessions $mode.$slow uncertainty]
+    foreach root [lsort [dict keys $clock_names]] {
+      if {[dict exists $sdc_names $root $mode]} {
+        set values [dict get $uncertainty [dict get $sdc_names $root $mode]]
+        lappend margins [dict get $clock_names $root] \
+            [object [list setup [num [dict get $values setup]] hold [num [dict get $values hold]]]]
+      }
+    }
     lappend mode_items [object [list name [str $mode] periods [object $periods] \
-                                    sdc_clocks [object $renamed]]]
+                                    sdc_clocks [object $renamed] uncertainty [object $margins]]]
   }
+
+  # Crossings inside the partitions, from their views
+  set crossing_items [crossing_items $config]
 
   # Paths: setup at the slow corner, hold at the fast one
   set path_items {}
@@ -748,7 +828,8 @@ proc egeria::extract::problem {config sessions macros partitions} {
                     window_target [num [setting $config window.target]] \
                     iterations [num [setting $config refine.iterations]] \
                     schedule_enable [expr {[string is true -strict $enable] ? "true" : "false"}] \
-                    derate [num [setting $config timing.derate]]]
+                    derate [num [setting $config timing.derate]] \
+                    path_slew [num [setting $config trunk.max_slew]]]
   set digests {}
   dict for {key digest} [egeria::fp::digests $config] {
     lappend digests $key [str $digest]
@@ -776,8 +857,77 @@ proc egeria::extract::problem {config sessions macros partitions} {
       buffers     [array_of $buffer_items] \
       dont_touch  [array_of $dont_touch_items] \
       paths       [array_of $path_items] \
+      crossings   [array_of $crossing_items] \
       settings    [object $settings] \
       fingerprint [object $digests]]]
+}
+
+# Worst slack of the paths between each pair of clocks inside a
+# partition, per corner, with the clocks named by the master's pins.
+proc egeria::extract::crossing_items {config} {
+  set items {}
+  foreach partition [dict get $config partition] {
+    if {![dict exists $partition crossings]} {
+      continue
+    }
+    set master [dict get $partition master]
+    foreach corner [dict get $config corner] {
+      set name [dict get $corner name]
+      set path [dict get $partition crossings $name]
+      set handle [open $path r]
+      set text [read $handle]
+      close $handle
+      if {[catch {json::json2dict $text} view]} {
+        fail "crossings file $path is not valid JSON: $view"
+      }
+      if {![dict exists $view crossings]} {
+        fail "crossings file $path of partition $master holds no crossings list"
+      }
+      if {[dict exists $view master] && [dict get $view master] ne $master} {
+        fail "crossings file $path is of master [dict get $view master], not $master"
+      }
+      set role [dict get $corner role]
+      if {[dict exists $view corner] && [dict get $view corner] in {slow fast}
+          && [dict get $view corner] ne $role} {
+        fail "crossings file $path is of the [dict get $view corner] corner, but corner $name is $role"
+      }
+
+      # Pin of each partition clock
+      set pin_of [dict create]
+      if {[dict exists $view pins]} {
+        dict for {pin entry} [dict get $view pins] {
+          if {[dict exists $entry clock]} {
+            dict set pin_of [dict get $entry clock] $pin
+          }
+        }
+      }
+
+      foreach crossing [dict get $view crossings] {
+        foreach key {launch capture check slack_ps lag_ps} {
+          if {![dict exists $crossing $key]} {
+            fail "a crossing in $path has no $key"
+          }
+        }
+        set ends {}
+        foreach key {launch capture} {
+          set clock [dict get $crossing $key]
+          if {![dict exists $pin_of $clock]} {
+            fail "a crossing in $path names clock $clock, which no pin of the file's pins table carries"
+          }
+          lappend ends [dict get $pin_of $clock]
+        }
+        set check [dict get $crossing check]
+        if {$check ni {setup hold}} {
+          fail "a crossing in $path has check $check, expected setup or hold"
+        }
+        lappend items [object [list master [str $master] corner [str $name] \
+                                   launch [str [lindex $ends 0]] capture [str [lindex $ends 1]] \
+                                   check [str $check] slack [num [dict get $crossing slack_ps]] \
+                                   lag [num [dict get $crossing lag_ps]]]]
+      }
+    }
+  }
+  return $items
 }
 
 proc egeria::extract::compare_names {a b} {

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -66,6 +67,26 @@ def platform_rc(command, flow_home=None):
     return 1000 * float(match.group(1)), float(match.group(2))
 
 
+def crossing_views(folder, master):
+    """Insertion files of a master per corner when they carry crossings, else None."""
+    files, found = {}, {}
+    for name, role, _ in CORNERS:
+        path = os.path.join(folder, f"{master}_{role}.insertion.json")
+        files[name] = path
+        found[name] = False
+        if os.path.isfile(path):
+            try:
+                with open(path) as stream:
+                    found[name] = "crossings" in json.load(stream)
+            except (OSError, ValueError) as error:
+                fail(f"cannot read {path}: {error}")
+    if not any(found.values()):
+        return None
+    if not all(found.values()):
+        fail(f"{master}: only some corners' insertion files carry crossings ({', '.join(sorted(files.values()))})")
+    return files
+
+
 def kit_lib(group, date, tag):
     suffix = "" if group == "SEQ" else ".gz"
     return f"$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_RVT_{tag}_nldm_{date}.lib{suffix}"
@@ -109,6 +130,9 @@ def main(argv):
         folder = os.path.join(views, master)
         lines += ["", "[[partition]]", f'master = "{master}"', f'lef    = "{folder}/{master}.lef"',
                   f'lib    = {{ ss = "{folder}/{master}_slow.lib", ff = "{folder}/{master}_fast.lib" }}']
+        crossings = crossing_views(folder, master)
+        if crossings:
+            lines.append(f'crossings = {{ ss = "{crossings["ss"]}", ff = "{crossings["ff"]}" }}')
 
     lines += ["", "[[clock]]", 'name       = "clk_div"',
               f"lag_window = {{ ss = [{slow_min}, {slow_max}], ff = [{fast_min}, {fast_max}] }}",

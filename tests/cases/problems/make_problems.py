@@ -414,6 +414,36 @@ def derated(problem, derate):
     return problem
 
 
+# Worst slack inside mc_channel between its two clocks at a reference lag
+# of 140 ps: launch pin, capture pin, check, corner, slack
+CHANNEL_CROSSINGS = [
+    ("clk_ctrl", "clk_div", "hold", "ff", 32.0),
+    ("clk_div", "clk_ctrl", "hold", "ff", 150.0),
+    ("clk_ctrl", "clk_div", "setup", "ss", 18.0),
+    ("clk_div", "clk_ctrl", "setup", "ss", 100.0),
+    ("clk_ctrl", "clk_div", "setup", "ff", 400.0),
+    ("clk_ctrl", "clk_div", "hold", "ss", 200.0),
+]
+CROSSING_LAG = 140.0
+
+# Top-level uncertainty of every clock in both modes
+UNCERTAINTY = {"setup": 20.0, "hold": 5.0}
+
+
+def with_crossings(problem, hold_slack=None):
+    """Adds the channel's crossings and the clocks' uncertainty; hold_slack replaces the ctrl-to-div hold figure."""
+    problem["crossings"] = []
+    for launch, capture, check, corner, slack in CHANNEL_CROSSINGS:
+        if (launch, capture, check, corner) == ("clk_ctrl", "clk_div", "hold", "ff") and hold_slack is not None:
+            slack = hold_slack
+        problem["crossings"].append({"master": "mc_channel", "corner": corner, "launch": launch,
+                                     "capture": capture, "check": check, "slack": slack,
+                                     "lag": CROSSING_LAG})
+    for mode in problem["modes"]:
+        mode["uncertainty"] = {clock: dict(UNCERTAINTY) for clock in mode["periods"]}
+    return problem
+
+
 # ==================================================================
 # Bad inputs
 # ==================================================================
@@ -470,6 +500,8 @@ CASES = {
     "chip_derate": lambda: derated(chip(), 0.05),
     "chip_lag_narrow": lambda: chip(NARROW_LAG_WINDOW),
     "chip_derate_narrow": lambda: derated(chip(NARROW_LAG_WINDOW), 0.05),
+    "chip_crossings": lambda: with_crossings(derated(chip(), 0.05)),
+    "chip_crossings_unmet": lambda: with_crossings(derated(chip(), 0.05), -60.0),
 }
 
 
