@@ -10,12 +10,7 @@
 ---------
 
 Every partition master is hardened once by the stock flow at SS and FF
-and then frozen. Its views are listed in the table below. Each Liberty
-model is written by write_timing_model in a session with exactly one
-corner loaded, on the routed database with that corner's parasitics, and
-from an SDC without set_driving_cell. With several corners loaded, the
-fast model takes the slow clock-to-output, and a driving cell adds about
-25 ps to every arc, and both hide hold misses at the top.
+and then frozen. Its views are listed in the table below.
 
 ==================================== ==================================================
 View                                 Use
@@ -24,10 +19,18 @@ MASTER.lef                           abstract, obstructing every signal layer
 MASTER.gds                           layout for the merged chip
 MASTER.v                             routed netlist, for flat timing
 MASTER_CORNER.spef                   extracted parasitics per corner, for flat timing
-MASTER_CORNER.lib                    timing model per corner with the groups of 8.2
+MASTER_CORNER.lib                    timing model per corner, sections 8.2 and 8.3
 MASTER_CORNER.insertion.json         mean, earliest and latest register latency per
-                                     clock pin and slew, for the judge
+                                     clock pin and slew, and the crossings of
+                                     section 8.4, for the judge and the tool
 ==================================== ==================================================
+
+Each corner is written in an OpenROAD session of its own, with exactly
+one corner's libraries loaded, on the routed database with that
+corner's parasitics. With several corners loaded, the fast model takes
+the slow clock-to-output. The partition's SDC is read without its port
+budgets and sets no driving cell, because a driving cell adds about
+25 ps to every arc of the model and hides hold misses at the top.
 
 8.2 Clock-tree-path groups
 --------------------------
@@ -40,8 +43,70 @@ each slew of the index. The mean is used in both groups because the
 earliest and latest register of one master can lie over 100 ps apart,
 which would widen the early-analysis spread by that much with a perfect
 trunk. Each partition hangs its SRAM clock pins on its register tree, so
-its own skew stays small. The index covers 10 to 120 ps, which contains
-every slew the trunk delivers.
+its own skew stays small.
+
+The slew index is 10, 20, 40, 60, 90, 120, 160 and 240 ps (PART_SLEWS).
+On chip9 the tool's trunk delivered 33 to 72 ps at SS and 23 to 66 ps at
+FF to the partition clock pins, and the stock tree 40 to 219 ps and 31
+to 215 ps.
+
+8.3 Arcs over clock slew and the derate
+---------------------------------------
+
+write_timing_model times every arc at the clock slew that the session
+sets on the clock pins, and it sets the session's timing derate aside
+while it works. The top's derate (section 10.1) is written without
+``-cell_check``, and OpenSTA then derates the delay arcs of a model but
+never its setup and hold arcs. The arcs of the model are therefore made
+as listed in the table below, so that the model with the top's derate
+gives what the flat partition gives with the same derate.
+
+====================== =============================== ==================================
+Arc                    Table                           Timed with
+====================== =============================== ==================================
+clock-to-output        clock pin slew by output load   no derate (the top derates it)
+setup, hold            clock pin slew                  the derate of the bars
+clock tree path        clock pin slew                  no derate (section 8.2)
+====================== =============================== ==================================
+
+One model is written at each slew of the index and the check margins
+are timed again at each slew with the derate set, 0.95 early and 1.05
+late (PART_DERATE in flow/partition.mk is the one place that holds the
+5%). A setup margin is the data arrival from the pin at zero, late,
+minus the capture clock latency, early, plus the library setup time. A
+hold margin is the capture latency, late, minus the data arrival, early,
+plus the library hold time. flow/partition/model_tables.py merges the
+models and the margins into one model. The margin of a reset pin leaves
+the clock latency out, because its max_delay is written with
+``-ignore_clock_latency`` both in the partition's SDC and in the top's.
+The model's other arcs were written by write_timing_model as before and
+carry no derate.
+
+8.4 Crossings between clock pins
+--------------------------------
+
+The insertion data of a master with more than one clock pin holds a
+list ``crossings``. Each entry gives the worst slack of the register
+paths inside the partition from a launch clock to a capture clock, for
+setup and for hold, as in the example below.
+
+.. code-block:: json
+
+   {"launch": "clk_ctrl", "capture": "clk_div", "check": "setup",
+    "slack_ps": 99.4, "lag_ps": 420.0}
+
+The slack is timed in that corner's session with the derate of the bars
+on the partition's own cells and nets, with the SDC's uncertainties
+between the two clocks set to zero, and with the source latency of
+clk_div at ``lag_ps``, the centre of that size's lag window at that
+corner (test chip specification, section 11.2): 420 and 230 ps at full
+size, 270 and 140 ps at mini size. The source latency is not derated,
+so it stands for the lag as the judge reads it. Each slack is the worst
+over the slew index, with both clock pins at the same slew. A slack
+moves by one ps per ps of lag. It grows with the lag for setup from
+clk_ctrl to clk_div and for hold from clk_div to clk_ctrl, and it
+shrinks with the lag for the other two. The front end's clk_ctrl and
+clk_host are asynchronous, so its list is empty.
 
 9 Budgets
 =========
@@ -178,7 +243,45 @@ the partitions by their models without derate, is printed beside it.
 10.4 View tests
 ---------------
 
-Two tests hold the views to the layout. The model's insertion delay
-equals the routed partition's mean register latency within 1 ps at two
-slews of its index, at both corners. Model hold equals flat hold within
-5 ps on every partition interface of the baseline.
+Three tests in tests/views hold the views to the layout. Each times the
+model and the flat partition (its netlist and SPEF) in fresh sta
+sessions, one corner a session, with the partition's SDC read without
+its port budgets. The tests are listed in the table below.
+
+============== ====== ================================================ ============ =========
+Test           Corner What is compared                                 Clock slews  Tolerance
+============== ====== ================================================ ============ =========
+insertion      SS, FF clock tree path tables against the mean register first and     1 ps
+                      latency of the routed partition                  last of index
+hold           FF     hold slack at every input with a hold arc        30, 110 ps   5 ps
+setup          SS     setup slack at every input with a setup arc and  45, 130 ps   5 ps
+                      the slack of every clock-to-output arc
+============== ====== ================================================ ============ =========
+
+The hold and setup tests apply the derate of section 10.1 with
+set_timing_derate in both sessions, as the top applies it, and put the
+same clock pin slew on both. An input arrives at zero against its clock
+with no driver, and an output has a zero output delay and no load of
+its own, because OpenSTA drops the parasitics of a port's net once
+set_load is put on the port. The slews lie inside what each trunk
+delivered on chip9 (section 8.2) and between points of the index, so the
+model is read between its points.
+
+The worst gap between model and flat slack on the views written by the
+views run of the partition run record (section 12) is listed in the
+table below, in ps. Every insertion table agreed within 1 ps, and all
+18 view tests passed at each size.
+
+====== ============ ============ ============
+Size   Master       Setup (SS)   Hold (FF)
+====== ============ ============ ============
+full   mc_channel   +0.24        +0.14
+full   mc_ecc       +0.21        +0.22
+full   mc_frontend  +0.27        +0.10
+mini   mc_channel   +0.08        +0.18
+mini   mc_ecc       +0.05        +0.11
+mini   mc_frontend  +0.07        +0.15
+====== ============ ============ ============
+
+The tests check the view writing against the partition's own netlist
+and parasitics in OpenSTA, not against sign-off.

@@ -10,8 +10,10 @@ PART_REPO    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PART_FLOW     = $(PART_REPO)/flow/partition
 PART_MASTERS  = mc_channel mc_ecc mc_frontend
 PART_CORNERS  = slow fast
-PART_SLEWS    = 10 20 40 60 90 120
+PART_SLEWS    = 10 20 40 60 90 120 160 240
 PART_LOADS    = 2 5 10 20 40 80
+# Early and late derate of the bars, which the models' check arcs carry
+PART_DERATE   = 0.05
 
 MASTER       ?= mc_ecc
 SIZE         ?= mini
@@ -65,7 +67,7 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/finish --in $(PART_STAMPS)/route $(PART_FLOW)/corner_report.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) SKIP_REPORT_METRICS=0 do-finish do-gds
 	$(PART_STAGE) $(PART_STAMPS)/views --in $(PART_STAMPS)/finish $(PART_FLOW)/views.tcl \
-	  $(PART_FLOW)/clock_tree_path.py -- \
+	  $(PART_FLOW)/model_tables.py $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
 	  $(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-write-views \
 	  MASTER=$(MASTER) SIZE=$(SIZE)
 
@@ -75,14 +77,21 @@ part-clean:
 # ------------------------------------------------------------------
 # Views of one routed master
 # ------------------------------------------------------------------
-# Each corner is written in an openroad session of its own
+# Each corner is written in an openroad session of its own. The
+# session leaves one model per clock slew and the derated check
+# margins, which model_tables.py merges into one model.
+PART_MODEL = $(PART_RESULTS)/$(MASTER)_$(corner)_etm
+
 .PHONY: part-write-views
 part-write-views:
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
 	$(foreach corner,$(PART_CORNERS), \
 	  $(PART_ORFS) run RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) \
-	    VIEW_CORNER=$(corner) VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" && \
-	  python3 $(PART_FLOW)/clock_tree_path.py $(PART_RESULTS)/$(MASTER)_$(corner)_etm.lib \
+	    VIEW_CORNER=$(corner) VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" \
+	    VIEW_DERATE=$(PART_DERATE) && \
+	  python3 $(PART_FLOW)/model_tables.py $(PART_MODEL) $(PART_RESULTS)/$(MASTER)_$(corner)_checks.txt \
+	    $(PART_MODEL).lib $(PART_SLEWS) && \
+	  python3 $(PART_FLOW)/clock_tree_path.py $(PART_MODEL).lib \
 	    $(PART_VIEWS)/$(MASTER)_$(corner).insertion.json $(PART_VIEWS)/$(MASTER)_$(corner).lib && ) true
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/$(MASTER).gds
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/$(MASTER).v

@@ -27,24 +27,107 @@ read_spef $views/${name}_$corner.spef
 # Constraints
 # ------------------------------------------------------------------
 # The constraints carry no driving cell, because write_timing_model
-# would count it into every arc of the model.
+# would count it into every arc of the model. Port budgets are left out
+# as well: write_timing_model sets each port's arrival itself, and an
+# input delay with a reference pin can never be replaced afterwards.
 set ::clock_tree_built 1
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay { args } {}
+proc set_output_delay { args } {}
 read_sdc $::env(PARTITION_SDC)
+rename set_input_delay {}
+rename set_output_delay {}
+rename sdc_set_input_delay set_input_delay
+rename sdc_set_output_delay set_output_delay
 
 # The model holds the partition's own delays. Source latency, such as
 # the channel's clk_div window, belongs to the top. A generated clock
 # keeps the latency that the timer traces from its master.
+set port_clocks {}
+set clock_ports {}
 foreach clock [all_clocks] {
-  if { ![get_property $clock is_generated] } {
+  if { ![get_property $clock is_generated] && ![get_property $clock is_virtual] } {
     set_clock_latency -source 0 $clock
+    lappend port_clocks $clock
+    lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni $clock_ports } {
+    lappend data_inputs $port
   }
 }
 
 # ------------------------------------------------------------------
-# Timing model and abstract
+# Timing model over clock slew
 # ------------------------------------------------------------------
-write_timing_model -library_name ${name}_$corner -cell_name $name \
-  $::env(RESULTS_DIR)/${name}_${corner}_etm.lib
+# write_timing_model times every arc at the clock slew of the session
+# and drops set_timing_derate, so one model is written at each slew of
+# the index. The top derates the delay arcs of a model but never its
+# check arcs, so the setup and hold margins are timed again here with
+# the derate set and replace the model's own (model_tables.py).
+proc check_margins { slew } {
+  set lines {}
+  foreach port $::data_inputs {
+    foreach clock $::port_clocks {
+      set clock_name [get_name $clock]
+      set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+      set_input_delay 0 -clock $clock $port
+      foreach edge {rise fall} {
+        set worst [dict create]
+        foreach end [find_timing_paths -${edge}_from $port -path_delay min_max \
+                       -group_path_count 20 -endpoint_path_count 1] {
+          if { [get_name [$end target_clk]] != $clock_name } {
+            continue
+          }
+          # A reset's max_delay ignores clock latency, in this SDC and in
+          # the top's, so its margin leaves the latency out as well
+          set arrival [$end data_arrival_time]
+          set latency [expr { [$end is_path_delay] ? 0 : [$end target_clk_delay] }]
+          if { [$end min_max] == "max" } {
+            set check setup
+            set margin [expr { $arrival - $latency + [$end margin] }]
+          } else {
+            set check hold
+            set margin [expr { $latency - $arrival + [$end margin] }]
+          }
+          set key "$check [[$end target_clk_edge] transition]"
+          if { ![dict exists $worst $key] || [dict get $worst $key] < $margin } {
+            dict set worst $key $margin
+          }
+        }
+        dict for {key margin} $worst {
+          lappend lines "$slew [get_full_name $port] $clock_port $key $edge\
+            [format %.4f [expr { $margin * 1e12 }]]"
+        }
+      }
+      unset_input_delay -clock $clock $port
+    }
+  }
+  return $lines
+}
+
+set slews  $::env(VIEW_SLEWS)
+set derate $::env(VIEW_DERATE)
+set margins {}
+foreach slew $slews {
+  set_input_transition $slew [get_ports $clock_ports]
+  write_timing_model -library_name ${name}_$corner -cell_name $name \
+    $::env(RESULTS_DIR)/${name}_${corner}_etm_$slew.lib
+  set_timing_derate -early [expr { 1 - $derate }]
+  set_timing_derate -late [expr { 1 + $derate }]
+  lappend margins {*}[check_margins $slew]
+  unset_timing_derate
+}
+set_input_transition 0 [get_ports $clock_ports]
+
+set stream [open $::env(RESULTS_DIR)/${name}_${corner}_checks.txt w]
+puts $stream "# slew port clock_pin check clock_edge data_edge margin, ps, derate $derate"
+puts $stream [join $margins "\n"]
+close $stream
+
 if { $corner == [lindex $::env(CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
@@ -62,7 +145,6 @@ proc json_list { values } {
   return "\[[join [lmap value $values { format %.3f $value }] {, }]\]"
 }
 
-set slews $::env(VIEW_SLEWS)
 set clock_pins [get_pins -of_objects [get_cells *] -filter "is_clock"]
 
 # A register that makes a generated clock (the front end's divider) is
@@ -139,6 +221,64 @@ foreach clock [all_clocks] {
 }
 
 # ------------------------------------------------------------------
+# Crossings between clock pins
+# ------------------------------------------------------------------
+# Worst slack of the register paths between each ordered pair of clock
+# pins, under the derate, without the SDC's uncertainties between them
+# and with clk_div at the centre of this corner's lag window. The top
+# moves the lag and each slack with it, one ps per ps. The slack is the
+# worst over the slews of the index, both pins at the same slew.
+set crossings {}
+set lag 0.0
+if { [llength $port_clocks] > 1 } {
+  if { "clk_div" in $clock_ports } {
+    lassign $::env(CLK_DIV_LAG_WINDOW) slow_min slow_max fast_min fast_max
+    set lag [expr { $corner == "slow" ? ($slow_min + $slow_max) / 2.0 : ($fast_min + $fast_max) / 2.0 }]
+    set_clock_latency -source $lag [get_clocks clk_div]
+  }
+  foreach launch $port_clocks {
+    foreach capture $port_clocks {
+      if { $launch != $capture } {
+        set_clock_uncertainty -setup 0 -from $launch -to $capture
+        set_clock_uncertainty -hold 0 -from $launch -to $capture
+      }
+    }
+  }
+  set_timing_derate -early [expr { 1 - $derate }]
+  set_timing_derate -late [expr { 1 + $derate }]
+
+  foreach launch $port_clocks {
+    foreach capture $port_clocks {
+      if { $launch == $capture } {
+        continue
+      }
+      foreach {check kind} {setup max hold min} {
+        set worst ""
+        foreach slew $slews {
+          set_input_transition $slew [get_ports $clock_ports]
+          set paths [find_timing_paths -from $launch -to $capture -path_delay $kind -group_path_count 1]
+          if { [llength $paths] } {
+            set slack [ps [get_property [lindex $paths 0] slack]]
+            set worst [expr { $worst == "" ? $slack : min($worst, $slack) }]
+          }
+        }
+        if { $worst != "" } {
+          lappend crossings [format {    {"launch": "%s", "capture": "%s", "check": "%s", "slack_ps": %.3f, "lag_ps": %.3f}} \
+            [get_name $launch] [get_name $capture] $check $worst $lag]
+          puts "crossing [get_name $launch] to [get_name $capture] $check [format %.1f $worst] ps at lag $lag ps"
+        }
+      }
+    }
+  }
+
+  unset_timing_derate
+  set_input_transition 0 [get_ports $clock_ports]
+  if { "clk_div" in $clock_ports } {
+    set_clock_latency -source 0 [get_clocks clk_div]
+  }
+}
+
+# ------------------------------------------------------------------
 # Generated clock outputs
 # ------------------------------------------------------------------
 # write_timing_model leaves no arc on an output that carries a
@@ -208,6 +348,12 @@ puts $stream "  \"liberty\": \[[join [lmap library $::env([string toupper $corne
 puts $stream "  \"pins\": {"
 puts $stream [join $entries ",\n"]
 puts $stream "  },"
+puts $stream "  \"derate\": $derate,"
+if { [llength $port_clocks] > 1 } {
+  puts $stream "  \"crossings\": \["
+  puts $stream [join $crossings ",\n"]
+  puts $stream "  \],"
+}
 puts $stream "  \"generated\": {"
 puts $stream [join $generated ",\n"]
 puts $stream "  }"

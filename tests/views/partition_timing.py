@@ -221,66 +221,8 @@ def model_generated(view, port):
 
 
 # ------------------------------------------------------------------
-# Hold at partition inputs
+# Interface gaps
 # ------------------------------------------------------------------
-def model_hold_ps(library_path, pin, clock_pin):
-    """{'rise': ps, 'fall': ps}: the model's hold_rising constraint of pin against clock_pin."""
-    library = liberty_reader.read(library_path)
-    scale = liberty_reader.time_scale_ps(library)
-    group = liberty_reader.cell_pins(library).get(pin)
-    if group is None:
-        raise ValueError(f"{library_path}: no pin {pin}")
-    for timing in group.children("timing"):
-        if (timing.attributes.get("timing_type") == "hold_rising"
-                and timing.attributes.get("related_pin") == clock_pin):
-            constraint = {}
-            for edge in ("rise", "fall"):
-                table = timing.children(f"{edge}_constraint")
-                if table:
-                    constraint[edge] = max(liberty_reader.floats(table[0].complex["values"][0])) * scale
-            return constraint
-    return {}
-
-
-FLAT_HOLD = r"""
-foreach clock_pin {%(clocks)s} {
-  create_clock -name $clock_pin -period 10000 [get_ports $clock_pin]
-}
-set_propagated_clock [all_clocks]
-
-# Each input arrives at its clock edge, with no driver and no slew, as
-# write_timing_model times it. All clock edges are at zero, so a pin
-# that reaches two clocks arrives at the same time from either.
-set pairs {%(pairs)s}
-foreach {pin clock_pin} $pairs {
-  set_input_delay 0 -clock $clock_pin -add_delay [get_ports $pin]
-}
-foreach {pin clock_pin} $pairs {
-  set ends [all_registers -clock $clock_pin -data_pins]
-  foreach edge {rise fall} {
-    set path [find_timing_paths -path_delay min -${edge}_from [get_ports $pin] -to $ends \
-                -group_path_count 1 -endpoint_path_count 1]
-    if { [llength $path] } {
-      puts "HOLD $pin $clock_pin $edge [expr { -[get_property $path slack] }]"
-    }
-  }
-}
-"""
-
-
-def flat_hold_ps(view, pairs):
-    """{(pin, clock pin): {'rise': ps, 'fall': ps}}: hold needed at each of the pairs,
-    timed on the partition's own netlist and SPEF."""
-    clocks = sorted({clock for _, clock in pairs})
-    script = design_loader(view) + FLAT_HOLD % {
-        "clocks": " ".join(clocks),
-        "pairs": " ".join(f"{{{pin}}} {clock}" for pin, clock in pairs)}
-    found = {}
-    for pin, clock, edge, value in run_sta(script, "HOLD"):
-        found.setdefault((pin, clock), {})[edge] = float(value)
-    return found
-
-
 def interface_hold_gaps(pairs, tolerance_ps=5.0):
     """Checks the chip's interface hold against the models.
 
@@ -294,3 +236,177 @@ def interface_hold_gaps(pairs, tolerance_ps=5.0):
         raise ValueError("no interface pins to compare")
     return {label: model - flat for label, (model, flat) in pairs.items()
             if abs(model - flat) > tolerance_ps}
+
+
+# ------------------------------------------------------------------
+# Interface timing under the derate
+# ------------------------------------------------------------------
+def view_derate():
+    """The early and late derate that the flow writes into the views (PART_DERATE)."""
+    text = (REPO / "flow" / "partition.mk").read_text()
+    for line in text.splitlines():
+        name, _, value = line.partition("=")
+        if name.strip() == "PART_DERATE":
+            return float(value)
+    raise ValueError("partition.mk has no PART_DERATE")
+
+
+def model_arcs(library_path, kinds):
+    """(pin, related pin) of every arc of the given timing types in a model."""
+    pairs = []
+    for name, pin in liberty_reader.cell_pins(liberty_reader.read(library_path)).items():
+        for timing in pin.children("timing"):
+            if timing.attributes.get("timing_type") in kinds:
+                pair = (name, timing.attributes["related_pin"])
+                if pair not in pairs:
+                    pairs.append(pair)
+    return pairs
+
+
+def model_loader(view):
+    """Tcl that links the model alone under a top with the partition's ports."""
+    declarations = []
+    inside = False
+    with open(view.netlist) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                inside = words[0] == "module" and words[1].split("(")[0] == view.master
+            elif words[0] in ("input", "output"):
+                declarations.append(line.strip())
+            elif declarations:
+                break
+    names = [declaration.rstrip(";").split()[-1] for declaration in declarations]
+    if not names:
+        raise ValueError(f"{view.netlist}: no port declarations of {view.master}")
+    wrapper = Path(tempfile.mkdtemp()) / "model_top.v"
+    wrapper.write_text(
+        f"module model_top ({', '.join(names)});\n"
+        + "".join(f"  {declaration}\n" for declaration in declarations)
+        + f"  {view.master} u_model ({', '.join(f'.{name}({name})' for name in names)});\n"
+        + "endmodule\n")
+    return f"""
+read_liberty {{{view.library}}}
+set_cmd_units -time ps -capacitance fF
+read_verilog {{{wrapper}}}
+link_design model_top
+
+# A generated clock inside the partition has no pin in the model, so it
+# is kept as a virtual clock for the clock groups that name it
+proc create_generated_clock {{ args }} {{
+  create_clock -name [lindex $args [expr {{ [lsearch -exact $args -name] + 1 }}]] -period 1000
+}}
+"""
+
+
+INTERFACE = r"""
+# Port budgets stay out, as in the views session
+set ::clock_tree_built 1
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay { args } {}
+proc set_output_delay { args } {}
+read_sdc {%(sdc)s}
+rename set_input_delay {}
+rename set_output_delay {}
+rename sdc_set_input_delay set_input_delay
+rename sdc_set_output_delay set_output_delay
+
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_generated] && ![get_property $clock is_virtual] } {
+    set_clock_latency -source 0 $clock
+    dict set clock_of [get_full_name [lindex [get_property $clock sources] 0]] $clock
+  }
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early %(early)s
+set_timing_derate -late %(late)s
+
+# The outputs carry no set_load, because OpenSTA then drops the
+# parasitics of the port's own net in the flat partition
+set inputs {%(inputs)s}
+set outputs {%(outputs)s}
+foreach {pin clock_pin} $outputs {
+  set_output_delay 0 -clock [dict get $clock_of $clock_pin] -add_delay [get_ports $pin]
+}
+
+proc worst_slack { paths clock } {
+  set worst none
+  foreach end $paths {
+    if { [get_name [$end target_clk]] == [get_name $clock] } {
+      set slack [expr { [$end slack] * 1e12 }]
+      if { $worst == "none" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+foreach slew {%(slews)s} {
+  set_input_transition $slew [get_ports [dict keys $clock_of]]
+  foreach {pin clock_pin} $inputs {
+    set clock [dict get $clock_of $clock_pin]
+    set_input_delay 0 -clock $clock [get_ports $pin]
+    foreach edge {rise fall} {
+      # A model pin is one endpoint for all its clocks, so keep a few
+      # paths per endpoint
+      set paths [find_timing_paths -${edge}_from [get_ports $pin] -path_delay %(kind)s \
+                   -group_path_count 20 -endpoint_path_count 4]
+      puts "INPUT $slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+    }
+    unset_input_delay -clock $clock [get_ports $pin]
+  }
+  foreach {pin clock_pin} $outputs {
+    set clock [dict get $clock_of $clock_pin]
+    foreach edge {rise fall} {
+      set paths [find_timing_paths -from $clock -${edge}_to [get_ports $pin] -path_delay %(kind)s \
+                   -group_path_count 1 -endpoint_path_count 1]
+      puts "OUTPUT $slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+    }
+  }
+}
+"""
+
+def interface_slacks(view, loader, kind, slews, inputs, outputs=()):
+    """{(side, slew, pin, clock pin, edge): slack ps} at each input (zero arrival
+    against its clock) and output (zero output delay, no external load), with the
+    views' derate set and the clock pins at each slew. loader links either the
+    flat partition (design_loader) or the model alone (model_loader); kind is
+    max for setup and min for hold. A pin that no path reaches gives None."""
+    derate = view_derate()
+    script = loader(view) + INTERFACE % {
+        "sdc": view.sdc, "early": f"{1 - derate:g}", "late": f"{1 + derate:g}",
+        "kind": kind,
+        "slews": " ".join(f"{slew:g}" for slew in slews),
+        "inputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in inputs),
+        "outputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in outputs)}
+    found = {}
+    for side in ("INPUT", "OUTPUT"):
+        for slew, pin, clock, edge, slack in run_sta(script, side):
+            found[(side.lower(), float(slew), pin, clock, edge)] = None if slack == "none" else float(slack)
+    return found
+
+
+def compare_interface(view, kind, slews, inputs, outputs=(), tolerance_ps=5.0):
+    """(compared, gaps): every model slack against flat, and {label: model minus flat}
+    beyond the tolerance. A pin timed on one side only is a gap of its own."""
+    flat = interface_slacks(view, design_loader, kind, slews, inputs, outputs)
+    model = interface_slacks(view, model_loader, kind, slews, inputs, outputs)
+    expected = len(slews) * 2 * (len(inputs) + len(outputs))
+    if len(flat) != expected or len(model) != expected:
+        raise RuntimeError(f"{view.master}: {len(flat)} flat and {len(model)} model slacks "
+                           f"for {expected} arcs")
+    pairs = {}
+    missing = []
+    for key, flat_slack in flat.items():
+        label = f"{view.master}/{key[2]} {key[0]} {key[4]} at {key[1]:g} ps"
+        model_slack = model[key]
+        if (flat_slack is None) != (model_slack is None):
+            missing.append(f"{label}: model {model_slack}, flat {flat_slack}")
+        elif flat_slack is not None:
+            pairs[label] = (model_slack, flat_slack)
+    return pairs, missing

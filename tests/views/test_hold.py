@@ -4,41 +4,32 @@
 
 import pytest
 
-import liberty_reader
-from partition_timing import MASTERS, View, flat_hold_ps, interface_hold_gaps, model_hold_ps
+from partition_timing import MASTERS, View, compare_interface, interface_hold_gaps, model_arcs
 
 TOLERANCE_PS = 5.0
 CORNER = "fast"
 
-
-def hold_pairs(view):
-    """(pin, clock pin) of every input that has a hold arc in the model."""
-    pairs = []
-    for name, pin in liberty_reader.cell_pins(liberty_reader.read(view.library)).items():
-        for timing in pin.children("timing"):
-            if timing.attributes.get("timing_type") == "hold_rising":
-                pairs.append((name, timing.attributes["related_pin"]))
-    return pairs
+# Clock pin slews at FF: 30 ps lies inside the 23 to 66 ps that the
+# tool's trunk delivers on chip9, and 110 ps inside the 31 to 215 ps of
+# the stock tree, both between points of the views' slew index.
+SLEWS_PS = (30.0, 110.0)
 
 
 @pytest.mark.parametrize("master", MASTERS)
 def test_model_hold_matches_flat_partition(master):
     view = View(master, CORNER)
-    pairs = hold_pairs(view)
-    assert pairs, f"{view.library} has no hold arc"
-    flat = flat_hold_ps(view, pairs)
+    inputs = model_arcs(view.library, ("hold_rising", "hold_falling"))
+    assert inputs, f"{view.library} has no hold arc"
 
-    compared = {}
-    for pin, clock in pairs:
-        model = model_hold_ps(view.library, pin, clock)
-        assert (pin, clock) in flat, f"{master}: no path from {pin} to a {clock} register"
-        for edge, value in model.items():
-            assert edge in flat[(pin, clock)], f"{master}: {pin} {edge} has no flat path"
-            # A hold constraint is the negative of the slack at zero arrival
-            compared[f"{master}/{pin} {edge}"] = (-value, -flat[(pin, clock)][edge])
+    compared, missing = compare_interface(view, "min", SLEWS_PS, inputs)
+    assert not missing, f"{len(missing)} arcs timed on one side only: " + ", ".join(missing[:10])
     gaps = interface_hold_gaps(compared, TOLERANCE_PS)
-    assert not gaps, f"{len(gaps)} of {len(compared)} arcs apart: " + \
-        ", ".join(f"{label} {gap:+.1f} ps" for label, gap in sorted(gaps.items())[:10])
+    worst = max(compared, key=lambda label: abs(compared[label][0] - compared[label][1]))
+    print(f"{master}: {len(compared)} slacks, worst {worst} "
+          f"{compared[worst][0] - compared[worst][1]:+.2f} ps")
+    assert not gaps, f"{len(gaps)} of {len(compared)} slacks apart: " + \
+        ", ".join(f"{label} {gap:+.1f} ps" for label, gap in
+                  sorted(gaps.items(), key=lambda item: -abs(item[1]))[:10])
 
 
 def test_interface_hold_gaps_flags_only_pairs_outside_tolerance():

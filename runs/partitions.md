@@ -345,3 +345,135 @@ The mini masters are listed in the two tables below.
 | mc_channel | 34.6 | 0.0 | 57.6 | 311.9 | 0.0 | 11.8 |
 | mc_ecc | 194.0 | 0.0 | 32.8 | 409.6 | 0.0 | 14.3 |
 | mc_frontend | 132.8 | 0.0 | 20.6 | 429.5 | 0.0 | 3.9 |
+
+## 12 Views rewritten for clock slew and the derate
+
+No master was hardened again. Only the views stage reran, at both
+sizes, after flow/partition/views.tcl, the new
+flow/partition/model_tables.py and the view settings in
+flow/partition.mk changed. The stage log showed the six earlier stages
+of every master up to date (`stage.py: .../stamps/finish is up to date`).
+The views were written on one core per master (PART_CORES_full=1,
+PART_CORES_mini=1), three masters side by side.
+
+### Cause
+
+chip9's judge found the front end's model arc 23.9 ps optimistic against
+flat timing, and 27.3 ps of derate on a channel's internal path hidden
+inside its setup arc (chip9 run record, section 4). Two behaviours of
+OpenSTA 3.1 account for both, and both were seen on the mini ecc slice
+before the flow was changed:
+
+- write_timing_model times every arc at the clock slew that the session
+  sets, and the views were written at 0 ps. With 60 ps set on clk_ctrl,
+  every arc of the mini ecc model moved by about 21.7 ps (setup of
+  code_ready 66.0 to 44.3 ps, clock-to-output of code_valid 367.8 to
+  389.6 ps at the first load).
+- write_timing_model sets the session's derate aside while it works. A
+  model written with `set_timing_derate -early 0.95` and `-late 1.05`
+  set was identical to one written without. At the top,
+  set_timing_derate without `-cell_check` derates a model's delay arcs
+  and leaves its check arcs alone (OpenSTA's own set_timing_derate:
+  "Cell checks are not derated if no flags are specified").
+
+### Fix
+
+Each corner's session now writes one model at each slew of the index
+(10 to 240 ps, PART_SLEWS) without derate, and times the setup and hold
+margin of every input again at each slew with the 5% derate set
+(PART_DERATE = 0.05 in flow/partition.mk). model_tables.py merges them
+into one model: clock-to-output arcs become tables over clock pin slew
+and load, and setup and hold arcs tables over clock pin slew that hold
+the derated margins. Timed without derate, the margins matched the 222
+check arcs of write_timing_model on the mini ecc slice within 0.0001
+ps. The SDC is now read without its port budgets, and on the same
+slice a model written so was identical to one written with them. A reset's margin leaves
+out the clock latency, because its max_delay ignores clock latency,
+and the old model's reset arcs were 155 to 163 ps optimistic against
+flat timing for that reason. The insertion data of the channel gains a
+`crossings` list (specification of the bars, section 8.4). Its figures
+are listed in the table below, in ps of slack at the centre of each
+window, from this views run.
+
+| Size | Corner | Lag | ctrl to div setup | ctrl to div hold | div to ctrl setup | div to ctrl hold |
+|---|---|---|---|---|---|---|
+| full | slow | 420 | 99.4 | 153.5 | 203.3 | 491.8 |
+| full | fast | 230 | 623.5 | 39.1 | 587.3 | 260.3 |
+| mini | slow | 270 | 570.8 | 111.4 | 412.3 | 303.8 |
+| mini | fast | 140 | 817.0 | 42.6 | 707.8 | 155.6 |
+
+### Test results
+
+tests/views/test_setup.py is new, and test_hold.py now times the model
+and the flat partition under the derate at two clock slews, as
+test_setup.py does (specification of the bars, section 10.4). Before the
+rewrite, a copy of the views at commit a09dab3
+(/var/cache/egeria-cts/archive/views-a09dab3) failed both tests at full
+size:
+
+```
+E   AssertionError: 2074 of 2406 slacks apart: mc_frontend/por_n input rise at 45 ps +154.9 ps, ...
+E   AssertionError: 340 of 340 slacks apart: mc_channel/cmd_tag[5] input fall at 110 ps +29.5 ps, ...
+6 failed, 1 passed in 515.73s (0:08:35)
+```
+
+The worst gap of model against flat slack (positive where the model is
+optimistic) is listed in the table below, in ps, for the full-size
+views before and after the rewrite. Reset pins are given apart.
+
+| Master | Check | Before, low slew | Before, high slew | Before, reset pins | After | After, reset pins |
+|---|---|---|---|---|---|---|
+| mc_channel | setup inputs (45, 130 ps) | +17.2 | -19.9 | +163.0 | -0.20 | 0.00 |
+| mc_channel | clock-to-output (45, 130 ps) | +15.7 | +35.8 | | +0.24 | |
+| mc_channel | hold inputs (30, 110 ps) | +19.7 | +29.5 | | +0.14 | |
+| mc_ecc | setup inputs | +12.5 | -22.3 | +162.7 | -0.17 | 0.00 |
+| mc_ecc | clock-to-output | +15.9 | +36.2 | | +0.21 | |
+| mc_ecc | hold inputs | +17.3 | +27.3 | | +0.22 | |
+| mc_frontend | setup inputs | +22.1 | -23.2 | +154.9 | -0.22 | 0.00 |
+| mc_frontend | clock-to-output | +15.6 | +35.5 | | +0.27 | |
+| mc_frontend | hold inputs | +17.4 | +27.1 | | +0.10 | |
+
+The old model was optimistic at the tool's slews, because its check
+arcs left out the derate and its arcs were timed at 0 ps, and its input
+setup arcs turned pessimistic at the stock tree's slews, where the flat
+capture clock arrives later than the model assumed. The figures before
+the rewrite come from the copy of the views, timed with the final tests.
+
+After the rewrite every view test passed at both sizes. The results are
+listed in the table below.
+
+| Size | Command | Result |
+|---|---|---|
+| full | `PARTITION_VIEWS=build/views/full python3 -m pytest tests/views -q` | 18 passed in 545.3 s |
+| mini | `PARTITION_VIEWS=build/views/mini python3 -m pytest tests/views -q` | 18 passed in 129.9 s |
+
+At mini size the worst setup gap was +0.08 ps (mc_channel), and the
+worst hold gap +0.18 ps (mc_channel). The views stage took 44 minutes
+at full size, most of it the front end, whose interface pins are timed at
+eight slews at each corner, and 2.5 minutes at mini size.
+
+### Failures on the way
+
+The first version of the setup test put 5 fF on every output with
+set_load, and the full ecc slice and channel then failed on outputs by
+up to 17.8 ps (`mc_ecc/rd_ready output rise at 45 ps -15.0 ps`). OpenSTA
+drops the parasitics of a port's own net once set_load is put on the
+port (report_net gave 4.09 fF of wire on rd_ready without it and 0.00
+with it), while the model counts that wire in its pin capacitance. The
+test now puts no load on the outputs. The first version also kept one
+path per endpoint, which hid the clk_ctrl arcs of the channel's reset
+pins behind their clk_div arcs in the model. `compare_interface` in
+tests/views/partition_timing.py replaces `model_hold_ps` and
+`flat_hold_ps` of section 8, which read a scalar hold constraint.
+
+### Not run or not checked
+
+- No top-level run was made with the new views, so chip9's flat figures
+  and the tool's plan are not yet redone on them.
+- The model's clock-to-output arcs hold the latest path only, so hold
+  seen from the receiving partition still uses the late arc. It is not
+  compared with flat timing.
+- The data pins are timed at 0 ps input slew in the views and the tests.
+  The slew that the top-level data wires deliver is not in the model.
+- The load axis of the clock-to-output tables is write_timing_model's
+  own. The tests compare outputs at no external load only.
