@@ -160,6 +160,7 @@ top-cts: top-seed
 top-route: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/5_route.stamp \
 	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_VIEW_FILES) \
+	    $(TOP_SRC)/detail_grid.tcl \
 	    $(if $(filter tool,$(RUN)),$(TOP_SRC)/tool_guides.tcl $(TOP_REPO)/egeria_cts/tcl) $(TOP_ENV) -- \
 	  $(TOP_ORFS) do-route
 
