@@ -79,7 +79,53 @@ S5   medium   The hold margin leaves out the estimate-to-extracted     hold marg
               flat by 10 ps after routing.
 ==== ======== ======================================================== ================================================ ==================================== ========
 
-4 Coverage
+4 Review of boundary timing
+===========================
+
+The plan to time every path across a partition boundary through the
+partitions' own netlists and parasitics, at zero top-level arrival with
+each partition clock pin on a clock of its own, and to predict slack
+with a planned trunk by formula, was reviewed before any of it was
+built. The reviewer worked each case in flat OpenSTA sessions on chip9's
+tool run, with the current top-level constraints. The findings are
+listed in the table below. None is built yet, so every row is open.
+
+==== ======== ======================================================== ================================================ ==================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                           Status
+==== ======== ======================================================== ================================================ ==================================== ========
+B1   high     Per-pin clocks share no clock path, so the session and   add the planned common path's derate back per    a flat session against the judge's   open
+              the formula lose the reconvergence credit that flat      pair, or time the paths flat with the planned    on u_fe to u_ch1 (-122.5 formula,
+              timing gives: 32.8 ps at SS on u_fe to u_ch1, more than  trunk on the refinement's scratch database       -97.8 flat)
+              the setup bar's whole shortfall.
+B2   high     div_phase setup is -262 ps at SS and DRAM input hold     optimize only inter-partition WNS, hold port     schedule unit test with an           open
+              -213 ps at FF whatever the offsets, so port paths take   and in-instance paths no worse than at zero      unfixable port path
+              over the objective and the keep-or-revert rule, and a    offsets, keep or revert each kind apart, and
+              hold bound on every path is infeasible.                  list unfixable port paths with a reason
+B3   medium   Every clk_div arrival follows u_fe's clk_ctrl pin, so    coupling edges between each clk_div sink and     lag unit test with u_fe moved        open
+              moving u_fe by 10 ps at SS moves the lag by 6.5 ps at    u_fe's clk_ctrl pin, bounded by each channel's
+              FF, which the draft's graph misses (u_ch2's crossing     trunk room
+              hold -12.2 to about -19 ps).
+B4   medium   A reset bound with -ignore_clock_latency does not move   latency coefficient 0 for such exceptions and    extractor case with a reset bound    open
+              with the clock, but the formula adds the capture         for unclocked launches
+              arrival (rst_div_n into u_ch2: +513.0 flat, +1,240.7 by
+              formula).
+B5   medium   The SDC's driving cell on all_inputs reaches the new     keep the new ports out of all_inputs while the   session check of zero arrival and    open
+              ports and overrides their input transition (60 ps asked, SDC is read, and check arrival and slew          the stated slew at each new port
+              81.8 ps given, 37 ps of arrival at 20 fF).               after the update
+B6   medium   TNS counts one path per pair, so moving u_ch2 by 5 ps    keep each pair's endpoint slacks                 schedule unit test on a pair with    open
+              costs the bar about 145 ps of TNS (29 endpoints) and                                                      many endpoints
+              the proxy 5 ps.
+B7   low      A generated clock that names -master_clock with a        stop with an error, or rebind the master and     extractor case with -master_clock    open
+              detached source loses its source latency (914.3 against  write one set_clock_groups over every clock
+              1011.5 ps in a small case).
+B8   low      The path fields change meaning under the same format     format egeria-problem/2, /1 refused; netlists,   plan refuses a /1 problem            open
+              name, and the fingerprint covers no netlist, SPEF,       SPEFs and uncertainty in the fingerprint
+              uncertainty or slew.
+B9   low      The window share rests on clk_ctrl at SS late only;      worst growth over clocks, corners and analyses,  section 9.1 arithmetic               open
+              clk_div's spread grew 36.9 ps on chip9.                  and the lowest target over modes
+==== ======== ======================================================== ================================================ ==================================== ========
+
+5 Coverage
 ==========
 
 A row is covered when its test exists, passes on the design and was seen

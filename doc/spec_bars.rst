@@ -114,10 +114,11 @@ clk_host are asynchronous, so its list is empty.
 9.1 Window
 ----------
 
-The window at the functional controller period of 1000 ps is 50 ps. It
-is spent as in the table below. The planning target is the first line,
-0.4 of the window. In bypass mode the window is 62.5 ps and every share
-scales with it.
+The window at the functional controller period of 1000 ps is 50 ps. The
+planned spread, scheduled offsets included, may take the window less
+the growth from plan to routed chip that the runs have measured and a
+reserve of 5 ps. The first budget, in the table below, set the planning
+target at 0.4 of the window before any chip had been routed.
 
 ====================================================================== ========
 Item                                                                   Share
@@ -128,6 +129,28 @@ Model error of partition insertion delay at the delivered slew            5 ps
 Growth of the spread under the 5% late derate                             3 ps
 Reserve                                                                   7 ps
 ====================================================================== ========
+
+The measured growth covers the second to fourth lines together, because
+the judge reads the routed chip with its extracted trunk, the models'
+insertion at the delivered slew and the derate. It is listed in the
+table below for the tool's runs at commit a402c13 (chip9 and mini), in
+ps, as the largest spread of each clock over modes, corners and analyses.
+
+======== ====== ========= ============ ========= ========
+Clock    Size   Window    Planned      Measured  Growth
+======== ====== ========= ============ ========= ========
+clk_ctrl chip9  50        10.0         25.3      15.3
+clk_ctrl mini   50        15.5         26.2      10.7
+clk_div  chip9  100       3.6          40.4      36.9
+======== ====== ========= ============ ========= ========
+
+The target is the smallest share over clocks that leaves each clock's
+largest growth and the reserve inside its window: ``(50 - 15.3 - 5) / 50
+= 0.59`` for clk_ctrl and ``(100 - 36.9 - 5) / 100 = 0.58`` for clk_div.
+It is set at 0.55 of the window (27.5 ps for clk_ctrl in the functional
+mode). The trunk and the offsets are shared by both modes, so the
+functional mode's figure binds, and bypass mode's larger window (62.5
+ps) is not spent.
 
 9.2 Hold margin
 ---------------

@@ -13,7 +13,7 @@ VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 SECTIONS = {
     "design": {"odb", "lefs", "sdc", "def"},
     "trunk": {"buffers", "max_slew", "layers", "prefix"},
-    "schedule": {"hold_margin", "enable"},
+    "schedule": {"hold_margin", "crossing_margin", "enable"},
     "window": {"fraction", "target"},
     "refine": {"iterations"},
     "timing": {"derate", "signal_wire"},
@@ -268,9 +268,12 @@ def load(path):
     enable = schedule.get("enable", True)
     if not isinstance(enable, bool):
         raise InputError(f"{_where(path, 'schedule', 'enable')} must be true or false")
+    hold_margin = _number(_require(schedule, "hold_margin", path, "schedule"),
+                          _where(path, "schedule", "hold_margin"))
     data["schedule"] = {
-        "hold_margin": _number(_require(schedule, "hold_margin", path, "schedule"),
-                               _where(path, "schedule", "hold_margin")),
+        "hold_margin": hold_margin,
+        "crossing_margin": _number(schedule.get("crossing_margin", hold_margin),
+                                   _where(path, "schedule", "crossing_margin")),
         "enable": enable,
     }
     window = raw.get("window", {})

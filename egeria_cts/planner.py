@@ -126,9 +126,55 @@ class LagTargets(Targets):
         if not pairs or generated.lag_window is None:
             return lowest
 
-        # Each instance's lag is its shift plus the common target, so every
-        # instance's range of lag gives a range of target. The target is aimed
-        # at the middle of the range that all of them share.
+        wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs)
+        if not self.checked:
+            self.checked = True
+            try:
+                self.check_limits(limits)
+            except InputError as error:
+                # Hold inside a channel cannot be repaired at the top, while a
+                # short setup crossing only lowers the channel's speed, so
+                # where no lag meets both the setup crossings are given up
+                # first. Where the hold crossings alone still ask for less lag
+                # than the trunk can reach, the lag is aimed as low as it goes.
+                crossings = [crossing for pair in pairs for crossing in plan.lag_crossings(pair)]
+                if not crossings or clock.name in plan.held:
+                    raise
+                if any(crossing.check == "setup" for crossing in crossings):
+                    plan.held[clock.name] = ("setup", str(error))
+                    wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs)
+                    try:
+                        self.check_limits(limits)
+                        error = None
+                    except InputError as second:
+                        error = second
+                if error is not None:
+                    plan.held[clock.name] = ("all", plan.held.get(clock.name, ("all", str(error)))[1])
+                    wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs, aim_low=True)
+                    self.check_limits(limits)
+        slow, fast = model.slow, model.fast
+
+        def cost(slow_grid, fast_grid):
+            value = LAG_PRICE * (((slow_grid - wanted[slow]) / scale[slow]) ** 2
+                                 + ((fast_grid - wanted[fast]) / scale[fast]) ** 2)
+            for corner, grid in ((slow, slow_grid), (fast, fast_grid)):
+                if corner in shared:
+                    bottom, top = shared[corner]
+                    value = value + OUTSIDE_PRICE * (np.maximum(grid - top, 0.0) + np.maximum(bottom - grid, 0.0))
+            return value
+
+        ordered = list(points[s] for s in sorted(points))
+        reach = (max(150.0, wanted[slow] - lowest[slow] + 80.0), max(100.0, wanted[fast] - lowest[fast] + 80.0))
+        return self.cone.best(ordered, cost, reach, steps, self.allowance)
+
+    def ranges(self, points, lowest, least, pairs, aim_low=False):
+        """Wanted target, its scale, the shared range and each instance's limits, per corner.
+
+        Each instance's lag is its shift plus the common target, so every
+        instance's range of lag gives a range of target. The target is aimed
+        at the middle of the range that all of them share.
+        """
+        plan, clock, corners = self.plan, self.clock, self.model.corners
         wanted, scale, shared, limits = {}, {}, {}, {}
         for corner in corners:
             base = plan.generated_root(clock.name, corner)
@@ -150,26 +196,10 @@ class LagTargets(Targets):
                 scale[corner] = max(1.0, 0.5 * (high - low))
                 continue
             bottom, top = max(bottoms), min(tops)
-            wanted[corner] = 0.5 * (bottom + top)
+            wanted[corner] = bottom if aim_low else 0.5 * (bottom + top)
             scale[corner] = max(1.0, 0.5 * min(widths))
             shared[corner] = (min(bottom, wanted[corner]), max(top, wanted[corner]))
-        if not self.checked:
-            self.checked = True
-            self.check_limits(limits)
-        slow, fast = model.slow, model.fast
-
-        def cost(slow_grid, fast_grid):
-            value = LAG_PRICE * (((slow_grid - wanted[slow]) / scale[slow]) ** 2
-                                 + ((fast_grid - wanted[fast]) / scale[fast]) ** 2)
-            for corner, grid in ((slow, slow_grid), (fast, fast_grid)):
-                if corner in shared:
-                    bottom, top = shared[corner]
-                    value = value + OUTSIDE_PRICE * (np.maximum(grid - top, 0.0) + np.maximum(bottom - grid, 0.0))
-            return value
-
-        ordered = list(points[s] for s in sorted(points))
-        reach = (max(150.0, wanted[slow] - lowest[slow] + 80.0), max(100.0, wanted[fast] - lowest[fast] + 80.0))
-        return self.cone.best(ordered, cost, reach, steps, self.allowance)
+        return wanted, scale, shared, limits
 
     def check_limits(self, limits):
         """Stops on lag limits that no trunk can meet, from each instance's smallest reachable lag.
@@ -273,6 +303,7 @@ class Plan:
         self.corrections = corrections or {}
         self.clocks = {}
         self.measured = None
+        self.held = {}
         self.sites = SiteMap(problem.rows)
         self.pitch = grid_pitch(problem)
         self.graphs = {}
@@ -459,7 +490,7 @@ class Plan:
         return (crossing.capture == generated_pin) == (crossing.check == "hold")
 
     def crossing_required(self, crossing):
-        return self.problem.settings["hold_margin"] if crossing.check == "hold" else 0.0
+        return self.problem.settings["crossing_margin"] if crossing.check == "hold" else 0.0
 
     def crossing_uncertainty(self, crossing, pair, mode):
         capture = f"{pair[0]}/{crossing.capture}"
@@ -468,6 +499,19 @@ class Plan:
     def crossing_name(self, crossing, pair, mode):
         clock = {pin_id.rsplit("/", 1)[-1]: self.problem.sinks[pin_id].clock for pin_id in pair[1:]}
         return f"{crossing.check} of {clock[crossing.launch]} to {clock[crossing.capture]} in mode {mode}"
+
+    def crossing_credit(self, pair, mode, corner):
+        """Pessimism of the path that the master clock shares with the generated clock's source.
+
+        Both clocks of a crossing come through the master's trunk up to the
+        point where the branch to the instance leaves the branch to the
+        generating pin, and the timer gives that part's derate back.
+        """
+        _, sink_id, master_id = pair
+        generated = self.problem.clocks[self.problem.sinks[sink_id].clock].generated
+        if generated is None:
+            return 0.0
+        return self.pessimism(master_id, generated.through, mode, corner)
 
     def crossing_slack(self, crossing, pair, mode, arrival):
         """Slack at the top from arrival(sink, analysis), late side against early side."""
@@ -478,7 +522,8 @@ class Plan:
             early, late, lag = arrival(sink_id, "early"), arrival(master_id, "late"), -crossing.lag
         if early is None or late is None:
             return None
-        return crossing.slack + lag + early - late - self.crossing_uncertainty(crossing, pair, mode)
+        return (crossing.slack + lag + early - late - self.crossing_uncertainty(crossing, pair, mode)
+                + self.crossing_credit(pair, mode, crossing.corner))
 
     def lag_limits(self, pair, corner):
         """Lowest and highest lag without derate at one instance, each with what sets it.
@@ -492,14 +537,18 @@ class Plan:
         low, high = problem.lag_range(problem.sinks[sink_id].clock, corner)
         window = f"the window under derate {fmt(derate)}" if derate else "the window"
         low, high = (low, window), (high, window)
+        held = self.held.get(problem.sinks[sink_id].clock, ("", ""))[0]
         for crossing in self.lag_crossings(pair, corner):
+            if held == "all" or (held == "setup" and crossing.check == "setup"):
+                continue
             for mode in self.crossing_modes(pair):
                 late = self.arrival(master_id, mode, corner, "late")
                 early = self.arrival(master_id, mode, corner, "early")
                 if late is None or early is None:
                     continue
-                room = (crossing.slack - self.crossing_uncertainty(crossing, pair, mode) - (late - early)
-                        - self.crossing_required(crossing))
+                credit = self.crossing_credit(pair, mode, corner)
+                room = (crossing.slack - self.crossing_uncertainty(crossing, pair, mode)
+                        - (late - early - credit) - self.crossing_required(crossing))
                 name = self.crossing_name(crossing, pair, mode)
                 if self.generated_late(crossing, pair):
                     bound = (room + crossing.lag) / problem.factor("late")

@@ -16,6 +16,7 @@ SETTING_NAMES = {
     "max_slew": ("max_slew", "trunk.max_slew"),
     "prefix": ("prefix", "trunk.prefix"),
     "hold_margin": ("hold_margin", "schedule.hold_margin"),
+    "crossing_margin": ("crossing_margin", "schedule.crossing_margin"),
     "window_fraction": ("window_fraction", "fraction", "window.fraction"),
     "window_target": ("window_target", "target", "window.target"),
     "iterations": ("iterations", "refine_iterations", "refine.iterations"),
@@ -25,7 +26,7 @@ SETTING_NAMES = {
 }
 SETTING_DEFAULTS = {"max_slew": 90.0, "prefix": "egeria_", "window_fraction": 0.05,
                     "window_target": 0.4, "iterations": 4, "schedule_enable": True, "derate": 0.0,
-                    "path_slew": None}
+                    "path_slew": None, "crossing_margin": None}
 
 
 def per_corner(record, field, corner, where):
@@ -404,7 +405,9 @@ class Problem:
                     raise InputError(f"problem: settings has no {key}")
                 found = SETTING_DEFAULTS[key]
             self.settings[key] = found
-        for key in ("max_slew", "hold_margin", "window_fraction", "window_target", "derate"):
+        if self.settings["crossing_margin"] is None:
+            self.settings["crossing_margin"] = self.settings["hold_margin"]
+        for key in ("max_slew", "hold_margin", "crossing_margin", "window_fraction", "window_target", "derate"):
             self.settings[key] = _number(self.settings[key], f"settings {key}")
         if self.settings["path_slew"] is not None:
             self.settings["path_slew"] = _number(self.settings["path_slew"], "settings path_slew")

@@ -45,6 +45,7 @@ class Report:
         if bound:
             self.data["status"] = "bound"
         elif (any(not sink["inside"] for sink in self.data["sinks"])
+              or any(not row["inside"] for row in self.data["lag"])
               or any(not row["met"] for row in self.data["crossings"])):
             self.data["status"] = "outside"
 
@@ -177,6 +178,9 @@ class Report:
                                      "required": required,
                                      "met": slack is not None and round(slack, 2) >= required})
         self.data["crossings"] = rows
+        given = {"setup": "setup crossings given up", "all": "crossings given up and the lag aimed as low as it goes"}
+        self.data["held"] = {name: f"{given[level]}, because {message}"
+                             for name, (level, message) in sorted(plan.held.items())}
 
     def arrival(self, sink_id, mode, corner, analysis):
         """Arrival at a sink as refinement measured it, else as planned."""
@@ -326,6 +330,8 @@ class Report:
                 out.append(f"{row['instance']:<14}{row['mode']:<10}{row['corner']:<8}{row['check']:<7}"
                            f"{row['launch']:<12}{row['capture']:<12}{_cell(row['slack'], 8)}"
                            f"{row['required']:>10.1f}  {'ok' if row['met'] else 'SHORT'}")
+            for name, note in data.get("held", {}).items():
+                out.append(f"{name}: {note}")
 
         rule("Schedule")
         schedule = data["schedule"]

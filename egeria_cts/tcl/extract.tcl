@@ -193,6 +193,14 @@ proc egeria::extract::clock_uncertainty {path} {
   return $result
 }
 
+# The crossings keep the hold margin unless the configuration gives them one
+proc egeria::extract::crossing_margin {config} {
+  if {[dict exists $config schedule crossing_margin]} {
+    return [dict get $config schedule crossing_margin]
+  }
+  return [egeria::util::setting $config schedule.hold_margin]
+}
+
 proc egeria::extract::pin_timing {pin} {
   set result [dict create]
   foreach {key property} {arrival arrival_max_rise arrival_early arrival_min_rise slew slew_max_rise} {
@@ -824,6 +832,7 @@ proc egeria::extract::problem {config sessions macros partitions} {
   set settings [list max_slew [num [setting $config trunk.max_slew]] \
                     prefix [str [setting $config trunk.prefix]] \
                     hold_margin [num [setting $config schedule.hold_margin]] \
+                    crossing_margin [num [egeria::extract::crossing_margin $config]] \
                     window_fraction [num [setting $config window.fraction]] \
                     window_target [num [setting $config window.target]] \
                     iterations [num [setting $config refine.iterations]] \

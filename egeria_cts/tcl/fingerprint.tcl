@@ -5,7 +5,7 @@
 package require sha256
 
 namespace eval egeria::fp {
-  variable keys {instances pins models sites}
+  variable keys {instances pins models sites constraints}
 }
 
 proc egeria::fp::text_digest {text} {
@@ -115,5 +115,19 @@ proc egeria::fp::digests {config} {
                        [$blockage isSoft] [$blockage getMaxDensity]]
   }
   dict set result sites [text_digest [join [lsort [concat $lines $cells]] \n]]
+
+  # Mode constraints and the partitions' crossing figures by content
+  set lines {}
+  dict for {mode path} [dict get $config design sdc] {
+    lappend lines [list sdc $mode [file_digest $path]]
+  }
+  foreach partition [dict get $config partition] {
+    if {[dict exists $partition crossings]} {
+      dict for {corner path} [dict get $partition crossings] {
+        lappend lines [list crossings [dict get $partition master] $corner [file_digest $path]]
+      }
+    }
+  }
+  dict set result constraints [text_digest [join [lsort $lines] \n]]
   return $result
 }

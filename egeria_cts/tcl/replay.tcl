@@ -552,6 +552,12 @@ proc egeria::apply {config} {
       $net setDoNotTouch 0
     }
   }
+  foreach name [dict keys [dict get $state nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
 
   foreach name [dict get $state removes] {
     odb::dbInst_destroy [$block findInst $name]
@@ -634,6 +640,14 @@ proc egeria::apply {config} {
   }
   foreach net [$block getNets] {
     if {[string match $prefix* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  # A trunk rooted at a port keeps the port's own net name
+  foreach name [dict keys [dict get $state nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
       $net setDoNotTouch 1
     }
   }

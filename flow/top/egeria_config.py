@@ -22,8 +22,17 @@ TRUNK_MAX_SLEW = 90
 WIRE = {"M5": (22.4, 0.077), "M6": (15.4, 0.106)}
 HOLD_MARGIN = 20
 
+# Hold margin on the crossings inside a channel, which are timed flat on
+# the partition: the hold margin less its model-against-flat term
+# (specification, section 9.2)
+CROSSING_MARGIN = 15
+
 # Derate of the bars, specification section 10.1
 DERATE = 0.05
+
+# Share of the window that the planned spread may take, specification
+# section 9.1
+WINDOW_TARGET = 0.55
 
 
 def fail(message):
@@ -139,7 +148,8 @@ def main(argv):
               "", "[trunk]", f"buffers  = [{quoted(TRUNK_BUFFERS)}]", f"max_slew = {TRUNK_MAX_SLEW}",
               'layers   = [["M6", "M5"]]', 'prefix   = "egeria_"', "", "[wire]"]
     lines += [f"{layer} = {{ r = {r}, c = {c} }}" for layer, (r, c) in WIRE.items()]
-    lines += ["", "[schedule]", f"hold_margin = {HOLD_MARGIN}",
+    lines += ["", "[schedule]", f"hold_margin     = {HOLD_MARGIN}", f"crossing_margin = {CROSSING_MARGIN}",
+              "", "[window]", f"target = {WINDOW_TARGET}",
               "", "[timing]", f"derate      = {DERATE}",
               f"signal_wire = {{ r = {signal_r:.6g}, c = {signal_c:.6g} }}", ""]
 

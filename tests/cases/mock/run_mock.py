@@ -117,7 +117,7 @@ def check_problem(problem):
         issues.append("bypass period of clk_ctrl is not 1250")
     if not data["paths"] or not data["rows"] or len(data["buffers"]) != 3:
         issues.append("paths, rows or buffers empty")
-    if set(data["fingerprint"]) != {"instances", "pins", "models", "sites"}:
+    if set(data["fingerprint"]) != {"instances", "pins", "models", "sites", "constraints"}:
         issues.append("fingerprint keys")
     if [item["name"] for item in data["dont_touch"]] != ["spare_n"]:
         issues.append("dont_touch nets")
@@ -308,6 +308,19 @@ def run_replays(data, config, config_path):
     cases.append(("changed model", config["design"]["odb"], good,
                   write_config(changed, os.path.join(directory, "config.json")),
                   "fingerprint models differs"))
+
+    directory = case_dir("replay_constraints")
+    mode, sdc = next(iter(config["design"]["sdc"].items()))
+    with open(sdc) as handle:
+        text = handle.read()
+    constraints = os.path.join(directory, os.path.basename(sdc))
+    with open(constraints, "w") as handle:
+        handle.write(text + "\n# edited after planning\n")
+    changed = json.loads(json.dumps(config))
+    changed["design"]["sdc"][mode] = constraints
+    cases.append(("changed constraints", config["design"]["odb"], good,
+                  write_config(changed, os.path.join(directory, "config.json")),
+                  "fingerprint constraints differs"))
 
     directory = case_dir("replay_overlap")
     overlap = change_list(data, os.path.join(directory, "changes.tcl"))
