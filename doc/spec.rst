@@ -69,40 +69,65 @@ The commands are listed in the table below.
 =========== ================================== =====================================================
 Command     Arguments                          Action
 =========== ================================== =====================================================
-check       CONFIG                             extracts and validates every input, prints a summary,
-                                               plans nothing and writes nothing
-build       CONFIG [--out DIR]                 extracts, plans and writes the problem, the change
-                                               list and the report to DIR
-plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``
+check       CONFIG                             extracts and validates every input and plans in memory
+                                               without refinement, so that it stops on the errors of
+                                               section 6.1, then prints a summary and writes nothing
+build       CONFIG [--out DIR] [--no-refine]   extracts, plans and refines (section 6.6), and writes
+                                               the problem, the change list and the report to DIR
+plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``, without
+                                               OpenROAD and without refinement
 eco         CONFIG --previous CHANGES          rebalances an existing trunk after a partition's views
-                                               change (section 5.3)
+            [--out DIR] [--no-refine]          change, as ``build`` does, and also writes a delta list
+                                               (section 5.3)
 =========== ================================== =====================================================
 
-The exit status is 0 when the change list was written, 2 on bad input and
-3 when the refinement loop reached its bound (section 6.7). A status of
-0 does not mean that every sink is inside the window: the report says
-which are not, and why.
+``--no-refine`` skips the refinement loop, as refine.iterations = 0 does.
+A command writes its files into a temporary folder and moves them into
+the output folder only when all of them are written.
 
-``build`` and ``plan`` write the files listed in the table below into the
-output folder (default ``egeria-out`` beside the configuration).
+The exit statuses are listed in the table below.
 
-================= =========================================================
-File              Contents
-================= =========================================================
-config.json       the configuration as read, which the replay checks the
-                  fingerprint against; ``build`` only
-problem.json      the extracted problem (section 4); ``build`` only
-changes.tcl       the change list (section 5)
-report.json       the report (section 7), read by scripts
-report.txt        the same report laid out for a reader
-================= =========================================================
+====== ===========================================================================
+Status Meaning
+====== ===========================================================================
+0      the change list was written, or ``check`` passed
+1      internal error, reported by a Python trace and the line ``egeria-cts:
+       internal error, see the trace above``
+2      bad or unsupported input, or a bad command line
+3      the refinement loop reached its bound (section 6.7), and the list and the
+       report were written
+130    the command was interrupted
+====== ===========================================================================
+
+A status of 0 does not mean that every sink, lag and crossing is inside
+its limits. The report says which are not, and why (section 7). A plan
+whose setup crossings were given up (section 6.1.1) is not an error. It
+exits with 0 and the report status ``outside``, unless the refinement
+loop also reached its bound.
+
+The files listed in the table below are written into the output folder
+(default ``egeria-out`` beside the configuration, or beside the problem
+file for ``plan``).
+
+================= ============================================ =================
+File              Contents                                     Written by
+================= ============================================ =================
+config.json       the configuration as read, which the replay  build, eco
+                  checks the fingerprint against
+problem.json      the extracted problem (section 4)            build, eco
+changes.tcl       the full change list (section 5)             build, plan, eco
+changes_delta.tcl the delta list (section 5.3)                 eco
+report.json       the report (section 7), read by scripts      build, plan, eco
+report.txt        the same report laid out for a reader        build, plan, eco
+================= ============================================ =================
 
 3 Configuration
 ===============
 
 The configuration is a TOML file. Paths are relative to the file's own
-folder, and ``$NAME`` expands an environment variable. An unknown key is
-an error. An example follows.
+folder. ``$NAME`` and ``${NAME}`` expand an environment variable, which
+must be set, and a leading ``~`` expands to the home folder. An unknown
+table or key is an error. An example follows.
 
 .. code-block:: toml
 
@@ -157,42 +182,55 @@ capacitance in fF and resistance in ohm.
 ======================== ======== ===============================================================
 Key                      Default  Meaning
 ======================== ======== ===============================================================
-design.odb               required placed top-level database, before the clock-tree step
+design.odb               required placed top-level database, before the clock-tree step, which
+                                  must exist
 design.lefs              required technology LEF first, then cell LEFs (partition LEFs come from
                                   ``partition``)
 design.sdc               required one SDC per mode, keyed by mode name
-design.def               none     optional DEF of the same placement, used only for its
-                                  fingerprint when the database is absent
+design.def               none     accepted and its path resolved, but read by no part of the tool
 corner                   required exactly one corner of role ``slow`` and one of role ``fast``,
                                   each with the standard-cell Liberty files that hold the trunk
                                   buffers and the root drivers
 partition                required one entry per master placed at the top: LEF, and Liberty per
-                                  corner with the clock-tree-path groups of section 8.2; ``spef``
-                                  per corner is optional and used by the judge only
+                                  corner with the clock-tree-path groups of section 8.2
+partition.spef           none     per corner, accepted with its corner names checked, but read
+                                  by neither the tool nor the judge, which takes the partitions'
+                                  SPEF from the views folder
 partition.crossings      none     per corner, the partition's insertion view
                                   (MASTER_CORNER.insertion.json) whose ``crossings`` list gives
-                                  the paths between its clocks (section 4.5); every corner must
-                                  be given
-clock.lag_window         none     for a generated clock: the allowed lag of its arrival behind
-                                  its master's, at each sink instance's pins, per corner
+                                  the paths between its clocks (section 4.5), given for every
+                                  corner
+clock.name               required a clock that reaches a partition clock pin, in every ``[[clock]]``
+                                  entry (a clock without an entry is planned all the same)
+clock.lag_window         none     for a generated clock only: ``[min, max]`` of the allowed lag of
+                                  its arrival behind its master's, at each sink instance's pins,
+                                  given for every corner
 trunk.buffers            required buffer masters the planner may use
-trunk.max_slew           90       slew limit on every trunk pin at the slow corner
+trunk.max_slew           90       slew limit on every trunk pin at the slow corner, at least 1
 trunk.layers             required layer pairs (horizontal, vertical) the trunk may route on
-trunk.prefix             egeria\_ name prefix of every trunk instance and net
-wire.LAYER               required resistance (ohm/um) and capacitance (fF/um) per layer, calibrated
-                                  against extraction (section 9.3)
+trunk.prefix             egeria\_ name prefix of every trunk instance and net, a plain identifier
+                                  (letters, digits and underscores, not led by a digit)
+wire.LAYER               required resistance (ohm/um) and capacitance (fF/um), each at least 0,
+                                  for every layer of trunk.layers, calibrated against extraction
+                                  (section 9.3)
 schedule.hold_margin     required hold margin at FF kept by the schedule (section 9.2)
-schedule.enable          true     set false to plan zero offsets
-timing.derate            0.0      early and late derate of cell and net delays as a fraction
-                                  (0.05 times early paths by 0.95 and late paths by 1.05),
-                                  applied in every timing session of the tool and in the lag
-                                  target (section 6.1)
+schedule.crossing_margin hold     hold slack at FF kept on the crossings inside a partition
+                         margin   (section 6.1.1). The crossings are timed flat on the
+                                  partition, so the model's gap of section 9.2 does not apply.
+schedule.enable          true     true or false, where false plans zero offsets
+timing.derate            0.0      early and late derate of cell and net delays as a fraction, at
+                                  least 0 and below 0.2 (0.05 times early paths by 0.95 and late
+                                  paths by 1.05), applied in every timing session of the tool and
+                                  in the lag target (section 6.1)
 timing.signal_wire       none     resistance (ohm/um) and capacitance (fF/um) of signal nets in
-                                  the tool's placement and global-route estimates; without it
-                                  signal nets take the values of the trunk's vertical layer
-window.fraction          0.05     window as a fraction of the period
-window.target            0.4      planning target as a fraction of the window (section 9.1)
-refine.iterations        4        bound of the refinement loop
+                                  the tool's placement and global-route estimates, both above 0.
+                                  Without it signal nets take the values of the trunk's vertical
+                                  layer.
+window.fraction          0.05     window as a fraction of the period, above 0 and below 1
+window.target            0.4      planning target as a fraction of the window (section 9.1), above
+                                  0 and at most 1
+refine.iterations        4        bound of the refinement loop, a whole number, where 0 skips
+                                  refinement
 ======================== ======== ===============================================================
 
 4 Problem file
@@ -228,7 +266,8 @@ paths            inter-partition timing at zero top-level arrival (4.4)
 crossings        paths between two clocks inside a partition, from its views (4.5)
 settings         ``max_slew``, ``prefix``, ``hold_margin``, ``window_fraction``,
                  ``window_target``, ``iterations``, ``schedule_enable``, ``derate``
-                 (timing.derate, 0.0 when not configured), ``path_slew`` (4.4)
+                 (timing.derate, 0.0 when not configured), ``path_slew`` (4.4),
+                 ``crossing_margin`` (schedule.crossing_margin, hold_margin when absent)
 fingerprint      section 5.2
 ================ ==============================================================================
 
@@ -274,9 +313,11 @@ A buffer object holds ``master``, ``width``, ``height``, ``area``,
 ``input_pin``, ``output_pin``, and per corner ``cap`` (input pin),
 ``max_cap``, ``max_slew``, and the rising tables ``delay`` and ``slew``
 as ``{"slew": [...], "load": [...], "value": [[...], ...]}`` with
-``value[i][j]`` at ``slew[i]`` and ``load[j]``. The trunk carries only
-rising edges into positive-edge registers, so the planner uses the rising
-tables; the falling tables are checked only for slew.
+``value[i][j]`` at ``slew[i]`` and ``load[j]``. The extractor also writes
+the falling tables ``delay_fall`` and ``slew_fall`` where the Liberty
+arc has them. The trunk carries only rising edges into positive-edge
+registers, so the planner reads the rising tables alone and never the
+falling ones.
 
 4.4 Paths
 ---------
@@ -376,8 +417,11 @@ digest differs from the database's, when an expected trunk instance is
 missing or extra, when a master, instance or pin is unknown, when a
 buffer is off the site grid, outside a row or overlaps a placed cell,
 or when a net would touch a dont-touch net. Trunk buffers are placed
-FIRM and given dont_touch, and trunk nets are given dont_touch, so that
-repair steps leave them alone.
+FIRM. Every net of the list, a port-rooted net included, and every
+instance and net whose name starts with trunk.prefix are given
+dont_touch, so that repair steps leave them alone. Every net of the list
+is also given the non-default rule ``PREFIXtrunk``, with twice the
+default spacing on the trunk layers (section 9.3).
 
 5.2 Fingerprint
 ---------------
@@ -396,6 +440,8 @@ models       every partition Liberty file named in the configuration, by
              content
 sites        rows and the placed non-trunk cells and placement blockages in
              them
+constraints  every mode's SDC and every crossings file named in the
+             configuration, by content
 ============ ==================================================================
 
 5.3 Delta lists
@@ -495,7 +541,7 @@ clocks' whole top-level latency, late capture against early launch for
 hold and the reverse for setup, and the top's uncertainty, neither of
 which the partition's own figure holds. The planner therefore narrows
 each instance's lag range so that every crossing of the problem file
-(section 4.5) keeps schedule.hold_margin ``M`` of hold slack at the fast
+(section 4.5) keeps schedule.crossing_margin ``M`` of hold slack at the fast
 corner and a setup slack of at least zero at the slow corner, in every
 mode in which both clocks run. Hold crossings at the slow corner and
 setup crossings at the fast corner are carried in the problem file and
@@ -513,8 +559,11 @@ A, E   the master clock's planned top-level arrival at the instance's pin in the
        late and the early analysis, so the generated clock's are ``A + (1 + d) L``
        and ``E + (1 - d) L``
 D      ``A - E``
+C      the late minus early arrival at the last pin that the instance's master clock
+       path shares with the path to the generating instance's master clock pin,
+       which the timer gives back as common-path pessimism
 u      the capturing clock's uncertainty for the check in the mode
-R      ``M`` for hold and 0 for setup
+R      ``M`` (schedule.crossing_margin) for hold and 0 for setup
 ====== ===========================================================================
 
 The generated clock is on the late side of a check when it captures a
@@ -523,14 +572,14 @@ Slack moves one ps per ps of the late lag on the late side and of the
 early lag on the early side, so the slack at the top and the bound that
 keeps it at ``R`` are as in the table below.
 
-========================== ============================================== ==========================================
-Generated clock            Slack at the top                               Bound on L
-========================== ============================================== ==========================================
-late side (hold from the   ``S + L0 + E - (A + (1 + d) L) - u``,          ``L <= (S + L0 - u - D - R) / (1 + d)``
-master, setup to it)       that is ``S + L0 - u - D - (1 + d) L``
-early side (setup from     ``S - L0 + (E + (1 - d) L) - A - u``,          ``L >= (L0 - S + u + D + R) / (1 - d)``
-the master, hold to it)    that is ``S - L0 - u - D + (1 - d) L``
-========================== ============================================== ==========================================
+========================== ================================================== ==============================================
+Generated clock            Slack at the top                                   Bound on L
+========================== ================================================== ==============================================
+late side (hold from the   ``S + L0 + E - (A + (1 + d) L) - u + C``,          ``L <= (S + L0 - u - D + C - R) / (1 + d)``
+master, setup to it)       that is ``S + L0 - u - D + C - (1 + d) L``
+early side (setup from     ``S - L0 + (E + (1 - d) L) - A - u + C``,          ``L >= (L0 - S + u + D - C + R) / (1 - d)``
+the master, hold to it)    that is ``S - L0 - u - D + C + (1 - d) L``
+========================== ================================================== ==============================================
 
 An instance's range at a corner is ``[low / (1 - d), high / (1 + d)]``
 cut by the bounds of every crossing kept at that corner, in every mode.
@@ -541,17 +590,31 @@ Ranges that are each reachable can still leave a crossing short when the
 instances' lags differ by more than their shared range allows, so a
 report with a short crossing has the status ``outside``.
 
+When the limits with every crossing stop on one of the errors of section
+6.1, and setup crossings are among them, the planner gives the setup
+crossings of that clock up and plans the lag from the window and the hold
+crossings alone. A hold miss inside a frozen partition cannot be mended
+at the top, while a short setup crossing only lowers the speed at which
+the channel works. The report names the clock under ``held`` with the
+error that the full limits gave, lists the setup crossings that are
+short, and has the status ``outside``. When the window and the hold
+crossings alone still leave no lag, every crossing of the clock is given
+up and the target is aimed at the lowest end of the range that the
+window leaves all instances, so the lag is as low as the trunk reaches,
+and ``held`` says so. The error stands only when the window alone cannot
+be met.
+
 On chip9's tool run the late lag at u_ch2 was 257.2 ps at FF, so ``L =
 257.2 / 1.05 = 245.0`` ps, and clk_ctrl reached u_ch2's pin at 247.3 ps
-late and 215.6 ps early, so ``D = 31.7`` ps. Take the hold crossing from
-clk_ctrl to clk_div at FF as ``S = -0.1`` ps at ``L0 = 280`` ps (the worst
-that chip9's judged crossings imply over the four channels), with ``u =
-5`` ps and ``M = 20`` ps. The slack at the top is then ``-0.1 + 280 - 5 -
-31.7 - 257.2 = -14.0`` ps, and the bound is ``L <= (-0.1 + 280 - 5
-- 31.7 - 20) / 1.05 = 212.6`` ps, a late lag of 223.2 ps. With the
-window's lower end of ``180 / 0.95 = 189.5`` ps, u_ch2's range at FF is
-189.5 to 212.6 ps, and a target at its middle puts the lag at 201.0 ps,
-44.0 ps below the run's.
+late and 215.6 ps early, so ``D = 31.7`` ps. Flat timing gave that
+crossing ``C = 15.1`` ps of common-path credit. Take the hold crossing
+from clk_ctrl to clk_div at FF as ``S = -0.1`` ps at ``L0 = 280`` ps,
+with ``u = 5`` ps and ``M = 20`` ps. The slack at the top is then
+``-0.1 + 280 - 5 - 31.7 + 15.1 - 257.2 = 1.1`` ps, short of the margin,
+and the bound is ``L <= (-0.1 + 280 - 5 - 31.7 + 15.1 - 20) / 1.05 =
+227.0`` ps, a late lag of 238.3 ps. With the window's lower end of ``180
+/ 0.95 = 189.5`` ps, u_ch2's range at FF is 189.5 to 227.0 ps, and a
+target at its middle puts the lag at 208.2 ps, 36.8 ps below the run's.
 
 6.2 Topology
 ------------
@@ -593,7 +656,8 @@ Each edge's chain is chosen for a wanted delay pair by the score
 + 0.02 x``, where ``n`` is the number of buffers, ``A`` their area in um2
 and ``x`` the length in um added to the edge's route. The lowest score
 wins, and among equal scores the chain with fewer buffers, then the
-first in the order of the buffer list. An edge keeps its current masters
+stronger master, by each master's SS delay into 60 fF at a 40 ps
+input slew, then by name. An edge keeps its current masters
 whenever their best score is within 0.3 of the winner's, so that the
 passes do not trade chains of nearly equal score. The balance loop
 settles when a pass changes no edge or every total lies within 0.3 ps of
@@ -639,10 +703,11 @@ command exits with status 3.
 ========
 
 report.json holds ``format`` (``"egeria-report/1"``), ``status`` and the
-groups below. ``status`` is ``ok`` when every sink is inside its window
-and every crossing is met, ``outside`` when some sink or crossing is not,
-and ``bound`` when the refinement loop reached its bound. A group over its planning target is marked in
-``inside_target`` and in report.txt, which lays out the same figures.
+groups below. ``status`` is ``bound`` when the refinement loop reached
+its bound. Otherwise it is ``outside`` when a sink or a lag lies outside
+its window or a crossing is short, and ``ok`` when none does. A group
+over its planning target is marked in ``inside_target`` and in
+report.txt, which lays out the same figures.
 The groups and their keys are listed in the table below.
 
 ============ =========================================================================
@@ -652,24 +717,36 @@ clocks       list, one per clock, mode, corner and analysis: ``clock``, ``mode``
              ``corner``, ``analysis`` (late, early), ``period``, ``window``,
              ``target``, ``spread``, ``inside_target``, ``sinks``
 sinks        list, one per sink: ``id``, ``clock``, ``instance``, ``insertion``,
-             ``offset`` and ``slew`` per corner, ``arrival`` and ``total`` per
-             mode and corner, ``inside``, ``reason``
-lag          list, one per generated clock, instance, mode, corner and analysis:
-             ``clock``, ``instance``, ``mode``, ``corner``, ``analysis``, ``lag``,
-             ``window``, ``inside``, and ``range``, the instance's range of lag
-             without derate at the corner (section 6.1)
+             ``offset`` and ``slew`` per corner, the late ``arrival`` per mode and
+             corner, ``total`` per mode, corner and analysis, ``inside``,
+             ``reason``
+lag          list, one per generated clock with a lag window, instance, mode,
+             corner and analysis: ``clock``, ``instance``, ``mode``, ``corner``,
+             ``analysis``, ``lag``, ``window``, ``inside``, and ``range``, the
+             instance's range of lag without derate at the corner (section 6.1)
 crossings    list, one per generated clock, instance, mode and kept crossing
              (section 6.1.1): ``clock``, ``instance``, ``mode``, ``corner``,
              ``check``, ``launch`` and ``capture`` (clock names), ``slack``,
              ``required``, ``met``
-schedule     ``enabled``, ``kept``, ``offsets``, ``worst_before``, ``worst_after``,
-             ``note``, and per mode ``before`` and ``after`` with WNS and TNS
+held         object keyed by the name of each generated clock whose crossings
+             were given up (section 6.1.1), empty when there is none. Its line of
+             text says whether the setup crossings or all of them were given up, the
+             latter with the lag aimed low, and gives the error that the full
+             limits gave.
+schedule     ``enabled``, ``kept``, ``offsets`` (the number kept),
+             ``worst_before``, ``worst_after``, ``note``, and ``modes``, which
+             holds per mode ``before`` and ``after``, each with ``paths``, ``wns``,
+             ``tns`` and ``hold_worst``
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
              ``worst_slew`` per corner, ``max_slew``, and ``stages``: one per load of
              a buffer-driven trunk net, with ``net``, ``from`` (the driver's input
              pin), ``to`` (the load's input pin) and the planned ``delay`` between
              them per corner, which the calibration test of section 9.3 compares
              with the routed chip
+refinement   present when the refinement loop ran: ``iterations``, one per pass
+             with ``iteration``, ``spread`` (the measured late spread, keyed
+             ``CLOCK/MODE/CORNER``), ``inside_target`` and ``worst_slew`` (the
+             worst trunk slew at SS), and ``note``, which says how the loop ended
 ============ =========================================================================
 
 Every sink outside the window carries one of the reason codes in the

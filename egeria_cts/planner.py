@@ -126,7 +126,8 @@ class LagTargets(Targets):
         if not pairs or generated.lag_window is None:
             return lowest
 
-        wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs)
+        aim_low = plan.held.get(clock.name, ("", ""))[0] == "all"
+        wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs, aim_low=aim_low)
         if not self.checked:
             self.checked = True
             try:
