@@ -321,3 +321,51 @@ the same.
 DRC was left out of the full-size signoff runs, because klayout's
 windowed deck takes over half an hour on mini's die already. The
 calibration test was run on mini only.
+
+## 5 Baseline built again under the sign-off constraints (commit 372e87a)
+
+The first frozen baseline (sections 1 to 4) was built with constraints
+that its own repair could not use: the flow's report gave its worst
+inter-partition setup at SS as +87.4 ps, the judge's flat timing -51.2
+ps. It is superseded, and its figures above stand as they were. Its
+outputs are archived outside the repository.
+
+The new top SDCs carry the specification's uncertainty (setup 20 ps,
+hold 5 ps), the 5% derate, a BUFx4 driver on every input and 5 fF on
+every output, DRAM budgets from the pad clock with two-cycle transfers,
+and a bound of one controller period on every reset (test chip
+specification, section 11.5). The partition views were written again
+with the derate inside their check arcs and tables over clock slew
+(model against flat within 0.27 ps, runs/partitions.md). Synthesis to
+placement ran at 14 cores, then the baseline and the rerun side by side
+at 7 cores each.
+
+| Figure | Superseded baseline | New baseline |
+|---|---|---|
+| flow report, inter-partition setup WNS at SS (ps) | +87.4 | -17.9 |
+| judge, flat inter-partition setup WNS / TNS at SS, func (ps) | -51.2 / -259.7 | -74.4 / -813.1 |
+| floorplan condition (-50 to -100 ps) | met | met |
+| hold buffers added after the tree | 2,578 | 4,934 |
+| flat inter-partition hold at FF: WNS, failing | -0.6, 1 | -3.2, 2 |
+| crossings inside the channels, setup at SS: WNS | -93.5 | -108.3 |
+| crossings inside the channels, hold at FF: WNS, failing | -20.7, 40 | -28.7, 65 |
+| clk_ctrl spread at SS late (window 50) | 147.1 | 140.0 |
+| chip cell area (um2) | 18,751.6 | 18,936.1 |
+| detailed route (s) | 2,438 | 1,688 |
+
+The rerun's 6_final.odb is bit for bit the baseline's (digest
+8f54599d3de2 for both), so the noise between them is zero. The hold
+buffers doubled because the DRAM inputs are now budgeted from the pad
+edge, where the chip's whole clock latency to the channels' registers
+lies inside each path. signoff (placement, grid, routing, lvs,
+parasitics, electrical, sdc, constrained pass; corners and clocks open
+for the missing typical corner; exceptions open on the clock groups
+that only flat timing needs, signoff/pending; slack fails on 7 host
+setup endpoints, div_phase at -197 ps and 7 DRAM input hold endpoints at
+FF). DRC with the kit's deck passed on the baseline's GDS in 3,781 s
+(74,648 markers in 18 rules that stock blocks break too are not judged
+by signoff). DRC was not run on the rerun, whose layout is identical.
+
+The baseline is frozen on these figures at commit 372e87a. The tool's
+run on it was routed (4,860 hold buffers, detailed route 1,451 s) and
+its judge had not finished when this record was written.
