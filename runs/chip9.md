@@ -366,6 +366,37 @@ FF). DRC with the kit's deck passed on the baseline's GDS in 3,781 s
 (74,648 markers in 18 rules that stock blocks break too are not judged
 by signoff). DRC was not run on the rerun, whose layout is identical.
 
-The baseline is frozen on these figures at commit 372e87a. The tool's
-run on it was routed (4,860 hold buffers, detailed route 1,451 s) and
-its judge had not finished when this record was written.
+The baseline is frozen on these figures at commit 372e87a.
+
+## 6 The tool's run on the new baseline (commit e2c84e3)
+
+`egeria-cts build` took 150 s. Its plan found no clk_div lag that meets
+both the setup crossings at SS and the hold crossings at FF, gave every
+crossing up and aimed the lag low (the planner then did so on its first
+balance pass only, mended in 372e87a). The schedule saw the
+inter-partition paths at -76 ps and kept zero offsets. The flow added
+4,860 hold buffers and routed in 1,451 s. The judge read the routed chip
+in fresh sessions, as for the baseline. The figures are listed in the
+table below, in ps (functional mode).
+
+| Bar | New baseline | Tool run | Result |
+|---|---|---|---|
+| balance, clk_ctrl spread SS late (window 50) | 140.0 | 23.6 | pass |
+| lag at every channel, both corners | u_ch2, u_ch3 outside at SS | inside | pass |
+| hold between partitions, FF: WNS, failing | -3.2, 2 | +59.6, 0 | pass |
+| hold of the crossings inside the channels, FF: WNS, failing | -28.7, 65 | +6.1, 0 | pass |
+| setup between partitions, SS: WNS, TNS | -74.4, -813.1 | -124.2, -3,838.0 | FAIL |
+| setup of the crossings inside the channels, SS: WNS | -108.3 | -8.9 | short |
+| trunk | pass | pass | pass |
+| area, chip standard cells (um2, limit 19,504.2) | 18,936.1 | 18,915.1 | pass |
+
+The tool meets every bar but setup between partitions, which is 49.8 ps
+worse than the baseline's. As on the superseded baseline, the stock tree
+clocks u_fe early against the channels and the paths from u_fe to the
+channels need it, while the tool balances the totals and its schedule
+kept zero offsets (a schedule that lowered TNS on its 24 worst paths was
+rejected). The comparison's other-checks figure compared the tool's run
+with the new baseline and with the superseded rerun's judge record,
+because the rerun's judge was not run again (its layout is bit for bit
+the baseline's); that row is therefore not a valid result. DRC was not
+run on the tool's run.
