@@ -100,7 +100,7 @@ names the commit and run it comes from, and each run has its record in
 | Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (CI trial at commit 9dcdec6, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again under the new constraints and views, judged, frozen | flat setup between partitions at SS -74.4 ps (TNS -813.1), inside the condition's -50 to -100 ps; rerun bit for bit equal; DRC passes in 3,781 s (commit 372e87a, `runs/chip9.md`, section 5) |
-| chip9: tool run on the new baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk and area pass; setup fails | clk_ctrl spread at SS 140.0 ps stock, 23.6 ps tool; hold inside the channels 65 failing stock, 0 tool; flat setup -74.4 and -124.2 ps (commit e2c84e3, `runs/chip9.md`, section 6) |
+| chip9: tool run on the new baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk, other checks and area pass; setup fails | clk_ctrl spread at SS 140.0 ps stock, 23.6 ps tool; hold inside the channels 65 failing stock, 0 tool; flat setup -74.4 and -124.2 ps (commit e2c84e3, `runs/chip9.md`, section 6) |
 | chip9: tool run on the superseded baseline | routed and judged; balance, lag, trunk and area pass; hold, setup and other checks fail | clk_ctrl spread at SS 147.1 ps stock, 25.3 ps tool (window 50); flat setup -51.2 and -77.8 ps; hold inside the channels 40 and 9 failing endpoints; `egeria-cts build` 104 s (commit a402c13, `runs/chip9.md`) |
 | Mini: baseline and tool run | routed and judged; every bar but setup passes | clk_ctrl spread at SS 55.2 ps stock, 26.2 ps tool; flat setup +128.1 and +111.6 ps (commit a402c13, `runs/mini-tool.md`, section 6) |
 | Trunk check on a routed chip | runs | chip9: tool run matches the list, 77 mismatches on the stock trunk; mini: 4 short or long nets flagged on the tool run |
@@ -128,9 +128,9 @@ part not yet built, each with its reason.
    uncertainty (the channels were hardened against a window that allowed
    for neither); they end 8.9 ps short at SS, against 108.3 ps on the
    baseline. The run's planner aimed the lag low on its first balance
-   pass only (mended in 372e87a, not rerun). The other-checks row of the
-   comparison used the superseded rerun's judge record and is not a
-   valid result; DRC was not run on the tool's run.
+   pass only (mended in 372e87a, not rerun). Other checks pass against
+   the rerun (slack 6, 6 and 4 failing items); DRC was not run on the
+   tool's run.
 2. Timing the paths across partition boundaries through the partitions'
    netlists and parasitics, and putting the paths to chip ports in the
    schedule, is reviewed (doc/design_review.rst, section 4, nine

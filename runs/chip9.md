@@ -395,8 +395,8 @@ worse than the baseline's. As on the superseded baseline, the stock tree
 clocks u_fe early against the channels and the paths from u_fe to the
 channels need it, while the tool balances the totals and its schedule
 kept zero offsets (a schedule that lowered TNS on its 24 worst paths was
-rejected). The comparison's other-checks figure compared the tool's run
-with the new baseline and with the superseded rerun's judge record,
-because the rerun's judge was not run again (its layout is bit for bit
-the baseline's); that row is therefore not a valid result. DRC was not
+rejected). The rerun was judged afterwards in its own sessions, and
+`make compare` then set all three side by side: other checks pass
+(signoff's slack has 6 failing items on the baseline and the rerun and 4
+on the tool's run; every other check is equal in all three). DRC was not
 run on the tool's run.
