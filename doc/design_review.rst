@@ -125,7 +125,23 @@ B9   low      The window share rests on clk_ctrl at SS late only;      worst gro
               clk_div's spread grew 36.9 ps on chip9.                  and the lowest target over modes
 ==== ======== ======================================================== ================================================ ==================================== ========
 
-5 Coverage
+5 Findings from the runs
+========================
+
+A finding made on a routed chip rather than by reading is listed in the
+table below.
+
+==== ======== ======================================================== ================================================ ==================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                           Status
+==== ======== ======================================================== ================================================ ==================================== ========
+F1   high     chip9's first baseline was built with constraints that   top SDCs with the specification's uncertainty,   chip9 baseline built again and       covered
+              its repair could not use: the flow read its worst        derate, drivers, loads and pad-clock budgets;    judged (flow -17.9, flat -74.4 ps);
+              inter-partition setup as +87.4 ps and flat timing as     views with the derate inside their check arcs,   tests/views/test_setup.py, seen to
+              -51.2 ps, so the stock repair never worked on the paths  written per clock slew                           fail on the old views
+              that the setup bar measures.
+==== ======== ======================================================== ================================================ ==================================== ========
+
+6 Coverage
 ==========
 
 A row is covered when its test exists, passes on the design and was seen
