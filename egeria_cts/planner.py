@@ -126,8 +126,8 @@ class LagTargets(Targets):
         if not pairs or generated.lag_window is None:
             return lowest
 
-        aim_low = plan.held.get(clock.name, ("", ""))[0] == "all"
-        wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs, aim_low=aim_low)
+        wanted, scale, shared, limits = self.ranges(points, lowest, least, pairs,
+                                                    aim_low=plan.held_level(clock.name) == "all")
         if not self.checked:
             self.checked = True
             try:
@@ -501,6 +501,10 @@ class Plan:
         clock = {pin_id.rsplit("/", 1)[-1]: self.problem.sinks[pin_id].clock for pin_id in pair[1:]}
         return f"{crossing.check} of {clock[crossing.launch]} to {clock[crossing.capture]} in mode {mode}"
 
+    def held_level(self, clock_name):
+        """Which crossings of a generated clock were given up: "", "setup" or "all"."""
+        return self.held.get(clock_name, ("", ""))[0]
+
     def crossing_credit(self, pair, mode, corner):
         """Pessimism of the path that the master clock shares with the generated clock's source.
 
@@ -538,7 +542,7 @@ class Plan:
         low, high = problem.lag_range(problem.sinks[sink_id].clock, corner)
         window = f"the window under derate {fmt(derate)}" if derate else "the window"
         low, high = (low, window), (high, window)
-        held = self.held.get(problem.sinks[sink_id].clock, ("", ""))[0]
+        held = self.held_level(problem.sinks[sink_id].clock)
         for crossing in self.lag_crossings(pair, corner):
             if held == "all" or (held == "setup" and crossing.check == "setup"):
                 continue
