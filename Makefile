@@ -50,17 +50,33 @@ faults:
 # Full-size and mini results
 # ------------------------------------------------------------------
 # The trunk check must fail on the baseline, whose clock nets the stock
-# builder made, and pass on the tool's run.
+# builder made, and pass on the tool's run. Once the top is placed, the
+# baseline, the rerun and the tool's run share the machine, and so do
+# their judges.
+CHIP_ARR    = $(or $(ARR),chip9)
+CHIP_CORES ?= 15
+CHIP_THIRD  = $(shell echo $$(( $(CHIP_CORES) / 3 )))
+# The frozen chip9 baseline was placed on 14 cores.
+CHIP_PLACE_CORES ?= 14
+
 chip:
 	@test -n "$(SIZE)" || { echo "chip needs SIZE=mini or SIZE=full"; exit 2; }
 	$(MAKE) parts SIZE=$(SIZE)
-	$(MAKE) top-base ARR=$(or $(ARR),chip9) SIZE=$(SIZE)
-	$(MAKE) top-rerun ARR=$(or $(ARR),chip9) SIZE=$(SIZE)
-	$(MAKE) top-egeria ARR=$(or $(ARR),chip9) SIZE=$(SIZE)
-	$(MAKE) judge-all ARR=$(or $(ARR),chip9) SIZE=$(SIZE)
-	! $(MAKE) top-trunk-check ARR=$(or $(ARR),chip9) SIZE=$(SIZE) RUN=base
-	$(MAKE) top-trunk-check ARR=$(or $(ARR),chip9) SIZE=$(SIZE) RUN=tool
+	$(MAKE) top-place ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES)
+	$(MAKE) -j3 chip-top-base chip-top-rerun chip-top-egeria SIZE=$(SIZE)
+	$(MAKE) -j3 chip-judge-base chip-judge-rerun chip-judge-tool SIZE=$(SIZE)
+	$(MAKE) -f judge/judge.mk compare ARR=$(CHIP_ARR) SIZE=$(SIZE); test $$? -le 1
+	! $(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=base
+	$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=tool
 	CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q
+
+chip-top-%:
+	$(MAKE) top-$* ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_THIRD) > build/chip-$(SIZE)-top-$*.log 2>&1 \
+	  || { tail -30 build/chip-$(SIZE)-top-$*.log; exit 1; }
+
+chip-judge-%:
+	$(MAKE) -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
+	  > build/chip-$(SIZE)-judge-$*.log 2>&1 || { tail -30 build/chip-$(SIZE)-judge-$*.log; exit 1; }
 
 # Mini in CI leaves out the rerun, the calibration test and signoff's
 # drc, which took 39 minutes on mini's top alone. The baseline and the
