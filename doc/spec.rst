@@ -71,7 +71,9 @@ Command     Arguments                          Action
 =========== ================================== =====================================================
 check       CONFIG                             extracts and validates every input and plans in memory
                                                without refinement, so that it stops on the errors of
-                                               section 6.1, then prints a summary and writes nothing
+                                               section 6.1, then prints a summary and writes nothing.
+                                               The summary has a ``held`` line for every clock whose
+                                               crossings were given up (section 6.1.1)
 build       CONFIG [--out DIR] [--no-refine]   extracts, plans and refines (section 6.6), and writes
                                                the problem, the change list and the report to DIR
 plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``, without
@@ -213,9 +215,9 @@ trunk.prefix             egeria\_ name prefix of every trunk instance and net, a
 wire.LAYER               required resistance (ohm/um) and capacitance (fF/um), each at least 0,
                                   for every layer of trunk.layers, calibrated against extraction
                                   (section 9.3)
-schedule.hold_margin     required hold margin at FF kept by the schedule (section 9.2)
+schedule.hold_margin     required hold margin at FF kept by the schedule (section 9.2), at least 0
 schedule.crossing_margin hold     hold slack at FF kept on the crossings inside a partition
-                         margin   (section 6.1.1). The crossings are timed flat on the
+                         margin   (section 6.1.1), at least 0. The crossings are timed flat on the
                                   partition, so the model's gap of section 9.2 does not apply.
 schedule.enable          true     true or false, where false plans zero offsets
 timing.derate            0.0      early and late derate of cell and net delays as a fraction, at
@@ -525,11 +527,14 @@ an instance's range is empty           ``clock CLOCK at INSTANCE: no lag at CORN
                                        every instance: INSTANCE needs at least B ps (SOURCE) and
                                        INSTANCE allows at most U ps (SOURCE) of lag without derate, and
                                        no common target gives both``
-``max(need_fast+, need_slow+ /         ``clock CLOCK: no lag meets its limits at both corners: INSTANCE
-r_high) > min(room_fast, room_slow /   needs at least B ps at CORNER (SOURCE), a pad of P ps there that
-r_low)``, with ``x+ = max(x, 0)``      adds at least Q ps at CORNER, where INSTANCE allows at most U ps
+``need > room`` across the corners     ``clock CLOCK: no lag meets its limits at both corners: INSTANCE
+                                       needs at least B ps at CORNER (SOURCE), a pad of P ps there that
+                                       adds at least Q ps at CORNER, where INSTANCE allows at most U ps
                                        (SOURCE) and so R ps of pad``
 ====================================== ==================================================================
+
+Across the corners, ``need > room`` reads ``max(need_fast+, need_slow+ / r_high) >
+min(room_fast, room_slow / r_low)``, with ``x+ = max(x, 0)``.
 
 6.1.1 Crossings inside a partition
 ----------------------------------
@@ -609,7 +614,7 @@ On chip9's tool run the late lag at u_ch2 was 257.2 ps at FF, so ``L =
 late and 215.6 ps early, so ``D = 31.7`` ps. Flat timing gave that
 crossing ``C = 15.1`` ps of common-path credit. Take the hold crossing
 from clk_ctrl to clk_div at FF as ``S = -0.1`` ps at ``L0 = 280`` ps,
-with ``u = 5`` ps and ``M = 20`` ps. The slack at the top is then
+with ``u = 5`` ps and ``M = 20`` ps (chip9's configuration sets 15 ps). The slack at the top is then
 ``-0.1 + 280 - 5 - 31.7 + 15.1 - 257.2 = 1.1`` ps, short of the margin,
 and the bound is ``L <= (-0.1 + 280 - 5 - 31.7 + 15.1 - 20) / 1.05 =
 227.0`` ps, a late lag of 238.3 ps. With the window's lower end of ``180

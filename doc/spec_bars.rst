@@ -274,8 +274,8 @@ its port budgets. The tests are listed in the table below.
 ============== ====== ================================================ ============ =========
 Test           Corner What is compared                                 Clock slews  Tolerance
 ============== ====== ================================================ ============ =========
-insertion      SS, FF clock tree path tables against the mean register first and     1 ps
-                      latency of the routed partition                  last of index
+insertion      SS, FF clock tree path tables against the mean          first and    1 ps
+                      register latency of the routed partition         last point
 hold           FF     hold slack at every input with a hold arc        30, 110 ps   5 ps
 setup          SS     setup slack at every input with a setup arc and  45, 130 ps   5 ps
                       the slack of every clock-to-output arc

@@ -98,6 +98,9 @@ def summary(problem, plan):
         for name, clock_plan in plan.clocks.items():
             if clock_plan.unrouted:
                 lines.append(f"warning  clock {name}: unrouted {', '.join(sorted(clock_plan.unrouted))}")
+        for name, (level, message) in sorted(plan.held.items()):
+            given = "setup crossings given up" if level == "setup" else "crossings given up, lag aimed low"
+            lines.append(f"held     clock {name}: {given}, because {message}")
     return "\n".join(lines)
 
 

@@ -269,11 +269,11 @@ def load(path):
     if not isinstance(enable, bool):
         raise InputError(f"{_where(path, 'schedule', 'enable')} must be true or false")
     hold_margin = _number(_require(schedule, "hold_margin", path, "schedule"),
-                          _where(path, "schedule", "hold_margin"))
+                          _where(path, "schedule", "hold_margin"), 0)
     data["schedule"] = {
         "hold_margin": hold_margin,
         "crossing_margin": _number(schedule.get("crossing_margin", hold_margin),
-                                   _where(path, "schedule", "crossing_margin")),
+                                   _where(path, "schedule", "crossing_margin"), 0),
         "enable": enable,
     }
     window = raw.get("window", {})

@@ -88,3 +88,19 @@ Mini's figures in CI equal those of the working build (runs/mini-tool.md,
 section 6) to the last digit, as the flow is deterministic here. The
 setup bar that mini fails is printed and does not stop CI, since mini is
 not a bar; the run misses CI's 20-minute aim.
+
+## Faults drawn in the crossing code and the top constraints
+
+Three rows were drawn with `tests/faults/draw.py --seed 20261222` and
+committed (eb966ae) before any of them was run: L1 and L2 in the
+planner's lag and crossing code, and K1 in the top constraints. The
+campaign on them (`tests/faults/run.py --only L1 L2 K1`) caught all
+three, as the lines below show. L2 changes only the wording of an error
+message, and test_crossings.py compares that message in full.
+
+```
+L1     caught  arithmetic      egeria_cts/planner.py: bound = (room + crossing.lag) / problem.factor("late")
+L2     caught  boolean         egeria_cts/planner.py: f"most {high[0]:.1f} ps and {low[1]} needs at least ...
+K1     caught  constant        flow/top/bypass.sdc: set_load 5 [all_outputs]
+3 passed, 0 failed
+```
