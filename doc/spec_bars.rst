@@ -65,14 +65,20 @@ gives what the flat partition gives with the same derate.
 Arc                    Table                           Timed with
 ====================== =============================== ==================================
 clock-to-output        clock pin slew by output load   no derate (the top derates it)
-setup, hold            clock pin slew                  the derate of the bars
+setup, hold            clock pin slew by data pin slew the derate of the bars
 clock tree path        clock pin slew                  no derate (section 8.2)
 ====================== =============================== ==================================
 
 One model is written at each slew of the index and the check margins
 are timed again at each slew with the derate set, 0.95 early and 1.05
 late (PART_DERATE in flow/partition.mk is the one place that holds the
-5%). A setup margin is the data arrival from the pin at zero, late,
+5%), and at each data pin slew of 10, 40, 80, 120, 160, 240 and 320 ps
+(PART_DATA_SLEWS). write_timing_model times its check arcs with the
+data pins at zero slew, while the top drives the partition inputs over
+long nets. On mini's baseline an input from the front end arrived at
+u_ch0 with 131 ps of slew, and the hold delay cell behind the pin took
+about 47 ps more than at zero, so a check arc over clock slew alone
+read setup 48.8 ps better than flat timing (section 10.4). A setup margin is the data arrival from the pin at zero, late,
 minus the capture clock latency, early, plus the library setup time. A
 hold margin is the capture latency, late, minus the data arrival, early,
 plus the library hold time. flow/partition/model_tables.py merges the
@@ -284,7 +290,10 @@ setup          SS     setup slack at every input with a setup arc and  45, 130 p
 The hold and setup tests apply the derate of section 10.1 with
 set_timing_derate in both sessions, as the top applies it, and put the
 same clock pin slew on both. An input arrives at zero against its clock
-with no driver, and an output has a zero output delay and no load of
+with no driver, at each data slew of 0, 60 and 200 ps set by
+set_input_transition in both sessions (0 ps is what write_timing_model
+alone assumes, 60 and 200 ps lie between points of the data slew
+index), and an output has a zero output delay and no load of
 its own, because OpenSTA drops the parasitics of a port's net once
 set_load is put on the port. The slews lie inside what each trunk
 delivered on chip9 (section 8.2) and between points of the index, so the

@@ -11,6 +11,9 @@ PART_FLOW     = $(PART_REPO)/flow/partition
 PART_MASTERS  = mc_channel mc_ecc mc_frontend
 PART_CORNERS  = slow fast
 PART_SLEWS    = 10 20 40 60 90 120 160 240
+# Data pin slews of the check arcs, up to the library's 320 ps limit
+# that the top's constraints keep
+PART_DATA_SLEWS = 10 40 80 120 160 240 320
 PART_LOADS    = 2 5 10 20 40 80
 # Early and late derate of the bars, which the models' check arcs carry
 PART_DERATE   = 0.05
@@ -77,24 +80,27 @@ part-clean:
 # ------------------------------------------------------------------
 # Views of one routed master
 # ------------------------------------------------------------------
-# Each corner is written in an openroad session of its own. The
-# session leaves one model per clock slew and the derated check
-# margins, which model_tables.py merges into one model.
-PART_MODEL = $(PART_RESULTS)/$(MASTER)_$(corner)_etm
+# Each corner is written in an openroad session of its own, and the two
+# run side by side. The session leaves one model per clock slew and the
+# derated check margins, which model_tables.py merges into one model.
+PART_MODEL = $(PART_RESULTS)/$(MASTER)_$*_etm
 
 .PHONY: part-write-views
 part-write-views:
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
-	$(foreach corner,$(PART_CORNERS), \
-	  $(PART_ORFS) run RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) \
-	    VIEW_CORNER=$(corner) VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" \
-	    VIEW_DERATE=$(PART_DERATE) && \
-	  python3 $(PART_FLOW)/model_tables.py $(PART_MODEL) $(PART_RESULTS)/$(MASTER)_$(corner)_checks.txt \
-	    $(PART_MODEL).lib $(PART_SLEWS) && \
-	  python3 $(PART_FLOW)/clock_tree_path.py $(PART_MODEL).lib \
-	    $(PART_VIEWS)/$(MASTER)_$(corner).insertion.json $(PART_VIEWS)/$(MASTER)_$(corner).lib && ) true
+	$(MAKE) --no-print-directory -j2 -f $(PART_REPO)/flow/partition.mk \
+	  $(addprefix part-view-,$(PART_CORNERS)) MASTER=$(MASTER) SIZE=$(SIZE)
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/$(MASTER).gds
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/$(MASTER).v
+
+part-view-%:
+	$(PART_ORFS) run RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
+	  VIEW_CORNER=$* VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" \
+	  VIEW_DATA_SLEWS="$(PART_DATA_SLEWS)" VIEW_DERATE=$(PART_DERATE)
+	python3 $(PART_FLOW)/model_tables.py $(PART_MODEL) $(PART_RESULTS)/$(MASTER)_$*_checks.txt \
+	  $(PART_MODEL).lib $(PART_SLEWS) -- $(PART_DATA_SLEWS)
+	python3 $(PART_FLOW)/clock_tree_path.py $(PART_MODEL).lib \
+	  $(PART_VIEWS)/$(MASTER)_$*.insertion.json $(PART_VIEWS)/$(MASTER)_$*.lib
 
 # ------------------------------------------------------------------
 # All three masters

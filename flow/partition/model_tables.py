@@ -2,14 +2,15 @@
 # ------------------------------------------------------------------
 # model_tables.py: merge per-slew timing models into slew tables
 # ------------------------------------------------------------------
-"""Usage: model_tables.py MODEL_STEM CHECKS OUT.lib SLEW...
+"""Usage: model_tables.py MODEL_STEM CHECKS OUT.lib SLEW... -- DATA_SLEW...
 
 Reads MODEL_STEM_SLEW.lib for every clock slew, each written by
 write_timing_model with the partition's clock pins at that slew, and
 CHECKS, the setup and hold margins timed with the derate at the same
-slews. Writes one model in which every clocked output arc is a table
-over the clock pin slew and the output load, and every setup and hold
-arc a table over the clock pin slew that holds the derated margin.
+clock slews and at every data slew. Writes one model in which every
+clocked output arc is a table over the clock pin slew and the output
+load, and every setup and hold arc a table over the clock pin slew and
+the data pin slew that holds the derated margin.
 """
 
 import re
@@ -34,30 +35,31 @@ def numbers(values, scale):
     return ", ".join(f"{value / scale:.4f}" for value in values)
 
 
-def read_checks(path, slews):
-    """{(pin, clock pin, check, clock edge, data edge): {slew: margin ps}}"""
+def read_checks(path, slews, data_slews):
+    """{(pin, clock pin, check, clock edge, data edge): {(clock slew, data slew): margin ps}}"""
     margins = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
             words = line.split()
-            if len(words) != 7:
-                raise ValueError(f"{path} line {number}: {len(words)} fields, expected 7")
-            slew, pin, clock, check, clock_edge, data_edge, margin = words
+            if len(words) != 8:
+                raise ValueError(f"{path} line {number}: {len(words)} fields, expected 8")
+            slew, data_slew, pin, clock, check, clock_edge, data_edge, margin = words
             if check not in ("setup", "hold") or clock_edge not in ("^", "v") \
                     or data_edge not in ("rise", "fall"):
                 raise ValueError(f"{path} line {number}: unreadable check {line.strip()}")
             key = (pin, clock, check, "rising" if clock_edge == "^" else "falling", data_edge)
-            margins.setdefault(key, {})[float(slew)] = float(margin)
+            margins.setdefault(key, {})[(float(slew), float(data_slew))] = float(margin)
     for key, by_slew in margins.items():
-        missing = [slew for slew in slews if slew not in by_slew]
+        missing = [point for point in ((slew, data) for slew in slews for data in data_slews)
+                   if point not in by_slew]
         if missing:
-            raise ValueError(f"{path}: {' '.join(key)} has no margin at {missing} ps")
+            raise ValueError(f"{path}: {' '.join(key)} has no margin at clock and data slews {missing} ps")
     return margins
 
 
-def merge(texts, slews, margins):
+def merge(texts, slews, data_slews, margins):
     base = texts[0].splitlines()
     models = [text.splitlines() for text in texts]
     if any(len(lines) != len(base) for lines in models):
@@ -68,6 +70,7 @@ def merge(texts, slews, margins):
         raise ValueError("model has no time_unit that this script knows")
     scale = TIME_UNITS[unit.group(1)]
     slew_index = f'index_1("{numbers(slews, scale)}");'
+    data_index = f'index_2("{numbers(data_slews, scale)}");'
 
     # Templates
     out = []
@@ -86,7 +89,9 @@ def merge(texts, slews, margins):
             if not check_template_done:
                 out += [f"{template.group(1)}lu_table_template({CHECK_TEMPLATE}) {{",
                         f"{template.group(1)}  variable_1 : related_pin_transition;",
+                        f"{template.group(1)}  variable_2 : constrained_pin_transition;",
                         f"{template.group(1)}  {slew_index}",
+                        f"{template.group(1)}  {data_index}",
                         f"{template.group(1)}}}"]
                 check_template_done = True
             end = base.index(f"{template.group(1)}}}", index)
@@ -123,7 +128,8 @@ def merge(texts, slews, margins):
             indent, name, template_name = found.groups()
             table = (name, template_name)
             if kind in CHECK_TYPES:
-                out += [f"{indent}{name}({CHECK_TEMPLATE}) {{", f"{indent}  {slew_index}"]
+                out += [f"{indent}{name}({CHECK_TEMPLATE}) {{", f"{indent}  {slew_index}",
+                        f"{indent}  {data_index}"]
                 index += 1
                 continue
             if kind in CLOCKED_TYPES:
@@ -154,8 +160,9 @@ def merge(texts, slews, margins):
                 if data_edge is None or key not in margins:
                     raise ValueError(f"{pin}: no derated margin for {kind} {name} from {related}")
                 used.add(key)
-                values = [margins[key][slew] for slew in slews]
-                out.append(f'{indent}values("{numbers(values, scale)}");')
+                rows = ", ".join(f'"{numbers([margins[key][(slew, data)] for data in data_slews], scale)}"'
+                                 for slew in slews)
+                out.append(f"{indent}values({rows});")
             elif kind in CLOCKED_TYPES:
                 rows = ", ".join(f'"{VALUES.match(item).group(2)}"' for item in others)
                 out.append(f"{indent}values({rows});")
@@ -182,16 +189,21 @@ def merge(texts, slews, margins):
 
 
 def main(argv):
-    if len(argv) < 4:
+    if "--" not in argv or len(argv) < 6:
         sys.exit(__doc__)
+    split = argv.index("--")
     stem, checks, output = argv[:3]
-    slews = [float(slew) for slew in argv[3:]]
+    slew_names = argv[3:split]
+    slews = [float(slew) for slew in slew_names]
+    data_slews = [float(slew) for slew in argv[split + 1:]]
+    if not slews or not data_slews:
+        sys.exit(__doc__)
     texts = []
-    for slew in argv[3:]:
+    for slew in slew_names:
         with open(f"{stem}_{slew}.lib") as handle:
             texts.append(handle.read())
     try:
-        text = merge(texts, slews, read_checks(checks, slews))
+        text = merge(texts, slews, data_slews, read_checks(checks, slews, data_slews))
     except (OSError, ValueError) as error:
         sys.exit(f"model_tables.py: {stem}: {error}")
     with open(output, "w") as handle:

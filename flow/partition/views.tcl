@@ -61,20 +61,23 @@ foreach port [all_inputs] {
 }
 
 # ------------------------------------------------------------------
-# Timing model over clock slew
+# Timing model over clock and data slew
 # ------------------------------------------------------------------
-# write_timing_model times every arc at the clock slew of the session
-# and drops set_timing_derate, so one model is written at each slew of
-# the index. The top derates the delay arcs of a model but never its
-# check arcs, so the setup and hold margins are timed again here with
-# the derate set and replace the model's own (model_tables.py).
-proc check_margins { slew } {
+# write_timing_model times every arc at the clock slew of the session,
+# with the data inputs at zero slew, and drops set_timing_derate, so one
+# model is written at each clock slew of the index. The top derates the
+# delay arcs of a model but never its check arcs, and a partition's
+# first cells behind an input slow down with the slew that the top
+# delivers (a hold delay cell took 47 ps more at 131 ps than at zero),
+# so the setup and hold margins are timed again here with the derate
+# set, at every data slew, and replace the model's own (model_tables.py).
+proc check_margins { slew data_slew } {
   set lines {}
-  foreach port $::data_inputs {
-    foreach clock $::port_clocks {
-      set clock_name [get_name $clock]
-      set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
-      set_input_delay 0 -clock $clock $port
+  foreach clock $::port_clocks {
+    set clock_name [get_name $clock]
+    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+    set_input_delay 0 -clock $clock $::data_inputs
+    foreach port $::data_inputs {
       foreach edge {rise fall} {
         set worst [dict create]
         foreach end [find_timing_paths -${edge}_from $port -path_delay min_max \
@@ -99,18 +102,19 @@ proc check_margins { slew } {
           }
         }
         dict for {key margin} $worst {
-          lappend lines "$slew [get_full_name $port] $clock_port $key $edge\
+          lappend lines "$slew $data_slew [get_full_name $port] $clock_port $key $edge\
             [format %.4f [expr { $margin * 1e12 }]]"
         }
       }
-      unset_input_delay -clock $clock $port
     }
+    unset_input_delay -clock $clock $::data_inputs
   }
   return $lines
 }
 
-set slews  $::env(VIEW_SLEWS)
-set derate $::env(VIEW_DERATE)
+set slews      $::env(VIEW_SLEWS)
+set data_slews $::env(VIEW_DATA_SLEWS)
+set derate     $::env(VIEW_DERATE)
 set margins {}
 foreach slew $slews {
   set_input_transition $slew [get_ports $clock_ports]
@@ -118,13 +122,17 @@ foreach slew $slews {
     $::env(RESULTS_DIR)/${name}_${corner}_etm_$slew.lib
   set_timing_derate -early [expr { 1 - $derate }]
   set_timing_derate -late [expr { 1 + $derate }]
-  lappend margins {*}[check_margins $slew]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    lappend margins {*}[check_margins $slew $data_slew]
+  }
+  set_input_transition 0 $data_inputs
   unset_timing_derate
 }
 set_input_transition 0 [get_ports $clock_ports]
 
 set stream [open $::env(RESULTS_DIR)/${name}_${corner}_checks.txt w]
-puts $stream "# slew port clock_pin check clock_edge data_edge margin, ps, derate $derate"
+puts $stream "# clock_slew data_slew port clock_pin check clock_edge data_edge margin, ps, derate $derate"
 puts $stream [join $margins "\n"]
 close $stream
 
