@@ -139,6 +139,13 @@ F1   high     chip9's first baseline was built with constraints that   top SDCs 
               inter-partition setup as +87.4 ps and flat timing as     views with the derate inside their check arcs,   tests/views/test_setup.py, seen to
               -51.2 ps, so the stock repair never worked on the paths  written per clock slew                           fail on the old views
               that the setup bar measures.
+F2   high     The rebuilt baseline still read -17.9 ps in the flow and check arcs over clock slew by data slew, the     tests/views/test_setup.py and        open
+              -74.4 ps flat. write_timing_model times its check arcs   margins timed at seven data slews up to 320 ps   test_hold.py at data slews of 0, 60
+              with the data pins at zero slew, and the top drives them                                                  and 200 ps, seen to fail on the old
+              at 100 to 150 ps, so the model read setup at u_ch0's                                                      views; chip9 baseline built again
+              cmd_valid on mini 48.8 ps better than flat timing, and
+              the stock repair and the tool's schedule both worked
+              from that figure.
 ==== ======== ======================================================== ================================================ ==================================== ========
 
 6 Coverage

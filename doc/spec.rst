@@ -326,7 +326,11 @@ falling ones.
 
 A path object gives the worst inter-partition path between two sinks in
 one mode: ``launch``, ``capture`` (sink ids), ``mode``, ``setup`` (slack
-at the slow corner) and ``hold`` (slack at the fast corner). Its slacks
+at the slow corner) and ``hold`` (slack at the fast corner). The list
+``setup_ends`` holds the worst setup slack at each partition pin that
+the pair's paths end on, in ascending order, so that the schedule counts
+TNS over endpoints rather than over pairs. A problem without it counts
+``setup`` alone. Its slacks
 are taken with every sink's top-level arrival set to zero and every
 sink's clock pin at the reference slew ``s0`` of settings.path_slew
 (trunk.max_slew), which the models' clock-to-output and check arcs both
@@ -680,9 +684,13 @@ a_launch >= t`` for every path, where ``a`` is the planned top-level
 arrival with the offsets included (section 4.4), with hold at FF no less than
 schedule.hold_margin and the offsets inside the planning target as hard
 constraints. Each trial ``t`` is a system of difference constraints
-tested by Bellman-Ford, and a binary search finds the largest. TNS is
-then compared with zero offsets, and a schedule that makes setup WNS or
-TNS worse, in any mode, is replaced by zero offsets. The path slacks are
+tested by Bellman-Ford, and a binary search finds the largest. TNS,
+summed over the endpoints of section 4.4, is then compared with zero
+offsets. A schedule that makes setup WNS or TNS worse, in any mode, is
+tried again aiming 0.75, 0.5 and 0.25 of the way from the zero-offset
+worst slack to the largest, because offsets that move the worst path
+furthest can cost the other paths more TNS than they gain, and zero
+offsets are kept when every try fails. The path slacks are
 timed on the placed database with the derate of timing.derate, and
 signal nets are estimated with timing.signal_wire, because the trunk's
 layer values (wider spacing, one layer) read a signal net's delay about

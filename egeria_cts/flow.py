@@ -52,6 +52,11 @@ def trunk_ratio(problem, plan):
     return min(max(ratio, plan.cone.low), plan.cone.high)
 
 
+# Shares of the way from the worst setup slack to the largest that the
+# schedule tries in turn
+SCHEDULE_SHARES = (1.0, 0.75, 0.5, 0.25)
+
+
 def make_plan(problem, corrections=None, slew_scale=1.0):
     """Zero-offset plan, then a scheduled one if it gains setup slack without losing any."""
     plan0 = Plan(problem, Model(problem, slew_scale), None, corrections).run()
@@ -71,13 +76,14 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             target = problem.planning_target(name)
             ranges[name] = max(0.0, (target or 0.0) - spread.get(name, 0.0) - 2.0)
         why = None
-        for attempt in range(2):
-            offsets, worst, best = schedule.plan_offsets(problem, plan0.clock_terms, ratio, ranges)
+        shares = list(SCHEDULE_SHARES)
+        for attempt in range(len(shares) + 1):
+            offsets, worst, best = schedule.plan_offsets(problem, plan0.clock_terms, ratio, ranges, shares[0])
             if attempt == 0:
                 info["worst_before"] = worst
             info["worst_after"] = best
             if not offsets or best is None or best - worst < 0.5:
-                why = "no gain in worst setup slack"
+                why = why or "no gain in worst setup slack"
                 break
             try:
                 plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
@@ -86,8 +92,15 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
                 break
             trial = schedule.Slacks(problem, plan1.clock_terms)
             why = trial.worse_than(before, problem.settings["hold_margin"])
+
+            # Offsets that reach the largest worst slack can cost more TNS on
+            # the other paths than they gain, so shorter steps toward it are
+            # tried before zero offsets are kept.
             if why is not None:
-                break
+                shares.pop(0)
+                if not shares:
+                    break
+                continue
 
             # The balance leaves more residual with offsets than without, so a clock
             # that passes its planning target gets a narrower range and one more try.

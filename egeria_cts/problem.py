@@ -244,7 +244,7 @@ class Row:
 
 
 class Path:
-    __slots__ = ("launch", "capture", "mode", "setup", "hold")
+    __slots__ = ("launch", "capture", "mode", "setup", "hold", "setup_ends")
 
     def __init__(self, record):
         self.launch = record["launch"]
@@ -252,6 +252,13 @@ class Path:
         self.mode = record["mode"]
         self.setup = _number(record["setup"], "path setup")
         self.hold = _number(record["hold"], "path hold")
+        ends = record.get("setup_ends", [self.setup])
+        if not isinstance(ends, list) or not ends:
+            raise InputError(f"problem: path {self.launch} -> {self.capture} has no setup_ends list")
+        self.setup_ends = [_number(value, "path setup_ends") for value in ends]
+        if min(self.setup_ends) < self.setup - 0.01:
+            raise InputError(f"problem: path {self.launch} -> {self.capture} has an endpoint below its "
+                             f"worst setup slack")
 
 
 class Crossing:

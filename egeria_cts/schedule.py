@@ -11,7 +11,7 @@ class Slacks:
     def __init__(self, problem, clock_terms):
         self.modes = {}
         for mode in problem.modes:
-            setups, holds = [], []
+            setups, holds, total = [], [], 0.0
             for path in problem.paths:
                 if path.mode != mode:
                     continue
@@ -20,10 +20,11 @@ class Slacks:
                     continue
                 setups.append(path.setup + terms[0])
                 holds.append(path.hold + terms[1])
+                total += sum(min(0.0, value + terms[0]) for value in path.setup_ends)
             self.modes[mode] = {
                 "paths": len(setups),
                 "wns": min(setups) if setups else None,
-                "tns": sum(min(0.0, value) for value in setups),
+                "tns": total,
                 "hold_worst": min(holds) if holds else None,
             }
 
@@ -74,12 +75,14 @@ class Constraints:
         return None
 
 
-def plan_offsets(problem, clock_terms, ratio, ranges):
+def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
     """Largest uniform worst setup slack and the offsets that reach it.
 
     clock_terms(path) gives the zero-offset plan's clock terms of a path's
     setup and hold slack, ratio scales a slow-corner offset to the fast
-    corner, and ranges gives each clock's allowed spread of offsets.
+    corner, and ranges gives each clock's allowed spread of offsets. With
+    a share below 1 the offsets aim only that share of the way from the
+    worst slack to the largest.
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
@@ -132,7 +135,7 @@ def plan_offsets(problem, clock_terms, ratio, ranges):
             low = middle
         else:
             high = middle
-    best = math.floor(low * 100.0) / 100.0
+    best = math.floor((worst + share * (low - worst)) * 100.0) / 100.0
     potentials = system.solve(best)
     offsets = {}
     for clock, names in sorted(by_clock.items()):

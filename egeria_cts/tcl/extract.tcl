@@ -110,6 +110,7 @@ proc egeria::extract::session {} {
   }
   set kind [expr {[dict get $job role] eq "slow" ? "max" : "min"}]
   set paths [dict create]
+  set ends_of [dict create]
   foreach launch [lsort [dict keys $sinks]] {
     set ends [find_timing_paths -from [get_pins $launch] -path_delay $kind \
                   -group_path_count 1000000 -endpoint_path_count 8]
@@ -130,11 +131,21 @@ proc egeria::extract::session {} {
       if {![dict exists $paths $key] || $slack < [dict get $paths $key]} {
         dict set paths $key $slack
       }
+      set pin [get_full_name [get_property $end endpoint]]
+      if {![dict exists $ends_of $key $pin] || $slack < [dict get $ends_of $key $pin]} {
+        dict set ends_of $key $pin $slack
+      }
     }
   }
 
+  # Worst slack at each endpoint pin of a pair, for the schedule's TNS
+  set ends [dict create]
+  dict for {key by_pin} $ends_of {
+    dict set ends $key [lsort -real [dict values $by_pin]]
+  }
+
   write_result $job [dict create mode $mode corner $corner sinks $sinks roots $roots \
-                         clocks $clocks paths $paths uncertainty $uncertainty]
+                         clocks $clocks paths $paths ends $ends uncertainty $uncertainty]
 }
 
 # Setup and hold uncertainty of every clock in ps. OpenSTA's Tcl has no
@@ -720,6 +731,7 @@ proc egeria::extract::problem {config sessions macros partitions} {
   set path_items {}
   foreach mode $modes {
     set setup [dict get $sessions $mode.$slow paths]
+    set setup_ends [dict get $sessions $mode.$slow ends]
     set hold [dict get $sessions $mode.$fast paths]
     foreach key [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
       lassign $key launch capture
@@ -732,7 +744,8 @@ proc egeria::extract::problem {config sessions macros partitions} {
       lappend path_items [object [list launch [str $launch] capture [str $capture] mode [str $mode] \
           launch_clock [str [dict get $clock_names [dict get $sinks $launch root]]] \
           capture_clock [str [dict get $clock_names [dict get $sinks $capture root]]] \
-          setup [num [dict get $setup $key]] hold [num [dict get $hold $key]]]]
+          setup [num [dict get $setup $key]] hold [num [dict get $hold $key]] \
+          setup_ends [nums [dict get $setup_ends $key]]]]
     }
   }
 

@@ -103,6 +103,43 @@ def read(path):
         return parse(handle.read())
 
 
+def lookup_table(library, table):
+    """(variables, indices, rows) of a lookup table in library units. Each index
+    comes from the table or else from its template, and rows has one row per
+    point of index_1 in two dimensions, or a single row in one."""
+    if len(table.names) != 1:
+        raise ValueError(f"{table.kind} names no template")
+    template = library.find("lu_table_template", table.names[0])
+    if template is None:
+        raise ValueError(f"{table.kind}({table.names[0]}) has no lu_table_template")
+    variables = []
+    while f"variable_{len(variables) + 1}" in template.attributes:
+        variables.append(template.attributes[f"variable_{len(variables) + 1}"])
+    if len(variables) not in (1, 2):
+        raise ValueError(f"template {table.names[0]} has {len(variables)} variables")
+
+    indices = []
+    for number, variable in enumerate(variables, 1):
+        source = table.complex.get(f"index_{number}") or template.complex.get(f"index_{number}")
+        if not source:
+            raise ValueError(f"{table.kind}({table.names[0]}) has no index_{number} ({variable})")
+        index = floats(source[0])
+        if not index or any(later <= earlier for earlier, later in zip(index, index[1:])):
+            raise ValueError(f"{table.kind}({table.names[0]}) index_{number} does not rise: {source[0]}")
+        indices.append(index)
+    for name in list(table.complex) + list(template.complex):
+        if name.startswith("index_") and int(name[6:]) > len(variables):
+            raise ValueError(f"{table.kind}({table.names[0]}) has {name} but "
+                             f"{len(variables)} variables")
+
+    rows = [floats(row) for row in table.complex.get("values", [])]
+    height = len(indices[0]) if len(indices) == 2 else 1
+    if len(rows) != height or any(len(row) != len(indices[-1]) for row in rows):
+        raise ValueError(f"{table.kind}({table.names[0]}) holds {[len(row) for row in rows]} values "
+                         f"for indices of {[len(index) for index in indices]} points")
+    return variables, indices, rows
+
+
 def cell_pins(library):
     """{pin name: pin group} of the library's single cell, bus bits included."""
     cells = library.children("cell")

@@ -17,6 +17,11 @@ MASTERS = ("mc_channel", "mc_ecc", "mc_frontend")
 CORNERS = ("slow", "fast")
 STA_TIMEOUT_S = 900
 
+# Data pin slews of the setup and hold tests. The model has no point at
+# 0 ps, which write_timing_model alone assumes, so it is read below its
+# index there, and 60 and 200 ps must fall between its points.
+DATA_SLEWS_PS = (0.0, 60.0, 200.0)
+
 
 def lag_window(size=VIEWS.name):
     """clk_div lag window of one size: (slow min, slow max, fast min, fast max) in ps."""
@@ -263,6 +268,53 @@ def model_arcs(library_path, kinds):
     return pairs
 
 
+def check_arcs(library_path, kinds):
+    """{(pin, related pin): {(kind, table): (variables, clock slews ps, data slews ps)}}
+    for every check arc of the given timing types. A table over one variable
+    has no data slews (None); a table the reader cannot take raises."""
+    library = liberty_reader.read(library_path)
+    scale = liberty_reader.time_scale_ps(library)
+    arcs = {}
+    for name, pin in liberty_reader.cell_pins(library).items():
+        for timing in pin.children("timing"):
+            kind = timing.attributes.get("timing_type")
+            if kind not in kinds:
+                continue
+            tables = arcs.setdefault((name, timing.attributes["related_pin"]), {})
+            found = [group for group in timing.groups
+                     if group.kind in ("rise_constraint", "fall_constraint")]
+            if not found:
+                raise ValueError(f"{library_path}: {name} {kind} has no constraint table")
+            for group in found:
+                try:
+                    variables, indices, rows = liberty_reader.lookup_table(library, group)
+                except ValueError as error:
+                    raise ValueError(f"{library_path}: {name} {kind}: {error}") from None
+                scaled = [[value * scale for value in index] for index in indices]
+                tables[(kind, group.kind)] = (variables, scaled[0],
+                                              scaled[1] if len(scaled) == 2 else None)
+    return arcs
+
+
+def check_table_problems(arcs, slews, data_slews):
+    """What keeps the check tables from being read between their points at
+    these clock and data slews: a table over anything but clock pin slew by
+    data pin slew, or a nonzero slew outside or on a point of its index."""
+    problems = []
+    wanted = ["related_pin_transition", "constrained_pin_transition"]
+    for (pin, related), tables in arcs.items():
+        for (kind, table), (variables, clock_index, data_index) in tables.items():
+            where = f"{pin} {kind} {table}"
+            if variables != wanted:
+                problems.append(f"{where} is over {' by '.join(variables)}")
+                continue
+            for slew, index in [(slew, clock_index) for slew in slews] + \
+                               [(slew, data_index) for slew in data_slews if slew > 0]:
+                if not index[0] < slew < index[-1] or slew in index:
+                    problems.append(f"{where}: {slew:g} ps is not between points of {index}")
+    return problems
+
+
 def model_loader(view):
     """Tcl that links the model alone under a top with the partition's ports."""
     declarations = []
@@ -329,6 +381,10 @@ set_timing_derate -late %(late)s
 # parasitics of the port's own net in the flat partition
 set inputs {%(inputs)s}
 set outputs {%(outputs)s}
+set data_ports {}
+foreach {pin clock_pin} $inputs {
+  lappend data_ports {*}[get_ports $pin]
+}
 foreach {pin clock_pin} $outputs {
   set_output_delay 0 -clock [dict get $clock_of $clock_pin] -add_delay [get_ports $pin]
 }
@@ -348,65 +404,92 @@ proc worst_slack { paths clock } {
 
 foreach slew {%(slews)s} {
   set_input_transition $slew [get_ports [dict keys $clock_of]]
-  foreach {pin clock_pin} $inputs {
-    set clock [dict get $clock_of $clock_pin]
-    set_input_delay 0 -clock $clock [get_ports $pin]
-    foreach edge {rise fall} {
-      # A model pin is one endpoint for all its clocks, so keep a few
-      # paths per endpoint
-      set paths [find_timing_paths -${edge}_from [get_ports $pin] -path_delay %(kind)s \
-                   -group_path_count 20 -endpoint_path_count 4]
-      puts "INPUT $slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+
+  # Inputs at each data slew
+  foreach data_slew {%(data_slews)s} {
+    set_input_transition $data_slew $data_ports
+    foreach {pin clock_pin} $inputs {
+      set clock [dict get $clock_of $clock_pin]
+      set_input_delay 0 -clock $clock [get_ports $pin]
+      foreach edge {rise fall} {
+        # A model pin is one endpoint for all its clocks, so keep a few
+        # paths per endpoint
+        set paths [find_timing_paths -${edge}_from [get_ports $pin] -path_delay %(kind)s \
+                     -group_path_count 20 -endpoint_path_count 4]
+        puts "INPUT $slew $data_slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+      }
+      unset_input_delay -clock $clock [get_ports $pin]
     }
-    unset_input_delay -clock $clock [get_ports $pin]
   }
+  set_input_transition 0 $data_ports
+
+  # Outputs
   foreach {pin clock_pin} $outputs {
     set clock [dict get $clock_of $clock_pin]
     foreach edge {rise fall} {
       set paths [find_timing_paths -from $clock -${edge}_to [get_ports $pin] -path_delay %(kind)s \
                    -group_path_count 1 -endpoint_path_count 1]
-      puts "OUTPUT $slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+      puts "OUTPUT $slew - $pin $clock_pin $edge [worst_slack $paths $clock]"
     }
   }
 }
 """
 
-def interface_slacks(view, loader, kind, slews, inputs, outputs=()):
-    """{(side, slew, pin, clock pin, edge): slack ps} at each input (zero arrival
-    against its clock) and output (zero output delay, no external load), with the
-    views' derate set and the clock pins at each slew. loader links either the
-    flat partition (design_loader) or the model alone (model_loader); kind is
-    max for setup and min for hold. A pin that no path reaches gives None."""
+def interface_slacks(view, loader, kind, slews, data_slews, inputs, outputs=()):
+    """{(side, slew, data slew, pin, clock pin, edge): slack ps} at each input
+    (zero arrival against its clock, at each data slew) and output (zero output
+    delay, no external load, data slew None), with the views' derate set and the
+    clock pins at each slew. loader links either the flat partition
+    (design_loader) or the model alone (model_loader); kind is max for setup and
+    min for hold. A pin that no path reaches gives None."""
     derate = view_derate()
     script = loader(view) + INTERFACE % {
         "sdc": view.sdc, "early": f"{1 - derate:g}", "late": f"{1 + derate:g}",
         "kind": kind,
         "slews": " ".join(f"{slew:g}" for slew in slews),
+        "data_slews": " ".join(f"{slew:g}" for slew in data_slews),
         "inputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in inputs),
         "outputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in outputs)}
     found = {}
     for side in ("INPUT", "OUTPUT"):
-        for slew, pin, clock, edge, slack in run_sta(script, side):
-            found[(side.lower(), float(slew), pin, clock, edge)] = None if slack == "none" else float(slack)
+        for slew, data_slew, pin, clock, edge, slack in run_sta(script, side):
+            key = (side.lower(), float(slew), None if data_slew == "-" else float(data_slew),
+                   pin, clock, edge)
+            found[key] = None if slack == "none" else float(slack)
     return found
 
 
-def compare_interface(view, kind, slews, inputs, outputs=(), tolerance_ps=5.0):
-    """(compared, gaps): every model slack against flat, and {label: model minus flat}
-    beyond the tolerance. A pin timed on one side only is a gap of its own."""
-    flat = interface_slacks(view, design_loader, kind, slews, inputs, outputs)
-    model = interface_slacks(view, model_loader, kind, slews, inputs, outputs)
-    expected = len(slews) * 2 * (len(inputs) + len(outputs))
-    if len(flat) != expected or len(model) != expected:
+def describe(master, key):
+    side, slew, data_slew, pin, clock, edge = key
+    text = f"{master}/{pin} {side} {edge} at {slew:g} ps"
+    return text if data_slew is None else f"{text}, data {data_slew:g} ps"
+
+
+def compare_interface(view, kind, slews, data_slews, inputs, outputs=()):
+    """(compared, missing): {key: (model slack, flat slack)} keyed as in
+    interface_slacks, and a line for every pin timed on one side only."""
+    flat = interface_slacks(view, design_loader, kind, slews, data_slews, inputs, outputs)
+    model = interface_slacks(view, model_loader, kind, slews, data_slews, inputs, outputs)
+    expected = len(slews) * 2 * (len(data_slews) * len(inputs) + len(outputs))
+    if len(flat) != expected or len(model) != expected or flat.keys() != model.keys():
         raise RuntimeError(f"{view.master}: {len(flat)} flat and {len(model)} model slacks "
                            f"for {expected} arcs")
     pairs = {}
     missing = []
     for key, flat_slack in flat.items():
-        label = f"{view.master}/{key[2]} {key[0]} {key[4]} at {key[1]:g} ps"
         model_slack = model[key]
         if (flat_slack is None) != (model_slack is None):
-            missing.append(f"{label}: model {model_slack}, flat {flat_slack}")
+            missing.append(f"{describe(view.master, key)}: model {model_slack}, flat {flat_slack}")
         elif flat_slack is not None:
-            pairs[label] = (model_slack, flat_slack)
+            pairs[key] = (model_slack, flat_slack)
     return pairs, missing
+
+
+def worst_by_data_slew(compared):
+    """{data slew: key of the largest model-to-flat gap}, outputs under None."""
+    worst = {}
+    for key, (model, flat) in compared.items():
+        held = worst.get(key[2])
+        if held is None or abs(model - flat) > abs(compared[held][0] - compared[held][1]):
+            worst[key[2]] = key
+    return worst

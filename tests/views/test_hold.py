@@ -4,7 +4,9 @@
 
 import pytest
 
-from partition_timing import MASTERS, View, compare_interface, interface_hold_gaps, model_arcs
+from partition_timing import (DATA_SLEWS_PS, MASTERS, View, check_arcs, check_table_problems,
+                              compare_interface, describe, interface_hold_gaps,
+                              worst_by_data_slew)
 
 TOLERANCE_PS = 5.0
 CORNER = "fast"
@@ -18,18 +20,24 @@ SLEWS_PS = (30.0, 110.0)
 @pytest.mark.parametrize("master", MASTERS)
 def test_model_hold_matches_flat_partition(master):
     view = View(master, CORNER)
-    inputs = model_arcs(view.library, ("hold_rising", "hold_falling"))
+    arcs = check_arcs(view.library, ("hold_rising", "hold_falling"))
+    inputs = list(arcs)
     assert inputs, f"{view.library} has no hold arc"
 
-    compared, missing = compare_interface(view, "min", SLEWS_PS, inputs)
+    compared, missing = compare_interface(view, "min", SLEWS_PS, DATA_SLEWS_PS, inputs)
     assert not missing, f"{len(missing)} arcs timed on one side only: " + ", ".join(missing[:10])
     gaps = interface_hold_gaps(compared, TOLERANCE_PS)
-    worst = max(compared, key=lambda label: abs(compared[label][0] - compared[label][1]))
-    print(f"{master}: {len(compared)} slacks, worst {worst} "
-          f"{compared[worst][0] - compared[worst][1]:+.2f} ps")
+    for key in worst_by_data_slew(compared).values():
+        print(f"{master}: {len(compared)} slacks, worst {describe(master, key)} "
+              f"{compared[key][0] - compared[key][1]:+.2f} ps")
     assert not gaps, f"{len(gaps)} of {len(compared)} slacks apart: " + \
-        ", ".join(f"{label} {gap:+.1f} ps" for label, gap in
+        ", ".join(f"{describe(master, key)} {gap:+.1f} ps" for key, gap in
                   sorted(gaps.items(), key=lambda item: -abs(item[1]))[:10])
+
+    # The shape is asserted after the timing, so that a model of the old
+    # kind still shows how far its checks are off
+    problems = check_table_problems(arcs, SLEWS_PS, DATA_SLEWS_PS)
+    assert not problems, f"{len(problems)} check tables: " + ", ".join(problems[:10])
 
 
 def test_interface_hold_gaps_flags_only_pairs_outside_tolerance():

@@ -4,7 +4,9 @@
 
 import pytest
 
-from partition_timing import MASTERS, View, compare_interface, interface_hold_gaps, model_arcs
+from partition_timing import (DATA_SLEWS_PS, MASTERS, View, check_arcs, check_table_problems,
+                              compare_interface, describe, interface_hold_gaps, model_arcs,
+                              worst_by_data_slew)
 
 TOLERANCE_PS = 5.0
 CORNER = "slow"
@@ -19,18 +21,24 @@ SLEWS_PS = (45.0, 130.0)
 @pytest.mark.parametrize("master", MASTERS)
 def test_model_setup_matches_flat_partition(master):
     view = View(master, CORNER)
-    inputs = model_arcs(view.library, ("setup_rising", "setup_falling"))
+    arcs = check_arcs(view.library, ("setup_rising", "setup_falling"))
+    inputs = list(arcs)
     outputs = [pair for pair in model_arcs(view.library, ("rising_edge", "falling_edge"))
                if pair[0] not in view.figures.get("generated", {})]
     assert inputs, f"{view.library} has no setup arc"
     assert outputs, f"{view.library} has no clock-to-output arc"
 
-    compared, missing = compare_interface(view, "max", SLEWS_PS, inputs, outputs)
+    compared, missing = compare_interface(view, "max", SLEWS_PS, DATA_SLEWS_PS, inputs, outputs)
     assert not missing, f"{len(missing)} arcs timed on one side only: " + ", ".join(missing[:10])
     gaps = interface_hold_gaps(compared, TOLERANCE_PS)
-    worst = max(compared, key=lambda label: abs(compared[label][0] - compared[label][1]))
-    print(f"{master}: {len(compared)} slacks, worst {worst} "
-          f"{compared[worst][0] - compared[worst][1]:+.2f} ps")
+    for key in worst_by_data_slew(compared).values():
+        print(f"{master}: {len(compared)} slacks, worst {describe(master, key)} "
+              f"{compared[key][0] - compared[key][1]:+.2f} ps")
     assert not gaps, f"{len(gaps)} of {len(compared)} slacks apart: " + \
-        ", ".join(f"{label} {gap:+.1f} ps" for label, gap in
+        ", ".join(f"{describe(master, key)} {gap:+.1f} ps" for key, gap in
                   sorted(gaps.items(), key=lambda item: -abs(item[1]))[:10])
+
+    # The shape is asserted after the timing, so that a model of the old
+    # kind still shows how far its checks are off
+    problems = check_table_problems(arcs, SLEWS_PS, DATA_SLEWS_PS)
+    assert not problems, f"{len(problems)} check tables: " + ", ".join(problems[:10])
