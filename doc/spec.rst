@@ -328,9 +328,9 @@ A path object gives the worst inter-partition path between two sinks in
 one mode: ``launch``, ``capture`` (sink ids), ``mode``, ``setup`` (slack
 at the slow corner) and ``hold`` (slack at the fast corner). The list
 ``setup_ends`` holds the worst setup slack at each partition pin that
-the pair's paths end on, in ascending order, so that the schedule counts
-TNS over endpoints rather than over pairs. A problem without it counts
-``setup`` alone. Its slacks
+the pair's paths end on, so that the schedule counts TNS over endpoints
+rather than over pairs. Its lowest entry must equal ``setup`` within
+0.01 ps. A problem without it counts ``setup`` alone. Its slacks
 are taken with every sink's top-level arrival set to zero and every
 sink's clock pin at the reference slew ``s0`` of settings.path_slew
 (trunk.max_slew), which the models' clock-to-output and check arcs both
@@ -690,7 +690,11 @@ offsets. A schedule that makes setup WNS or TNS worse, in any mode, is
 tried again aiming 0.75, 0.5 and 0.25 of the way from the zero-offset
 worst slack to the largest, because offsets that move the worst path
 furthest can cost the other paths more TNS than they gain, and zero
-offsets are kept when every try fails. The path slacks are
+offsets are kept when every try fails. A try whose offsets push a
+clock's planned spread past its planning target is repeated once at
+the same share with that clock's range narrowed by the excess, and five
+tries are made at most. The report's worst slack after the schedule is
+the slack that the kept offsets aim at. The path slacks are
 timed on the placed database with the derate of timing.derate, and
 signal nets are estimated with timing.signal_wire, because the trunk's
 layer values (wider spacing, one layer) read a signal net's delay about

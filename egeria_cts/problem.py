@@ -252,13 +252,14 @@ class Path:
         self.mode = record["mode"]
         self.setup = _number(record["setup"], "path setup")
         self.hold = _number(record["hold"], "path hold")
+        where = f"path {self.launch} -> {self.capture}"
         ends = record.get("setup_ends", [self.setup])
         if not isinstance(ends, list) or not ends:
-            raise InputError(f"problem: path {self.launch} -> {self.capture} has no setup_ends list")
-        self.setup_ends = [_number(value, "path setup_ends") for value in ends]
-        if min(self.setup_ends) < self.setup - 0.01:
-            raise InputError(f"problem: path {self.launch} -> {self.capture} has an endpoint below its "
-                             f"worst setup slack")
+            raise InputError(f"problem: {where} has no setup_ends list")
+        self.setup_ends = sorted(_number(value, f"{where} setup_ends") for value in ends)
+        if abs(self.setup_ends[0] - self.setup) > 0.01:
+            raise InputError(f"problem: {where} has its lowest endpoint at {self.setup_ends[0]:.2f} ps, "
+                             f"not at its setup slack {self.setup:.2f} ps")
 
 
 class Crossing:
