@@ -292,27 +292,32 @@ set_timing_derate in both sessions, as the top applies it, and put the
 same clock pin slew on both. An input arrives at zero against its clock
 with no driver, at each data slew of 0, 60 and 200 ps set by
 set_input_transition in both sessions (0 ps is what write_timing_model
-alone assumes, 60 and 200 ps lie between points of the data slew
-index), and an output has a zero output delay and no load of
+alone assumes and lies below the data slew index, so the model is
+extrapolated there, while 60 and 200 ps lie between its points), and an
+output has a zero output delay and no load of
 its own, because OpenSTA drops the parasitics of a port's net once
 set_load is put on the port. The slews lie inside what each trunk
-delivered on chip9 (section 8.2) and between points of the index, so the
-model is read between its points.
+delivered on chip9 (section 8.2) and between points of the clock slew
+index, so the model is read between its points. Every check table must
+be indexed by clock pin slew and data pin slew, or the test fails.
 
-The worst gap between model and flat slack on the views written by the
-views run of the partition run record (section 12) is listed in the
-table below, in ps. Every insertion table agreed within 1 ps, and all
-18 view tests passed at each size.
+The worst gap between model and flat slack, over every clock and data
+slew, on the views written with data slew tables (commit 74c5b05) is
+listed in the table below, in ps. Every insertion table agreed within
+1 ps, and all 18 view tests passed at each size. The views written
+before, with check arcs over clock slew alone, failed every setup and
+hold test at full size: setup read 23 ps optimistic at 60 ps of data
+slew and 74 ps at 200 ps, and hold 18 and 52 ps pessimistic.
 
 ====== ============ ============ ============
 Size   Master       Setup (SS)   Hold (FF)
 ====== ============ ============ ============
-full   mc_channel   +0.24        +0.14
-full   mc_ecc       +0.21        +0.22
-full   mc_frontend  +0.27        +0.10
-mini   mc_channel   +0.08        +0.18
-mini   mc_ecc       +0.05        +0.11
-mini   mc_frontend  +0.07        +0.15
+full   mc_channel   +0.58        +1.00
+full   mc_ecc       +0.84        +1.26
+full   mc_frontend  +0.99        +1.11
+mini   mc_channel   +0.58        -0.71
+mini   mc_ecc       +0.58        +0.96
+mini   mc_frontend  +0.58        +1.05
 ====== ============ ============ ============
 
 The tests check the view writing against the partition's own netlist

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import liberty_reader
@@ -17,9 +18,10 @@ MASTERS = ("mc_channel", "mc_ecc", "mc_frontend")
 CORNERS = ("slow", "fast")
 STA_TIMEOUT_S = 900
 
-# Data pin slews of the setup and hold tests. The model has no point at
-# 0 ps, which write_timing_model alone assumes, so it is read below its
-# index there, and 60 and 200 ps must fall between its points.
+# Data pin slews of the setup and hold tests. The models' data index
+# starts above 0 ps, the slew that write_timing_model alone assumes, so
+# the model is read below its index there. 60 and 200 ps must fall
+# between its points.
 DATA_SLEWS_PS = (0.0, 60.0, 200.0)
 
 
@@ -416,7 +418,7 @@ foreach slew {%(slews)s} {
         # paths per endpoint
         set paths [find_timing_paths -${edge}_from [get_ports $pin] -path_delay %(kind)s \
                      -group_path_count 20 -endpoint_path_count 4]
-        puts "INPUT $slew $data_slew $pin $clock_pin $edge [worst_slack $paths $clock]"
+        puts "SLACK input $slew $data_slew $pin $clock_pin $edge [worst_slack $paths $clock]"
       }
       unset_input_delay -clock $clock [get_ports $pin]
     }
@@ -429,7 +431,7 @@ foreach slew {%(slews)s} {
     foreach edge {rise fall} {
       set paths [find_timing_paths -from $clock -${edge}_to [get_ports $pin] -path_delay %(kind)s \
                    -group_path_count 1 -endpoint_path_count 1]
-      puts "OUTPUT $slew - $pin $clock_pin $edge [worst_slack $paths $clock]"
+      puts "SLACK output $slew - $pin $clock_pin $edge [worst_slack $paths $clock]"
     }
   }
 }
@@ -441,20 +443,24 @@ def interface_slacks(view, loader, kind, slews, data_slews, inputs, outputs=()):
     delay, no external load, data slew None), with the views' derate set and the
     clock pins at each slew. loader links either the flat partition
     (design_loader) or the model alone (model_loader); kind is max for setup and
-    min for hold. A pin that no path reaches gives None."""
+    min for hold. A pin that no path reaches gives None. Each clock slew is
+    timed in a session of its own, and the sessions run side by side."""
     derate = view_derate()
-    script = loader(view) + INTERFACE % {
+    design = loader(view)
+    scripts = [design + INTERFACE % {
         "sdc": view.sdc, "early": f"{1 - derate:g}", "late": f"{1 + derate:g}",
         "kind": kind,
-        "slews": " ".join(f"{slew:g}" for slew in slews),
-        "data_slews": " ".join(f"{slew:g}" for slew in data_slews),
+        "slews": f"{slew:g}",
+        "data_slews": " ".join(f"{data:g}" for data in data_slews),
         "inputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in inputs),
-        "outputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in outputs)}
+        "outputs": " ".join(f"{{{pin}}} {clock}" for pin, clock in outputs)} for slew in slews]
+    with ThreadPoolExecutor(len(scripts)) as pool:
+        sessions = list(pool.map(lambda script: run_sta(script, "SLACK"), scripts))
+
     found = {}
-    for side in ("INPUT", "OUTPUT"):
-        for slew, data_slew, pin, clock, edge, slack in run_sta(script, side):
-            key = (side.lower(), float(slew), None if data_slew == "-" else float(data_slew),
-                   pin, clock, edge)
+    for rows in sessions:
+        for side, slew, data_slew, pin, clock, edge, slack in rows:
+            key = (side, float(slew), None if data_slew == "-" else float(data_slew), pin, clock, edge)
             found[key] = None if slack == "none" else float(slack)
     return found
 

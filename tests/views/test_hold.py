@@ -34,8 +34,8 @@ def test_model_hold_matches_flat_partition(master):
         ", ".join(f"{describe(master, key)} {gap:+.1f} ps" for key, gap in
                   sorted(gaps.items(), key=lambda item: -abs(item[1]))[:10])
 
-    # The shape is asserted after the timing, so that a model of the old
-    # kind still shows how far its checks are off
+    # Tables over clock slew alone are rejected only after the timing, so
+    # that the failure still shows how far such a model's checks are off
     problems = check_table_problems(arcs, SLEWS_PS, DATA_SLEWS_PS)
     assert not problems, f"{len(problems)} check tables: " + ", ".join(problems[:10])
 
