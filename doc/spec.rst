@@ -683,7 +683,11 @@ in every mode: the largest ``t`` such that ``setup + a_capture -
 a_launch >= t`` for every path, where ``a`` is the planned top-level
 arrival with the offsets included (section 4.4), with hold at FF no less than
 schedule.hold_margin and the offsets inside the planning target as hard
-constraints. Each trial ``t`` is a system of difference constraints
+constraints. A clock's offsets may spread over what its planning target
+leaves above the zero-offset plan's spread, less 2 ps, taken at each
+mode, corner and analysis, where an FF room counts the trunk ratio times
+over because an SS offset moves the FF arrival by the offset over that
+ratio. Each trial ``t`` is a system of difference constraints
 tested by Bellman-Ford, and a binary search finds the largest. TNS,
 summed over the endpoints of section 4.4, is then compared with zero
 offsets. A schedule that makes setup WNS or TNS worse, in any mode, is

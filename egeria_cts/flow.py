@@ -39,6 +39,35 @@ def spreads(problem, plan):
     return out
 
 
+def offset_room(problem, plan, ratio):
+    """Offset range at SS that each clock's planning target leaves, corner by corner.
+
+    An SS offset moves the FF arrival by the offset over ratio, so the FF
+    spread leaves ratio times its own room.
+    """
+    out = {}
+    for name, clock_plan in plan.clocks.items():
+        room = None
+        for mode in problem.modes:
+            if problem.period(mode, name) is None:
+                continue
+            target = problem.settings["window_target"] * problem.window(mode, name)
+            for corner in problem.corners:
+                scale = 1.0 if corner == problem.slow else ratio
+                for analysis in ("late", "early"):
+                    totals = []
+                    for sink in clock_plan.clock.sinks:
+                        arrival = plan.arrival(sink.id, mode, corner, analysis)
+                        if arrival is not None:
+                            slew = plan.sink_slew(sink.id, corner)
+                            totals.append(arrival + sink.insertion(corner, slew, analysis))
+                    if totals:
+                        value = (target - (max(totals) - min(totals))) * scale
+                        room = value if room is None else min(room, value)
+        out[name] = max(0.0, (room or 0.0) - 2.0)
+    return out
+
+
 def trunk_ratio(problem, plan):
     """Mean slow-to-fast ratio of the planned trunk delay, used to scale offsets."""
     ratios = []
@@ -71,10 +100,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
     else:
         ratio = trunk_ratio(problem, plan0)
         spread = spreads(problem, plan0)
-        ranges = {}
-        for name in problem.clocks:
-            target = problem.planning_target(name)
-            ranges[name] = max(0.0, (target or 0.0) - spread.get(name, 0.0) - 2.0)
+        ranges = offset_room(problem, plan0, ratio)
         why = None
         shares = list(SCHEDULE_SHARES)
         for attempt in range(len(shares) + 1):
