@@ -400,3 +400,158 @@ rejected). The rerun was judged afterwards in its own sessions, and
 (signoff's slack has 6 failing items on the baseline and the rerun and 4
 on the tool's run; every other check is equal in all three). DRC was not
 run on the tool's run.
+
+## 8 Baseline built again with check arcs over data slew (commit bdbe00d)
+
+### 8.1 Reproduction on a new machine
+
+The build folder was empty at the start of this session, on a machine
+with the same 15 cores. `make chip SIZE=full` was started from a clean
+clone of commit f3ca31b into an empty build folder. The three full
+partitions came out with the same LEF and netlist digests as before, and
+the baseline's 6_final.odb had digest 8f54599d3de2, bit for bit the
+frozen baseline of section 5, with the baseline, rerun and tool's run
+side by side at 5 cores each. Partitions took 25 minutes, placement of
+the top 5 minutes and detailed routing of the baseline 882 s.
+
+### 8.2 Finding
+
+On mini's baseline the flow's report read inter-partition setup at SS
+as +148.3 ps and the judge's flat timing as +102.8 ps. The worst path,
+u_fe/ch_cmd_valid[0] into u_ch0/cmd_valid, was timed both ways:
+
+```
+flat   u_fe/output364/Y  ->  u_ch0/hold719/A   601.88  (slew 131.2)   hold719 HB4xp67  146.75
+model  u_fe/ch_cmd_valid[0] -> u_ch0/cmd_valid 601.17  (slew 124.5)   setup arc        422.17
+```
+
+The arrival at the channel's pin agrees within 0.7 ps, but the model's
+setup arc is 48.1 ps smaller than what the flat channel needs from the
+same pin. write_timing_model times its check arcs with the data pins at
+zero slew, and the channel's hold delay cell behind the pin is much
+slower at 131 ps. The flow's repair and the tool's schedule both worked
+from that optimistic figure. The same gap explains the full baseline's
+flow report (-17.9 ps) against its flat timing (-74.4 ps).
+
+The check arcs are now tables over clock pin slew by data pin slew,
+with the margins timed at data slews of 10 to 320 ps (commit 74c5b05).
+The model then read 108.0 ps on the mini path against 102.8 ps flat.
+The view tests time every input at data slews of 0, 60 and 200 ps: all
+18 pass at both sizes within 1.26 ps, and every setup and hold test
+fails on the views written before, by up to 74 ps (doc/spec_bars.rst,
+section 10.4). The full views took 30 minutes (mc_frontend's slow and
+fast sessions side by side), the mini views 2.5 minutes.
+
+### 8.3 New baseline and freeze
+
+The baseline and the rerun were built again from the new views at
+commit 9ecc95c (the top's flow files unchanged since section 5), and
+judged in fresh sessions. The figures are listed in the table below.
+
+| Figure | Section 5 baseline | New baseline |
+|---|---|---|
+| flow report, inter-partition setup WNS / TNS at SS (ps) | -17.9 / -42.1 | -57.4 / -302.8 |
+| judge, flat inter-partition setup WNS / TNS at SS, func (ps) | -74.4 / -813.1 | -60.0 / -439.9 |
+| floorplan condition (-50 to -100 ps) | met | met |
+| flat inter-partition setup WNS at SS, bypass (ps) | not recorded | +190.0 |
+| hold buffers added after the tree | 4,934 | 4,908 |
+| flat inter-partition hold at FF: WNS, failing | -3.2, 2 | -1.9, 1 |
+| crossings inside the channels, setup at SS: WNS | -108.3 | -111.5 |
+| crossings inside the channels, hold at FF: WNS, failing | -28.7, 65 | -23.2, 47 |
+| clk_ctrl spread at SS late (window 50) | 140.0 | 140.1 |
+| chip cell area (um2) | 18,936.1 | 18,935.9 |
+| detailed route (s) | 1,688 | 924 |
+
+The flow's report and flat timing now differ by 2.6 ps of WNS, against
+56.5 ps before, and the stock repair works on the paths that the bar
+measures. The rerun's 6_final.odb is bit for bit the baseline's
+(d59a50f23f2b). The baseline is frozen on these figures at commit
+9ecc95c, with the files listed in the table below (first 12 hex digits
+of their SHA-256, views under build/). The section 5 baseline is
+superseded, and its figures above stand as they were.
+
+| File | SHA-256 |
+|---|---|
+| flow/top/arrangements/chip9.toml | e5fb156e621f |
+| flow/top/config.mk | b4a7e36dc2b7 |
+| flow/top/sizes.mk | 5125c29d7606 |
+| flow/top/func.sdc | 09545818e155 |
+| flow/top/bypass.sdc | 9f83f721fd72 |
+| flow/top/macro_place.tcl | 05299d5d9598 |
+| flow/top/pdn.tcl | 522b4ccddd80 |
+| flow/top/io_pins.tcl | a329267b65aa |
+| flow/top/post_cts.tcl | 67c73fb01a58 |
+| flow/partition/pins.tcl | a5cfd87946a8 |
+| flow/partition/masters.mk | 4337419a117b |
+| flow/partition/config.mk | dc373473b785 |
+| views/full/mc_channel/mc_channel.lef | 1070b1d661d4 |
+| views/full/mc_channel/mc_channel_slow.lib | 28ceaf9818d2 |
+| views/full/mc_channel/mc_channel_fast.lib | c7f4e3e87d4c |
+| views/full/mc_channel/mc_channel.v | 92a310e091ab |
+| views/full/mc_ecc/mc_ecc.lef | d7ea5bd623fd |
+| views/full/mc_ecc/mc_ecc_slow.lib | 74a538271d4b |
+| views/full/mc_ecc/mc_ecc_fast.lib | 828f75c20a2d |
+| views/full/mc_ecc/mc_ecc.v | 13fa81601409 |
+| views/full/mc_frontend/mc_frontend.lef | f2fd93164ba9 |
+| views/full/mc_frontend/mc_frontend_slow.lib | 6b37fc9f1aa1 |
+| views/full/mc_frontend/mc_frontend_fast.lib | 8139aae48762 |
+| views/full/mc_frontend/mc_frontend.v | e5fbd8f2b7b2 |
+| top/full/chip9/base 6_final.odb | d59a50f23f2b |
+
+### 8.4 The tool's run on the new baseline (commit 9ecc95c)
+
+`egeria-cts build` took 115 s. Its schedule now counts TNS over each
+pair's endpoint pins. It saw the inter-partition paths at -92.9 ps WNS
+and -1,002.0 ps TNS with zero offsets, and the largest worst slack
+(u_ch2 10.4 ps earlier) lowered TNS to -1,501.5 ps, so zero offsets were
+kept. The figures of the judge are listed in the table below, in ps.
+
+| Bar | New baseline | Tool run | Result |
+|---|---|---|---|
+| balance, clk_ctrl spread SS late / FF late (window 50) | 140.1 / 107.8 | 23.8 / 10.4 | pass |
+| lag at every channel, both corners | u_ch2, u_ch3 outside | inside | pass |
+| hold between partitions, FF: WNS, failing | -1.9, 1 | +58.9, 0 | pass |
+| hold of the crossings inside the channels, FF: WNS, failing | -23.2, 47 | +6.9, 0 | pass |
+| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -93.7, -1,496.4 | FAIL |
+| setup between partitions, SS bypass: WNS | +190.0 | +156.3 | FAIL |
+| setup of the crossings inside the channels, SS: WNS | -111.5 | -9.4 | short |
+| trunk | pass | pass | pass |
+| area, chip standard cells (um2, limit 19,504.0) | 18,935.9 | 18,944.1 | pass |
+
+The stock tree reaches u_fe's pin at 380.4 ps at SS and the channels'
+at 427.9 to 467.4 ps, so with the channels' smaller insertion the
+channels' totals lie 33 to 75 ps after u_fe's. Every path from u_fe
+into a channel gains that much, and u_ch2's single cmd_ready path into
+u_fe, the baseline's worst at -57.4 ps in the flow's report, loses 47
+ps and is repaired by the flow. The tool balances the totals, and its
+routed totals put u_fe 4 to 15 ps after the channels. Against its plan,
+the channels' totals came out 18 to 23 ps earlier and u_fe's 7 ps
+earlier, so the paths from u_fe lost another 11 to 16 ps to the trunk's
+own error.
+
+Two further figures were taken on the placed database without a
+routed run. A trial repair of the top's data paths on the tool's
+extraction copy (repair_timing as in the flow, zero clock arrival)
+raised the worst pair from -65.3 to -46.2 ps and the endpoint TNS from
+-1,002 to -481 ps, with u_ch2 to u_fe still worst. On that problem, u_fe
+planned 10 ps early gave a predicted TNS of -219 ps and WNS of -81.7
+ps, against -464 and -72.1 with zero offsets. Neither was routed, and
+the trial repair is not in the tool. With an offset range of 13.8 ps
+for clk_ctrl, the stock tree's 33 to 75 ps of skew toward the channels
+cannot be planned inside the 50 ps window less the trunk's error, so
+the setup bar stays missed on this floorplan (README, known issues).
+
+### 8.5 Trunk check and calibration on this run
+
+`make top-trunk-check` fails on the baseline with 81 mismatches (the
+stock trunk, as it must), and flags one net on the tool's run:
+
+```
+egeria_clk_ctrl_net10     2       27.6       24.4      -12 M3:0.0 M4:0.0 M5:10.3 M6:14.1            LENGTH
+egeria-cts: trunk check: 1 mismatches
+```
+
+The calibration test fails on 41 of 50 stages at SS and 30 of 50 at FF,
+the routed stage 5% to 15% slower than planned (for example
+`egeria_clk_ctrl_buf2/A -> egeria_clk_ctrl_buf3/A: planned 50.1 ps,
+routed 54.6 ps`), against 16 of 48 at SS on the tool's run of section 6.
