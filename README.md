@@ -64,7 +64,8 @@ when it ends:
 
 From a clean clone with an empty HOME, `.ci/run` passed in 2,132 s (35.5
 minutes) on this machine at commit 9dcdec6, mini's three partitions and
-two top runs taking most of it.
+two top runs taking most of it. CI on landing commit 424ed6b passed in
+1,762 s.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -93,127 +94,114 @@ names the commit and run it comes from, and each run has its record in
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification and review table | written | `doc/spec.rst`, `doc/design_review.rst`; lag window per size (section 11.2, `runs/lag-window.md`) |
+| Specification and review table | written | `doc/spec.rst`, `doc/spec_bars.rst`, `doc/design_review.rst` (findings from the runs F1 and F2); every document parses with docutils |
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
-| Partitions, both sizes | hardened a third time, pins facing their neighbours; views written again with the derate inside their check arcs | close at SS and FF at both sizes; view tests 18 of 18 pass at each size, model against flat within 0.27 ps (commit 3d3716f, `runs/partitions.md`, section 12) |
-| Planner, extractor, replay, refinement, trunk check | built | times with the bars' 5% derate (commit 65a13f4); trunk nets carry a double-spacing rule (commit 73b8db0); unit tests 87, flow tests 28 and mock top 28 pass |
-| Fault campaign | passes | 5 caught, 3 shown equivalent, 1 pending (CI trial at commit 9dcdec6, `runs/ci-and-faults.md`) |
+| Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
+| Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
+| Planner, extractor, replay, refinement, trunk check | built | schedule counts TNS over endpoints and tries shorter steps (commits e90b584, d10d152); unit tests 172 and mock top 29 pass |
+| Fault campaign | passes | L1, L2 and K1 drawn and caught (commit 3220cb2, `runs/ci-and-faults.md`); earlier rows as in the CI trial at 9dcdec6 |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
-| chip9: baseline, rerun | built again under the new constraints and views, judged, frozen | flat setup between partitions at SS -74.4 ps (TNS -813.1), inside the condition's -50 to -100 ps; rerun bit for bit equal; DRC passes in 3,781 s (commit 372e87a, `runs/chip9.md`, section 5) |
-| chip9: tool run on the new baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk, other checks and area pass; setup fails | clk_ctrl spread at SS 140.0 ps stock, 23.6 ps tool; hold inside the channels 65 failing stock, 0 tool; flat setup -74.4 and -124.2 ps (commit e2c84e3, `runs/chip9.md`, section 6) |
-| chip9: tool run on the superseded baseline | routed and judged; balance, lag, trunk and area pass; hold, setup and other checks fail | clk_ctrl spread at SS 147.1 ps stock, 25.3 ps tool (window 50); flat setup -51.2 and -77.8 ps; hold inside the channels 40 and 9 failing endpoints; `egeria-cts build` 104 s (commit a402c13, `runs/chip9.md`) |
-| Mini: baseline and tool run | routed and judged; every bar but setup passes | clk_ctrl spread at SS 55.2 ps stock, 26.2 ps tool; flat setup +128.1 and +111.6 ps (commit a402c13, `runs/mini-tool.md`, section 6) |
-| Trunk check on a routed chip | runs | chip9: tool run matches the list, 77 mismatches on the stock trunk; mini: 4 short or long nets flagged on the tool run |
-| Calibration test (review finding R8) | fails | mini: 20 of 43 stages at SS outside 5%; chip9: 16 of 48 |
+| chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
+| chip9: tool run on the frozen baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk and area pass; setup fails | clk_ctrl spread at SS 140.1 ps stock, 23.8 ps tool; hold inside the channels 47 failing stock, 0 tool; flat setup -60.0 and -93.7 ps (commit 9ecc95c, `runs/chip9.md`, section 8.4) |
+| Mini: baseline and tool run | routed and judged on the new views | flat setup +102.8 and +67.9 ps; the tool's plan predicted +70.3 ps (mini is not a bar) |
+| Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 1 short net flagged on the tool's run |
+| Calibration test (review finding R8) | fails | chip9: 41 of 50 stages at SS and 30 of 50 at FF outside 5% |
 
-On chip9 the tool brings the clk_ctrl spread from 147 ps to 25 ps and
-the clk_div lag inside its window at every channel, where the stock
-tree misses both. It fails the setup bar, because the stock tree's
-skew happens to favour the worst paths from the front end, and it
-leaves 9 hold failures inside one channel, for the causes in the known
-issues below.
+On chip9 the tool brings the clk_ctrl spread from 140 ps to 24 ps, the
+clk_div lag inside its window at every channel, and the hold misses
+inside the channels from 47 to none, where the stock tree misses all
+three. It fails the setup bar, because the stock tree's skew toward the
+channels, 33 to 75 ps, favours the paths from the front end by more
+than the balance window leaves the schedule.
 
 ## Known issues
 
 The list below holds every missed target, failing or missing test and
 part not yet built, each with its reason.
 
-1. Setup between partitions on chip9's new baseline: the tool's run is
-   49.8 ps worse (-124.2 against -74.4 ps flat at SS, TNS -3,838.0
-   against -813.1). The stock tree clocks u_fe early against the
-   channels, which the failing u_fe to channel paths need, and the
-   tool's schedule kept zero offsets. Its plan also gave up the setup
-   crossings inside the channels, because no clk_div lag meets them and
-   the hold crossings together under the derate and the top's
-   uncertainty (the channels were hardened against a window that allowed
-   for neither); they end 8.9 ps short at SS, against 108.3 ps on the
-   baseline. The run's planner aimed the lag low on its first balance
-   pass only (mended in 372e87a, not rerun). Other checks pass against
-   the rerun (slack 6, 6 and 4 failing items); DRC was not run on the
-   tool's run.
+1. Setup between partitions on chip9's frozen baseline (commit 9ecc95c):
+   the tool's run gives -93.7 ps WNS and -1,496.4 ps TNS at SS in the
+   functional mode, against the baseline's -60.0 and -439.9, and +156.3
+   against +190.0 ps in bypass. The stock tree reaches the channels' pins
+   47 to 87 ps after u_fe's, so the channels' totals lie 33 to 75 ps
+   after u_fe's, and every path from the front end into a channel gains
+   that much. The balance window of 50 ps, less the trunk's own error,
+   leaves the schedule 13.8 ps for clk_ctrl, and the schedule's largest
+   worst slack moves u_ch2 the other way for one path (u_ch2's cmd_ready
+   into u_fe) at a TNS cost, so it kept zero offsets. The routed trunk
+   also put the channels' totals 18 to 23 ps earlier than planned
+   against 7 ps at u_fe. Attempts so far: three on the trunk's wire
+   figures (superseded baseline, -77.8 against -51.2 ps); the crossing
+   credit and planning target of 0.55 (section 5 baseline, -124.2
+   against -74.4 ps); check arcs over data slew, which brought the flow's
+   and the tool's path slacks within 2.6 ps of flat timing, with TNS
+   counted over endpoints and shorter schedule steps (this baseline,
+   -93.7 against -60.0 ps). The bar stays missed with these figures. A
+   trial repair of the top's data paths before the schedule, and u_fe
+   planned 10 ps early, were measured on the placed database only
+   (`runs/chip9.md`, section 8.4).
 2. Timing the paths across partition boundaries through the partitions'
    netlists and parasitics, and putting the paths to chip ports in the
    schedule, is reviewed (doc/design_review.rst, section 4, nine
-   findings) but not built.
-3. The new baseline's DRAM inputs need 4,934 hold buffers, because their
-   budgets count from the pad clock and the chip has no forwarded DRAM
-   clock; div_phase misses its pad budget by 197 ps at SS in both runs
-   for the same reason, and 7 DRAM inputs still miss hold at FF.
-
-4. Setup between partitions on the superseded chip9 baseline: the tool's
-   run was 26.6 ps worse (-77.8 against -51.2 ps flat at SS). Three
-   attempts worked on wire figures; since then the extractor's slew
-   defect was mended, the views now agree with flat timing within 0.27
-   ps, and the planning target follows the measured growth (0.55 of the
-   window). The bar on the new baseline (-74.4 ps) awaits the tool run's
-   judge.
-5. Hold inside the channels: the new baseline fails 65 clk_ctrl to clk_div
-   endpoints at FF (-28.7 ps). The tool's planner now narrows the lag to
-   what each channel's crossings allow (with the common-path credit),
-   and gives the setup crossings up where no lag meets both; the routed
-   result is not yet judged.
-6. The signoff check slack has one more failing item on chip9's tool
-   run than on the baseline: u_fe/div_phase to its pad misses setup in
-   bypass mode at SS by 24.3 ps, because the tool's common target
-   clocks u_fe 84 ps later than the stock tree did and the pad budget
-   counts from an ideal clock (item 8).
-7. The calibration test fails (review finding R8 stays open). After the
-   spacing rule and a refit of the wire figures, 20 of 43 stages on
-   mini and 16 of 48 on chip9 differ from the routed chip by more than
-   5% at SS, most of them 5% to 9% fast in the plan. A fit on mini's
-   latest run agrees with the configured wire figures within 6%, so the
-   rest lies in the stage model.
-8. The trunk check flags nets on mini's tool run: three short nets 15%
-   to 20% shorter than their corridors and one 17% longer. On chip9's
-   tool run it flags none. In CI a mismatch on the tool's run is
-   printed and does not stop the run.
-9. The topology is deferred-merge embedding, as the plan asks. A root-
+   findings) but not built. With check arcs over data slew the models
+   agree with the flat partitions within 1.26 ps.
+3. The DRAM inputs need 4,908 hold buffers on the baseline, because
+   their budgets count from the pad clock and the chip has no forwarded
+   DRAM clock. div_phase misses its pad budget at SS (-194 ps on the
+   baseline, -215 ps on the tool's run in the functional mode), and 23
+   DRAM inputs miss hold at FF in bypass on the baseline (none on the
+   tool's run).
+4. Setup of the clk_ctrl to clk_div crossings inside the channels ends
+   9.4 ps short at SS on the tool's run (3 endpoints), against 111.5 ps
+   on the baseline; the channels were hardened against a window that
+   allowed for neither the derate nor the top's uncertainty. Hold there
+   passes on the tool's run (+6.9 ps) and fails on the baseline (47).
+5. The calibration test fails (review finding R8 stays open): 41 of 50
+   stages at SS and 30 of 50 at FF on chip9's tool run differ from the
+   routed chip by more than 5%, the routed stage 5% to 15% slower.
+6. The trunk check flags one net on chip9's tool run (a 27.6 um net
+   routed at 24.4 um). In CI and in `make chip` a mismatch on the tool's
+   run is printed and does not stop the run.
+7. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
    100 to 120 ps earlier on both sizes (planner figures only).
-10. DRC ran on chip9's new baseline only (passes, 3,781 s); not on the
-    rerun (identical layout), not on the tool's run yet, and not in CI.
-11. signoff's exceptions check stays open on both modes' clock groups
-    between clk_host and clk_ctrl, which cut the front end's asynchronous
-    crossings that only flat timing contains (signoff/pending); sdc and
-    constrained pass. rtl, bench, gatesim, coverage, mutants, power, ir and
-    levels do not run under signoff (judge/README.md).
-12. IR drop inside the partitions is above the 2% share of section 11.3:
+8. signoff's exceptions check stays open on both modes' clock groups
+   between clk_host and clk_ctrl, which cut the front end's asynchronous
+   crossings that only flat timing contains (signoff/pending), and
+   corners and clocks stay open because the partitions have no typical
+   corner; sdc and constrained pass. rtl, bench, gatesim, coverage,
+   mutants, power, ir and levels do not run under signoff
+   (judge/README.md). DRC does not run in CI.
+9. IR drop inside the partitions is above the 2% share of section 11.3:
    2.67% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
    LVS of the partitions were not run. Fast-corner hold ends at 7.0 ps on
    the full front end and 7.5 ps on the full mc_ecc, and at 3.9 ps on the
    mini front end, under the partition flow's 10 ps margin.
-13. The front end's clk_div output stage saves less than planned: the
+10. The front end's clk_div output stage saves less than planned: the
     folded INVx4 loads the divider's QN with 3.1 fF. A smaller inverter
     was not tried.
-14. No mock case has a trunk driven by a port end to end. The unit tests
+11. No mock case has a trunk driven by a port end to end. The unit tests
     (tests/unit/test_port_root.py) cover the planner's side, the mock
     checks that a port net of a list gets the spacing rule, and a delta
     list with a port root is not tested.
-15. The planner's balance loop still ends most runs on its 5-pass stall
+12. The planner's balance loop still ends most runs on its 5-pass stall
     and keeps its best state. The chain choice now follows a written score
     with a keep rule, and the planted fault P4 is caught by
     tests/unit/test_chain_choice.py (shown by hand, not yet in a campaign
     run).
-16. `eco` replans from scratch instead of reusing the previous topology.
+13. `eco` replans from scratch instead of reusing the previous topology.
     The second release's arrangements (chip11, chip9-ecc2) are not built.
-17. Refinement gives exactly zero wire delay on some mock nets into the
+14. Refinement gives exactly zero wire delay on some mock nets into the
     partitions' pins, which reads those stages 2 to 4 ps low.
-18. The fakeram7 Verilog models of the kit OR the write data into the
+15. The fakeram7 Verilog models of the kit OR the write data into the
     stored word. The smoke testbench patches a run-time copy to a plain
     write, and stops if it cannot find the statement.
-19. masters.mk's LAG_WINDOW line is read by three parsers
+16. masters.mk's LAG_WINDOW line is read by three parsers
     (flow/top/egeria_config.py, judge/judge.py, tests/views), and
     flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
     option.
-20. CI took 35.5 minutes against its 20-minute aim. Mini's top now
-    routes on a lighter worker grid, which cut a copy of mini's baseline
-    route to a third of its CPU time; no CI trial has been run since, and
-    the views rewrite and the new constraints (more hold buffers) change
-    the time again.
-21. No release run from a clean checkout (`make results`) has been made
-    on the current commits; the chip9 and mini runs above were made in
-    the working build folder, with the stages that their inputs left
-    standing.
-22. doc/spec.rst section 6.1's error table and doc/spec_bars.rst section
-    10.4's table do not parse with docutils; the user's guide figures for
-    mini predate the new constraints and were not rerun.
+17. CI took 29.4 minutes on commit 424ed6b (1,762 s) against its
+    20-minute aim. The mini views now also time data slews, which adds
+    about a minute.
+18. The user's guide figures for mini predate the new constraints and
+    views and were not rerun.
