@@ -555,3 +555,32 @@ The calibration test fails on 41 of 50 stages at SS and 30 of 50 at FF,
 the routed stage 5% to 15% slower than planned (for example
 `egeria_clk_ctrl_buf2/A -> egeria_clk_ctrl_buf3/A: planned 50.1 ps,
 routed 54.6 ps`), against 16 of 48 at SS on the tool's run of section 6.
+
+### 8.6 Where the trunk's error lies
+
+The refinement loop balances the totals that it measures on a trial
+global route of the trunk nets. Those arrivals are listed against the
+routed chip's in the table below (clk_ctrl, functional mode, SS late,
+ps). The trial route reads every sink late, the far channels by 19 to
+24 ps and u_fe by 9 ps, so the balanced plan leaves the channels early
+after routing.
+
+| Sink | Trial route | Routed | Difference |
+|---|---|---|---|
+| u_ch0 | 449.2 | 430.0 | -19.2 |
+| u_ch1 | 454.0 | 433.6 | -20.4 |
+| u_ch2 | 448.5 | 424.9 | -23.6 |
+| u_ch3 | 448.7 | 426.1 | -22.5 |
+| u_ecc0 | 423.6 | 412.5 | -11.1 |
+| u_ecc1 | 416.2 | 398.9 | -17.3 |
+| u_ecc2 | 413.8 | 406.6 | -7.2 |
+| u_ecc3 | 415.2 | 410.3 | -4.9 |
+| u_fe | 434.1 | 425.5 | -8.6 |
+
+The wire figures are not the cause: `flow/top/fit_wire.py` on this run
+fits M5 at 21.55 ohm/um and 0.0844 fF/um and M6 at 15.21 ohm/um and
+0.1050 fF/um, against 22.4, 0.077, 15.4 and 0.106 configured. The
+planner's own stage model reads the stages 5% to 15% fast (section
+8.5), and the trial route's parasitics read them slow, so the error lies
+between the global route's estimate and the extracted detailed route.
+That comparison, net by net, was not made in this session.
