@@ -148,7 +148,57 @@ F2   high     The rebuilt baseline still read -17.9 ps in the flow and check arc
               from that figure.
 ==== ======== ======================================================== ================================================ ==================================== ========
 
-6 Coverage
+6 Review of the data slew views and the endpoint schedule
+=========================================================
+
+The check arcs over data slew, the problem's endpoint slacks and the
+schedule's TNS over endpoints, shorter steps and offset range (sections
+8.3 and 10.4 of the bars, sections 4.4 and 6.5 of the specification)
+were reviewed after they were built, against the routed chip9 runs of
+the frozen baseline, by working each case in small OpenSTA sessions.
+The findings are listed in the table below.
+
+==== ======== ======================================================== ================================================ ==================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                           Status
+==== ======== ======================================================== ================================================ ==================================== ========
+G1   high     A clock-to-output arc of a model holds only the late     write an early model with the earliest arrival   none yet                             open
+              delay, so the top times hold with the longest path to    at every output over clock slew and load, read
+              the output. Over the three full masters the model's      with read_liberty -min in the extractor, the top
+              earliest output arrival at FF is 73 to 77 ps late in the flow and the judge; extend the FF hold view test
+              median and up to 121 ps late, and hold at                to outputs
+              u_ecc3/rd_addr[15] on the tool's run reads +145.95 ps
+              with the models against +58.94 ps flat.
+G2   high     With ideal clocks OpenSTA takes each model's clock tree  the clock terms add each sink's insertion at the tests/unit/test_path_slew.py and     fixed
+              path delay off its clock-to-output and check arcs, and   reference slew without derate (doc/spec.rst,     test_reference_insertion.py
+              the path slacks added back only the change of insertion  section 4.4)
+              from the reference slew. A pair between masters of
+              different insertion read their difference wrongly: ecc2
+              to ch2 read +55.6 ps at zero arrival against +2.3 ps
+              flat, ch0 to ecc0 +126.5 against +158.7.
+G3   high     The path slacks come from the placed database before the time the paths after the flow's own repair on    none yet                             open
+              flow's post-tree repair. u_ch2's cmd_ready into u_fe     the refinement's scratch copy; a trial repair on
+              reads -65.3 ps there and its top segment 173.1 ps,       the extraction copy was measured (runs/chip9.md,
+              against 126.0 ps routed and -20.5 ps flat, so the        section 8.4)
+              schedule's worst path is not the bar's.
+G4   medium   The chip's worst path, u_fe/ch_cmd_tag[12] into          time outputs in the view tests under 5 to 20 fF  none yet                             open
+              u_ch1/cmd_tag[4], reads -87.4 ps with the models and     on a wrapper net
+              -93.7 ps flat, while the capture arc agrees within 0.16
+              ps, so u_fe's clock-to-output at about 10 fF is 6.3 ps
+              optimistic. The view tests time outputs without load.
+G5   low      The schedule's TNS counts partition pins, and the bar    write each input's internal endpoint margins in  none yet                             open
+              counts registers: u_fe/ch_cmd_ready[2] feeds three flat  the views and expand the pins by them
+              endpoints, and u_fe to u_ch2 has 24 failing pins against
+              29 failing registers.
+G6   low      One SS-to-FF ratio serves every clock (1.267 on chip9),  a ratio per clock, as section 6.5 states         none yet                             open
+              where clk_ctrl's own is 1.114, so clk_ctrl's FF spread
+              can reach 27.41 of its 27.5 ps target.
+G7   low      Every schedule try plans the trunk again, so the result  plan every share on the zero-offset tree, keep   none yet                             open
+              is not monotone in the share: 0.75 gives -82.5 ps WNS    the best by WNS then TNS, narrow once
+              and -1,344.8 ps TNS, 0.5 gives -79.9 and -1,403.7, and
+              the loop keeps the first that passes.
+==== ======== ======================================================== ================================================ ==================================== ========
+
+7 Coverage
 ==========
 
 A row is covered when its test exists, passes on the design and was seen

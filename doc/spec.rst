@@ -345,11 +345,17 @@ Slack with a trunk then follows as
 ``hold - (a_capture,late + di_capture,late) + (a_launch,early + di_launch,early)``
 
 where ``a`` is the planned top-level arrival of the analysis and ``di``
-the change of the sink's insertion of that analysis (section 4.2) from
-``s0`` to the sink's planned slew at the corner, times ``1 + d`` late
-and ``1 - d`` early. The pessimism of the two sinks' common clock path is
-then given back. A problem without settings.path_slew takes ``di`` as
-zero.
+the sink's insertion of that analysis (section 4.2) at ``s0``, plus its
+change from ``s0`` to the sink's planned slew at the corner times ``1 +
+d`` late and ``1 - d`` early. The insertion at ``s0`` enters without
+derate, because with ideal clocks OpenSTA takes a model's clock tree
+path delay, as it stands, off both the model's clock-to-output and its
+check arcs. Without this term a path between masters of different
+insertion (mc_ecc at 181 ps and mc_channel at 144 ps at SS on chip9)
+would read 37 ps too well in one direction and 37 ps too badly in the
+other. The pessimism of the two sinks' common clock path is then given
+back. A problem without settings.path_slew takes the insertion at the
+sink's planned slew, also without derate.
 
 4.5 Crossings
 -------------

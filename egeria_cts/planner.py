@@ -413,8 +413,9 @@ class Plan:
         """Clock terms added to a path's setup slack at the slow corner and hold slack at the fast one.
 
         Setup takes the capture's early and the launch's late arrival, hold the
-        other way round, each with its insertion's change from the paths'
-        reference slew, and the pessimism of their common clock path is given back.
+        other way round, each with the insertion that the ideal-clock timing of
+        the paths left out, and the pessimism of their common clock path is
+        given back.
         """
         slow, fast = self.problem.slow, self.problem.fast
         launch, capture, mode = path.launch, path.capture, path.mode
@@ -422,9 +423,25 @@ class Plan:
         ends = [self.arrival(sink_id, mode, corner, analysis) for sink_id, corner, analysis in sides]
         if None in ends:
             return None
-        ends = [end + self.slew_change(*side) for end, side in zip(ends, sides)]
+        ends = [end + self.reference_insertion(*side) + self.slew_change(*side) for end, side in zip(ends, sides)]
         return (ends[0] - ends[1] + self.pessimism(launch, capture, mode, slow),
                 ends[2] - ends[3] + self.pessimism(launch, capture, mode, fast))
+
+    def reference_insertion(self, sink_id, corner, analysis):
+        """A sink's insertion at the paths' reference slew, which the path slacks lack.
+
+        With ideal clocks OpenSTA takes a model's clock tree path delay off
+        both its clock-to-output and its check arcs, without derate, so a path
+        between two masters reads their insertion difference too well or too
+        badly.
+        """
+        reference = self.problem.settings["path_slew"]
+        sink = self.problem.sinks[sink_id]
+        if reference is None:
+            reference = self.sink_slew(sink_id, corner)
+            if reference is None:
+                return 0.0
+        return sink.insertion(corner, reference, analysis)
 
     def slew_change(self, sink_id, corner, analysis):
         """Derated change of a sink's insertion from the paths' reference slew to its planned slew."""

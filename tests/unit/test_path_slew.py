@@ -9,7 +9,9 @@ import pytest
 import support
 from support import make_problems
 
-sys.path.insert(0, str(support.REPO))
+# Appended rather than inserted, so that a copy of the package named on
+# PYTHONPATH is imported ahead of the one in the repository.
+sys.path.append(str(support.REPO))
 
 from egeria_cts.model import Model  # noqa: E402
 from egeria_cts.planner import Plan  # noqa: E402
@@ -54,11 +56,23 @@ def plans():
     return out
 
 
-def change(plan, sink, corner, analysis):
-    """Insertion change from the reference slew to the planned slew, derated."""
-    factor = 1 + DERATE if analysis == "late" else 1 - DERATE
+def insertion(sink, corner, analysis, slew):
+    return AT_30PS[sink][corner][analysis] + SLOPES[sink][corner][analysis] * (slew - 30.0)
+
+
+def clock_side(plan, sink, corner, analysis, reference):
+    """Insertion that a path's clock term takes at one end, from the tables above."""
     slew = plan.sink_slew(sink, corner)
-    return factor * SLOPES[sink][corner][analysis] * (slew - REFERENCE)
+    if reference is None:
+        return insertion(sink, corner, analysis, slew)
+    factor = 1 + DERATE if analysis == "late" else 1 - DERATE
+    at_reference = insertion(sink, corner, analysis, reference)
+    return at_reference + factor * (insertion(sink, corner, analysis, slew) - at_reference)
+
+
+def moved(plan, sink, corner, analysis):
+    """Change of one end's insertion term when the problem gains the reference slew."""
+    return clock_side(plan, sink, corner, analysis, REFERENCE) - clock_side(plan, sink, corner, analysis, None)
 
 
 @pytest.mark.parametrize("launch,capture", [("u_slow/clk", "u_fast/clk"), ("u_fast/clk", "u_slow/clk")])
@@ -69,17 +83,18 @@ def test_slew_change_signs_at_launch_and_capture(plans, launch, capture):
             assert with_reference.sink_slew(sink, corner) == without.sink_slew(sink, corner), \
                 f"{sink} {corner}: the reference slew changed the plan"
 
+    # Arrivals and pessimism are the same in both plans, so only the insertion terms move.
     path = Path({"launch": launch, "capture": capture, "mode": "func", "setup": 400.0, "hold": 200.0})
     setup, hold = with_reference.clock_terms(path)
     setup0, hold0 = without.clock_terms(path)
 
-    # setup at SS gains the capture's early change and loses the launch's late one
-    expected = change(with_reference, capture, "ss", "early") - change(with_reference, launch, "ss", "late")
+    # setup at SS gains the capture's early term and loses the launch's late one
+    expected = moved(with_reference, capture, "ss", "early") - moved(with_reference, launch, "ss", "late")
     assert abs((setup - setup0) - expected) <= 0.01, \
         f"{launch} to {capture}: setup moves {setup - setup0:.3f} ps, expected {expected:.3f}"
 
-    # hold at FF loses the capture's late change and gains the launch's early one
-    expected = change(with_reference, launch, "ff", "early") - change(with_reference, capture, "ff", "late")
+    # hold at FF loses the capture's late term and gains the launch's early one
+    expected = moved(with_reference, launch, "ff", "early") - moved(with_reference, capture, "ff", "late")
     assert abs((hold - hold0) - expected) <= 0.01, \
         f"{launch} to {capture}: hold moves {hold - hold0:.3f} ps, expected {expected:.3f}"
 

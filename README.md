@@ -145,63 +145,75 @@ part not yet built, each with its reason.
    schedule, is reviewed (doc/design_review.rst, section 4, nine
    findings) but not built. With check arcs over data slew the models
    agree with the flat partitions within 1.26 ps.
-3. The DRAM inputs need 4,908 hold buffers on the baseline, because
+3. The review of the data slew views and the endpoint schedule
+   (doc/design_review.rst, section 6) left six findings open. The
+   models' clock-to-output arcs carry only the late delay, so the top
+   reads hold at FF up to 121 ps too well through them (G1, high); the
+   path slacks are taken before the flow's post-tree repair, which is
+   why the schedule chases u_ch2's single cmd_ready path (G3, high); an
+   output arc under load is 6.3 ps optimistic (G4); the schedule counts
+   pins rather than registers (G5), one SS-to-FF ratio serves every
+   clock (G6), and shorter schedule steps are kept on the first pass
+   rather than the best (G7). G2, the insertion that the ideal-clock
+   path slacks left out, is mended; on chip9 the schedule still keeps
+   zero offsets, so the trunk is the same.
+4. The DRAM inputs need 4,908 hold buffers on the baseline, because
    their budgets count from the pad clock and the chip has no forwarded
    DRAM clock. div_phase misses its pad budget at SS (-194 ps on the
    baseline, -215 ps on the tool's run in the functional mode), and 23
    DRAM inputs miss hold at FF in bypass on the baseline (none on the
    tool's run).
-4. Setup of the clk_ctrl to clk_div crossings inside the channels ends
+5. Setup of the clk_ctrl to clk_div crossings inside the channels ends
    9.4 ps short at SS on the tool's run (3 endpoints), against 111.5 ps
    on the baseline; the channels were hardened against a window that
    allowed for neither the derate nor the top's uncertainty. Hold there
    passes on the tool's run (+6.9 ps) and fails on the baseline (47).
-5. The calibration test fails (review finding R8 stays open): 41 of 50
+6. The calibration test fails (review finding R8 stays open): 41 of 50
    stages at SS and 30 of 50 at FF on chip9's tool run differ from the
    routed chip by more than 5%, the routed stage 5% to 15% slower.
-6. The trunk check flags one net on chip9's tool run (a 27.6 um net
+7. The trunk check flags one net on chip9's tool run (a 27.6 um net
    routed at 24.4 um). In CI and in `make chip` a mismatch on the tool's
    run is printed and does not stop the run.
-7. The topology is deferred-merge embedding, as the plan asks. A root-
+8. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
    100 to 120 ps earlier on both sizes (planner figures only).
-8. signoff's exceptions check stays open on both modes' clock groups
+9. signoff's exceptions check stays open on both modes' clock groups
    between clk_host and clk_ctrl, which cut the front end's asynchronous
    crossings that only flat timing contains (signoff/pending), and
    corners and clocks stay open because the partitions have no typical
    corner; sdc and constrained pass. rtl, bench, gatesim, coverage,
    mutants, power, ir and levels do not run under signoff
    (judge/README.md). DRC does not run in CI.
-9. IR drop inside the partitions is above the 2% share of section 11.3:
+10. IR drop inside the partitions is above the 2% share of section 11.3:
    2.67% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
    LVS of the partitions were not run. Fast-corner hold ends at 7.0 ps on
    the full front end and 7.5 ps on the full mc_ecc, and at 3.9 ps on the
    mini front end, under the partition flow's 10 ps margin.
-10. The front end's clk_div output stage saves less than planned: the
+11. The front end's clk_div output stage saves less than planned: the
     folded INVx4 loads the divider's QN with 3.1 fF. A smaller inverter
     was not tried.
-11. No mock case has a trunk driven by a port end to end. The unit tests
+12. No mock case has a trunk driven by a port end to end. The unit tests
     (tests/unit/test_port_root.py) cover the planner's side, the mock
     checks that a port net of a list gets the spacing rule, and a delta
     list with a port root is not tested.
-12. The planner's balance loop still ends most runs on its 5-pass stall
+13. The planner's balance loop still ends most runs on its 5-pass stall
     and keeps its best state. The chain choice now follows a written score
     with a keep rule, and the planted fault P4 is caught by
     tests/unit/test_chain_choice.py (shown by hand, not yet in a campaign
     run).
-13. `eco` replans from scratch instead of reusing the previous topology.
+14. `eco` replans from scratch instead of reusing the previous topology.
     The second release's arrangements (chip11, chip9-ecc2) are not built.
-14. Refinement gives exactly zero wire delay on some mock nets into the
+15. Refinement gives exactly zero wire delay on some mock nets into the
     partitions' pins, which reads those stages 2 to 4 ps low.
-15. The fakeram7 Verilog models of the kit OR the write data into the
+16. The fakeram7 Verilog models of the kit OR the write data into the
     stored word. The smoke testbench patches a run-time copy to a plain
     write, and stops if it cannot find the statement.
-16. masters.mk's LAG_WINDOW line is read by three parsers
+17. masters.mk's LAG_WINDOW line is read by three parsers
     (flow/top/egeria_config.py, judge/judge.py, tests/views), and
     flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
     option.
-17. CI took 29.4 minutes on commit 424ed6b (1,762 s) against its
+18. CI took 29.4 minutes on commit 424ed6b (1,762 s) against its
     20-minute aim. The mini views now also time data slews, which adds
     about a minute.
-18. The user's guide figures for mini predate the new constraints and
+19. The user's guide figures for mini predate the new constraints and
     views and were not rerun.
