@@ -99,7 +99,7 @@ names the commit and run it comes from, and each run has its record in
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
 | Planner, extractor, replay, refinement, trunk check | built | schedule counts TNS over endpoints and tries shorter steps (commits e90b584, d10d152); unit tests 172 and mock top 29 pass |
-| Fault campaign | passes | L1, L2 and K1 drawn and caught (commit 3220cb2, `runs/ci-and-faults.md`); earlier rows as in the CI trial at 9dcdec6 |
+| Fault campaign | passes | 9 caught, 3 shown equivalent, none missed, L1, L2 and K1 among them (commit a4a00b7, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
 | chip9: tool run on the frozen baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk and area pass; setup fails | clk_ctrl spread at SS 140.1 ps stock, 23.8 ps tool; hold inside the channels 47 failing stock, 0 tool; flat setup -60.0 and -93.7 ps (commit 9ecc95c, `runs/chip9.md`, section 8.4) |
@@ -199,8 +199,7 @@ part not yet built, each with its reason.
 13. The planner's balance loop still ends most runs on its 5-pass stall
     and keeps its best state. The chain choice now follows a written score
     with a keep rule, and the planted fault P4 is caught by
-    tests/unit/test_chain_choice.py (shown by hand, not yet in a campaign
-    run).
+    tests/unit/test_chain_choice.py (campaign run at commit a4a00b7).
 14. `eco` replans from scratch instead of reusing the previous topology.
     The second release's arrangements (chip11, chip9-ecc2) are not built.
 15. Refinement gives exactly zero wire delay on some mock nets into the

@@ -104,3 +104,21 @@ L2     caught  boolean         egeria_cts/planner.py: f"most {high[0]:.1f} ps an
 K1     caught  constant        flow/top/bypass.sdc: set_load 5 [all_outputs]
 3 passed, 0 failed
 ```
+
+The whole campaign was then run at commit a4a00b7 (`python3
+tests/faults/run.py`, 9 min 23 s on a machine shared with a full-size
+run). Every drawn row that is not shown equivalent was caught, P4 among
+them, which before had been shown by hand only.
+
+```
+P2     caught  relational      egeria_cts/report.py
+P3     caught  boolean         egeria_cts/balance.py
+C1     caught  constant        flow/top/func.sdc
+C2     caught  constant        flow/top/func.sdc
+P4     caught  equality        egeria_cts/buffering.py
+T3     caught  constant        egeria_cts/tcl/replay.tcl
+L1     caught  arithmetic      egeria_cts/planner.py
+L2     caught  boolean         egeria_cts/planner.py
+K1     caught  constant        flow/top/bypass.sdc
+9 passed, 0 failed
+```
