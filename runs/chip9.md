@@ -584,3 +584,34 @@ planner's own stage model reads the stages 5% to 15% fast (section
 8.5), and the trial route's parasitics read them slow, so the error lies
 between the global route's estimate and the extracted detailed route.
 That comparison, net by net, was not made in this session.
+
+### 8.7 signoff on the frozen baseline and the tool's run
+
+signoff ran on both layouts of sections 8.3 and 8.4 in their own
+folders, every check of the top at once, on a machine shared with a
+full-size run. The results are listed in the table below. The rerun's
+run was stopped to free the machine, since its layout is the
+baseline's bit for bit.
+
+| Check | Baseline | Tool run |
+|---|---|---|
+| drc (kit deck, 297 windows) | pass, 5,138 s | pass, 5,090 s |
+| lvs | pass, 679 s | pass, 872 s |
+| placement, grid, routing, parasitics, electrical, sdc, constrained | pass | pass |
+| slack, failing items | 5 | 4 |
+| corners, clocks | open (no typical corner) | open (no typical corner) |
+| exceptions | open (clock groups, signoff/pending) | open |
+| crossings | fail (4 reset ports unlisted) | fail (same) |
+| macros, equiv, structure, size | pass | pass |
+
+The slack items of the baseline are u_ch2's cmd_ready into u_fe (-57.4
+ps, 19 endpoints), div_phase to its pad (-194 ps), a host input in
+bypass (-24.9 ps), div_phase in bypass (-83.3 ps) and 23 DRAM inputs at
+FF in bypass (-31.8 ps). The tool's run keeps the first four in its own
+form (u_fe's ch_cmd_tag[12] into u_ch1 at -87.4 ps, 57 endpoints) and
+has no hold item. crossings failed because the top's SDC leaves the
+four asynchronous reset ports without input delay and signoff's logic
+file listed no [[crossing]] for them; they are now listed with scheme
+other (commit 9f82401), because their synchronisers lie inside the
+partitions, and crossings then passed on the baseline with the entries
+printed as not verified.
