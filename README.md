@@ -181,9 +181,12 @@ part not yet built, each with its reason.
    between clk_host and clk_ctrl, which cut the front end's asynchronous
    crossings that only flat timing contains (signoff/pending), and
    corners and clocks stay open because the partitions have no typical
-   corner; sdc and constrained pass. rtl, bench, gatesim, coverage,
-   mutants, power, ir and levels do not run under signoff
-   (judge/README.md). DRC does not run in CI.
+   corner; sdc and constrained pass. The four reset ports are listed as
+   crossings on their reasons, because the top sees the partitions'
+   synchronisers as models. rtl, bench, gatesim, coverage, mutants,
+   power, ir and levels do not run under signoff (judge/README.md). DRC
+   passes on chip9's frozen baseline and the tool's run (`runs/chip9.md`,
+   section 8.7) and does not run in CI.
 10. IR drop inside the partitions is above the 2% share of section 11.3:
    2.67% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
    LVS of the partitions were not run. Fast-corner hold ends at 7.0 ps on
