@@ -189,9 +189,10 @@ G5   low      The schedule's TNS counts partition pins, and the bar    write eac
               counts registers: u_fe/ch_cmd_ready[2] feeds three flat  the views and expand the pins by them
               endpoints, and u_fe to u_ch2 has 24 failing pins against
               29 failing registers.
-G6   low      One SS-to-FF ratio serves every clock (1.267 on chip9),  a ratio per clock, as section 6.5 states         none yet                             open
-              where clk_ctrl's own is 1.114, so clk_ctrl's FF spread
-              can reach 27.41 of its 27.5 ps target.
+G6   low      One SS-to-FF ratio serves every clock (1.267 on chip9),  a ratio per clock, as section 6.5 states; a path tests/unit/test_clock_ratio.py       fixed
+              where clk_ctrl's own is 1.114, so clk_ctrl's FF spread   between two clocks takes the smaller, which the
+              can reach 27.41 of its 27.5 ps target.                   keep rule's hold check backs up because that
+                                                                       bound is not exact
 G7   low      Every schedule try plans the trunk again, so the result  plan every share on the zero-offset tree, keep   none yet                             open
               is not monotone in the share: 0.75 gives -82.5 ps WNS    the best by WNS then TNS, narrow once
               and -1,344.8 ps TNS, 0.5 gives -79.9 and -1,403.7, and

@@ -691,9 +691,15 @@ arrival with the offsets included (section 4.4), with hold at FF no less than
 schedule.hold_margin and the offsets inside the planning target as hard
 constraints. A clock's offsets may spread over what its planning target
 leaves above the zero-offset plan's spread, less 2 ps, taken at each
-mode, corner and analysis, where an FF room counts the trunk ratio times
-over because an SS offset moves the FF arrival by the offset over that
-ratio. Each trial ``t`` is a system of difference constraints
+mode, corner and analysis, where an FF room counts the clock's trunk
+ratio times over because an SS offset moves the FF arrival by the offset
+over that ratio. Each clock has its own ratio, the mean over its sinks
+of the planned SS over FF trunk delay held inside the planner's ratio
+range (the mean over every clock when a clock has no trunk delay), and
+the hold constraint of a path between two clocks scales its FF room by
+the smaller of their ratios. That bound is not exact for such a path,
+so the hold check of the planned schedule (section 6.5, the keep rule)
+is what holds it at schedule.hold_margin. Each trial ``t`` is a system of difference constraints
 tested by Bellman-Ford, and a binary search finds the largest. TNS,
 summed over the endpoints of section 4.4, is then compared with zero
 offsets. A schedule that makes setup WNS or TNS worse, in any mode, is

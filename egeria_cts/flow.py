@@ -53,7 +53,7 @@ def offset_room(problem, plan, ratio):
                 continue
             target = problem.settings["window_target"] * problem.window(mode, name)
             for corner in problem.corners:
-                scale = 1.0 if corner == problem.slow else ratio
+                scale = 1.0 if corner == problem.slow else (ratio[name] if isinstance(ratio, dict) else ratio)
                 for analysis in ("late", "early"):
                     totals = []
                     for sink in clock_plan.clock.sinks:
@@ -69,7 +69,7 @@ def offset_room(problem, plan, ratio):
 
 
 def trunk_ratio(problem, plan):
-    """Mean slow-to-fast ratio of the planned trunk delay, used to scale offsets."""
+    """Mean slow-to-fast ratio of the planned trunk delay over every clock."""
     ratios = []
     for name, clock_plan in plan.clocks.items():
         for sink in clock_plan.clock.sinks:
@@ -79,6 +79,22 @@ def trunk_ratio(problem, plan):
                 ratios.append(slow / fast)
     ratio = sum(ratios) / len(ratios) if ratios else 1.7
     return min(max(ratio, plan.cone.low), plan.cone.high)
+
+
+def trunk_ratios(problem, plan):
+    """Each clock's own mean slow-to-fast trunk ratio, used to scale its offsets."""
+    overall = trunk_ratio(problem, plan)
+    out = {}
+    for name, clock_plan in plan.clocks.items():
+        ratios = []
+        for sink in clock_plan.clock.sinks:
+            slow = plan.trunk_arrival(sink.id, problem.slow)
+            fast = plan.trunk_arrival(sink.id, problem.fast)
+            if slow and fast and fast > 0:
+                ratios.append(slow / fast)
+        ratio = sum(ratios) / len(ratios) if ratios else overall
+        out[name] = min(max(ratio, plan.cone.low), plan.cone.high)
+    return out
 
 
 # Shares of the way from the worst setup slack to the largest that the
@@ -98,7 +114,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
     elif not problem.paths:
         info["note"] = "no inter-partition paths, zero offsets"
     else:
-        ratio = trunk_ratio(problem, plan0)
+        ratio = trunk_ratios(problem, plan0)
         spread = spreads(problem, plan0)
         ranges = offset_room(problem, plan0, ratio)
         why = None

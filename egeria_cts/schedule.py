@@ -80,12 +80,17 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
 
     clock_terms(path) gives the zero-offset plan's clock terms of a path's
     setup and hold slack, ratio scales a slow-corner offset to the fast
-    corner, and ranges gives each clock's allowed spread of offsets. With
+    corner (one figure, or one per clock), and ranges gives each clock's
+    allowed spread of offsets. With
     a share below 1 the offsets aim only that share of the way from the
     worst slack to the largest.
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
+
+    def ratio_of(sink_id):
+        return ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
+
     ends = sorted({end for path in problem.paths for end in (path.launch, path.capture)})
     if not ends:
         return {}, None, None
@@ -106,7 +111,7 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
 
         # hold at the fast corner, never below the margin or below where it already is
         room = max(0.0, hold - margin)
-        system.add(path.launch, path.capture, room * ratio)
+        system.add(path.launch, path.capture, room * min(ratio_of(path.launch), ratio_of(path.capture)))
     if worst == math.inf:
         return {}, None, None
 
@@ -146,5 +151,5 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
         for name in names:
             value = round(potentials[system.index[name]] - anchor, 2)
             if abs(value) >= 0.05:
-                offsets[name] = {slow: value, fast: round(value / ratio, 2)}
+                offsets[name] = {slow: value, fast: round(value / ratio_of(name), 2)}
     return offsets, worst, best

@@ -146,17 +146,19 @@ part not yet built, each with its reason.
    findings) but not built. With check arcs over data slew the models
    agree with the flat partitions within 1.26 ps.
 3. The review of the data slew views and the endpoint schedule
-   (doc/design_review.rst, section 6) left six findings open. The
+   (doc/design_review.rst, section 6) leaves five findings open. The
    models' clock-to-output arcs carry only the late delay, so the top
    reads hold at FF up to 121 ps too well through them (G1, high); the
    path slacks are taken before the flow's post-tree repair, which is
    why the schedule chases u_ch2's single cmd_ready path (G3, high); an
    output arc under load is 6.3 ps optimistic (G4); the schedule counts
-   pins rather than registers (G5), one SS-to-FF ratio serves every
-   clock (G6), and shorter schedule steps are kept on the first pass
-   rather than the best (G7). G2, the insertion that the ideal-clock
-   path slacks left out, is mended; on chip9 the schedule still keeps
-   zero offsets, so the trunk is the same.
+   pins rather than registers (G5), and shorter schedule steps are kept
+   on the first pass rather than the best (G7). G2, the insertion that
+   the ideal-clock path slacks left out, and G6, one SS-to-FF ratio for
+   every clock, are mended; on chip9 the schedule still keeps zero
+   offsets, so the trunk is the same. The hold bound of a path between
+   two clocks of different ratios is not exact, and only the keep rule's
+   hold check holds it at the margin.
 4. The DRAM inputs need 4,908 hold buffers on the baseline, because
    their budgets count from the pad clock and the chip has no forwarded
    DRAM clock. div_phase misses its pad budget at SS (-194 ps on the
