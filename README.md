@@ -98,7 +98,7 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | schedule counts TNS over endpoints and tries shorter steps (commits e90b584, d10d152); unit tests 172 and mock top 29 pass |
+| Planner, extractor, replay, refinement, trunk check | built | schedule counts TNS over endpoints, tries shorter steps, adds the insertion that ideal clocks leave out and scales by each clock's own ratio (commits e90b584 to 6acb039); unit tests 223 and mock top 29 pass |
 | Fault campaign | passes | 9 caught, 3 shown equivalent, none missed, L1, L2 and K1 among them (commit a4a00b7, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
