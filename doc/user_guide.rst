@@ -125,6 +125,17 @@ output. The partition flow of the test chip rewrites both with
 because the earliest and latest register of one master can lie over
 100 ps apart (egeria-cts specification, section 8.2).
 
+``write_timing_model`` also times its setup and hold arcs with the data
+pins at zero slew, while the top drives a partition's inputs at 100 ps
+and more over long nets. The first cells behind a pin slow down with
+that slew, so a model written as it comes reads setup between
+partitions too well (by 48 ps on one path of the test chip) and hold too
+badly, both for the tool's schedule and for the flow's own repair. The
+test chip's models carry setup and hold tables over clock pin slew by
+data pin slew, with the margins timed at data slews of 10 to 320 ps
+(egeria-cts bars, section 8.3). A partition owner should deliver models
+of that kind.
+
 3 Configuration
 ===============
 
