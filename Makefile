@@ -49,7 +49,9 @@ faults:
 # ------------------------------------------------------------------
 # Full-size and mini results
 # ------------------------------------------------------------------
-# The trunk check must fail on the baseline, whose clock nets the stock
+# compare.py exits 1 when a bar fails and 2 when it cannot compare; make
+# would turn both into 2, so it is called directly. The trunk check must
+# fail on the baseline, whose clock nets the stock
 # builder made. On the tool's run it and the calibration test are listed
 # misses, so their failure is printed and the run goes on to the end.
 # Once the top is placed, the baseline, the rerun and the tool's run
@@ -66,7 +68,9 @@ chip:
 	$(MAKE) top-place ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES)
 	$(MAKE) -j3 chip-top-base chip-top-rerun chip-top-egeria SIZE=$(SIZE)
 	$(MAKE) -j3 chip-judge-base chip-judge-rerun chip-judge-tool SIZE=$(SIZE)
-	$(MAKE) -f judge/judge.mk compare ARR=$(CHIP_ARR) SIZE=$(SIZE); test $$? -le 1
+	$(PYTHON) judge/compare.py --base build/judge/$(SIZE)/$(CHIP_ARR)/base/judge.json \
+	    --rerun build/judge/$(SIZE)/$(CHIP_ARR)/rerun/judge.json --tool build/judge/$(SIZE)/$(CHIP_ARR)/tool/judge.json \
+	    --text build/judge/$(SIZE)/$(CHIP_ARR)/compare.txt; test $$? -le 1
 	! $(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=base
 	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=tool
 	-CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q

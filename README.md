@@ -105,9 +105,11 @@ names the commit and run it comes from, and each run has its record in
 | chip9: tool run on the frozen baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk and area pass; setup fails | clk_ctrl spread at SS 140.1 ps stock, 23.8 ps tool; hold inside the channels 47 failing stock, 0 tool; flat setup -60.0 and -93.7 ps (commit 9ecc95c, `runs/chip9.md`, section 8.4) |
 | Mini: baseline and tool run | routed and judged on the new views | flat setup +102.8 and +67.9 ps; the tool's plan predicted +70.3 ps (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 1 short net flagged on the tool's run |
+| Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
 | Calibration test (review finding R8) | fails | chip9: 41 of 50 stages at SS and 30 of 50 at FF outside 5% |
 
-On chip9 the tool brings the clk_ctrl spread from 140 ps to 24 ps, the
+Release 1.0 is commit 4a75f1a, made from a clean checkout with every
+full-size result rebuilt. On chip9 the tool brings the clk_ctrl spread from 140 ps to 24 ps, the
 clk_div lag inside its window at every channel, and the hold misses
 inside the channels from 47 to none, where the stock tree misses all
 three. It fails the setup bar, because the stock tree's skew toward the
