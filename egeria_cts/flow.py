@@ -19,6 +19,16 @@ TCL = os.path.join(REPO, "egeria_cts", "tcl")
 # planning with the schedule
 # ------------------------------------------------------------------
 
+def clock_totals(plan, clock_plan, mode, corner, analysis="late"):
+    """Arrival plus insertion of every planned sink of one clock."""
+    totals = []
+    for sink in clock_plan.clock.sinks:
+        arrival = plan.arrival(sink.id, mode, corner, analysis)
+        if arrival is not None:
+            totals.append(arrival + sink.insertion(corner, plan.sink_slew(sink.id, corner), analysis))
+    return totals
+
+
 def spreads(problem, plan):
     """Largest predicted late spread of each clock over modes and corners."""
     out = {}
@@ -28,11 +38,7 @@ def spreads(problem, plan):
             if problem.period(mode, name) is None:
                 continue
             for corner in problem.corners:
-                totals = []
-                for sink in clock_plan.clock.sinks:
-                    arrival = plan.arrival(sink.id, mode, corner)
-                    if arrival is not None:
-                        totals.append(arrival + sink.insertion(corner, plan.sink_slew(sink.id, corner)))
+                totals = clock_totals(plan, clock_plan, mode, corner)
                 if totals:
                     worst = max(worst, max(totals) - min(totals))
         out[name] = worst
@@ -55,12 +61,7 @@ def offset_room(problem, plan, ratio):
             for corner in problem.corners:
                 scale = 1.0 if corner == problem.slow else (ratio[name] if isinstance(ratio, dict) else ratio)
                 for analysis in ("late", "early"):
-                    totals = []
-                    for sink in clock_plan.clock.sinks:
-                        arrival = plan.arrival(sink.id, mode, corner, analysis)
-                        if arrival is not None:
-                            slew = plan.sink_slew(sink.id, corner)
-                            totals.append(arrival + sink.insertion(corner, slew, analysis))
+                    totals = clock_totals(plan, clock_plan, mode, corner, analysis)
                     if totals:
                         value = (target - (max(totals) - min(totals))) * scale
                         room = value if room is None else min(room, value)
@@ -68,15 +69,21 @@ def offset_room(problem, plan, ratio):
     return out
 
 
+def sink_ratios(problem, plan, sinks):
+    """Slow-to-fast ratio of the planned trunk delay at each sink that has both."""
+    ratios = []
+    for sink in sinks:
+        slow = plan.trunk_arrival(sink.id, problem.slow)
+        fast = plan.trunk_arrival(sink.id, problem.fast)
+        if slow and fast and fast > 0:
+            ratios.append(slow / fast)
+    return ratios
+
+
 def trunk_ratio(problem, plan):
     """Mean slow-to-fast ratio of the planned trunk delay over every clock."""
-    ratios = []
-    for name, clock_plan in plan.clocks.items():
-        for sink in clock_plan.clock.sinks:
-            slow = plan.trunk_arrival(sink.id, problem.slow)
-            fast = plan.trunk_arrival(sink.id, problem.fast)
-            if slow and fast and fast > 0:
-                ratios.append(slow / fast)
+    ratios = [ratio for clock_plan in plan.clocks.values()
+              for ratio in sink_ratios(problem, plan, clock_plan.clock.sinks)]
     ratio = sum(ratios) / len(ratios) if ratios else 1.7
     return min(max(ratio, plan.cone.low), plan.cone.high)
 
@@ -86,12 +93,7 @@ def trunk_ratios(problem, plan):
     overall = trunk_ratio(problem, plan)
     out = {}
     for name, clock_plan in plan.clocks.items():
-        ratios = []
-        for sink in clock_plan.clock.sinks:
-            slow = plan.trunk_arrival(sink.id, problem.slow)
-            fast = plan.trunk_arrival(sink.id, problem.fast)
-            if slow and fast and fast > 0:
-                ratios.append(slow / fast)
+        ratios = sink_ratios(problem, plan, clock_plan.clock.sinks)
         ratio = sum(ratios) / len(ratios) if ratios else overall
         out[name] = min(max(ratio, plan.cone.low), plan.cone.high)
     return out
