@@ -720,8 +720,19 @@ half too low.
 --------------
 
 The planned trunk is checked against OpenSTA on a scratch copy of the
-database, with parasitics from global routing of the trunk nets, in
-every mode and corner. The balance and the schedule are repeated until
+database, in every mode and corner. The trunk nets take their
+parasitics from the corridors that the change list gives the router:
+each net is written as an RC tree in SPEF, rooted at its driver pin,
+with one wire to each load along the planned corners, horizontal runs on
+the pair's horizontal layer and vertical runs on its vertical layer, at
+the configured resistance and capacitance per um, in pi sections of at
+most 5 um, and each load pin at its wire's end. Vias and pin access are
+left out. Signal nets are estimated from placement. A trunk net that
+the parasitics miss in whole or in part stops the timer with an error,
+since it would otherwise be timed on the placement estimate. A global
+route of the trunk nets alone, used before, takes its own topology
+rather than the corridors, and read chip9's sinks 0 to 24 ps late
+against the routed chip (``runs/chip9.md``, section 9). The balance and the schedule are repeated until
 the spread is inside the planning target. A branch that needs more than
 they can give sends the loop back to the topology.
 

@@ -37,6 +37,7 @@ class Netlist:
         self.problem = problem
         self.buffers = []
         self.nets = []
+        self.net_wires = {}
         prefix = problem.settings["prefix"]
         for name in problem.order:
             clock_plan = plan.clocks.get(name)
@@ -44,6 +45,11 @@ class Netlist:
                 continue
             self._clock(clock_plan, f"{prefix}{safe_name(name)}_", clock_plan.pair)
         self._check_overlap()
+
+    def wired_nets(self):
+        """Each net with its driver, loads, one wire per load from the driver, and layer pair."""
+        for name, driver, loads, guide, pair in self.nets:
+            yield name, driver, loads, self.net_wires[name], pair
 
     def _check_overlap(self):
         """Stop on two trunk buffers sharing a site, which replay would reject."""
@@ -68,7 +74,7 @@ class Netlist:
 
         root = problem.clocks[clock_plan.clock.name].root
 
-        def new_net(driver, loads, guide):
+        def new_net(driver, loads, guide, wires):
             # A port keeps its own net, whose name the netlist writer and the
             # parasitics must agree on; every other trunk net gets a new name
             if driver == root.pin and not root.driver:
@@ -77,6 +83,7 @@ class Netlist:
                 name = f"{stem}net{counters['net']}"
                 counters["net"] += 1
             self.nets.append((name, driver, loads, guide, pair))
+            self.net_wires[name] = wires
 
         def pins(name, placed):
             master = problem.buffer(placed.master)
@@ -109,7 +116,7 @@ class Netlist:
                 guide = list(reversed(wires[0])) + wires[1][1:]
             else:
                 guide = [point for wire in wires for point in wire]
-            new_net(driver, loads, guide)
+            new_net(driver, loads, guide, wires)
             for edge in children:
                 run_edge(edge)
 
@@ -127,7 +134,7 @@ class Netlist:
                     if child.kind == "tap":
                         names[id(child)] = new_buffer(child.buffer)
                     load = node_input(child, names)
-                new_net(pins(name, placed)[1], [load], edge.wires[position + 1])
+                new_net(pins(name, placed)[1], [load], edge.wires[position + 1], [edge.wires[position + 1]])
             if child.kind == "tap":
                 fan_out(child, pins(names[id(child)], child.buffer)[1])
 

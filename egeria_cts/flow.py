@@ -6,7 +6,7 @@ import json
 import os
 import subprocess
 
-from egeria_cts import emit, schedule
+from egeria_cts import emit, parasitics, schedule
 from egeria_cts.errors import InputError
 from egeria_cts.model import Model
 from egeria_cts.planner import Plan
@@ -206,9 +206,9 @@ def extract(config_json, problem_path):
         raise InputError(f"extractor wrote no problem file {problem_path}")
 
 
-def measure(config_json, changes, timing_path):
+def measure(config_json, changes, timing_path, spef):
     openroad("refine.tcl", {"EGERIA_CONFIG": config_json, "EGERIA_CHANGES": changes,
-                            "EGERIA_TIMING": timing_path}, "refinement timer")
+                            "EGERIA_TIMING": timing_path, "EGERIA_SPEF": spef}, "refinement timer")
     try:
         with open(timing_path) as handle:
             timing = json.load(handle)
@@ -277,7 +277,9 @@ def refine(problem, config_json, folder, iterations):
         netlist = emit.Netlist(problem, plan)
         changes = os.path.join(folder, f"refine_{iteration}.tcl")
         emit.write(changes, problem, netlist)
-        timing = measure(config_json, changes, os.path.join(folder, f"timing_{iteration}.json"))
+        spef = os.path.join(folder, f"refine_{iteration}.spef")
+        parasitics.write_spef(spef, problem, netlist, "egeria_trunk")
+        timing = measure(config_json, changes, os.path.join(folder, f"timing_{iteration}.json"), spef)
         plan.measured = timing
         spread = measured_spreads(problem, timing)
         targets = {}

@@ -30,8 +30,11 @@ proc egeria::refine::session {} {
   }
   read_constraints $config $mode
   set_wire_values $config
-  read_global_route_segments [dict get $job segments]
-  estimate_parasitics -global_routing
+  # Signal nets by placement; the trunk nets from the RC of their planned
+  # corridors, which the router follows
+  estimate_parasitics -placement
+  read_spef [dict get $job spef]
+  check_annotation [dict get $job nets]
   set_propagated_clock [all_clocks]
   sta::find_timing 1
 
@@ -78,6 +81,24 @@ proc egeria::refine::session {} {
   write_result $job [dict create mode $mode corner $corner sinks $sinks nets $nets stages $stages]
 }
 
+# Every trunk net must take its RC from the corridors: a net that the
+# parasitics miss, in whole or in part, would be timed on the placement
+# estimate without a word.
+proc egeria::refine::check_annotation {nets} {
+  set drivers [dict create]
+  dict for {name entry} $nets {
+    dict set drivers [lindex $entry 0] $name
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^ (\S+)$} $line -> pin] && [dict exists $drivers $pin]} {
+      fail "trunk net [dict get $drivers $pin] is missing from the trunk parasitics, in whole or in part"
+    }
+  }
+}
+
 proc egeria::refine::pin_object {name} {
   if {[string first / $name] < 0} {
     return [sta::get_port_pin [get_ports $name]]
@@ -115,7 +136,7 @@ proc egeria::refine::stage_start {driver} {
 }
 
 # ------------------------------------------------------------------
-# Scratch copy and routing of the trunk nets
+# Scratch copy of the trunk nets
 # ------------------------------------------------------------------
 # Largest load a driver pin may see, in fF, from its Liberty at the
 # corner; empty for a port.
@@ -153,6 +174,8 @@ proc egeria::refine::run {} {
   set config_path [env EGERIA_CONFIG]
   set changes [env EGERIA_CHANGES]
   set timing_path [env EGERIA_TIMING]
+  set spef [env EGERIA_SPEF]
+  need_file $spef "trunk parasitics"
   set config [read_config $config_path]
   need_file $changes "change list"
   set corners [corner_names $config]
@@ -181,27 +204,8 @@ proc egeria::refine::run {} {
     fail "change list $changes leaves no trunk net"
   }
 
-  # Global routing of the trunk nets alone, on the configured pairs
-  set levels {}
-  foreach pair [dict get $config trunk layers] {
-    foreach layer $pair {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      if {$tech_layer eq "NULL"} {
-        fail "trunk layer $layer is not in the technology"
-      }
-      lappend levels [list [$tech_layer getRoutingLevel] $layer]
-    }
-  }
-  set levels [lsort -integer -index 0 $levels]
-  set range "[lindex $levels 0 1]-[lindex $levels end 1]"
-  set_routing_layers -signal $range -clock $range
-  set_nets_to_route $trunk_nets
-
   set work [work_dir $timing_path]
   try {
-    global_route
-    set segments [file join $work trunk.segments]
-    write_global_route_segments $segments
     set scratch [file join $work scratch.odb]
     write_db $scratch
 
@@ -242,7 +246,7 @@ proc egeria::refine::run {} {
           dict set nets $name [list $driver [lsort $loads] [driver_limit $config $corner $driver]]
         }
         lappend jobs [dict create tag $mode.$corner config $config_path mode $mode corner $corner \
-                          scratch $scratch segments $segments pins $pins nets $nets]
+                          scratch $scratch spef $spef pins $pins nets $nets]
       }
     }
     set sessions [run_sessions [file join $::egeria_dir refine.tcl] $jobs $work]
@@ -252,7 +256,7 @@ proc egeria::refine::run {} {
     check_json $temporary
     file rename -force $temporary $timing_path
   } finally {
-    file delete -force $work
+    if {![info exists ::env(EGERIA_KEEP)]} { file delete -force $work }
   }
 }
 

@@ -373,11 +373,42 @@ def run_replays(data, config, config_path):
 # ------------------------------------------------------------------
 # Refinement
 # ------------------------------------------------------------------
+def star_spef(changes, path):
+    """A small SPEF for every net of a change list: 20 ohm and 2 fF from the driver to each load.
+
+    The refinement reads the planned corridors' RC, which the tool writes
+    from its own plan; the mock's hand-written list has no plan, so its
+    nets get this fixed star, enough to time them.
+    """
+    lines = ['*SPEF "IEEE 1481-1998"', '*DESIGN "mock"', '*DATE "0"', '*VENDOR "mock"',
+             '*PROGRAM "mock"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    with open(changes) as handle:
+        for line in handle:
+            if not line.startswith("egeria::net "):
+                continue
+            _, name, driver, rest = line.split(None, 3)
+            loads = rest.strip().strip("{}").split()
+            pin = lambda text: text.replace("/", ":")
+            lines += [f"*D_NET {name} {2.0 * len(loads) + 1.0}", "*CONN", f"*I {pin(driver)} O"]
+            lines += [f"*I {pin(load)} I" for load in loads]
+            lines += ["*CAP", f"1 {name}:1 1.0"]
+            lines += [f"{index} {pin(load)} 2.0" for index, load in enumerate(loads, start=2)]
+            lines += ["*RES", f"1 {pin(driver)} {name}:1 1.0"]
+            lines += [f"{index} {name}:1 {pin(load)} 20.0" for index, load in enumerate(loads, start=2)]
+            lines += ["*END", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
 def run_refine(config_path, good, data):
     directory = case_dir("refine")
     timing = os.path.join(directory, "timing.json")
+    spef = star_spef(good, os.path.join(directory, "trunk.spef"))
     code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
-                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing)
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
+                          EGERIA_SPEF=spef)
     issues = []
     if code != 0 or not os.path.exists(timing):
         issues.append(error_line(text) or f"exit {code}")
@@ -405,9 +436,34 @@ def run_refine(config_path, good, data):
     changes = change_list(stale, os.path.join(directory, "changes.tcl"))
     timing = os.path.join(directory, "timing.json")
     code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
-                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=changes, EGERIA_TIMING=timing)
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=changes, EGERIA_TIMING=timing,
+                          EGERIA_SPEF=spef)
     line = error_line(text)
     record("refine rejects a stale list", code == 2 and "fingerprint sites" in line
+           and not os.path.exists(timing), line or f"exit {code}")
+
+    directory = case_dir("refine_partial_spef")
+    timing = os.path.join(directory, "timing.json")
+    with open(spef) as handle:
+        text = handle.read()
+    start = text.index("*D_NET egeria_n3 ")
+    partial = os.path.join(directory, "trunk.spef")
+    with open(partial, "w") as handle:
+        handle.write(text[:start] + text[text.index("*END", start) + 5:])
+    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
+                          EGERIA_SPEF=partial)
+    line = error_line(text)
+    record("refine rejects parasitics that miss a trunk net", code == 2 and "egeria_n3 is missing" in line
+           and not os.path.exists(timing), line or f"exit {code}")
+
+    directory = case_dir("refine_no_spef")
+    timing = os.path.join(directory, "timing.json")
+    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
+                          EGERIA_SPEF=os.path.join(directory, "missing.spef"))
+    line = error_line(text)
+    record("refine rejects missing trunk parasitics", code == 2 and "trunk parasitics" in line
            and not os.path.exists(timing), line or f"exit {code}")
 
 

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------
+# parasitics.py: RC of the planned trunk nets along their corridors
+# ------------------------------------------------------------------
+#
+# The refinement times the trunk on the route that the change list asks
+# for. Each net is written as an RC tree in SPEF: the driver pin is its
+# root, each load's wire runs from there along the planned corners to the
+# load pin, horizontal runs on the pair's horizontal layer and vertical
+# runs on its vertical layer, cut into pi sections of at most PIECE um.
+# The router follows these corridors (the change list's guides), so this
+# is the geometry that the extracted chip has; vias and pin access are
+# left out.
+
+import re
+
+from egeria_cts.errors import InputError
+
+# Longest pi section, um
+PIECE = 5.0
+NAME = re.compile(r"[A-Za-z0-9_]+")
+
+
+def _pin(name):
+    """SPEF name of an instance pin or a port."""
+    parts = name.split("/")
+    if len(parts) > 2 or not all(NAME.fullmatch(part) for part in parts):
+        raise InputError(f"pin {name!r} cannot be written to the trunk parasitics")
+    return ":".join(parts)
+
+
+class Tree:
+    """One net's nodes, capacitances and resistors."""
+
+    def __init__(self, net):
+        self.net = net
+        self.nodes = {}
+        self.caps = {}
+        self.resistors = []
+
+    def node(self, point):
+        key = (round(point[0], 3), round(point[1], 3))
+        if key not in self.nodes:
+            self.nodes[key] = f"{self.net}:{len(self.nodes) + 1}"
+            self.caps[self.nodes[key]] = 0.0
+        return self.nodes[key]
+
+    def wire(self, start, end, layer):
+        """Pi sections from start to end on one layer (r ohm/um, c fF/um)."""
+        length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        if length <= 1e-6:
+            return
+        count = max(1, int(-(-length // PIECE)))
+        previous = self.node(start)
+        for index in range(1, count + 1):
+            share = index / count
+            point = (start[0] + (end[0] - start[0]) * share, start[1] + (end[1] - start[1]) * share)
+            current = self.node(point)
+            piece = length / count
+            self.resistors.append((previous, current, layer["r"] * piece))
+            self.caps[previous] += 0.5 * layer["c"] * piece
+            self.caps[current] += 0.5 * layer["c"] * piece
+            previous = current
+
+
+def net_tree(problem, name, pair, wires):
+    """RC tree of one net from its wires, each a list of corners from the driver pin."""
+    horizontal, vertical = (problem.layers[layer] for layer in pair)
+    if problem.layers[pair[0]]["dir"] == "V":
+        horizontal, vertical = vertical, horizontal
+    tree = Tree(name)
+    for points in wires:
+        if len(points) < 2:
+            continue
+        for start, end in zip(points, points[1:]):
+            if abs(start[0] - end[0]) > 1e-6 and abs(start[1] - end[1]) > 1e-6:
+                # an L between two corners: the horizontal run first
+                corner = (end[0], start[1])
+                tree.wire(start, corner, horizontal)
+                tree.wire(corner, end, vertical)
+            elif abs(start[0] - end[0]) > 1e-6:
+                tree.wire(start, end, horizontal)
+            else:
+                tree.wire(start, end, vertical)
+    return tree
+
+
+def write_spef(path, problem, netlist, design="top"):
+    """SPEF of every trunk net of a Netlist, pins tied to their wires' ends."""
+    lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "0"',
+             '*VENDOR "egeria-cts"', '*PROGRAM "egeria-cts"', '*VERSION "1"',
+             '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    for name, driver, loads, wires, pair in netlist.wired_nets():
+        if not NAME.fullmatch(name):
+            raise InputError(f"net {name!r} cannot be written to the trunk parasitics")
+        if len(wires) != len(loads):
+            raise InputError(f"net {name}: {len(loads)} loads but {len(wires)} wires")
+        tree = net_tree(problem, name, pair, wires)
+        ends = [(driver, wires[0][0] if wires and wires[0] else None)]
+        ends += [(load, wire[-1] if wire else None) for load, wire in zip(loads, wires)]
+        connections, pin_resistors = [], []
+        for pin, point in ends:
+            direction = "O" if pin == driver else "I"
+            kind = "*P" if "/" not in pin else "*I"
+            if kind == "*P":
+                direction = "I" if pin == driver else "O"
+            spef_pin = _pin(pin)
+            connections.append(f"{kind} {spef_pin} {direction}")
+            if point is not None:
+                pin_resistors.append((spef_pin, tree.node(point)))
+        total = sum(tree.caps.values())
+        lines.append(f"*D_NET {name} {total:.6f}")
+        lines.append("*CONN")
+        lines.extend(connections)
+        lines.append("*CAP")
+        for number, (node, cap) in enumerate(sorted(tree.caps.items()), start=1):
+            lines.append(f"{number} {node} {cap:.6f}")
+        lines.append("*RES")
+        number = 0
+        for first, second, value in tree.resistors:
+            number += 1
+            lines.append(f"{number} {first} {second} {value:.6f}")
+        for spef_pin, node in pin_resistors:
+            # the pin sits on its wire's end: a tie of negligible resistance
+            number += 1
+            lines.append(f"{number} {spef_pin} {node} 0.001")
+        lines.append("*END")
+        lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
