@@ -38,7 +38,7 @@ class Tree:
         self.resistors = []
 
     def node(self, point):
-        key = (round(point[0], 3), round(point[1], 3))
+        key = _key(point)
         if key not in self.nodes:
             self.nodes[key] = f"{self.net}:{len(self.nodes) + 1}"
             self.caps[self.nodes[key]] = 0.0
@@ -63,25 +63,59 @@ class Tree:
 
 
 def net_tree(problem, name, pair, wires):
-    """RC tree of one net from its wires, each a list of corners from the driver pin."""
+    """RC tree of one net from its wires, each a list of corners from the driver pin.
+
+    Runs of different wires that share a track are one wire on the chip,
+    so collinear runs are merged and cut at every corner that touches them
+    before they are sectioned.
+    """
     horizontal, vertical = (problem.layers[layer] for layer in pair)
     if problem.layers[pair[0]]["dir"] == "V":
         horizontal, vertical = vertical, horizontal
-    tree = Tree(name)
+
+    # axis-aligned runs, an L between two corners taking its horizontal run first
+    runs = []
     for points in wires:
-        if len(points) < 2:
-            continue
         for start, end in zip(points, points[1:]):
             if abs(start[0] - end[0]) > 1e-6 and abs(start[1] - end[1]) > 1e-6:
-                # an L between two corners: the horizontal run first
                 corner = (end[0], start[1])
-                tree.wire(start, corner, horizontal)
-                tree.wire(corner, end, vertical)
-            elif abs(start[0] - end[0]) > 1e-6:
-                tree.wire(start, end, horizontal)
+                runs += [(start, corner), (corner, end)]
             else:
-                tree.wire(start, end, vertical)
+                runs.append((start, end))
+    points = {_key(point) for run in runs for point in run}
+
+    # tracks: (is horizontal, fixed coordinate) -> covered intervals
+    tracks = {}
+    for start, end in runs:
+        start, end = _key(start), _key(end)
+        if start == end:
+            continue
+        if start[1] == end[1]:
+            tracks.setdefault((True, start[1]), []).append((min(start[0], end[0]), max(start[0], end[0])))
+        else:
+            tracks.setdefault((False, start[0]), []).append((min(start[1], end[1]), max(start[1], end[1])))
+
+    tree = Tree(name)
+    for (is_horizontal, fixed), intervals in sorted(tracks.items()):
+        cuts = {value for interval in intervals for value in interval}
+        for point in points:
+            along, across = (point[0], point[1]) if is_horizontal else (point[1], point[0])
+            if across == fixed and any(low < along < high for low, high in intervals):
+                cuts.add(along)
+        cuts = sorted(cuts)
+        for low, high in zip(cuts, cuts[1:]):
+            middle = 0.5 * (low + high)
+            if not any(a <= middle <= b for a, b in intervals):
+                continue
+            if is_horizontal:
+                tree.wire((low, fixed), (high, fixed), horizontal)
+            else:
+                tree.wire((fixed, low), (fixed, high), vertical)
     return tree
+
+
+def _key(point):
+    return (round(point[0], 3), round(point[1], 3))
 
 
 def write_spef(path, problem, netlist, design="top"):
