@@ -121,6 +121,11 @@ changes.tcl       the full change list (section 5)             build, plan, eco
 changes_delta.tcl the delta list (section 5.3)                 eco
 report.json       the report (section 7), read by scripts      build, plan, eco
 report.txt        the same report laid out for a reader        build, plan, eco
+trunk.spef        the trunk nets' RC of the last refinement    build, eco, when
+                  (section 6.6)                                refinement ran
+trunk_timing.json the last refinement's timing of the trunk    build, eco, when
+                  (sinks, nets and stages, per mode and        refinement ran
+                  corner)
 ================= ============================================ =================
 
 3 Configuration
@@ -220,6 +225,8 @@ schedule.crossing_margin hold     hold slack at FF kept on the crossings inside 
                          margin   (section 6.1.1), at least 0. The crossings are timed flat on the
                                   partition, so the model's gap of section 9.2 does not apply.
 schedule.enable          true     true or false, where false plans zero offsets
+schedule.objective       wns      ``wns`` raises the worst setup slack, ``tns`` the endpoint TNS
+                                  with the worst slack free (section 6.5)
 timing.derate            0.0      early and late derate of cell and net delays as a fraction, at
                                   least 0 and below 0.2 (0.05 times early paths by 0.95 and late
                                   paths by 1.05), applied in every timing session of the tool and
@@ -267,7 +274,7 @@ dont_touch       ``[{"name", "pins": [[x, y], ...], "bbox"}]``
 paths            inter-partition timing at zero top-level arrival (4.4)
 crossings        paths between two clocks inside a partition, from its views (4.5)
 settings         ``max_slew``, ``prefix``, ``hold_margin``, ``window_fraction``,
-                 ``window_target``, ``iterations``, ``schedule_enable``, ``derate``
+                 ``window_target``, ``iterations``, ``schedule_enable``, ``schedule_objective``, ``derate``
                  (timing.derate, 0.0 when not configured), ``path_slew`` (4.4),
                  ``crossing_margin`` (schedule.crossing_margin, hold_margin when absent)
 fingerprint      section 5.2
@@ -716,6 +723,25 @@ signal nets are estimated with timing.signal_wire, because the trunk's
 layer values (wider spacing, one layer) read a signal net's delay about
 half too low.
 
+With schedule.objective ``tns`` the offsets raise instead the setup
+TNS at SS over the endpoints of section 4.4, summed over the modes,
+with the same hold and range constraints, and the worst slack is left
+free. The path slacks are taken before the flow's repair after the
+clock-tree step, which buffers a single long top-level path but leaves a
+bus of endpoints behind partition logic as it is. On chip9's tool run
+of release 1.0, u_ch2's single cmd_ready path into u_fe was predicted
+at -83.3 ps and routed at -20.5 ps, while the front end's command bus
+into u_ch1 (20 failing endpoints) was predicted at -71.7 ps and routed
+at -93.7 ps (``runs/chip9.md``, section 9). The TNS search starts from zero offsets.
+At each round it tries the steps 16, 8, 4, 2, 1, 0.5 and 0.25 ps in
+turn, moving one offset, or two in opposite directions, and takes the
+best move of the first step size that gains, until no move gains. It is
+a local search and is not proven to reach the largest TNS. The offsets
+are kept when TNS rises by 0.5 ps in some mode, drops in none, and hold
+stays as above; a clock whose planned spread then passes its planning
+target is tried again with its range narrowed by the excess and 1 ps,
+three tries at most.
+
 6.6 Refinement
 --------------
 
@@ -726,7 +752,10 @@ each net is written as an RC tree in SPEF, rooted at its driver pin,
 with one wire to each load along the planned corners, horizontal runs on
 the pair's horizontal layer and vertical runs on its vertical layer, at
 the configured resistance and capacitance per um, in pi sections of at
-most 5 um, and each load pin at its wire's end. Vias and pin access are
+most 5 um, and each load pin at its wire's end. Runs of two wires that
+share a track are one wire on the chip, so collinear runs are merged and
+cut at every corner that touches them, and a shared stretch is counted
+once. Vias and pin access are
 left out. Signal nets are estimated from placement. A trunk net that
 the parasitics miss in whole or in part stops the timer with an error,
 since it would otherwise be timed on the placement estimate. A global

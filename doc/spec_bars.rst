@@ -150,13 +150,35 @@ clk_ctrl mini   50        15.5         26.2      10.7
 clk_div  chip9  100       3.6          40.4      36.9
 ======== ====== ========= ============ ========= ========
 
-The target is the smallest share over clocks that leaves each clock's
-largest growth and the reserve inside its window: ``(50 - 15.3 - 5) / 50
-= 0.59`` for clk_ctrl and ``(100 - 36.9 - 5) / 100 = 0.58`` for clk_div.
-It is set at 0.55 of the window (27.5 ps for clk_ctrl in the functional
-mode). The trunk and the offsets are shared by both modes, so the
-functional mode's figure binds, and bypass mode's larger window (62.5
-ps) is not spent.
+The target was the smallest share over clocks that left each clock's
+largest growth and the reserve inside its window, ``(50 - 15.3 - 5) /
+50 = 0.59`` for clk_ctrl and ``(100 - 36.9 - 5) / 100 = 0.58`` for
+clk_div, and was set at 0.55 of the window.
+
+The refinement now times the trunk on the RC of its planned corridors
+(section 6.6 of the egeria-cts specification) in place of a global
+route of the trunk nets. The growth measured on the first chip9 run
+with it (commit 00abe70, ``runs/chip9.md``, section 9) is listed in the
+table below, in ps, corner by corner, since the FF spread of the plan
+shrank on the routed chip while the SS spread grew.
+
+======== ==================== ======= ======== ======
+Clock    Corner and analysis  Planned Measured Growth
+======== ==================== ======= ======== ======
+clk_ctrl SS late              10.8    22.3     11.5
+clk_ctrl SS early             11.8    23.9     12.1
+clk_ctrl FF late              17.3    11.1     -6.2
+clk_div  SS late              2.1     21.4     19.3
+clk_div  FF late              1.5     17.2     15.7
+======== ==================== ======= ======== ======
+
+The target is again the smallest share over clocks that leaves each
+clock's largest growth and the reserve inside its window: ``(50 - 12.1
+- 5) / 50 = 0.66`` for clk_ctrl and ``(100 - 19.3 - 5) / 100 = 0.76``
+for clk_div. It is set at 0.66 of the window (33 ps for clk_ctrl in
+the functional mode). The trunk and the offsets are shared by both
+modes, so the functional mode's figure binds, and bypass mode's larger
+window (62.5 ps) is not spent.
 
 9.2 Hold margin
 ---------------

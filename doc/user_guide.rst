@@ -158,7 +158,7 @@ shown for mini below.
 
 That file holds the trunk buffers, the wire figures fitted on mini's
 routed trunk, the hold margin (20 ps), the crossing margin (15 ps), the
-window target (0.55), the bars' derate, the platform's signal wire
+window target (0.66), the TNS schedule, the bars' derate, the platform's signal wire
 values, the crossings files of every master whose insertion data carry
 them, and the lag window of ``clk_div`` from the partition flow's
 ``LAG_WINDOW`` line. The flow's own copy is
@@ -206,6 +206,8 @@ schedule.hold_margin     required   hold margin at the fast corner that the sche
 schedule.crossing_margin hold       hold slack at the fast corner kept on the crossings inside a
                          margin     partition
 schedule.enable          true       false plans zero offsets
+schedule.objective       wns        ``wns`` raises the worst setup slack between partitions,
+                                    ``tns`` their endpoint TNS with the worst slack free
 window.fraction          0.05       window as a fraction of the clock's period, above 0 and
                                     below 1
 window.target            0.4        planning target as a fraction of the window, above 0 and at
@@ -224,7 +226,7 @@ share one margin (20 ps on the test chip, derived in the egeria-cts
 specification, section 9.2). ``schedule.crossing_margin`` is that margin
 less the gap between model and flat hold (5 ps), because the crossings
 are timed flat on the partition. ``window.target`` is the share of the
-window that the planned spread may take, 0.55 on the test chip, which
+window that the planned spread may take, 0.66 on the test chip, which
 leaves room for the growth from plan to routed chip that the runs have
 measured (egeria-cts specification, section 9.1). ``timing.derate`` must
 be the derate that the chip is signed off with, because the lag window
@@ -499,7 +501,7 @@ Trunk        buffers by master, area, nets, wire per layer and the worst slew pe
              against trunk.max_slew (``report.json`` also holds the planned delay of
              every buffer-driven stage per corner)
 Refinement   per iteration, the spread per clock, mode and corner as OpenSTA measured it
-             on the globally routed trunk, and how the loop ended
+             on the RC of the trunk's planned corridors, and how the loop ended
 ============ ==============================================================================
 
 The clocks group holds the planner's prediction and the refinement
@@ -507,10 +509,15 @@ group OpenSTA's measurement, so the two differ by a few ps. After
 refinement the lag group holds the measured lag, while ``plan``, which
 does not refine, reports the planned lag. A negative offset means a sink
 is clocked early on purpose to gain setup slack at the other end of its
-worst path. The schedule keeps offsets only when they raise
-the worst setup slack, lower setup WNS or TNS in no mode, and keep the
-worst hold above schedule.hold_margin (or where it was without
-offsets). Its note says why offsets were rejected when they were.
+worst path. With the ``wns`` objective the schedule keeps offsets only
+when they raise the worst setup slack, lower setup WNS or TNS in no
+mode, and keep the worst hold above schedule.hold_margin (or where it
+was without offsets). With ``tns`` it keeps them when the endpoint TNS
+rises in some mode and drops in none, with the same hold rule, and the
+worst slack may drop. Choose ``tns`` when the worst path is a single
+long top-level net that the flow's repair after the clock-tree step can
+buffer, and many endpoints fail behind partition logic. Its note says
+why offsets were rejected when they were.
 
 On mini the report gives the figures in the table below, with status
 ``ok``.

@@ -17,6 +17,9 @@ from egeria_cts.report import Report
 
 OUTPUTS = ("problem.json", "changes.tcl", "report.json", "report.txt")
 
+# The refinement's last trunk parasitics and timing, when it ran
+REFINED = ("trunk.spef", "trunk_timing.json")
+
 # The replay checks the list's fingerprint against this copy of the configuration
 CONFIG_OUTPUT = ("config.json",)
 
@@ -81,6 +84,11 @@ def publish(staging, out, names):
     os.makedirs(out, exist_ok=True)
     for name in names:
         shutil.move(os.path.join(staging, name), os.path.join(out, name))
+    for name in REFINED:
+        if os.path.exists(os.path.join(out, name)):
+            os.remove(os.path.join(out, name))
+        if os.path.exists(os.path.join(staging, name)):
+            shutil.move(os.path.join(staging, name), os.path.join(out, name))
 
 
 def summary(problem, plan):
@@ -114,6 +122,9 @@ def extract_and_plan(config, staging, no_refine):
         scratch = os.path.join(staging, "refine")
         os.makedirs(scratch)
         plan, info, refinement, bound = flow.refine(problem, config_json, scratch, iterations)
+        last = len(refinement["iterations"])
+        shutil.copy(os.path.join(scratch, f"refine_{last}.spef"), os.path.join(staging, "trunk.spef"))
+        shutil.copy(os.path.join(scratch, f"timing_{last}.json"), os.path.join(staging, "trunk_timing.json"))
     else:
         plan, info = flow.make_plan(problem)
         refinement, bound = None, False

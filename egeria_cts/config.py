@@ -13,7 +13,7 @@ VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 SECTIONS = {
     "design": {"odb", "lefs", "sdc", "def"},
     "trunk": {"buffers", "max_slew", "layers", "prefix"},
-    "schedule": {"hold_margin", "crossing_margin", "enable"},
+    "schedule": {"hold_margin", "crossing_margin", "enable", "objective"},
     "window": {"fraction", "target"},
     "refine": {"iterations"},
     "timing": {"derate", "signal_wire"},
@@ -27,11 +27,15 @@ DEFAULTS = {
     ("trunk", "max_slew"): 90.0,
     ("trunk", "prefix"): "egeria_",
     ("schedule", "enable"): True,
+    ("schedule", "objective"): "wns",
     ("window", "fraction"): 0.05,
     ("window", "target"): 0.4,
     ("refine", "iterations"): 4,
     ("timing", "derate"): 0.0,
 }
+
+# Schedule objectives
+OBJECTIVES = ("wns", "tns")
 
 # Derates at or above this fraction are refused
 MAX_DERATE = 0.2
@@ -270,8 +274,13 @@ def load(path):
         raise InputError(f"{_where(path, 'schedule', 'enable')} must be true or false")
     hold_margin = _number(_require(schedule, "hold_margin", path, "schedule"),
                           _where(path, "schedule", "hold_margin"), 0)
+    objective = schedule.get("objective", DEFAULTS[("schedule", "objective")])
+    if objective not in OBJECTIVES:
+        raise InputError(f"{_where(path, 'schedule', 'objective')} must be one of {', '.join(OBJECTIVES)}, "
+                         f"not {objective!r}")
     data["schedule"] = {
         "hold_margin": hold_margin,
+        "objective": objective,
         "crossing_margin": _number(schedule.get("crossing_margin", hold_margin),
                                    _where(path, "schedule", "crossing_margin"), 0),
         "enable": enable,

@@ -120,8 +120,11 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
         spread = spreads(problem, plan0)
         ranges = offset_room(problem, plan0, ratio)
         why = None
-        shares = list(SCHEDULE_SHARES)
-        for attempt in range(len(shares) + 1):
+        if problem.settings["schedule_objective"] == "tns":
+            chosen, after = _schedule_tns(problem, plan0, before, ratio, spread, ranges, info,
+                                          corrections, slew_scale)
+        shares = list(SCHEDULE_SHARES) if problem.settings["schedule_objective"] == "wns" else []
+        for attempt in range(len(shares) + 1 if shares else 0):
             offsets, worst, best = schedule.plan_offsets(problem, plan0.clock_terms, ratio, ranges, shares[0])
             if attempt == 0:
                 info["worst_before"] = worst
@@ -163,7 +166,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             why = f"clock {name} spread passes its planning target by {over[name]:.1f} ps"
             for name, excess in over.items():
                 ranges[name] = max(0.0, ranges[name] - excess - 1.0)
-        if not info["kept"]:
+        if not info["kept"] and not info["note"]:
             info["worst_after"] = info["worst_before"]
             info["note"] = f"rejected, {why}; zero offsets kept"
     info["modes"] = {mode: {"before": before.modes[mode], "after": after.modes[mode]} for mode in problem.modes}
@@ -176,6 +179,52 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
         if info[key] is not None:
             info[key] = round(info[key], 2)
     return chosen, info
+
+
+def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, corrections, slew_scale):
+    """The endpoint TNS schedule: offsets kept when TNS rises in some mode and drops in none.
+
+    The worst slack is free, because a single path that the schedule
+    slows is one that the flow's repair after the tree can still buffer,
+    while a bus of endpoints is not.
+    """
+    worst = lambda slacks: min((figures["wns"] for figures in slacks.modes.values()
+                                if figures["wns"] is not None), default=None)
+    info["worst_before"] = info["worst_after"] = worst(before)
+    why = None
+    for attempt in range(3):
+        offsets, total0, total1 = schedule.plan_offsets_tns(problem, plan0.clock_terms, ratio, ranges)
+        if not offsets or total1 is None or total1 - total0 < 0.5:
+            why = why or "no gain in endpoint TNS"
+            break
+        try:
+            plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
+        except InputError as error:
+            why = f"offsets break a lag window ({error})"
+            break
+        trial = schedule.Slacks(problem, plan1.clock_terms)
+        why = trial.tns_worse_than(before, problem.settings["hold_margin"])
+        if why is not None:
+            break
+
+        # a clock that passes its planning target gets a range narrowed by the excess
+        over = {}
+        for name, value in spreads(problem, plan1).items():
+            target = problem.planning_target(name) or 0.0
+            if value > target and value > spread.get(name, 0.0):
+                over[name] = value - target
+        if not over:
+            info["kept"] = True
+            info["offsets"] = len(offsets)
+            info["worst_after"] = worst(trial)
+            info["note"] = f"endpoint TNS {total0:.1f} -> {total1:.1f} ps"
+            return plan1, trial
+        name = min(over)
+        why = f"clock {name} spread passes its planning target by {over[name]:.1f} ps"
+        for name, excess in over.items():
+            ranges[name] = max(0.0, ranges[name] - excess - 1.0)
+    info["note"] = f"rejected, {why}; zero offsets kept"
+    return plan0, before
 
 
 # ------------------------------------------------------------------

@@ -21,11 +21,13 @@ SETTING_NAMES = {
     "window_target": ("window_target", "target", "window.target"),
     "iterations": ("iterations", "refine_iterations", "refine.iterations"),
     "schedule_enable": ("schedule_enable", "enable", "schedule.enable"),
+    "schedule_objective": ("schedule_objective", "objective", "schedule.objective"),
     "derate": ("derate", "timing.derate"),
     "path_slew": ("path_slew",),
 }
 SETTING_DEFAULTS = {"max_slew": 90.0, "prefix": "egeria_", "window_fraction": 0.05,
                     "window_target": 0.4, "iterations": 4, "schedule_enable": True, "derate": 0.0,
+                    "schedule_objective": "wns",
                     "path_slew": None, "crossing_margin": None}
 
 
@@ -426,6 +428,9 @@ class Problem:
                              f"not {fmt(self.settings['derate'])}")
         self.settings["iterations"] = int(self.settings["iterations"])
         self.settings["schedule_enable"] = bool(self.settings["schedule_enable"])
+        if self.settings["schedule_objective"] not in ("wns", "tns"):
+            raise InputError(f"problem: settings schedule_objective must be wns or tns, "
+                             f"not {self.settings['schedule_objective']!r}")
         self.fingerprint = data.get("fingerprint", {})
         if not isinstance(self.fingerprint, dict):
             raise InputError("problem: fingerprint must be an object of key and digest")

@@ -48,6 +48,26 @@ class Slacks:
         return None
 
 
+    def tns_worse_than(self, other, margin, tolerance=0.05):
+        """Why these figures fail the TNS schedule's keep rule against other's, or None.
+
+        TNS must rise by 0.5 ps in some mode and drop in none, and the worst
+        hold must not drop below the margin or below where it already was.
+        """
+        gained = False
+        for mode, figures in self.modes.items():
+            base = other.modes[mode]
+            if figures["wns"] is None or base["wns"] is None:
+                continue
+            if figures["tns"] < base["tns"] - tolerance:
+                return f"setup TNS in mode {mode} drops from {base['tns']:.1f} to {figures['tns']:.1f} ps"
+            gained = gained or figures["tns"] >= base["tns"] + 0.5
+            floor = min(margin, base["hold_worst"])
+            if figures["hold_worst"] < floor - tolerance:
+                return f"worst hold in mode {mode} drops to {figures['hold_worst']:.1f} ps"
+        return None if gained else "no gain in endpoint TNS"
+
+
 class Constraints:
     """Difference constraints x[j] - x[i] <= w over the offsets at the slow corner."""
 
@@ -153,3 +173,104 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
             if abs(value) >= 0.05:
                 offsets[name] = {slow: value, fast: round(value / ratio_of(name), 2)}
     return offsets, worst, best
+
+
+# ------------------------------------------------------------------
+# endpoint TNS objective
+# ------------------------------------------------------------------
+
+# Steps of the TNS search, ps at SS
+TNS_STEPS = (16.0, 8.0, 4.0, 2.0, 1.0, 0.5, 0.25)
+
+
+def plan_offsets_tns(problem, clock_terms, ratio, ranges):
+    """Offsets that raise the endpoint TNS at SS summed over modes, and the TNS before and after.
+
+    Hold at FF and each clock's range bind as in plan_offsets, and the
+    worst slack is free. Each round takes the best move of one offset, or
+    two in opposite directions, at the largest step that gains; it is a
+    local search, not proven to reach the largest TNS.
+    """
+    slow, fast = problem.slow, problem.fast
+    margin = problem.settings["hold_margin"]
+
+    def ratio_of(sink_id):
+        return ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
+
+    ends = sorted({end for path in problem.paths for end in (path.launch, path.capture)})
+    if not ends:
+        return {}, None, None
+    zero = "__zero__"
+    names = ends + [zero]
+    index = {name: number for number, name in enumerate(names)}
+    bounds = []
+    endpoints = []
+    for path in problem.paths:
+        terms = clock_terms(path)
+        if terms is None:
+            continue
+        launch, capture = index[path.launch], index[path.capture]
+        for value in path.setup_ends or [path.setup]:
+            endpoints.append((launch, capture, value + terms[0]))
+        room = max(0.0, path.hold + terms[1] - margin)
+        bounds.append((launch, capture, room * min(ratio_of(path.launch), ratio_of(path.capture))))
+    if not endpoints:
+        return {}, None, None
+
+    # every clock's offsets inside its range, sinks outside any path held at zero
+    by_clock = {}
+    for name in ends:
+        by_clock.setdefault(problem.sinks[name].clock, []).append(name)
+    for clock, members in sorted(by_clock.items()):
+        spread = ranges.get(clock, 0.0)
+        for a in members:
+            for b in members:
+                if a != b:
+                    bounds.append((index[a], index[b], spread))
+        if len(members) < len(problem.clocks[clock].sinks):
+            for a in members:
+                bounds.append((index[zero], index[a], spread))
+                bounds.append((index[a], index[zero], spread))
+
+    def feasible(x):
+        return all(x[j] - x[i] <= w + 1e-9 for i, j, w in bounds)
+
+    def total(x):
+        return sum(min(0.0, value + x[c] - x[l]) for l, c, value in endpoints)
+
+    x = [0.0] * len(names)
+    before = current = total(x)
+    movable = [index[name] for name in ends]
+    moves = [(i, None) for i in movable] + [(i, j) for i in movable for j in movable if i != j]
+    improved = True
+    while improved:
+        improved = False
+        for step in TNS_STEPS:
+            best, best_x = current, None
+            for i, j in moves:
+                for sign in (1.0, -1.0):
+                    trial = list(x)
+                    trial[i] += sign * step
+                    if j is not None:
+                        trial[j] -= sign * step
+                    if not feasible(trial):
+                        continue
+                    value = total(trial)
+                    if value > best + 1e-6:
+                        best, best_x = value, trial
+            if best_x is not None:
+                x, current = best_x, best
+                improved = True
+                break
+
+    offsets = {}
+    for clock, members in sorted(by_clock.items()):
+        if len(members) < len(problem.clocks[clock].sinks):
+            anchor = x[index[zero]]
+        else:
+            anchor = max(x[index[name]] for name in members)
+        for name in members:
+            value = round(x[index[name]] - anchor, 2)
+            if abs(value) >= 0.05:
+                offsets[name] = {slow: value, fast: round(value / ratio_of(name), 2)}
+    return offsets, before, current

@@ -14,6 +14,7 @@ namespace eval egeria::util {
     window.target     0.4
     refine.iterations 4
     schedule.enable   true
+    schedule.objective wns
     timing.derate     0.0
   }
 }

@@ -850,6 +850,7 @@ proc egeria::extract::problem {config sessions macros partitions} {
                     window_target [num [setting $config window.target]] \
                     iterations [num [setting $config refine.iterations]] \
                     schedule_enable [expr {[string is true -strict $enable] ? "true" : "false"}] \
+                    schedule_objective [str [setting $config schedule.objective]] \
                     derate [num [setting $config timing.derate]] \
                     path_slew [num [setting $config trunk.max_slew]]]
   set digests {}

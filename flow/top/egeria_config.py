@@ -32,7 +32,12 @@ DERATE = 0.05
 
 # Share of the window that the planned spread may take, specification
 # section 9.1
-WINDOW_TARGET = 0.55
+WINDOW_TARGET = 0.66
+
+# The schedule raises endpoint TNS, because the worst single path at the
+# tree step is one the flow's repair buffers afterwards (specification,
+# section 6.5)
+SCHEDULE_OBJECTIVE = "tns"
 
 
 def fail(message):
@@ -149,7 +154,7 @@ def main(argv):
               'layers   = [["M6", "M5"]]', 'prefix   = "egeria_"', "", "[wire]"]
     lines += [f"{layer} = {{ r = {r}, c = {c} }}" for layer, (r, c) in WIRE.items()]
     lines += ["", "[schedule]", f"hold_margin     = {HOLD_MARGIN}", f"crossing_margin = {CROSSING_MARGIN}",
-              "", "[window]", f"target = {WINDOW_TARGET}",
+              f'objective       = "{SCHEDULE_OBJECTIVE}"', "", "[window]", f"target = {WINDOW_TARGET}",
               "", "[timing]", f"derate      = {DERATE}",
               f"signal_wire = {{ r = {signal_r:.6g}, c = {signal_c:.6g} }}", ""]
 
