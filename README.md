@@ -62,10 +62,9 @@ when it ends:
   both in fresh processes, the comparison, and the trunk check on both
   runs.
 
-From a clean clone with an empty HOME, `.ci/run` passed in 2,132 s (35.5
-minutes) on this machine at commit 9dcdec6, mini's three partitions and
-two top runs taking most of it. CI on landing commit 424ed6b passed in
-1,762 s.
+From a clean clone with an empty HOME, `.ci/run` passed in 907 s (15.1
+minutes) on this machine at commit 559e4b5, mini's three partitions and
+two top runs taking most of it, inside the 20-minute aim.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -98,15 +97,15 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | schedule counts TNS over endpoints, tries shorter steps, adds the insertion that ideal clocks leave out and scales by each clock's own ratio (commits e90b584 to 6acb039); unit tests 223 and mock top 29 pass |
+| Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5); unit tests 289 and mock top 31 pass |
 | Fault campaign | passes | 9 caught, 3 shown equivalent, none missed, L1, L2 and K1 among them (commit a4a00b7, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
-| chip9: tool run on the frozen baseline | routed and judged; balance, lag, hold (between partitions and inside the channels), trunk and area pass; setup fails | clk_ctrl spread at SS 140.1 ps stock, 23.8 ps tool; hold inside the channels 47 failing stock, 0 tool; flat setup -60.0 and -93.7 ps (commit 9ecc95c, `runs/chip9.md`, section 8.4) |
-| Mini: baseline and tool run | routed and judged on the new views | flat setup +102.8 and +67.9 ps; the tool's plan predicted +70.3 ps (mini is not a bar) |
-| Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 1 short net flagged on the tool's run |
+| chip9: tool run on the frozen baseline | routed and judged at commit 559e4b5 (drc, lvs and the rerun not run); balance, lag, hold between partitions, trunk and area pass; setup and hold inside the channels fail | clk_ctrl spread at SS 140.1 ps stock, 29.8 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -77.3 ps (TNS -675.6) tool; hold inside the channels 47 failing stock, 17 tool (`runs/chip9.md`, section 9) |
+| Mini: baseline and tool run | routed and judged in the CI trial at commit 559e4b5 | flat setup +102.8 ps stock and +70.7 ps tool (mini is not a bar) |
+| Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 2 nets flagged on the tool's run at commit 559e4b5 |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
-| Calibration test (review finding R8) | fails | chip9: 41 of 50 stages at SS and 30 of 50 at FF outside 5% |
+| Calibration test (review finding R8) | fails | chip9 at commit 559e4b5: 48 of 55 stages at SS and 39 of 55 at FF outside 5% |
 
 Release 1.0 is commit 4a75f1a, made from a clean checkout with every
 full-size result rebuilt. On chip9 the tool brings the clk_ctrl spread from 140 ps to 24 ps, the
@@ -116,32 +115,40 @@ three. It fails the setup bar, because the stock tree's skew toward the
 channels, 33 to 75 ps, favours the paths from the front end by more
 than the balance window leaves the schedule.
 
+Since the release, the refinement times the trunk on its planned
+corridors and the test chip's schedule raises endpoint TNS. On chip9
+(commit 559e4b5) setup between partitions went from -93.7 to -77.3 ps
+WNS and from -1,496.4 to -675.6 ps TNS, and bypass from +156.3 to
++172.7 ps, still short of the baseline's -60.0, -439.9 and +190.0. The
+hold of the crossings inside u_ch2 and u_ch3, which passed at the
+release, now misses at FF by 7.3 ps on 17 endpoints, because the
+corridor RC reads the far clk_div branch about 20 ps early (known
+issue 5).
+
 ## Known issues
 
 The list below holds every missed target, failing or missing test and
 part not yet built, each with its reason.
 
 1. Setup between partitions on chip9's frozen baseline (commit 9ecc95c):
-   the tool's run gives -93.7 ps WNS and -1,496.4 ps TNS at SS in the
-   functional mode, against the baseline's -60.0 and -439.9, and +156.3
-   against +190.0 ps in bypass. The stock tree reaches the channels' pins
-   47 to 87 ps after u_fe's, so the channels' totals lie 33 to 75 ps
-   after u_fe's, and every path from the front end into a channel gains
-   that much. The balance window of 50 ps, less the trunk's own error,
-   leaves the schedule 13.8 ps for clk_ctrl, and the schedule's largest
-   worst slack moves u_ch2 the other way for one path (u_ch2's cmd_ready
-   into u_fe) at a TNS cost, so it kept zero offsets. The routed trunk
-   also put the channels' totals 18 to 23 ps earlier than planned
-   against 7 ps at u_fe. Attempts so far: three on the trunk's wire
-   figures (superseded baseline, -77.8 against -51.2 ps); the crossing
-   credit and planning target of 0.55 (section 5 baseline, -124.2
-   against -74.4 ps); check arcs over data slew, which brought the flow's
-   and the tool's path slacks within 2.6 ps of flat timing, with TNS
-   counted over endpoints and shorter schedule steps (this baseline,
-   -93.7 against -60.0 ps). The bar stays missed with these figures. A
-   trial repair of the top's data paths before the schedule, and u_fe
-   planned 10 ps early, were measured on the placed database only
-   (`runs/chip9.md`, section 8.4).
+   the tool's run at commit 559e4b5 gives -77.3 ps WNS and -675.6 ps
+   TNS at SS in the functional mode, against the baseline's -60.0 and
+   -439.9, and +172.7 against +190.0 ps in bypass (`runs/chip9.md`,
+   section 9). The stock tree reaches the channels' pins 47 to 87 ps
+   after u_fe's, so the channels' totals lie 33 to 75 ps after u_fe's,
+   and every path from the front end into a channel gains that much. The
+   two directions of the worst pair (u_fe and u_ch2) sum to about -92 ps,
+   so its best WNS is about -46 ps, and it needs u_ch2 some 26 ps and
+   u_ch1 some 48 ps after u_fe on the routed chip, more than the 50 ps
+   window less the measured growth (12.1 ps) and reserve leaves. Five
+   attempts so far: three on the trunk's wire figures (superseded
+   baseline, -77.8 against -51.2 ps); the crossing credit and planning
+   target of 0.55 (section 5 baseline, -124.2 against -74.4 ps); check
+   arcs over data slew with TNS counted over endpoints (this baseline,
+   -93.7 against -60.0 ps, release 1.0); and the trunk timed on its
+   corridors with the TNS schedule and a target of 0.66, which planned
+   u_fe 19.2 ps early (this baseline, -77.3 against -60.0 ps). The bar
+   stays missed with these figures.
 2. Timing the paths across partition boundaries through the partitions'
    netlists and parasitics, and putting the paths to chip ports in the
    schedule, is reviewed (doc/design_review.rst, section 4, nine
@@ -152,13 +159,14 @@ part not yet built, each with its reason.
    models' clock-to-output arcs carry only the late delay, so the top
    reads hold at FF up to 121 ps too well through them (G1, high); the
    path slacks are taken before the flow's post-tree repair, which is
-   why the schedule chases u_ch2's single cmd_ready path (G3, high); an
+   why the wns schedule chases u_ch2's single cmd_ready path (G3, high;
+   the tns objective that the test chip now uses works around it, but
+   the paths are still not timed after repair); an
    output arc under load is 6.3 ps optimistic (G4); the schedule counts
    pins rather than registers (G5), and shorter schedule steps are kept
    on the first pass rather than the best (G7). G2, the insertion that
    the ideal-clock path slacks left out, and G6, one SS-to-FF ratio for
-   every clock, are mended; on chip9 the schedule still keeps zero
-   offsets, so the trunk is the same. The hold bound of a path between
+   every clock, are mended. The hold bound of a path between
    two clocks of different ratios is not exact, and only the keep rule's
    hold check holds it at the margin.
 4. The DRAM inputs need 4,908 hold buffers on the baseline, because
@@ -167,17 +175,33 @@ part not yet built, each with its reason.
    baseline, -215 ps on the tool's run in the functional mode), and 23
    DRAM inputs miss hold at FF in bypass on the baseline (none on the
    tool's run).
-5. Setup of the clk_ctrl to clk_div crossings inside the channels ends
-   9.4 ps short at SS on the tool's run (3 endpoints), against 111.5 ps
-   on the baseline; the channels were hardened against a window that
-   allowed for neither the derate nor the top's uncertainty. Hold there
-   passes on the tool's run (+6.9 ps) and fails on the baseline (47).
-6. The calibration test fails (review finding R8 stays open): 41 of 50
-   stages at SS and 30 of 50 at FF on chip9's tool run differ from the
-   routed chip by more than 5%, the routed stage 5% to 15% slower.
-7. The trunk check flags one net on chip9's tool run (a 27.6 um net
-   routed at 24.4 um). In CI and in `make chip` a mismatch on the tool's
-   run is printed and does not stop the run.
+5. Hold of the clk_ctrl to clk_div crossings inside u_ch2 and u_ch3
+   misses at FF on the tool's run at commit 559e4b5 (-7.3 ps, 17
+   endpoints), where it passed at release 1.0 (+6.9 ps) and fails on
+   the baseline (47 endpoints); their setup at SS passes (+22.4 ps,
+   against -9.4 at the release and -111.5 on the baseline). The
+   refinement read the lag at u_ch2 30 ps short at SS and 23 ps short at
+   FF, because the corridor RC reads the long clk_div nets to the far
+   channels 5 to 6 ps fast each; the routed nets carry up to 21% more
+   resistance and 15% more capacitance than their corridors. The planner
+   already reported those holds short of the 15 ps crossing margin
+   (12.9 ps), since the channels were hardened against a lag window
+   that allowed for neither the derate nor the top's uncertainty.
+6. The calibration test fails (review finding R8 stays open): 48 of 55
+   stages at SS and 39 of 55 at FF on chip9's tool run at commit 559e4b5
+   differ from the routed chip by more than 5%. The test compares the
+   planner's own stage model, which reads stages 5% to 15% fast; the
+   refinement's corridor RC, which corrects the plan, reads most stages
+   within 3 ps (`runs/chip9.md`, section 9.3).
+7. The trunk check flags two nets on chip9's tool run at commit 559e4b5
+   (egeria_clk_ctrl_net10, 25.9 um planned and 22.8 um routed, and
+   egeria_clk_ctrl_net16, 111.4 and 80.0 um), and four short nets on
+   mini's. In CI and in `make chip` a
+   mismatch on the tool's run is printed and does not stop the run. The
+   planner puts up to six trunk nets of different clocks on one M6
+   track in their corridors (y = 173.01 um on chip9), which the router
+   spreads over neighbouring tracks; the corridor RC does not model the
+   coupling between them.
 8. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
    100 to 120 ps earlier on both sizes (planner figures only).
@@ -209,8 +233,10 @@ part not yet built, each with its reason.
     tests/unit/test_chain_choice.py (campaign run at commit a4a00b7).
 14. `eco` replans from scratch instead of reusing the previous topology.
     The second release's arrangements (chip11, chip9-ecc2) are not built.
-15. Refinement gives exactly zero wire delay on some mock nets into the
-    partitions' pins, which reads those stages 2 to 4 ps low.
+15. The corridor RC leaves out vias and pin access, and the mock top's
+    refinement case times a fixed star RC written by the mock itself,
+    since its hand-written list has no plan; the corridor RC is covered
+    by the unit tests (tests/unit/test_parasitics.py) and by chip9.
 16. The fakeram7 Verilog models of the kit OR the write data into the
     stored word. The smoke testbench patches a run-time copy to a plain
     write, and stops if it cannot find the statement.
@@ -218,8 +244,9 @@ part not yet built, each with its reason.
     (flow/top/egeria_config.py, judge/judge.py, tests/views), and
     flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
     option.
-18. CI took 29.4 minutes on commit 424ed6b (1,762 s) against its
-    20-minute aim. The mini views now also time data slews, which adds
-    about a minute.
+18. Mini's tool run at commit 559e4b5 (CI trial) keeps zero offsets,
+    since the tns search found no gain there, and gives +70.7 ps flat
+    setup against the baseline's +102.8 ps; its trunk check flags four
+    nets routed 11% to 23% shorter than planned (mini is not a bar).
 19. The user's guide figures for mini predate the new constraints and
     views and were not rerun.

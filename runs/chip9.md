@@ -615,3 +615,111 @@ file listed no [[crossing]] for them; they are now listed with scheme
 other (commit 9f82401), because their synchronisers lie inside the
 partitions, and crossings then passed on the baseline with the entries
 printed as not verified.
+
+## 9 Corridor RC and the TNS schedule (commits 00abe70 and 559e4b5)
+
+### 9.1 Where the setup bar is lost
+
+On the tool's run of release 1.0 the flat setup misses concentrate on
+the front end's command buses into the channels, while the baseline's
+lie mostly on the reverse paths. The table below lists each pair's
+worst slack and failing endpoints at SS in the functional mode, in ps,
+from the judge's flat sessions.
+
+| Pair | Baseline WNS, fails | Release tool run WNS, fails |
+|---|---|---|
+| u_fe to u_ch1 | -7.5, 1 | -93.7, 20 |
+| u_fe to u_ch2 | -36.8, 15 | -71.9, 29 |
+| u_fe to u_ch0 | +32.5, 0 | -37.1, 9 |
+| u_ch2 to u_fe | -60.0, 3 | -20.5, 2 |
+| u_ch1 to u_fe | -14.5, 1 | +53.9, 0 |
+
+The sum of the two directions of a pair hardly depends on the clocks,
+so the pairs ask for the channels' totals 25 to 75 ps after u_fe's. The
+tool's schedule had seen u_ch2's single cmd_ready path into u_fe as the
+worst (-83.3 ps at zero offsets) and kept zero offsets, but the flow's
+repair after the tree took that path's top-level segment from 173.1 ps
+at placement to 126.0 ps routed (BUFx10 and BUFx12 upsized to BUFx12f
+and BUFx16f), while the command bus into u_ch1 (u_fe's clock-to-output
+565 ps, 153.8 ps of top-level wire and buffers) was not improved.
+
+The refinement's trial global route was compared with the routed chip
+stage by stage. Its stages read 1 to 6 ps slow on the long nets and the
+sinks 0 to +22.6 ps late, because the global router takes its own
+topology for the trunk nets, not the corridors that the router later
+follows. Timing the same change list on an RC tree of its corridors
+brought the clk_ctrl sinks to -9.2 to +9.5 ps.
+
+### 9.2 Runs
+
+Run A (commit 00abe70) times the trunk on the corridor RC, with the
+wns schedule and a window target of 0.55. Run B (commit 559e4b5) adds
+the tns schedule and the target of 0.66 that run A's growth gives
+(specification of the bars, section 9.1). Both reuse the frozen
+baseline's placed database; `egeria-cts build` took 116 s and 56 s. The
+judge's figures are listed in the table below, in ps, against the
+baseline and the release's tool run. drc, lvs and the rerun were not
+run on A and B; the other signoff checks ran before the judge.
+
+| Bar | Baseline | Release tool run | Run A | Run B |
+|---|---|---|---|---|
+| schedule | - | zero offsets | zero offsets | u_fe -19.2 at SS |
+| clk_ctrl spread, SS late / early (window 50) | 140.1 / 124.6 | 23.8 / 26.7 | 22.3 / 23.9 | 29.8 / 30.0 |
+| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -93.7, -1,496.4 | -95.8, -1,707.7 | -77.3, -675.6 |
+| setup between partitions, SS bypass: WNS | +190.0 | +156.3 | +154.2 | +172.7 |
+| hold between partitions, FF: WNS, fails | -1.9, 1 | +58.9, 0 | +64.1, 0 | +60.1, 0 |
+| crossings inside the channels, setup SS: WNS | -111.5 | -9.4 | +15.5 | +22.4 |
+| crossings inside the channels, hold FF: WNS, fails | -23.2, 47 | +6.9, 0 | -6.6, 13 | -7.3, 17 |
+| area, chip standard cells (limit 19,504.0) | 18,935.9 | 18,944.1 | not read | 18,953.9 |
+
+Run B's flow report gives inter-partition setup at -74.6 ps and -578.7
+ps with the models. Its failing pairs are u_fe to u_ch2 (-77.3 ps, 20
+endpoints), u_fe to u_ch1 (-69.9 ps, 3) and u_ch2 to u_fe (-44.0 ps, 3).
+The routed totals put u_fe 11.6 ps before u_ch2 and 20.8 ps before
+u_ch1, against about 21 ps planned: the refinement read u_ch2 6.0 ps
+late and u_fe 3.2 ps early.
+
+### 9.3 Trunk error with the corridor RC
+
+Run B's build wrote its last trunk parasitics and timing, so its stages
+were compared with the routed chip exactly. Most stages agree within 3
+ps at both corners. The far clk_div branch does not: egeria_clk_div_net1
+(220 um) and net2 (100 um) read 5.1 and 6.1 ps fast at SS, and the
+measured lag at u_ch2 was 441.1 ps at SS late and 230.1 ps at FF late,
+against 471.0 and 252.9 ps routed. The routed nets carry up to 21% more
+resistance and 15% more capacitance than their corridors, with up to
+3.4 fF of coupling. Up to six trunk nets of the three clocks share one
+M6 track in their corridors (y = 173.01 um), which the router spreads
+over neighbouring tracks. A least-squares fit of each net's extra
+capacitance and resistance on its shared corridor length explains little
+of either (r-squared 0.33 and 0.01), so no correction was added.
+
+The larger lag at u_ch2 and u_ch3 is what fails the crossings' hold at
+FF on runs A and B. On the release's run the global route read clk_ctrl
+and clk_div at those channels late by similar amounts, so their lag
+came out close to plan. The planner's own report flagged those holds as
+short of the 15 ps crossing margin on every run (12.9 ps on run B).
+
+The calibration test fails on 48 of 55 stages at SS and 39 of 55 at
+FF on run B (the planner's own stage model, which this change did not
+touch), and the trunk check flags egeria_clk_ctrl_net10 (25.9 um
+planned, 22.8 routed) and egeria_clk_ctrl_net16 (111.4 um, 80.0 um).
+
+### 9.4 Growth and target
+
+The table below gives the largest growth from the plan's spread to the
+routed spread on each run, per corner, in ps. The target of 0.66 keeps
+run A's larger clk_ctrl growth.
+
+| Clock | Run A | Run B |
+|---|---|---|
+| clk_ctrl, SS | 12.1 | 6.2 |
+| clk_div, SS | 19.3 | 21.7 |
+
+With the target at 0.66 the schedule's range for clk_ctrl was 19.2 ps,
+and the pairs want the channels 25 to 40 ps after u_fe on the routed
+chip. The setup bar stays missed on this floorplan. On the release's
+run the two directions of the u_ch2 pair sum to -92.4 ps, so its best
+WNS is about -46 ps, and reaching it would put u_ch2 about 26 ps and
+u_ch1 about 48 ps after u_fe, more than the window less the measured
+growth leaves.
