@@ -725,8 +725,11 @@ half too low.
 
 With schedule.objective ``tns`` the offsets raise instead the setup
 TNS at SS over the endpoints of section 4.4, summed over the modes,
-with the same hold and range constraints, and the worst slack is left
-free. The path slacks are taken before the flow's repair after the
+with the same range constraints, hold checked on each path's FF offsets
+(each SS offset over its own clock's ratio), and the worst slack left
+free. Every trial is judged on its offsets as they will be returned,
+each clock anchored as in the wns schedule, so the figures reported are
+the figures planned. The path slacks are taken before the flow's repair after the
 clock-tree step, which buffers a single long top-level path but leaves a
 bus of endpoints behind partition logic as it is. On chip9's tool run
 of release 1.0, u_ch2's single cmd_ready path into u_fe was predicted
@@ -752,13 +755,15 @@ each net is written as an RC tree in SPEF, rooted at its driver pin,
 with one wire to each load along the planned corners, horizontal runs on
 the pair's horizontal layer and vertical runs on its vertical layer, at
 the configured resistance and capacitance per um, in pi sections of at
-most 5 um, and each load pin at its wire's end. Runs of two wires that
+most 5 um, each load pin at its wire's end and the driver at the start of its wires, every pin tied to its node by 0.001 ohm. Runs of two wires that
 share a track are one wire on the chip, so collinear runs are merged and
 cut at every corner that touches them, and a shared stretch is counted
 once. Vias and pin access are
 left out. Signal nets are estimated from placement. A trunk net that
 the parasitics miss in whole or in part stops the timer with an error,
-since it would otherwise be timed on the placement estimate. A global
+since it would otherwise be timed without its wire or on the placement
+estimate. The nets checked are those of the prefix and every net that
+the list's net lines name, so a port-driven root is checked too. A global
 route of the trunk nets alone, used before, takes its own topology
 rather than the corridors, and read chip9's sinks 0 to 24 ps late
 against the routed chip (``runs/chip9.md``, section 9). The balance and the schedule are repeated until

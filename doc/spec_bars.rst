@@ -174,9 +174,11 @@ clk_div  FF late              1.5     17.2     15.7
 
 The target is again the smallest share over clocks that leaves each
 clock's largest growth and the reserve inside its window: ``(50 - 12.1
-- 5) / 50 = 0.66`` for clk_ctrl and ``(100 - 19.3 - 5) / 100 = 0.76``
-for clk_div. It is set at 0.66 of the window (33 ps for clk_ctrl in
-the functional mode). The trunk and the offsets are shared by both
+- 5) / 50 = 0.658`` for clk_ctrl and ``(100 - 19.3 - 5) / 100 =
+0.757`` for clk_div. It is set at 0.65 of the window, rounded down
+(32.5 ps for clk_ctrl in the functional mode). The run of commit
+559e4b5 used 0.66, which leaves the window 0.1 ps short at run A's
+growth. The trunk and the offsets are shared by both
 modes, so the functional mode's figure binds, and bypass mode's larger
 window (62.5 ps) is not spent.
 

@@ -30,7 +30,7 @@ def clock_totals(plan, clock_plan, mode, corner, analysis="late"):
 
 
 def spreads(problem, plan):
-    """Largest predicted late spread of each clock over modes and corners."""
+    """Largest predicted spread of each clock over modes, corners and analyses."""
     out = {}
     for name, clock_plan in plan.clocks.items():
         worst = 0.0
@@ -38,9 +38,10 @@ def spreads(problem, plan):
             if problem.period(mode, name) is None:
                 continue
             for corner in problem.corners:
-                totals = clock_totals(plan, clock_plan, mode, corner)
-                if totals:
-                    worst = max(worst, max(totals) - min(totals))
+                for analysis in ("late", "early"):
+                    totals = clock_totals(plan, clock_plan, mode, corner, analysis)
+                    if totals:
+                        worst = max(worst, max(totals) - min(totals))
         out[name] = worst
     return out
 
@@ -217,7 +218,8 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
             info["kept"] = True
             info["offsets"] = len(offsets)
             info["worst_after"] = worst(trial)
-            info["note"] = f"endpoint TNS {total0:.1f} -> {total1:.1f} ps"
+            info["note"] = (f"endpoint TNS {sum(f['tns'] for f in before.modes.values()):.1f} -> "
+                            f"{sum(f['tns'] for f in trial.modes.values()):.1f} ps")
             return plan1, trial
         name = min(over)
         why = f"clock {name} spread passes its planning target by {over[name]:.1f} ps"

@@ -189,7 +189,10 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
     Hold at FF and each clock's range bind as in plan_offsets, and the
     worst slack is free. Each round takes the best move of one offset, or
     two in opposite directions, at the largest step that gains; it is a
-    local search, not proven to reach the largest TNS.
+    local search, not proven to reach the largest TNS. Every trial is
+    judged on the offsets as they will be returned, each clock anchored
+    and each FF offset the SS one over its clock's ratio, so that the
+    figures returned are the figures planned.
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
@@ -200,11 +203,9 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
     ends = sorted({end for path in problem.paths for end in (path.launch, path.capture)})
     if not ends:
         return {}, None, None
-    zero = "__zero__"
-    names = ends + [zero]
-    index = {name: number for number, name in enumerate(names)}
-    bounds = []
-    endpoints = []
+    index = {name: number for number, name in enumerate(ends)}
+    scale = [1.0 / ratio_of(name) for name in ends]
+    endpoints, holds, bounds = [], [], []
     for path in problem.paths:
         terms = clock_terms(path)
         if terms is None:
@@ -212,35 +213,41 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
         launch, capture = index[path.launch], index[path.capture]
         for value in path.setup_ends or [path.setup]:
             endpoints.append((launch, capture, value + terms[0]))
-        room = max(0.0, path.hold + terms[1] - margin)
-        bounds.append((launch, capture, room * min(ratio_of(path.launch), ratio_of(path.capture))))
+        holds.append((launch, capture, max(0.0, path.hold + terms[1] - margin)))
     if not endpoints:
         return {}, None, None
 
     # every clock's offsets inside its range, sinks outside any path held at zero
-    by_clock = {}
+    by_clock, anchored = {}, {}
     for name in ends:
-        by_clock.setdefault(problem.sinks[name].clock, []).append(name)
+        by_clock.setdefault(problem.sinks[name].clock, []).append(index[name])
     for clock, members in sorted(by_clock.items()):
         spread = ranges.get(clock, 0.0)
-        for a in members:
-            for b in members:
-                if a != b:
-                    bounds.append((index[a], index[b], spread))
-        if len(members) < len(problem.clocks[clock].sinks):
-            for a in members:
-                bounds.append((index[zero], index[a], spread))
-                bounds.append((index[a], index[zero], spread))
+        bounds += [(a, b, spread) for a in members for b in members if a != b]
+        anchored[clock] = len(members) < len(problem.clocks[clock].sinks)
+
+    def anchor(x):
+        out = list(x)
+        for clock, members in by_clock.items():
+            shift = 0.0 if anchored[clock] else max(x[member] for member in members)
+            for member in members:
+                out[member] = x[member] - shift
+        return out
 
     def feasible(x):
-        return all(x[j] - x[i] <= w + 1e-9 for i, j, w in bounds)
+        if any(x[j] - x[i] > w + 1e-9 for i, j, w in bounds):
+            return False
+        if any(anchored[clock] and abs(x[member]) > ranges.get(clock, 0.0) + 1e-9
+               for clock, members in by_clock.items() for member in members):
+            return False
+        return all(x[c] * scale[c] - x[l] * scale[l] <= room + 1e-9 for l, c, room in holds)
 
     def total(x):
         return sum(min(0.0, value + x[c] - x[l]) for l, c, value in endpoints)
 
-    x = [0.0] * len(names)
+    x = [0.0] * len(ends)
     before = current = total(x)
-    movable = [index[name] for name in ends]
+    movable = list(range(len(ends)))
     moves = [(i, None) for i in movable] + [(i, j) for i in movable for j in movable if i != j]
     improved = True
     while improved:
@@ -253,6 +260,7 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
                     trial[i] += sign * step
                     if j is not None:
                         trial[j] -= sign * step
+                    trial = anchor(trial)
                     if not feasible(trial):
                         continue
                     value = total(trial)
@@ -264,13 +272,8 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
                 break
 
     offsets = {}
-    for clock, members in sorted(by_clock.items()):
-        if len(members) < len(problem.clocks[clock].sinks):
-            anchor = x[index[zero]]
-        else:
-            anchor = max(x[index[name]] for name in members)
-        for name in members:
-            value = round(x[index[name]] - anchor, 2)
-            if abs(value) >= 0.05:
-                offsets[name] = {slow: value, fast: round(value / ratio_of(name), 2)}
+    for name in ends:
+        value = round(x[index[name]], 2)
+        if abs(value) >= 0.05:
+            offsets[name] = {slow: value, fast: round(value / ratio_of(name), 2)}
     return offsets, before, current

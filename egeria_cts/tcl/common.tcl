@@ -386,6 +386,13 @@ proc egeria::util::array_of {items} {
 
 # Writes text to a file through a temporary name, so that a reader
 # never sees half a file.
+proc egeria::util::read_file {path} {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
 proc egeria::util::write_file {path text} {
   set temporary "$path.tmp[pid]"
   set handle [open $temporary w]

@@ -194,10 +194,18 @@ proc egeria::refine::run {} {
     fail "change list $changes holds no egeria::begin"
   }
   set block [block]
+  # A port-driven root keeps the port's own net name, so the list's own
+  # net lines are read as well as the prefix
   set trunk_nets {}
   foreach net [$block getNets] {
     if {[string match $prefix* [$net getName]]} {
       lappend trunk_nets [$net getName]
+    }
+  }
+  foreach line [split [read_file $changes] "\n"] {
+    if {[regexp {^egeria::net\s+(\S+)\s} $line -> name] && $name ni $trunk_nets
+        && [$block findNet $name] ne "NULL"} {
+      lappend trunk_nets $name
     }
   }
   if {[llength $trunk_nets] == 0} {

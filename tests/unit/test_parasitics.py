@@ -336,6 +336,38 @@ def test_instance_pins_and_ports(tmp_path):
 
 
 # ==================================================================
+# Pin ties
+# ==================================================================
+
+def test_every_pin_has_one_exact_tie(tmp_path):
+    spef = write(tmp_path,
+                 net("chain_0", "u_buf0/Y", ["u_buf1/A"], [[(0, 0), (8, 0), (8, 6)]]),
+                 net("fan_0", "u_root/Y", ["u_left/A", "u_up/A"], [[(0, 0), (-6, 0)], [(0, 0), (0, 7)]]))
+    expected = {
+        "chain_0": {"u_buf0:Y", "u_buf1:A"},
+        "fan_0": {"u_root:Y", "u_left:A", "u_up:A"},
+    }
+
+    for name, pins in expected.items():
+        tree = spef.net(name)
+        named = set(tree.pins) | set(tree.ports)
+        ends = {node for a, b, _ in tree.resistors for node in (a, b)}
+        assert named == pins, name
+        assert ends - set(tree.caps) == pins, f"{name}: resistor ends off the wire"
+
+        # pin to wire node at 0.001 ohm
+        ties = [(a, b, ohms) for a, b, ohms in tree.resistors if a in pins or b in pins]
+        for a, b, ohms in ties:
+            wire_end = b if a in pins else a
+            assert wire_end in tree.caps, f"{name}: {a} {b} does not reach a wire node"
+            assert ohms == pytest.approx(TIE, abs=1e-9), f"{name}: {a} {b} is {ohms} ohm"
+
+        # one tie per pin
+        tied = sorted(a if a in pins else b for a, b, _ in ties)
+        assert tied == sorted(pins), f"{name}: ties {tied}"
+
+
+# ==================================================================
 # Rejected nets
 # ==================================================================
 

@@ -457,6 +457,20 @@ def run_refine(config_path, good, data):
     record("refine rejects parasitics that miss a trunk net", code == 2 and "egeria_n3 is missing" in line
            and not os.path.exists(timing), line or f"exit {code}")
 
+    directory = case_dir("refine_cut_spef")
+    timing = os.path.join(directory, "timing.json")
+    with open(spef) as handle:
+        kept = [line for line in handle.read().splitlines() if "u_p0:clk " not in line + " "]
+    cut = os.path.join(directory, "trunk.spef")
+    with open(cut, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
+                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
+                          EGERIA_SPEF=cut)
+    line = error_line(text)
+    record("refine rejects parasitics that miss one load of a net", code == 2 and "egeria_n2 is missing" in line
+           and not os.path.exists(timing), line or f"exit {code}")
+
     directory = case_dir("refine_no_spef")
     timing = os.path.join(directory, "timing.json")
     code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
