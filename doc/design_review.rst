@@ -199,7 +199,59 @@ G7   low      Every schedule try plans the trunk again, so the result  plan ever
               the loop keeps the first that passes.
 ==== ======== ======================================================== ================================================ ==================================== ========
 
-7 Coverage
+7 Review of the corridor RC and the TNS schedule
+================================================
+
+The refinement's corridor RC and the tns schedule objective (sections
+6.5 and 6.6 of the specification, section 9.1 of the bars) were
+reviewed after they were built, against chip9's runs of commits 00abe70
+and 559e4b5, with small constructed problems, plans of copies of
+chip9's problem and OpenROAD sessions on the mock top. The findings are
+listed in the table below.
+
+==== ======== ======================================================== ================================================ ======================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                               Status
+==== ======== ======================================================== ================================================ ======================================== ========
+H1   high     The corridor RC reads the lag at u_ch2 22.8 ps short at  model vias, pin access and the coupling of trunk runs/chip9.md, section 9.3               open
+              FF (230.1 against 252.9 ps routed), more than the 10 ps  nets that share a track, or give nets of
+              of trunk error that the crossing margin holds, so the    different clocks their own tracks; derive the
+              crossings' hold fails at -6.6 and -7.3 ps.               crossing margin again from the measured error
+H2   medium   A port-driven root keeps the port's net name, so the     check every net that the list's net lines name   tests/cases/mock/run_mock.py (a net      partly
+              annotation check, which took nets by prefix, never                                                         cut to one load); no mock case has       covered
+              checked clk_host_i, and a net missing from the                                                             port-driven root
+              parasitics is timed without its wire.
+H3   medium   The parasitics follow the raw wires, and the router the  snap runs within 0.05 um to one track in the      none yet                                 open
+              cleaned guide: two M5 runs of                            guide, the parasitics and the trunk check's
+              egeria_clk_ctrl_net16 6 nm apart read 111.4 um in the    corridor length
+              trunk check against 80.0 um routed.
+H4   medium   A fan-out of more than two loads concatenates its wires  write each further wire out and back through the none yet                                 open
+              in the guide, so the router and the trunk check read a   driver, or hold fan-outs to two loads; chip9's
+              diagonal back to the driver (40 um of RC against 60 um   trunks have two at most
+              of corridor).
+H5   medium   The TNS search judged unanchored offsets, so its gains   judge each trial on anchored offsets             tests/unit/test_schedule_anchoring.p      fixed
+              could vanish or break hold once each clock was anchored
+              (a reported -20 to 0 ps came back as -4 ps with hold 5
+              ps under a 20 ps margin).
+H6   medium   The hold bound on SS offsets scaled by the smaller ratio check hold on each path's FF offsets             ests/unit/test_schedule_anchoring.py     fixed
+              let two clocks of ratios 2.0 and 1.0 move together to
+              hold 6 ps, and only the keep rule stopped it.
+H7   medium   The keep rule reads no crossing inside a partition: a    add the crossings' slack and newly held clocks   none yet                                 open
+              -16 ps offset on u_ch2/clk_ctrl takes its FF hold        to the keep rules
+              crossing from 13.3 to 3.6 ps and is kept.
+H8   medium   The window target of 0.66 was rounded up from 0.658,     round down to 0.65                               doc/spec_bars.rst, section 9.1           fixed
+              leaving the window 0.1 ps short at the measured growth.
+H9   low      The tns note gave the search's TNS on the zero-offset    take the note from the replanned trunk           tests/unit/test_schedule_anchoring.p      fixed
+              clock terms (-478.8 ps), the mode table the replanned
+              trunk's (-516.4 ps).
+H10  low      The narrowing read late spreads only, while the room     read early spreads too                           tests/unit/test_schedule_anchoring.p      fixed
+              counts early ones.
+H11  low      The specification's text disagreed with the code on a    text corrected for the missing net and the       none                                     partly
+              missing net, the worst slack reported after a tns        reported slack; the rest follows H3 and H4       covered
+              schedule, the source of the parasitics and the number
+              of loads.
+==== ======== ======================================================== ================================================ ======================================== ========
+
+8 Coverage
 ==========
 
 A row is covered when its test exists, passes on the design and was seen

@@ -717,7 +717,8 @@ offsets are kept when every try fails. A try whose offsets push a
 clock's planned spread past its planning target is repeated once at
 the same share with that clock's range narrowed by the excess, and five
 tries are made at most. The report's worst slack after the schedule is
-the slack that the kept offsets aim at. The path slacks are
+the slack that the kept offsets aim at, and with the tns objective
+the replanned trunk's. The path slacks are
 timed on the placed database with the derate of timing.derate, and
 signal nets are estimated with timing.signal_wire, because the trunk's
 layer values (wider spacing, one layer) read a signal net's delay about

@@ -122,3 +122,29 @@ L2     caught  boolean         egeria_cts/planner.py
 K1     caught  constant        flow/top/bypass.sdc
 9 passed, 0 failed
 ```
+
+## Faults drawn in the corridor RC, the TNS search and the refinement timer
+
+Three rows were drawn with `tests/faults/draw.py --seed 20261223` and
+committed (da1b6dd) before any of them was run: S1 in the corridor RC
+(the pin tie of 0.001 ohm made 0.00125), N1 in the TNS search and R1 in
+the refinement timer's stage loop. The first campaign on them (7 min 41
+s) caught N1 and R1 and missed S1, since no test read the tie's value
+and the specification did not state it. The specification now gives
+the tie, a unit test written from it checks every pin's tie, and S1 is
+caught (commit b32bd12).
+
+```
+S1     MISSED  constant        egeria_cts/parasitics.py   (first campaign)
+N1     caught  boolean         egeria_cts/schedule.py
+R1     caught  relational      egeria_cts/tcl/refine.tcl
+S1     caught  constant        egeria_cts/parasitics.py   (after the tie test)
+```
+
+## Clean-clone trial at commit 559e4b5
+
+`.ci/run` from a clean clone with an empty HOME passed in 907 s: smoke
+52,241 checks, flow 67, unit 289, mock 31, faults 9, and mini end to
+end with signoff and the judge. Mini's comparison printed its setup
+bar as failed (+70.7 against +102.8 ps), which is not a bar, and the
+trunk check flagged four short nets on mini's tool run.
