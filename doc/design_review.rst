@@ -301,4 +301,18 @@ S3   the smoke testbench resets clk_ctrl alone in mid-traffic, and the divider i
 S4   the testbench's DRAM model samples from the pad clock and div_phase only.
 S5   HOLD_SLACK_MARGIN is 20 ps in both top-level runs (section 9.2). chip9's tool run has
      no inter-partition hold failure; the 9 failures inside u_ch2 are those of R1.
+H2   the refinement checks every net that the list names; the mock top rejects parasitics
+     that miss a net and parasitics that cut one load from a net. No mock case has a trunk
+     rooted at a port.
+H5   tests/unit/test_schedule_anchoring.py: the returned offsets give exactly the planned
+     TNS, and a whole-clock shift is no gain; both fail when the search drops the anchoring.
+H6   tests/unit/test_schedule_anchoring.py: hold on a path between clocks of ratios 2.0 and
+     1.0 stays at the margin on its FF offsets, and fails when the check scales the SS
+     difference by the smaller ratio.
+H8   the target is 0.65 (doc/spec_bars.rst, section 9.1); chip9's run at commit 559e4b5
+     used 0.66.
+H9   tests/unit/test_schedule_anchoring.py: the note's figures are the replanned trunk's.
+H10  tests/unit/test_schedule_anchoring.py: an early-only spread counts.
+H11  the text on a missing net and on the reported slack is corrected; the rest waits for
+     H3 and H4.
 ==== ===========================================================================================
