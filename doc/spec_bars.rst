@@ -178,7 +178,10 @@ clock's largest growth and the reserve inside its window: ``(50 - 12.1
 0.757`` for clk_div. It is set at 0.65 of the window, rounded down
 (32.5 ps for clk_ctrl in the functional mode). The run of commit
 559e4b5 used 0.66, which leaves the window 0.1 ps short at run A's
-growth. The trunk and the offsets are shared by both
+growth. The runs with scheduled offsets grew less on clk_ctrl (6.2 ps
+at commit 559e4b5 and 0.7 ps at commit b32bd12) and up to 23.8 ps on
+clk_div, which leaves clk_div ``(100 - 23.8 - 5) / 100 = 0.71``, so
+the target stands. The trunk and the offsets are shared by both
 modes, so the functional mode's figure binds, and bypass mode's larger
 window (62.5 ps) is not spent.
 

@@ -97,15 +97,15 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5); unit tests 289 and mock top 31 pass |
+| Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5), reviewed and mended (commit b32bd12, design review section 7); unit tests 297 and mock top 32 pass |
 | Fault campaign | passes | 9 caught, 3 shown equivalent, none missed, L1, L2 and K1 among them (commit a4a00b7, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
-| chip9: tool run on the frozen baseline | routed and judged at commit 559e4b5 (drc, lvs and the rerun not run); balance, lag, hold between partitions, trunk and area pass; setup and hold inside the channels fail | clk_ctrl spread at SS 140.1 ps stock, 29.8 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -77.3 ps (TNS -675.6) tool; hold inside the channels 47 failing stock, 17 tool (`runs/chip9.md`, section 9) |
+| chip9: tool run on the frozen baseline | routed and judged at commit b32bd12 (drc, lvs and the rerun not run); balance, lag, hold between partitions, trunk and area pass; setup and hold inside the channels fail | clk_ctrl spread at SS 140.1 ps stock, 30.6 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -68.8 ps (TNS -547.0) tool; hold inside the channels 47 failing stock, 15 tool (`runs/chip9.md`, section 9) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 559e4b5 | flat setup +102.8 ps stock and +70.7 ps tool (mini is not a bar) |
-| Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 2 nets flagged on the tool's run at commit 559e4b5 |
+| Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 1 net flagged on the tool's run at commit b32bd12 |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
-| Calibration test (review finding R8) | fails | chip9 at commit 559e4b5: 48 of 55 stages at SS and 39 of 55 at FF outside 5% |
+| Calibration test (review finding R8) | fails | chip9 at commit b32bd12: 44 of 54 stages at SS and 40 of 54 at FF outside 5% |
 
 Release 1.0 is commit 4a75f1a, made from a clean checkout with every
 full-size result rebuilt. On chip9 the tool brings the clk_ctrl spread from 140 ps to 24 ps, the
@@ -117,12 +117,12 @@ than the balance window leaves the schedule.
 
 Since the release, the refinement times the trunk on its planned
 corridors and the test chip's schedule raises endpoint TNS. On chip9
-(commit 559e4b5) setup between partitions went from -93.7 to -77.3 ps
-WNS and from -1,496.4 to -675.6 ps TNS, and bypass from +156.3 to
-+172.7 ps, still short of the baseline's -60.0, -439.9 and +190.0. The
+(commit b32bd12) setup between partitions went from -93.7 to -68.8 ps
+WNS and from -1,496.4 to -547.0 ps TNS, and bypass from +156.3 to
++181.2 ps, still short of the baseline's -60.0, -439.9 and +190.0. The
 hold of the crossings inside u_ch2 and u_ch3, which passed at the
-release, now misses at FF by 7.3 ps on 17 endpoints, because the
-corridor RC reads the far clk_div branch about 20 ps early (known
+release, now misses at FF by 7.6 ps on 15 endpoints, because the
+corridor RC reads the lag at those channels about 24 ps short (known
 issue 5).
 
 ## Known issues
@@ -131,24 +131,25 @@ The list below holds every missed target, failing or missing test and
 part not yet built, each with its reason.
 
 1. Setup between partitions on chip9's frozen baseline (commit 9ecc95c):
-   the tool's run at commit 559e4b5 gives -77.3 ps WNS and -675.6 ps
+   the tool's run at commit b32bd12 gives -68.8 ps WNS and -547.0 ps
    TNS at SS in the functional mode, against the baseline's -60.0 and
-   -439.9, and +172.7 against +190.0 ps in bypass (`runs/chip9.md`,
+   -439.9, and +181.2 against +190.0 ps in bypass (`runs/chip9.md`,
    section 9). The stock tree reaches the channels' pins 47 to 87 ps
    after u_fe's, so the channels' totals lie 33 to 75 ps after u_fe's,
    and every path from the front end into a channel gains that much. The
    two directions of the worst pair (u_fe and u_ch2) sum to about -92 ps,
    so its best WNS is about -46 ps, and it needs u_ch2 some 26 ps and
-   u_ch1 some 48 ps after u_fe on the routed chip, more than the 50 ps
-   window less the measured growth (12.1 ps) and reserve leaves. Five
-   attempts so far: three on the trunk's wire figures (superseded
-   baseline, -77.8 against -51.2 ps); the crossing credit and planning
-   target of 0.55 (section 5 baseline, -124.2 against -74.4 ps); check
-   arcs over data slew with TNS counted over endpoints (this baseline,
-   -93.7 against -60.0 ps, release 1.0); and the trunk timed on its
-   corridors with the TNS schedule and a target of 0.66, which planned
-   u_fe 19.2 ps early (this baseline, -77.3 against -60.0 ps). The bar
-   stays missed with these figures.
+   u_ch1 some 48 ps after u_fe on the routed chip. The schedule moved u_fe
+   to the edge of its 22.5 ps range, which the 50 ps window less the
+   measured growth (12.1 ps), the reserve and the zero-offset spread
+   leaves. Five attempts so far: three on the trunk's wire figures
+   (superseded baseline, -77.8 against -51.2 ps); the crossing credit and
+   planning target of 0.55 (section 5 baseline, -124.2 against -74.4
+   ps); check arcs over data slew with TNS counted over endpoints (this
+   baseline, -93.7 against -60.0 ps, release 1.0); and the trunk timed on
+   its corridors with the TNS schedule and a target of 0.65 (this
+   baseline, -68.8 against -60.0 ps). The bar stays missed with these
+   figures.
 2. Timing the paths across partition boundaries through the partitions'
    netlists and parasitics, and putting the paths to chip ports in the
    schedule, is reviewed (doc/design_review.rst, section 4, nine
@@ -176,27 +177,30 @@ part not yet built, each with its reason.
    DRAM inputs miss hold at FF in bypass on the baseline (none on the
    tool's run).
 5. Hold of the clk_ctrl to clk_div crossings inside u_ch2 and u_ch3
-   misses at FF on the tool's run at commit 559e4b5 (-7.3 ps, 17
+   misses at FF on the tool's run at commit b32bd12 (-7.6 ps, 15
    endpoints), where it passed at release 1.0 (+6.9 ps) and fails on
-   the baseline (47 endpoints); their setup at SS passes (+22.4 ps,
+   the baseline (47 endpoints); their setup at SS passes (+23.9 ps,
    against -9.4 at the release and -111.5 on the baseline). The
-   refinement read the lag at u_ch2 30 ps short at SS and 23 ps short at
-   FF, because the corridor RC reads the long clk_div nets to the far
-   channels 5 to 6 ps fast each; the routed nets carry up to 21% more
-   resistance and 15% more capacitance than their corridors. The planner
-   already reported those holds short of the 15 ps crossing margin
-   (12.9 ps), since the channels were hardened against a lag window
-   that allowed for neither the derate nor the top's uncertainty.
-6. The calibration test fails (review finding R8 stays open): 48 of 55
-   stages at SS and 39 of 55 at FF on chip9's tool run at commit 559e4b5
+   refinement read the lag at u_ch2 and u_ch3 23 to 25 ps short at FF on
+   each of the three corridor-RC runs, because the corridor RC reads the
+   long clk_div nets to the far channels 5 to 6 ps fast each; the routed
+   nets carry up to 21% more resistance and 15% more capacitance than
+   their corridors (design review H1). A crossing margin raised to cover
+   that error leaves the planned lag short of it (a plan of run C's
+   problem at 28 ps reached 26.5 ps at u_ch2), since the channels were
+   hardened against a lag window that allowed for neither the derate nor
+   the top's uncertainty.
+6. The calibration test fails (review finding R8 stays open): 44 of 54
+   stages at SS and 40 of 54 at FF on chip9's tool run at commit b32bd12
    differ from the routed chip by more than 5%. The test compares the
    planner's own stage model, which reads stages 5% to 15% fast; the
    refinement's corridor RC, which corrects the plan, reads most stages
    within 3 ps (`runs/chip9.md`, section 9.3).
-7. The trunk check flags two nets on chip9's tool run at commit 559e4b5
-   (egeria_clk_ctrl_net10, 25.9 um planned and 22.8 um routed, and
-   egeria_clk_ctrl_net16, 111.4 and 80.0 um), and four short nets on
-   mini's. In CI and in `make chip` a
+7. The trunk check flags one net on chip9's tool run at commit b32bd12
+   (egeria_clk_ctrl_net9, 25.9 um planned and 22.8 um routed), two at
+   commit 559e4b5, where egeria_clk_ctrl_net16 read 111.4 um against
+   80.0 um because its corridor holds two runs 6 nm apart (design review
+   H3), and four short nets on mini's at commit 559e4b5. In CI and in `make chip` a
    mismatch on the tool's run is printed and does not stop the run. The
    planner puts up to six trunk nets of different clocks on one M6
    track in their corridors (y = 173.01 um on chip9), which the router

@@ -655,22 +655,27 @@ brought the clk_ctrl sinks to -9.2 to +9.5 ps.
 Run A (commit 00abe70) times the trunk on the corridor RC, with the
 wns schedule and a window target of 0.55. Run B (commit 559e4b5) adds
 the tns schedule and the target of 0.66 that run A's growth gives
-(specification of the bars, section 9.1). Both reuse the frozen
-baseline's placed database; `egeria-cts build` took 116 s and 56 s. The
-judge's figures are listed in the table below, in ps, against the
-baseline and the release's tool run. drc, lvs and the rerun were not
-run on A and B; the other signoff checks ran before the judge.
+(specification of the bars, section 9.1). Run C (commit b32bd12) takes
+the fixes of the review of both changes (design review, section 7:
+anchored trial offsets, hold on FF offsets, early spreads in the
+narrowing) and the target rounded down to 0.65. All three reuse the
+frozen baseline's placed database; `egeria-cts build` took 116 s, 56 s
+and 55 s. The judge's figures are listed in the table below, in ps,
+against the baseline and the release's tool run. drc, lvs and the rerun
+were not run on A, B and C; the other signoff checks ran before the
+judge, whose "other checks" bar then reads the rerun's missing signoff
+as a failure.
 
-| Bar | Baseline | Release tool run | Run A | Run B |
-|---|---|---|---|---|
-| schedule | - | zero offsets | zero offsets | u_fe -19.2 at SS |
-| clk_ctrl spread, SS late / early (window 50) | 140.1 / 124.6 | 23.8 / 26.7 | 22.3 / 23.9 | 29.8 / 30.0 |
-| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -93.7, -1,496.4 | -95.8, -1,707.7 | -77.3, -675.6 |
-| setup between partitions, SS bypass: WNS | +190.0 | +156.3 | +154.2 | +172.7 |
-| hold between partitions, FF: WNS, fails | -1.9, 1 | +58.9, 0 | +64.1, 0 | +60.1, 0 |
-| crossings inside the channels, setup SS: WNS | -111.5 | -9.4 | +15.5 | +22.4 |
-| crossings inside the channels, hold FF: WNS, fails | -23.2, 47 | +6.9, 0 | -6.6, 13 | -7.3, 17 |
-| area, chip standard cells (limit 19,504.0) | 18,935.9 | 18,944.1 | not read | 18,953.9 |
+| Bar | Baseline | Release tool run | Run A | Run B | Run C |
+|---|---|---|---|---|---|
+| schedule | - | zero offsets | zero offsets | u_fe -19.2 at SS | u_fe -22.5 at SS |
+| clk_ctrl spread, SS late / early (window 50) | 140.1 / 124.6 | 23.8 / 26.7 | 22.3 / 23.9 | 29.8 / 30.0 | 30.6 / 30.2 |
+| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -93.7, -1,496.4 | -95.8, -1,707.7 | -77.3, -675.6 | -68.8, -547.0 |
+| setup between partitions, SS bypass: WNS | +190.0 | +156.3 | +154.2 | +172.7 | +181.2 |
+| hold between partitions, FF: WNS, fails | -1.9, 1 | +58.9, 0 | +64.1, 0 | +60.1, 0 | +59.3, 0 |
+| crossings inside the channels, setup SS: WNS | -111.5 | -9.4 | +15.5 | +22.4 | +23.9 |
+| crossings inside the channels, hold FF: WNS, fails | -23.2, 47 | +6.9, 0 | -6.6, 13 | -7.3, 17 | -7.6, 15 |
+| area, chip standard cells (limit 19,504.0) | 18,935.9 | 18,944.1 | not read | 18,953.9 | 18,952.1 |
 
 Run B's flow report gives inter-partition setup at -74.6 ps and -578.7
 ps with the models. Its failing pairs are u_fe to u_ch2 (-77.3 ps, 20
@@ -678,6 +683,17 @@ endpoints), u_fe to u_ch1 (-69.9 ps, 3) and u_ch2 to u_fe (-44.0 ps, 3).
 The routed totals put u_fe 11.6 ps before u_ch2 and 20.8 ps before
 u_ch1, against about 21 ps planned: the refinement read u_ch2 6.0 ps
 late and u_fe 3.2 ps early.
+
+Run C's flow report gives -63.4 ps and -441.7 ps with the models (the
+baseline's -57.4 ps). Flat, its failing pairs are u_fe to u_ch1 (-68.8
+ps, 5 endpoints), u_fe to u_ch2 (-50.4 ps, 15) and u_ch2 to u_fe (-40.3
+ps, 3). The search moved u_fe alone, to the edge of its 22.5 ps range,
+so the window binds. The crossings' hold fails inside u_ch2 (-7.6 ps, 9
+endpoints) and u_ch3 (-4.9 ps, 6), where the refinement read the lag
+25.4 and 23.5 ps short at FF, and passes inside u_ch0 and u_ch1 (+13.3
+and +14.5 ps). The trunk check flags egeria_clk_ctrl_net9 (25.9 um
+planned, 22.8 routed), and the calibration test fails on 44 of 54
+stages at SS and 40 of 54 at FF.
 
 ### 9.3 Trunk error with the corridor RC
 
@@ -711,12 +727,14 @@ The table below gives the largest growth from the plan's spread to the
 routed spread on each run, per corner, in ps. The target of 0.66 keeps
 run A's larger clk_ctrl growth.
 
-| Clock | Run A | Run B |
-|---|---|---|
-| clk_ctrl, SS | 12.1 | 6.2 |
-| clk_div, SS | 19.3 | 21.7 |
+| Clock | Run A | Run B | Run C |
+|---|---|---|---|
+| clk_ctrl, SS | 12.1 | 6.2 | 0.7 |
+| clk_div, SS | 19.3 | 21.7 | 23.8 |
 
-With the target at 0.66 the schedule's range for clk_ctrl was 19.2 ps,
+The target keeps the largest clk_ctrl growth of the three runs. With it
+the schedule's range for clk_ctrl was 19.2 ps on run B and 22.5 ps on
+run C,
 and the pairs want the channels 25 to 40 ps after u_fe on the routed
 chip. The setup bar stays missed on this floorplan. On the release's
 run the two directions of the u_ch2 pair sum to -92.4 ps, so its best
