@@ -519,22 +519,23 @@ long top-level net that the flow's repair after the clock-tree step can
 buffer, and many endpoints fail behind partition logic. Its note says
 why offsets were rejected when they were.
 
-On mini the report gives the figures in the table below, with status
-``ok``.
+On mini the report of commit befb8b3 gives the figures in the table
+below, with status ``ok``.
 
 ====================================== ============ ============
 Figure                                 SS           FF
 ====================================== ============ ============
-clk_ctrl spread, func, late, planned   15.5 ps      11.1 ps
-clk_ctrl spread, func, measured        16.8 ps      9.2 ps
-clk_div lag, u_ch0 to u_ch3, late      288 to 301   151 to 157
+clk_ctrl spread, func, late, planned   5.7 ps       8.9 ps
+clk_ctrl spread, func, measured        6.0 ps       6.1 ps
+clk_div lag, u_ch0 to u_ch3, late      276 to 279   136 to 139
 clk_div lag window                     190 to 350   90 to 190
-worst trunk slew, planned              80.0 ps      38.9 ps
+worst trunk slew, planned              75.9 ps      36.5 ps
 ====================================== ============ ============
 
-The trunk has 32 buffers and 35 nets. The schedule kept one offset
-(``u_fe/clk_ctrl``, -11.9 ps at SS), and its note reads ``worst setup
-slack 157.7 -> 169.6 ps``.
+The trunk has 26 buffers and 29 nets. The schedule (objective ``tns``)
+kept no offset, since no inter-partition endpoint fails on mini, and
+its note reads ``rejected, no gain in endpoint TNS; zero offsets
+kept``.
 
 6.2 Reasons
 -----------

@@ -62,9 +62,10 @@ when it ends:
   both in fresh processes, the comparison, and the trunk check on both
   runs.
 
-From a clean clone with an empty HOME, `.ci/run` passed in 907 s (15.1
-minutes) on this machine at commit 559e4b5, mini's three partitions and
-two top runs taking most of it, inside the 20-minute aim.
+From a clean clone with an empty HOME, `.ci/run` passed in 1,045 s
+(17.4 minutes) on this machine at commit befb8b3, and in 907 s at commit
+559e4b5, mini's three partitions and two top runs taking most of it,
+inside the 20-minute aim.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -102,7 +103,7 @@ names the commit and run it comes from, and each run has its record in
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
 | chip9: tool run on the frozen baseline | routed and judged at commit b32bd12 (drc, lvs and the rerun not run); balance, lag, hold between partitions, trunk and area pass; setup and hold inside the channels fail | clk_ctrl spread at SS 140.1 ps stock, 30.6 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -68.8 ps (TNS -547.0) tool; hold inside the channels 47 failing stock, 15 tool (`runs/chip9.md`, section 9) |
-| Mini: baseline and tool run | routed and judged in the CI trial at commit 559e4b5 | flat setup +102.8 ps stock and +70.7 ps tool (mini is not a bar) |
+| Mini: baseline and tool run | routed and judged in the CI trial at commit befb8b3 | flat setup +102.8 ps stock and +73.2 ps tool (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 81 mismatches on the stock trunk, 1 net flagged on the tool's run at commit b32bd12 |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
 | Calibration test (review finding R8) | fails | chip9 at commit b32bd12: 44 of 54 stages at SS and 40 of 54 at FF outside 5% |
@@ -248,9 +249,7 @@ part not yet built, each with its reason.
     (flow/top/egeria_config.py, judge/judge.py, tests/views), and
     flow/top/post_cts.tcl repeats ORFS's repair sequence to pass one
     option.
-18. Mini's tool run at commit 559e4b5 (CI trial) keeps zero offsets,
-    since the tns search found no gain there, and gives +70.7 ps flat
-    setup against the baseline's +102.8 ps; its trunk check flags four
-    nets routed 11% to 23% shorter than planned (mini is not a bar).
-19. The user's guide figures for mini predate the new constraints and
-    views and were not rerun.
+18. Mini's tool run at commit befb8b3 (CI trial) keeps zero offsets,
+    since no inter-partition endpoint fails there, and gives +73.2 ps
+    flat setup against the baseline's +102.8 ps; its trunk check flags
+    three nets routed shorter than planned (mini is not a bar).

@@ -148,3 +148,11 @@ S1     caught  constant        egeria_cts/parasitics.py   (after the tie test)
 end with signoff and the judge. Mini's comparison printed its setup
 bar as failed (+70.7 against +102.8 ps), which is not a bar, and the
 trunk check flagged four short nets on mini's tool run.
+
+## Clean-clone trial at commit befb8b3
+
+`.ci/run` from a clean clone with an empty HOME passed in 1,045 s: smoke
+52,241 checks, flow 67, unit 297, mock 32, faults 12 (S1, N1 and R1
+among them), and mini end to end. Mini's tool run kept zero offsets
+under the tns objective and gave +73.2 ps flat setup against +102.8 ps;
+its trunk check flagged three nets.
