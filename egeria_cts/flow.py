@@ -133,12 +133,9 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             if not offsets or best is None or best - worst < 0.5:
                 why = why or "no gain in worst setup slack"
                 break
-            try:
-                plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
-            except InputError as error:
-                why = f"offsets break a lag window ({error})"
+            plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
+            if trial is None:
                 break
-            trial = schedule.Slacks(problem, plan1.clock_terms)
             why = trial.worse_than(before, problem.settings["hold_margin"])
 
             # Offsets that reach the largest worst slack can cost more TNS on
@@ -152,11 +149,7 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
 
             # The balance leaves more residual with offsets than without, so a clock
             # that passes its planning target gets a narrower range and one more try.
-            over = {}
-            for name, value in spreads(problem, plan1).items():
-                target = problem.planning_target(name) or 0.0
-                if value > target and value > spread.get(name, 0.0):
-                    over[name] = value - target
+            over = over_target(problem, plan1, spread)
             if not over:
                 chosen, after = plan1, trial
                 info["kept"] = True
@@ -182,6 +175,25 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
     return chosen, info
 
 
+def _replan(problem, offsets, corrections, slew_scale):
+    """The plan with offsets and its slacks, or no slacks and the reason."""
+    try:
+        plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
+    except InputError as error:
+        return None, None, f"offsets break a lag window ({error})"
+    return plan1, schedule.Slacks(problem, plan1.clock_terms), None
+
+
+def over_target(problem, plan, spread):
+    """Excess over its planning target of each clock whose spread the offsets pushed past it."""
+    over = {}
+    for name, value in spreads(problem, plan).items():
+        target = problem.planning_target(name) or 0.0
+        if value > target and value > spread.get(name, 0.0):
+            over[name] = value - target
+    return over
+
+
 def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, corrections, slew_scale):
     """The endpoint TNS schedule: offsets kept when TNS rises in some mode and drops in none.
 
@@ -198,22 +210,15 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
         if not offsets or total1 is None or total1 - total0 < 0.5:
             why = why or "no gain in endpoint TNS"
             break
-        try:
-            plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
-        except InputError as error:
-            why = f"offsets break a lag window ({error})"
+        plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
+        if trial is None:
             break
-        trial = schedule.Slacks(problem, plan1.clock_terms)
         why = trial.tns_worse_than(before, problem.settings["hold_margin"])
         if why is not None:
             break
 
         # a clock that passes its planning target gets a range narrowed by the excess
-        over = {}
-        for name, value in spreads(problem, plan1).items():
-            target = problem.planning_target(name) or 0.0
-            if value > target and value > spread.get(name, 0.0):
-                over[name] = value - target
+        over = over_target(problem, plan1, spread)
         if not over:
             info["kept"] = True
             info["offsets"] = len(offsets)

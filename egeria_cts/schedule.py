@@ -68,6 +68,16 @@ class Slacks:
         return None if gained else "no gain in endpoint TNS"
 
 
+def sink_ratio(problem, ratio):
+    """Each sink's SS-to-FF ratio, from one figure or one per clock."""
+    return lambda sink_id: ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
+
+
+def path_sinks(problem):
+    """Every sink that launches or captures an inter-partition path, in name order."""
+    return sorted({end for path in problem.paths for end in (path.launch, path.capture)})
+
+
 class Constraints:
     """Difference constraints x[j] - x[i] <= w over the offsets at the slow corner."""
 
@@ -107,11 +117,8 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
-
-    def ratio_of(sink_id):
-        return ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
-
-    ends = sorted({end for path in problem.paths for end in (path.launch, path.capture)})
+    ratio_of = sink_ratio(problem, ratio)
+    ends = path_sinks(problem)
     if not ends:
         return {}, None, None
     zero = "__zero__"
@@ -196,11 +203,8 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
     """
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
-
-    def ratio_of(sink_id):
-        return ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
-
-    ends = sorted({end for path in problem.paths for end in (path.launch, path.capture)})
+    ratio_of = sink_ratio(problem, ratio)
+    ends = path_sinks(problem)
     if not ends:
         return {}, None, None
     index = {name: number for number, name in enumerate(ends)}
