@@ -94,12 +94,12 @@ names the commit and run it comes from, and each run has its record in
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification and review table | written | `doc/spec.rst`, `doc/spec_bars.rst`, `doc/design_review.rst` (findings from the runs F1 and F2); every document parses with docutils |
+| Specification and review table | written | `doc/spec.rst`, `doc/spec_bars.rst`, `doc/design_review.rst` (findings from the runs F1 and F2, reviews of sections 6 and 7); every document parses with docutils |
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
 | Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5), reviewed and mended (commit b32bd12, design review section 7); unit tests 297 and mock top 32 pass |
-| Fault campaign | passes | 9 caught, 3 shown equivalent, none missed, L1, L2 and K1 among them (commit a4a00b7, `runs/ci-and-faults.md`) |
+| Fault campaign | passes | 12 caught, 3 shown equivalent, none missed (CI trial at commit befb8b3); S1, N1 and R1 drawn in the corridor RC, the TNS search and the refinement timer, S1 missed until its tie test (commits da1b6dd and b32bd12, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
 | chip9: tool run on the frozen baseline | routed and judged at commit b32bd12 (drc, lvs and the rerun not run); balance, lag, hold between partitions, trunk and area pass; setup and hold inside the channels fail | clk_ctrl spread at SS 140.1 ps stock, 30.6 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -68.8 ps (TNS -547.0) tool; hold inside the channels 47 failing stock, 15 tool (`runs/chip9.md`, section 9) |
