@@ -709,8 +709,11 @@ so the hold check of the planned schedule (section 6.5, the keep rule)
 is what holds it at schedule.hold_margin. Each trial ``t`` is a system of difference constraints
 tested by Bellman-Ford, and a binary search finds the largest. TNS,
 summed over the endpoints of section 4.4, is then compared with zero
-offsets. A schedule that makes setup WNS or TNS worse, in any mode, is
-tried again aiming 0.75, 0.5 and 0.25 of the way from the zero-offset
+offsets. A schedule is also refused when it leaves a clock's crossings inside a
+partition (section 6.1.1) held where they were not, or takes their
+smallest planned excess over the requirement below zero or below where
+it was, because offsets on a channel's clock pin move its lag. A schedule that makes setup WNS or TNS worse, in any mode, or
+hurts the crossings so, is tried again aiming 0.75, 0.5 and 0.25 of the way from the zero-offset
 worst slack to the largest, because offsets that move the worst path
 furthest can cost the other paths more TNS than they gain, and zero
 offsets are kept when every try fails. A try whose offsets push a
@@ -742,7 +745,7 @@ turn, moving one offset, or two in opposite directions, and takes the
 best move of the first step size that gains, until no move gains. It is
 a local search and is not proven to reach the largest TNS. The offsets
 are kept when TNS rises by 0.5 ps in some mode, drops in none, and hold
-stays as above; a clock whose planned spread then passes its planning
+and the crossings stay as for the wns objective; a clock whose planned spread then passes its planning
 target is tried again with its range narrowed by the excess and 1 ps,
 three tries at most.
 

@@ -136,7 +136,8 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
             if trial is None:
                 break
-            why = trial.worse_than(before, problem.settings["hold_margin"])
+            why = (trial.worse_than(before, problem.settings["hold_margin"])
+                   or crossings_worse(problem, plan0, plan1))
 
             # Offsets that reach the largest worst slack can cost more TNS on
             # the other paths than they gain, so shorter steps toward it are
@@ -173,6 +174,39 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
         if info[key] is not None:
             info[key] = round(info[key], 2)
     return chosen, info
+
+
+def crossing_floor(problem, plan):
+    """Smallest planned excess of a crossing inside a partition over its required slack."""
+    worst = None
+    for name in problem.order:
+        if problem.clocks[name].generated is None or not problem.clocks[name].sinks:
+            continue
+        for pair in plan.lag_pairs(name):
+            for crossing in plan.lag_crossings(pair):
+                for mode in plan.crossing_modes(pair):
+                    def arrival(sink_id, analysis, mode=mode, corner=crossing.corner):
+                        return plan.arrival(sink_id, mode, corner, analysis)
+
+                    slack = plan.crossing_slack(crossing, pair, mode, arrival)
+                    if slack is not None:
+                        excess = slack - plan.crossing_required(crossing)
+                        worst = excess if worst is None else min(worst, excess)
+    return worst
+
+
+def crossings_worse(problem, plan0, plan1, tolerance=0.05):
+    """Why offsets hurt the crossings inside the partitions, or None.
+
+    A clock may not be newly held, and the smallest excess of a crossing
+    over its requirement may not drop below zero or below where it was.
+    """
+    for name in sorted(set(plan1.held) - set(plan0.held)):
+        return f"clock {name} crossings would be held"
+    before, after = crossing_floor(problem, plan0), crossing_floor(problem, plan1)
+    if before is not None and after is not None and after < min(0.0, before) - tolerance:
+        return f"a crossing inside a partition drops to {after:.1f} ps over its requirement"
+    return None
 
 
 def _replan(problem, offsets, corrections, slew_scale):
@@ -213,7 +247,8 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
         plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
         if trial is None:
             break
-        why = trial.tns_worse_than(before, problem.settings["hold_margin"])
+        why = (trial.tns_worse_than(before, problem.settings["hold_margin"])
+               or crossings_worse(problem, plan0, plan1))
         if why is not None:
             break
 
