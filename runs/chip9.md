@@ -693,7 +693,11 @@ endpoints) and u_ch3 (-4.9 ps, 6), where the refinement read the lag
 25.4 and 23.5 ps short at FF, and passes inside u_ch0 and u_ch1 (+13.3
 and +14.5 ps). The trunk check flags egeria_clk_ctrl_net9 (25.9 um
 planned, 22.8 routed), and the calibration test fails on 44 of 54
-stages at SS and 40 of 54 at FF.
+stages at SS and 40 of 54 at FF. At commit 85fd0cf, after the schedule
+code was shared between the objectives and its keep rules were made to
+read the crossings, `egeria-cts build` wrote a change list identical to
+run C's byte for byte, so the top flow's stamps kept run C's layout and
+its figures stand for that commit.
 
 ### 9.3 Trunk error with the corridor RC
 
