@@ -235,7 +235,7 @@ H5   medium   The TNS search judged unanchored offsets, so its gains   judge eac
 H6   medium   The hold bound on SS offsets scaled by the smaller ratio check hold on each path's FF offsets             ests/unit/test_schedule_anchoring.py     fixed
               let two clocks of ratios 2.0 and 1.0 move together to
               hold 6 ps, and only the keep rule stopped it.
-H7   medium   The keep rule reads no crossing inside a partition: a    add the crossings' slack and newly held clocks   none yet                                 open
+H7   medium   The keep rule reads no crossing inside a partition: a    add the crossings' slack and newly held clocks   tests/unit/test_schedule_crossings.py    fixed
               -16 ps offset on u_ch2/clk_ctrl takes its FF hold        to the keep rules
               crossing from 13.3 to 3.6 ps and is kept.
 H8   medium   The window target of 0.66 was rounded up from 0.658,     round down to 0.65                               doc/spec_bars.rst, section 9.1           fixed
@@ -309,6 +309,9 @@ H5   tests/unit/test_schedule_anchoring.py: the returned offsets give exactly th
 H6   tests/unit/test_schedule_anchoring.py: hold on a path between clocks of ratios 2.0 and
      1.0 stays at the margin on its FF offsets, and fails when the check scales the SS
      difference by the smaller ratio.
+H7   tests/unit/test_schedule_crossings.py: offsets that newly hold a clock, or take the
+     smallest crossing excess below zero or below where it was, are refused under both
+     objectives. On chip9's problem the kept offset raises that excess from -0.01 to +5.65 ps.
 H8   the target is 0.65 (doc/spec_bars.rst, section 9.1); chip9's run at commit 559e4b5
      used 0.66.
 H9   tests/unit/test_schedule_anchoring.py: the note's figures are the replanned trunk's.

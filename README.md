@@ -98,7 +98,7 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5), reviewed and mended (commit b32bd12, design review section 7); unit tests 297 and mock top 32 pass |
+| Planner, extractor, replay, refinement, trunk check | built | refinement times the trunk on the RC of its planned corridors (commit 00abe70); schedule objective ``tns`` raises endpoint TNS with the worst slack free (commit 559e4b5), reviewed and mended (commits b32bd12 and 85fd0cf, design review section 7); unit tests 323 and mock top 32 pass |
 | Fault campaign | passes | 12 caught, 3 shown equivalent, none missed (CI trial at commit befb8b3); S1, N1 and R1 drawn in the corridor RC, the TNS search and the refinement timer, S1 missed until its tie test (commits da1b6dd and b32bd12, `runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
@@ -253,3 +253,12 @@ part not yet built, each with its reason.
     since no inter-partition endpoint fails there, and gives +73.2 ps
     flat setup against the baseline's +102.8 ps; its trunk check flags
     three nets routed shorter than planned (mini is not a bar).
+19. The review of the corridor RC and the TNS schedule (doc/design_review.rst,
+    section 7) leaves H1 (the lag error of known issue 5), H3 (a
+    corridor's runs a few nm apart are counted twice by the parasitics
+    and the trunk check) and H4 (fan-outs of more than two loads write
+    a diagonal back to the driver in the guide; chip9's have two at
+    most) open. While its tests were written, small constructed plans
+    with zero offsets and no clock held showed a crossing's hold excess
+    near -93 ps; whether the planner should have held that clock was not
+    examined.
