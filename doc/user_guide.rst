@@ -390,6 +390,10 @@ changes.tcl       the full change list                           build, plan, ec
 changes_delta.tcl the delta list against ``--previous``          eco
 report.json       the report, for scripts                        build, plan, eco
 report.txt        the same report laid out for a reader          build, plan, eco
+trunk.spef        the trunk nets' RC from their corridors, as    build, eco, when
+                  the last refinement timed them                 refinement ran
+trunk_timing.json the last refinement's sink arrivals, net       build, eco, when
+                  slews and stage delays per mode and corner     refinement ran
 ================= ============================================== =======================
 
 ``plan`` writes no ``config.json``. A list that ``plan`` wrote is
