@@ -62,10 +62,10 @@ when it ends:
   both in fresh processes, the comparison, and the trunk check on both
   runs.
 
-From a clean clone with an empty HOME, `.ci/run` passed in 1,045 s
-(17.4 minutes) on this machine at commit befb8b3, and in 907 s at commit
-559e4b5, mini's three partitions and two top runs taking most of it,
-inside the 20-minute aim.
+From a clean clone with an empty HOME, `.ci/run` passed in 1,133 s
+(18.9 minutes) on this machine at commit df0a9e5, 1,045 s at commit
+befb8b3 and 907 s at commit 559e4b5, mini's three partitions and two
+top runs taking most of it, inside the 20-minute aim.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot

@@ -156,3 +156,10 @@ trunk check flagged four short nets on mini's tool run.
 among them), and mini end to end. Mini's tool run kept zero offsets
 under the tns objective and gave +73.2 ps flat setup against +102.8 ps;
 its trunk check flagged three nets.
+
+## Clean-clone trial at commit df0a9e5
+
+`.ci/run` from a clean clone with an empty HOME passed in 1,133 s: smoke
+52,241 checks, flow 67, unit 323, mock 32, faults 12, and mini end to
+end, with the same mini figures as at commit befb8b3 (+73.2 ps flat
+setup, zero offsets, three nets flagged by the trunk check).
