@@ -219,9 +219,9 @@ part not yet built, each with its reason.
    synchronisers as models. rtl, bench, gatesim, coverage, mutants,
    power, ir and levels do not run under signoff (judge/README.md). DRC
    and LVS pass on chip9's frozen baseline and on the tool's run of
-   release 1.0 (`runs/chip9.md`, section 8.7) and do not run in CI; they
-   were not run on the tool's layout of commit b32bd12, whose other
-   signoff checks ran before its judge.
+   release 1.0 (`runs/chip9.md`, section 8.7) and do not run in CI. On
+   the tool's layout of commit b32bd12, LVS passes (550 s) and DRC was
+   not run; its other signoff checks ran before its judge.
 10. IR drop inside the partitions is above the 2% share of section 11.3:
    2.67% on the full mc_ecc and up to 2.46% on the mini masters. DRC and
    LVS of the partitions were not run. Fast-corner hold ends at 7.0 ps on

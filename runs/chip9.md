@@ -697,7 +697,8 @@ stages at SS and 40 of 54 at FF. At commit 85fd0cf, after the schedule
 code was shared between the objectives and its keep rules were made to
 read the crossings, `egeria-cts build` wrote a change list identical to
 run C's byte for byte, so the top flow's stamps kept run C's layout and
-its figures stand for that commit.
+its figures stand for that commit. signoff's lvs passed on run C's
+layout (550 s, on its own); drc was not run on it.
 
 ### 9.3 Trunk error with the corridor RC
 
