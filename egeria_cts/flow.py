@@ -179,19 +179,14 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
 def crossing_floor(problem, plan):
     """Smallest planned excess of a crossing inside a partition over its required slack."""
     worst = None
-    for name in problem.order:
-        if problem.clocks[name].generated is None or not problem.clocks[name].sinks:
-            continue
-        for pair in plan.lag_pairs(name):
-            for crossing in plan.lag_crossings(pair):
-                for mode in plan.crossing_modes(pair):
-                    def arrival(sink_id, analysis, mode=mode, corner=crossing.corner):
-                        return plan.arrival(sink_id, mode, corner, analysis)
+    for _, pair, crossing, mode in plan.crossing_cases():
+        def arrival(sink_id, analysis, mode=mode, corner=crossing.corner):
+            return plan.arrival(sink_id, mode, corner, analysis)
 
-                    slack = plan.crossing_slack(crossing, pair, mode, arrival)
-                    if slack is not None:
-                        excess = slack - plan.crossing_required(crossing)
-                        worst = excess if worst is None else min(worst, excess)
+        slack = plan.crossing_slack(crossing, pair, mode, arrival)
+        if slack is not None:
+            excess = slack - plan.crossing_required(crossing)
+            worst = excess if worst is None else min(worst, excess)
     return worst
 
 

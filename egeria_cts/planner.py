@@ -497,6 +497,17 @@ class Plan:
                 out.append(crossing)
         return out
 
+    def crossing_cases(self):
+        """(clock, lag pair, crossing, mode) for every crossing inside a partition that is planned."""
+        for name in self.problem.order:
+            clock = self.problem.clocks[name]
+            if clock.generated is None or not clock.sinks:
+                continue
+            for pair in self.lag_pairs(name):
+                for crossing in self.lag_crossings(pair):
+                    for mode in self.crossing_modes(pair):
+                        yield name, pair, crossing, mode
+
     def crossing_modes(self, pair):
         problem = self.problem
         clocks = [problem.sinks[sink_id].clock for sink_id in pair[1:]]

@@ -158,25 +158,20 @@ class Report:
     def _crossings(self):
         problem, plan = self.problem, self.plan
         rows = []
-        for name in problem.order:
-            clock = problem.clocks[name]
-            if clock.generated is None or not clock.sinks:
-                continue
-            for pair in plan.lag_pairs(name):
-                for crossing in plan.lag_crossings(pair):
-                    corner = crossing.corner
-                    clocks = {pin_id.rsplit("/", 1)[-1]: problem.sinks[pin_id].clock for pin_id in pair[1:]}
-                    for mode in plan.crossing_modes(pair):
-                        def arrival(sink_id, analysis, mode=mode, corner=corner):
-                            return self.arrival(sink_id, mode, corner, analysis)
+        for name, pair, crossing, mode in plan.crossing_cases():
+            corner = crossing.corner
+            clocks = {pin_id.rsplit("/", 1)[-1]: problem.sinks[pin_id].clock for pin_id in pair[1:]}
 
-                        slack = plan.crossing_slack(crossing, pair, mode, arrival)
-                        required = plan.crossing_required(crossing)
-                        rows.append({"clock": name, "instance": pair[0], "mode": mode, "corner": corner,
-                                     "check": crossing.check, "launch": clocks[crossing.launch],
-                                     "capture": clocks[crossing.capture], "slack": _round(slack),
-                                     "required": required,
-                                     "met": slack is not None and round(slack, 2) >= required})
+            def arrival(sink_id, analysis, mode=mode, corner=corner):
+                return self.arrival(sink_id, mode, corner, analysis)
+
+            slack = plan.crossing_slack(crossing, pair, mode, arrival)
+            required = plan.crossing_required(crossing)
+            rows.append({"clock": name, "instance": pair[0], "mode": mode, "corner": corner,
+                         "check": crossing.check, "launch": clocks[crossing.launch],
+                         "capture": clocks[crossing.capture], "slack": _round(slack),
+                         "required": required,
+                         "met": slack is not None and round(slack, 2) >= required})
         self.data["crossings"] = rows
         given = {"setup": "setup crossings given up", "all": "crossings given up and the lag aimed as low as it goes"}
         self.data["held"] = {name: f"{given[level]}, because {message}"

@@ -34,19 +34,33 @@ class Slacks:
         Setup WNS and TNS must not drop, and the worst hold must not drop
         below the margin or below where it already was.
         """
-        for mode, figures in self.modes.items():
-            base = other.modes[mode]
-            if figures["wns"] is None or base["wns"] is None:
-                continue
+        for mode, figures, base in self._compared(other):
             if figures["wns"] < base["wns"] - tolerance:
                 return f"setup WNS in mode {mode} drops from {base['wns']:.1f} to {figures['wns']:.1f} ps"
-            if figures["tns"] < base["tns"] - tolerance:
-                return f"setup TNS in mode {mode} drops from {base['tns']:.1f} to {figures['tns']:.1f} ps"
-            floor = min(margin, base["hold_worst"])
-            if figures["hold_worst"] < floor - tolerance:
-                return f"worst hold in mode {mode} drops to {figures['hold_worst']:.1f} ps"
+            why = (self._tns_drop(mode, figures, base, tolerance)
+                   or self._hold_drop(mode, figures, base, margin, tolerance))
+            if why:
+                return why
         return None
 
+    def _compared(self, other):
+        """Each mode timed in both, with these figures and other's."""
+        for mode, figures in self.modes.items():
+            base = other.modes[mode]
+            if figures["wns"] is not None and base["wns"] is not None:
+                yield mode, figures, base
+
+    @staticmethod
+    def _tns_drop(mode, figures, base, tolerance):
+        if figures["tns"] < base["tns"] - tolerance:
+            return f"setup TNS in mode {mode} drops from {base['tns']:.1f} to {figures['tns']:.1f} ps"
+        return None
+
+    @staticmethod
+    def _hold_drop(mode, figures, base, margin, tolerance):
+        if figures["hold_worst"] < min(margin, base["hold_worst"]) - tolerance:
+            return f"worst hold in mode {mode} drops to {figures['hold_worst']:.1f} ps"
+        return None
 
     def tns_worse_than(self, other, margin, tolerance=0.05):
         """Why these figures fail the TNS schedule's keep rule against other's, or None.
@@ -55,16 +69,14 @@ class Slacks:
         hold must not drop below the margin or below where it already was.
         """
         gained = False
-        for mode, figures in self.modes.items():
-            base = other.modes[mode]
-            if figures["wns"] is None or base["wns"] is None:
-                continue
-            if figures["tns"] < base["tns"] - tolerance:
-                return f"setup TNS in mode {mode} drops from {base['tns']:.1f} to {figures['tns']:.1f} ps"
+        for mode, figures, base in self._compared(other):
+            why = self._tns_drop(mode, figures, base, tolerance)
+            if why:
+                return why
             gained = gained or figures["tns"] >= base["tns"] + 0.5
-            floor = min(margin, base["hold_worst"])
-            if figures["hold_worst"] < floor - tolerance:
-                return f"worst hold in mode {mode} drops to {figures['hold_worst']:.1f} ps"
+            why = self._hold_drop(mode, figures, base, margin, tolerance)
+            if why:
+                return why
         return None if gained else "no gain in endpoint TNS"
 
 

@@ -384,8 +384,6 @@ proc egeria::util::array_of {items} {
   return [json::write array {*}$items]
 }
 
-# Writes text to a file through a temporary name, so that a reader
-# never sees half a file.
 proc egeria::util::read_file {path} {
   set handle [open $path r]
   set text [read $handle]
@@ -393,6 +391,8 @@ proc egeria::util::read_file {path} {
   return $text
 }
 
+# Writes text to a file through a temporary name, so that a reader
+# never sees half a file.
 proc egeria::util::write_file {path text} {
   set temporary "$path.tmp[pid]"
   set handle [open $temporary w]

@@ -82,8 +82,8 @@ proc egeria::refine::session {} {
 }
 
 # Every trunk net must take its RC from the corridors: a net that the
-# parasitics miss, in whole or in part, would be timed on the placement
-# estimate without a word.
+# parasitics miss, in whole or in part, would be timed without its wire
+# or on the placement estimate, without a word.
 proc egeria::refine::check_annotation {nets} {
   set drivers [dict create]
   dict for {name entry} $nets {
@@ -264,7 +264,7 @@ proc egeria::refine::run {} {
     check_json $temporary
     file rename -force $temporary $timing_path
   } finally {
-    if {![info exists ::env(EGERIA_KEEP)]} { file delete -force $work }
+    file delete -force $work
   }
 }
 
