@@ -442,43 +442,32 @@ def run_refine(config_path, good, data):
     record("refine rejects a stale list", code == 2 and "fingerprint sites" in line
            and not os.path.exists(timing), line or f"exit {code}")
 
-    directory = case_dir("refine_partial_spef")
-    timing = os.path.join(directory, "timing.json")
     with open(spef) as handle:
         text = handle.read()
     start = text.index("*D_NET egeria_n3 ")
-    partial = os.path.join(directory, "trunk.spef")
-    with open(partial, "w") as handle:
-        handle.write(text[:start] + text[text.index("*END", start) + 5:])
-    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
-                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
-                          EGERIA_SPEF=partial)
-    line = error_line(text)
-    record("refine rejects parasitics that miss a trunk net", code == 2 and "egeria_n3 is missing" in line
-           and not os.path.exists(timing), line or f"exit {code}")
+    partial = text[:start] + text[text.index("*END", start) + 5:]
+    cut = "\n".join(line for line in text.splitlines() if "u_p0:clk " not in line + " ") + "\n"
+    refine_rejects("partial_spef", config_path, good, partial, "egeria_n3 is missing",
+                   "refine rejects parasitics that miss a trunk net")
+    refine_rejects("cut_spef", config_path, good, cut, "egeria_n2 is missing",
+                   "refine rejects parasitics that miss one load of a net")
+    refine_rejects("no_spef", config_path, good, None, "trunk parasitics",
+                   "refine rejects missing trunk parasitics")
 
-    directory = case_dir("refine_cut_spef")
-    timing = os.path.join(directory, "timing.json")
-    with open(spef) as handle:
-        kept = [line for line in handle.read().splitlines() if "u_p0:clk " not in line + " "]
-    cut = os.path.join(directory, "trunk.spef")
-    with open(cut, "w") as handle:
-        handle.write("\n".join(kept) + "\n")
-    code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
-                          EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
-                          EGERIA_SPEF=cut)
-    line = error_line(text)
-    record("refine rejects parasitics that miss one load of a net", code == 2 and "egeria_n2 is missing" in line
-           and not os.path.exists(timing), line or f"exit {code}")
 
-    directory = case_dir("refine_no_spef")
+def refine_rejects(name, config_path, good, spef_text, expected, title):
+    """The timer stops with status 2 and the expected error, and writes no timing."""
+    directory = case_dir("refine_" + name)
     timing = os.path.join(directory, "timing.json")
+    spef = os.path.join(directory, "trunk.spef" if spef_text is not None else "missing.spef")
+    if spef_text is not None:
+        with open(spef, "w") as handle:
+            handle.write(spef_text)
     code, text = openroad(os.path.join(TCL, "refine.tcl"), os.path.join(directory, "refine.log"),
                           EGERIA_CONFIG=config_path, EGERIA_CHANGES=good, EGERIA_TIMING=timing,
-                          EGERIA_SPEF=os.path.join(directory, "missing.spef"))
+                          EGERIA_SPEF=spef)
     line = error_line(text)
-    record("refine rejects missing trunk parasitics", code == 2 and "trunk parasitics" in line
-           and not os.path.exists(timing), line or f"exit {code}")
+    record(title, code == 2 and expected in line and not os.path.exists(timing), line or f"exit {code}")
 
 
 # ------------------------------------------------------------------
