@@ -241,6 +241,9 @@ schedule.crossing_margin hold     hold slack at FF kept on the crossings inside 
 schedule.enable          true     true or false, where false plans zero offsets
 schedule.objective       wns      ``wns`` raises the worst setup slack, ``tns`` the endpoint TNS
                                   with the worst slack free (section 6.5)
+schedule.timing          model    ``model`` plans the offsets on the paths of the problem file
+                                  (section 4.4), ``flat`` on the flat boundary timing (section
+                                  6.5.1), which needs timing.flat true
 timing.derate            0.0      early and late derate of cell and net delays as a fraction, at
                                   least 0 and below 0.2 (0.05 times early paths by 0.95 and late
                                   paths by 1.05), applied in every timing session of the tool and
@@ -797,6 +800,98 @@ and the crossings stay as for the wns objective; a clock whose planned spread th
 target is tried again with its range narrowed by the excess and 1 ps,
 three tries at most.
 
+6.5.1 Flat schedule
+-------------------
+
+With schedule.timing ``flat`` the offsets are planned on the flat
+boundary timing of section 6.6.1 rather than on the paths of section
+4.4, so that the error of the partition models leaves the schedule and
+the paths to and from chip ports take part. It needs timing.flat true
+and runs in the steps below.
+
+1. The refinement of section 6.6 runs with zero offsets, and the model
+   schedule does not run.
+2. The flat sessions of section 6.6.1 time that zero-offset plan.
+3. The records become flat paths, as described below.
+4. Offsets are planned on the flat paths by schedule.objective as in
+   section 6.5, with the ratios and ranges of the zero-offset plan's
+   planned figures. A path's clock terms are those of the trial plan
+   less those of the zero-offset plan, so they are zero at zero offsets.
+5. The refinement runs again with those offsets fixed, starting from
+   the corrections of step 1.
+6. The flat sessions time the plan with the offsets, and the offsets
+   are kept when the keep rule below passes. Otherwise steps 5 and 6
+   are repeated once with every offset halved, and when that fails too
+   the zero-offset plan and its flat figures are the result.
+
+When step 4 finds no offsets that gain, steps 5 and 6 are skipped. The
+refinement's bound (section 6.7) applies to each run, and the status
+follows the run of the plan that is kept.
+
+A record's partition side maps to a sink by the instance that holds its
+start or end pin and by its launch or capture clock, taken as the
+planned clock whose SDC name in the mode it is (section 4.1). A
+generated clock met inside the instance that drives its root maps to the
+sink through which its master enters that instance (clk_div's registers
+in the front end map to the front end's clk_ctrl pin). A port side maps
+to no sink and stays fixed, since a source clock's edge at a port does
+not move with the trunk. A port timed on a generated clock, whose edge
+does move with it, and a partition side that maps to no sink each stop
+the command with an error. Crossing records never become flat paths.
+Records of one mode with the same launch and capture sides form one
+path. Its setup slack is the worst of its setup records at SS, with one
+entry of ``setup_ends`` for each endpoint pin, and its hold slack is the
+worst of its hold records at FF, with the worst at SS beside it. A path
+that has no setup record at SS or no hold record at FF is left out and
+counted in the report.
+
+The clock terms come from the plans' own arrivals, so an offset on the
+front end's clk_ctrl pin moves clk_div's root and every clk_div sink
+with it, as in section 6.1. The terms of a path between two sinks are
+those of section 4.4. A path from a chip input port takes the change of
+its capture sink's early arrival at SS for setup and the negative change
+of its late arrival for hold. A path to a chip output port takes the
+negative change of its launch sink's late arrival at SS for setup and
+the change of its early arrival for hold.
+
+The objective counts the paths between partitions only, as the bar of
+section 9 does. A port path is a constraint: its setup at SS may not
+drop below zero or below its zero-offset slack, whichever is lower.
+Hold is bound at both corners, at each path's FF figure as in section
+6.5 and at its SS figure without the ratio, each at no less than
+schedule.hold_margin or its zero-offset slack, whichever is lower, so a
+path that already reads below the margin before the flow's hold repair
+binds only at where it is. A clock that has a sink on a port path is
+anchored to its zero-offset arrivals, as a clock with a sink outside
+every path is, because moving all of its sinks together moves its port
+paths. An offset that the balance can give only by raising the clock's
+target moves the other sinks too. The trial plan's arrivals of step 4
+and the timing of step 6 show that, and the keep rule then decides.
+
+The keep rule compares the flat figures of step 6 with those of step 2.
+Setup between partitions is counted over endpoints, each at its worst
+slack over its between records. For the wns objective its WNS and TNS
+at SS may not drop in any mode. For the tns objective its TNS at SS must
+rise by 0.5 ps in some mode and drop in none, and the worst slack is
+free. Every endpoint is then held on its own, keyed by its mode,
+corner, kind, check, launch instance and launch clock: hold at either
+corner may not drop below schedule.hold_margin or below its zero-offset
+slack, whichever is lower, a port path's setup at SS not below zero or
+its zero-offset slack, a crossing record's setup at SS not below zero or
+its zero-offset slack, and its hold at FF not below
+schedule.crossing_margin or its zero-offset slack. An endpoint that
+step 2 did not have counts from its floor alone. The plan with the
+offsets must also end with a status (section 7) no worse than the
+zero-offset plan's, in the order ok, outside, bound. A drop of up to
+0.05 ps is not counted.
+
+The flat figures are taken at the clock-tree step, before the flow's
+repair, with the top's signal wires estimated from placement. A long
+top-level path that the repair buffers therefore reads worse there than
+on the routed chip (u_ch2 to u_fe on chip9 at -118.7 ps at the tree step
+and -54.6 ps routed, ``runs/chip9.md``, section 10.3), and such a path
+can hold the schedule back.
+
 6.6 Refinement
 --------------
 
@@ -872,8 +967,9 @@ an unused macro output, carries no path and is only counted.
 
 A session times setup and hold at its corner, as the bars judge both at
 both corners. Each partition instance is searched from the clock pins
-of its registers and macros, and the chip's input ports (clock ports
-aside) are searched once, keeping the worst path to each endpoint. A
+of its registers and macros, once for each clock that reaches them, and
+the chip's input ports (clock ports aside) are searched once, keeping
+the worst path to each endpoint in each search. A
 path is then classified by the instance that holds its start and its
 end, and by its launch and capture clocks, as in the table below.
 
@@ -901,8 +997,8 @@ worst endpoints with their start and end pins, clocks and slack, per
 mode, corner and check, where every figure is the worst slack over the
 endpoint's paths of that kind. These are flat figures of the planned
 trunk at the clock-tree step, before the flow's repairs, and the
-top-level signal wires are estimated from placement. The schedule does
-not use them yet.
+top-level signal wires are estimated from placement. With
+schedule.timing ``flat`` the schedule plans on them (section 6.5.1).
 
 6.7 Bound
 ---------
@@ -945,10 +1041,19 @@ held         object keyed by the name of each generated clock whose crossings
              text says whether the setup crossings or all of them were given up, the
              latter with the lag aimed low, and gives the error that the full
              limits gave.
-schedule     ``enabled``, ``kept``, ``offsets`` (the number kept),
-             ``worst_before``, ``worst_after``, ``note``, and ``modes``, which
-             holds per mode ``before`` and ``after``, each with ``paths``, ``wns``,
-             ``tns`` and ``hold_worst``
+schedule     ``enabled``, ``timing`` (``model`` or ``flat``), ``kept``, ``offsets``
+             (the number kept), ``worst_before``, ``worst_after``, ``note``, and
+             ``modes``, which holds per mode ``before`` and ``after``, each with
+             ``paths``, ``wns``, ``tns`` and ``hold_worst``. With the flat timing
+             these are the flat paths' figures as planned (setup between
+             partitions, hold over every flat path, and ``hold_slow_worst`` and
+             ``port_drop`` beside them), ``flat`` holds per mode ``before`` and,
+             when step 6 ran, ``after``, each with the timed ``setup_wns`` and
+             ``setup_tns`` between partitions, ``hold_worst`` and
+             ``port_setup`` over the boundary paths, and the crossing records'
+             ``crossing_setup`` and ``crossing_hold``, per corner, and
+             ``left_out`` is the number of paths timed at one corner only
+             (section 6.5.1)
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
              ``worst_slew`` per corner, ``max_slew``, and ``stages``: one per load of
              a buffer-driven trunk net, with ``net``, ``from`` (the driver's input

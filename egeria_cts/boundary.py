@@ -24,6 +24,8 @@ SESSION_TIMEOUT = 3600
 
 NOTE = ("Flat figures of the planned trunk at the clock-tree step, before the flow's repairs, with the "
         "top-level signal wires estimated from placement. The schedule does not use them.")
+FLAT_NOTE = ("Flat figures of the planned trunk at the clock-tree step, before the flow's repairs, with the "
+             "top-level signal wires estimated from placement. The schedule planned on them.")
 
 SPEF_PLAIN = re.compile(r"[A-Za-z0-9_\[\]]")
 
@@ -272,8 +274,21 @@ def summarize(job, records):
 # Step
 # ------------------------------------------------------------------
 
-def run(config, config_json, problem, plan, folder, out_path):
+def run(config, config_json, problem, plan, folder, out_path, note=NOTE):
     """Times the plan's boundary paths flat and writes boundary.json; returns its data."""
+    data, _ = time_plan(config, config_json, problem, plan, folder, note)
+    write(out_path, data)
+    return data
+
+
+def write(out_path, data):
+    with open(out_path, "w") as handle:
+        json.dump(data, handle, indent=1)
+        handle.write("\n")
+
+
+def time_plan(config, config_json, problem, plan, folder, note=NOTE):
+    """Flat figures of the plan's boundary paths, and each session's job and records."""
     os.makedirs(folder, exist_ok=True)
     netlist = emit.Netlist(problem, plan)
     changes = os.path.join(folder, "changes.tcl")
@@ -297,10 +312,8 @@ def run(config, config_json, problem, plan, folder, out_path):
 
     jobs = session_jobs(config, problem, folder, top_netlist, trunk_spef, signal_spef)
     run_sessions(jobs)
-    sessions = [entry for job in jobs for entry in summarize(job, read_records(job["records"]))]
-    data = {"format": "egeria-boundary/1", "note": NOTE, "signal_nets": len(nets["nets"]),
+    timed = [(job, read_records(job["records"])) for job in jobs]
+    sessions = [entry for job, records in timed for entry in summarize(job, records)]
+    data = {"format": "egeria-boundary/1", "note": note, "signal_nets": len(nets["nets"]),
             "sessions": sessions}
-    with open(out_path, "w") as handle:
-        json.dump(data, handle, indent=1)
-        handle.write("\n")
-    return data
+    return data, timed

@@ -11,7 +11,7 @@ import tempfile
 import traceback
 
 from egeria_cts import config as configuration
-from egeria_cts import boundary, emit, eco, flow, problem as problem_file
+from egeria_cts import boundary, emit, eco, flat_schedule, flow, problem as problem_file
 from egeria_cts.errors import InputError
 from egeria_cts.report import Report
 
@@ -114,28 +114,35 @@ def summary(problem, plan):
 
 
 def extract_and_plan(config, staging, no_refine):
+    """Problem, plan, schedule figures, refinement, bound and, from the flat schedule, its flat data."""
     config_json = write_config(config, staging)
     problem_path = os.path.join(staging, "problem.json")
     flow.extract(config_json, problem_path)
     problem = load_problem(problem_path, config)
     iterations = 0 if no_refine else problem.settings["iterations"]
-    if iterations > 0:
-        scratch = os.path.join(staging, "refine")
+    flat = None
+    scratch = os.path.join(staging, "refine")
+    if config.data["schedule"]["timing"] == "flat" and problem.settings["schedule_enable"]:
+        plan, info, refinement, bound, flat, scratch = flat_schedule.run(config, config_json, problem, staging,
+                                                                         iterations)
+        boundary.write(os.path.join(staging, "boundary.json"), flat)
+    elif iterations > 0:
         os.makedirs(scratch)
-        plan, info, refinement, bound = flow.refine(problem, config_json, scratch, iterations)
-        last = len(refinement["iterations"])
-        shutil.copy(os.path.join(scratch, f"refine_{last}.spef"), os.path.join(staging, "trunk.spef"))
-        shutil.copy(os.path.join(scratch, f"timing_{last}.json"), os.path.join(staging, "trunk_timing.json"))
+        plan, info, refinement, bound, _ = flow.refine(problem, config_json, scratch, iterations)
     else:
         plan, info = flow.make_plan(problem)
         refinement, bound = None, False
-    return problem, plan, info, refinement, bound, config_json
+    if refinement is not None:
+        last = len(refinement["iterations"])
+        shutil.copy(os.path.join(scratch, f"refine_{last}.spef"), os.path.join(staging, "trunk.spef"))
+        shutil.copy(os.path.join(scratch, f"timing_{last}.json"), os.path.join(staging, "trunk_timing.json"))
+    return problem, plan, info, refinement, bound, flat
 
 
-def flat_boundary(config, problem, plan, staging):
+def flat_boundary(config, problem, plan, staging, flat):
     """Flat figures of the final plan's boundary paths, when timing.flat asks for them."""
-    if not config.data["timing"]["flat"]:
-        return None
+    if flat is not None or not config.data["timing"]["flat"]:
+        return flat
     return boundary.run(config, os.path.join(staging, "config.json"), problem, plan,
                         os.path.join(staging, "flat"), os.path.join(staging, "boundary.json"))
 
@@ -180,8 +187,8 @@ def run_build(args):
     check_inputs(config)
     out = os.path.abspath(args.out or os.path.join(config.folder, "egeria-out"))
     with tempfile.TemporaryDirectory(prefix="egeria-build-") as staging:
-        problem, plan, info, refinement, bound, _ = extract_and_plan(config, staging, args.no_refine)
-        flat = flat_boundary(config, problem, plan, staging)
+        problem, plan, info, refinement, bound, flat = extract_and_plan(config, staging, args.no_refine)
+        flat = flat_boundary(config, problem, plan, staging, flat)
         report, _ = finish(problem, plan, info, staging, out, refinement, bound, flat)
         publish(staging, out, CONFIG_OUTPUT + OUTPUTS)
     print(f"egeria-cts: wrote {out} ({report.data['status']})")
@@ -206,8 +213,8 @@ def run_eco(args):
     previous = eco.read(args.previous)
     out = os.path.abspath(args.out or os.path.join(config.folder, "egeria-out"))
     with tempfile.TemporaryDirectory(prefix="egeria-eco-") as staging:
-        problem, plan, info, refinement, bound, _ = extract_and_plan(config, staging, args.no_refine)
-        flat = flat_boundary(config, problem, plan, staging)
+        problem, plan, info, refinement, bound, flat = extract_and_plan(config, staging, args.no_refine)
+        flat = flat_boundary(config, problem, plan, staging, flat)
         report, netlist = finish(problem, plan, info, staging, out, refinement, bound, flat)
         eco.write_delta(os.path.join(staging, "changes_delta.tcl"), problem, netlist, previous)
         publish(staging, out, CONFIG_OUTPUT + OUTPUTS + ("changes_delta.tcl",))

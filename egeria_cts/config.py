@@ -15,7 +15,7 @@ VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 SECTIONS = {
     "design": {"odb", "lefs", "sdc", "def"},
     "trunk": {"buffers", "max_slew", "layers", "prefix"},
-    "schedule": {"hold_margin", "crossing_margin", "enable", "objective"},
+    "schedule": {"hold_margin", "crossing_margin", "enable", "objective", "timing"},
     "window": {"fraction", "target"},
     "refine": {"iterations"},
     "timing": {"derate", "signal_wire", "flat"},
@@ -31,6 +31,7 @@ DEFAULTS = {
     ("trunk", "prefix"): "egeria_",
     ("schedule", "enable"): True,
     ("schedule", "objective"): "wns",
+    ("schedule", "timing"): "model",
     ("window", "fraction"): 0.05,
     ("window", "target"): 0.4,
     ("refine", "iterations"): 4,
@@ -40,8 +41,9 @@ DEFAULTS = {
     ("timing", "flat"): False,
 }
 
-# Schedule objectives
+# Schedule objectives, and the timing that the schedule plans on
 OBJECTIVES = ("wns", "tns")
+SCHEDULE_TIMINGS = ("model", "flat")
 
 # Derates at or above this fraction are refused
 MAX_DERATE = 0.2
@@ -296,9 +298,14 @@ def load(path):
     if objective not in OBJECTIVES:
         raise InputError(f"{_where(path, 'schedule', 'objective')} must be one of {', '.join(OBJECTIVES)}, "
                          f"not {objective!r}")
+    schedule_timing = schedule.get("timing", DEFAULTS[("schedule", "timing")])
+    if schedule_timing not in SCHEDULE_TIMINGS:
+        raise InputError(f"{_where(path, 'schedule', 'timing')} must be one of {', '.join(SCHEDULE_TIMINGS)}, "
+                         f"not {schedule_timing!r}")
     data["schedule"] = {
         "hold_margin": hold_margin,
         "objective": objective,
+        "timing": schedule_timing,
         "crossing_margin": _number(schedule.get("crossing_margin", hold_margin),
                                    _where(path, "schedule", "crossing_margin"), 0),
         "enable": enable,
@@ -327,6 +334,9 @@ def load(path):
     data["timing"] = {"derate": derate, "flat": flat}
     if "signal_wire" in timing:
         data["timing"]["signal_wire"] = _rc(timing["signal_wire"], _where(path, "timing", "signal_wire"), True)
+
+    if data["schedule"]["timing"] == "flat" and not flat:
+        raise InputError(f"{_where(path, 'schedule', 'timing')} = \"flat\" needs timing.flat = true")
 
     # Flat boundary timing reads every partition's netlist and SPEF
     if flat:

@@ -105,16 +105,56 @@ def trunk_ratios(problem, plan):
 SCHEDULE_SHARES = (1.0, 0.75, 0.5, 0.25)
 
 
-def make_plan(problem, corrections=None, slew_scale=1.0):
-    """Zero-offset plan, then a scheduled one if it gains setup slack without losing any."""
+class ModelTiming:
+    """The problem file's paths, timed through the partition models."""
+
+    name = "model"
+    paths = None
+    arguments = {}
+
+    def terms(self, plan, base):
+        return plan.clock_terms
+
+
+class FlatTiming:
+    """Flat boundary paths of the zero-offset plan, whose clock terms count from that plan."""
+
+    name = "flat"
+
+    def __init__(self, paths):
+        self.paths = paths
+        self.arguments = {"paths": paths}
+
+    def terms(self, plan, base):
+        if plan is base:
+            return lambda path: (0.0, 0.0, 0.0)
+
+        def change(path):
+            pick = Plan.clock_terms if path.launch is not None and path.capture is not None else Plan.port_terms
+            now, then = pick(plan, path), pick(base, path)
+            slow_now, slow_then = plan.slow_hold_term(path), base.slow_hold_term(path)
+            if None in (now, then, slow_now, slow_then):
+                return None
+            return now[0] - then[0], now[1] - then[1], slow_now - slow_then
+        return change
+
+
+def make_plan(problem, corrections=None, slew_scale=1.0, timing=None, offsets=None):
+    """Zero-offset plan, then a scheduled one if it gains setup slack without losing any.
+
+    Fixed offsets (an empty dict for zero offsets) skip the schedule.
+    """
+    timing = timing or ModelTiming()
+    if offsets is not None:
+        return _fixed_plan(problem, corrections, slew_scale, offsets)
     plan0 = Plan(problem, Model(problem, slew_scale), None, corrections).run()
-    before = schedule.Slacks(problem, plan0.clock_terms)
-    info = {"enabled": problem.settings["schedule_enable"], "kept": False, "offsets": 0,
+    before = schedule.Slacks(problem, timing.terms(plan0, plan0), timing.paths)
+    info = {"enabled": problem.settings["schedule_enable"], "timing": timing.name, "kept": False, "offsets": 0,
             "worst_before": None, "worst_after": None, "note": ""}
     chosen, after = plan0, before
     if not info["enabled"]:
         info["note"] = "schedule disabled, zero offsets"
-    elif not problem.paths:
+    elif not schedule.scheduled(problem, timing.paths):
         info["note"] = "no inter-partition paths, zero offsets"
     else:
         ratio = trunk_ratios(problem, plan0)
@@ -123,17 +163,18 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
         why = None
         if problem.settings["schedule_objective"] == "tns":
             chosen, after = _schedule_tns(problem, plan0, before, ratio, spread, ranges, info,
-                                          corrections, slew_scale)
+                                          corrections, slew_scale, timing)
         shares = list(SCHEDULE_SHARES) if problem.settings["schedule_objective"] == "wns" else []
         for attempt in range(len(shares) + 1 if shares else 0):
-            offsets, worst, best = schedule.plan_offsets(problem, plan0.clock_terms, ratio, ranges, shares[0])
+            offsets, worst, best = schedule.plan_offsets(problem, timing.terms(plan0, plan0), ratio, ranges,
+                                                         shares[0], **timing.arguments)
             if attempt == 0:
                 info["worst_before"] = worst
             info["worst_after"] = best
             if not offsets or best is None or best - worst < 0.5:
                 why = why or "no gain in worst setup slack"
                 break
-            plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
+            plan1, trial, why = _replan(problem, offsets, corrections, slew_scale, timing, plan0)
             if trial is None:
                 break
             why = (trial.worse_than(before, problem.settings["hold_margin"])
@@ -165,6 +206,11 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
             info["worst_after"] = info["worst_before"]
             info["note"] = f"rejected, {why}; zero offsets kept"
     info["modes"] = {mode: {"before": before.modes[mode], "after": after.modes[mode]} for mode in problem.modes}
+    _round_info(info)
+    return chosen, info
+
+
+def _round_info(info):
     for figures in info["modes"].values():
         for side in figures.values():
             for key, value in side.items():
@@ -173,7 +219,19 @@ def make_plan(problem, corrections=None, slew_scale=1.0):
     for key in ("worst_before", "worst_after"):
         if info[key] is not None:
             info[key] = round(info[key], 2)
-    return chosen, info
+
+
+def _fixed_plan(problem, corrections, slew_scale, offsets):
+    """The plan with offsets chosen elsewhere, with the model paths' figures for the report."""
+    plan = Plan(problem, Model(problem, slew_scale), offsets or None, corrections).run()
+    slacks = schedule.Slacks(problem, plan.clock_terms)
+    info = {"enabled": problem.settings["schedule_enable"], "timing": "flat", "kept": bool(offsets),
+            "offsets": len(offsets), "worst_before": None, "worst_after": None,
+            "note": "offsets of the flat schedule" if offsets else "zero offsets for the flat schedule",
+            "modes": {mode: {"before": dict(slacks.modes[mode]), "after": dict(slacks.modes[mode])}
+                      for mode in problem.modes}}
+    _round_info(info)
+    return plan, info
 
 
 def crossing_floor(problem, plan):
@@ -204,13 +262,13 @@ def crossings_worse(problem, plan0, plan1, tolerance=0.05):
     return None
 
 
-def _replan(problem, offsets, corrections, slew_scale):
+def _replan(problem, offsets, corrections, slew_scale, timing, plan0):
     """The plan with offsets and its slacks, or no slacks and the reason."""
     try:
         plan1 = Plan(problem, Model(problem, slew_scale), offsets, corrections).run()
     except InputError as error:
         return None, None, f"offsets break a lag window ({error})"
-    return plan1, schedule.Slacks(problem, plan1.clock_terms), None
+    return plan1, schedule.Slacks(problem, timing.terms(plan1, plan0), timing.paths), None
 
 
 def over_target(problem, plan, spread):
@@ -223,7 +281,7 @@ def over_target(problem, plan, spread):
     return over
 
 
-def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, corrections, slew_scale):
+def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, corrections, slew_scale, timing):
     """The endpoint TNS schedule: offsets kept when TNS rises in some mode and drops in none.
 
     The worst slack is free, because a single path that the schedule
@@ -235,11 +293,12 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
     info["worst_before"] = info["worst_after"] = worst(before)
     why = None
     for attempt in range(3):
-        offsets, total0, total1 = schedule.plan_offsets_tns(problem, plan0.clock_terms, ratio, ranges)
+        offsets, total0, total1 = schedule.plan_offsets_tns(problem, timing.terms(plan0, plan0), ratio, ranges,
+                                                            **timing.arguments)
         if not offsets or total1 is None or total1 - total0 < 0.5:
             why = why or "no gain in endpoint TNS"
             break
-        plan1, trial, why = _replan(problem, offsets, corrections, slew_scale)
+        plan1, trial, why = _replan(problem, offsets, corrections, slew_scale, timing, plan0)
         if trial is None:
             break
         why = (trial.tns_worse_than(before, problem.settings["hold_margin"])
@@ -352,12 +411,17 @@ def worst_trunk_slew(problem, timing):
     return max(values) if values else None
 
 
-def refine(problem, config_json, folder, iterations):
-    """Plan, time on a scratch database, correct and plan again, up to the bound."""
-    corrections = None
-    slew_scale = 1.0
+def refine(problem, config_json, folder, iterations, offsets=None, start=None):
+    """Plan, time on a scratch database, correct and plan again, up to the bound.
+
+    Fixed offsets skip the schedule, and start gives the corrections and
+    slew scale of an earlier run to begin from. Returns the plan, its
+    schedule figures, the passes, whether the bound was reached, and the
+    state to start another run from.
+    """
+    corrections, slew_scale = start if start is not None else (None, 1.0)
     steps = []
-    plan, info = make_plan(problem)
+    plan, info = make_plan(problem, corrections, slew_scale, offsets=offsets)
     inside = done = False
     for iteration in range(1, iterations + 1):
         netlist = emit.Netlist(problem, plan)
@@ -385,7 +449,7 @@ def refine(problem, config_json, folder, iterations):
         corrections = corrections_from(problem, plan, timing, corrections)
         if not slew_ok:
             slew_scale *= problem.settings["max_slew"] / worst * 0.98
-        plan, info = make_plan(problem, corrections, slew_scale)
+        plan, info = make_plan(problem, corrections, slew_scale, offsets=offsets)
     note = ("measured spread inside the planning target" if done
             else "bound reached with the measured spread or slew outside its limit")
-    return plan, info, {"iterations": steps, "note": note}, not done
+    return plan, info, {"iterations": steps, "note": note}, not done, (corrections, slew_scale)

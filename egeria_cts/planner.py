@@ -420,12 +420,42 @@ class Plan:
         slow, fast = self.problem.slow, self.problem.fast
         launch, capture, mode = path.launch, path.capture, path.mode
         sides = ((capture, slow, "early"), (launch, slow, "late"), (launch, fast, "early"), (capture, fast, "late"))
-        ends = [self.arrival(sink_id, mode, corner, analysis) for sink_id, corner, analysis in sides]
+        ends = [self.end_term(sink_id, mode, corner, analysis) for sink_id, corner, analysis in sides]
         if None in ends:
             return None
-        ends = [end + self.reference_insertion(*side) + self.slew_change(*side) for end, side in zip(ends, sides)]
         return (ends[0] - ends[1] + self.pessimism(launch, capture, mode, slow),
                 ends[2] - ends[3] + self.pessimism(launch, capture, mode, fast))
+
+    def port_terms(self, path):
+        """Clock terms of a path from or to a chip port, whose port side is None."""
+        slow, fast, mode = self.problem.slow, self.problem.fast, path.mode
+        if path.launch is None:
+            setup = self.end_term(path.capture, mode, slow, "early")
+            hold = self.end_term(path.capture, mode, fast, "late")
+            return None if setup is None or hold is None else (setup, -hold)
+        setup = self.end_term(path.launch, mode, slow, "late")
+        hold = self.end_term(path.launch, mode, fast, "early")
+        return None if setup is None or hold is None else (-setup, hold)
+
+    def slow_hold_term(self, path):
+        """Clock term of a path's hold slack at the slow corner, a port side being None."""
+        slow, mode = self.problem.slow, path.mode
+        launch = 0.0 if path.launch is None else self.end_term(path.launch, mode, slow, "early")
+        capture = 0.0 if path.capture is None else self.end_term(path.capture, mode, slow, "late")
+        if launch is None or capture is None:
+            return None
+        common = 0.0
+        if path.launch is not None and path.capture is not None:
+            common = self.pessimism(path.launch, path.capture, mode, slow)
+        return launch - capture + common
+
+    def end_term(self, sink_id, mode, corner, analysis):
+        """Arrival at a sink with its insertion at the reference slew and the change to its planned slew."""
+        arrival = self.arrival(sink_id, mode, corner, analysis)
+        if arrival is None:
+            return None
+        side = (sink_id, corner, analysis)
+        return arrival + self.reference_insertion(*side) + self.slew_change(*side)
 
     def reference_insertion(self, sink_id, corner, analysis):
         """A sink's insertion at the paths' reference slew, which the path slacks lack.

@@ -206,6 +206,8 @@ class Clock:
         self.root = Root(self.name, record.get("root"), corners, modes)
         generated = record.get("generated")
         self.generated = Generated(self.name, generated, corners, lag_override) if generated else None
+        names = record.get("sdc_names") or {}
+        self.sdc_names = {mode: names.get(mode, self.name) for mode in modes}
         self.sinks = []
 
 

@@ -352,6 +352,25 @@ class Report:
             out.append(f"{mode:<10}{before['paths']:>7}{_cell(before['wns'], 12)}{_cell(after['wns'], 12)}"
                        f"{_cell(before['tns'], 12)}{_cell(after['tns'], 12)}"
                        f"{_cell(before['hold_worst'], 13)}{_cell(after['hold_worst'], 12)}")
+        if "flat" in schedule:
+            out.append(f"Flat timing at zero offsets and with the offsets (setup between partitions), "
+                       f"{schedule['left_out']} paths left out for lack of one corner:")
+            out.append(f"{'mode':<10}{'side':<9}{'corner':<8}{'setup wns':>11}{'setup tns':>12}{'hold':>9}"
+                       f"{'port setup':>12}{'crossing setup':>16}{'crossing hold':>15}")
+            for line in schedule["left_out_paths"]:
+                out.append(f"  left out: {line}")
+            for mode, sides in schedule["flat"].items():
+                for side in ("before", "after"):
+                    if side not in sides:
+                        continue
+                    figures = sides[side]
+                    for corner in figures["setup_wns"]:
+                        out.append(f"{mode:<10}{side:<9}{corner:<8}{_cell(figures['setup_wns'][corner], 11)}"
+                                   f"{_cell(figures['setup_tns'][corner], 12)}"
+                                   f"{_cell(figures['hold_worst'][corner], 9)}"
+                                   f"{_cell(figures['port_setup'][corner], 12)}"
+                                   f"{_cell(figures['crossing_setup'][corner], 16)}"
+                                   f"{_cell(figures['crossing_hold'][corner], 15)}")
 
         rule("Trunk")
         trunk = data["trunk"]

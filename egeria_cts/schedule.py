@@ -6,20 +6,30 @@ import math
 
 
 class Slacks:
-    """Setup WNS and TNS at the slow corner and worst hold at the fast corner, per mode."""
+    """Setup WNS and TNS at the slow corner and worst hold at the fast corner, per mode.
 
-    def __init__(self, problem, clock_terms):
+    Port paths count only toward hold and the port drop, the largest loss
+    of a port path's setup below the lower of zero and its zero-offset
+    slack. A path with a hold figure at SS counts toward the worst SS hold.
+    """
+
+    def __init__(self, problem, clock_terms, paths=None):
         self.modes = {}
         for mode in problem.modes:
-            setups, holds, total = [], [], 0.0
-            for path in problem.paths:
+            setups, holds, slow_holds, drops, total = [], [], [], [], 0.0
+            for path in scheduled(problem, paths):
                 if path.mode != mode:
                     continue
                 terms = clock_terms(path)
                 if terms is None:
                     continue
-                setups.append(path.setup + terms[0])
                 holds.append(path.hold + terms[1])
+                if slow_hold(path) is not None:
+                    slow_holds.append(slow_hold(path) + terms[2])
+                if is_port(path):
+                    drops.append(min(0.0, path.setup + terms[0] - min(0.0, path.setup)))
+                    continue
+                setups.append(path.setup + terms[0])
                 total += sum(min(0.0, value + terms[0]) for value in path.setup_ends)
             self.modes[mode] = {
                 "paths": len(setups),
@@ -27,6 +37,10 @@ class Slacks:
                 "tns": total,
                 "hold_worst": min(holds) if holds else None,
             }
+            if slow_holds:
+                self.modes[mode]["hold_slow_worst"] = min(slow_holds)
+            if drops:
+                self.modes[mode]["port_drop"] = min(drops)
 
     def worse_than(self, other, margin, tolerance=0.05):
         """Why these figures are worse than other's in some mode, or None.
@@ -60,6 +74,11 @@ class Slacks:
     def _hold_drop(mode, figures, base, margin, tolerance):
         if figures["hold_worst"] < min(margin, base["hold_worst"]) - tolerance:
             return f"worst hold in mode {mode} drops to {figures['hold_worst']:.1f} ps"
+        if "hold_slow_worst" in figures and "hold_slow_worst" in base:
+            if figures["hold_slow_worst"] < min(margin, base["hold_slow_worst"]) - tolerance:
+                return f"worst hold at the slow corner in mode {mode} drops to {figures['hold_slow_worst']:.1f} ps"
+        if figures.get("port_drop", 0.0) < -tolerance:
+            return f"a port path's setup in mode {mode} drops by {-figures['port_drop']:.1f} ps"
         return None
 
     def tns_worse_than(self, other, margin, tolerance=0.05):
@@ -85,9 +104,40 @@ def sink_ratio(problem, ratio):
     return lambda sink_id: ratio[problem.sinks[sink_id].clock] if isinstance(ratio, dict) else ratio
 
 
-def path_sinks(problem):
-    """Every sink that launches or captures an inter-partition path, in name order."""
-    return sorted({end for path in problem.paths for end in (path.launch, path.capture)})
+def is_port(path):
+    """True for a flat path from or to a chip port; a model path is always between sinks."""
+    return getattr(path, "port", False)
+
+
+def slow_hold(path):
+    """Hold slack at SS of a flat path; a model path has none."""
+    return getattr(path, "hold_slow", None)
+
+
+def scheduled(problem, paths):
+    """The paths that the schedule plans on: the problem's, or flat ones whose port side is None."""
+    return problem.paths if paths is None else paths
+
+
+def path_sinks(problem, paths=None):
+    """Every sink that launches or captures a scheduled path, in name order."""
+    return sorted({end for path in scheduled(problem, paths) for end in (path.launch, path.capture)
+                   if end is not None})
+
+
+def anchored_clocks(problem, paths, ends):
+    """Clocks whose offsets count from zero: a sink outside every path, or one on a port path."""
+    anchored, inside = set(), set(ends)
+    for name in ends:
+        clock = problem.sinks[name].clock
+        if any(sink.id not in inside for sink in problem.clocks[clock].sinks):
+            anchored.add(clock)
+    for path in scheduled(problem, paths):
+        if path.launch is None or path.capture is None:
+            end = path.capture if path.launch is None else path.launch
+            if end is not None:
+                anchored.add(problem.sinks[end].clock)
+    return anchored
 
 
 class Constraints:
@@ -117,7 +167,7 @@ class Constraints:
         return None
 
 
-def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
+def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0, paths=None):
     """Largest uniform worst setup slack and the offsets that reach it.
 
     clock_terms(path) gives the zero-offset plan's clock terms of a path's
@@ -130,31 +180,42 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
     ratio_of = sink_ratio(problem, ratio)
-    ends = path_sinks(problem)
+    ends = path_sinks(problem, paths)
     if not ends:
         return {}, None, None
     zero = "__zero__"
     system = Constraints(ends + [zero])
 
     worst = math.inf
-    for path in problem.paths:
+    for path in scheduled(problem, paths):
         terms = clock_terms(path)
         if terms is None:
             continue
         setup = path.setup + terms[0]
         hold = path.hold + terms[1]
-        worst = min(worst, setup)
 
-        # setup: setup + o_capture - o_launch >= t
-        system.add(path.capture, path.launch, setup, varying=True)
+        # a port side is the zero node, which never moves
+        launch = zero if path.launch is None else path.launch
+        capture = zero if path.capture is None else path.capture
 
-        # hold at the fast corner, never below the margin or below where it already is
+        # setup: setup + o_capture - o_launch >= t, and a port path no lower than zero or where it is
+        if is_port(path):
+            system.add(capture, launch, max(0.0, setup))
+        else:
+            worst = min(worst, setup)
+            system.add(capture, launch, setup, varying=True)
+
+        # hold never below the margin or below where it already is, at FF and, when timed, at SS
         room = max(0.0, hold - margin)
-        system.add(path.launch, path.capture, room * min(ratio_of(path.launch), ratio_of(path.capture)))
+        scale = min(ratio_of(end) for end in (path.launch, path.capture) if end is not None)
+        system.add(launch, capture, room * scale)
+        if slow_hold(path) is not None:
+            system.add(launch, capture, max(0.0, slow_hold(path) + terms[2] - margin))
     if worst == math.inf:
         return {}, None, None
 
-    # every clock's offsets inside its range, sinks outside any path held at zero
+    # every clock's offsets inside its range, anchored clocks held around zero
+    anchored = anchored_clocks(problem, paths, ends)
     by_clock = {}
     for name in ends:
         by_clock.setdefault(problem.sinks[name].clock, []).append(name)
@@ -164,7 +225,7 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
             for b in names:
                 if a != b:
                     system.add(a, b, spread)
-        if len(names) < len(problem.clocks[clock].sinks):
+        if clock in anchored:
             for a in names:
                 system.add(zero, a, spread)
                 system.add(a, zero, spread)
@@ -183,7 +244,7 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
     potentials = system.solve(best)
     offsets = {}
     for clock, names in sorted(by_clock.items()):
-        if len(names) < len(problem.clocks[clock].sinks):
+        if clock in anchored:
             anchor = potentials[system.index[zero]]
         else:
             anchor = max(potentials[system.index[name]] for name in names)
@@ -202,7 +263,7 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0):
 TNS_STEPS = (16.0, 8.0, 4.0, 2.0, 1.0, 0.5, 0.25)
 
 
-def plan_offsets_tns(problem, clock_terms, ratio, ranges):
+def plan_offsets_tns(problem, clock_terms, ratio, ranges, paths=None):
     """Offsets that raise the endpoint TNS at SS summed over modes, and the TNS before and after.
 
     Hold at FF and each clock's range bind as in plan_offsets, and the
@@ -216,31 +277,42 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
     slow, fast = problem.slow, problem.fast
     margin = problem.settings["hold_margin"]
     ratio_of = sink_ratio(problem, ratio)
-    ends = path_sinks(problem)
+    ends = path_sinks(problem, paths)
     if not ends:
         return {}, None, None
+
+    # a port side takes the last place, which never moves
     index = {name: number for number, name in enumerate(ends)}
-    scale = [1.0 / ratio_of(name) for name in ends]
-    endpoints, holds, bounds = [], [], []
-    for path in problem.paths:
+    index[None] = len(ends)
+    scale = [1.0 / ratio_of(name) for name in ends] + [1.0]
+    endpoints, holds, slow_rooms, bounds = [], [], [], []
+    for path in scheduled(problem, paths):
         terms = clock_terms(path)
         if terms is None:
             continue
         launch, capture = index[path.launch], index[path.capture]
+        holds.append((launch, capture, max(0.0, path.hold + terms[1] - margin)))
+
+        # SS rooms: x_capture - x_launch for hold, x_launch - x_capture for a port path's setup
+        if slow_hold(path) is not None:
+            slow_rooms.append((launch, capture, max(0.0, slow_hold(path) + terms[2] - margin)))
+        if is_port(path):
+            slow_rooms.append((capture, launch, max(0.0, path.setup + terms[0])))
+            continue
         for value in path.setup_ends or [path.setup]:
             endpoints.append((launch, capture, value + terms[0]))
-        holds.append((launch, capture, max(0.0, path.hold + terms[1] - margin)))
     if not endpoints:
         return {}, None, None
 
-    # every clock's offsets inside its range, sinks outside any path held at zero
+    # every clock's offsets inside its range, anchored clocks held around zero
+    held = anchored_clocks(problem, paths, ends)
     by_clock, anchored = {}, {}
     for name in ends:
         by_clock.setdefault(problem.sinks[name].clock, []).append(index[name])
     for clock, members in sorted(by_clock.items()):
         spread = ranges.get(clock, 0.0)
         bounds += [(a, b, spread) for a in members for b in members if a != b]
-        anchored[clock] = len(members) < len(problem.clocks[clock].sinks)
+        anchored[clock] = clock in held
 
     def anchor(x):
         out = list(x)
@@ -256,12 +328,14 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges):
         if any(anchored[clock] and abs(x[member]) > ranges.get(clock, 0.0) + 1e-9
                for clock, members in by_clock.items() for member in members):
             return False
+        if any(x[c] - x[l] > room + 1e-9 for l, c, room in slow_rooms):
+            return False
         return all(x[c] * scale[c] - x[l] * scale[l] <= room + 1e-9 for l, c, room in holds)
 
     def total(x):
         return sum(min(0.0, value + x[c] - x[l]) for l, c, value in endpoints)
 
-    x = [0.0] * len(ends)
+    x = [0.0] * (len(ends) + 1)
     before = current = total(x)
     movable = list(range(len(ends)))
     moves = [(i, None) for i in movable] + [(i, j) for i in movable for j in movable if i != j]

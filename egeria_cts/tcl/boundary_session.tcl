@@ -75,7 +75,7 @@ proc egeria::flat::check_annotation {path} {
 # endpoint, and those between two clocks inside one instance. A path
 # inside one instance on one clock, or from port to port, is only
 # counted.
-proc egeria::flat::classify {check from path_ends} {
+proc egeria::flat::classify {check path_ends} {
   global job
   set kept 0
   set dropped 0
@@ -108,7 +108,7 @@ proc egeria::flat::classify {check from path_ends} {
     record path $kind $check $start $end $start_clock $end_clock [ps [get_property $path_end slack]]
     incr kept
   }
-  record searched $check $from [llength $path_ends] $kept $dropped
+  return [list [llength $path_ends] $kept $dropped]
 }
 
 # ------------------------------------------------------------------
@@ -170,15 +170,39 @@ foreach instance $job(instances) {
   }
 }
 
+# Each instance's clock pins are searched once per clock that reaches
+# them, so that an endpoint keeps its worst path from each launch clock
+# and not only the worst of all.
+set groups {}
+foreach instance $job(instances) {
+  set by_clock {}
+  foreach pin [dict get $starts $instance] {
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {![llength $names]} {
+      set names [list -]
+    }
+    foreach name $names {
+      dict lappend by_clock $name $pin
+    }
+  }
+  dict set groups $instance $by_clock
+}
+
 # setup and hold at every corner
 set inputs [all_inputs -no_clocks]
 foreach {delay check} {max setup min hold} {
   set search [list -path_delay $delay -group_path_count $sta::group_path_count_max -endpoint_path_count 1]
-  foreach instance $job(instances) {
-    egeria::flat::classify $check $instance [find_timing_paths -from [dict get $starts $instance] {*}$search]
+  dict for {instance by_clock} $groups {
+    set counts {0 0 0}
+    dict for {name pins} $by_clock {
+      set found [egeria::flat::classify $check [find_timing_paths -from $pins {*}$search]]
+      set counts [lmap total $counts count $found {expr {$total + $count}}]
+    }
+    egeria::flat::record searched $check $instance {*}$counts
   }
   if {[llength $inputs]} {
-    egeria::flat::classify $check ports [find_timing_paths -from $inputs {*}$search]
+    egeria::flat::record searched $check ports \
+        {*}[egeria::flat::classify $check [find_timing_paths -from $inputs {*}$search]]
   }
 }
 

@@ -40,6 +40,11 @@ WINDOW_TARGET = 0.80
 # section 6.5)
 SCHEDULE_OBJECTIVE = "tns"
 
+# The schedule plans on the flat boundary timing, so that the partition
+# models' error leaves it and the port paths bind (specification,
+# section 6.5.1)
+SCHEDULE_TIMING = "flat"
+
 # The boundary paths are timed flat through the partitions' own netlists
 # and SPEF, which instantiate the SRAM macros of the partition flow
 FLAT = True
@@ -186,7 +191,8 @@ def main(argv):
     lines += [f"{layer} = {{ r = {r}, c = {c} }}" for layer, (r, c) in WIRE.items()]
     lines += ["", "[via]", f"bend = {VIA['bend']}", f"pin  = {VIA['pin']}"]
     lines += ["", "[schedule]", f"hold_margin     = {HOLD_MARGIN}", f"crossing_margin = {CROSSING_MARGIN}",
-              f'objective       = "{SCHEDULE_OBJECTIVE}"', "", "[window]", f"target = {WINDOW_TARGET}",
+              f'objective       = "{SCHEDULE_OBJECTIVE}"', f'timing          = "{SCHEDULE_TIMING}"',
+              "", "[window]", f"target = {WINDOW_TARGET}",
               "", "[timing]", f"derate      = {DERATE}",
               f"signal_wire = {{ r = {signal_r:.6g}, c = {signal_c:.6g} }}",
               f"flat        = {'true' if FLAT else 'false'}", ""]

@@ -267,8 +267,8 @@ def recorded_make_plan(problem, monkeypatch, search=None):
     tries = []
     original = flow._replan
 
-    def recording(problem, offsets, corrections, slew_scale):
-        plan1, trial, why = original(problem, offsets, corrections, slew_scale)
+    def recording(problem, offsets, corrections, slew_scale, *timing):
+        plan1, trial, why = original(problem, offsets, corrections, slew_scale, *timing)
         tries.append(SimpleNamespace(offsets=offsets, plan=plan1, slacks=trial))
         return plan1, trial, why
 
