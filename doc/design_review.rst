@@ -289,8 +289,55 @@ J7   low      The estimated spanning tree of a signal net ran two      merge col
               51.9 fF for 300 um).
 ==== ======== ======================================================== ================================================ ======================================== ========
 
-9 Coverage
-==========
+9 Review of the flat schedule
+=============================
+
+The flat schedule of section 6.5.1 was reviewed from the requirements
+and the changed sections of the specification alone, while its first
+code was being written and before any run used it, with constructed
+cases worked by hand (a 1000 ps
+clk_ctrl period, an SS-to-FF trunk ratio of 1.6 and 6 ps of offset room
+where the sections give no chip9 figure). The findings are listed in the
+table below, and the section as it stands carries every fix.
+
+==== ======== ======================================================== ================================================ ======================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                               Status
+==== ======== ======================================================== ================================================ ======================================== ========
+K1   high     Port paths shared the objective, so moving u_ch1 6 ps    the objective counts the paths between           tests/unit/test_flat_schedule.py         fixed
+              earlier to help a -150 ps output took the between WNS    partitions; a port path is a constraint at the
+              from -60.0 to -60.7 ps and TNS down 114 ps while the     lower of zero and its zero-offset slack
+              pooled figures rose.
+K2   high     The text asked hold at FF of at least the margin, which  the bound is the lower of the margin and the      tests/unit/test_flat_schedule.py         fixed
+              a path at 15 ps before the flow's hold repair cannot     zero-offset slack, as the keep rule has it
+              reach inside 6 ps of room, so no schedule was feasible.
+K3   high     The keep rule checked only the worst hold, so a between  every endpoint is held at its own floor, keyed   tests/unit/test_flat_schedule.py         fixed
+              path falling from 24.0 to 18.4 ps passed behind a port   by mode, corner, kind, check and launch side
+              path already at -31.4 ps.
+K4   medium   An offset below a sink's floor on an anchored clock is   none in the planner; the trial plan's own        tests/unit/test_flat_schedule_run.py     fixed
+              given by raising the clock's target, which moves its     arrivals and the flat timing of the offsets'
+              other sinks and their port paths.                        plan judge it, and the keep rule decides
+K5   medium   Offsets were kept when their refinement ended at the     the offsets' plan must end with a status no      tests/unit/test_flat_schedule_run.py     fixed
+              bound or with a short crossing, and the crossing hold    worse than zero offsets'; the crossing hold
+              floor of 0 lay under the crossing margin of 15 ps.       floor is the crossing margin
+K6   medium   The text left open whether an offset on the front end's  the clock terms come from the plans' arrivals,   tests/unit/test_flat_schedule.py         fixed
+              clk_ctrl pin moves clk_div's root, which changes the     so clk_div's root moves with it
+              forecast by 10.5 ps.
+K7   medium   Crossing records, or a record with both sides on one     crossing records never become paths; a between   tests/unit/test_flat_schedule.py         fixed
+              sink, could enter the schedule and cap it.               record has two instances, so two sinks
+K8   medium   A port timed on clk_div moves with the trunk, since its  a port on a generated clock stops the command    tests/unit/test_flat_schedule.py         fixed
+              edge carries the generated clock's source latency.       with an error; the chip's ports are on source
+                                                                       clocks
+K9   medium   Hold was bound at FF only while the keep rule judged     hold is bound at both corners, and a failed      tests/unit/test_flat_schedule.py,        fixed
+              both corners, and a failed keep had no retry, so a gain  keep is retried once with the offsets halved     tests/unit/test_flat_schedule_run.py
+              of a 4.8 ps offset was lost to a 12 ps one.
+K10  low      "Together" read as a sum per kind or a worst per         setup between partitions is counted over         tests/unit/test_flat_schedule.py         fixed
+              endpoint, which decide a -3 ps move differently.         endpoints, each at its worst between record
+K11  low      The room could come from the planned or the measured     the planned figures of the zero-offset plan,     tests/unit/test_offset_room.py           fixed
+              spread, and a measured one could leave it negative.      with a negative room taken as zero
+==== ======== ======================================================== ================================================ ======================================== ========
+
+10 Coverage
+===========
 
 A row is covered when its test exists, passes on the design and was seen
 to fail on a bad input. A partly covered row has its fix in place and

@@ -861,7 +861,13 @@ Hold is bound at both corners, at each path's FF figure as in section
 6.5 and at its SS figure without the ratio, each at no less than
 schedule.hold_margin or its zero-offset slack, whichever is lower, so a
 path that already reads below the margin before the flow's hold repair
-binds only at where it is. A clock that has a sink on a port path is
+binds only at where it is. A port path that fails hold at a corner at
+zero offsets is not bound there, because the flow's hold repair must
+mend it in any case. On chip9 the DRAM inputs read -917 ps at SS and
+-539 ps at FF before that repair, and bound at where they were, they
+refused the schedule of chip9's run F (``runs/chip9.md``, section 11),
+whose front-end offset of -28.3 ps moved clk_div's sinks 4.0 to 17.1 ps
+later at SS. A clock that has a sink on a port path is
 anchored to its zero-offset arrivals, as a clock with a sink outside
 every path is, because moving all of its sinks together moves its port
 paths. An offset that the balance can give only by raising the clock's
@@ -876,7 +882,8 @@ rise by 0.5 ps in some mode and drop in none, and the worst slack is
 free. Every endpoint is then held on its own, keyed by its mode,
 corner, kind, check, launch instance and launch clock: hold at either
 corner may not drop below schedule.hold_margin or below its zero-offset
-slack, whichever is lower, a port path's setup at SS not below zero or
+slack, whichever is lower (a port endpoint that fails hold at zero
+offsets is free, as above), a port path's setup at SS not below zero or
 its zero-offset slack, a crossing record's setup at SS not below zero or
 its zero-offset slack, and its hold at FF not below
 schedule.crossing_margin or its zero-offset slack. An endpoint that

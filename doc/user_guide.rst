@@ -215,6 +215,9 @@ schedule.crossing_margin hold       hold slack at the fast corner kept on the cr
 schedule.enable          true       false plans zero offsets
 schedule.objective       wns        ``wns`` raises the worst setup slack between partitions,
                                     ``tns`` their endpoint TNS with the worst slack free
+schedule.timing          model      ``model`` plans the offsets through the partitions' models,
+                                    ``flat`` on the flat boundary timing, with the port paths as
+                                    constraints (needs timing.flat true)
 window.fraction          0.05       window as a fraction of the clock's period, above 0 and
                                     below 1
 window.target            0.4        planning target as a fraction of the window, above 0 and at
@@ -548,6 +551,18 @@ long top-level net that the flow's repair after the clock-tree step can
 buffer, and many endpoints fail behind partition logic. Its note says
 why offsets were rejected when they were.
 
+With ``schedule.timing = "flat"`` the tool first refines a zero-offset
+trunk, times its boundary paths flat, plans the offsets on those figures,
+refines again with the offsets and times the result flat once more. The
+offsets are kept only when the flat timing gains setup between
+partitions, no endpoint's hold, port setup or crossing drops below its
+floor, and the status is no worse; otherwise the offsets are tried once
+at half their size, and then zero offsets are kept. The schedule group
+then shows the flat figures before and after, and lists the paths left
+out because the sessions timed them at one corner only (the reset ports,
+whose hold is a false path, on the test chip). A build takes up to two
+more refinement runs and two more flat timings than with ``model``.
+
 On mini the report of commit befb8b3 gives the figures in the table
 below, with status ``ok``.
 
@@ -741,8 +756,8 @@ The tool does not do the following:
 
 * build clock trees inside partitions, or any tree below a partition
   clock pin,
-* time a partition by anything but its models, which the flat timing
-  of the bars can contradict,
+* time a partition by anything but its models when schedule.timing is
+  ``model``, which the flat timing of the bars can contradict,
 * repair a crossing inside a partition that no lag in the window
   meets, which it reports under ``held`` instead,
 * handle more than two corners, a partition placed other than R0, MX or
@@ -752,8 +767,10 @@ The tool does not do the following:
 * reuse the previous topology in ``eco``, which replans from scratch,
 * check standard-cell or setting changes at replay (section 7.2),
 * read ``design.def``, which is accepted but ignored,
-* use the flat boundary figures of ``timing.flat`` in the schedule,
-  which still plans on the partitions' models,
+* see the flow's repair after the clock-tree step, so the flat schedule
+  plans on paths that the repair will still buffer (section 6.5.1 of the
+  egeria-cts specification), or schedule a port timed on a generated
+  clock,
 * accept a trunk.prefix other than ``egeria_`` in the test chip's flow,
   whose timing and image reports pick out trunk cells by that prefix.
 

@@ -195,6 +195,8 @@ def keep_rule(problem, before, after, zero_ends, timed_ends, objective, margin):
         if floor is None:
             continue
         value, start = timed_ends[key], zero_ends.get(key, float("inf"))
+        if key[2] in ("from_ports", "to_ports") and key[3] == "hold" and start < 0.0:
+            continue
         if value < min(floor, start) - TOLERANCE:
             mode, corner, kind, check, _, _, end = key
             return (f"flat {check} of {kind} endpoint {end} in mode {mode} at {corner} drops to {value:.1f} ps "

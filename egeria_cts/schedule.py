@@ -23,8 +23,9 @@ class Slacks:
                 terms = clock_terms(path)
                 if terms is None:
                     continue
-                holds.append(path.hold + terms[1])
-                if slow_hold(path) is not None:
+                if hold_bound(path, path.hold):
+                    holds.append(path.hold + terms[1])
+                if hold_bound(path, slow_hold(path)):
                     slow_holds.append(slow_hold(path) + terms[2])
                 if is_port(path):
                     drops.append(min(0.0, path.setup + terms[0] - min(0.0, path.setup)))
@@ -112,6 +113,15 @@ def is_port(path):
 def slow_hold(path):
     """Hold slack at SS of a flat path; a model path has none."""
     return getattr(path, "hold_slow", None)
+
+
+def hold_bound(path, hold):
+    """True when a hold figure binds the schedule.
+
+    A port path that fails hold at zero offsets is left free, because the
+    flow's hold repair must mend it in any case.
+    """
+    return hold is not None and (hold >= 0.0 or not is_port(path))
 
 
 def scheduled(problem, paths):
@@ -206,10 +216,10 @@ def plan_offsets(problem, clock_terms, ratio, ranges, share=1.0, paths=None):
             system.add(capture, launch, setup, varying=True)
 
         # hold never below the margin or below where it already is, at FF and, when timed, at SS
-        room = max(0.0, hold - margin)
         scale = min(ratio_of(end) for end in (path.launch, path.capture) if end is not None)
-        system.add(launch, capture, room * scale)
-        if slow_hold(path) is not None:
+        if hold_bound(path, path.hold):
+            system.add(launch, capture, max(0.0, hold - margin) * scale)
+        if hold_bound(path, slow_hold(path)):
             system.add(launch, capture, max(0.0, slow_hold(path) + terms[2] - margin))
     if worst == math.inf:
         return {}, None, None
@@ -291,10 +301,11 @@ def plan_offsets_tns(problem, clock_terms, ratio, ranges, paths=None):
         if terms is None:
             continue
         launch, capture = index[path.launch], index[path.capture]
-        holds.append((launch, capture, max(0.0, path.hold + terms[1] - margin)))
+        if hold_bound(path, path.hold):
+            holds.append((launch, capture, max(0.0, path.hold + terms[1] - margin)))
 
         # SS rooms: x_capture - x_launch for hold, x_launch - x_capture for a port path's setup
-        if slow_hold(path) is not None:
+        if hold_bound(path, slow_hold(path)):
             slow_rooms.append((launch, capture, max(0.0, slow_hold(path) + terms[2] - margin)))
         if is_port(path):
             slow_rooms.append((capture, launch, max(0.0, path.setup + terms[0])))

@@ -209,3 +209,12 @@ unit test of the nearest-pin rule of the specification, section 6.6.1
 (a pin hangs on the nearest pin already in the tree), now fails on F1's
 copy, and the campaign on F1 alone (`tests/faults/run.py --only F1`)
 then caught it. A full clean-clone trial of that commit was not run.
+
+## Clean-clone trial at commit a36f4b6
+
+`.ci/run` from a clean clone with an empty HOME passed in 1,149 s on an
+otherwise idle machine, inside the 20-minute aim: flow 80, unit 492,
+mock 32, faults 15 caught and 3 equivalent (F1 among the caught, by the
+nearest-pin test), and mini end to end with the flat boundary timing on
+(`egeria-cts build` 39 s). This is the first full trial since the test
+that catches F1 was added.
