@@ -421,6 +421,28 @@ J7   tests/unit/test_flat_boundary.py: mirrored loads share one stretch (c times
 B1   the paths are timed flat with the planned trunk on the refinement's scratch database
      (specification, section 6.6.1; tests/unit/test_flat_boundary.py and
      tests/flow/test_flat_session.py), and the same session on chip9's routed run D gives the
-     judge's figures exactly (-69.857 ps, TNS -673.142 ps). The figures are reported and
-     the schedule does not use them, so the row is only partly closed.
+     judge's figures exactly (-69.857 ps, TNS -673.142 ps). With schedule.timing ``flat``
+     the schedule plans on them and on the port paths (section 6.5.1), which the test chip
+     uses from commit d92c563 on.
+K1   tests/unit/test_flat_schedule.py: a failing output path is not the objective in
+     either objective, and port setup binds at the lower of zero and its own slack.
+K2   tests/unit/test_flat_schedule.py: hold binds at the lower of the margin and the
+     zero-offset slack at both corners, and a port path failing hold is free there.
+K3   tests/unit/test_flat_schedule.py: every endpoint is held at its own floor, keyed by
+     its launch instance and clock, with the 0.05 ps tolerance.
+K4   tests/unit/test_flat_schedule_run.py: the kept figures are the offsets' plan's own
+     timing, and a plan that fails it returns zero offsets.
+K5   tests/unit/test_flat_schedule_run.py: a worse status is refused and retried at half
+     the offsets; the crossing hold floor is schedule.crossing_margin.
+K6   tests/unit/test_flat_schedule.py: an offset on the front end's clk_ctrl pin moves
+     u_ch2's clk_div sink in the clock terms.
+K7   tests/unit/test_flat_schedule.py: crossing records never become paths.
+K8   tests/unit/test_flat_schedule.py: a port on clk_div stops with an error, a port on a
+     source clock stays fixed.
+K9   tests/unit/test_flat_schedule.py and tests/unit/test_flat_schedule_run.py: hold binds
+     at SS too, and a failed keep rule is retried once with the offsets halved.
+K10  tests/unit/test_flat_schedule.py: setup between partitions counts each endpoint once,
+     at its worst between record.
+K11  tests/unit/test_offset_room.py: the room comes from the planned spread and is never
+     negative.
 ==== ===========================================================================================

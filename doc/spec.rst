@@ -1053,8 +1053,10 @@ schedule     ``enabled``, ``timing`` (``model`` or ``flat``), ``kept``, ``offset
              ``modes``, which holds per mode ``before`` and ``after``, each with
              ``paths``, ``wns``, ``tns`` and ``hold_worst``. With the flat timing
              these are the flat paths' figures as planned (setup between
-             partitions, hold over every flat path, and ``hold_slow_worst`` and
-             ``port_drop`` beside them), ``flat`` holds per mode ``before`` and,
+             partitions, hold over every flat path that binds it, which leaves
+             out a port path failing hold at zero offsets, and
+             ``hold_slow_worst`` and ``port_drop`` beside them), ``flat`` holds
+             per mode ``before`` and,
              when step 6 ran, ``after``, each with the timed ``setup_wns`` and
              ``setup_tns`` between partitions, ``hold_worst`` and
              ``port_setup`` over the boundary paths, and the crossing records'
