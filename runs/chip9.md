@@ -878,3 +878,95 @@ moments, and it meets every bar: setup between partitions -59.5 ps WNS
 and -368.9 ps TNS against the baseline's -60.0 and -439.9, bypass
 +190.5 against +190.0, with the clk_ctrl spread at 33.1 ps and the
 crossings' hold at +21.6 ps. The schedule moved u_fe by -26.3 ps at SS.
+
+## 11 Flat schedule (run F, commits d92c563 and 6f7a586)
+
+### 11.1 Runs
+
+The schedule was then planned on the flat boundary timing of the
+refined zero-offset trunk (specification, section 6.5.1), with the port
+paths as constraints, and the test chip's configuration was switched to
+it. The first full-size build, at commit d92c563, kept zero offsets: the
+flat TNS search moved u_fe by -28.3 ps, but clk_div's sinks then came
+out 4.0 to 17.1 ps later at SS, and the DRAM inputs' hold at SS, which
+reads -916.7 ps before the flow's hold repair, dropped to -929.7 ps,
+which the rule of a port path's hold refused. That run was stopped
+before routing. A port path that already fails hold at zero offsets is
+now left free, since the flow must repair it in any case (commit
+6f7a586), and run F was built, routed and judged from that commit in
+the release build folder, as runs D and E were. `egeria-cts build` took
+395 s (246 s for the rejected build, 194 s for release 1.1).
+
+The schedule's lines of run F's report are listed below.
+
+```
+enabled True    kept True    offsets 1    endpoint TNS -3373.5 -> -892.1 ps; kept on the flat timing
+mode      side     corner    setup wns   setup tns     hold  port setup  crossing setup  crossing hold
+func      before   ss            -88.5     -3373.5   -916.7      -336.5            -1.8          117.5
+func      after    ss           -116.1      -883.5   -927.5      -305.7             5.0          109.5
+bypass    before   ss            161.5         0.0   -940.1      -184.9           248.2          117.5
+bypass    after    ss            133.9         0.0   -951.0      -154.2           255.0          109.5
+```
+
+The planned flat TNS (-892.1 ps) and the timed one after the second
+refinement (-883.5 ps) agree within 9 ps, and WNS within 0.2 ps. The
+zero-offset plan ended `outside` (two channels' planned setup crossings
+5 ps short), the plan with the offset `ok`. The port setup that div_phase
+decides rose by 30.7 ps in the functional mode.
+
+### 11.2 Judge
+
+The judge's figures are listed in the table below, in ps, against the
+frozen baseline and release 1.1 (the model schedule, u_fe -26.3 ps).
+
+| Bar | Baseline | Release 1.1 | Run F |
+|---|---|---|---|
+| schedule | - | u_fe -26.3 at SS (model) | u_fe -28.3 at SS (flat) |
+| clk_ctrl spread, SS late / early (window 50) | 140.1 / 124.6 | 33.1 / 31.3 | 33.0 / 32.2 |
+| clk_div spread, SS late | 134.2 | 6.5 | 4.2 |
+| lag at every channel | u_ch2, u_ch3 outside | inside | inside |
+| hold between partitions, FF: WNS, fails | -1.9, 1 | +52.7, 0 | +57.8, 0 |
+| crossings inside the channels, hold FF / setup SS | -23.2 / -111.5 | +21.6 / +8.5 | +16.5 / +11.7 |
+| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -59.5, -368.9 | -85.6, -458.8 |
+| setup between partitions, SS bypass: WNS | +190.0 | +190.5 | +164.4 |
+| trunk: violations / worst slew | 0 / 215.0 | 0 / 74.0 | 0 / 72.5 |
+| trunk check | 87 mismatches | 1 net | matches |
+| signoff slack, failing items | 5 | 4 | 4 |
+| area, chip standard cells (limit 19,504.0) | 18,935.9 | 18,946.2 | 18,952.8 |
+
+Balance, lag, hold, trunk and area pass, and the trunk check finds the
+routed trunk as listed for the first time. The setup bar fails in both
+modes. drc and lvs were started on run F's layout separately.
+
+### 11.3 Cause
+
+The clocks of run F are within a few ps of release 1.1's: the routed
+totals at SS late put u_fe at 552.2 ps and u_ch2 at 574.2 ps, against
+558.3 and 577.6 ps. The worst endpoint is u_ch2's command SRAM input
+wd_in[4], launched by the front end's slot register, at -85.6 ps against
+-41.5 ps on release 1.1, while other bits of the same bus moved by up to
+50 ps either way (wd_in[1] at -22.1 against +33.7 ps). The path was
+reported in both runs' flat sessions. Every cell on it is the same, and
+the repair's buffers stand in the same places, but the top-level net
+from the repair buffer wire396 to u_ch2's pin extracts at 34.9 fF
+against 29.4 fF, so its slew at the channel's input hold buffer is
+269.4 ps against 207.5 ps, which adds 20.6 ps of wire and 18.2 ps in
+that slew-sensitive HB4xp67 cell.
+
+```
+run F         34.9   15.7   42.5  972.6 v wire396/Y (BUFx12f_ASAP7_75t_R)
+                    269.4   89.5 1062.1 v u_ch2/hold4517/A (HB4xp67_ASAP7_75t_R)
+               0.7   41.1  191.6 1253.7 v u_ch2/hold4517/Y (HB4xp67_ASAP7_75t_R)
+release 1.1   29.4   16.7   41.0  972.0 v wire396/Y (BUFx12f_ASAP7_75t_R)
+                    207.5   68.9 1040.9 v u_ch2/hold4517/A (HB4xp67_ASAP7_75t_R)
+               0.7   37.9  173.4 1214.3 v u_ch2/hold4517/Y (HB4xp67_ASAP7_75t_R)
+```
+
+The two trunks differ by a few um in most buffer places (the refinement
+corrected another plan), and the router takes the bus differently around
+them. The bar is therefore decided inside the flow's own variation on
+this floorplan: the same schedule and nearly the same clocks gave -59.5
+ps once and -85.6 ps once, and run E gave -65.0 ps. The flat schedule
+is kept, because it plans on the figures that the bars use and its
+forecast matched its own timing, while the model schedule reached the
+same offset only by the models' agreement on this chip.
