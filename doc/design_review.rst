@@ -88,7 +88,9 @@ each partition clock pin on a clock of its own, and to predict slack
 with a planned trunk by formula, was reviewed before any of it was
 built. The reviewer worked each case in flat OpenSTA sessions on chip9's
 tool run, with the current top-level constraints. The findings are
-listed in the table below. None is built yet, so every row is open.
+listed in the table below. The flat timing and the flat schedule
+(sections 6.6.1 and 6.5.1) answer B1 to B4 in part, and the other rows
+are open.
 
 ==== ======== ======================================================== ================================================ ==================================== ========
 ID   Severity Failing case                                             Fix                                              Covered by                           Status
@@ -97,15 +99,15 @@ B1   high     Per-pin clocks share no clock path, so the session and   add the p
               the formula lose the reconvergence credit that flat      pair, or time the paths flat with the planned    on u_fe to u_ch1 (-122.5 formula,
               timing gives: 32.8 ps at SS on u_fe to u_ch1, more than  trunk on the refinement's scratch database       -97.8 flat)
               the setup bar's whole shortfall.
-B2   high     div_phase setup is -262 ps at SS and DRAM input hold     optimize only inter-partition WNS, hold port     schedule unit test with an           open
+B2   high     div_phase setup is -262 ps at SS and DRAM input hold     optimize only inter-partition WNS, hold port     schedule unit test with an           partly
               -213 ps at FF whatever the offsets, so port paths take   and in-instance paths no worse than at zero      unfixable port path
               over the objective and the keep-or-revert rule, and a    offsets, keep or revert each kind apart, and
               hold bound on every path is infeasible.                  list unfixable port paths with a reason
-B3   medium   Every clk_div arrival follows u_fe's clk_ctrl pin, so    coupling edges between each clk_div sink and     lag unit test with u_fe moved        open
+B3   medium   Every clk_div arrival follows u_fe's clk_ctrl pin, so    coupling edges between each clk_div sink and     lag unit test with u_fe moved        partly
               moving u_fe by 10 ps at SS moves the lag by 6.5 ps at    u_fe's clk_ctrl pin, bounded by each channel's
               FF, which the draft's graph misses (u_ch2's crossing     trunk room
               hold -12.2 to about -19 ps).
-B4   medium   A reset bound with -ignore_clock_latency does not move   latency coefficient 0 for such exceptions and    extractor case with a reset bound    open
+B4   medium   A reset bound with -ignore_clock_latency does not move   latency coefficient 0 for such exceptions and    extractor case with a reset bound    partly
               with the clock, but the formula adds the capture         for unclocked launches
               arrival (rst_div_n into u_ch2: +513.0 flat, +1,240.7 by
               formula).
@@ -424,6 +426,17 @@ B1   the paths are timed flat with the planned trunk on the refinement's scratch
      judge's figures exactly (-69.857 ps, TNS -673.142 ps). With schedule.timing ``flat``
      the schedule plans on them and on the port paths (section 6.5.1), which the test chip
      uses from commit d92c563 on.
+B2   the flat schedule's objective counts the paths between partitions, a port path's setup
+     binds at the lower of zero and its zero-offset slack, a port path failing hold is free,
+     and the keep rule holds each endpoint apart (tests/unit/test_flat_schedule.py). Port
+     paths that no offset can fix are not listed with a reason.
+B3   the flat schedule's clock terms come from the plans' arrivals, so an offset on u_fe's
+     clk_ctrl pin moves every clk_div sink in the forecast (tests/unit/test_flat_schedule.py),
+     but its constraint system has no coupling edge, so the trial plan and the flat timing
+     catch a lag that the offsets move.
+B4   the reset bounds have no hold check, so the flat schedule leaves their paths out and
+     lists them; a bound with -ignore_clock_latency and a hold check would still enter with
+     the clock's coefficient.
 K1   tests/unit/test_flat_schedule.py: a failing output path is not the objective in
      either objective, and port setup binds at the lower of zero and its own slack.
 K2   tests/unit/test_flat_schedule.py: hold binds at the lower of the margin and the

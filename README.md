@@ -69,10 +69,9 @@ top runs taking most of it, inside the 20-minute aim. At commit 9c10c42
 it passed in 2,036 s while the full-size release run and a drc run
 shared the machine (load about 22 on 15 cores). At commit 94dcdb0 an
 idle trial failed after 1,445 s because fault F1 was missed once the
-estimated signal tree merged its collinear runs; the next commit adds a
-test that catches F1 (campaign on F1 alone), and a full trial of it was
-not run
-(`runs/ci-and-faults.md`).
+estimated signal tree merged its collinear runs; the test that catches
+it followed, and the trial at commit a36f4b6 passed in 1,149 s on an
+idle machine (`runs/ci-and-faults.md`).
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -105,10 +104,11 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk, reported (commit a18c9ca); reviewed (design review section 8, J1 to J7); unit tests 479 and flow tests 78 pass, mock top 32 |
-| Fault campaign | passes at 9c10c42; F1 missed at 94dcdb0, caught again after its test | 15 caught, 3 shown equivalent at 9c10c42; W1, F1 and G1 drawn in the lanes, the flat timing and the window target, G1 missed until the target test (`runs/ci-and-faults.md`) |
+| Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 680 and flow tests 90 pass, mock top 32 |
+| Fault campaign | passes at a36f4b6 (15 caught, 3 equivalent); Q1, Q2 and V1 drawn in the flat schedule and the tool settings, V1 missed until its test | Q1 and Q2 caught, V1 caught after tests/flow/test_platform_values.py; the full campaign of 21 rows has not run since (`runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
+| chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs run on its layout separately | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
@@ -130,8 +130,13 @@ corridors, the schedule raises endpoint TNS, trunk runs of different
 nets get lanes of their own, the wire model carries vias and pin
 access, the window target is 0.80, and the paths across the partition
 boundaries are timed flat and reported. Commits after 8762a49 mend
-review findings J6 and J7 of the flat timing's report and are not part
-of the release run.
+review findings J6 and J7 of the flat timing's report, and from commit
+d92c563 on the schedule plans on that flat timing, with the port paths
+as constraints (specification, section 6.5.1). None of them is part of
+a release run. Run F of that schedule, at commit 6f7a586, chose nearly
+the same offset as release 1.1 (u_fe -28.3 against -26.3 ps) and met
+every bar but setup, which one top-level bus net into u_ch2 decided
+(`runs/chip9.md`, section 11).
 
 ## Known issues
 
@@ -140,23 +145,32 @@ part not yet built, each with its reason.
 
 1. The setup bar is met at release 1.1 by 0.6 ps of WNS (-59.5 against
    -60.0 ps; TNS -368.9 against -439.9; bypass +190.5 against +190.0),
-   and run E at commit 8f3bb5f, one commit set earlier, missed it by 5.0
-   ps (`runs/chip9.md`, section 10). The margin is within the run-to-run
-   change of the tool's own code, because the schedule plans on the
-   models at the tree step, while the flow's repair and routing move the
-   deciding paths by 12 to 64 ps afterwards (u_ch2 to u_fe repaired, the
-   paths from u_fe slower once routed). Offsets chosen on the flat
-   figures at the tree step would not have found the better ones either
-   (section 10.3 of that record). The bar was missed on five earlier
-   attempts, listed there.
-2. The paths across partition boundaries, and those to and from chip
-   ports, are timed flat through the partitions' netlists and parasitics
-   with the planned trunk when timing.flat is true (specification,
-   section 6.6.1), but only reported. The schedule still plans on the
-   models and leaves the port paths out, and the other findings of the
-   boundary timing review (design review, section 4) stay open. With
-   check arcs over data slew the models agree with the flat partitions
-   within 1.26 ps.
+   and missed on run E at commit 8f3bb5f by 5.0 ps and on run F at commit
+   6f7a586, the flat schedule's first full-size run, by 25.6 ps of WNS
+   and 18.9 ps of TNS (bypass +164.4). Run F's clocks lie within a few
+   ps of release 1.1's and its offset is nearly the same, while one bus
+   net from the front end into u_ch2 routed 5.5 fF heavier, which put
+   its endpoint 44 ps lower (`runs/chip9.md`, section 11.3). The bar is
+   therefore decided inside the flow's own variation around the trunk on
+   this floorplan, and the tool's clock decisions, bounded by the
+   balance window, cannot give the margin that would cover it. The bar
+   was missed on five attempts before release 1.1, listed in section 10
+   of that record, and it stays listed with release 1.1's pass as its
+   best figure.
+2. The schedule plans on the flat boundary timing of the planned trunk
+   (specification, section 6.5.1), which is taken at the clock-tree
+   step, before the flow's repair and with the top's signal wires
+   estimated from placement, so a path that the repair buffers reads
+   worse there than routed (u_ch2 to u_fe -118.7 ps at the tree step,
+   -54.6 ps routed on run E). Port paths that no offset can fix are not
+   listed with a reason, the constraint system has no coupling edge
+   from the front end's clk_ctrl pin to the clk_div sinks (the trial
+   plan and the flat timing judge it), and findings B5 to B9 of the
+   boundary timing review (design review, section 4) stay open. The flat
+   schedule takes up to two more refinement runs and flat timings (395
+   s for the build on run F). Paths timed at one corner only (the reset
+   ports' paths, whose hold check is a false path) are left out and
+   listed.
 3. The review of the data slew views and the endpoint schedule
    (doc/design_review.rst, section 6) leaves five findings open. The
    models' clock-to-output arcs carry only the late delay, so the top

@@ -218,3 +218,23 @@ mock 32, faults 15 caught and 3 equivalent (F1 among the caught, by the
 nearest-pin test), and mini end to end with the flat boundary timing on
 (`egeria-cts build` 39 s). This is the first full trial since the test
 that catches F1 was added.
+
+## Faults drawn in the flat schedule and the tool settings
+
+Rows Q1 and Q2 were drawn in egeria_cts/flat_schedule.py and V1 in the
+test chip's tool settings (flow/top/egeria_config.py), with seed
+20261225, and committed before any campaign on them. The campaign on
+those three rows (`tests/faults/run.py --only Q1 Q2 V1`) gave the lines
+below.
+
+```
+Q1     caught  boolean         egeria_cts/flat_schedule.py: if name is not None:
+Q2     caught  relational      egeria_cts/flat_schedule.py: if STATUS_ORDER.index(status_of(problem, plan2, bound1)) > z
+V1     MISSED  constant        flow/top/egeria_config.py: return 1000 * platform_line(f"set_layer_rc -via {cut}", flow
+```
+
+V1 scales the platform's via resistance, which only the via fit reads,
+and no test read it. tests/flow/test_platform_values.py now checks the
+platform readers against written setRC lines and against the platform's
+own figures in the specification of the bars (section 9.3), and the
+campaign on V1 alone then caught it (`test_via_is_read_in_ohm_per_cut`).
