@@ -843,7 +843,10 @@ path. Its setup slack is the worst of its setup records at SS, with one
 entry of ``setup_ends`` for each endpoint pin, and its hold slack is the
 worst of its hold records at FF, with the worst at SS beside it. A path
 that has no setup record at SS or no hold record at FF is left out and
-counted in the report.
+counted in the report. A port path that fails setup at SS at zero
+offsets by more than its clock's offset range is listed in the report
+as unfixable, with its slack and the range, since no offset can close
+it (div_phase on chip9).
 
 The clock terms come from the plans' own arrivals, so an offset on the
 front end's clk_ctrl pin moves clk_div's root and every clk_div sink
@@ -1061,7 +1064,9 @@ schedule     ``enabled``, ``timing`` (``model`` or ``flat``), ``kept``, ``offset
              ``setup_tns`` between partitions, ``hold_worst`` and
              ``port_setup`` over the boundary paths, and the crossing records'
              ``crossing_setup`` and ``crossing_hold``, per corner, and
-             ``left_out`` is the number of paths timed at one corner only
+             ``left_out`` is the number of paths timed at one corner only, with
+             the first 20 in ``left_out_paths``, and ``unfixable_ports`` lists
+             the port paths that no offset can close, each with its reason
              (section 6.5.1)
 trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
              ``worst_slew`` per corner, ``max_slew``, and ``stages``: one per load of

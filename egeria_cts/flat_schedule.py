@@ -23,9 +23,9 @@ LISTED = 20
 class FlatPath:
     """Flat records of one mode between two sides, a port side being None."""
 
-    __slots__ = ("launch", "capture", "mode", "setup", "hold", "hold_slow", "setup_ends", "port")
+    __slots__ = ("launch", "capture", "mode", "setup", "hold", "hold_slow", "setup_ends", "port", "worst_end")
 
-    def __init__(self, launch, capture, mode, setup_ends, hold, hold_slow):
+    def __init__(self, launch, capture, mode, setup_ends, hold, hold_slow, worst_end=None):
         self.launch = launch
         self.capture = capture
         self.mode = mode
@@ -34,6 +34,7 @@ class FlatPath:
         self.hold = hold
         self.hold_slow = hold_slow
         self.port = launch is None or capture is None
+        self.worst_end = worst_end
 
 
 def owner(pin):
@@ -116,8 +117,9 @@ def paths_from(problem, timed):
             continue
         mode, launch, capture = key
         slow_holds = found["hold_slow"].get(key)
-        paths.append(FlatPath(launch, capture, mode, found["setup"][key].values(),
-                              min(found["hold"][key].values()), min(slow_holds.values()) if slow_holds else None))
+        setups = found["setup"][key]
+        paths.append(FlatPath(launch, capture, mode, setups.values(), min(found["hold"][key].values()),
+                              min(slow_holds.values()) if slow_holds else None, min(setups, key=setups.get)))
     return paths, left_out
 
 
@@ -206,6 +208,22 @@ def keep_rule(problem, before, after, zero_ends, timed_ends, objective, margin):
     return None
 
 
+def unfixable_ports(problem, plan, paths):
+    """Port paths failing setup at SS by more than their clock's offset range, with the reason."""
+    ranges = flow.offset_room(problem, plan, flow.trunk_ratios(problem, plan))
+    out = []
+    for path in paths:
+        if not path.port or path.setup >= 0.0:
+            continue
+        sink = path.capture if path.launch is None else path.launch
+        room = ranges.get(problem.sinks[sink].clock, 0.0)
+        if path.setup + room < 0.0:
+            route = f"port to {sink}" if path.launch is None else f"{sink} to port"
+            out.append(f"{path.mode} {route} (worst at {path.worst_end}): setup {path.setup:.1f} ps at zero "
+                       f"offsets, more than the clock's offset range of {room:.1f} ps can close")
+    return out
+
+
 STATUS_ORDER = ("ok", "outside", "bound")
 
 
@@ -241,6 +259,7 @@ def run(config, config_json, problem, staging, iterations):
     plan1, info = flow.make_plan(problem, corrections, slew_scale, timing=flow.FlatTiming(paths))
     info["left_out"] = len(left_out)
     info["left_out_paths"] = left_out[:LISTED]
+    info["unfixable_ports"] = unfixable_ports(problem, plan0, paths)
     info["flat"] = {mode: {"before": before[mode]} for mode in problem.modes}
     zero = (plan0, info, refinement0, bound0, data0, zero_folder)
     if not info["kept"]:

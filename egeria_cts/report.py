@@ -359,6 +359,8 @@ class Report:
                        f"{'port setup':>12}{'crossing setup':>16}{'crossing hold':>15}")
             for line in schedule["left_out_paths"]:
                 out.append(f"  left out: {line}")
+            for line in schedule["unfixable_ports"]:
+                out.append(f"  unfixable: {line}")
             for mode, sides in schedule["flat"].items():
                 for side in ("before", "after"):
                     if side not in sides:
