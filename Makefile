@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 export REPO := $(CURDIR)
 
-.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip results
+.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip chip-variant results
 
 help:
 	@echo "ci       everything CI runs: test, mock and faults beside mini end to end"
@@ -16,6 +16,7 @@ help:
 	@echo "faults   planted-fault campaign of the fault table"
 	@echo "chip     one size end to end: partitions, baseline, rerun, tool run, judge, trunk checks, calibration"
 	@echo "results  chip at both sizes (several hours)"
+	@echo "chip-variant SIZE=.. VARIANT=ecc2  a re-hardened master: its views, top, baseline and eco run"
 	@echo "parts, top-base, top-tool, judge: see flow/partition.mk, flow/top.mk, judge/judge.mk"
 
 # ------------------------------------------------------------------
@@ -59,6 +60,7 @@ faults:
 CHIP_ARR    = $(or $(ARR),chip9)
 CHIP_CORES ?= 15
 CHIP_THIRD  = $(shell echo $$(( $(CHIP_CORES) / 3 )))
+CHIP_HALF   = $(shell echo $$(( $(CHIP_CORES) / 2 )))
 # The frozen chip9 baseline was placed on 14 cores.
 CHIP_PLACE_CORES ?= 14
 
@@ -75,13 +77,36 @@ chip:
 	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=tool
 	-CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q
 
+CHIP_LOG    = build/chip-$(SIZE)$(if $(VARIANT),-$(VARIANT))
+
 chip-top-%:
-	$(MAKE) top-$* ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_THIRD) > build/chip-$(SIZE)-top-$*.log 2>&1 \
-	  || { tail -30 build/chip-$(SIZE)-top-$*.log; exit 1; }
+	$(MAKE) top-$* ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_THIRD) > $(CHIP_LOG)-top-$*.log 2>&1 \
+	  || { tail -30 $(CHIP_LOG)-top-$*.log; exit 1; }
 
 chip-judge-%:
 	$(MAKE) -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
-	  > build/chip-$(SIZE)-judge-$*.log 2>&1 || { tail -30 build/chip-$(SIZE)-judge-$*.log; exit 1; }
+	  > $(CHIP_LOG)-judge-$*.log 2>&1 || { tail -30 $(CHIP_LOG)-judge-$*.log; exit 1; }
+
+# A netlist drop of the second release: one master re-hardened
+# (VARIANT=ecc2, flow/partition.mk), the top placed again from the new
+# views, the stock baseline, and the tool's eco against the trunk that
+# it planned on the arrangement's own views, both judged and compared.
+CHIP_VARIANT_DIR = $(CHIP_ARR)-$(VARIANT)
+
+chip-variant:
+	@test -n "$(SIZE)" -a -n "$(VARIANT)" || { echo "chip-variant needs SIZE and VARIANT"; exit 2; }
+	$(MAKE) parts SIZE=$(SIZE) VARIANT=
+	$(MAKE) top-plan ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT= TOP_CORES=$(CHIP_PLACE_CORES)
+	$(MAKE) part-variant SIZE=$(SIZE) VARIANT=$(VARIANT)
+	$(MAKE) top-place ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) TOP_CORES=$(CHIP_PLACE_CORES)
+	$(MAKE) -j2 chip-top-base chip-top-egeria SIZE=$(SIZE) VARIANT=$(VARIANT) CHIP_THIRD=$(CHIP_HALF) \
+	  PREVIOUS=$(REPO)/build/top/$(SIZE)/$(CHIP_ARR)/plan/out/changes.tcl
+	$(MAKE) -j2 chip-judge-base chip-judge-tool SIZE=$(SIZE) VARIANT=$(VARIANT)
+	$(PYTHON) judge/compare.py --base build/judge/$(SIZE)/$(CHIP_VARIANT_DIR)/base/judge.json \
+	    --tool build/judge/$(SIZE)/$(CHIP_VARIANT_DIR)/tool/judge.json \
+	    --text build/judge/$(SIZE)/$(CHIP_VARIANT_DIR)/compare.txt; test $$? -le 1
+	! $(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) RUN=base
+	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) RUN=tool
 
 # Mini in CI leaves out the rerun, the calibration test and signoff's
 # drc, which took 39 minutes on mini's top alone. The baseline and the

@@ -21,10 +21,20 @@ PART_DERATE   = 0.05
 MASTER       ?= mc_ecc
 SIZE         ?= mini
 
+# A variant re-hardens one master with changed settings, into folders
+# of its own. ecc2 is the ECC slice's netlist drop of the second
+# release: two clock buffers in series at its clk_ctrl pin, added once
+# the tree is built, which move every register's latency.
+VARIANT      ?=
+PART_SUFFIX   = $(if $(VARIANT),-$(VARIANT))
+PART_VARIANT_MASTER_ecc2 = mc_ecc
+PART_VARIANT_FLOW_ecc2   = POST_CTS_TCL=$(PART_REPO)/flow/partition/entry_buffers.tcl
+PART_VARIANT_INPUTS_ecc2 = $(PART_REPO)/flow/partition/entry_buffers.tcl
+
 PART_CORES_mini = 2
 PART_CORES_full = 4
-PART_WORK     = $(PART_REPO)/build/part/$(SIZE)/$(MASTER)
-PART_VIEWS    = $(PART_REPO)/build/views/$(SIZE)/$(MASTER)
+PART_WORK     = $(PART_REPO)/build/part/$(SIZE)$(PART_SUFFIX)/$(MASTER)
+PART_VIEWS    = $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/$(MASTER)
 PART_RESULTS  = $(PART_WORK)/results/asap7/$(MASTER)/base
 PART_STAMPS   = $(PART_WORK)/stamps
 
@@ -35,7 +45,7 @@ PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PART_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PART_FLOW)/config.mk MASTER=$(MASTER) SIZE=$(SIZE) \
   WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_CORES_$(SIZE)) \
-  DONT_USE_CELLS="$(PART_DONT_USE)" SKIP_REPORT_METRICS=1
+  DONT_USE_CELLS="$(PART_DONT_USE)" SKIP_REPORT_METRICS=1 $(PART_VARIANT_FLOW_$(VARIANT))
 
 # The full channel carries about 1,800 hold delay cells for the clk_div
 # window and lost 10 to 26 ps of setup between global and detailed
@@ -63,7 +73,7 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/place --in $(PART_STAMPS)/floorplan $(PART_FLOW)/pins.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) do-place
 	$(PART_STAGE) $(PART_STAMPS)/cts --in $(PART_STAMPS)/place $(PART_FLOW)/pre_cts.tcl \
-	  $(PART_FLOW)/post_cts.tcl $(PART_ENV) -- \
+	  $(PART_FLOW)/post_cts.tcl $(PART_VARIANT_INPUTS_$(VARIANT)) $(PART_ENV) -- \
 	  $(PART_ORFS) do-cts
 	$(PART_STAGE) $(PART_STAMPS)/route --in $(PART_STAMPS)/cts $(PART_ENV) -- \
 	  $(PART_ORFS) do-route
@@ -72,7 +82,7 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/views --in $(PART_STAMPS)/finish $(PART_FLOW)/views.tcl \
 	  $(PART_FLOW)/model_tables.py $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
 	  $(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-write-views \
-	  MASTER=$(MASTER) SIZE=$(SIZE)
+	  MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
 
 part-clean:
 	rm -rf $(PART_WORK) $(PART_VIEWS)
@@ -89,7 +99,7 @@ PART_MODEL = $(PART_RESULTS)/$(MASTER)_$*_etm
 part-write-views:
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
 	$(MAKE) --no-print-directory -j2 -f $(PART_REPO)/flow/partition.mk \
-	  $(addprefix part-view-,$(PART_CORNERS)) MASTER=$(MASTER) SIZE=$(SIZE)
+	  $(addprefix part-view-,$(PART_CORNERS)) MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/$(MASTER).gds
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/$(MASTER).v
 
@@ -129,3 +139,25 @@ part-master-%:
 
 part-tests:
 	python3 -m pytest -q $(PART_REPO)/tests/views
+
+# ------------------------------------------------------------------
+# A variant's views
+# ------------------------------------------------------------------
+# make part-variant SIZE=full VARIANT=ecc2   the variant master hardened, the
+#                                            others linked from SIZE's views
+.PHONY: part-variant
+part-variant:
+	@test -n "$(PART_VARIANT_MASTER_$(VARIANT))" || { echo "part-variant: unknown VARIANT=$(VARIANT)"; exit 2; }
+	@test -f $(PART_REPO)/build/views/$(SIZE)/READY.txt || { echo "part-variant: run make parts SIZE=$(SIZE) first"; exit 2; }
+	@mkdir -p $(PART_REPO)/build/part/$(SIZE)$(PART_SUFFIX)/$(PART_VARIANT_MASTER_$(VARIANT))
+	@$(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-views SIZE=$(SIZE) VARIANT=$(VARIANT) \
+	  MASTER=$(PART_VARIANT_MASTER_$(VARIANT)) \
+	  > $(PART_REPO)/build/part/$(SIZE)$(PART_SUFFIX)/$(PART_VARIANT_MASTER_$(VARIANT))/make.log 2>&1 \
+	  || { tail -30 $(PART_REPO)/build/part/$(SIZE)$(PART_SUFFIX)/$(PART_VARIANT_MASTER_$(VARIANT))/make.log; exit 1; }
+	@for master in $(filter-out $(PART_VARIANT_MASTER_$(VARIANT)),$(PART_MASTERS)); do \
+	  ln -sfn ../$(SIZE)/$$master $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/$$master; \
+	done
+	@{ echo "Partition views, $(SIZE) size, variant $(VARIANT): $(PART_VARIANT_SETTINGS_$(VARIANT)) on $(PART_VARIANT_MASTER_$(VARIANT))."; \
+	   for master in $(PART_MASTERS); do echo "$$master $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/$$master"; done; } \
+	  > $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/READY.txt
+	@cat $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/READY.txt

@@ -9,6 +9,7 @@
 # make top-egeria ARR=chip9 SIZE=mini         top-plan, then top-tool with its change list
 # make top-trunk-check ARR=chip9 SIZE=mini RUN=tool   routed trunk against the planned change list
 # make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
+# VARIANT=ecc2 on any of them builds the top from that variant's views
 
 TOP_MK          := $(abspath $(lastword $(MAKEFILE_LIST)))
 TOP_REPO        := $(abspath $(dir $(TOP_MK))/..)
@@ -19,15 +20,18 @@ TOP_CORES_mini   = 3
 TOP_CORES_full   = 6
 TOP_CORES       ?= $(TOP_CORES_$(SIZE))
 
+# A variant (flow/partition.mk) swaps one master's views, and its top is
+# built from them in a folder of its own, ARR-VARIANT
+TOP_SUFFIX       = $(if $(VARIANT),-$(VARIANT))
 TOP_SRC          = $(TOP_REPO)/flow/top
-TOP_BUILD        = $(TOP_REPO)/build/top/$(SIZE)/$(ARR)
+TOP_BUILD        = $(TOP_REPO)/build/top/$(SIZE)/$(ARR)$(TOP_SUFFIX)
 TOP_GEN          = $(TOP_BUILD)/gen
 TOP_WORK         = $(TOP_BUILD)/$(RUN)
 TOP_RESULTS      = $(TOP_WORK)/results/asap7/mc_chip/$(RUN)
 TOP_BASE_RESULTS = $(TOP_BUILD)/base/results/asap7/mc_chip/base
 TOP_STAMPS       = $(TOP_WORK)/stamps
 TOP_REPORTS      = $(TOP_WORK)/reports/asap7/mc_chip/$(RUN)
-TOP_VIEWS        = $(TOP_REPO)/build/views/$(SIZE)
+TOP_VIEWS        = $(TOP_REPO)/build/views/$(SIZE)$(TOP_SUFFIX)
 TOP_MASTERS      = mc_channel mc_ecc mc_frontend
 TOP_ARRANGEMENT  = $(TOP_SRC)/arrangements/$(ARR).toml
 
@@ -35,6 +39,7 @@ TOP_STAGE        = python3 $(TOP_REPO)/flow/stage.py
 TOP_ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(TOP_SRC)/config.mk WORK_HOME=$(TOP_WORK) \
                      SIZE=$(SIZE) ARR=$(ARR) RUN=$(RUN) NUM_CORES=$(TOP_CORES) \
+                     TOP_VIEWS=$(TOP_VIEWS) TOP_GEN_DIR=$(TOP_GEN) \
                      $(if $(CHANGES),CHANGES=$(abspath $(CHANGES)))
 
 # ------------------------------------------------------------------
@@ -46,10 +51,11 @@ TOP_RTL          = $(sort $(wildcard $(TOP_REPO)/tests/cases/rtl/*.sv))
 TOP_SETTINGS     = $(TOP_SRC)/config.mk $(TOP_SRC)/sizes.mk $(TOP_SRC)/func.sdc
 TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).lef \
                      $(TOP_VIEWS)/$(name)/$(name).gds $(TOP_VIEWS)/$(name)/$(name)_*.lib)
-TOP_ENV          = --env SIZE ARR RUN FLOW_HOME
+TOP_ENV          = --env SIZE ARR RUN FLOW_HOME $(if $(VARIANT),VARIANT)
 
 .PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-trunk-check top-clean
 top-place:
+	$(if $(VARIANT),@test -f $(TOP_VIEWS)/READY.txt || { echo "top-place: run make part-variant SIZE=$(SIZE) VARIANT=$(VARIANT) first"; exit 2; })
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
 
 top-base: top-place
@@ -68,18 +74,21 @@ top-tool: top-place
 # change list written. Its flat boundary timing also reads the views'
 # netlists and SPEF, and the SRAM list of the partition flow.
 TOP_PLAN         = $(TOP_BUILD)/plan
+# With PREVIOUS, a full list planned before, the plan is an eco against it
+TOP_COMMAND      = $(if $(PREVIOUS),eco --previous $(abspath $(PREVIOUS)),build)
 TOP_PLAN_INPUTS  = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_SRC)/func.sdc $(TOP_SRC)/bypass.sdc \
                    $(TOP_SRC)/egeria_config.py $(TOP_REPO)/flow/partition/masters.mk $(TOP_VIEW_FILES) \
                    $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).v $(TOP_VIEWS)/$(name)/$(name)_*.spef) \
-                   $(TOP_REPO)/flow/partition/config.mk $(TOP_REPO)/egeria_cts $(TOP_REPO)/bin/egeria-cts
+                   $(TOP_REPO)/flow/partition/config.mk $(TOP_REPO)/egeria_cts $(TOP_REPO)/bin/egeria-cts \
+                   $(if $(PREVIOUS),$(abspath $(PREVIOUS)))
 top-plan: top-place
 	@mkdir -p $(TOP_PLAN)
 	$(TOP_STAGE) $(TOP_PLAN)/plan.stamp --in $(TOP_PLAN_INPUTS) $(TOP_ENV) -- \
 	  sh -c 'python3 $(TOP_SRC)/egeria_config.py --size $(SIZE) --odb $(TOP_BASE_RESULTS)/3_place.odb \
 	      --views $(TOP_VIEWS) --out $(TOP_PLAN)/egeria.toml && \
 	    rm -rf $(TOP_PLAN)/out && \
-	    { /usr/bin/time -f "egeria-cts build: %e s" $(TOP_REPO)/bin/egeria-cts build $(TOP_PLAN)/egeria.toml \
-	        --out $(TOP_PLAN)/out > $(TOP_PLAN)/build.log 2>&1; status=$$?; }; \
+	    { /usr/bin/time -f "egeria-cts $(firstword $(TOP_COMMAND)): %e s" $(TOP_REPO)/bin/egeria-cts $(TOP_COMMAND) \
+	        $(TOP_PLAN)/egeria.toml --out $(TOP_PLAN)/out > $(TOP_PLAN)/build.log 2>&1; status=$$?; }; \
 	    tail -3 $(TOP_PLAN)/build.log; test $$status -eq 0 -o $$status -eq 3'
 
 top-egeria: top-plan

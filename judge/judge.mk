@@ -10,11 +10,14 @@
 
 JUDGE_DIR      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 JUDGE_REPO     := $(abspath $(JUDGE_DIR)/..)
-JUDGE_BUILD     = $(JUDGE_REPO)/build/judge/$(SIZE)/$(ARR)
-JUDGE_RUN_OUT   = $(JUDGE_REPO)/build/top/$(SIZE)/$(ARR)/$(RUN)/out
+# A variant's top (flow/top.mk) lies under ARR-VARIANT and reads its views
+JUDGE_SUFFIX    = $(if $(VARIANT),-$(VARIANT))
+JUDGE_ARR       = $(ARR)$(JUDGE_SUFFIX)
+JUDGE_BUILD     = $(JUDGE_REPO)/build/judge/$(SIZE)/$(JUDGE_ARR)
+JUDGE_RUN_OUT   = $(JUDGE_REPO)/build/top/$(SIZE)/$(JUDGE_ARR)/$(RUN)/out
 JUDGE_JOBS     ?= 4
 JUDGE_SIGNOFF_CHECKS ?= placement,grid,routing,antenna,drc,lvs,corners,parasitics,electrical,sdc,constrained,exceptions,slack,clocks
-JUDGE_SIGNOFF_VARS    = -D size=$(SIZE) -D arr=$(ARR) -D run=$(RUN)
+JUDGE_SIGNOFF_VARS    = -D size=$(SIZE) -D arr=$(JUDGE_ARR) -D run=$(RUN) $(if $(VARIANT),-D variant=$(JUDGE_SUFFIX))
 
 .PHONY: judge compare judge-signoff judge-png judge-all judge-test judge-vars
 
@@ -24,7 +27,8 @@ judge-vars:
 
 judge: judge-vars
 	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
-	python3 $(JUDGE_DIR)/judge.py --size $(SIZE) --arr $(ARR) --run $(RUN) --jobs $(JUDGE_JOBS)
+	python3 $(JUDGE_DIR)/judge.py --size $(SIZE) --arr $(JUDGE_ARR) --run $(RUN) --jobs $(JUDGE_JOBS) \
+	    --views $(JUDGE_REPO)/build/views/$(SIZE)$(JUDGE_SUFFIX)
 
 compare: judge-vars
 	python3 $(JUDGE_DIR)/compare.py --base $(JUDGE_BUILD)/base/judge.json \
@@ -38,10 +42,10 @@ judge-signoff: judge-vars
 	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
 	mkdir -p $(JUDGE_BUILD)/$(RUN)
 	cd $(JUDGE_REPO) && signoff run signoff/mc_chip.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
-	    --only $(JUDGE_SIGNOFF_CHECKS) --out build/judge/$(SIZE)/$(ARR)/$(RUN)/signoff; \
+	    --only $(JUDGE_SIGNOFF_CHECKS) --out build/judge/$(SIZE)/$(JUDGE_ARR)/$(RUN)/signoff; \
 	    test $$? -le 1
 	cd $(JUDGE_REPO) && signoff run signoff/mc_chip_logic.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
-	    --only macros,equiv,structure,size,crossings --out build/judge/$(SIZE)/$(ARR)/$(RUN)/signoff_logic; \
+	    --only macros,equiv,structure,size,crossings --out build/judge/$(SIZE)/$(JUDGE_ARR)/$(RUN)/signoff_logic; \
 	    test $$? -le 1
 
 judge-png: judge-vars

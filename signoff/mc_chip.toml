@@ -14,6 +14,8 @@ patience = 3
 size = "mini"
 arr = "chip9"
 run = "base"
+# A variant's views lie under SIZE-VARIANT (variant = "-ecc2")
+variant = ""
 
 # Every run starts from the baseline's placement, so all share its
 # synthesised netlist.
@@ -41,30 +43,30 @@ role = "fast"
 # ------------------------------------------------------------------
 [[macro]]
 name = "mc_channel"
-lef = "build/views/$size/mc_channel/mc_channel.lef"
-gds = "build/views/$size/mc_channel/mc_channel.gds"
+lef = "build/views/$size$variant/mc_channel/mc_channel.lef"
+gds = "build/views/$size$variant/mc_channel/mc_channel.gds"
 [macro.lib]
-slow    = "build/views/$size/mc_channel/mc_channel_slow.lib"
-fast    = "build/views/$size/mc_channel/mc_channel_fast.lib"
-typical = "build/views/$size/mc_channel/mc_channel_slow.lib"
+slow    = "build/views/$size$variant/mc_channel/mc_channel_slow.lib"
+fast    = "build/views/$size$variant/mc_channel/mc_channel_fast.lib"
+typical = "build/views/$size$variant/mc_channel/mc_channel_slow.lib"
 
 [[macro]]
 name = "mc_ecc"
-lef = "build/views/$size/mc_ecc/mc_ecc.lef"
-gds = "build/views/$size/mc_ecc/mc_ecc.gds"
+lef = "build/views/$size$variant/mc_ecc/mc_ecc.lef"
+gds = "build/views/$size$variant/mc_ecc/mc_ecc.gds"
 [macro.lib]
-slow    = "build/views/$size/mc_ecc/mc_ecc_slow.lib"
-fast    = "build/views/$size/mc_ecc/mc_ecc_fast.lib"
-typical = "build/views/$size/mc_ecc/mc_ecc_slow.lib"
+slow    = "build/views/$size$variant/mc_ecc/mc_ecc_slow.lib"
+fast    = "build/views/$size$variant/mc_ecc/mc_ecc_fast.lib"
+typical = "build/views/$size$variant/mc_ecc/mc_ecc_slow.lib"
 
 [[macro]]
 name = "mc_frontend"
-lef = "build/views/$size/mc_frontend/mc_frontend.lef"
-gds = "build/views/$size/mc_frontend/mc_frontend.gds"
+lef = "build/views/$size$variant/mc_frontend/mc_frontend.lef"
+gds = "build/views/$size$variant/mc_frontend/mc_frontend.gds"
 [macro.lib]
-slow    = "build/views/$size/mc_frontend/mc_frontend_slow.lib"
-fast    = "build/views/$size/mc_frontend/mc_frontend_fast.lib"
-typical = "build/views/$size/mc_frontend/mc_frontend_slow.lib"
+slow    = "build/views/$size$variant/mc_frontend/mc_frontend_slow.lib"
+fast    = "build/views/$size$variant/mc_frontend/mc_frontend_fast.lib"
+typical = "build/views/$size$variant/mc_frontend/mc_frontend_slow.lib"
 
 [[macro]]
 name = "fakeram7_64x21"
