@@ -157,7 +157,7 @@ part-variant:
 	@for master in $(filter-out $(PART_VARIANT_MASTER_$(VARIANT)),$(PART_MASTERS)); do \
 	  ln -sfn ../$(SIZE)/$$master $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/$$master; \
 	done
-	@{ echo "Partition views, $(SIZE) size, variant $(VARIANT): $(PART_VARIANT_SETTINGS_$(VARIANT)) on $(PART_VARIANT_MASTER_$(VARIANT))."; \
+	@{ echo "Partition views, $(SIZE) size, variant $(VARIANT) of $(PART_VARIANT_MASTER_$(VARIANT)): $(PART_VARIANT_FLOW_$(VARIANT))"; \
 	   for master in $(PART_MASTERS); do echo "$$master $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/$$master"; done; } \
 	  > $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/READY.txt
 	@cat $(PART_REPO)/build/views/$(SIZE)$(PART_SUFFIX)/READY.txt

@@ -792,3 +792,102 @@ def test_unknown_schedule_timing_is_refused(tmp_path):
     with pytest.raises(InputError) as error:
         config.load(schedule_timing(tmp_path, "ideal"))
     assert "schedule.timing" in str(error.value), str(error.value)
+
+
+# ==================================================================
+# Unfixable port paths
+# ==================================================================
+
+# Port setup slacks at SS, placed against the offset ranges of the
+# channel plan (about 17 ps on clk_ctrl and 38 ps on clk_div)
+BEYOND_BOTH = -45.26
+BETWEEN_RANGES = -27.46
+WITHIN_BOTH = -9.04
+PASSING = 60.0
+
+
+@pytest.fixture(scope="module")
+def port_ranges(channel_plans):
+    problem, plan0, _ = channel_plans
+    ranges = flow.offset_room(problem, plan0, flow.trunk_ratios(problem, plan0))
+    low, high = ranges["clk_ctrl"], ranges["clk_div"]
+    assert -WITHIN_BOTH < low < -BETWEEN_RANGES - 1.0, f"clk_ctrl range {low:.2f} ps"
+    assert -BETWEEN_RANGES + 1.0 < high < -BEYOND_BOTH, f"clk_div range {high:.2f} ps"
+    return problem, plan0, ranges
+
+
+def unfixable(port_ranges, paths):
+    problem, plan0, _ = port_ranges
+    return flat_schedule.unfixable_ports(problem, plan0, paths)
+
+
+def lines_naming(lines, sink):
+    return [line for line in lines if sink in line]
+
+
+# path, its clock, worst endpoint
+UNFIXABLE_CASES = {
+    "output_past_its_range": (FlatPath(FRONT_END, None, "func", [BETWEEN_RANGES, -4.0], 30.0, 40.0,
+                                       "rsp_out[3]"), "clk_ctrl", "rsp_out[3]"),
+    "input_past_its_range":  (FlatPath(None, DIVIDED, "func", [BEYOND_BOTH, -12.0, 6.0], 30.0, 40.0,
+                                       "u_ch2/rx_reg[4]/D"), "clk_div", "u_ch2/rx_reg[4]/D"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(UNFIXABLE_CASES))
+def test_unfixable_port_path_is_listed_with_its_figures(port_ranges, name):
+    path, clock, worst = UNFIXABLE_CASES[name]
+    _, _, ranges = port_ranges
+    lines = unfixable(port_ranges, [path])
+    assert len(lines) == 1, f"{name}: {lines}"
+    sink = path.launch or path.capture
+    for word in ("func", sink, worst, f"{path.setup:.1f}", f"{ranges[clock]:.1f}"):
+        assert word in lines[0], f"{name}: {word!r} not in {lines[0]!r}"
+
+
+@pytest.mark.parametrize("side", ("input", "output"))
+def test_unfixable_port_path_within_its_range_is_not_listed(port_ranges, side):
+    paths = [FlatPath(None, FRONT_END, "func", [WITHIN_BOTH], 30.0, 40.0, "u_fe/cmd_reg[0]/D"),
+             FlatPath(None, DIVIDED, "func", [BETWEEN_RANGES], 30.0, 40.0, "u_ch2/rx_reg[1]/D")]
+    if side == "output":
+        paths = [FlatPath(CHANNEL, None, "func", [WITHIN_BOTH], 30.0, 40.0, "rsp_out[0]"),
+                 FlatPath(FRONT_END, None, "func", [-4.0, WITHIN_BOTH], 30.0, 40.0, "rsp_out[1]")]
+    lines = unfixable(port_ranges, paths)
+    assert not lines, f"{side} paths inside their range listed: {lines}"
+
+
+def test_unfixable_passing_port_and_between_paths_are_never_listed(port_ranges):
+    # The between slacks are far past either range, which must not matter.
+    paths = [FlatPath(None, DIVIDED, "func", [PASSING], 30.0, 40.0, "u_ch2/rx_reg[2]/D"),
+             FlatPath(FRONT_END, None, "func", [PASSING, 75.0], -5.0, 40.0, "rsp_out[2]"),
+             FlatPath(None, FRONT_END, "func", [0.0], 30.0, 40.0, "u_fe/cmd_reg[1]/D"),
+             FlatPath(FRONT_END, DIVIDED, "func", [BEYOND_BOTH * 4], 30.0, 40.0, "u_ch2/e0_reg/D"),
+             FlatPath(CHANNEL, FRONT_END, "func", [BEYOND_BOTH * 4], 30.0, 40.0, "u_fe/d0_reg/D")]
+    lines = unfixable(port_ranges, paths)
+    assert not lines, f"passing or between paths listed: {lines}"
+
+
+def test_unfixable_port_path_takes_its_own_clock_range(port_ranges):
+    # Both paths fall short by more than clk_ctrl's range and less than
+    # clk_div's, so only the one on clk_ctrl is beyond its own range.
+    _, _, ranges = port_ranges
+    paths = [FlatPath(None, DIVIDED, "func", [BETWEEN_RANGES], 30.0, 40.0, "u_ch2/rx_reg[5]/D"),
+             FlatPath(FRONT_END, None, "func", [BETWEEN_RANGES], 30.0, 40.0, "rsp_out[5]")]
+    lines = unfixable(port_ranges, paths)
+    assert not lines_naming(lines, DIVIDED), f"clk_div path listed against clk_ctrl's range: {lines}"
+    listed = lines_naming(lines, FRONT_END)
+    assert len(listed) == 1, f"clk_ctrl path not listed once: {lines}"
+    assert f"{ranges['clk_ctrl']:.1f}" in listed[0], listed[0]
+    assert f"{ranges['clk_div']:.1f}" not in listed[0], listed[0]
+
+
+def test_unfixable_list_picks_out_the_paths_past_their_range(port_ranges):
+    paths = [path for path, _, _ in UNFIXABLE_CASES.values()]
+    paths += [FlatPath(None, FRONT_END, "func", [WITHIN_BOTH], 30.0, 40.0, "u_fe/cmd_reg[2]/D"),
+              FlatPath(None, DIVIDED, "func", [BETWEEN_RANGES], 30.0, 40.0, "u_ch2/rx_reg[6]/D"),
+              FlatPath(CHANNEL, None, "func", [PASSING], 30.0, 40.0, "rsp_out[6]"),
+              FlatPath(FRONT_END, DIVIDED, "func", [BEYOND_BOTH], 30.0, 40.0, "u_ch2/e1_reg/D")]
+    lines = unfixable(port_ranges, paths)
+    assert len(lines) == 2, f"expected the two paths past their range: {lines}"
+    for _, _, worst in UNFIXABLE_CASES.values():
+        assert len([line for line in lines if worst in line]) == 1, f"{worst} not listed once: {lines}"

@@ -238,3 +238,14 @@ and no test read it. tests/flow/test_platform_values.py now checks the
 platform readers against written setRC lines and against the platform's
 own figures in the specification of the bars (section 9.3), and the
 campaign on V1 alone then caught it (`test_via_is_read_in_ohm_per_cut`).
+
+## Clean-clone trial at commit ad6c853
+
+`.ci/run` from a clean clone with an empty HOME passed in 1,668 s, over
+the 20-minute aim, while the machine also ran signoff's drc on run F's
+layout (8 jobs), a mini partition build and the full-size views of the
+second release's netlist drop: flow 90, unit 680, mock 32, and the
+campaign of all 21 rows with 18 caught (Q1, Q2 and V1 among them) and 3
+shown equivalent. Mini's tool run, now with the flat schedule, kept zero
+offsets ("no gain in endpoint TNS", no failing path between partitions
+at the tree step), and `egeria-cts build` took 41 s.
