@@ -108,7 +108,7 @@ names the commit and run it comes from, and each run has its record in
 | Fault campaign | passes at a36f4b6 (15 caught, 3 equivalent); Q1, Q2 and V1 drawn in the flat schedule and the tool settings, V1 missed until its test | Q1 and Q2 caught, V1 caught after tests/flow/test_platform_values.py; the full campaign of 21 rows has not run since (`runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
-| chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs run on its layout separately | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
+| chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs pass on its layout (run separately) | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |

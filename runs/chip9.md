@@ -936,7 +936,11 @@ frozen baseline and release 1.1 (the model schedule, u_fe -26.3 ps).
 
 Balance, lag, hold, trunk and area pass, and the trunk check finds the
 routed trunk as listed for the first time. The setup bar fails in both
-modes. drc and lvs were started on run F's layout separately.
+modes. signoff's drc and lvs were run on run F's layout on their own
+(`signoff run signoff/mc_chip.toml -D size=full -D arr=chip9 -D run=tool
+--only drc,lvs`): lvs passes in 530 s and drc in 2,259 s, on 297 of the
+die's 1,482 windows, with 74,671 markers in the 18 rules that stock
+blocks also break, which signoff does not judge.
 
 ### 11.3 Cause
 
