@@ -71,7 +71,9 @@ shared the machine (load about 22 on 15 cores). At commit 94dcdb0 an
 idle trial failed after 1,445 s because fault F1 was missed once the
 estimated signal tree merged its collinear runs; the test that catches
 it followed, and the trial at commit a36f4b6 passed in 1,149 s on an
-idle machine (`runs/ci-and-faults.md`).
+idle machine. At commit ad6c853, with the flat schedule and 21 fault
+rows, it passed in 1,668 s while signoff's drc and a full-size
+partition build shared the machine (`runs/ci-and-faults.md`).
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
