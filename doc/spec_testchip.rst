@@ -147,7 +147,8 @@ chip9        front end in the middle, two ECC and channel pairs on each side (th
 chip11       chip9 plus a fifth pair mirrored (MX) onto the opposite side of the front end;
              not built and not used before the second release
 chip9-ecc2   chip9 with mc_ecc re-hardened from a netlist drop that changes its insertion delay by
-             at least 10%; not built and not used before the second release
+             at least 10% (two clock buffers at its clk_ctrl pin, +61.1 ps at SS at full size);
+             built once from commit facdcf6 and held out, the tool not tuned on it
 mini         chip9's arrangement with the small parameter set, run end to end in CI; not a bar
 ============ =====================================================================================
 

@@ -245,8 +245,17 @@ part not yet built, each with its reason.
     and keeps its best state. The chain choice now follows a written score
     with a keep rule, and the planted fault P4 is caught by
     tests/unit/test_chain_choice.py (campaign run at commit a4a00b7).
-14. `eco` replans from scratch instead of reusing the previous topology.
-    The second release's arrangements (chip11, chip9-ecc2) are not built.
+14. `eco` replans from scratch instead of reusing the previous topology
+    (on chip9-ecc2 its delta removed 38 of 47 buffers). chip9-ecc2, the
+    ECC slice re-hardened with +61.1 ps of insertion at SS, is built and
+    held out (`make chip-variant SIZE=full VARIANT=ecc2`, commit
+    facdcf6): its baseline routed, while the tool's eco plan ended
+    `outside` (the channels' crossing hold at FF planned 15.8 to 16.2 ps
+    short at u_ch2 and u_ch3) and its routed run stopped in global
+    routing with GRT-0183, a router defect on the div_phase output net,
+    so no bar is measured on it (`runs/chip9-ecc2.md`). chip11 is not
+    built, because it needs a front end hardened with a fifth channel
+    port.
 15. The corridor RC and the planner put a via only at each planned
     corner, while the router placed 427 vias between M5 and M6 on the
     trunk nets of chip9's tool run at commit b32bd12 against 113 planned

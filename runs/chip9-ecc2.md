@@ -1,0 +1,67 @@
+# chip9-ecc2: the ECC slice's netlist drop (first build, commit facdcf6)
+
+## 1 Block
+
+chip9-ecc2 is chip9 with mc_ecc re-hardened from a netlist drop, the
+second release's case of a partition that arrives with a new latency.
+The drop adds two BUFx4f cells in series at the slice's clk_ctrl pin
+once its tree is built (`flow/partition/entry_buffers.tcl`, variant
+`ecc2` of `flow/partition.mk`), so the tree itself is unchanged and
+every register's latency moves by the two cells' delay. Its sources and
+settings are those of commit facdcf6 and are frozen from here on. The
+block is held out: the tool was run on it once, as below, and was not
+changed for it.
+
+The ECC slice's mean insertion at the clock pin, read from the views at
+the smallest input slew, moved as listed in the table below (ps).
+
+| Size | Corner | mc_ecc | mc_ecc, ecc2 | Change |
+|---|---|---|---|---|
+| full | SS | 170.7 | 231.8 | +61.1 (+36%) |
+| full | FF | 100.5 | 128.8 | +28.3 (+28%) |
+| mini | SS | 133.7 | 182.6 | +48.9 (+37%) |
+| mini | FF | 72.7 | 97.1 | +24.4 (+34%) |
+
+## 2 Run
+
+`make chip-variant SIZE=full VARIANT=ecc2` was run in the release build
+folder from 09:16 to 10:27 UTC, with signoff's drc and lvs left out of
+the judge. It hardened the variant (the other masters' views were
+linked), placed the top again from the new views, and ran the stock
+baseline and the tool's run side by side. The tool's plan is an eco
+against the full list that the tool planned on chip9's own views.
+
+`egeria-cts eco` took 232 s and wrote 47 trunk buffers, and a delta list
+that removes 38 of the previous list's buffers and places 43. Its status
+is `outside`: the planned hold of the crossings inside the channels at
+FF reads 7.0, 5.5, -1.2 and -0.8 ps at u_ch0 to u_ch3 against the 15 ps
+that the crossings need. The planned clk_ctrl spread is 4.1 ps at SS
+late and 18.2 ps at FF late, inside the 40 ps target. The flat schedule
+planned a front-end offset, then refused it because the trial plan's
+arrivals took a port path's setup 12.4 ps lower, and kept zero offsets:
+
+```
+enabled True    kept False    offsets 0    rejected, a port path's setup in mode func drops by 12.4 ps; zero offsets kept
+func           24       -94.8       -94.8     -3814.0     -3814.0         66.2        66.2
+```
+
+The baseline routed. The tool's run stopped in global routing:
+
+```
+[ERROR GRT-0183] Net net135: heap underflow during 3D maze routing.
+```
+
+net135 is the signal net from u_fe's div_phase pin to its output
+buffer, not a trunk net. The router was in its overflow iterations,
+which every tool run on chip9 also needs (124 of them on run F, 7 on
+the baseline), because the trunk's corridors and spacing rule take
+channel tracks. The error is an OpenROAD defect that its later versions
+recover from, and the installed router has no such recovery. No
+workaround was tried.
+
+## 3 Not run
+
+The tool's run was neither routed nor judged, so no bar is measured on
+chip9-ecc2. The judge of its baseline was started after the run and its
+figures are not part of this record. chip11 is not built; it needs a
+front end hardened with a fifth channel port.
