@@ -85,7 +85,9 @@ Full-size results are make targets outside CI. `make chip
 SIZE=mini|full` runs one size end to end from committed files
 (partitions, baseline, rerun, the tool's plan and run, the judge of all
 three with the comparison, the trunk check on both runs and the
-calibration test), and `make results` runs both sizes. The steps are
+calibration test), and `make results` runs both sizes. `make
+chip-variant SIZE=full VARIANT=ecc2` builds the second release's netlist
+drop of the ECC slice and runs its baseline and the tool's eco. The steps are
 also targets of their own: `make parts`, `make top-base`, `make
 top-rerun`, `make top-egeria`, `make top-trunk-check`, `make judge-all`
 (with `ARR=chip9 SIZE=...`). `judge/condition.py` times one routed run's
