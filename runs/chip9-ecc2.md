@@ -59,9 +59,30 @@ channel tracks. The error is an OpenROAD defect that its later versions
 recover from, and the installed router has no such recovery. No
 workaround was tried.
 
-## 3 Not run
+## 3 Baseline figures
 
-The tool's run was neither routed nor judged, so no bar is measured on
-chip9-ecc2. The judge of its baseline was started after the run and its
-figures are not part of this record. chip11 is not built; it needs a
-front end hardened with a fifth channel port.
+The stock baseline was judged afterwards (`make -f judge/judge.mk
+judge-signoff judge SIZE=full ARR=chip9 VARIANT=ecc2 RUN=base`, drc and
+lvs left out). Its figures are listed in the table below, in ps, beside
+chip9's frozen baseline.
+
+| Figure | chip9 baseline | chip9-ecc2 baseline |
+|---|---|---|
+| clk_ctrl spread, SS late (window 50) | 140.1 | 86.8 |
+| clk_div spread, SS late (window 100) | 134.2 | 129.7 |
+| setup between partitions, SS func: WNS, TNS | -60.0, -439.9 | -57.1, -381.8 |
+| setup between partitions, SS bypass: WNS | +190.0 | +192.9 |
+| hold between partitions, FF: WNS, fails | -1.9, 1 | +18.0, 0 |
+| crossings inside the channels, hold FF: WNS, fails | -23.2, 47 | -17.1, 31 |
+| crossings inside the channels, setup SS: WNS | -111.5 | -113.0 |
+| area, chip standard cells | 18,935.9 | 18,936.5 |
+
+The judge fails the baseline's balance, lag and hold bars, as on chip9.
+Its setup WNS of -57.1 ps is 5.7% of the 1,000 ps period, inside the
+floorplan condition of 5 to 10%.
+
+## 4 Not run
+
+The tool's run was neither routed nor judged, so no bar is measured for
+the tool on chip9-ecc2. chip11 is not built; it needs a front end
+hardened with a fifth channel port.
