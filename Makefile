@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 export REPO := $(CURDIR)
 
-.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip chip-variant results
+.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip chip-tools chip-variant results
 
 help:
 	@echo "ci       everything CI runs: test, mock and faults beside mini end to end"
@@ -64,7 +64,19 @@ CHIP_HALF   = $(shell echo $$(( $(CHIP_CORES) / 2 )))
 # The frozen chip9 baseline was placed on 14 cores.
 CHIP_PLACE_CORES ?= 14
 
-chip:
+# The full-size targets stop when a tool or module they use is missing.
+CHIP_TOOLS = openroad yosys sta klayout signoff verilator
+
+chip-tools:
+	@for tool in $(CHIP_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 2; }; done
+	@test -n "$$FLOW_HOME" -a -d "$$FLOW_HOME/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 2; }
+	@$(PYTHON) -c "import pytest" 2> /dev/null || { echo "$(PYTHON) has no pytest module (pip install pytest)"; exit 2; }
+
+# A trunk check or calibration test that fails is a listed miss, so the
+# run goes on; one that crashes or writes no verdict stops it.
+CHIP_TRUNK_VERDICT = grep -q "trunk check: \(trunk matches\|[0-9]* mismatches\)"
+
+chip: chip-tools
 	@test -n "$(SIZE)" || { echo "chip needs SIZE=mini or SIZE=full"; exit 2; }
 	$(MAKE) parts SIZE=$(SIZE)
 	$(MAKE) top-place ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES)
@@ -74,10 +86,12 @@ chip:
 	    --rerun build/judge/$(SIZE)/$(CHIP_ARR)/rerun/judge.json --tool build/judge/$(SIZE)/$(CHIP_ARR)/tool/judge.json \
 	    --text build/judge/$(SIZE)/$(CHIP_ARR)/compare.txt; test $$? -le 1
 	! $(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=base
+	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/$(CHIP_ARR)/base/trunk_check.log
 	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=tool
-	-CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q
+	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/$(CHIP_ARR)/tool/trunk_check.log
+	CALIBRATION_SIZE=$(SIZE) $(PYTHON) -m pytest tests/calibration -q; test $$? -le 1
 
-CHIP_LOG    = build/chip-$(SIZE)$(if $(VARIANT),-$(VARIANT))
+CHIP_LOG    = build/chip-$(SIZE)$(if $(filter-out chip9,$(CHIP_ARR)),-$(CHIP_ARR))$(if $(VARIANT),-$(VARIANT))
 
 chip-top-%:
 	$(MAKE) top-$* ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_THIRD) > $(CHIP_LOG)-top-$*.log 2>&1 \
@@ -93,7 +107,7 @@ chip-judge-%:
 # it planned on the arrangement's own views, both judged and compared.
 CHIP_VARIANT_DIR = $(CHIP_ARR)-$(VARIANT)
 
-chip-variant:
+chip-variant: chip-tools
 	@test -n "$(SIZE)" -a -n "$(VARIANT)" || { echo "chip-variant needs SIZE and VARIANT"; exit 2; }
 	$(MAKE) parts SIZE=$(SIZE) VARIANT=
 	$(MAKE) top-plan ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT= TOP_CORES=$(CHIP_PLACE_CORES)
@@ -106,7 +120,10 @@ chip-variant:
 	    --tool build/judge/$(SIZE)/$(CHIP_VARIANT_DIR)/tool/judge.json \
 	    --text build/judge/$(SIZE)/$(CHIP_VARIANT_DIR)/compare.txt; test $$? -le 1
 	! $(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) RUN=base
+	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/$(CHIP_VARIANT_DIR)/base/trunk_check.log
 	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) RUN=tool
+	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/$(CHIP_VARIANT_DIR)/tool/trunk_check.log
+
 
 # Mini in CI leaves out the rerun, the calibration test and signoff's
 # drc, which took 39 minutes on mini's top alone. The baseline and the

@@ -338,7 +338,54 @@ K11  low      The room could come from the planned or the measured     the plann
               spread, and a measured one could leave it negative.      with a negative room taken as zero
 ==== ======== ======================================================== ================================================ ======================================== ========
 
-10 Coverage
+10 Review of the eco
+====================
+
+The eco of section 6.8, which edits a previous trunk instead of planning
+it again, was reviewed from the requirements and the changed sections
+of the specification alone, before its first full-size run, with
+chip9's signed-off list and the chip9-ecc2 drop (+61.1 ps at SS and
++28.3 ps at FF on mc_ecc) worked by hand. The findings are listed in the
+table below.
+
+==== ======== ======================================================== ================================================ ======================================== ========
+ID   Severity Failing case                                             Fix                                              Covered by                               Status
+==== ======== ======================================================== ================================================ ======================================== ========
+E1   high     A +10% drop on mc_ecc (+18.1 ps at SS) leaves the spread a clock is edited when its planned spread is     tests/unit/test_eco.py                   fixed
+              at 49.2 ps, inside the 50 ps window, so the trunk was    over its planning target
+              kept 9.2 ps over the 40 ps planning target.
+E2   high     The full drop cannot close locally, the target move pads the target moves only as far as the edges need   tests/unit/test_eco.py,                  partly
+              the five unchanged sinks below the tap where the         and each unchanged sink keeps its residual;      runs/chip9-ecc2.md
+              channels split from u_fe, and clk_div's crossings at     local edges are measured on their shortest
+              u_ch0, u_ch2 and u_ch3 then fall short, which clk_ctrl's route; a generated clock follows its master's
+              own test does not see.                                   move at its lag pins, then tries its lag target.
+                                                                       The master is not edited again when its
+                                                                       generated clock cannot close
+E3   high     A delta carries the fingerprint of the database before   a delta's sites key is not compared; its own     tests/cases/mock/run_mock.py             fixed
+              the tree, while the database that holds the previous     buffers are checked against the rows and cells
+              trunk has been repaired and legalized since, so commit
+              refused every delta.
+E4   high     The abstracts key is read from the database's master, so eco checks every configured partition LEF's      tests/unit/test_eco.py                   fixed
+              a new LEF for the same placement was not seen, and a     outline and clock pins against the placed
+              moved signal pin stopped an eco that it does not touch.  instances; the key holds outline and
+                                                                       obstructions only
+E5   medium   chip9's signed-off list has no planned lines, and older  lists are version 2; a version 1 list takes its  tests/unit/test_eco.py                   fixed
+              replays fail on the new line.                            planned figures from the report beside it, and
+                                                                       commit accepts it without the abstracts key
+E6   medium   A resized buffer kept its nets unrestated, so the delta  every net that drives or loads a removed, moved, tests/unit/test_eco.py                   fixed
+              left it unconnected, and net names could shift.          resized or added buffer is restated; a net keeps
+                                                                       the name of its driver pin's net
+E7   medium   Offsets taken from the previous totals lock in the       the planned line carries the sink's offset, and  tests/unit/test_eco.py                   fixed
+              residuals (u_ch3 +7.1 ps at FF against +2.6 ps at SS).   a changed sink is aimed at the target plus it
+E8   medium   The smallest excess ranked a level with a short crossing levels rank by short crossings and lags first;   tests/unit/test_eco.py                   fixed
+              above one slightly over the target.                      the status follows section 7
+E9   low      The planned line had no slew.                            the line carries slew and offset per corner      tests/unit/test_change_list.py           fixed
+E10  low      Replanned buffers took names of unrelated previous       a replanned buffer takes a previous name only at tests/unit/test_eco.py                   fixed
+              buffers, and the classes were counted by name in one     the same master and place; every class is by
+              place and by place in another.                           name, master and place
+==== ======== ======================================================== ================================================ ======================================== ========
+
+11 Coverage
 ===========
 
 A row is covered when its test exists, passes on the design and was seen

@@ -77,10 +77,11 @@ check       CONFIG                             extracts and validates every inpu
 build       CONFIG [--out DIR] [--no-refine]   extracts, plans and refines (section 6.6), and writes
                                                the problem, the change list and the report to DIR
 plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``, without
-                                               OpenROAD and without refinement
-eco         CONFIG --previous CHANGES          rebalances an existing trunk after a partition's views
-            [--out DIR] [--no-refine]          change, as ``build`` does, and also writes a delta list
-                                               (section 5.3)
+            [--previous CHANGES]               OpenROAD and without refinement; with ``--previous`` it
+                                               edits that list's trunk as ``eco`` does
+eco         CONFIG --previous CHANGES          edits the trunk of a previous full list after a
+            [--out DIR] [--no-refine]          partition's views change (section 6.8), and writes the
+                                               merged full list and a delta list (section 5.3)
 =========== ================================== =====================================================
 
 ``--no-refine`` skips the refinement loop, as refine.iterations = 0 does.
@@ -436,7 +437,9 @@ the database untouched.
 ======================================================== ===================================================
 Command                                                  Meaning
 ======================================================== ===================================================
-``egeria::begin KIND VERSION``                           starts a list; KIND is ``full`` or ``delta``
+``egeria::begin KIND VERSION``                           starts a list; KIND is ``full`` or ``delta``,
+                                                         VERSION is 2 (1 for lists without planned
+                                                         lines and abstracts key)
 ``egeria::fingerprint {KEY DIGEST ...}``                 digests of what the list was planned on (5.2)
 ``egeria::expect_trunk {NAME MASTER X Y ...}``           the trunk instances that must exist before replay;
                                                          empty for a full list
@@ -446,6 +449,9 @@ Command                                                  Meaning
                                                          ``INSTANCE/PIN``; loads leave their old net
 ``egeria::guide NET HLAYER VLAYER {X Y X Y ...}``        the net's layer pair and its corridor as a
                                                          polyline through its pins
+``egeria::planned SINK {CORNER INS SLEW OFFSET ...}``    the sink's insertion delay, clock slew and
+                                                         offset at each corner as planned; read by
+                                                         ``eco``, recorded and not checked by ``commit``
 ``egeria::commit``                                       checks and applies
 ======================================================== ===================================================
 
@@ -484,14 +490,36 @@ sites        rows and the placed non-trunk cells and placement blockages in
              them
 constraints  every mode's SDC and every crossings file named in the
              configuration, by content
+abstracts    every partition master's outline and obstructions, as the
+             database holds them
 ============ ==================================================================
+
+``commit`` compares every key with the database's, except that a
+version 1 list has no abstracts key and a delta list's sites key is not
+compared. A delta is replayed on a database that the flow has repaired
+and legalized since the eco read it, so only its own buffers are
+checked against the rows and the placed cells there.
 
 5.3 Delta lists
 ---------------
 
-A delta list, written by ``eco``, carries the trunk it expects in
-``expect_trunk`` and changes only what the new views require. ``eco``
-also writes a merged full list for a fresh run of the flow.
+A delta list is written by ``eco`` for a database that holds the
+previous list's trunk. Its ``expect_trunk`` names every buffer of the
+previous list with its master and place. A buffer that the eco moves or
+resizes is removed and given again under its own name at its new master
+and place, a buffer that it drops is removed, and a new buffer gets a
+name above the highest in use. A net keeps the name of the previous net
+from the same driver pin. A net is restated, with its guide, when its
+driver, loads, guide or layer pair changed, or when it drives or loads a
+buffer that the delta removes or gives. ``commit`` removes trunk nets
+that are left without terminals. The delta carries the fingerprint of
+the database that the eco read and the planned lines of every sink, as
+a full list does.
+
+``eco`` also writes changes.tcl, the merged full list, for a fresh run of
+the flow on a database without a trunk. Replaying the delta on the
+previous trunk and replaying the merged list on an empty database give
+the same buffers, nets and guides.
 
 6 Method
 ========
@@ -1017,6 +1045,102 @@ The loop runs at most refine.iterations times. If it ends outside the
 planning target, the list and the report are still written, and the
 command exits with status 3.
 
+6.8 Eco
+-------
+
+A partition that is hardened again late (a netlist drop) brings new
+views, while the other partitions' arrivals have been signed off on the
+previous trunk. ``eco`` therefore starts from the previous full list and
+changes only what the new views require. The steps are listed below.
+
+1. The previous list must be a full list with a planned line for every
+   sink of the problem. A version 1 list has none, and its planned
+   figures are then read from the sinks group of the report.json beside
+   it. The list's fingerprint keys instances, pins and abstracts must
+   equal those of the database, and every partition LEF named in the
+   configuration must give its master the outline and clock pins that
+   the database places (within 0.01 um). A drop that moves a clock pin
+   or changes an outline or obstruction therefore stops ``eco`` with an
+   error that says a full build is needed, and nothing is written. The
+   sites, models and constraints keys may differ.
+2. Each clock's tree is rebuilt from the list. The root's net, the
+   buffers and the nets between them give the taps (buffers that drive
+   two loads) and the edges between root, taps and sinks, with each
+   edge's chain of buffers and its wires cut from the guides. Every sink
+   must be a load of the list and every load a sink or a trunk buffer,
+   and a clock's net may not reach a sink of another clock. Otherwise a
+   full build is needed. A buffer that overlaps a placed cell of the new
+   database, or has left the rows, is moved to the nearest free site
+   within 12 um. When there is none, its clock is planned from scratch
+   (level 3 below).
+3. A sink is changed when its insertion delay at its planned slew
+   differs from its planned insertion by more than 0.5 ps at either
+   corner. Its previous total is its planned insertion plus its arrival
+   on the rebuilt trunk. Each sink keeps the offset of its planned line,
+   and the clock's common target at each corner is the mean of its
+   sinks' previous totals less their offsets. The schedule is not
+   planned again.
+4. A clock needs an edit when, timed with the new views on the rebuilt
+   trunk, its planned spread is over its planning target, one of its
+   lags lies outside its window or one of its crossings is short, or
+   when the clock it is generated from was edited. Other clocks keep
+   their trunk as it is.
+5. An edit is tried at the levels below in turn. A changed sink is aimed
+   at the common target plus its offset, and an unchanged sink at its
+   previous total plus the target's move, so that its residual stays.
+   The first level at which the clock's planned spread lies inside its
+   planning target, its lags inside their windows and its crossings met
+   is kept.
+
+   1. Local. Only edges whose every sink is changed may change, and the
+      common target stays where step 3 put it.
+   2. Target. Every edge of the clock may change, and the common target
+      moves later at each corner as far as the sink that its edges can
+      bring earliest still needs. A generated clock's target moves with
+      its master's mean arrival at the lag instances, so that its lags
+      stay. When that fails, the target of section 6.1 for its lag
+      windows is tried, with every sink aimed at it and its offset.
+      Every unchanged sink of the clock then moves by the target's
+      move, which the report gives per sink.
+   3. Replan. The clock's whole tree is planned from scratch as
+      ``build`` plans it (sections 6.2 to 6.4), with the offsets of step
+      3. A new buffer that lands on a previous buffer of the same master
+      takes its name. The report names the clock and the reason each
+      lower level failed.
+
+   At the first two levels the allowed edges are measured against their
+   shortest channel route, so that a detour can be given back. The
+   needs of the sinks are shared out top-down, each allowed edge taking
+   the part that every sink below it still shares, and at most one
+   child edge of each parent changes in a pass, for at most 24 passes.
+   An edge is resized in place, with the present places and wires,
+   when the best chain of its present length scores within KEEP (0.3) of
+   the best new chain by the score of section 6.4. Otherwise the new
+   chain is placed along the shortest route. The allowed edge above each
+   outermost sink is then retuned in turn and kept where it narrows the
+   spread, as the balance of section 6.4 ends. When no level meets its
+   test, the level with the fewest short crossings and lags outside
+   their windows, and then the smallest excess over the planning
+   target, is kept, and the status follows section 7.
+6. The refinement of section 6.6 runs as for ``build``. Each pass starts
+   again from the previous list, with the corrections that the last
+   pass measured. With timing.flat true the final plan's boundary paths
+   are timed as for ``build``.
+7. A plan of the same inputs from scratch, with the eco's last
+   corrections and the offsets of step 3 and without refinement, is
+   made beside it, and the report gives both.
+
+A buffer keeps its name when it stays on its edge. When an edge's chain
+is placed again, its buffers take the names of the edge's previous
+buffers in chain order, and only the buffers beyond the previous count
+get new names. A buffer is counted as kept when its master and place
+are unchanged, resized when only its master changed, moved when its
+place changed, and added or removed when it exists on one side only.
+
+Note that a generated clock is judged after its master's level is
+chosen. A master's edit that shortens a crossing of its generated clock
+is left to that clock's own levels, and the master is not edited again.
+
 7 Report
 ========
 
@@ -1078,6 +1202,21 @@ refinement   present when the refinement loop ran: ``iterations``, one per pass
              with ``iteration``, ``spread`` (the measured late spread, keyed
              ``CLOCK/MODE/CORNER``), ``inside_target`` and ``worst_slew`` (the
              worst trunk slew at SS), and ``note``, which says how the loop ended
+eco          present for ``eco``: ``previous`` (``buffers``, ``nets``,
+             ``moved_to_free_sites``), ``changed``
+             (one per changed sink with ``planned`` and ``now`` insertion per
+             corner), ``clocks`` (one per clock with ``level``, one of ``kept``,
+             ``local``, ``target`` and ``replan``, ``reasons``, the failures of
+             the lower levels, and ``edges``, the number of edges changed),
+             ``delta`` (``kept``, ``resized``, ``moved``, ``added`` and
+             ``removed``, each a list of buffer names, ``nets``, the restated
+             nets, and ``wire``, the clock's planned trunk wire ``before`` and
+             ``after``), ``totals`` (per sink, mode and corner the late totals
+             ``before`` on the previous trunk with the planned insertion,
+             ``drop`` on the previous trunk with the new views, ``after`` and
+             ``scratch``), and ``scratch`` (the plan from scratch of step 7 with
+             ``buffers``, ``kept``, the previous buffers it leaves at their
+             master and place, ``spread`` per clock and ``status``)
 boundary     present when timing.flat is true: ``note``, ``file``
              (``boundary.json``) and ``sessions``, one per mode and corner with
              ``mode``, ``corner``, ``check``, ``seconds`` and ``kinds``, which

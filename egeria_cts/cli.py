@@ -13,7 +13,9 @@ import traceback
 from egeria_cts import config as configuration
 from egeria_cts import boundary, emit, eco, flat_schedule, flow, problem as problem_file
 from egeria_cts.errors import InputError
-from egeria_cts.report import Report
+from egeria_cts.model import Model
+from egeria_cts.planner import Plan
+from egeria_cts.report import Report, plan_checks
 
 OUTPUTS = ("problem.json", "changes.tcl", "report.json", "report.txt")
 
@@ -46,7 +48,8 @@ def arguments(argv):
     plan = commands.add_parser("plan", help="plan from a problem file")
     plan.add_argument("problem")
     plan.add_argument("--out")
-    rebalance = commands.add_parser("eco", help="rebalance an existing trunk after new partition views")
+    plan.add_argument("--previous", help="edit the trunk of this full list, as eco does")
+    rebalance = commands.add_parser("eco", help="edit an existing trunk after new partition views")
     rebalance.add_argument("config")
     rebalance.add_argument("--previous", required=True)
     rebalance.add_argument("--out")
@@ -199,6 +202,15 @@ def run_plan(args):
     source = os.path.abspath(args.problem)
     problem = load_problem(source)
     out = os.path.abspath(args.out or os.path.join(os.path.dirname(source), "egeria-out"))
+    if args.previous:
+        previous = eco.read(args.previous)
+        eco.check(previous, problem)
+        plan, eco_info = eco.make(problem, previous)
+        with tempfile.TemporaryDirectory(prefix="egeria-plan-") as staging:
+            report = finish_eco(problem, plan, eco_info, previous, staging, "model", None, False, None, (None, 1.0))
+            publish(staging, out, OUTPUTS[1:] + ("changes_delta.tcl",))
+        print(f"egeria-cts: wrote {out} ({report.data['status']})")
+        return status_code(report)
     plan, info = flow.make_plan(problem)
     with tempfile.TemporaryDirectory(prefix="egeria-plan-") as staging:
         report, _ = finish(problem, plan, info, staging, out)
@@ -207,16 +219,52 @@ def run_plan(args):
     return status_code(report)
 
 
+def finish_eco(problem, plan, eco_info, previous, staging, timing, refinement, bound, flat, state):
+    """Merged list, delta list and report of an eco, with the plan from scratch beside it."""
+    corrections, slew_scale = state
+    info = eco.schedule_info(problem, plan, timing)
+    netlist = emit.Netlist(problem, plan, previous)
+    emit.write(os.path.join(staging, "changes.tcl"), problem, netlist)
+    scratch = Plan(problem, Model(problem, slew_scale), plan.offsets, corrections).run()
+    scratch_info = eco.scratch_summary(problem, previous, scratch, lambda candidate, _: plan_checks(problem, candidate))
+    group, delta = eco.report_group(problem, plan, previous, eco_info, netlist, scratch, scratch_info)
+    eco.write_delta(os.path.join(staging, "changes_delta.tcl"), problem, netlist, previous, delta)
+    report = Report(problem, plan, netlist, info, refinement, bound, flat, eco=group)
+    report.write(os.path.join(staging, "report.json"), os.path.join(staging, "report.txt"))
+    return report
+
+
 def run_eco(args):
     config = configuration.load(args.config)
     check_inputs(config)
     previous = eco.read(args.previous)
     out = os.path.abspath(args.out or os.path.join(config.folder, "egeria-out"))
     with tempfile.TemporaryDirectory(prefix="egeria-eco-") as staging:
-        problem, plan, info, refinement, bound, flat = extract_and_plan(config, staging, args.no_refine)
-        flat = flat_boundary(config, problem, plan, staging, flat)
-        report, netlist = finish(problem, plan, info, staging, out, refinement, bound, flat)
-        eco.write_delta(os.path.join(staging, "changes_delta.tcl"), problem, netlist, previous)
+        config_json = write_config(config, staging)
+        problem_path = os.path.join(staging, "problem.json")
+        flow.extract(config_json, problem_path)
+        problem = load_problem(problem_path, config)
+        eco.check(previous, problem)
+        eco.check_abstracts(config.data, problem)
+        iterations = 0 if args.no_refine else problem.settings["iterations"]
+
+        def make(corrections, slew_scale):
+            return eco.make(problem, previous, corrections, slew_scale)
+
+        if iterations > 0:
+            scratch = os.path.join(staging, "refine")
+            os.makedirs(scratch)
+            plan, eco_info, refinement, bound, state = flow.refine(problem, config_json, scratch, iterations,
+                                                                   make=make, previous=previous)
+            last = len(refinement["iterations"])
+            shutil.copy(os.path.join(scratch, f"refine_{last}.spef"), os.path.join(staging, "trunk.spef"))
+            shutil.copy(os.path.join(scratch, f"timing_{last}.json"), os.path.join(staging, "trunk_timing.json"))
+        else:
+            plan, eco_info = make(None, 1.0)
+            refinement, bound, state = None, False, (None, 1.0)
+        flat = flat_boundary(config, problem, plan, staging, None)
+        report = finish_eco(problem, plan, eco_info, previous, staging, config.data["schedule"]["timing"],
+                            refinement, bound, flat, state)
         publish(staging, out, CONFIG_OUTPUT + OUTPUTS + ("changes_delta.tcl",))
     print(f"egeria-cts: wrote {out} ({report.data['status']})")
     return status_code(report)

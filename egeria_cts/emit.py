@@ -8,6 +8,9 @@ from egeria_cts import lanes
 
 SAFE = re.compile(r"[A-Za-z0-9_./:\-]+")
 
+# Version 2 lists carry the abstracts fingerprint and the planned lines
+VERSION = 2
+
 
 def word(text):
     """One Tcl word, braced when it holds anything but plain name characters."""
@@ -35,11 +38,20 @@ def safe_name(text):
 class Netlist:
     """Trunk buffers and nets of every clock, named in a fixed walk order."""
 
-    def __init__(self, problem, plan):
+    def __init__(self, problem, plan, previous=None):
         self.problem = problem
         self.buffers = []
         self.nets = []
         self.net_wires = {}
+        self.planned = planned_insertion(problem, plan)
+
+        # An eco keeps the previous list's names: a buffer carries its own,
+        # a net keeps the name of the previous net from the same driver, and
+        # new names start above every name in use.
+        self.reserved = set(previous.buffers) | set(previous.nets) if previous is not None else set()
+        self.net_names = ({entry[0]: name for name, entry in previous.nets.items()}
+                          if previous is not None else {})
+        self.used = set()
         prefix = problem.settings["prefix"]
         for name in problem.order:
             clock_plan = plan.clocks.get(name)
@@ -73,11 +85,18 @@ class Netlist:
 
     def _clock(self, clock_plan, stem, pair):
         problem = self.problem
-        counters = {"buffer": 0, "net": 0}
+        counters = {"buf": 0, "net": 0}
+
+        def fresh(kind):
+            while True:
+                name = f"{stem}{kind}{counters[kind]}"
+                counters[kind] += 1
+                if name not in self.reserved and name not in self.used:
+                    return name
 
         def new_buffer(placed):
-            name = f"{stem}buf{counters['buffer']}"
-            counters["buffer"] += 1
+            name = placed.name if placed.name and placed.name not in self.used else fresh("buf")
+            self.used.add(name)
             self.buffers.append((name, placed))
             return name
 
@@ -88,9 +107,11 @@ class Netlist:
             # parasitics must agree on; every other trunk net gets a new name
             if driver == root.pin and not root.driver:
                 name = root.pin
+            elif self.net_names.get(driver) and self.net_names[driver] not in self.used:
+                name = self.net_names[driver]
             else:
-                name = f"{stem}net{counters['net']}"
-                counters["net"] += 1
+                name = fresh("net")
+            self.used.add(name)
             self.nets.append((name, driver, loads, guide, pair))
             self.net_wires[name] = wires
 
@@ -146,6 +167,19 @@ class Netlist:
         fan_out(clock_plan.tree.root, root.pin)
 
 
+def planned_insertion(problem, plan):
+    """Each planned sink's late insertion, slew and offset per corner, as the list records them."""
+    out = {}
+    for sink_id in sorted(problem.sinks):
+        sink = problem.sinks[sink_id]
+        slews = {corner: plan.sink_slew(sink_id, corner) for corner in problem.corners}
+        if any(slew is None for slew in slews.values()):
+            continue
+        out[sink_id] = {corner: (sink.insertion(corner, slews[corner]), slews[corner], plan.offset(sink_id, corner))
+                        for corner in problem.corners}
+    return out
+
+
 def _guide(wires):
     """One polyline through a net's wires, from one load through the driver to the other."""
     if len(wires) == 2:
@@ -155,7 +189,7 @@ def _guide(wires):
 
 def write(path, problem, netlist, kind="full", expect=(), removals=()):
     lines = [f"# egeria-cts change list ({kind})",
-             f"egeria::begin {kind} 1",
+             f"egeria::begin {kind} {VERSION}",
              "egeria::fingerprint " + words([item for key, digest in problem.fingerprint.items()
                                               for item in (key, digest)]),
              "egeria::expect_trunk " + words([item for entry in expect for item in entry])]
@@ -169,6 +203,11 @@ def write(path, problem, netlist, kind="full", expect=(), removals=()):
     for name, driver, loads, guide, pair in netlist.nets:
         flat = [number(value) for point in _clean(guide) for value in point]
         lines.append(f"egeria::guide {word(name)} {pair[0]} {pair[1]} {{{' '.join(flat)}}}")
+    for sink_id, corners in getattr(netlist, "planned", {}).items():
+        values = [item for corner in problem.corners
+                  for item in (corner, f"{corners[corner][0]:.3f}", f"{corners[corner][1]:.3f}",
+                               f"{corners[corner][2]:.3f}")]
+        lines.append(f"egeria::planned {word(sink_id)} {{{' '.join(values)}}}")
     lines.append("egeria::commit")
     text = "\n".join(lines) + "\n"
     with open(path, "w") as handle:

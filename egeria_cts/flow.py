@@ -411,20 +411,24 @@ def worst_trunk_slew(problem, timing):
     return max(values) if values else None
 
 
-def refine(problem, config_json, folder, iterations, offsets=None, start=None):
+def refine(problem, config_json, folder, iterations, offsets=None, start=None, make=None, previous=None):
     """Plan, time on a scratch database, correct and plan again, up to the bound.
 
     Fixed offsets skip the schedule, and start gives the corrections and
-    slew scale of an earlier run to begin from. Returns the plan, its
-    schedule figures, the passes, whether the bound was reached, and the
-    state to start another run from.
+    slew scale of an earlier run to begin from. make, when given, plans
+    from the corrections and slew scale instead (eco, with the previous
+    list's names). Returns the plan, its schedule figures, the passes,
+    whether the bound was reached, and the state to start another run from.
     """
+    if make is None:
+        def make(corrections, slew_scale):
+            return make_plan(problem, corrections, slew_scale, offsets=offsets)
     corrections, slew_scale = start if start is not None else (None, 1.0)
     steps = []
-    plan, info = make_plan(problem, corrections, slew_scale, offsets=offsets)
+    plan, info = make(corrections, slew_scale)
     inside = done = False
     for iteration in range(1, iterations + 1):
-        netlist = emit.Netlist(problem, plan)
+        netlist = emit.Netlist(problem, plan, previous)
         changes = os.path.join(folder, f"refine_{iteration}.tcl")
         emit.write(changes, problem, netlist)
         spef = os.path.join(folder, f"refine_{iteration}.spef")
@@ -449,7 +453,7 @@ def refine(problem, config_json, folder, iterations, offsets=None, start=None):
         corrections = corrections_from(problem, plan, timing, corrections)
         if not slew_ok:
             slew_scale *= problem.settings["max_slew"] / worst * 0.98
-        plan, info = make_plan(problem, corrections, slew_scale, offsets=offsets)
+        plan, info = make(corrections, slew_scale)
     note = ("measured spread inside the planning target" if done
             else "bound reached with the measured spread or slew outside its limit")
     return plan, info, {"iterations": steps, "note": note}, not done, (corrections, slew_scale)

@@ -29,8 +29,24 @@ def _window(values, width):
     return best[1], best[1] + width
 
 
+def plan_checks(problem, plan):
+    """Clock, lag and crossing rows of a plan and its status, without the trunk and schedule groups."""
+    report = Report.__new__(Report)
+    report.problem, report.plan = problem, plan
+    report.data, report.outside = {"format": FORMAT, "status": "ok"}, {}
+    report._clocks()
+    report._sinks()
+    report._lag()
+    report._crossings()
+    if (any(not sink["inside"] for sink in report.data["sinks"])
+            or any(not row["inside"] for row in report.data["lag"])
+            or any(not row["met"] for row in report.data["crossings"])):
+        report.data["status"] = "outside"
+    return report.data
+
+
 class Report:
-    def __init__(self, problem, plan, netlist, schedule, refinement=None, bound=False, boundary=None):
+    def __init__(self, problem, plan, netlist, schedule, refinement=None, bound=False, boundary=None, eco=None):
         self.problem = problem
         self.plan = plan
         self.data = {"format": FORMAT, "status": "ok"}
@@ -45,6 +61,8 @@ class Report:
             self.data["refinement"] = refinement
         if boundary is not None:
             self._boundary(boundary)
+        if eco is not None:
+            self.data["eco"] = eco
         if bound:
             self.data["status"] = "bound"
         elif (any(not sink["inside"] for sink in self.data["sinks"])
@@ -392,6 +410,9 @@ class Report:
             if data["refinement"].get("note"):
                 out.append(data["refinement"]["note"])
 
+        if "eco" in data:
+            self._eco_text(data["eco"], rule, out)
+
         if "boundary" in data:
             rule("Boundary paths, flat")
             out.extend(textwrap.wrap(data["boundary"]["note"], 72))
@@ -405,6 +426,47 @@ class Report:
             out.append("The worst endpoints of each kind are listed in boundary.json.")
         out.append("")
         return "\n".join(out)
+
+
+    def _eco_text(self, eco, rule, out):
+        rule("Eco against the previous list")
+        delta = eco["delta"]
+        out.append(f"previous buffers {eco['previous']['buffers']}    nets {eco['previous']['nets']}    "
+                   f"moved to free sites {eco['previous']['moved_to_free_sites']}")
+        out.append(f"kept {len(delta['kept'])}    resized {len(delta['resized'])}    moved {len(delta['moved'])}    "
+                   f"added {len(delta['added'])}    removed {len(delta['removed'])}    nets restated {len(delta['nets'])}")
+        for key in ("resized", "moved", "added", "removed"):
+            if delta[key]:
+                out.extend(textwrap.wrap(f"{key}: {' '.join(delta[key])}", 72, subsequent_indent="  "))
+        out.append(f"{'clock':<12}{'level':<9}{'edges':>6}{'wire before':>13}{'wire after':>12}")
+        for name, entry in eco["clocks"].items():
+            wire = delta["wire"].get(name, {})
+            out.append(f"{name:<12}{entry['level']:<9}{entry['edges']:>6}{_cell(wire.get('before'), 13)}"
+                       f"{_cell(wire.get('after'), 12)}")
+            for reason in entry["reasons"]:
+                out.extend(textwrap.wrap(reason, 70, initial_indent="  ", subsequent_indent="    "))
+        if eco["changed"]:
+            out.append("Changed sinks, planned and present insertion:")
+            for row in eco["changed"]:
+                values = "  ".join(f"{c} {row['planned'][c]:.1f} -> {row['now'][c]:.1f}" for c in row["planned"])
+                out.append(f"  {row['id']:<22}{values}")
+        scratch = eco["scratch"]
+        if scratch:
+            spreads = "  ".join(f"{k} {v:.1f}" for k, v in scratch["spread"].items())
+            out.append(f"from scratch: buffers {scratch['buffers']}, {scratch['kept']} previous kept, "
+                       f"status {scratch['status']}, spread {spreads}")
+        out.append("Late totals per sink: before (previous trunk, planned insertion), drop (previous trunk,")
+        out.append("new views), after (eco) and scratch (plan from scratch):")
+        corners = self.problem.corners
+        mode = self.problem.modes[0]
+        out.append(f"{'sink':<22}" + "".join(f"{key + ' ' + c:>14}" for c in corners
+                                           for key in ("before", "drop", "after", "scratch")) + f"  ({mode})")
+        for sink_id, row in eco["totals"].items():
+            figures = row.get(mode)
+            if not figures:
+                continue
+            out.append(f"{sink_id:<22}" + "".join(_cell(figures[c][key], 14) for c in corners
+                                                for key in ("before", "drop", "after", "scratch")))
 
 
 def _cell(value, width):

@@ -9,11 +9,12 @@ from egeria_cts.graph import pieces
 class Placed:
     """A trunk buffer on a site: lower-left corner, orientation and pin point."""
 
-    __slots__ = ("master", "x", "y", "orient", "width", "height", "owner")
+    __slots__ = ("master", "x", "y", "orient", "width", "height", "owner", "name")
 
-    def __init__(self, master, x, y, orient, width, height, owner):
+    def __init__(self, master, x, y, orient, width, height, owner, name=None):
         self.master, self.x, self.y, self.orient = master, x, y, orient
         self.width, self.height, self.owner = width, height, owner
+        self.name = name
 
     @property
     def pin(self):

@@ -5,7 +5,7 @@
 package require sha256
 
 namespace eval egeria::fp {
-  variable keys {instances pins models sites constraints}
+  variable keys {instances pins models sites constraints abstracts}
 }
 
 proc egeria::fp::text_digest {text} {
@@ -129,5 +129,22 @@ proc egeria::fp::digests {config} {
     }
   }
   dict set result constraints [text_digest [join [lsort $lines] \n]]
+
+  # Partition abstracts: outline and obstructions. Clock pins are in
+  # the pins key, and signal pins do not bear on the trunk.
+  set lines {}
+  foreach name [lsort $masters] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "partition master $name has no abstract in the database"
+    }
+    lappend lines [list size $name [$master getWidth] [$master getHeight]]
+    foreach shape [$master getObstructions] {
+      set layer [$shape getTechLayer]
+      lappend lines [list obstruction $name [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+                         [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  dict set result abstracts [text_digest [join [lsort $lines] \n]]
   return $result
 }

@@ -53,8 +53,11 @@ proc egeria::begin {kind version} {
   if {![string is integer -strict $version]} {
     reject "list version $version is not an integer"
   }
+  if {$version < 1 || $version > 2} {
+    reject "list version $version is not one this replay reads (1 or 2)"
+  }
   set state [dict create kind $kind version $version source [info script] \
-                 fingerprint {} expect {} buffers {} removes {} nets {} guides {}]
+                 fingerprint {} expect {} buffers {} removes {} nets {} guides {} planned {}]
 }
 
 proc egeria::fingerprint {pairs} {
@@ -88,6 +91,21 @@ proc egeria::buffer {name master x y orient} {
   number $x "x of buffer $name"
   number $y "y of buffer $name"
   dict set state buffers $name [list $master $x $y $orient]
+}
+
+# Planned insertion per sink, for eco; commit does not check it
+proc egeria::planned {sink values} {
+  variable state
+  started
+  if {[llength $values] % 4} {
+    reject "egeria::planned $sink needs CORNER INSERTION SLEW OFFSET groups"
+  }
+  foreach {corner insertion slew offset} $values {
+    number $insertion "planned insertion of $sink at $corner"
+    number $slew "planned slew of $sink at $corner"
+    number $offset "planned offset of $sink at $corner"
+  }
+  dict set state planned $sink $values
 }
 
 proc egeria::remove {name} {
@@ -199,7 +217,15 @@ proc egeria::check {config} {
   # Fingerprint
   set planned [dict get $state fingerprint]
   set actual [egeria::fp::digests $config]
+  # A delta is checked on a database that the flow has repaired and
+  # legalized since the eco read it, so its sites are checked by the
+  # buffer overlap and row checks below instead. Version 1 lists had no
+  # abstracts key.
   foreach key $egeria::fp::keys {
+    if {$key eq "sites" && [dict get $state kind] eq "delta"
+        || $key eq "abstracts" && [dict get $state version] < 2} {
+      continue
+    }
     if {![dict exists $planned $key]} {
       lappend problems "the list has no $key fingerprint"
     } elseif {[dict get $planned $key] ne [dict get $actual $key]} {

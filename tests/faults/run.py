@@ -95,11 +95,11 @@ def main():
     rows = read_table(options.table)
     pending = read_pending(os.path.join(os.path.dirname(options.table), "pending"))
 
-    # Equivalent faults stay listed with their reason and are not planted
+    # Equivalent and retired faults stay listed with their reason and are not planted
     for row in rows:
-        if row["check"].startswith("equivalent:"):
+        if row["check"].startswith(("equivalent:", "retired:")):
             print(f"{row['id']:6} listed  {row['check']}")
-    rows = [row for row in rows if not row["check"].startswith("equivalent:")]
+    rows = [row for row in rows if not row["check"].startswith(("equivalent:", "retired:"))]
     if options.only:
         rows = [row for row in rows if row["id"] in options.only]
     if not rows:

@@ -200,13 +200,14 @@ class Buffer:
 class ChangeList:
     ARITY = {"egeria::begin": 2, "egeria::fingerprint": 1, "egeria::expect_trunk": 1,
              "egeria::buffer": 5, "egeria::remove": 1, "egeria::net": 3,
-             "egeria::guide": 4, "egeria::commit": 0}
+             "egeria::guide": 4, "egeria::planned": 2, "egeria::commit": 0}
 
     def __init__(self, text):
         self.commands = []
         self.buffers = []
         self.nets = {}
         self.guides = {}
+        self.planned = {}
         self.fingerprint = None
         try:
             self.parse(text)
@@ -237,6 +238,13 @@ class ChangeList:
                 if name in self.nets:
                     raise TclError(f"line {line}: net {name} defined twice")
                 self.nets[name] = (driver, tcl_list(loads))
+            elif command == "egeria::planned":
+                sink, values = arguments
+                items = tcl_list(values)
+                if len(items) % 4:
+                    raise TclError(f"line {line}: planned values of {sink} are not CORNER INSERTION SLEW OFFSET groups")
+                self.planned[sink] = {items[i]: tuple(number(item, line) for item in items[i + 1:i + 4])
+                                      for i in range(0, len(items), 4)}
             elif command == "egeria::guide":
                 net, horizontal, vertical, points = arguments
                 coordinates = [number(word, line) for word in tcl_list(points)]

@@ -117,7 +117,7 @@ def check_problem(problem):
         issues.append("bypass period of clk_ctrl is not 1250")
     if not data["paths"] or not data["rows"] or len(data["buffers"]) != 3:
         issues.append("paths, rows or buffers empty")
-    if set(data["fingerprint"]) != {"instances", "pins", "models", "sites", "constraints"}:
+    if set(data["fingerprint"]) != {"instances", "pins", "models", "sites", "constraints", "abstracts"}:
         issues.append("fingerprint keys")
     if [item["name"] for item in data["dont_touch"]] != ["spare_n"]:
         issues.append("dont_touch nets")

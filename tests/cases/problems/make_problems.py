@@ -268,6 +268,8 @@ class Builder:
         model_text = "\n".join(f"{name} {json.dumps(data['insertion'], sort_keys=True)}"
                                for name, data in sorted(self.masters.items()))
         site_text = json.dumps([rows, self.placement_blockages, self.placed_cells])
+        abstract_text = "\n".join(f"{name} {json.dumps([data['size'], data['pins']], sort_keys=True)}"
+                                   for name, data in sorted(self.masters.items()))
 
         return {
             "format": "egeria-problem/1",
@@ -288,7 +290,8 @@ class Builder:
             "paths": self.paths,
             "settings": self.settings,
             "fingerprint": {"instances": digest(instance_text), "pins": digest(pin_text),
-                            "models": digest(model_text), "sites": digest(site_text)},
+                            "models": digest(model_text), "sites": digest(site_text),
+                            "abstracts": digest(abstract_text)},
         }
 
 
