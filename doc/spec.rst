@@ -468,8 +468,12 @@ or when a net would touch a dont-touch net. Trunk buffers are placed
 FIRM. Every net of the list, a port-rooted net included, and every
 instance and net whose name starts with trunk.prefix are given
 dont_touch, so that repair steps leave them alone. Every net of the list
-is also given the non-default rule ``PREFIXtrunk``, with twice the
-default spacing on the trunk layers (section 9.3).
+records the non-default rule ``PREFIXtrunk``, with twice the default
+spacing on the trunk layers (section 9.3), and the route step's hook
+after global routing assigns it (``egeria::apply_rule``). The global
+router charges a rule wire two tracks and cannot reach a partition pin
+whose gcell lies inside the partition that way, so it would drop the
+rule net by net after its overflow iterations.
 
 5.2 Fingerprint
 ---------------

@@ -243,8 +243,9 @@ limit. At the longer stage the estimate's layer resistance errs by about
 14 ps a stage, and the partitions' slew-dependent insertion by 5 to 6
 ps, which together break the window budget.
 
-The replay gives every trunk net a non-default rule with twice the
-default spacing on the trunk layers, because one capacitance per layer
+The replay records on every trunk net a non-default rule with twice the
+default spacing on the trunk layers, which the route step assigns after
+global routing, because one capacitance per layer
 cannot carry the coupling of a signal net routed beside the trunk. On
 chip9's first tool run such coupling (up to 6.7 fF on one net) made
 routed stages up to 23 ps slower than planned, and the east channels'

@@ -337,8 +337,9 @@ The corridor hook runs after ORFS has written ``route.guide`` and before
 
 The replay gives every trunk buffer FIRM placement and dont_touch,
 gives every net of the list dont_touch, the net driven by a chip pin
-included, and assigns those nets a non-default rule (``egeria_trunk``)
-with twice the default spacing on the trunk layers. The following must
+included, and records on those nets a non-default rule (``egeria_trunk``)
+with twice the default spacing on the trunk layers, which the route
+step assigns after global routing. The following must
 therefore not run on trunk nets:
 
 * the stock ``clock_tree_synthesis``, including its

@@ -317,11 +317,11 @@ def rebuild(problem, model, previous, plan):
             raise InputError(f"previous change list drives {driver} onto two nets; {FULL_BUILD}")
         drivers[driver] = name
     placed = {}
+    known = {buffer.master for buffer in problem.buffers}
     for name, (master, x, y, orient) in previous.buffers.items():
-        try:
-            buffer = problem.buffer(master)
-        except (KeyError, InputError):
+        if master not in known:
             raise InputError(f"previous buffer {name} uses {master}, which is not a trunk buffer now; {FULL_BUILD}")
+        buffer = problem.buffer(master)
         placed[name] = Placed(master, x, y, orient, buffer.width, buffer.height, None, name)
     inputs = {}
     for name, item in placed.items():
@@ -995,8 +995,6 @@ def make(problem, previous, corrections=None, slew_scale=1.0):
                 clock_plan.targets.target_value = best[4]
                 entry["level"] = best[1]
                 entry["edges"] = best[3]
-        if entry["level"] == "local" and entry["edges"] == 0:
-            entry["level"] = "kept"
         clocks[name] = entry
         edited_clocks.add(name)
 

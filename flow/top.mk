@@ -8,6 +8,7 @@
 # make top-plan  ARR=chip9 SIZE=mini          egeria-cts build on the baseline's placement
 # make top-egeria ARR=chip9 SIZE=mini         top-plan, then top-tool with its change list
 # make top-trunk-check ARR=chip9 SIZE=mini RUN=tool   routed trunk against the planned change list
+# make top-track-use ARR=chip9 SIZE=mini RUN=tool     global-route track use per channel, on a copy
 # make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
 # VARIANT=ecc2 on any of them builds the top from that variant's views
 
@@ -53,7 +54,7 @@ TOP_VIEW_FILES   = $(foreach name,$(TOP_MASTERS),$(TOP_VIEWS)/$(name)/$(name).le
                      $(TOP_VIEWS)/$(name)/$(name).gds $(TOP_VIEWS)/$(name)/$(name)_*.lib)
 TOP_ENV          = --env SIZE ARR RUN FLOW_HOME $(if $(VARIANT),VARIANT)
 
-.PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-trunk-check top-clean
+.PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-trunk-check top-track-use top-clean
 top-place:
 	$(if $(VARIANT),@test -f $(TOP_VIEWS)/READY.txt || { echo "top-place: run make part-variant SIZE=$(SIZE) VARIANT=$(VARIANT) first"; exit 2; })
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
@@ -99,7 +100,8 @@ top-egeria: top-plan
 top-trunk-check:
 	@test -n "$(RUN)" || { echo "top-trunk-check needs RUN=tool or RUN=base"; exit 2; }
 	cd $(TOP_WORK) && EGERIA_CHANGES=$(TOP_PLAN)/out/changes.tcl EGERIA_CONFIG=$(TOP_PLAN)/out/config.json \
-	  EGERIA_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit \
+	  EGERIA_ODB=$(TOP_RESULTS)/6_final.odb EGERIA_GRT_LOG=$(TOP_WORK)/logs/asap7/mc_chip/$(RUN)/5_1_grt.log \
+	  openroad -no_init -no_splash -exit \
 	  $(TOP_REPO)/egeria_cts/tcl/trunk_check.tcl > $(TOP_WORK)/trunk_check.log 2>&1; \
 	  status=$$?; grep "egeria-cts: trunk check" $(TOP_WORK)/trunk_check.log | tail -2; exit $$status
 
@@ -114,6 +116,26 @@ top-clean:
 top-early: top-placement
 	@printf '%s\n' "mc_chip $(SIZE) $(ARR): placed top level" \
 	  "odb     $(TOP_RESULTS)/3_place.odb" \
+# Global routing of a copy of one run's clock-step database, once up to
+# the overflow iterations and once with the flow's arguments. TRACK_DIR
+# holds the copy, and TRACK_EDIT names a Tcl file applied before routing.
+TRACK_DIR       ?= $(TOP_WORK)/track_use
+TRACK_RESULTS    = $(TRACK_DIR)/results/asap7/mc_chip/$(RUN)
+TRACK_CORES     ?= 1
+top-track-use:
+	@test -n "$(RUN)" || { echo "top-track-use needs RUN=base, rerun or tool"; exit 2; }
+	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-track-use: $(TOP_RESULTS)/4_cts.odb is missing"; exit 2; }
+	rm -rf $(TRACK_DIR) && mkdir -p $(TRACK_RESULTS)
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TRACK_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_SRC)/config.mk WORK_HOME=$(TRACK_DIR) \
+	  SIZE=$(SIZE) ARR=$(ARR) RUN=$(RUN) NUM_CORES=$(TRACK_CORES) TOP_VIEWS=$(TOP_VIEWS) TOP_GEN_DIR=$(TOP_GEN) \
+	  $(if $(filter tool,$(RUN)),CHANGES=$(abspath $(or $(CHANGES),$(TOP_PLAN)/out/changes.tcl))) \
+	  TRACK_OUT=$(TRACK_DIR)/out $(if $(TRACK_EDIT),TRACK_EDIT=$(abspath $(TRACK_EDIT))) \
+	  RUN_SCRIPT=$(TOP_SRC)/track_use.tcl RUN_LOG_NAME_STEM=track_use run > /dev/null
+	python3 $(TOP_SRC)/track_use.py $(TRACK_DIR)/out $(TRACK_DIR)/logs/asap7/mc_chip/$(RUN)/track_use.log \
+	  --run $(ARR)$(TOP_SUFFIX)/$(RUN) > $(TRACK_DIR)/track_use.txt; \
+	  status=$$?; cat $(TRACK_DIR)/track_use.txt; exit $$status
+
 	  "sdc     $(TOP_SRC)/func.sdc $(TOP_SRC)/bypass.sdc" \
 	  "views   $(TOP_VIEWS)" \
 	  "corners slow fast" > $(TOP_BUILD)/READY.txt

@@ -558,6 +558,12 @@ proc egeria::apply {config} {
   # Trunk nets keep neighbours at double spacing on the trunk layers,
   # because the planner's layer values carry no coupling. A database
   # replayed before already holds the rule.
+  #
+  # Each net only records the rule here, and egeria::apply_rule assigns
+  # it after global routing. The global router charges a rule wire two
+  # tracks on M5 and M6, cannot reach a partition pin whose gcell lies
+  # inside the partition that way, and drops the rule net by net after
+  # 30 iterations each. Its trunk routes give way to the corridors.
   set rule ${prefix}trunk
   if {[$block findNonDefaultRule $rule] eq "NULL"} {
     set spacing {}
@@ -617,7 +623,12 @@ proc egeria::apply {config} {
       }
     }
     $net setSigType CLOCK
-    assign_ndr -ndr $rule -net $name
+    $net setNonDefaultRule NULL
+    set property [odb::dbStringProperty_find $net egeria_rule]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+    odb::dbStringProperty_create $net egeria_rule $rule
     foreach pin [concat [list $driver] $loads] {
       set old [connect $block $pin $net $buffers]
       if {$old ne "NULL" && $old ne $net} {
@@ -738,6 +749,30 @@ proc egeria::apply_in_memory {config changes prefix} {
     egeria::util::fail "change list $changes leaves no trunk net"
   }
   return $trunk_nets
+}
+
+# ------------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------------
+# Gives every net that egeria::apply recorded its routing rule. Run it
+# after global routing and before detailed routing.
+proc egeria::apply_rule {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set property [odb::dbStringProperty_find $net egeria_rule]
+    if {$property eq "NULL"} {
+      continue
+    }
+    set rule [$block findNonDefaultRule [$property getValue]]
+    if {$rule eq "NULL"} {
+      error "net [$net getName] names the rule [$property getValue], which the database does not hold"
+    }
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  puts "egeria-cts: trunk rule on $count nets"
+  return $count
 }
 
 # ------------------------------------------------------------------

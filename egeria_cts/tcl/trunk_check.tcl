@@ -108,6 +108,34 @@ proc egeria::trunk_check::corridor_length {points} {
   return $total
 }
 
+# Trunk nets whose rule the global router dropped to remove overflow.
+# The database keeps the rule on such a net, so only the router's log
+# records it.
+proc egeria::trunk_check::dropped_rules {path} {
+  need_file $path "global-route log"
+  set dropped {}
+  set reports 0
+  foreach line [split [read_file $path] "\n"] {
+    if {[regexp {^\[ERROR (GRT-\d+)\] (.*)$} $line -> code text]} {
+      fail "global-route log $path: routing stopped with $code: $text"
+    }
+    if {[string match {\[INFO GRT-0096\] Final congestion report*} $line]} {
+      incr reports
+    }
+    if {[string first GRT-0273 $line] < 0} {
+      continue
+    }
+    if {![regexp {^\[WARNING GRT-0273\] Disabled NDR \(to reduce congestion\) for net: (\S+)$} $line -> name]} {
+      fail "global-route log $path: unparsed GRT-0273 line: $line"
+    }
+    lappend dropped $name
+  }
+  if {$reports == 0} {
+    fail "global-route log $path holds no final congestion report, so global routing did not finish"
+  }
+  return $dropped
+}
+
 proc egeria::trunk_check::terms {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -147,6 +175,13 @@ proc egeria::trunk_check::run {} {
     set prefix [setting $config trunk.prefix]
   }
 
+  set dropped {}
+  set grt_log ""
+  if {[info exists ::env(EGERIA_GRT_LOG)] && $::env(EGERIA_GRT_LOG) ne ""} {
+    set grt_log $::env(EGERIA_GRT_LOG)
+    set dropped [dropped_rules $grt_log]
+  }
+
   read_db $odb
   set block [block]
 
@@ -172,8 +207,11 @@ proc egeria::trunk_check::run {} {
   }
 
   set failures 0
+  set rule_name ${prefix}trunk
+  set without_rule {}
   puts ""
   puts "egeria-cts: trunk check of $odb against $changes"
+  puts "egeria-cts: global-route log [expr {$grt_log eq "" ? "not given, so dropped rules are not read" : $grt_log}]"
   puts ""
   puts [format "%-24s %-22s %-22s %-20s %-20s %s" Instance "Planned master" "Routed master" \
             "Planned x, y" "Routed x, y" Result]
@@ -262,6 +300,19 @@ proc egeria::trunk_check::run {} {
         lappend problems "ALSO [join $extra { }]"
       }
 
+      set rule [$net getNonDefaultRule]
+      if {$rule eq "NULL"} {
+        lappend problems "NO RULE"
+        lappend without_rule [list $name "no rule in the database"]
+      } elseif {[$rule getName] ne $rule_name} {
+        lappend problems "RULE [$rule getName]"
+        lappend without_rule [list $name "rule [$rule getName] in the database"]
+      }
+      if {$name in $dropped} {
+        lappend problems "RULE DROPPED (GRT-0273)"
+        lappend without_rule [list $name "dropped by the global router (GRT-0273)"]
+      }
+
       set lengths [layer_lengths $net]
       set routed_length 0.0
       set items {}
@@ -312,6 +363,16 @@ proc egeria::trunk_check::run {} {
       incr failures
       puts [format "%-16s %5d %10s %10s %8s %-40s %s" $name [llength [terms $net]] - - - - EXTRA]
     }
+  }
+
+  puts ""
+  if {[llength $without_rule]} {
+    puts "Trunk nets routed without $rule_name"
+    foreach item $without_rule {
+      puts [format "  %-24s %s" {*}$item]
+    }
+  } else {
+    puts "Every trunk net is routed with $rule_name"
   }
 
   puts ""

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tool_guides.tcl: trunk corridors in place of global-route guides
+# tool_guides.tcl: trunk corridors and rule after global routing
 # ------------------------------------------------------------------
 
 # The global router has no per-net corridor, so replay stores each trunk
@@ -7,3 +7,7 @@
 # after global routing and before the detailed router reads them.
 source $::env(TOP_REPLAY_TCL)
 egeria::apply_guides
+
+# The trunk rule waits until now, because the global router cannot reach
+# some partition pins with it and its trunk routes are discarded above.
+egeria::apply_rule

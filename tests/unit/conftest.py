@@ -4,6 +4,7 @@
 
 import pytest
 
+import eco_cases
 import support
 
 
@@ -26,3 +27,9 @@ def chip_run(planned):
     run = planned("chip")
     run.require_success()
     return run
+
+
+@pytest.fixture(scope="session")
+def ecos(chip_run, tmp_path_factory):
+    """Eco runs on the chip's list, started together once per session."""
+    return eco_cases.EcoRuns(chip_run, tmp_path_factory)

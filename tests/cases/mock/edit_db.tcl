@@ -2,7 +2,7 @@
 # edit_db.tcl: damages a copy of a mock database for a check
 # ------------------------------------------------------------------
 # MOCK_EDIT holds one edit: move INST DX DY, rotate INST ORIENT,
-# dont_touch NET, unroute NET or detour NET.
+# dont_touch NET, unroute NET, detour NET or no_rule NET.
 
 read_db $::env(MOCK_IN)
 set block [ord::get_db_block]
@@ -32,6 +32,9 @@ switch -- [lindex $edit 0] {
   }
   unroute {
     odb::dbWire_destroy [[$block findNet $target] getWire]
+  }
+  no_rule {
+    [$block findNet $target] setNonDefaultRule NULL
   }
   detour {
     # Replaces the route with a vertical run of 50 um and a jog on M6,

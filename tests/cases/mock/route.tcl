@@ -9,7 +9,9 @@ read_db $::env(MOCK_IN)
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route
 
-# Detailed routing follows the planned corridors of the trunk nets.
+# Detailed routing follows the planned corridors of the trunk nets,
+# with the rule that replay held back from global routing.
 egeria::apply_guides
+egeria::apply_rule
 detailed_route -droute_end_iter 10
 write_db $::env(MOCK_OUT)

@@ -17,7 +17,11 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
-TCL = os.path.join(REPO, "egeria_cts", "tcl")
+LAUNCHER = os.environ.get("EGERIA_CTS", os.path.join(REPO, "bin", "egeria-cts"))
+
+# The Tcl library comes from the launcher's own copy of the tool, so that
+# EGERIA_CTS points the planner and the replay at one copy.
+TCL = os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(LAUNCHER))), "egeria_cts", "tcl")
 MOCK = os.path.join(REPO, "build", "tcl", "mock")
 RUN = os.path.join(MOCK, "run")
 
@@ -236,17 +240,24 @@ def replay(name, odb, changes, config_path, out=""):
     return code, text, lines
 
 
-def rule_faults(name, odb, changes, config_path):
-    """What is wrong with the routing rule of the list's nets on a database."""
+def rule_faults(name, odb, changes, config_path, routed=False):
+    """What is wrong with the routing rule of the list's nets on a database.
+
+    Replay records the rule on each net and leaves it unassigned, so that
+    global routing does not see it. After routing each net carries it.
+    """
     directory = case_dir("rule_" + name)
     code, text = openroad(os.path.join(HERE, "rule_case.tcl"), os.path.join(directory, "rule_case.log"),
                           MOCK_ODB=odb, MOCK_CHANGES=changes)
     nets = {}
     ratios = {}
     count = None
+    missing = []
     for words in (line.split() for line in text.splitlines()):
-        if words[:1] == ["NET"] and len(words) == 3:
-            nets[words[1]] = words[2]
+        if words[:1] == ["NET"] and len(words) == 4:
+            nets[words[1]] = (words[2], words[3])
+        elif words[:1] == ["MISSING"] and len(words) == 2:
+            missing.append(words[1])
         elif words[:1] == ["LAYER"] and len(words) == 5:
             ratios[words[1], words[2]] = (float(words[3]), float(words[4]))
         elif words[:1] == ["RULES"] and len(words) == 2:
@@ -254,13 +265,21 @@ def rule_faults(name, odb, changes, config_path):
     if code != 0 or not nets:
         return [error_line(text) or f"exit {code}, see {directory}/rule_case.log"]
 
-    faults = []
-    bare = [net for net, rule in sorted(nets.items()) if rule == "none"]
-    if bare:
-        faults.append("no rule on " + " ".join(bare))
+    faults = ["rule " + rule + " is not in the database" for rule in missing]
+    if routed:
+        bare = [net for net, (rule, _) in sorted(nets.items()) if rule == "none"]
+        if bare:
+            faults.append("no rule on " + " ".join(bare))
+    else:
+        early = [net for net, (rule, _) in sorted(nets.items()) if rule != "none"]
+        if early:
+            faults.append("rule assigned before global routing on " + " ".join(early))
+        bare = [net for net, (_, recorded) in sorted(nets.items()) if recorded == "none"]
+        if bare:
+            faults.append("no rule recorded on " + " ".join(bare))
     with open(config_path) as handle:
         layers = sorted({layer for pair in json.load(handle)["trunk"]["layers"] for layer in pair})
-    for rule in sorted(set(nets.values()) - {"none"}):
+    for rule in sorted({rule for pair in nets.values() for rule in pair} - {"none"}):
         for (owner, layer), (spacing, width) in sorted(ratios.items()):
             wanted = 2.0 if layer in layers else 0.0
             if owner == rule and (spacing != wanted or width != 1.0):
@@ -279,7 +298,8 @@ def run_replays(data, config, config_path):
           and lines.get("PLACEMENT") == "PLACEMENT legal")
     record("replay applies a good list", ok, " / ".join(lines.values()))
     faults = rule_faults("good", replayed, good, config_path)
-    record("replay gives trunk nets the rule", not faults, "; ".join(faults) or "every net, spacing x2")
+    record("replay records the rule on trunk nets and holds it back from global routing", not faults,
+           "; ".join(faults) or "every net, spacing x2")
 
     directory = case_dir("replay_port")
     port = change_list(data, os.path.join(directory, "changes.tcl"),
@@ -368,6 +388,152 @@ def run_replays(data, config, config_path):
         record(f"replay rejects {name}", ok,
                (error_line(text) or lines.get("REPLAY", "no REPLAY line")) + " / " + lines.get("EDITS", ""))
     return good, replayed
+
+
+# ------------------------------------------------------------------
+# Eco delta on a replayed trunk
+# ------------------------------------------------------------------
+# Netlist drops on the mirrored copies: u_p1 (MY) is edited locally and
+# u_p2 (MX) is planned again, so the deltas move, drop and add buffers.
+ECO_DROPS = [("u_p1/clk", 1.2), ("u_p2/clk", 1.36)]
+
+
+def planner(arguments, log):
+    with open(log, "w") as handle:
+        result = subprocess.run([LAUNCHER] + arguments, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=600)
+    with open(log) as handle:
+        return result.returncode, handle.read()
+
+
+def trunk_state(name, odb, config_path, prefix):
+    """Sites digest and the trunk's INST, NET and GUIDE lines, sorted."""
+    directory = case_dir("state_" + name)
+    code, text = openroad(os.path.join(HERE, "trunk_state.tcl"), os.path.join(directory, "state.log"),
+                          MOCK_ODB=odb, EGERIA_CONFIG=config_path, MOCK_PREFIX=prefix)
+    sites = next((line.split()[1] for line in text.splitlines() if line.startswith("SITES ")), None)
+    lines = sorted(line for line in text.splitlines() if line.split()[:1] in (["INST"], ["NET"], ["GUIDE"]))
+    if code != 0 or sites is None:
+        raise SystemExit(f"run_mock.py: trunk state of {odb} failed, see {directory}/state.log")
+    return sites, lines
+
+
+def state_difference(first, second):
+    only_first = sorted(set(first) - set(second))
+    only_second = sorted(set(second) - set(first))
+    return "; ".join([f"delta only: {line}" for line in only_first[:3]] +
+                     [f"merged only: {line}" for line in only_second[:3]])
+
+
+def expect_entries(text):
+    match = re.search(r"^egeria::expect_trunk \{([^}]*)\}", text, flags=re.M)
+    return match.group(1).split()
+
+
+def with_expect_entries(text, words):
+    return re.sub(r"^egeria::expect_trunk \{[^}]*\}", "egeria::expect_trunk {" + " ".join(words) + "}",
+                  text, count=1, flags=re.M)
+
+
+def eco_plan(directory, problem, previous, sink_id, factor):
+    """The eco's delta and merged lists after one sink's insertion grows by factor."""
+    with open(problem) as handle:
+        data = json.load(handle)
+    for sink in data["sinks"]:
+        if sink["id"] == sink_id:
+            for table in sink["insertion"].values():
+                for analysis in ("early", "late"):
+                    table[analysis] = [round(value * factor, 3) for value in table[analysis]]
+    dropped = write_config(data, os.path.join(directory, "problem.json"))
+    out = os.path.join(directory, "eco")
+    code, text = planner(["plan", dropped, "--previous", previous, "--out", out],
+                         os.path.join(directory, "eco.log"))
+    delta = os.path.join(out, "changes_delta.tcl")
+    if code != 0 or not os.path.exists(delta):
+        return None, None, data
+    return delta, os.path.join(out, "changes.tcl"), data
+
+
+def run_eco_replay(config, config_path, problem):
+    directory = case_dir("eco")
+    fresh = config["design"]["odb"]
+    prefix = config["trunk"].get("prefix", "egeria_")
+    full = os.path.join(directory, "full")
+    code, text = planner(["plan", problem, "--out", full], os.path.join(directory, "plan.log"))
+    if code != 0:
+        record("eco plans the previous full list", False, f"plan exit {code}, see {directory}/plan.log")
+        return
+
+    # Previous trunk, then a cell moved as repair and legalization would
+    replayed = os.path.join(directory, "full.odb")
+    code, text, lines = replay("eco_full", fresh, os.path.join(full, "changes.tcl"), config_path, replayed)
+    if lines.get("REPLAY") != "REPLAY applied":
+        record("eco replays the previous full list", False, error_line(text) or lines.get("REPLAY", f"exit {code}"))
+        return
+    legalized = edit_db(replayed, "move u_spare 0.216 0", os.path.join(directory, "legalized.odb"))
+    sites, _ = trunk_state("legalized", legalized, config_path, prefix)
+
+    edits = {}
+    first_delta = None
+    for sink_id, factor in ECO_DROPS:
+        tag = sink_id.split("/")[0]
+        case = case_dir(f"eco_{tag}")
+        title = f"eco delta for {sink_id} x{factor}"
+        delta, merged, data = eco_plan(case, problem, os.path.join(full, "changes.tcl"), sink_id, factor)
+        if delta is None:
+            record(f"{title} replays on the previous trunk", False, f"eco failed, see {case}/eco.log")
+            continue
+        first_delta = first_delta or delta
+        with open(delta) as handle:
+            words = [line.split()[0] for line in handle if line.startswith(("egeria::remove ", "egeria::buffer "))]
+        edits[sink_id] = (words.count("egeria::remove"), words.count("egeria::buffer"))
+        if sites == data["fingerprint"]["sites"]:
+            record(f"{title} replays on the previous trunk", False, "the moved cell left the sites digest alone")
+            continue
+
+        after_delta = os.path.join(case, "delta.odb")
+        code, text, lines = replay(f"eco_{tag}_delta", legalized, delta, config_path, after_delta)
+        ok = (code == 0 and lines.get("REPLAY") == "REPLAY applied" and lines.get("EDITS") == "EDITS made"
+              and lines.get("PLACEMENT") == "PLACEMENT legal")
+        record(f"{title} replays on the previous trunk", ok,
+               (error_line(text) or " / ".join(lines.values())) + f", sites {sites[:12]} against the "
+               f"delta's {data['fingerprint']['sites'][:12]}")
+
+        after_merged = os.path.join(case, "merged.odb")
+        code, text, lines = replay(f"eco_{tag}_merged", fresh, merged, config_path, after_merged)
+        if ok and lines.get("REPLAY") == "REPLAY applied":
+            _, by_delta = trunk_state(f"{tag}_delta", after_delta, config_path, prefix)
+            _, by_merged = trunk_state(f"{tag}_merged", after_merged, config_path, prefix)
+            record(f"{title} and its merged list give one trunk", by_delta == by_merged and bool(by_delta),
+                   state_difference(by_delta, by_merged) or f"{len(by_delta)} instance, net and guide lines")
+        else:
+            record(f"{title} and its merged list give one trunk", False,
+                   error_line(text) or lines.get("REPLAY", f"exit {code}"))
+
+    removes = sum(count for count, _ in edits.values())
+    gives = sum(count for _, count in edits.values())
+    record("eco deltas remove and give buffers", removes > 0 and gives > 0,
+           ", ".join(f"{sink}: {r} removed, {g} given" for sink, (r, g) in edits.items()))
+    if first_delta is None:
+        return
+
+    # Deltas whose expected trunk is not the database's
+    with open(first_delta) as handle:
+        delta_text = handle.read()
+    words = expect_entries(delta_text)
+    shifted = list(words)
+    shifted[2] = f"{float(shifted[2]) + 0.054:.3f}"
+    for name, entries, expected in (("shifted", shifted, f"trunk instance {words[0]}"),
+                                    ("short", words[4:], words[0])):
+        stale = os.path.join(directory, f"delta_{name}.tcl")
+        with open(stale, "w") as handle:
+            handle.write(with_expect_entries(delta_text, entries))
+        code, text, lines = replay(f"eco_{name}", legalized, stale, config_path)
+        all_errors = " | ".join(line for line in text.splitlines() if line.startswith("egeria-cts:"))
+        ok = (lines.get("REPLAY", "").startswith("REPLAY rejected") and lines.get("EDITS") == "EDITS none"
+              and expected in all_errors)
+        record(f"replay rejects an eco delta with a {name} expected trunk", ok,
+               (error_line(text) or lines.get("REPLAY", "no REPLAY line")) + " / " + lines.get("EDITS", ""))
 
 
 # ------------------------------------------------------------------
@@ -490,7 +656,7 @@ def run_trunk_checks(replayed, good, config_path):
         record("route the replayed mock", False, f"exit {code}, see {directory}/route.log")
         return
     record("route the replayed mock", True, routed)
-    faults = rule_faults("routed", routed, good, config_path)
+    faults = rule_faults("routed", routed, good, config_path, routed=True)
     record("routed trunk nets keep the rule", not faults, "; ".join(faults) or "every net")
 
     code, text = trunk_check("good", routed, good, config_path)
@@ -499,7 +665,8 @@ def run_trunk_checks(replayed, good, config_path):
 
     cases = [("moved buffer", "move egeria_b3 0.54 0", "MOVED"),
              ("rerouted net", "detour egeria_n3", "LENGTH"),
-             ("unrouted net", "unroute egeria_n4", "UNROUTED")]
+             ("unrouted net", "unroute egeria_n4", "UNROUTED"),
+             ("net without its rule", "no_rule egeria_n2", "NO RULE")]
     for name, edit, expected in cases:
         tag = name.replace(" ", "_")
         damaged = edit_db(routed, edit, os.path.join(case_dir("trunk_" + tag), tag + ".odb"))
@@ -539,6 +706,7 @@ def main(argv):
     data, problem = run_extract(config, config_path)
     bad_extracts(config)
     good, replayed = run_replays(data, config, config_path)
+    run_eco_replay(config, config_path, problem)
     run_refine(config_path, good, data)
     if "--skip-route" not in argv:
         run_trunk_checks(replayed, good, config_path)

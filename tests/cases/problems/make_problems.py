@@ -411,6 +411,23 @@ def out_of_reach(extra=250.0):
     return build.problem()
 
 
+def netlist_drop(problem, factor, matches, corners=("ss", "ff")):
+    """Scales the insertion tables of the sinks whose master, instance or id is in matches."""
+    dropped = copy.deepcopy(problem)
+    for sink in dropped["sinks"]:
+        if not {sink["master"], sink["instance"], sink["id"]} & set(matches):
+            continue
+        for corner in corners:
+            table = sink["insertion"][corner]
+            for analysis in ("early", "late"):
+                table[analysis] = [round_ps(value * factor) for value in table[analysis]]
+
+    # New views give the models key a new digest, which an eco accepts.
+    model_text = json.dumps([sink["insertion"] for sink in dropped["sinks"]], sort_keys=True)
+    dropped["fingerprint"]["models"] = digest(model_text)
+    return dropped
+
+
 def derated(problem, derate):
     """Sets settings.derate as build copies it from timing.derate."""
     problem["settings"]["derate"] = derate

@@ -109,7 +109,7 @@ names the commit and run it comes from, and each run has its record in
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
 | Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 680 and flow tests 90 pass, mock top 32 |
-| Fault campaign | passes at a36f4b6 (15 caught, 3 equivalent); Q1, Q2 and V1 drawn in the flat schedule and the tool settings, V1 missed until its test | Q1 and Q2 caught, V1 caught after tests/flow/test_platform_values.py; the full campaign of 21 rows has not run since (`runs/ci-and-faults.md`) |
+| Fault campaign | all 21 rows at ad6c853 in the clean-clone trial (18 caught, 3 equivalent); C1 retired at e227b5f because its line was deleted with the reset budgets, C3 drawn in its place and D1 to D3 drawn in the eco | C3 caught at e227b5f; D1 to D3 below (`runs/ci-and-faults.md`) |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
 | chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs pass on its layout (run separately) | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
@@ -212,8 +212,12 @@ part not yet built, each with its reason.
 7. The trunk check flags one net on chip9's tool run of release 1.1
    (egeria_clk_div_net7, 22.0 um planned and 19.3 routed), two on run E
    and, on run D, a three-pin net whose guide runs out and back along
-   one track (design review H3). In CI and in `make chip` a mismatch on
-   the tool's run is printed and does not stop the run.
+   one track (design review H3). It now also reads the run's
+   global-routing log and counts every trunk net whose rule the
+   router dropped (GRT-0273) as a mismatch, so run F now reads 4
+   mismatches (`runs/track-demand.md`). In CI and in `make chip` a
+   mismatch on the tool's run is printed and does not stop the run,
+   while a check that gives no verdict stops it.
 8. The topology is deferred-merge embedding, as the plan asks. A root-
    grown tree tried during development predicted clk_ctrl arrivals about
    100 to 120 ps earlier on both sizes (planner figures only).
@@ -247,17 +251,23 @@ part not yet built, each with its reason.
     and keeps its best state. The chain choice now follows a written score
     with a keep rule, and the planted fault P4 is caught by
     tests/unit/test_chain_choice.py (campaign run at commit a4a00b7).
-14. `eco` replans from scratch instead of reusing the previous topology
-    (on chip9-ecc2 its delta removed 38 of 47 buffers). chip9-ecc2, the
-    ECC slice re-hardened with +61.1 ps of insertion at SS, is built and
-    held out (`make chip-variant SIZE=full VARIANT=ecc2`, commit
-    facdcf6): its baseline routed, while the tool's eco plan ended
-    `outside` (the channels' crossing hold at FF planned 15.8 to 16.2 ps
-    short at u_ch2 and u_ch3) and its routed run stopped in global
-    routing with GRT-0183, a router defect on the div_phase output net,
-    so no bar is measured on it (`runs/chip9-ecc2.md`). chip11 is not
-    built, because it needs a front end hardened with a fifth channel
-    port.
+14. `eco` edits the previous trunk (specification, section 6.8) from
+    commit e227b5f on. On chip9-ecc2, planned without routing on the
+    release build folder's databases, the local level cannot bring the
+    four ECC sinks back (85.0 ps of spread against the 40 ps planning
+    target), and the target level ends 1.9 ps over it, because the front
+    end's scheduled -28 ps offset leaves the other eight sinks about 12
+    ps and the drop's SS-to-FF ratio of 2.16 lies outside what a buffer
+    gives, so clk_ctrl is replanned from scratch (22 of 42 buffers kept,
+    29 added). The tool's routed eco run on chip9-ecc2 is listed in
+    `runs/chip9-ecc2.md`. A master clock is not edited again when its
+    generated clock cannot close at its own levels (review finding E2,
+    partly open). Two unit tests are marked as expected failures with
+    this reason: the eco times the previous trunk on its guides, which
+    carry the lane moves, while the previous plan's own figures lack the
+    lanes' wire (finding J3), so the eco's `before` totals differ from the
+    previous report by up to 3.6 ps on make_problems' chip case
+    (tests/unit/test_eco.py). chip11 is not built yet.
 15. The corridor RC and the planner put a via only at each planned
     corner, while the router placed 427 vias between M5 and M6 on the
     trunk nets of chip9's tool run at commit b32bd12 against 113 planned
@@ -297,3 +307,13 @@ part not yet built, each with its reason.
     second check that the flat timing left out) and J7 (two edges of an
     estimated signal tree over one stretch) are mended after the release
     commit.
+21. The trunk's rule is recorded at replay and assigned after global
+    routing, because the global router charged each rule net two tracks
+    at the four partition pins whose gcell lies inside the partition
+    (1,600 of run F's 3,881 overflow), ran 124 extra iterations against
+    the baseline's 7 and dropped the rule of those nets, and chip9-ecc2's
+    tool run stopped there with GRT-0183. With the change the clock step
+    of run F routes globally in 6 iterations and 10.0 s, and chip9-ecc2's
+    in 7 with no GRT-0183 (`runs/track-demand.md`). Channel use is under
+    9% on every layer and the trunk's own share at most 0.6%. The change
+    had not yet been through a full route and judge when it landed.
