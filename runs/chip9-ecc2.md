@@ -81,7 +81,33 @@ The judge fails the baseline's balance, lag and hold bars, as on chip9.
 Its setup WNS of -57.1 ps is 5.7% of the 1,000 ps period, inside the
 floorplan condition of 5 to 10%.
 
-## 4 Not run
+## 4 Rerun, DRC and LVS of the baseline
+
+The baseline's later stages were run again from its own placement at
+commit facdcf6 (`make top-rerun ARR=chip9 SIZE=full VARIANT=ecc2`, 16
+minutes from 17:56 UTC) and judged the same way. The rerun's routed
+database is bit for bit the baseline's (both mc_chip.odb
+3bc27e64...), and every figure of its judge report equals the
+baseline's; only the run names, times and input paths differ. The GDS
+files differ in their header time stamps.
+
+signoff's drc and lvs ran on both layouts (`signoff run
+signoff/mc_chip.toml -D size=full -D arr=chip9-ecc2 -D run=base -D
+variant=-ecc2 --only drc,lvs`). Both pass on both, as listed in the
+table below.
+
+| Run | drc | lvs |
+|---|---|---|
+| baseline | pass, 3,077 s | pass, 740 s |
+| rerun | pass, 3,184 s | pass, 970 s |
+
+```
+PASS  lvs          7 of 7 items passed, 740 s
+PASS  drc          3 of 3 items passed, 3077 s
+        note: 73534 markers lie in 18 rules that stock blocks break too, and are not judged
+```
+
+## 5 Not run
 
 The tool's run was neither routed nor judged, so no bar is measured for
 the tool on chip9-ecc2. chip11 is not built; it needs a front end
