@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 export REPO := $(CURDIR)
 
-.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip chip-tools chip-variant results
+.PHONY: help ci checks test unit smoke constraints mock faults mini-ci chip chip-tools chip-variant chip11 results
 
 help:
 	@echo "ci       everything CI runs: test, mock and faults beside mini end to end"
@@ -17,6 +17,7 @@ help:
 	@echo "chip     one size end to end: partitions, baseline, rerun, tool run, judge, trunk checks, calibration"
 	@echo "results  chip at both sizes (several hours)"
 	@echo "chip-variant SIZE=.. VARIANT=ecc2  a re-hardened master: its views, top, baseline and eco run"
+	@echo "chip11   SIZE=..  the eleven-partition top: nch5 front end, baseline and rerun, judged"
 	@echo "parts, top-base, top-tool, judge: see flow/partition.mk, flow/top.mk, judge/judge.mk"
 
 # ------------------------------------------------------------------
@@ -124,6 +125,18 @@ chip-variant: chip-tools
 	-$(MAKE) top-trunk-check ARR=$(CHIP_ARR) SIZE=$(SIZE) VARIANT=$(VARIANT) RUN=tool
 	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/$(CHIP_VARIANT_DIR)/tool/trunk_check.log
 
+# chip11: the front end with a fifth channel port (VARIANT=nch5), the
+# top placed from its views, and the stock baseline and its rerun side
+# by side, both judged. The tool does not run on it.
+chip11: chip-tools
+	@test -n "$(SIZE)" || { echo "chip11 needs SIZE=mini or SIZE=full"; exit 2; }
+	$(MAKE) parts SIZE=$(SIZE)
+	$(MAKE) part-variant SIZE=$(SIZE) VARIANT=nch5
+	$(MAKE) top-place ARR=chip11 SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES)
+	$(MAKE) -j2 chip-top-base chip-top-rerun ARR=chip11 SIZE=$(SIZE) CHIP_THIRD=$(CHIP_HALF)
+	$(MAKE) -j2 chip-judge-base chip-judge-rerun ARR=chip11 SIZE=$(SIZE)
+	$(PYTHON) judge/condition.py --run build/top/$(SIZE)/chip11/base/out --views build/views/$(SIZE)-nch5 \
+	    --work build/judge/$(SIZE)/chip11/condition
 
 # Mini in CI leaves out the rerun, the calibration test and signoff's
 # drc, which took 39 minutes on mini's top alone. The baseline and the

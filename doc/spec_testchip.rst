@@ -6,8 +6,8 @@
 11 Test chip
 ============
 
-The test chip is a memory controller of nine partitions on ASAP7. Its
-three masters are hardened once by the stock flow and frozen. The top
+The test chip is a memory controller of nine partitions on ASAP7, or
+eleven in the arrangement chip11. Its three masters are hardened once by the stock flow and frozen. The top
 level holds the partition instances, the clock mux and the pins, and no
 registers. Its masters, ports and behaviour are given in the sections
 that follow this one.
@@ -144,13 +144,26 @@ chip9        front end in the middle, two ECC and channel pairs on each side (th
              copies at different distances from the clock pads, one placement and routing
              blockage in a channel, one dont-touch net crossing a channel; the first block,
              frozen with its baseline before the tool is tuned on it
-chip11       chip9 plus a fifth pair mirrored (MX) onto the opposite side of the front end;
-             not built and not used before the second release
+chip11       chip9 plus a fifth pair mirrored (MX) onto the opposite side of the front end
+             from the clock pins, in a third row, with the front end of five channel ports
+             (variant nch5); the tool is not run on it before the second release
 chip9-ecc2   chip9 with mc_ecc re-hardened from a netlist drop that changes its insertion delay by
              at least 10% (two clock buffers at its clk_ctrl pin, +61.1 ps at SS at full size);
              built once from commit facdcf6 and held out, the tool not tuned on it
 mini         chip9's arrangement with the small parameter set, run end to end in CI; not a bar
 ============ =====================================================================================
+
+chip11 keeps chip9's nine partitions in their columns and rows and adds
+a third row, far, north of the front end. The fifth ECC slice (u_ecc4)
+is placed in the front end's column and the fifth channel (u_ch4) in the
+west ECC column, both mirrored MX, so that the pair faces the front end
+across the row channel. The clock pins are on the south edge, so u_ch4
+is the channel farthest from the clock root, and the copies of each
+master sit at clearly different distances from it. Its channels are those of chip9,
+with one more row gap of the same width (40 um at full size, 15 um at
+mini), and the west ECC column is as wide as a channel. The blockage
+lies beside the north row as in chip9, rd_valid[0] is dont-touch, and
+the fifth channel's DRAM pins may also be placed on the north edge.
 
 Each master's pins are placed on the edges that face its neighbours in
 the rows of chip9, so that mirrored copies face inwards as well. The
@@ -171,9 +184,14 @@ mc_frontend  west, lower half                        ch_* and ecc_* of copy 1
 mc_frontend  east, upper half                        ch_* and ecc_* of copy 2
 mc_frontend  east, lower half                        ch_* and ecc_* of copy 3
 mc_frontend  north (chip edge)                       host_*
+nch5         west and east halves as above           ch_* and ecc_* of copies 0 to 3
+nch5         north, west 60%                         ch_* and ecc_* of copy 4
+nch5         north, east 40%                         host_*
 ============ ======================================= =====================================
 
-Clock, reset and mode pins are left to the placer. Before these edges
+The rows marked nch5 belong to the front end of chip11, whose fifth
+pair lies north of it (``flow/partition/pins_nch5.tcl``). Clock, reset
+and mode pins are left to the placer. Before these edges
 were set, the placer put every channel's command pins on its west edge
 and the front end's on its east edge, and on chip9 those nets ran about
 430 um round the front end.

@@ -374,9 +374,11 @@ check     CONFIG                                  reads and checks the configura
 build     CONFIG [--out DIR] [--no-refine]        extracts, plans, refines against OpenSTA and
                                                   writes the files of section 5.2
 plan      PROBLEM [--out DIR]                     plans from a problem file that ``build`` wrote,
-                                                  without OpenROAD and without refinement
-eco       CONFIG --previous CHANGES [--out DIR]   as ``build``, and also writes a delta list
-          [--no-refine]                           against the previous full list (section 8)
+          [--previous CHANGES]                    without OpenROAD and without refinement, or
+                                                  edits a previous list's trunk as ``eco`` does
+eco       CONFIG --previous CHANGES [--out DIR]   edits the trunk of a previous full list for new
+          [--no-refine]                           partition views, and writes the merged full
+                                                  list and a delta list (section 8)
 ========= ======================================= =============================================
 
 ``--out`` defaults to ``egeria-out`` beside the configuration (beside
@@ -689,30 +691,90 @@ lies off its layer pair. The check exits 1 on any mismatch and prints
 8 ECO after a re-hardened partition
 ===================================
 
-A re-hardened partition brings new models, and the previous list is
-then refused by its ``models`` digest, and by ``pins`` or ``instances``
-when the abstract changed too. In the test chip's flow the views are
-inputs of every stage from placement on, so the top is placed again
-before the tool is run. The procedure is as follows:
+A partition that is hardened again late (a netlist drop) brings new
+views, while the other partitions' arrivals were signed off on the
+previous trunk. ``eco`` keeps that trunk and changes only what the new
+views require. It rebuilds each clock's tree from the previous full
+list, times it with the new views, and edits a clock only when its
+planned spread passes its planning target, a lag leaves its window or a
+crossing falls short. An edit first touches only the edges that lead to
+the changed partition's instances, then lets the common target move
+later, and only then plans the clock again from scratch. The report's
+``Eco against the previous list`` section gives the level each clock
+reached, why the lower levels failed, the buffers kept, resized, moved,
+added and removed, and every sink's totals before, with the new views on
+the old trunk, after the eco and in a plan from scratch.
 
-1. Deliver the new views as in section 2, at the paths the
-   configuration names.
-2. Place the top again (``make top-place``).
+8.1 What a block owner sends
+----------------------------
+
+A drop is delivered as the views of section 2, at the paths the
+configuration names, and is accepted only when the abstract keeps its
+outline, obstructions and clock pins. The items are listed in the table
+below.
+
+========================= ==================================================================
+Item                      Condition for an eco
+========================= ==================================================================
+LEF abstract              same outline and obstructions, clock pins at the same place within
+                          0.01 um; signal pins may move
+Liberty per corner        new clock-pin latency tables, one corner per file, each written in
+                          a session with that corner alone
+SPEF and netlist          as for a first delivery
+crossings per corner      the new figures of the crossings inside the partition
+========================= ==================================================================
+
+A moved clock pin or a changed outline stops ``eco`` with an error that
+says a full build is needed, and nothing is written.
+
+8.2 Procedure
+-------------
+
+The procedure is as follows:
+
+1. Deliver the new views at the paths the configuration names.
+2. Place the top again (``make top-place``), or keep the signed-off
+   placement when only the models changed.
 3. Run ``bin/egeria-cts eco CONFIG --previous OLD/changes.tcl --out
-   NEW``, with CONFIG naming the new placed database, which must not
-   hold a trunk.
-4. Read ``NEW/report.txt`` as in section 6.
+   NEW``, with CONFIG naming the placed database, which must not hold a
+   trunk. OLD is the output folder of the previous ``build`` or ``eco``.
+   A list written before version 2 carries no planned lines, and they
+   are then read from ``OLD/report.json``.
+4. Read ``NEW/report.txt`` as in section 6, and its eco section.
 5. Replay ``NEW/changes.tcl``, the merged full list, in a fresh tool run
-   (``make top-tool CHANGES=NEW/changes.tcl``).
+   (``make top-tool CHANGES=NEW/changes.tcl``), or replay
+   ``NEW/changes_delta.tcl`` on a database that holds the previous
+   trunk.
 
-``NEW/changes_delta.tcl`` keeps every previous buffer that the new plan
-places with the same name, master and location, removes the rest, adds
-the new ones and restates every trunk net. It applies only to a
-database that holds the previous trunk and nothing else new, such as one
-saved right after the previous list was replayed. The ORFS flow saves no
-such database, so in the flow the delta list serves to review what
-changed. The extractor cannot plan on a database that already holds a
-trunk, because the trunk buffers then appear as extra clock roots.
+The delta names every previous buffer in ``expect_trunk``, removes and
+gives again each buffer that it moves or resizes, removes the ones it
+drops, adds the new ones, and restates only the nets that changed or
+touch a changed buffer. ``commit`` does not compare the delta's sites
+digest, because the database that holds the previous trunk has been
+repaired and legalized since the eco read its own. The flow's
+``make chip-variant SIZE=full VARIANT=ecc2`` runs the whole procedure
+for the test chip's ECC drop, with ``PREVIOUS`` naming the list planned
+on the original views.
+
+8.3 Eleven instances
+--------------------
+
+The eleven-instance arrangement (``ARR=chip11``) places a fifth channel
+and ECC pair mirrored on the side of the front end away from the clock
+root, and uses the front end with a fifth channel port (``VARIANT=nch5``
+of the partition flow). Nothing in the configuration names an instance,
+so the tool is run on it as on chip9 (it has not been run on chip11
+yet):
+
+.. code-block:: sh
+
+   make part-variant SIZE=full VARIANT=nch5
+   make top-place ARR=chip11 SIZE=full
+   make top-egeria ARR=chip11 SIZE=full
+
+The mirrored pair's clock pins move with the mirror, and the extractor
+reads them after orientation, so the copies of one master at different
+distances from the root are balanced by their own branches.
 
 9 Errors
 ========

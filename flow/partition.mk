@@ -31,6 +31,19 @@ PART_VARIANT_MASTER_ecc2 = mc_ecc
 PART_VARIANT_FLOW_ecc2   = POST_CTS_TCL=$(PART_REPO)/flow/partition/entry_buffers.tcl
 PART_VARIANT_INPUTS_ecc2 = $(PART_REPO)/flow/partition/entry_buffers.tcl
 
+# nch5 is the front end of chip11 with a fifth channel port. Its
+# parameters reach synthesis and its pin script the placement, so its
+# inputs and its parameter string are listed for those stages too. Mini
+# keeps the other mini parameters of masters.mk.
+PART_VARIANT_MASTER_nch5    = mc_frontend
+PART_NCH5_PARAMS_full       = NCH 5
+PART_NCH5_PARAMS_mini       = NCH 5 DATA_W 8 TAG_W 4 ROW_W 7 BANK_W 1 COL_W 2 QUEUE_DEPTH 64 \
+                              AFIFO_DEPTH 4 SLOT_DEPTH 1 LOG_DEPTH 64
+PART_VARIANT_FLOW_nch5      = VERILOG_TOP_PARAMS="$(PART_NCH5_PARAMS_$(SIZE))" \
+                              PRE_IO_PLACEMENT_TCL=$(PART_REPO)/flow/partition/pins_nch5.tcl
+PART_VARIANT_ENV_nch5       = VERILOG_TOP_PARAMS
+PART_VARIANT_PLACE_nch5     = $(PART_REPO)/flow/partition/pins_nch5.tcl
+
 PART_CORES_mini = 2
 PART_CORES_full = 4
 PART_WORK     = $(PART_REPO)/build/part/$(SIZE)$(PART_SUFFIX)/$(MASTER)
@@ -54,8 +67,11 @@ PART_MARGINS_full_mc_channel = SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20
 
 # Each stage reruns when the content of its inputs changes. A stage's
 # stamp is an input of the next, so a rerun carries down the chain.
-PART_STAGE = env $(PART_MARGINS_$(SIZE)_$(MASTER)) python3 $(PART_REPO)/flow/stage.py
-PART_ENV   = --env CORE_UTILIZATION SYNTH_ARGS ASAP7_USE_VT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+# A variant's own settings are passed to stage.py as well, and those
+# that it names in PART_VARIANT_ENV are hashed with the stage.
+PART_STAGE = env $(PART_MARGINS_$(SIZE)_$(MASTER)) $(PART_VARIANT_FLOW_$(VARIANT)) python3 $(PART_REPO)/flow/stage.py
+PART_ENV   = --env CORE_UTILIZATION SYNTH_ARGS ASAP7_USE_VT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+             $(PART_VARIANT_ENV_$(VARIANT))
 PART_RTL   = $(PART_REPO)/tests/cases/rtl
 PART_SETUP = $(PART_FLOW)/config.mk $(PART_FLOW)/masters.mk $(PART_FLOW)/$(MASTER).sdc
 
@@ -68,9 +84,10 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/synth --in $(PART_RTL) $(PART_SETUP) $(PART_ENV) -- \
 	  $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PART_STAGE) $(PART_STAMPS)/floorplan --in $(PART_STAMPS)/synth $(PART_FLOW)/pdn.tcl \
-	  $(PART_FLOW)/macros.tcl $(PART_FLOW)/divider.tcl $(PART_ENV) -- \
+	  $(PART_FLOW)/macros.tcl $(PART_FLOW)/divider.tcl $(PART_VARIANT_FLOORPLAN_$(VARIANT)) $(PART_ENV) -- \
 	  $(PART_ORFS) do-floorplan
-	$(PART_STAGE) $(PART_STAMPS)/place --in $(PART_STAMPS)/floorplan $(PART_FLOW)/pins.tcl $(PART_ENV) -- \
+	$(PART_STAGE) $(PART_STAMPS)/place --in $(PART_STAMPS)/floorplan $(PART_FLOW)/pins.tcl \
+	  $(PART_VARIANT_PLACE_$(VARIANT)) $(PART_ENV) -- \
 	  $(PART_ORFS) do-place
 	$(PART_STAGE) $(PART_STAMPS)/cts --in $(PART_STAMPS)/place $(PART_FLOW)/pre_cts.tcl \
 	  $(PART_FLOW)/post_cts.tcl $(PART_VARIANT_INPUTS_$(VARIANT)) $(PART_ENV) -- \

@@ -11,6 +11,7 @@
 # make top-track-use ARR=chip9 SIZE=mini RUN=tool     global-route track use per channel, on a copy
 # make top-clean ARR=chip9 SIZE=mini RUN=tool  removes one run's folder
 # VARIANT=ecc2 on any of them builds the top from that variant's views
+# ARR=chip11 builds the eleven-partition top from the nch5 views
 
 TOP_MK          := $(abspath $(lastword $(MAKEFILE_LIST)))
 TOP_REPO        := $(abspath $(dir $(TOP_MK))/..)
@@ -24,6 +25,15 @@ TOP_CORES       ?= $(TOP_CORES_$(SIZE))
 # A variant (flow/partition.mk) swaps one master's views, and its top is
 # built from them in a folder of its own, ARR-VARIANT
 TOP_SUFFIX       = $(if $(VARIANT),-$(VARIANT))
+
+# chip11's fifth pair needs the front end with a fifth channel port
+# (VARIANT=nch5 of flow/partition.mk). Its top reads those views and
+# sets NCH on the command line, because sizes.mk serves chip9.
+TOP_ARR_VIEWS_chip11  = nch5
+TOP_ARR_PARAMS_chip11 = NCH 5
+TOP_VIEW_VARIANT = $(or $(VARIANT),$(TOP_ARR_VIEWS_$(ARR)))
+TOP_PARAMS       = $(if $(TOP_ARR_PARAMS_$(ARR)),$(TOP_ARR_PARAMS_$(ARR)) MINI $(if $(filter mini,$(SIZE)),1,0))
+
 TOP_SRC          = $(TOP_REPO)/flow/top
 TOP_BUILD        = $(TOP_REPO)/build/top/$(SIZE)/$(ARR)$(TOP_SUFFIX)
 TOP_GEN          = $(TOP_BUILD)/gen
@@ -32,7 +42,7 @@ TOP_RESULTS      = $(TOP_WORK)/results/asap7/mc_chip/$(RUN)
 TOP_BASE_RESULTS = $(TOP_BUILD)/base/results/asap7/mc_chip/base
 TOP_STAMPS       = $(TOP_WORK)/stamps
 TOP_REPORTS      = $(TOP_WORK)/reports/asap7/mc_chip/$(RUN)
-TOP_VIEWS        = $(TOP_REPO)/build/views/$(SIZE)$(TOP_SUFFIX)
+TOP_VIEWS        = $(TOP_REPO)/build/views/$(SIZE)$(if $(TOP_VIEW_VARIANT),-$(TOP_VIEW_VARIANT))
 TOP_MASTERS      = mc_channel mc_ecc mc_frontend
 TOP_ARRANGEMENT  = $(TOP_SRC)/arrangements/$(ARR).toml
 
@@ -41,6 +51,7 @@ TOP_ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(TOP_SRC)/config.mk WORK_HOME=$(TOP_WORK) \
                      SIZE=$(SIZE) ARR=$(ARR) RUN=$(RUN) NUM_CORES=$(TOP_CORES) \
                      TOP_VIEWS=$(TOP_VIEWS) TOP_GEN_DIR=$(TOP_GEN) \
+                     $(if $(TOP_PARAMS),VERILOG_TOP_PARAMS="$(TOP_PARAMS)") \
                      $(if $(CHANGES),CHANGES=$(abspath $(CHANGES)))
 
 # ------------------------------------------------------------------
@@ -56,7 +67,7 @@ TOP_ENV          = --env SIZE ARR RUN FLOW_HOME $(if $(VARIANT),VARIANT)
 
 .PHONY: top-place top-base top-rerun top-tool top-plan top-egeria top-trunk-check top-track-use top-clean
 top-place:
-	$(if $(VARIANT),@test -f $(TOP_VIEWS)/READY.txt || { echo "top-place: run make part-variant SIZE=$(SIZE) VARIANT=$(VARIANT) first"; exit 2; })
+	$(if $(TOP_VIEW_VARIANT),@test -f $(TOP_VIEWS)/READY.txt || { echo "top-place: run make part-variant SIZE=$(SIZE) VARIANT=$(TOP_VIEW_VARIANT) first"; exit 2; })
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-early RUN=base
 
 top-base: top-place
@@ -105,17 +116,6 @@ top-trunk-check:
 	  $(TOP_REPO)/egeria_cts/tcl/trunk_check.tcl > $(TOP_WORK)/trunk_check.log 2>&1; \
 	  status=$$?; grep "egeria-cts: trunk check" $(TOP_WORK)/trunk_check.log | tail -2; exit $$status
 
-top-clean:
-	@test -n "$(RUN)" || { echo "top-clean needs RUN=base, rerun or tool"; exit 2; }
-	rm -rf $(TOP_WORK)
-
-# ------------------------------------------------------------------
-# Synthesis to placement (baseline only)
-# ------------------------------------------------------------------
-.PHONY: top-early top-gen top-synth top-floorplan top-placement
-top-early: top-placement
-	@printf '%s\n' "mc_chip $(SIZE) $(ARR): placed top level" \
-	  "odb     $(TOP_RESULTS)/3_place.odb" \
 # Global routing of a copy of one run's clock-step database, once up to
 # the overflow iterations and once with the flow's arguments. TRACK_DIR
 # holds the copy, and TRACK_EDIT names a Tcl file applied before routing.
@@ -136,6 +136,17 @@ top-track-use:
 	  --run $(ARR)$(TOP_SUFFIX)/$(RUN) > $(TRACK_DIR)/track_use.txt; \
 	  status=$$?; cat $(TRACK_DIR)/track_use.txt; exit $$status
 
+top-clean:
+	@test -n "$(RUN)" || { echo "top-clean needs RUN=base, rerun or tool"; exit 2; }
+	rm -rf $(TOP_WORK)
+
+# ------------------------------------------------------------------
+# Synthesis to placement (baseline only)
+# ------------------------------------------------------------------
+.PHONY: top-early top-gen top-synth top-floorplan top-placement
+top-early: top-placement
+	@printf '%s\n' "mc_chip $(SIZE) $(ARR): placed top level" \
+	  "odb     $(TOP_RESULTS)/3_place.odb" \
 	  "sdc     $(TOP_SRC)/func.sdc $(TOP_SRC)/bypass.sdc" \
 	  "views   $(TOP_VIEWS)" \
 	  "corners slow fast" > $(TOP_BUILD)/READY.txt

@@ -13,11 +13,16 @@ JUDGE_REPO     := $(abspath $(JUDGE_DIR)/..)
 # A variant's top (flow/top.mk) lies under ARR-VARIANT and reads its views
 JUDGE_SUFFIX    = $(if $(VARIANT),-$(VARIANT))
 JUDGE_ARR       = $(ARR)$(JUDGE_SUFFIX)
+# chip11 reads the nch5 views, as in flow/top.mk
+JUDGE_ARR_VIEWS_chip11 = nch5
+JUDGE_VIEW_VARIANT = $(or $(VARIANT),$(JUDGE_ARR_VIEWS_$(ARR)))
+JUDGE_VIEW_SUFFIX  = $(if $(JUDGE_VIEW_VARIANT),-$(JUDGE_VIEW_VARIANT))
 JUDGE_BUILD     = $(JUDGE_REPO)/build/judge/$(SIZE)/$(JUDGE_ARR)
 JUDGE_RUN_OUT   = $(JUDGE_REPO)/build/top/$(SIZE)/$(JUDGE_ARR)/$(RUN)/out
 JUDGE_JOBS     ?= 4
 JUDGE_SIGNOFF_CHECKS ?= placement,grid,routing,antenna,drc,lvs,corners,parasitics,electrical,sdc,constrained,exceptions,slack,clocks
-JUDGE_SIGNOFF_VARS    = -D size=$(SIZE) -D arr=$(JUDGE_ARR) -D run=$(RUN) $(if $(VARIANT),-D variant=$(JUDGE_SUFFIX))
+JUDGE_SIGNOFF_VARS    = -D size=$(SIZE) -D arr=$(JUDGE_ARR) -D run=$(RUN) \
+                        $(if $(JUDGE_VIEW_VARIANT),-D variant=$(JUDGE_VIEW_SUFFIX))
 
 .PHONY: judge compare judge-signoff judge-png judge-all judge-test judge-vars
 
@@ -28,7 +33,7 @@ judge-vars:
 judge: judge-vars
 	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
 	python3 $(JUDGE_DIR)/judge.py --size $(SIZE) --arr $(JUDGE_ARR) --run $(RUN) --jobs $(JUDGE_JOBS) \
-	    --views $(JUDGE_REPO)/build/views/$(SIZE)$(JUDGE_SUFFIX)
+	    --views $(JUDGE_REPO)/build/views/$(SIZE)$(JUDGE_VIEW_SUFFIX)
 
 compare: judge-vars
 	python3 $(JUDGE_DIR)/compare.py --base $(JUDGE_BUILD)/base/judge.json \

@@ -6,7 +6,9 @@
 
 Prints Markdown tables of cells, area, slack, insertion delay and run
 time of the three masters built at SIZE, from the flow's reports and
-the views' insertion data, at one input slew of the clock pins.
+the views' insertion data, at one input slew of the clock pins.  SIZE
+may name a variant's folders (full-nch5), and then only the master that
+the variant re-hardened is listed.
 """
 
 import json
@@ -42,8 +44,12 @@ def main(argv):
     size = argv[0]
     slew = float(argv[1]) if len(argv) == 2 else 60.0
 
+    masters = [master for master in MASTERS if (REPO / "build" / "part" / size / master).is_dir()]
+    if not masters:
+        sys.exit(f"summary.py: no master is built under build/part/{size}")
+
     rows, slack_rows, insertion_rows = [], [], []
-    for master in MASTERS:
+    for master in masters:
         work = REPO / "build" / "part" / size / master
         report = work / "reports" / "asap7" / master / "base" / "6_corners.json"
         figures = json.loads(report.read_text())

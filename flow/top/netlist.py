@@ -6,7 +6,8 @@
 
 Writes module TOP of the Yosys JSON as plain structural Verilog.  The
 partition instances lose their parameters, which the OpenROAD Verilog
-reader does not accept on a Liberty cell.
+reader does not accept on a Liberty cell, and the name of any generate
+scope around them.
 """
 
 import json
@@ -18,6 +19,21 @@ IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 
 def name_of(text):
     return text if IDENTIFIER.match(text) else f"\\{text} "
+
+
+def instance_names(cells):
+    """Instance names without their generate scope.
+
+    chip11's fifth pair is g_ch4.u_ch4 and g_ch4.u_ecc4 in the RTL, and
+    the arrangement, the SDCs and the judge know it as u_ch4 and u_ecc4.
+    """
+    names = {}
+    for instance in cells:
+        short = instance.rsplit(".", 1)[-1]
+        if short in names.values():
+            raise ValueError(f"instance {instance} and another both become {short}")
+        names[instance] = short
+    return names
 
 
 def main(argv):
@@ -63,10 +79,11 @@ def main(argv):
         return parts[0] if len(parts) == 1 else "{" + ", ".join(parts) + "}"
 
     body = []
-    for instance in sorted(module["cells"]):
+    names = instance_names(module["cells"])
+    for instance in sorted(module["cells"], key=lambda item: names[item]):
         cell = module["cells"][instance]
         pins = [f"    .{port}({expression(bits)})" for port, bits in sorted(cell["connections"].items())]
-        body.append(f"  {name_of(cell['type'])} {name_of(instance)} (\n" + ",\n".join(pins) + "\n  );")
+        body.append(f"  {name_of(cell['type'])} {name_of(names[instance])} (\n" + ",\n".join(pins) + "\n  );")
 
     lines = [f"// Written by flow/top/netlist.py from {source.split('/')[-1]}. Do not edit.",
              f"module {name_of(top)} (" + ", ".join(name_of(name) for name in ports) + ");"]

@@ -80,10 +80,8 @@ def budget(mode, group, controller):
 # ------------------------------------------------------------------
 # Netlist and write-back
 # ------------------------------------------------------------------
-@pytest.fixture(scope="module")
-def design(tmp_path_factory):
+def build_design(folder, channels):
     """Mini chip netlist with the partitions as stub cells, built from the RTL."""
-    folder = tmp_path_factory.mktemp("constraints")
     platform = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
     cells = [os.path.join(platform, name) for name in STANDARD_CELLS]
     rtl = sorted(glob.glob(os.path.join(REPO, "tests/cases/rtl/*.sv")))
@@ -92,7 +90,7 @@ def design(tmp_path_factory):
     # The SRAM macros must be known to the reader even inside black boxes
     macros = sorted(glob.glob(os.path.join(platform, "fakeram7_*.lib")))
     environment = dict(os.environ, LIB_FILES=" ".join(cells + macros), DESIGN_NAME="mc_chip",
-                       TOP_MASTERS=" ".join(MASTERS), VERILOG_TOP_PARAMS="MINI 1",
+                       TOP_MASTERS=" ".join(MASTERS), VERILOG_TOP_PARAMS=f"NCH {channels} MINI 1",
                        VERILOG_FILES=" ".join(rtl), TOP_GEN_DIR=str(folder), TMPDIR="/tmp")
     result = subprocess.run(["yosys", "-q", "-c", os.path.join(REPO, "flow/top/netlist.tcl")],
                             env=environment, capture_output=True, text=True, timeout=600)
@@ -124,6 +122,17 @@ def design(tmp_path_factory):
     stub.append("}")
     (folder / "stubs.lib").write_text("\n".join(stub) + "\n")
     return {"netlist": str(netlist), "libs": cells + [str(folder / "stubs.lib")]}
+
+
+@pytest.fixture(scope="module")
+def design(tmp_path_factory):
+    return build_design(tmp_path_factory.mktemp("constraints"), 4)
+
+
+# chip11's netlist, with the fifth channel and ECC pair
+@pytest.fixture(scope="module")
+def design_five(tmp_path_factory):
+    return build_design(tmp_path_factory.mktemp("constraints_five"), 5)
 
 
 @dataclasses.dataclass
@@ -689,6 +698,13 @@ def test_port_budgets(repository, mode):
 @pytest.mark.parametrize("mode", list(MODES))
 def test_multicycles_and_reset_bounds(repository, mode):
     problems = Review(mode, repository[mode]).exceptions()
+    assert not problems, report(problems)
+
+
+@pytest.mark.parametrize("mode", list(MODES))
+def test_five_channels_are_constrained(design_five, tmp_path, mode):
+    written = write_back(design_five, os.path.join(SDC_FOLDER, f"{mode}.sdc"), tmp_path / mode)
+    problems = Review(mode, written).everything()
     assert not problems, report(problems)
 
 

@@ -2,7 +2,7 @@
 # ====================================================================
 # run.sh        Build and run the mc_chip smoke testbench
 # ====================================================================
-# Usage: run.sh [mini] [full]     (both when no argument is given)
+# Usage: run.sh [mini] [full] [mini-nch5] [full-nch5]   (all when no argument is given)
 
 set -u
 
@@ -10,7 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=$(cd "$here/../rtl" && pwd)
 build=${MC_TB_BUILD:-$root/build/rtl/tb}
-configs=${*:-mini full}
+configs=${*:-mini full mini-nch5 full-nch5}
 jobs=${MC_TB_JOBS:-3}
 
 total_passed=0
@@ -95,13 +95,13 @@ echo "== lint: $total_passed of 4 parameter points clean"
 # Function splitting stays off because Verilator 5.046 splits a long
 # fork away from its join object, and the C++ then fails to compile.
 build_one() {
-  local config=$1 mini=$2 objects=$build/$1
+  local config=$1 mini=$2 nch=$3 objects=$build/$1
   rm -rf "$objects"
-  verilator --binary --timing -j "$3" --timescale 1ps/1ps \
+  verilator --binary --timing -j "$4" --timescale 1ps/1ps \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --x-assign unique --x-initial unique --no-sched-zero-delay \
     --output-split-cfuncs 0 -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-    --top-module tb_top -GMINI=$mini --Mdir "$objects" -o tb \
+    --top-module tb_top -GMINI=$mini -GNCH=$nch --Mdir "$objects" -o tb \
     "$rtl/mc_lint.vlt" $sources $cells $models "$here/tb_dram.sv" "$here/tb_top.sv" \
     > "$build/$config.build.log" 2>&1
 }
@@ -109,20 +109,22 @@ build_one() {
 count=$(echo $configs | wc -w)
 for config in $configs; do
   case $config in
-    mini) mini=1 ;;
-    full) mini=0 ;;
-    *)    give_up "unknown parameter set $config" ;;
+    mini)      mini=1 nch=4 ;;
+    full)      mini=0 nch=4 ;;
+    mini-nch5) mini=1 nch=5 ;;
+    full-nch5) mini=0 nch=5 ;;
+    *)         give_up "unknown parameter set $config" ;;
   esac
   share=$(( jobs / count )); [ $share -ge 1 ] || share=1
   echo "== $config: building"
-  build_one $config $mini $share &
+  build_one $config $mini $nch $share &
   builder[$config]=$!
 done
 
 for config in $configs; do
   case $config in
-    mini) minimum=4000 ;;
-    full) minimum=6000 ;;
+    mini*) minimum=4000 ;;
+    full*) minimum=6000 ;;
   esac
   if ! wait ${builder[$config]}; then
     tail -30 "$build/$config.build.log" >&2

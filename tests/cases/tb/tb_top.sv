@@ -8,9 +8,9 @@ module tb_top;
   import mc_pkg::*;
 
   parameter int MINI = 1;
+  parameter int NCH  = 4;
 
   // sizes, as mc_chip derives them
-  localparam int NCH         = 4;
   localparam int DATA_W      = (MINI != 0) ? 8   : 26;
   localparam int TAG_W       = (MINI != 0) ? 4   : 8;
   localparam int ROW_W       = (MINI != 0) ? 7   : 13;
@@ -19,7 +19,7 @@ module tb_top;
   localparam int LOG_DEPTH   = (MINI != 0) ? 64  : 256;
   localparam int T_REFI      = (MINI != 0) ? 250 : 1950;
   localparam int BURST       = 2;
-  localparam int CH_W        = 2;
+  localparam int CH_W        = (NCH > 1) ? $clog2(NCH) : 1;
   localparam int HADDR_W     = ROW_W + BANK_W + COL_W + CH_W;
   localparam int CHECK_W     = secded_check_bits(DATA_W);
   localparam int CODE_W      = DATA_W + CHECK_W + 1;
@@ -112,6 +112,8 @@ module tb_top;
   // ------------------------------------------------------------------
   // DRAM model access, constant scope indices only
   // ------------------------------------------------------------------
+  // A fifth channel is reached as g_dram[NCH-1], which still names a
+  // scope that exists when NCH is 4, and is guarded by NCH > 4.
   int dram_errors [NCH];
   int dram_refreshes [NCH];
   int dram_commands [NCH];
@@ -131,7 +133,8 @@ module tb_top;
       0: begin g_dram[0].u_dram.inject_key = key; g_dram[0].u_dram.inject_mask = mask; g_dram[0].u_dram.inject_armed = 1; end
       1: begin g_dram[1].u_dram.inject_key = key; g_dram[1].u_dram.inject_mask = mask; g_dram[1].u_dram.inject_armed = 1; end
       2: begin g_dram[2].u_dram.inject_key = key; g_dram[2].u_dram.inject_mask = mask; g_dram[2].u_dram.inject_armed = 1; end
-      default: begin g_dram[3].u_dram.inject_key = key; g_dram[3].u_dram.inject_mask = mask; g_dram[3].u_dram.inject_armed = 1; end
+      3: begin g_dram[3].u_dram.inject_key = key; g_dram[3].u_dram.inject_mask = mask; g_dram[3].u_dram.inject_armed = 1; end
+      default: begin g_dram[NCH-1].u_dram.inject_key = key; g_dram[NCH-1].u_dram.inject_mask = mask; g_dram[NCH-1].u_dram.inject_armed = 1; end
     endcase
   endfunction
 
@@ -141,11 +144,13 @@ module tb_top;
       g_dram[1].u_dram.restart_refresh_check();
       g_dram[2].u_dram.restart_refresh_check();
       g_dram[3].u_dram.restart_refresh_check();
+      if (NCH > 4) g_dram[NCH-1].u_dram.restart_refresh_check();
     end
     g_dram[0].u_dram.check_refresh = enable;
     g_dram[1].u_dram.check_refresh = enable;
     g_dram[2].u_dram.check_refresh = enable;
     g_dram[3].u_dram.check_refresh = enable;
+    if (NCH > 4) g_dram[NCH-1].u_dram.check_refresh = enable;
   endfunction
 
   function automatic bit all_refreshed();
@@ -158,6 +163,7 @@ module tb_top;
     g_dram[1].u_dram.clear_counts();
     g_dram[2].u_dram.clear_counts();
     g_dram[3].u_dram.clear_counts();
+    if (NCH > 4) g_dram[NCH-1].u_dram.clear_counts();
   endfunction
 
   function automatic bit dram_undefined(int c, int key);
@@ -165,7 +171,8 @@ module tb_top;
       0:       return g_dram[0].u_dram.is_undefined(key);
       1:       return g_dram[1].u_dram.is_undefined(key);
       2:       return g_dram[2].u_dram.is_undefined(key);
-      default: return g_dram[3].u_dram.is_undefined(key);
+      3:       return g_dram[3].u_dram.is_undefined(key);
+      default: return g_dram[NCH-1].u_dram.is_undefined(key);
     endcase
   endfunction
 
@@ -189,8 +196,16 @@ module tb_top;
   // ------------------------------------------------------------------
   // Address map
   // ------------------------------------------------------------------
+  // A channel field past the last channel folds back, as in mc_frontend
   function automatic int channel_of(int addr);
-    return addr & ((1 << CH_W) - 1);
+    int field = addr & ((1 << CH_W) - 1);
+    return (field >= NCH) ? field - NCH : field;
+  endfunction
+
+  // The reference model keys every word by its folded address, because
+  // two host addresses then name one DRAM word
+  function automatic int location_of(int addr);
+    return (addr & ~((1 << CH_W) - 1)) | channel_of(addr);
   endfunction
 
   function automatic int key_of(int addr);
@@ -256,18 +271,19 @@ module tb_top;
   endfunction
 
   function automatic void on_accept(request_t request);
+    int addr = location_of(request.addr);
     accepted_count++;
     if (request.op == OP_WRITE) begin
-      if (!window_written.exists(request.addr)) window_before[request.addr] = value_now(request.addr);
-      window_written[request.addr].push_back(request.data);
-      allowed[request.addr] = '{request.data};
-      if (unknown_addr.exists(request.addr)) unknown_addr.delete(request.addr);
+      if (!window_written.exists(addr)) window_before[addr] = value_now(addr);
+      window_written[addr].push_back(request.data);
+      allowed[addr] = '{request.data};
+      if (unknown_addr.exists(addr)) unknown_addr.delete(addr);
     end else begin
       pending_t entry;
-      entry.addr      = request.addr;
+      entry.addr      = addr;
       entry.kind      = request.kind;
-      entry.expected    = value_now(request.addr);
-      entry.unknown   = unknown_addr.exists(request.addr);
+      entry.expected    = value_now(addr);
+      entry.unknown   = unknown_addr.exists(addr);
       entry.may_abort = 0;
       check(!pending.exists(request.tag), "tag unique at accept");
       pending[request.tag] = entry;
@@ -497,7 +513,7 @@ module tb_top;
       while (pause_traffic || send_queue.size() > 6) @(posedge clk_host_i);
       addr = ($urandom_range(0, 9) == 0) ? int'($urandom_range(0, (1 << HADDR_W) - 1))
                                          : pool[$urandom_range(0, pool.size() - 1)];
-      if (golden_value.exists(addr)) addr = pool[0];
+      if (golden_value.exists(location_of(addr))) addr = pool[0];
       if ($urandom_range(0, 99) < 45) send_write(addr, word_t'($urandom));
       else                            send_read(addr);
     end
@@ -818,7 +834,7 @@ module tb_top;
   initial begin
     // golden words, two per channel, never rewritten by traffic
     for (int c = 0; c < NCH; c++)
-      for (int n = 0; n < 2; n++) golden.push_back(int'($urandom_range(0, (1 << HADDR_W) - 1) & ~3) | c);
+      for (int n = 0; n < 2; n++) golden.push_back(int'($urandom_range(0, (1 << HADDR_W) - 1) & ~((1 << CH_W) - 1)) | c);
     // a small pool so that reads hit recent writes and rows conflict
     for (int i = 0; i < 48; i++) begin
       int addr;
@@ -828,7 +844,7 @@ module tb_top;
     end
 
     foreach (golden[i]) golden_value[golden[i]] = word_t'($urandom);
-    foreach (pool[i]) if (golden_value.exists(pool[i])) pool[i] = pool[0];
+    foreach (pool[i]) if (golden_value.exists(location_of(pool[i]))) pool[i] = pool[0];
     for (int mode = 0; mode < 2; mode++) run_mode(mode[0]);
     finish_run();
   end

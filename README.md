@@ -114,6 +114,7 @@ names the commit and run it comes from, and each run has its record in
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c) | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, section 8) |
 | chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs pass on its layout (run separately) | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
+| chip11: front end nch5, baseline, rerun | front end hardened with five channel ports at both sizes; baseline and rerun routed, rerun bit for bit equal; drc not finished | flat setup at SS -166.5 ps, outside the condition's -50 to -100 ps; best of six arrangement tries -117.7 ps (`runs/chip11.md`, `runs/partitions.md` section 13) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
@@ -252,22 +253,23 @@ part not yet built, each with its reason.
     with a keep rule, and the planted fault P4 is caught by
     tests/unit/test_chain_choice.py (campaign run at commit a4a00b7).
 14. `eco` edits the previous trunk (specification, section 6.8) from
-    commit e227b5f on. On chip9-ecc2, planned without routing on the
-    release build folder's databases, the local level cannot bring the
-    four ECC sinks back (85.0 ps of spread against the 40 ps planning
-    target), and the target level ends 1.9 ps over it, because the front
-    end's scheduled -28 ps offset leaves the other eight sinks about 12
-    ps and the drop's SS-to-FF ratio of 2.16 lies outside what a buffer
-    gives, so clk_ctrl is replanned from scratch (22 of 42 buffers kept,
-    29 added). The tool's routed eco run on chip9-ecc2 is listed in
-    `runs/chip9-ecc2.md`. A master clock is not edited again when its
-    generated clock cannot close at its own levels (review finding E2,
-    partly open). Two unit tests are marked as expected failures with
-    this reason: the eco times the previous trunk on its guides, which
-    carry the lane moves, while the previous plan's own figures lack the
-    lanes' wire (finding J3), so the eco's `before` totals differ from the
-    previous report by up to 3.6 ps on make_problems' chip case
-    (tests/unit/test_eco.py). chip11 is not built yet.
+    commit e227b5f on. On chip9-ecc2 at commit b838c64 the local level
+    cannot bring the four ECC sinks back (85.0 ps of spread against the
+    40 ps planning target) and the target level ends 0.3 ps over it,
+    because the front end's scheduled -28 ps offset takes most of the
+    target and the drop's SS-to-FF ratio of 2.16 lies outside what a
+    buffer gives, so clk_ctrl is replanned (22 of 42 buffers kept, 29
+    added). The routed run meets balance, lag, hold, trunk, drc, lvs and
+    area, and misses setup: -75.3 ps WNS and -985.5 ps TNS against the
+    baseline's -57.1 and -381.8, bypass +174.7 against +192.9
+    (`runs/chip9-ecc2.md`, section 5). A master clock is not edited
+    again when its generated clock cannot close at its own levels
+    (review finding E2, partly open). Two unit tests are marked as
+    expected failures with this reason: the eco times the previous trunk
+    on its guides, which carry the lane moves, while the previous plan's
+    own figures lack the lanes' wire (finding J3), so the eco's `before`
+    totals differ from the previous report by up to 3.6 ps on
+    make_problems' chip case (tests/unit/test_eco.py).
 15. The corridor RC and the planner put a via only at each planned
     corner, while the router placed 427 vias between M5 and M6 on the
     trunk nets of chip9's tool run at commit b32bd12 against 113 planned
@@ -316,4 +318,16 @@ part not yet built, each with its reason.
     of run F routes globally in 6 iterations and 10.0 s, and chip9-ecc2's
     in 7 with no GRT-0183 (`runs/track-demand.md`). Channel use is under
     9% on every layer and the trunk's own share at most 0.6%. The change
-    had not yet been through a full route and judge when it landed.
+    went through a full route and judge on chip9-ecc2 at commit b838c64
+    (7 iterations, 45.5 s, the trunk check finds every rule).
+22. chip11 is built only in part. Its front end with a fifth channel
+    port is hardened at both sizes and meets the 2% IR-drop share, the
+    smoke testbench runs five channels at both sizes, and the stock
+    baseline and its bit-for-bit rerun are routed, but the baseline's
+    flat setup WNS at SS is -166.5 ps, outside the floorplan condition
+    of -50 to -100 ps. Six changes of the arrangement alone came closest
+    at -117.7 ps (clock pins at the middle of the south edge), and two
+    more were lost when the disk filled (`runs/chip11.md`). drc did not
+    finish on it, the block is not frozen, and the tool has not run on
+    it. Release 2.0 is therefore not made: its one make target and its
+    clean-checkout run are not written or run.

@@ -107,7 +107,56 @@ PASS  drc          3 of 3 items passed, 3077 s
         note: 73534 markers lie in 18 rules that stock blocks break too, and are not judged
 ```
 
-## 5 Not run
+## 5 The tool's eco run (commit b838c64)
+
+The tool's run was made at commit b838c64 in the release build folder
+(`/var/cache` script ecc2tool.sh: `make top-plan` on chip9's own views,
+then `make top-egeria VARIANT=ecc2 PREVIOUS=...`, the judge with drc
+and lvs, the comparison and the trunk check). `egeria-cts eco` took 230
+s. It kept clk_host and clk_div, and clk_ctrl reached the replan level:
+
+```
+clk_ctrl    replan       17       2257.5      2250.5
+  local: spread 85.0 ps over 40.0 ps in func at ss (late)
+  target: spread 40.3 ps over 40.0 ps in func at ss (early)
+kept 22    resized 0    moved 0    added 29    removed 20    nets restated 35
+```
+
+The local level cannot give back the drop on the ECC branches, and the
+target level ended 0.3 ps over the planning target, because the front
+end's scheduled -28 ps offset takes most of the 40 ps and the drop's
+SS-to-FF ratio of 2.16 lies outside what a buffer gives. The replan
+kept 22 of the previous 42 buffers. With the trunk rule assigned after
+global routing, global routing ran 7 extra iterations in 45.5 s (124 and
+GRT-0183 on the first attempt of section 2), and the trunk check found
+the routed trunk as listed. The judge with `JUDGE_JOBS=12` stopped at
+once because judge.py takes at most 4 jobs, and was run again with 4.
+
+The bars are listed in the table below, in ps, beside the baseline
+(the rerun's figures equal the baseline's).
+
+| Bar | Figure | Baseline | Tool | Result |
+|---|---|---|---|---|
+| balance | clk_ctrl spread SS late / FF late (window 50) | 86.8 / 85.4 | 32.7 / 18.0 | pass |
+| balance | clk_div spread SS late (window 100) | 129.7 | 3.9 | pass |
+| lag | clk_div lag, every channel, both corners | 4 outside | inside | pass |
+| hold | between partitions FF, fails | 0 | 0 (+48.3) | pass |
+| hold | crossings inside the channels FF, fails | 31 | 0 (+12.1) | pass |
+| setup | func SS WNS / TNS | -57.1 / -381.8 | -75.3 / -985.5 | FAIL |
+| setup | bypass SS WNS | +192.9 | +174.7 | FAIL |
+| trunk | violations, trunk check | - | none, trunk matches | pass |
+| other | drc / lvs | pass / pass | pass (3,311 s) / pass (824 s) | pass |
+| area | chip standard cells (um2) | 18,936.5 | 18,946.2 | pass |
+
+Setup misses the bar by 18.2 ps of WNS and 603.7 ps of TNS. The replan
+of clk_ctrl keeps the previous offsets but not the previous tree, and
+the worst paths run between u_fe and the channels, whose clock paths
+split at the trunk's first taps (`runs/setup-margin.md`). The eco did
+not plan the schedule again. Fixes not yet tried: a target level that
+meets the planning target without a replan, and a schedule on the
+replanned clock.
+
+## 6 Not run
 
 The tool's run was neither routed nor judged, so no bar is measured for
 the tool on chip9-ecc2. chip11 is not built; it needs a front end

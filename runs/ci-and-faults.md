@@ -249,3 +249,30 @@ campaign of all 21 rows with 18 caught (Q1, Q2 and V1 among them) and 3
 shown equivalent. Mini's tool run, now with the flat schedule, kept zero
 offsets ("no gain in endpoint TNS", no failing path between partitions
 at the tree step), and `egeria-cts build` took 41 s.
+
+## Rows C1, C3 and D1 to D3
+
+Row C1 planted its constant in the clk_ctrl inputs' minimum input delay
+of flow/top/func.sdc. That line was deleted when the reset budgets were
+written (commit 5a342df), and the row had since been pointed at another
+line, an output delay, which the table's rule does not allow. The row
+now keeps its original line and leaves the campaign as retired, with
+that reason, and `tests/faults/run.py` lists it without planting it. C3
+was drawn in its place with `tests/faults/draw.py --seed 20261226` from
+func.sdc, and rows D1 to D3 with `--seed 20261227` from the eco code
+(egeria_cts/eco.py), all committed at e227b5f before they were run. The
+results are listed in the table below.
+
+| Fault | Where | Operator | Result |
+|---|---|---|---|
+| C1 | func.sdc, clk_ctrl inputs' minimum input delay | constant | retired, its line deleted |
+| C3 | func.sdc, clk_div divide ratio | constant | caught by the constraints test |
+| D1 | eco.py, LEF reader's pin end | relational | missed at first, caught after tests/unit/test_eco_abstracts.py |
+| D2 | eco.py, planned line reader | equality | caught by the unit tests |
+| D3 | eco.py, share threshold of the edit passes | relational | missed, on the pending list |
+
+D1 makes the LEF reader index past a lone `END` line. No unit test read
+a LEF until the partition LEF check got its own tests, which then
+caught it. D3 turns `< 0.3` into `<= 0.3` on the largest share of an
+edge, which differs only for a share of exactly 0.3 ps, so it stays on
+tests/faults/pending with that reason.

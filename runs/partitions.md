@@ -477,3 +477,78 @@ tests/views/partition_timing.py replaces `model_hold_ps` and
   The slew that the top-level data wires deliver is not in the model.
 - The load axis of the clock-to-output tables is write_timing_model's
   own. The tests compare outputs at no external load only.
+
+## 13 Front end with a fifth channel port (nch5)
+
+chip11 needs a front end with five channel ports, so mc_frontend was
+hardened once more with NCH = 5 at both sizes, as a master of its own
+(`make part-variant SIZE=full|mini VARIANT=nch5`). The variant passes
+`VERILOG_TOP_PARAMS` on the ORFS command line (`NCH 5` at full size, and
+mini's front-end set of masters.mk with `NCH 5` at mini), and its own
+pin script, flow/partition/pins_nch5.tcl. That script keeps chip9's
+edges for copies 0 to 3 and puts copy 4's ch_* and ecc_* ports on the
+west 60% of the north edge, which faces chip11's fifth pair, with the
+host port on the east 40%. Every other setting and script is the stock
+one, the power grid included. The variant's parameters are hashed with
+every stage and its pin script is an input of placement, through
+PART_VARIANT_ENV_nch5 and PART_VARIANT_PLACE_nch5 in flow/partition.mk.
+The stage inputs of the three frozen masters and of ecc2 are unchanged,
+and only their views stage would rerun, because flow/partition.mk is one
+of its inputs. The views were written to build/views/SIZE-nch5, with the
+channel and the ECC slice linked from build/views/SIZE.
+
+The figures of the final report and the views are listed in the three
+tables below, in the form of section 5 (insertion at 60 ps of clock pin
+slew). Run time is summary.py's sum of the stage logs on four cores
+(full) and two cores (mini), with the views stage left out. The whole
+`make part-variant` took 5,493 s at full size, 65 minutes of it in the
+views stage, and 1,155 s at mini size, while other runs shared the
+machine.
+
+| Master | Cells | Standard cells | Registers | SRAMs | Standard area (um2) | SRAM area (um2) | Core area (um2) | Utilization (%) | IR drop VDD / VSS (%) | Run time (min) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| full mc_frontend nch5 | 39895 | 19915 | 3524 | 2 | 2606 | 702 | 4830 | 68.5 | 0.90 / 0.77 | 29 |
+| mini mc_frontend nch5 | 7837 | 4222 | 707 | 2 | 544 | 123 | 936 | 71.3 | 1.99 / 1.78 | 13 |
+
+| Master | SS setup WNS (ps) | SS setup TNS (ps) | SS hold WNS (ps) | FF setup WNS (ps) | FF setup TNS (ps) | FF hold WNS (ps) |
+|---|---|---|---|---|---|---|
+| full mc_frontend nch5 | 22.6 | 0.0 | 19.1 | 392.4 | 0.0 | 9.2 |
+| mini mc_frontend nch5 | 109.5 | 0.0 | 21.5 | 431.4 | 0.0 | 9.5 |
+
+| Master | Clock pin | Corner | Registers | SRAM pins | Mean (ps) | Earliest (ps) | Latest (ps) | Skew (ps) |
+|---|---|---|---|---|---|---|---|---|
+| full nch5 | clk_ctrl | slow | 1964 | 0 | 193.3 | 170.7 | 214.1 | 43.3 |
+| full nch5 | clk_host | slow | 1557 | 2 | 185.4 | 169.8 | 202.5 | 32.7 |
+| full nch5 | clk_ctrl | fast | 1964 | 0 | 115.4 | 99.7 | 128.6 | 28.9 |
+| full nch5 | clk_host | fast | 1557 | 2 | 110.1 | 99.3 | 121.1 | 21.8 |
+| mini nch5 | clk_ctrl | slow | 443 | 0 | 160.2 | 149.2 | 172.4 | 23.2 |
+| mini nch5 | clk_host | slow | 261 | 2 | 144.0 | 135.7 | 156.9 | 21.2 |
+| mini nch5 | clk_ctrl | fast | 443 | 0 | 88.8 | 82.1 | 95.8 | 13.7 |
+| mini nch5 | clk_host | fast | 261 | 2 | 81.0 | 76.6 | 87.4 | 10.9 |
+
+The lines below are from the final reports.
+
+```
+full  Corner slow: setup_wns_ps 22.63 setup_tns_ps 0.00 hold_wns_ps 19.10 hold_tns_ps 0.00
+full  Corner fast: setup_wns_ps 392.39 setup_tns_ps 0.00 hold_wns_ps 9.17 hold_tns_ps 0.00
+full  [INFO DRT-0199]   Number of violations = 0.
+full  Percentage drop  : 0.90 %    (VDD)   Percentage drop  : 0.77 %    (VSS)
+mini  Corner slow: setup_wns_ps 109.52 setup_tns_ps 0.00 hold_wns_ps 21.53 hold_tns_ps 0.00
+mini  Corner fast: setup_wns_ps 431.38 setup_tns_ps 0.00 hold_wns_ps 9.52 hold_tns_ps 0.00
+mini  Percentage drop  : 1.99 %    (VDD)   Percentage drop  : 1.78 %    (VSS)
+```
+
+Both sizes close at SS and FF, and both meet the partition's 2% share of
+IR drop (test chip specification, section 11.3) with the stock grid, the
+mini one by 0.01 points only, so no grid of its own was needed. The full
+front end's clk_ctrl insertion at SS is 193.3 ps, 32.5 ps more than the
+four-channel master's 160.8 ps, because its clk_ctrl tree reaches
+1,964 registers against 1,695. The clk_ctrl to clk_div_o arc at 60 ps of slew and
+20 fF is 181.4 ps at SS and 88.9 ps at FF (182.6 and 89.3 ps on the
+four-channel master). Fast-corner hold ends at 9.2 ps (full) and 9.5 ps
+(mini), under the flow's 10 ps margin, as on the other front ends.
+
+The view tests of section 8 passed on the views of both sizes, 18 of 18
+at each (352 s at full size, 80 s at mini), run on a folder of the
+size's name linked to build/views/SIZE-nch5, because the tests read the
+lag window by that name. DRC and LVS of the variant's layout were not run.
