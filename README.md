@@ -73,7 +73,12 @@ estimated signal tree merged its collinear runs; the test that catches
 it followed, and the trial at commit a36f4b6 passed in 1,149 s on an
 idle machine. At commit ad6c853, with the flat schedule and 21 fault
 rows, it passed in 1,668 s while signoff's drc and a full-size
-partition build shared the machine (`runs/ci-and-faults.md`).
+partition build shared the machine (`runs/ci-and-faults.md`). A clean-clone trial
+of commit d282aa9 with an empty HOME ran the smoke testbench (102,580
+checks at four and five channels), the flow tests (110), the unit tests
+(1,018 and 10 expected failures), the mock top (40) and mini end to end
+to its trunk checks, and then stopped before the fault campaign printed
+its result, so that trial has no verdict.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
