@@ -149,18 +149,55 @@ chip11: chip-tools
 	-$(MAKE) top-trunk-check ARR=chip11 SIZE=$(SIZE) RUN=tool
 	$(CHIP_TRUNK_VERDICT) build/top/$(SIZE)/chip11/tool/trunk_check.log
 
-# Release: the five masters hardened side by side, then chip9,
-# chip9-ecc2 and chip11 in turn. Each block's steps run as in its own
-# target, and a listed miss lets the release go on to the next block.
-RELEASE_SIZE ?= full
+# Release: the five masters hardened side by side, then the three
+# tops placed and chip9's plan made once, so that no two blocks build
+# the same stage; then chip9, chip9-ecc2 and chip11 side by side, each
+# with its steps as in its own target and its log in build/. A listed
+# miss lets a block reach its end; a block that stops leaves the other
+# two running (-k), and the release then fails. Each step's start and
+# end go to build/release-times.txt.
+RELEASE_SIZE  ?= full
+RELEASE_TIMES  = build/release-times.txt
+RELEASE_STAMP  = echo "$$(date -u +%FT%TZ) $(1)" >> $(RELEASE_TIMES)
 
 release: chip-tools
+	@mkdir -p build && $(call RELEASE_STAMP,release start $$(git rev-parse --short=12 HEAD))
 	$(MAKE) -j3 release-parts-base release-parts-ecc2 release-parts-nch5 SIZE=$(RELEASE_SIZE)
 	$(MAKE) part-variant SIZE=$(RELEASE_SIZE) VARIANT=ecc2
 	$(MAKE) part-variant SIZE=$(RELEASE_SIZE) VARIANT=nch5
-	$(MAKE) chip SIZE=$(RELEASE_SIZE)
-	$(MAKE) chip-variant SIZE=$(RELEASE_SIZE) VARIANT=ecc2
-	$(MAKE) chip11 SIZE=$(RELEASE_SIZE)
+	@$(call RELEASE_STAMP,partitions done)
+	$(MAKE) -j3 release-place-chip9 release-place-chip9-ecc2 release-place-chip11 SIZE=$(RELEASE_SIZE)
+	@$(call RELEASE_STAMP,tops placed and chip9 planned)
+	$(MAKE) -k -j3 release-chip release-chip-variant release-chip11 SIZE=$(RELEASE_SIZE)
+	@$(call RELEASE_STAMP,release end)
+
+release-place-chip9:
+	$(MAKE) top-plan ARR=chip9 SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES) > build/release-place-chip9.log 2>&1 \
+	  || { tail -30 build/release-place-chip9.log; exit 1; }
+
+release-place-chip9-ecc2:
+	$(MAKE) top-place ARR=chip9 SIZE=$(SIZE) VARIANT=ecc2 TOP_CORES=$(CHIP_PLACE_CORES) \
+	  > build/release-place-chip9-ecc2.log 2>&1 || { tail -30 build/release-place-chip9-ecc2.log; exit 1; }
+
+release-place-chip11:
+	$(MAKE) top-place ARR=chip11 SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES) > build/release-place-chip11.log 2>&1 \
+	  || { tail -30 build/release-place-chip11.log; exit 1; }
+
+release-chip:
+	@$(call RELEASE_STAMP,chip9 start)
+	$(MAKE) chip SIZE=$(SIZE) > build/release-chip9.log 2>&1 || { tail -30 build/release-chip9.log; exit 1; }
+	@$(call RELEASE_STAMP,chip9 end)
+
+release-chip-variant:
+	@$(call RELEASE_STAMP,chip9-ecc2 start)
+	$(MAKE) chip-variant SIZE=$(SIZE) VARIANT=ecc2 > build/release-chip9-ecc2.log 2>&1 \
+	  || { tail -30 build/release-chip9-ecc2.log; exit 1; }
+	@$(call RELEASE_STAMP,chip9-ecc2 end)
+
+release-chip11:
+	@$(call RELEASE_STAMP,chip11 start)
+	$(MAKE) chip11 SIZE=$(SIZE) > build/release-chip11.log 2>&1 || { tail -30 build/release-chip11.log; exit 1; }
+	@$(call RELEASE_STAMP,chip11 end)
 
 release-parts-base:
 	$(MAKE) parts SIZE=$(SIZE)
