@@ -199,6 +199,34 @@ release-chip11:
 	$(MAKE) chip11 SIZE=$(SIZE) > build/release-chip11.log 2>&1 || { tail -30 build/release-chip11.log; exit 1; }
 	@$(call RELEASE_STAMP,chip11 end)
 
+# signoff's macros check elaborates each partition's RTL with its
+# default parameters, so it cannot judge the nch5 front end or any mini
+# master. macro-ports compares each master's LEF pins with its RTL's
+# ports elaborated under the parameters it was hardened with
+# (judge/macro_ports.py), into build/views/SIZE[-VARIANT]/macro_ports.txt.
+# It stops on a difference or on a comparison that cannot run.
+MACRO_PORTS_DIR ?= build/views/$(SIZE)$(if $(VARIANT),-$(VARIANT))
+MACRO_PORTS_OUT ?= $(MACRO_PORTS_DIR)/macro_ports.txt
+MACRO_PORTS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_PORTS_LIBS = $(MACRO_PORTS_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                   $(foreach name,fakeram7_64x21 fakeram7_256x32 fakeram7_256x34,$(MACRO_PORTS_NLDM)/$(name).lib)
+MACRO_PORTS_RTL  = tests/cases/rtl/mc_pkg.sv \
+                   $(filter-out %/mc_pkg.sv %/mc_chip.sv,$(sort $(wildcard tests/cases/rtl/*.sv)))
+MACRO_PORTS_PARAMS_nch5_mc_frontend = $(PART_NCH5_PARAMS_$(SIZE))
+
+.PHONY: macro-ports
+macro-ports:
+	@test -n "$(SIZE)" || { echo "macro-ports needs SIZE=mini or SIZE=full"; exit 2; }
+	@rm -f $(MACRO_PORTS_OUT); status=0; \
+	for master in mc_channel mc_ecc mc_frontend; do \
+	  params='$(MACRO_PORTS_PARAMS_$(VARIANT)_mc_frontend)'; \
+	  if [ $$master = mc_frontend -a -n "$$params" ]; then set -- --params "$$params"; \
+	  else set -- --masters-mk flow/partition/masters.mk --size $(SIZE); fi; \
+	  $(PYTHON) judge/macro_ports.py --lef $(MACRO_PORTS_DIR)/$$master/$$master.lef --top $$master "$$@" \
+	    --rtl $(MACRO_PORTS_RTL) --lib $(MACRO_PORTS_LIBS) >> $(MACRO_PORTS_OUT); \
+	  rc=$$?; [ $$rc -gt $$status ] && status=$$rc; \
+	done; cat $(MACRO_PORTS_OUT); exit $$status
+
 release-parts-base:
 	$(MAKE) parts SIZE=$(SIZE)
 

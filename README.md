@@ -387,9 +387,20 @@ part not yet built, each with its reason.
     that run the trunk check finds 4 mismatches (two nets routed mostly
     on M3, two shorter than planned). signoff's macros check fails on
     chip11's baseline, rerun and tool's run alike, reading the front
-    end's model with 125 pins fewer than its LEF (the fifth port's), and
-    its electrical check fails on the host port's slew (32 pins at SS);
-    neither cause was examined.
+    end's model with 125 pins fewer than its LEF (the fifth port's).
+    The cause is signoff's: it elaborates each partition's RTL with its
+    default parameters (NCH 4), while chip11's front end is hardened
+    with NCH 5, and a design define cannot change a parameter. signoff
+    cannot serve there, so `make macro-ports SIZE=.. [VARIANT=..]`
+    elaborates each master's RTL with Yosys under the parameters it was
+    hardened with and compares every port bit and direction with its LEF
+    (judge/macro_ports.py). On the views of the release 2.0 run all
+    three masters agree at full size, base, ecc2 and nch5 (606, 731,
+    196 and 193 pins), and with NCH 4 the script gives the same 125
+    differences as signoff. Mini's masters are hardened with mini
+    parameters, so signoff's macros check would fail on them for the
+    same reason; CI does not run it. signoff's electrical check fails on
+    chip11's host port slew (32 pins at SS); its cause was not examined.
 23. Release 2.0 is not made. Its make target (`make release`) is written
     and its blocks were run one at a time on this machine, but not once
     from a clean checkout into an empty build folder.
