@@ -84,10 +84,10 @@ def model_pins(files, top, params, work, libs=()):
              "--top", top, *map(str, files)]
     lines = [f"read_liberty -lib {lib}" for lib in libs]
     script.write_text("\n".join([*lines, " ".join(words), f"hierarchy -top {top}", f"write_json {tree}"]) + "\n")
-    run = subprocess.run([yosys, "-q", "-s", str(script)], capture_output=True, text=True)
+    run = subprocess.run([yosys, "-s", str(script)], capture_output=True, text=True)
     if run.returncode != 0 or not tree.is_file():
         said = [line.strip() for line in (run.stdout + run.stderr).splitlines() if line.strip()]
-        errors = [line for line in said if re.match(r"(error|ERROR):", line) and "see full log" not in line]
+        errors = [line for line in said if re.search(r"\berror:", line, re.I) and "see full log" not in line]
         raise CannotRun(f"yosys could not elaborate {top} ({'; '.join((errors or said)[-3:])})")
     modules = json.loads(tree.read_text())["modules"]
     module = modules.get(top)
