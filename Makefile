@@ -18,7 +18,7 @@ help:
 	@echo "results  chip at both sizes (several hours)"
 	@echo "chip-variant SIZE=.. VARIANT=ecc2  a re-hardened master: its views, top, baseline and eco run"
 	@echo "chip11   SIZE=..  the eleven-partition top: nch5 front end, baseline, rerun and tool run, judged"
-	@echo "release  chip9, chip9-ecc2 and chip11 at full size (RELEASE_SIZE=full), about six hours"
+	@echo "release  chip9, chip9-ecc2 and chip11 at full size (RELEASE_SIZE=full), an estimated eight to nine hours"
 	@echo "parts, top-base, top-tool, judge: see flow/partition.mk, flow/top.mk, judge/judge.mk"
 
 # ------------------------------------------------------------------
@@ -99,8 +99,14 @@ chip-top-%:
 	$(MAKE) top-$* ARR=$(CHIP_ARR) SIZE=$(SIZE) TOP_CORES=$(CHIP_THIRD) > $(CHIP_LOG)-top-$*.log 2>&1 \
 	  || { tail -30 $(CHIP_LOG)-top-$*.log; exit 1; }
 
+# A full-size top's signoff run holds about 7 GB, so at most
+# JUDGE_SLOTS judges run at once on the machine, whichever block they
+# belong to.
+JUDGE_SLOTS ?= 4
+
 chip-judge-%:
-	$(MAKE) -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
+	$(PYTHON) judge/slot.py --slots $(JUDGE_SLOTS) --dir build/judge-slots -- \
+	  $(MAKE) -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
 	  > $(CHIP_LOG)-judge-$*.log 2>&1 || { tail -30 $(CHIP_LOG)-judge-$*.log; exit 1; }
 
 # A netlist drop of the second release: one master re-hardened
@@ -151,8 +157,9 @@ chip11: chip-tools
 
 # Release: the five masters hardened side by side, then the three
 # tops placed and chip9's plan made once, so that no two blocks build
-# the same stage; then chip9, chip9-ecc2 and chip11 side by side, each
-# with its steps as in its own target and its log in build/. A listed
+# the same stage, then the nine top runs routed side by side; then
+# chip9, chip9-ecc2 and chip11 side by side, each with its steps as in
+# its own target and its log in build/. A listed
 # miss lets a block reach its end; a block that stops leaves the other
 # two running (-k), and the release then fails. Each step's start and
 # end go to build/release-times.txt.
@@ -168,6 +175,8 @@ release: chip-tools
 	@$(call RELEASE_STAMP,partitions done)
 	$(MAKE) -j3 release-place-chip9 release-place-chip9-ecc2 release-place-chip11 SIZE=$(RELEASE_SIZE)
 	@$(call RELEASE_STAMP,tops placed and chip9 planned)
+	-$(MAKE) -k -j3 release-flow-chip9 release-flow-chip9-ecc2 release-flow-chip11 SIZE=$(RELEASE_SIZE)
+	@$(call RELEASE_STAMP,tops routed)
 	$(MAKE) -k -j3 release-chip release-chip-variant release-chip11 SIZE=$(RELEASE_SIZE)
 	@$(call RELEASE_STAMP,release end)
 
@@ -182,6 +191,25 @@ release-place-chip9-ecc2:
 release-place-chip11:
 	$(MAKE) top-place ARR=chip11 SIZE=$(SIZE) TOP_CORES=$(CHIP_PLACE_CORES) > build/release-place-chip11.log 2>&1 \
 	  || { tail -30 build/release-place-chip11.log; exit 1; }
+
+# The nine top runs are routed side by side before any judge starts,
+# because routing (3 to 5.5 GB a run) and signoff (7 GB a run) together
+# ran the machine out of memory. The blocks' own targets then find the
+# runs up to date and go on to the judges. A run that stops here is
+# made again by its block's target, which then stops the release if it
+# fails once more, so this step's own failure is not what decides.
+release-flow-chip9:
+	$(MAKE) -j3 chip-top-base chip-top-rerun chip-top-egeria SIZE=$(SIZE) CHIP_LOG=build/release-flow-chip9 \
+	  > build/release-flow-chip9.log 2>&1 || { tail -30 build/release-flow-chip9.log; exit 1; }
+
+release-flow-chip9-ecc2:
+	$(MAKE) -j3 chip-top-base chip-top-rerun chip-top-egeria SIZE=$(SIZE) VARIANT=ecc2 \
+	  PREVIOUS=$(REPO)/build/top/$(SIZE)/chip9/plan/out/changes.tcl CHIP_LOG=build/release-flow-chip9-ecc2 \
+	  > build/release-flow-chip9-ecc2.log 2>&1 || { tail -30 build/release-flow-chip9-ecc2.log; exit 1; }
+
+release-flow-chip11:
+	$(MAKE) -j3 chip-top-base chip-top-rerun chip-top-egeria ARR=chip11 SIZE=$(SIZE) CHIP_LOG=build/release-flow-chip11 \
+	  > build/release-flow-chip11.log 2>&1 || { tail -30 build/release-flow-chip11.log; exit 1; }
 
 release-chip:
 	@$(call RELEASE_STAMP,chip9 start)

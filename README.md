@@ -385,7 +385,17 @@ part not yet built, each with its reason.
     away the skew that helped the front end's buses into u_ch1 and u_ch2
     (`runs/chip11.md`, section 8). No change was made for chip11. On
     that run the trunk check finds 4 mismatches (two nets routed mostly
-    on M3, two shorter than planned). signoff's macros check fails on
+    on M3, two shorter than planned). The release 2.0 run plans the
+    same guides for the two M3 nets, and its routed tool run shows the
+    cause: egeria_clk_ctrl_net1 and net2 run north along x = 220.8 um in
+    the channel between u_ecc1 and u_fe, where the host and log buses
+    (rsp_tag, wr_data, log_tag) and the clk_host trunk take the M5
+    tracks of the corridor. The trunk's rule and corridor are given only
+    after global routing (item 21), so the signal nets hold those tracks
+    first, and the detailed router, with no M5 track left at the rule's
+    spacing, ran both nets on M3 at x = 222.3 um inside the corridor's
+    footprint (`runs/release-2.0.md`). The two shorter nets were not
+    examined. signoff's macros check fails on
     chip11's baseline, rerun and tool's run alike, reading the front
     end's model with 125 pins fewer than its LEF (the fifth port's).
     The cause is signoff's: it elaborates each partition's RTL with its
