@@ -137,6 +137,7 @@ names the commit and run it comes from, and each run has its record in
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
+| Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
 | Calibration test (review finding R8) | fails | chip9 at release 1.1: 41 of 53 stages at SS and 37 of 53 at FF outside 5% |
@@ -411,9 +412,21 @@ part not yet built, each with its reason.
     parameters, so signoff's macros check would fail on them for the
     same reason; CI does not run it. signoff's electrical check fails on
     chip11's host port slew (32 pins at SS); its cause was not examined.
-23. Release 2.0 is not made. Its make target (`make release`) is written
-    and its blocks were run one at a time on this machine, but not once
-    from a clean checkout into an empty build folder.
+23. Release 2.0 is not made. The release target of commit e6b49b5 was
+    run once from a clean clone into an empty build folder on a new
+    machine (`runs/release-2.0.md`). Its partitions and chip9's and
+    chip9-ecc2's baselines and reruns reproduced the frozen databases bit
+    for bit, and so did chip11's rerun, but the machine ran out of
+    memory once six signoff runs (7 to 8.5 GB each) started beside
+    chip11's detailed routes: chip11's baseline was killed in routing,
+    and so were the signoff runs of chip9's baseline and tool run. chip9's
+    judge without signoff gives run I's figures (every bar but setup TNS,
+    -519.6 against -439.9 ps). Commit bc62a46 routes every top run
+    before any judge and runs at most four judges at once, which is
+    estimated at eight to nine hours, more than a session can hold with
+    its record; the front end's views (70 and 88 minutes) and the drc of
+    reruns that equal their baselines bit for bit are the parts to
+    shorten next.
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and

@@ -1,0 +1,154 @@
+# Release 2.0: first run of the release target, stopped by memory
+
+## 1 Run
+
+The release target of commit e6b49b5 was run once from a clean clone
+into an empty build folder, on a new machine (15 cores, 47 GB, no
+swap), from 11:05:44 UTC on 2026-12-24. It hardens the five masters,
+places the three tops and plans chip9, then runs chip9, chip9-ecc2 and
+chip11 side by side, each with its baseline, rerun and tool run, the
+judges with signoff, the comparison and the trunk checks.
+
+The run did not make release 2.0. The kernel's out-of-memory killer
+stopped chip11's baseline in detailed routing at 15:35:58, three
+openroad sessions of the signoff runs between 15:38 and 15:41, and the
+signoff runs of chip9's baseline and tool run at 16:04 and 16:07. At
+15:36 six signoff runs of about 7 GB each had started beside two of
+chip11's detailed routes (5.5 GB each) and the flow's final reports.
+chip11's block stopped there, and chip9's block ended without signoff
+on any run. Every figure below comes from this run's databases, and
+the parts that were completed by hand afterwards are marked as such.
+
+## 2 Stage times
+
+The wall-clock time of each stage is listed in the table below. Every
+top run shared the machine with eight others, so its times are several
+times those of release 1.1.
+
+| Stage | Start | End | Time |
+|---|---|---|---|
+| partitions, five masters side by side | 11:05:44 | 13:38:50 | 2 h 33 min |
+| of which the front end's views (base, nch5) | 11:59, 12:10 | 13:10, 13:38 | 70, 88 min |
+| three tops placed, chip9 planned | 13:38:50 | 13:58:04 | 19 min |
+| `egeria-cts build` on chip9 (beside two placements) | | | 1,008 s |
+| `egeria-cts eco` on chip9-ecc2 | | | 547 s |
+| `egeria-cts build` on chip11 | | | 752 s |
+| tool runs routed: chip9, chip9-ecc2, chip11 | 13:58 | 14:59, 15:10, 15:17 | |
+| baselines and reruns routed: chip9, chip9-ecc2 | 13:58 | 15:31 | |
+| chip11 rerun routed | 13:58 | 15:58 | |
+| chip11 baseline | 13:58 | killed at 15:36 | |
+
+Detailed routing took 5,151 to 5,170 s on each baseline and rerun of
+chip9 and chip9-ecc2, 4,766 s on chip11's rerun, and 2,382, 2,615 and
+2,732 s on the three tool runs. The tool's own runs took 547 to
+1,008 s against the 30-minute aim, with the machine fully loaded.
+
+## 3 Reproduction
+
+Every view came out with the digests of the chip11 record's hash table
+(`runs/chip11.md`), mc_channel_fast.lib included (ca4102ea14af). The
+baselines and reruns reproduce their frozen databases bit for bit, as
+listed in the table below.
+
+| Database | Digest | Frozen |
+|---|---|---|
+| chip9 base and rerun, 6_final.odb (sha256) | d59a50f23f2b | d59a50f23f2b |
+| chip9-ecc2 base and rerun, out/mc_chip.odb (MD5) | 3bc27e64 | 3bc27e64 |
+| chip11 rerun, 6_final.odb (sha256) | a0d4147a7de5 | a0d4147a7de5 |
+| chip9 tool, 6_final.odb (sha256) | b55d2ff8a0c8 | new |
+| chip9-ecc2 tool, 6_final.odb (sha256) | 29399316a2f9 | new |
+| chip11 tool, 6_final.odb (sha256) | b64ca9d19f26 | new |
+
+`make macro-ports` (commit 4f78a97), run afterwards on this run's
+views, finds every master's LEF pins equal to its RTL's ports under its
+hardening parameters at full size: 196 on the channel, 193 on the ECC
+slice, 606 on the front end and 731 on the nch5 front end.
+
+## 4 chip9
+
+The judge ran on the baseline and the tool run after their signoff
+runs were killed, so the bars below have no signoff checks. The
+comparison was made by hand afterwards (`judge/compare.py` with the
+base and tool judge files). The rerun's judge was stopped by hand at
+16:11 to free the machine, because its database is the baseline's bit
+for bit.
+
+| Bar | Mode | Corner | Baseline | Tool | Result |
+|---|---|---|---|---|---|
+| clk_ctrl spread, late / early (window 50 func, 62.5 bypass) | both | SS | 140.1 / 124.6 | 33.0 / 32.2 | pass |
+| clk_ctrl spread, late / early | both | FF | 107.8 / 95.9 | 18.1 / 16.6 | pass |
+| clk_div spread, late (window 100 func, 125 bypass) | both | SS, FF | 134.2, 93.2 | 6.3, 6.8 | pass |
+| lag at every channel (340 to 500 SS, 180 to 280 FF) | both | SS, FF | u_ch2, u_ch3 outside | inside at every channel | pass |
+| hold between partitions and of the crossings, failing | both | FF | 48 | 0 | pass |
+| setup between partitions, WNS / TNS | func | SS | -60.0 / -439.9 | -53.2 / -519.6 | WNS pass, TNS fail |
+| setup between partitions, WNS | bypass | SS | +190.0 | +196.8 | pass |
+| crossings inside the channels, setup WNS | func | SS | -111.5 | +12.6 | pass |
+| trunk: violations / worst slew | both | SS | 0 / 215.0 | 0 / 72.5 | pass |
+| area, chip standard cells (limit 19,504.0) | | | 18,935.9 | 18,951.4 | pass |
+| signoff | | | killed | killed | not judged |
+
+Every figure equals run I's (commit 1fceecb), and the setup bar's TNS
+is missed as listed in the README's known issue 1. The trunk check, run by hand
+afterwards, finds the tool run's trunk as listed. signoff of the tool
+run was started again by hand at 16:22.
+
+## 5 chip9-ecc2
+
+The eco replans clk_ctrl, as at commit 1fceecb: the local level ends
+at 85.0 ps of spread and the target level at 40.3 ps, against the
+40 ps planning target (known issue 14). Of the previous list's 42
+buffers it keeps 22 and removes 20, and it adds 29.
+
+```
+clock       level     edges  wire before  wire after
+clk_ctrl    replan       17       2257.5      2250.5
+  local: spread 85.0 ps over 40.0 ps in func at ss (late)
+  target: spread 40.3 ps over 40.0 ps in func at ss (early)
+clk_div     local         0       1187.7      1187.7
+clk_host    kept          0        243.4       243.4
+```
+
+## 6 chip11
+
+chip11 has no judged run from this release run. Its rerun reproduces
+the frozen baseline bit for bit. On the tool run the trunk check, run
+by hand afterwards, finds the 4 mismatches of the first tool run
+(`runs/chip11.md`, section 8), with the same lengths:
+
+```
+egeria_clk_ctrl_net1   2  76.2  74.1   -3 M3:62.6 M4:1.4 M5:9.2 M6:0.8    LAYERS 64.0 um off M6/M5
+egeria_clk_ctrl_net2   2  75.9  73.1   -4 M3:43.0 M4:1.2 M5:11.1 M6:17.7  LAYERS 44.3 um off M6/M5
+egeria_clk_ctrl_net24  2  51.3  45.0  -12 M3:0.0 M4:0.3 M5:37.6 M6:7.2    LENGTH
+egeria_clk_ctrl_net7   2  25.6  22.7  -11 M2:0.0 M3:0.1 M4:0.1 M5:16.5 M6:6.0  LENGTH
+```
+
+The two M3 nets run north at x = 220.83 um in the channel between
+u_ecc1 and u_fe, with their buffers at x = 223.02 um. In the routed
+database the corridor's M5 tracks are held by the front end's host and
+log buses (rsp_tag[11], [13] and [14], wr_data[40], log_tag[12]
+between x = 219.7 and 222.7 um) and by the clk_host trunk (x = 222.68
+and 224.27 um). The trunk's rule and corridor guides are given after
+global routing, so those nets took the tracks first, and the detailed
+router ran net1 and net2 on M3 at x = 222.31 um, inside the corridor's
+footprint. A fix would keep the corridor's tracks free at global
+routing, for example by a capacity adjustment over each corridor on
+its two layers before global routing. It was not tried.
+
+## 7 Fix and what follows
+
+Routing (3 to 5.5 GB a run) and signoff (7 to 8.5 GB a run) cannot
+share the machine in the numbers the target allowed. Commit bc62a46
+routes the nine top runs side by side first (about 35 GB at most, as
+measured here) and runs at most four judges at once (`judge/slot.py`).
+Its time is estimated at eight to nine hours on this machine, which is
+more than a session can hold with time to record it, so the next run
+also needs a shorter path: the front end's views (70 and 88 minutes
+here) and the judges' drc on the reruns, whose databases equal the
+baselines' bit for bit, are the largest parts.
+
+## 8 What was not run
+
+No block was judged with signoff's drc or lvs in this run. chip11's
+baseline, its judges, its floorplan condition and its comparison were
+not run. The reruns' judges of chip9 and chip9-ecc2 were stopped by
+hand. The calibration test was not run.
