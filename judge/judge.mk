@@ -40,14 +40,28 @@ compare: judge-vars
 	    $(if $(wildcard $(JUDGE_BUILD)/rerun/judge.json),--rerun $(JUDGE_BUILD)/rerun/judge.json) \
 	    --tool $(JUDGE_BUILD)/tool/judge.json --text $(JUDGE_BUILD)/compare.txt
 
+# drc and lvs read only the run's GDS and database, so a rerun whose
+# layout equals the baseline's (same_layout.py, which clears the GDS's
+# dates) takes the baseline's verdicts and skips them; same_as_base.txt
+# says so. A comparison that cannot run leaves both checks in.
+JUDGE_BASE_OUT = $(JUDGE_REPO)/build/top/$(SIZE)/$(JUDGE_ARR)/base/out
+
 # signoff empties its --out folder, so each run gets one of its own.
 # The checks that read cell functions need a typical corner and run
 # from their own file.
 judge-signoff: judge-vars
 	@test -n "$(RUN)" || { echo "judge: give RUN=base, rerun or tool"; exit 2; }
 	mkdir -p $(JUDGE_BUILD)/$(RUN)
+	rm -f $(JUDGE_BUILD)/$(RUN)/same_as_base.txt
+	checks='$(JUDGE_SIGNOFF_CHECKS)'; \
+	if [ "$(RUN)" = rerun ] && python3 $(JUDGE_DIR)/same_layout.py $(JUDGE_BASE_OUT) $(JUDGE_RUN_OUT) \
+	    --text $(JUDGE_BUILD)/$(RUN)/layout_digests.txt; then \
+	  checks=$$(echo "$$checks" | tr , '\n' | grep -v -x -e drc -e lvs | paste -s -d ,); \
+	  { echo "drc and lvs not run: the layout equals the baseline's"; \
+	    cat $(JUDGE_BUILD)/$(RUN)/layout_digests.txt; } > $(JUDGE_BUILD)/$(RUN)/same_as_base.txt; \
+	fi; \
 	cd $(JUDGE_REPO) && signoff run signoff/mc_chip.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
-	    --only $(JUDGE_SIGNOFF_CHECKS) --out build/judge/$(SIZE)/$(JUDGE_ARR)/$(RUN)/signoff; \
+	    --only $$checks --out build/judge/$(SIZE)/$(JUDGE_ARR)/$(RUN)/signoff; \
 	    test $$? -le 1
 	cd $(JUDGE_REPO) && signoff run signoff/mc_chip_logic.toml $(JUDGE_SIGNOFF_VARS) -j $(JUDGE_JOBS) \
 	    --only macros,equiv,structure,size,crossings --out build/judge/$(SIZE)/$(JUDGE_ARR)/$(RUN)/signoff_logic; \

@@ -56,8 +56,8 @@ macro and logic checks read pins and cell functions there. Open items are listed
 
 | Check | Run | Note |
 |---|---|---|
-| placement, grid, routing, drc, lvs | yes | drc takes about half an hour on mini (71 windows) |
-| macros | yes | from `mc_chip_logic.toml`; at mini the partitions' RTL ports are the full size's (`tool:` row) |
+| placement, grid, routing, drc, lvs | yes | drc takes about half an hour on mini (71 windows); a rerun whose layout equals the baseline's (`same_layout.py`, GDS dates cleared) skips drc and lvs and says so in `same_as_base.txt` |
+| macros | yes | from `mc_chip_logic.toml`; signoff elaborates each partition at its default parameters, so it fails at mini and on chip11's front end (NCH 5), where `make macro-ports` compares the LEF with the RTL under the hardening parameters |
 | antenna | N/A | ASAP7 has no antenna rules |
 | corners, parasitics, electrical, sdc, constrained, exceptions, slack | yes | models as given, not flat |
 | clocks | yes | its slew item needs a typical corner, which the views lack |
