@@ -101,12 +101,14 @@ chip-top-%:
 
 # A full-size top's signoff run holds about 7 GB, so at most
 # JUDGE_SLOTS judges run at once on the machine, whichever block they
-# belong to.
+# belong to. The judge reads signoff's reports, so the two goals run in
+# order (-j1): under the parent's job server they ran side by side, and
+# the judge found no signoff run.
 JUDGE_SLOTS ?= 4
 
 chip-judge-%:
 	$(PYTHON) judge/slot.py --slots $(JUDGE_SLOTS) --dir build/judge-slots -- \
-	  $(MAKE) -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
+	  $(MAKE) -j1 -f judge/judge.mk judge-signoff judge ARR=$(CHIP_ARR) SIZE=$(SIZE) RUN=$* \
 	  > $(CHIP_LOG)-judge-$*.log 2>&1 || { tail -30 $(CHIP_LOG)-judge-$*.log; exit 1; }
 
 # A netlist drop of the second release: one master re-hardened
@@ -299,7 +301,7 @@ mini-ci-tool:
 	$(MAKE) top-egeria $(CI_MINI) TOP_CORES=$(CI_HALF)
 
 mini-ci-judge-%:
-	$(MAKE) -f judge/judge.mk judge-signoff judge $(CI_MINI) RUN=$* JUDGE_SIGNOFF_CHECKS=$(CI_CHECKS)
+	$(MAKE) -j1 -f judge/judge.mk judge-signoff judge $(CI_MINI) RUN=$* JUDGE_SIGNOFF_CHECKS=$(CI_CHECKS)
 
 results:
 	$(MAKE) chip SIZE=mini

@@ -77,7 +77,7 @@ judge-png: judge-vars
 
 judge-all: judge-vars
 	for run in base rerun tool; do \
-	    $(MAKE) -f $(JUDGE_DIR)/judge.mk judge-signoff judge SIZE=$(SIZE) ARR=$(ARR) RUN=$$run || exit 1; \
+	    $(MAKE) -j1 -f $(JUDGE_DIR)/judge.mk judge-signoff judge SIZE=$(SIZE) ARR=$(ARR) RUN=$$run || exit 1; \
 	done
 	$(MAKE) -f $(JUDGE_DIR)/judge.mk compare SIZE=$(SIZE) ARR=$(ARR)
 
