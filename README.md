@@ -424,9 +424,16 @@ part not yet built, each with its reason.
     -519.6 against -439.9 ps). Commit bc62a46 routes every top run
     before any judge and runs at most four judges at once, which is
     estimated at eight to nine hours, more than a session can hold with
-    its record; the front end's views (70 and 88 minutes) and the drc of
-    reruns that equal their baselines bit for bit are the parts to
-    shorten next.
+    its record. Commit 64cddfb skips drc and lvs on a rerun whose layout
+    equals its baseline's (the GDS compared with its dates cleared),
+    which removes three of the nine drc runs; the front end's views (70
+    and 88 minutes here, most of it in the check-arc sweep of every clock
+    slew in one session) are the next part to shorten. The run also
+    showed that each judge ran beside its own signoff run under the
+    parent's job server and found no signoff report; commit 54c2930 runs
+    them in order. None of these three changes has been through a
+    full-size run. chip9-ecc2's eco and chip11's tool run at this commit
+    give the same figures as their earlier runs (items 14 and 22).
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and

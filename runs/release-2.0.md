@@ -108,6 +108,31 @@ clk_div     local         0       1187.7      1187.7
 clk_host    kept          0        243.4       243.4
 ```
 
+The judge of the baseline ran beside its signoff run, under the job
+server of its parent make, and so found no signoff report (commit
+54c2930 runs them in order). The tool run's judge was run by hand
+afterwards, and the comparison of the two judge files gives the table
+below. The baseline's signoff run was stopped by hand at 16:45, when
+its lvs had passed and its drc had not ended, because its database is
+the frozen baseline's, whose drc and lvs pass (`runs/chip9-ecc2.md`,
+section 4). The tool run's signoff run was left to go on.
+
+| Bar | Mode | Corner | Baseline | Tool | Result |
+|---|---|---|---|---|---|
+| clk_ctrl spread, late (window 50 func, 62.5 bypass) | both | SS, FF | 86.8, 85.4 | 34.3, 18.8 | pass |
+| clk_div spread, late (window 100 func, 125 bypass) | both | SS, FF | 129.7, 89.7 | 3.6, 5.2 | pass |
+| lag at every channel (340 to 500 SS, 180 to 280 FF) | both | SS, FF | u_ch2 (SS early), u_ch3 outside | inside at every channel | pass |
+| hold between partitions and of the crossings, failing | both | FF | 31 | 0 | pass |
+| setup between partitions, WNS / TNS | func | SS | -57.1 / -381.8 | -85.0 / -1,035.2 | fail |
+| setup between partitions, WNS | bypass | SS | +192.9 | +165.0 | fail |
+| crossings inside the channels, setup WNS | func | SS | -113.0 | +20.8 | pass |
+| trunk: violations / worst slew | both | SS | 0 / 218.6 | 0 / 82.5 | pass |
+| area, chip standard cells (limit 19,504.6) | | | 18,936.5 | 18,949.7 | pass |
+
+Every figure equals the eco run of commit 1fceecb (`runs/chip9-ecc2.md`,
+section 6), and the trunk check, run by hand, finds the trunk as
+listed.
+
 ## 6 chip11
 
 chip11 has no judged run from this release run. Its rerun reproduces
