@@ -89,8 +89,11 @@ for bit.
 
 Every figure equals run I's (commit 1fceecb), and the setup bar's TNS
 is missed as listed in the README's known issue 1. The trunk check, run by hand
-afterwards, finds the tool run's trunk as listed. signoff of the tool
-run was started again by hand at 16:22.
+afterwards, finds the tool run's trunk as listed, and on the baseline
+its 87 mismatches of the stock trunk. signoff of the tool run was
+started again by hand at 16:22 and stopped at 16:52 in its drc, to
+leave the machine to chip9-ecc2's. lvs alone, run by hand afterwards
+on the tool run's layout, passes (1,146 s).
 
 ## 5 chip9-ecc2
 
@@ -135,10 +138,41 @@ listed.
 
 ## 6 chip11
 
-chip11 has no judged run from this release run. Its rerun reproduces
-the frozen baseline bit for bit. On the tool run the trunk check, run
-by hand afterwards, finds the 4 mismatches of the first tool run
-(`runs/chip11.md`, section 8), with the same lengths:
+chip11's block stopped with its baseline, so its judges did not run in
+the release run. Its rerun reproduces the frozen baseline bit for bit,
+and the judge was run by hand afterwards on the rerun, standing for the
+baseline, and on the tool run. signoff ran by hand on the tool run
+without drc, which there takes about 90 minutes.
+
+| Bar | Mode | Corner | Rerun (baseline) | Tool | Result |
+|---|---|---|---|---|---|
+| clk_ctrl spread, late (window 50 func) | func | SS | 199.0 | 18.3 | pass |
+| balance, every clock, mode and corner | both | SS, FF | fails | passes | pass |
+| lag at every channel | both | SS, FF | fails | passes | pass |
+| hold between partitions and of the crossings | both | FF | passes | passes | pass |
+| setup between partitions, WNS / TNS | func | SS | -117.7 / -977.5 | -160.9 / -3,343.4 | fail |
+| setup between partitions, WNS | bypass | SS | +132.3 | +89.1 | fail |
+| crossings inside the channels, setup WNS | func | SS | -143.4 | +2.6 | pass |
+| area, chip standard cells | | | 23,212.5 | 23,213.7 | pass |
+
+These are the figures of the first tool run (`runs/chip11.md`, section
+8). signoff on the tool run passes placement, grid, routing, lvs
+(1,255 s), parasitics, sdc and constrained, leaves corners, clocks and
+exceptions open as on every run, and fails slack and electrical, as on
+the baseline:
+
+```
+FAIL  slack        13 of 16 items passed, 168 s
+        fail setup/func/SS: -0.13617 ns (at least 0), u_fe/ch_cmd_col[16] to u_ch2/cmd_col[0]; 48 of 1304 endpoints miss
+        fail output_setup/func/SS: -0.23539 ns (at least 0), u_fe/div_phase to div_phase; 10 of 224 endpoints miss
+        fail output_setup/bypass/SS: -0.10071 ns (at least 0), u_fe/host_req_ready to host_req_ready; 9 of 224 endpoints miss
+FAIL  electrical   5 of 9 items passed, 168 s
+        fail slew/func/SS: 37 pins over; worst host_rsp_data[9] 0.4464 ns (at most 0.32), host_req_ready 0.43 ns (at most 0.32)
+```
+
+On the tool run the trunk check, run by hand afterwards, finds the 4
+mismatches of the first tool run (`runs/chip11.md`, section 8), with
+the same lengths:
 
 ```
 egeria_clk_ctrl_net1   2  76.2  74.1   -3 M3:62.6 M4:1.4 M5:9.2 M6:0.8    LAYERS 64.0 um off M6/M5
@@ -173,7 +207,8 @@ baselines' bit for bit, are the largest parts.
 
 ## 8 What was not run
 
-No block was judged with signoff's drc or lvs in this run. chip11's
-baseline, its judges, its floorplan condition and its comparison were
-not run. The reruns' judges of chip9 and chip9-ecc2 were stopped by
+No drc ran to its end on chip9 or chip11. chip11's baseline, its
+floorplan condition and its comparison were not run, and neither was
+signoff's logic run (macros, equiv, crossings) on chip9's and chip11's
+tool runs. The reruns' judges of chip9 and chip9-ecc2 were stopped by
 hand. The calibration test was not run.
