@@ -132,9 +132,9 @@ names the commit and run it comes from, and each run has its record in
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c); built once more on a new machine at commit 9587cb4, bit for bit the frozen database | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, sections 8 and 12.1) |
 | chip9: tool run with the repair preview | run I at commit 1fceecb, routed and judged without drc and lvs; run K at commit 4911080 plans the same list | u_fe -28.3 ps; balance, lag, hold, trunk (matches, no rule dropped) and area pass; setup WNS -53.2 ps against -60.0 and bypass +196.8 against +190.0 pass, TNS -519.6 against -439.9 fails (`runs/chip9.md`, section 12) |
 | chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs pass on its layout (run separately) | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
-| chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6) |
+| chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6); the same figures from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 5) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
-| chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8) |
+| chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
 | Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
