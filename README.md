@@ -88,7 +88,14 @@ tool's run against the baseline's +102.8 ps, zero offsets, trunk check
 3 mismatches), and the fault campaign with 20 rows caught, 3 shown
 equivalent, C1 retired and D3 missed on its pending list. A trial of
 commit 4911080 failed one eco unit test, which led to commit 0833a57
-(`runs/chip9.md`, section 12.5).
+(`runs/chip9.md`, section 12.5). A clean-clone trial of commit 1c1d527
+with an empty HOME passed in 4,242 s while signoff runs of the release
+2.0 run shared the machine: smoke testbench 102,580 checks, flow tests
+175 and one skip, unit tests 1,044 and 10 expected failures, mock top
+40, mini end to end with the judge now reading signoff's reports
+(mini's setup +61.0 ps on the tool's run against +102.8 ps, every other
+check within the baseline's), and the fault campaign with 20 rows
+caught and D3 on its pending list.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot

@@ -134,7 +134,24 @@ section 4). The tool run's signoff run was left to go on.
 
 Every figure equals the eco run of commit 1fceecb (`runs/chip9-ecc2.md`,
 section 6), and the trunk check, run by hand, finds the trunk as
-listed.
+listed. The tool run's signoff ended at 18:05 with drc and lvs passing
+on the eco's layout. Its routing check errs, because the kernel killed
+the detailed router that its rules item runs at 15:38 to 15:41, so
+that item is a check that could not run, not a pass:
+
+```
+ERROR routing      3 of 4 items passed, 593 s
+        error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 104 STEP 2428
+FAIL  slack        12 of 16 items passed, 598 s
+        fail setup/func/SS: -0.081491 ns (at least 0), u_fe/ch_cmd_row[26] to u_ch2/cmd_row[0]; 34 of 1056 endpoints miss
+PASS  lvs          7 of 7 items passed, 2279 s
+PASS  drc          3 of 3 items passed, 9351 s
+PASS  macros       15 of 15 items passed, 75 s
+```
+
+placement, grid, parasitics, electrical, constrained, sdc, size,
+equiv, structure and crossings pass, and corners, clocks and
+exceptions stay open as on every run.
 
 ## 6 chip11
 
@@ -207,7 +224,8 @@ baselines' bit for bit, are the largest parts.
 
 ## 8 What was not run
 
-No drc ran to its end on chip9 or chip11. chip11's baseline, its
+drc ran to its end only on chip9-ecc2's tool run, and the routing
+check's rules item did not run on it. chip11's baseline, its
 floorplan condition and its comparison were not run, and neither was
 signoff's logic run (macros, equiv, crossings) on chip9's and chip11's
 tool runs. The reruns' judges of chip9 and chip9-ecc2 were stopped by
