@@ -17,20 +17,15 @@ import os
 import struct
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from judge import digest as database_digest  # noqa: E402
+
 # BGNLIB and BGNSTR carry the modification and access dates
 DATED = (0x0102, 0x0502)
 
 
 class CannotRun(Exception):
     pass
-
-
-def database_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def layout_digest(path):
