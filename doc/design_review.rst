@@ -413,7 +413,98 @@ P4   low      Section 6.5.1 still said the flat figures come before    the parag
               the flow's repair.
 ==== ======== ======================================================== ================================================ ======================================== ========
 
-12 Coverage
+12 Review of the eco target
+===========================
+
+The eco target (window.eco_target, sections 2, 3, 6.8 and 7 of the
+specification and section 9.1 of the bars) was reviewed from the
+requirements, those sections, the review of the eco in section 10 and
+the change itself. Cases were worked by hand and with the planner's own
+functions called from Python, on the unit test chip at the test chip's
+planning target of 0.80 with drops of +4, +10 and +19% on mc_ecc against
+its scheduled list, and on the unit chip's case whose crossings are
+given up. The refinement was driven with a stand-in timer, so no
+OpenROAD session was run, and pytest ran tests/unit/test_eco_target.py,
+each of whose tests was seen to fail on a changed copy of the tool. An
+eco target equal to the planning target decides as before except for T7.
+On the +4% drop clk_div, whose master is kept, is judged alone and kept.
+Bypass mode's eco target (51.25 ps for clk_ctrl) never binds, because
+both modes share the trunk and its spread. The E1 drop (48.9 ps) is
+still edited at 0.82, and the ranking of E8 is unchanged. Findings U1
+to U4 came from the tests of the eco's measured misses, its kept pass at
+the bound and the schedule's retry on an output port's loss, written
+from sections 6.5 to 6.8 (tests/unit/test_schedule_retry_and_misses.py).
+The findings are listed in the table below.
+
+==== ======== ======================================================== ================================================ ======================================== =============
+ID   Severity Failing case                                             Fix                                              Covered by                               Status
+==== ======== ======================================================== ================================================ ======================================== =============
+T1   medium   A clock whose crossings were given up (section 6.1.1)    step 6 counts misses and leaves out the          tests/unit/test_schedule_retry_and_misse fixed
+              has the status outside on every pass, so the eco's       crossings that a clock gave up                   s.py (given-up crossings at both levels)
+              refinement never settles. On the unit chip's held case
+              (hold slack -60 ps) an eco without any drop reads
+              clk_div's hold crossing at u_ch0 at -28.3 ps against 20
+              ps, tries all three levels, and would then run all 4
+              passes and exit 3, where a build of the same plan exits
+              0 with the status outside (section 2).
+T2   medium   At the bound the last pass's plan is written, even where the eco keeps the earliest pass with the fewest  tests/unit/test_schedule_retry_and_misse fixed
+              an earlier pass was better. The first chip9-ecc2 eco     misses, then the smallest excess, and section    s.py (nine bound cases),
+              (its run record, section 2) ended with clk_ctrl inside   6.7 says so                                      tests/unit/test_eco_target.py
+              its target and the crossings' hold at 7.0, 5.5, -1.2 and
+              -0.8 ps against 15 ps. Step 6 no longer stops there,
+              each later pass judges the levels again, and the fourth
+              pass's list is written whatever it gives.
+T3   medium   window.eco_target may be 1, and the E1 drop (+10% on     section 3 bounds the key by the growth and       tests/unit/test_eco_target.py (0.82      open
+              mc_ecc, 48.9 ps in the 50 ps window of the unit chip at  reserve of the bars' section 9.1, as the         edits the E1 drop and 1 keeps it, and
+              a target of 0.80) is then kept untouched. The reason     planning target is derived there                 0.82 follows the growth of runs D and E)
+              given in step 4, that the window keeps its growth and
+              reserve, holds only up to 0.828 on chip9's growth.
+T4   low      A +4% drop on mc_ecc reads 40.2 ps, over the 40 ps       section 7 says that a pass's inside_target is    tests/unit/test_eco_target.py (the       open
+              planning target, and is kept under the 41 ps eco target. against the eco target in an eco, and report.txt clocks rows keep the planning target,
+              The clocks group still marks it inside_target false and  gives the eco target beside the clocks           the eco group gives 0.82)
+              report.txt prints OVER, while the refinement pass marks
+              it inside_target against 41 ps. Section 7 does not say
+              which target a pass uses.
+T5   low      Sections 6.6 and 6.7 still end the loop on the planning  sections 6.6 and 6.7 refer to the test of        tests/unit/test_eco_target.py, the       fixed
+              target. An eco that ends at 40.5 ps of a 50 ps window    section 6.8, step 6                              refinement tests
+              with every crossing met exits 0, and one inside both
+              targets with a short crossing exits 3, against what
+              section 6.7 says.
+T6   low      plan --previous cannot repeat an eco. On the +4% drop an the problem's settings carry window_eco_target,  tests/unit/test_eco_target.py (plan      open
+              eco at 0.82 keeps both clocks, while plan --previous on  taken from window.eco_target and by default      --previous reads 0.80 and edits the
+              the problem file that the eco writes edits both at the   window_target, and plan --previous uses it       drop)
+              local level.
+T7   low      An eco target equal to the planning target no longer     steps 4 and 5 take the limit from the unrounded  none                                     open
+              gives exactly the former limit, which was the rounded    window, as the refinement does
+              product. The limit is now the share times the window
+              rounded to 0.01 ps. A period of 1234.567 ps gives a
+              61.728 ps window and a limit of 24.692 ps at 0.4 against
+              the former 24.69 ps, so a 24.691 ps spread is now kept.
+              chip9's windows (50, 62.5, 100 and 125 ps) are exact.
+T8   low      eco_target = -0.1 is refused with "window.eco_target     the key is checked against its range alone, and  tests/unit/test_eco_target.py (the key   open
+              must be at least 0", a rule that section 3 does not      the message gives the value of window.target     is named)
+              state, while 0 gets the range message.
+T9   low      No test reached the eco target. The eco tests run plan   eco.make and flow.refine are driven directly     tests/unit/test_eco_target.py            fixed-by-test
+              --previous, which uses the planning target, so a share   with a share, the latter with a stand-in timer,
+              above it, the settled test and the configuration key had and the key is loaded from a configuration
+              no test.
+U1   low      Step 6 asks that the measured plan has no sink outside   the sink check takes the measured arrival, or    tests/unit/test_schedule_retry_and_misse open
+              its window, while the sink check reads the planned       step 6 says that sinks are judged on the plan    s.py (strict expected failure)
+              totals and only lags and crossings read the measured
+              arrivals. u_fe/clk_ctrl measured 100 ps late at SS in a
+              50 ps window gives no miss.
+U2   low      Section 7 could be read as giving the refinement's kept  section 7 gives kept for both, the last pass for tests/unit/test_schedule_retry_and_misse fixed
+              pass for eco only, while build writes it too.            build                                            s.py
+U3   low      Step 7 plans from scratch with the eco's last            step 7 names the kept pass's corrections         none                                     fixed
+              corrections, while at the bound the kept pass may be an
+              earlier one, whose own corrections are returned.
+U4   low      A generated clock and its master that both lose on an    section 6.5 says that each loss narrows and      tests/unit/test_schedule_retry_and_misse fixed
+              output port narrow the master twice, and the 0.05 ps     gives the tolerance                              s.py
+              tolerance of the loss was stated only for the keep rule
+              of section 6.5.1.
+==== ======== ======================================================== ================================================ ======================================== =============
+
+13 Coverage
 ===========
 
 A row is covered when its test exists, passes on the design and was seen

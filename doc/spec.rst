@@ -78,7 +78,9 @@ build       CONFIG [--out DIR] [--no-refine]   extracts, plans and refines (sect
                                                the problem, the change list and the report to DIR
 plan        PROBLEM [--out DIR]                plans from a problem file written by ``build``, without
             [--previous CHANGES]               OpenROAD and without refinement; with ``--previous`` it
-                                               edits that list's trunk as ``eco`` does
+                                               edits that list's trunk as ``eco`` does, with the
+                                               planning target as its eco target, since a problem
+                                               file carries no window.eco_target
 eco         CONFIG --previous CHANGES          edits the trunk of a previous full list after a
             [--out DIR] [--no-refine]          partition's views change (section 6.8), and writes the
                                                merged full list and a delta list (section 5.3)
@@ -262,6 +264,9 @@ timing.repair            none     a mode of design.sdc, whose setup repair after
 window.fraction          0.05     window as a fraction of the period, above 0 and below 1
 window.target            0.4      planning target as a fraction of the window (section 9.1), above
                                   0 and at most 1
+window.eco_target        window.  eco target, the fraction of the window inside which ``eco``
+                         target   keeps a clock's planned spread at its first two levels
+                                  (section 6.8), at least window.target and at most 1
 refine.iterations        4        bound of the refinement loop, a whole number, where 0 skips
                                   refinement
 ======================== ======== ===============================================================
@@ -834,7 +839,16 @@ a local search and is not proven to reach the largest TNS. The offsets
 are kept when TNS rises by 0.5 ps in some mode, drops in none, and hold
 and the crossings stay as for the wns objective; a clock whose planned spread then passes its planning
 target is tried again with its range narrowed by the excess and 1 ps,
-three tries at most.
+three tries at most. A try in which a path from a clock's sink to an
+output port loses setup below the lower of zero and its zero-offset
+slack is tried again in the same way, with that clock's range narrowed
+by the loss and 1 ps, and its master's too when it is a generated clock,
+because the balance gave an offset only by raising the clock's target,
+or the master's offsets moved the generated clock's root, neither of
+which the search's fixed port side sees (chip11's first run kept zero
+offsets on a 19.1 ps loss on a clk_div path to an output port). Each
+clock's loss narrows its own range and its master's, so a master can be
+narrowed twice in one try, and a loss of up to 0.05 ps is not counted.
 
 6.5.1 Flat schedule
 -------------------
@@ -972,7 +986,8 @@ the list's net lines name, so a port-driven root is checked too. A global
 route of the trunk nets alone, used before, takes its own topology
 rather than the corridors, and read chip9's sinks 0 to 24 ps late
 against the routed chip (``runs/chip9.md``, section 9). The balance and the schedule are repeated until
-the spread is inside the planning target. A branch that needs more than
+the spread is inside the planning target, or for ``eco`` until the
+test of section 6.8, step 6, is met. A branch that needs more than
 they can give sends the loop back to the topology.
 
 6.6.1 Flat boundary timing
@@ -1082,8 +1097,11 @@ repairs see different clock arrivals (about 60 ps at mini's far sinks).
 ---------
 
 The loop runs at most refine.iterations times. If it ends outside the
-planning target, the list and the report are still written, and the
-command exits with status 3.
+planning target (for ``eco``, short of the test of section 6.8, step
+6), the list and the report are still written, and the command exits
+with status 3. ``build`` writes its last pass, and ``eco`` the earliest
+pass with the fewest measured misses and then the smallest excess over
+the eco target and the slew limit.
 
 6.8 Eco
 -------
@@ -1121,16 +1139,19 @@ changes only what the new views require. The steps are listed below.
    sinks' previous totals less their offsets. The schedule is not
    planned again.
 4. A clock needs an edit when, timed with the new views on the rebuilt
-   trunk, its planned spread is over its planning target, one of its
-   lags lies outside its window or one of its crossings is short, or
-   when the clock it is generated from was edited. Other clocks keep
-   their trunk as it is.
+   trunk, its planned spread is over its eco target (window.eco_target
+   times its window in each mode), one of its lags lies outside its
+   window or one of its crossings is short, or when the clock it is
+   generated from was edited. Other clocks keep their trunk as it is.
+   The eco target may lie above the planning target, because a replan
+   moves arrivals that were signed off, while a spread between the two
+   still leaves the window its measured growth and reserve.
 5. An edit is tried at the levels below in turn. A changed sink is aimed
    at the common target plus its offset, and an unchanged sink at its
    previous total plus the target's move, so that its residual stays.
    The first level at which the clock's planned spread lies inside its
-   planning target, its lags inside their windows and its crossings met
-   is kept.
+   eco target, its lags inside their windows and its crossings met is
+   kept.
 
    1. Local. Only edges whose every sink is changed may change, and the
       common target stays where step 3 put it.
@@ -1143,8 +1164,8 @@ changes only what the new views require. The steps are listed below.
       Every unchanged sink of the clock then moves by the target's
       move, which the report gives per sink.
    3. Replan. The clock's whole tree is planned from scratch as
-      ``build`` plans it (sections 6.2 to 6.4), with the offsets of step
-      3. A new buffer that lands on a previous buffer of the same master
+      ``build`` plans it (sections 6.2 to 6.4), to the planning target
+      and with the offsets of step 3. A new buffer that lands on a previous buffer of the same master
       takes its name. The report names the clock and the reason each
       lower level failed.
 
@@ -1157,17 +1178,28 @@ changes only what the new views require. The steps are listed below.
    when the best chain of its present length scores within KEEP (0.3) of
    the best new chain by the score of section 6.4. Otherwise the new
    chain is placed along the shortest route. The allowed edge above each
-   outermost sink is then retuned in turn and kept where it narrows the
-   spread, as the balance of section 6.4 ends. When no level meets its
+   sink furthest from its aim is then retuned in turn and kept where it
+   brings the sinks nearer their aims, as the balance of section 6.4
+   ends. In that polish a spread over the eco target costs more than
+   any sink's distance from its aim, and a spread inside it costs
+   nothing, so a scheduled offset is not traded for spread that the
+   eco target does not need. When no level meets its
    test, the level with the fewest short crossings and lags outside
-   their windows, and then the smallest excess over the planning
-   target, is kept, and the status follows section 7.
-6. The refinement of section 6.6 runs as for ``build``. Each pass starts
-   again from the previous list, with the corrections that the last
-   pass measured. With timing.flat true the final plan's boundary paths
+   their windows, and then the smallest excess over the eco target, is
+   kept, and the status follows section 7.
+6. The refinement of section 6.6 runs as for ``build``, with the eco
+   target in place of the planning target in its test of the measured
+   spread, and it ends only when the measured plan also has no miss: no
+   sink outside its window, no lag outside its window and no short
+   crossing, where the crossings that a clock gave up (section 6.1.1)
+   are not counted. The levels of step 5 are judged on the model, so a
+   crossing that the model meets can fall short once measured, and the
+   next pass then judges the levels again with the measured
+   corrections. Each pass starts again from the previous list, with the
+   corrections that the last pass measured. With timing.flat true the final plan's boundary paths
    are timed as for ``build``.
-7. A plan of the same inputs from scratch, with the eco's last
-   corrections and the offsets of step 3 and without refinement, is
+7. A plan of the same inputs from scratch, with the corrections of
+   the kept pass and the offsets of step 3 and without refinement, is
    made beside it, and the report gives both.
 
 A buffer keeps its name when it stays on its edge. When an edge's chain
@@ -1240,9 +1272,13 @@ trunk        ``buffers``, ``area``, ``by_master``, ``nets``, ``wire`` per layer,
              with the routed chip
 refinement   present when the refinement loop ran: ``iterations``, one per pass
              with ``iteration``, ``spread`` (the measured late spread, keyed
-             ``CLOCK/MODE/CORNER``), ``inside_target`` and ``worst_slew`` (the
-             worst trunk slew at SS), and ``note``, which says how the loop ended
-eco          present for ``eco``: ``previous`` (``buffers``, ``nets``,
+             ``CLOCK/MODE/CORNER``), ``inside_target``, ``worst_slew`` (the
+             worst trunk slew at SS) and, for ``eco``, ``settled`` (the measured
+             plan has no miss, section 6.8), ``kept``, the pass whose plan is
+             written (the last for ``build``, section 6.7), and ``note``, which
+             says how the loop ended
+eco          present for ``eco``: ``target`` (the eco target as a fraction of
+             the window), ``previous`` (``buffers``, ``nets``,
              ``moved_to_free_sites``), ``changed``
              (one per changed sink with ``planned`` and ``now`` insertion per
              corner), ``clocks`` (one per clock with ``level``, one of ``kept``,

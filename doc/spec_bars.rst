@@ -216,6 +216,13 @@ The tool's run of release 1.1 (``runs/release-1.1.md``) grew at most
 2.1 ps on clk_ctrl (31.0 planned, 33.1 routed at SS late) and 5.3 ps
 on clk_div (1.2 and 6.5), inside both runs' figures.
 
+The eco target (window.eco_target) takes the same bound rounded down to
+a hundredth, 0.82 of the window (41 ps for clk_ctrl in the functional
+mode), so that an edit of the previous trunk keeps the measured growth
+of 3.6 ps and the reserve of 5 ps. The twentieth given up by the
+planning target is a rounding margin, while a replan of a clock moves
+every arrival of it that was signed off on the previous trunk.
+
 9.2 Hold margin
 ---------------
 

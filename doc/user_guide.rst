@@ -705,8 +705,10 @@ views, while the other partitions' arrivals were signed off on the
 previous trunk. ``eco`` keeps that trunk and changes only what the new
 views require. It rebuilds each clock's tree from the previous full
 list, times it with the new views, and edits a clock only when its
-planned spread passes its planning target, a lag leaves its window or a
-crossing falls short. An edit first touches only the edges that lead to
+planned spread passes its eco target, a lag leaves its window or a
+crossing falls short. The eco target (``window.eco_target``, by default
+the planning target) may be set a little above the planning target, so
+that a small excess is taken by an edit rather than by a new tree. An edit first touches only the edges that lead to
 the changed partition's instances, then lets the common target move
 later, and only then plans the clock again from scratch. The report's
 ``Eco against the previous list`` section gives the level each clock

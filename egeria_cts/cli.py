@@ -248,15 +248,21 @@ def run_eco(args):
         eco.check_abstracts(config.data, problem)
         iterations = 0 if args.no_refine else problem.settings["iterations"]
 
+        share = config.data["window"]["eco_target"]
+
         def make(corrections, slew_scale):
-            return eco.make(problem, previous, corrections, slew_scale)
+            return eco.make(problem, previous, corrections, slew_scale, share)
+
+        def misses(plan):
+            return eco.measured_misses(problem, plan)
 
         if iterations > 0:
             scratch = os.path.join(staging, "refine")
             os.makedirs(scratch)
             plan, eco_info, refinement, bound, state = flow.refine(problem, config_json, scratch, iterations,
-                                                                   make=make, previous=previous)
-            last = len(refinement["iterations"])
+                                                                   make=make, previous=previous, share=share,
+                                                                   misses=misses)
+            last = refinement["kept"]
             shutil.copy(os.path.join(scratch, f"refine_{last}.spef"), os.path.join(staging, "trunk.spef"))
             shutil.copy(os.path.join(scratch, f"timing_{last}.json"), os.path.join(staging, "trunk_timing.json"))
         else:

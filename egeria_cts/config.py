@@ -16,7 +16,7 @@ SECTIONS = {
     "design": {"odb", "lefs", "sdc", "def"},
     "trunk": {"buffers", "max_slew", "layers", "prefix"},
     "schedule": {"hold_margin", "crossing_margin", "enable", "objective", "timing"},
-    "window": {"fraction", "target"},
+    "window": {"fraction", "target", "eco_target"},
     "refine": {"iterations"},
     "timing": {"derate", "signal_wire", "flat", "repair"},
     "via": {"bend", "pin"},
@@ -317,6 +317,10 @@ def load(path):
     }
     if not 0 < data["window"]["fraction"] < 1 or not 0 < data["window"]["target"] <= 1:
         raise InputError(f"{_where(path, 'window')} fraction must lie in (0, 1) and target in (0, 1]")
+    data["window"]["eco_target"] = _number(window.get("eco_target", data["window"]["target"]),
+                                           _where(path, "window", "eco_target"), 0)
+    if not data["window"]["target"] <= data["window"]["eco_target"] <= 1:
+        raise InputError(f"{_where(path, 'window', 'eco_target')} must lie between window.target and 1")
     iterations = raw.get("refine", {}).get("iterations", 4)
     if isinstance(iterations, bool) or not isinstance(iterations, int) or iterations < 0:
         raise InputError(f"{_where(path, 'refine', 'iterations')} must be a whole number, at least 0")

@@ -520,8 +520,9 @@ def _restore(tree, saved, sites):
 class EcoEdit:
     """Incremental balance of one clock: each sink's total moved to its wanted total by edits on allowed edges."""
 
-    def __init__(self, plan, clock_plan, editable):
+    def __init__(self, plan, clock_plan, editable, share=None):
         self.plan = plan
+        self.share = share
         self.model = plan.model
         self.clock_plan = clock_plan
         self.tree = clock_plan.tree
@@ -703,10 +704,10 @@ class EcoEdit:
             return timings, errors, 0.0
         square = sum(v * v for v in values) / len(values)
 
-        # A spread over the planning target costs more than any error, so a
+        # A spread over the eco target costs more than any error, so a
         # sink gives up its wanted total before the clock leaves its target.
         self.clock_plan.timings = timings
-        excess = spread_excess(self.plan.problem, self.plan, self.clock_plan.clock)
+        excess = spread_excess(self.plan.problem, self.plan, self.clock_plan.clock, self.share)
         return timings, errors, max(abs(v) for v in values) + 0.2 * square ** 0.5 + SPREAD_PRICE * max(0.0, excess)
 
     def shared_error(self, edge, errors, below):
@@ -833,14 +834,18 @@ class EcoEdit:
 # eco plan
 # ------------------------------------------------------------------
 
-def spread_excess(problem, plan, clock):
-    """Largest planned spread of a clock over its planning target, derated, in every mode, corner and analysis."""
+def spread_excess(problem, plan, clock, share=None):
+    """Largest planned spread of a clock over its target, derated, in every mode, corner and analysis.
+
+    The target is share of the window, by default the planning target.
+    """
+    share = problem.settings["window_target"] if share is None else share
     worst = None
     for mode in problem.modes:
         window = problem.window(mode, clock.name)
         if window is None:
             continue
-        target = problem.settings["window_target"] * window
+        target = share * window
         for corner in problem.corners:
             for analysis in ("late", "early"):
                 values = []
@@ -855,14 +860,14 @@ def spread_excess(problem, plan, clock):
     return worst or 0.0
 
 
-def _clock_failures(problem, plan, name):
-    """Why a clock needs an edit: a spread over its planning target, a lag outside its window or a short crossing."""
+def _clock_failures(problem, plan, name, share):
+    """Why a clock needs an edit: a spread over its eco target, a lag outside its window or a short crossing."""
     data = plan_checks(problem, plan)
     reasons = []
     for row in data["clocks"]:
         if row["clock"] != name or row["spread"] is None:
             continue
-        limit = row["target"]
+        limit = share * row["window"]
         if row["spread"] > limit + 1e-6:
             reasons.append(f"spread {row['spread']:.1f} ps over {limit:.1f} ps in {row['mode']} at "
                            f"{row['corner']} ({row['analysis']})")
@@ -879,15 +884,27 @@ def _clock_failures(problem, plan, name):
     return reasons
 
 
-def _excess(problem, plan, name):
-    """Rank of a failed level: its lags and crossings first, then its spread over the planning target."""
+def measured_misses(problem, plan):
+    """Sinks outside their windows, lags outside and crossings short, less the crossings given up."""
+    data = plan_checks(problem, plan)
+    count = sum(1 for sink in data["sinks"] if not sink["inside"])
+    count += sum(1 for row in data["lag"] if not row["inside"])
+    for row in data["crossings"]:
+        level = plan.held_level(row["clock"])
+        if not row["met"] and not (level == "all" or (level == "setup" and row["check"] == "setup")):
+            count += 1
+    return count
+
+
+def _excess(problem, plan, name, share):
+    """Rank of a failed level: its lags and crossings first, then its spread over the eco target."""
     data = plan_checks(problem, plan)
     misses = sum(1 for row in data["lag"] if row["clock"] == name and not row["inside"])
     misses += sum(1 for row in data["crossings"] if row["clock"] == name and not row["met"])
     worst = 0.0
     for row in data["clocks"]:
         if row["clock"] == name and row["spread"] is not None:
-            worst = max(worst, row["spread"] - row["target"])
+            worst = max(worst, row["spread"] - share * row["window"])
     return (misses, worst)
 
 
@@ -897,8 +914,13 @@ def _targets(plan, clock):
     return Targets(plan, clock, plan.cone)
 
 
-def make(problem, previous, corrections=None, slew_scale=1.0):
-    """The previous trunk edited for the new views, and the eco's figures for the report."""
+def make(problem, previous, corrections=None, slew_scale=1.0, share=None):
+    """The previous trunk edited for the new views, and the eco's figures for the report.
+
+    share is the eco target as a share of each window, by default the
+    planning target. A replan still plans to the planning target.
+    """
+    share = problem.settings["window_target"] if share is None else share
     check(previous, problem)
     model = Model(problem, slew_scale)
     plan = Plan(problem, model, None, corrections)
@@ -952,7 +974,7 @@ def make(problem, previous, corrections=None, slew_scale=1.0):
         clock = problem.clocks[name]
         clock_plan = plan.clocks[name]
         master_edited = clock.generated is not None and clock.generated.master in edited_clocks
-        reasons = _clock_failures(problem, plan, name)
+        reasons = _clock_failures(problem, plan, name, share)
         if not reasons and not master_edited and name not in homeless:
             clocks[name] = {"level": "kept", "reasons": [], "edges": 0}
             continue
@@ -966,10 +988,10 @@ def make(problem, previous, corrections=None, slew_scale=1.0):
         else:
             edited = set()
             for level, aim in tries:
-                result = _edit_level(problem, plan, name, aim, changed, commons, before, previous_totals)
+                result = _edit_level(problem, plan, name, aim, changed, commons, before, previous_totals, share)
                 edited |= result.edited
-                failures = _clock_failures(problem, plan, name)
-                rank = _excess(problem, plan, name)
+                failures = _clock_failures(problem, plan, name, share)
+                rank = _excess(problem, plan, name, share)
                 if best is None or rank < best[0]:
                     best = (rank, level, _snapshot(clock_plan.tree), len(edited), dict(clock_plan.targets.target_value))
                 if not failures:
@@ -979,8 +1001,8 @@ def make(problem, previous, corrections=None, slew_scale=1.0):
                 entry["reasons"].append(f"{level}{' (lag)' if aim == 'lag' else ''}: {failures[0]}")
         if entry["level"] is None:
             fresh = _replan(plan, clock, previous)
-            failures = _clock_failures(problem, plan, name)
-            if best is None or not failures or _excess(problem, plan, name) < best[0]:
+            failures = _clock_failures(problem, plan, name, share)
+            if best is None or not failures or _excess(problem, plan, name, share) < best[0]:
                 entry["level"] = "replan"
                 entry["edges"] = len(fresh.tree.edges)
                 if failures:
@@ -999,7 +1021,8 @@ def make(problem, previous, corrections=None, slew_scale=1.0):
         edited_clocks.add(name)
 
     after_wire = {name: _wire(plan.clocks[name].tree) for name in trees}
-    info = {"previous": {"buffers": len(previous.buffers), "nets": len(previous.nets), "moved_to_free_sites": moved},
+    info = {"target": share,
+            "previous": {"buffers": len(previous.buffers), "nets": len(previous.nets), "moved_to_free_sites": moved},
             "changed": [dict(id=sink_id, **values) for sink_id, values in sorted(changed.items())],
             "clocks": clocks,
             "wire": {name: {"before": round(wire_before[name], 1), "after": round(after_wire[name], 1)}
@@ -1019,7 +1042,7 @@ def buffering_balancer(model, plan, rebuilt):
     return balancer
 
 
-def _edit_level(problem, plan, name, level, changed, commons, before, previous_totals):
+def _edit_level(problem, plan, name, level, changed, commons, before, previous_totals, share=None):
     clock_plan = plan.clocks[name]
     clock = clock_plan.clock
     tree = clock_plan.tree
@@ -1034,7 +1057,7 @@ def _edit_level(problem, plan, name, level, changed, commons, before, previous_t
                 editable.add(edge.index)
     else:
         editable = {edge.index for edge in tree.edges}
-    edit = EcoEdit(plan, clock_plan, editable)
+    edit = EcoEdit(plan, clock_plan, editable, share)
     common = dict(commons[name])
 
     lowest = {}
@@ -1244,7 +1267,7 @@ def scratch_summary(problem, previous, scratch, checks_of):
 
 def report_group(problem, plan, previous, info, netlist, scratch, scratch_info):
     delta = classify(previous, netlist)
-    group = {"previous": info["previous"], "changed": info["changed"], "clocks": info["clocks"],
+    group = {"target": info["target"], "previous": info["previous"], "changed": info["changed"], "clocks": info["clocks"],
              "delta": dict(delta, wire=info["wire"]),
              "totals": _totals_table(problem, plan, previous, info, scratch),
              "scratch": scratch_info}

@@ -301,6 +301,19 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
         plan1, trial, why = _replan(problem, offsets, corrections, slew_scale, timing, plan0)
         if trial is None:
             break
+
+        # An offset that the balance gives only by raising its clock's target
+        # makes that clock's output ports later, which the search did not see.
+        # A generated clock moves with its master's offsets, so both narrow.
+        if trial.output_drops:
+            name = min(trial.output_drops)
+            why = f"an output port path of clock {name} drops by {-trial.output_drops[name]:.1f} ps"
+            for name, drop in trial.output_drops.items():
+                generated = problem.clocks[name].generated
+                for clock in {name, generated.master if generated else name}:
+                    if clock in ranges:
+                        ranges[clock] = max(0.0, ranges[clock] + drop - 1.0)
+            continue
         why = (trial.tns_worse_than(before, problem.settings["hold_margin"])
                or crossings_worse(problem, plan0, plan1))
         if why is not None:
@@ -411,14 +424,19 @@ def worst_trunk_slew(problem, timing):
     return max(values) if values else None
 
 
-def refine(problem, config_json, folder, iterations, offsets=None, start=None, make=None, previous=None):
+def refine(problem, config_json, folder, iterations, offsets=None, start=None, make=None, previous=None,
+           share=None, misses=None):
     """Plan, time on a scratch database, correct and plan again, up to the bound.
 
     Fixed offsets skip the schedule, and start gives the corrections and
     slew scale of an earlier run to begin from. make, when given, plans
     from the corrections and slew scale instead (eco, with the previous
-    list's names). Returns the plan, its schedule figures, the passes,
-    whether the bound was reached, and the state to start another run from.
+    list's names), share replaces the planning target in the test of the
+    measured spread, and misses(plan), when given, counts the measured
+    plan's misses, which must be none for the loop to end; at the bound
+    the pass with the fewest misses and then the smallest excess is kept.
+    Returns the plan, its schedule figures, the passes, whether the bound
+    was reached, and the state to start another run from.
     """
     if make is None:
         def make(corrections, slew_scale):
@@ -427,6 +445,7 @@ def refine(problem, config_json, folder, iterations, offsets=None, start=None, m
     steps = []
     plan, info = make(corrections, slew_scale)
     inside = done = False
+    best = None
     for iteration in range(1, iterations + 1):
         netlist = emit.Netlist(problem, plan, previous)
         changes = os.path.join(folder, f"refine_{iteration}.tcl")
@@ -439,13 +458,21 @@ def refine(problem, config_json, folder, iterations, offsets=None, start=None, m
         targets = {}
         for key in spread:
             name, mode, _ = key.split("/")
-            targets[key] = problem.settings["window_target"] * problem.window(mode, name)
+            targets[key] = (share or problem.settings["window_target"]) * problem.window(mode, name)
         inside = all(spread[key] <= targets[key] + 1e-6 for key in spread)
         worst = worst_trunk_slew(problem, timing)
         steps.append({"iteration": iteration, "spread": {k: round(v, 2) for k, v in spread.items()},
                       "inside_target": inside, "worst_slew": worst})
         slew_ok = worst is None or worst <= problem.settings["max_slew"]
         done = inside and slew_ok
+        if misses is not None:
+            count = misses(plan)
+            steps[-1]["settled"] = count == 0
+            done = done and count == 0
+            rank = (count, max(0.0, max((spread[key] - targets[key] for key in spread), default=0.0)),
+                    max(0.0, (worst or 0.0) - problem.settings["max_slew"]))
+            if best is None or rank < best[0]:
+                best = (rank, iteration, plan, info, (corrections, slew_scale))
         if done:
             break
         if iteration == iterations:
@@ -454,6 +481,14 @@ def refine(problem, config_json, folder, iterations, offsets=None, start=None, m
         if not slew_ok:
             slew_scale *= problem.settings["max_slew"] / worst * 0.98
         plan, info = make(corrections, slew_scale)
-    note = ("measured spread inside the planning target" if done
-            else "bound reached with the measured spread or slew outside its limit")
-    return plan, info, {"iterations": steps, "note": note}, not done, (corrections, slew_scale)
+    kept, state = len(steps), (corrections, slew_scale)
+    if misses is None:
+        note = ("measured spread inside the planning target" if done
+                else "bound reached with the measured spread or slew outside its limit")
+    elif done:
+        note = "measured spread inside the eco target, with every sink, lag and crossing met"
+    else:
+        _, kept, plan, info, state = best
+        note = (f"bound reached with the measured spread, slew, a sink, a lag or a crossing outside its "
+                f"limit; pass {kept} kept, with the fewest misses")
+    return plan, info, {"iterations": steps, "kept": kept, "note": note}, not done, state

@@ -438,7 +438,8 @@ class Report:
         rule("Eco against the previous list")
         delta = eco["delta"]
         out.append(f"previous buffers {eco['previous']['buffers']}    nets {eco['previous']['nets']}    "
-                   f"moved to free sites {eco['previous']['moved_to_free_sites']}")
+                   f"moved to free sites {eco['previous']['moved_to_free_sites']}    "
+                   f"eco target {eco['target']:.2f} of the window")
         out.append(f"kept {len(delta['kept'])}    resized {len(delta['resized'])}    moved {len(delta['moved'])}    "
                    f"added {len(delta['added'])}    removed {len(delta['removed'])}    nets restated {len(delta['nets'])}")
         for key in ("resized", "moved", "added", "removed"):

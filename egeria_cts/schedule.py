@@ -15,6 +15,7 @@ class Slacks:
 
     def __init__(self, problem, clock_terms, paths=None):
         self.modes = {}
+        self.output_drops = {}
         for mode in problem.modes:
             setups, holds, slow_holds, drops, total = [], [], [], [], 0.0
             for path in scheduled(problem, paths):
@@ -28,7 +29,11 @@ class Slacks:
                 if hold_bound(path, slow_hold(path)):
                     slow_holds.append(slow_hold(path) + terms[2])
                 if is_port(path):
-                    drops.append(min(0.0, path.setup + terms[0] - min(0.0, path.setup)))
+                    drop = min(0.0, path.setup + terms[0] - min(0.0, path.setup))
+                    drops.append(drop)
+                    if path.launch is not None and drop < -0.05:
+                        clock = problem.sinks[path.launch].clock
+                        self.output_drops[clock] = min(self.output_drops.get(clock, 0.0), drop)
                     continue
                 setups.append(path.setup + terms[0])
                 total += sum(min(0.0, value + terms[0]) for value in path.setup_ends)

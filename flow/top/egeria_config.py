@@ -31,9 +31,10 @@ CROSSING_MARGIN = 15
 # Derate of the bars, specification section 10.1
 DERATE = 0.05
 
-# Share of the window that the planned spread may take, specification
-# section 9.1
+# Shares of the window that the planned spread may take in a build and
+# in an eco, specification section 9.1
 WINDOW_TARGET = 0.80
+ECO_TARGET = 0.82
 
 # The schedule raises endpoint TNS. At the tree step the two directions
 # of a pair of partitions read up to 35 ps off their routed slack while
@@ -196,7 +197,7 @@ def main(argv):
     lines += ["", "[via]", f"bend = {VIA['bend']}", f"pin  = {VIA['pin']}"]
     lines += ["", "[schedule]", f"hold_margin     = {HOLD_MARGIN}", f"crossing_margin = {CROSSING_MARGIN}",
               f'objective       = "{SCHEDULE_OBJECTIVE}"', f'timing          = "{SCHEDULE_TIMING}"',
-              "", "[window]", f"target = {WINDOW_TARGET}",
+              "", "[window]", f"target = {WINDOW_TARGET}", f"eco_target = {ECO_TARGET}",
               "", "[timing]", f"derate      = {DERATE}",
               f"signal_wire = {{ r = {signal_r:.6g}, c = {signal_c:.6g} }}",
               f"flat        = {'true' if FLAT else 'false'}", f'repair      = "{REPAIR_MODE}"', ""]

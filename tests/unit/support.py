@@ -479,3 +479,14 @@ class RcTree:
         for node in reversed(order[1:]):
             downstream[parent[node][0]] += downstream[node]
         return sum(ohms * downstream[node] for node, ohms in self.path(source, sink))
+
+
+class PassPlan:
+    """A plan that a fake make hands to the refinement loop, numbered by pass."""
+
+    def __init__(self, number):
+        self.number = number
+        self.measured = None
+
+    def arrival(self, *arguments, **keywords):
+        return None
