@@ -139,6 +139,7 @@ names the commit and run it comes from, and each run has its record in
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c); built once more on a new machine at commit 9587cb4, bit for bit the frozen database | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, sections 8 and 12.1) |
 | chip9: tool run with the repair preview | run I at commit 1fceecb, routed and judged without drc and lvs; run K at commit 4911080 plans the same list | u_fe -28.3 ps; balance, lag, hold, trunk (matches, no rule dropped) and area pass; setup WNS -53.2 ps against -60.0 and bypass +196.8 against +190.0 pass, TNS -519.6 against -439.9 fails (`runs/chip9.md`, section 12) |
 | chip9: tool run with the flat schedule | run F at commit 6f7a586, routed and judged; drc and lvs pass on its layout (run separately) | u_fe -28.3 ps, planned flat TNS within 9 ps of its own timing; balance, lag, hold, trunk (the trunk check finds every net as listed) and area pass; setup -85.6 ps (TNS -458.8) and bypass +164.4, both short of the baseline (`runs/chip9.md`, section 11) |
+| chip9-ecc2: the tool's eco at the eco target | commit 5b641c0, routed and judged with lvs, without drc, on the release 2.0 run's placement and views | clk_ctrl kept at the target level (35 of 42 buffers kept); balance, lag, hold, trunk, lvs and area pass, setup -70.1 ps (TNS -509.8) against -57.1 ps (TNS -381.8); a run before its polish change -59.3 ps (TNS -573.1) (`runs/chip9-ecc2.md`, section 7) |
 | chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6); the same figures from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 5) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
@@ -326,8 +327,26 @@ part not yet built, each with its reason.
     replanned. The new tree parts u_fe from u_ch2 earlier (24.1 ps of
     derate a side against 18.4 ps), the pair's data paths route 31 ps
     slower, and setup reads -85.0 ps (TNS -1,035.2) against the
-    baseline's -57.1 ps (`runs/chip9-ecc2.md`, section 6). A target level
-    that closes without the replan was not tried.
+    baseline's -57.1 ps (`runs/chip9-ecc2.md`, section 6). From commit
+    5b641c0 the eco keeps an edit whose planned spread lies inside an
+    eco target of 0.82 of the window (the bound that chip9's measured
+    growth gives, specification section 6.8 and the bars' section 9.1),
+    refines until no crossing is short once measured, and prices only
+    the spread over the eco target in its polish. clk_ctrl then stays at
+    the target level (35 of 42 buffers kept, 4 moved, 6 added, 3
+    removed), and the routed run at that commit reads -70.1 ps WNS and
+    -509.8 ps TNS (bypass +179.9) against the baseline's -57.1 and
+    -381.8, with its refinement ended at the bound and two setup
+    crossings planned 1.1 and 0.1 ps short (routed -3.5 ps at u_ch3,
+    inside the bar). A run before the polish change gave -59.3 ps and
+    -573.1 ps, the best WNS of the tool on this block. Its worst path is
+    the front end's command bus into u_ch1, and the later run's is
+    u_ch2's buffer count into u_fe, so the worst slack follows the
+    direction that u_fe's kept offset does not favour; the eco keeps
+    the previous offsets and plans no new schedule
+    (`runs/chip9-ecc2.md`, section 7). Setup stays listed on chip9-ecc2
+    after the replan and these two runs, with -59.3 ps as its best
+    figure.
 15. The corridor RC and the planner put a via only at each planned
     corner, while the router placed 427 vias between M5 and M6 on the
     trunk nets of chip9's tool run at commit b32bd12 against 113 planned
@@ -391,18 +410,24 @@ part not yet built, each with its reason.
     crossing setup planned 0.1 ps short. It routed at -160.9 ps flat
     setup against the baseline's -117.7 ps, since balanced clocks take
     away the skew that helped the front end's buses into u_ch1 and u_ch2
-    (`runs/chip11.md`, section 8). No change was made for chip11. On
+    (`runs/chip11.md`, section 8). No change was made for chip11 until
+    commit 5b641c0, whose general retry of the tns schedule narrows a
+    clock's offset range when its trial plan drops a path to an output
+    port. Planned again at that commit, chip11's loss on a clk_div path
+    to an output port fell from 19.1 ps over three tries to 5.1 ps, and
+    zero offsets were kept, so the plan is unchanged (not routed). On
     that run the trunk check finds 4 mismatches (two nets routed mostly
     on M3, two shorter than planned). The release 2.0 run plans the
-    same guides for the two M3 nets, and its routed tool run shows the
-    cause: egeria_clk_ctrl_net1 and net2 run north along x = 220.8 um in
-    the channel between u_ecc1 and u_fe, where the host and log buses
-    (rsp_tag, wr_data, log_tag) and the clk_host trunk take the M5
-    tracks of the corridor. The trunk's rule and corridor are given only
-    after global routing (item 21), so the signal nets hold those tracks
-    first, and the detailed router, with no M5 track left at the rule's
-    spacing, ran both nets on M3 at x = 222.3 um inside the corridor's
-    footprint (`runs/release-2.0.md`). The two shorter nets were not
+    same guides for the two M3 nets. egeria_clk_ctrl_net1 and net2 run
+    north along x = 220.8 um in the channel between u_ecc1 and u_fe,
+    with their buffers at x = 223.0 um on clk_host's lane and an M5
+    supply pair of the top's grid at x = 221.7 and 221.9 um between the
+    two lanes. The router ran both nets on M3 at x = 222.3 um, between
+    the supply pair and clk_host's wire. Global routing put only eight
+    nets on M5 across the corridor, against about 60 tracks, so track
+    capacity, first given as the cause, is not it, and the rule that
+    made the guided M5 route costlier was not found
+    (`runs/release-2.0.md`, section 6). The two shorter nets were not
     examined. signoff's macros check fails on
     chip11's baseline, rerun and tool's run alike, reading the front
     end's model with 125 pins fewer than its LEF (the fifth port's).
@@ -455,3 +480,16 @@ part not yet built, each with its reason.
     objective). The specification's wns try narrows a range "by the
     excess" while the code takes the excess and 1 ps, as the tns try
     does.
+26. The review of the eco target (doc/design_review.rst, section 12)
+    leaves six findings open. window.eco_target may be set up to 1,
+    where the window keeps no growth or reserve (T3). The clocks group
+    marks inside_target against the planning target while an eco's
+    refinement passes use the eco target (T4). `plan --previous` uses the
+    planning target, since a problem file carries no eco target, so it
+    cannot repeat an eco (T6). The limit is now the share times the
+    unrounded window, which differs from the former rounded figure by up
+    to 0.01 ps (T7), and a negative value gets a message that the
+    specification does not give (T8). The eco's sink check reads the
+    planned totals, while its lags and crossings read the measured
+    arrivals (U1, a strict expected failure in
+    tests/unit/test_schedule_retry_and_misses.py).

@@ -210,6 +210,20 @@ footprint. A fix would keep the corridor's tracks free at global
 routing, for example by a capacity adjustment over each corridor on
 its two layers before global routing. It was not tried.
 
+A later reading of the same databases does not support that cause.
+The global-routing guides of 5_1_grt.odb put only eight nets on M5
+across the corridor (x = 219.33 to 222.33 um, y = 50 to 100 um), the
+two trunk nets, clk_host's two trunk nets and four bus bits, against
+about 60 M5 tracks in its width, and none on M3. The routed DEF shows
+what else lies there: an M5 supply pair of the top's grid at x = 221.70
+and 221.89 um, with its M2-to-M5 via stacks every 0.54 um, runs the
+corridor's length, and clk_ctrl's buffers stand at x = 223.02 um, on
+clk_host's lane, 2.19 um east of clk_ctrl's own. The router kept both
+nets on M3 at x = 222.31 um, between the supply pair and clk_host's M5
+wire at x = 222.68 um, in runs of about 3.9 um joined by short jogs up
+to M5. Which rule made the on-guide M5 route costlier was not found, so
+the cause stays open, and the capacity adjustment is not pursued.
+
 ## 7 Fix and what follows
 
 Routing (3 to 5.5 GB a run) and signoff (7 to 8.5 GB a run) cannot
