@@ -25,10 +25,14 @@ MASTER_CORNER.insertion.json         mean, earliest and latest register latency 
                                      section 8.4, for the judge and the tool
 ==================================== ==================================================
 
-Each corner is written in an OpenROAD session of its own, with exactly
+Each corner is written in OpenROAD sessions of its own, with exactly
 one corner's libraries loaded, on the routed database with that
 corner's parasitics. With several corners loaded, the fast model takes
-the slow clock-to-output. The partition's SDC is read without its port
+the slow clock-to-output. One session extracts and writes the corner's
+SPEF, the abstract and the insertion figures, and each clock slew's
+model and check margins then take a session of their own that reads
+that SPEF, side by side, so that the front end's views take two rounds
+of slew sessions rather than one session of every slew in turn. The partition's SDC is read without its port
 budgets and sets no driving cell, because a driving cell adds about
 25 ps to every arc of the model and hides hold misses at the top.
 

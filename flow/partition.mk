@@ -97,7 +97,8 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/finish --in $(PART_STAMPS)/route $(PART_FLOW)/corner_report.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) SKIP_REPORT_METRICS=0 do-finish do-gds
 	$(PART_STAGE) $(PART_STAMPS)/views --in $(PART_STAMPS)/finish $(PART_FLOW)/views.tcl \
-	  $(PART_FLOW)/model_tables.py $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
+	  $(PART_FLOW)/views_slew.tcl $(PART_FLOW)/views_constraints.tcl $(PART_FLOW)/model_tables.py \
+	  $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
 	  $(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-write-views \
 	  MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
 
@@ -107,24 +108,52 @@ part-clean:
 # ------------------------------------------------------------------
 # Views of one routed master
 # ------------------------------------------------------------------
-# Each corner is written in an openroad session of its own, and the two
-# run side by side. The session leaves one model per clock slew and the
-# derated check margins, which model_tables.py merges into one model.
-PART_MODEL = $(PART_RESULTS)/$(MASTER)_$*_etm
+# Each corner's session extracts and writes the SPEF, the abstract and
+# the insertion figures (views.tcl). The model and the check margins of
+# each clock slew then take a session of their own (views_slew.tcl),
+# which reads that SPEF, and model_tables.py merges the slews of a
+# corner into one model.
+#
+# PART_VIEW_JOBS bounds the sessions of one master and PART_VIEW_CORES
+# the threads of each slew session. On one thread a full-size front end
+# slew takes 20 to 29 minutes and 0.45 GB, so eight jobs write its 16
+# slews in two rounds, and two masters in their views fill 15 cores.
+PART_VIEW_JOBS      ?= 8
+PART_VIEW_CORES     ?= 1
+PART_MODEL           = $(PART_RESULTS)/$(MASTER)_$*_etm
+PART_VIEW_RUN        = $(PART_ORFS) run VIEWS_DIR=$(PART_VIEWS) VIEW_DATA_SLEWS="$(PART_DATA_SLEWS)" \
+                       VIEW_DERATE=$(PART_DERATE)
+PART_CORNER_VIEWS    = $(addprefix part-view-,$(PART_CORNERS))
+PART_CORNER_SESSIONS = $(addprefix part-corner-,$(PART_CORNERS))
+PART_SLEW_SESSIONS   = $(foreach corner,$(PART_CORNERS),$(addprefix part-slew-$(corner)-,$(PART_SLEWS)))
 
-.PHONY: part-write-views
+.PHONY: part-write-views $(PART_CORNER_VIEWS) $(PART_CORNER_SESSIONS) $(PART_SLEW_SESSIONS)
 part-write-views:
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
-	$(MAKE) --no-print-directory -j2 -f $(PART_REPO)/flow/partition.mk \
-	  $(addprefix part-view-,$(PART_CORNERS)) MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
+	$(MAKE) --no-print-directory -j$(PART_VIEW_JOBS) --output-sync=target -f $(PART_REPO)/flow/partition.mk \
+	  $(PART_CORNER_VIEWS) MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/$(MASTER).gds
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/$(MASTER).v
 
-part-view-%:
-	$(PART_ORFS) run RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
-	  VIEW_CORNER=$* VIEWS_DIR=$(PART_VIEWS) VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)" \
-	  VIEW_DATA_SLEWS="$(PART_DATA_SLEWS)" VIEW_DERATE=$(PART_DERATE)
-	python3 $(PART_FLOW)/model_tables.py $(PART_MODEL) $(PART_RESULTS)/$(MASTER)_$*_checks.txt \
+# A corner's model waits for its slews, and each slew for the SPEF
+$(foreach corner,$(PART_CORNERS),$(eval part-view-$(corner): $(addprefix part-slew-$(corner)-,$(PART_SLEWS))))
+$(foreach corner,$(PART_CORNERS),$(eval $(addprefix part-slew-$(corner)-,$(PART_SLEWS)): part-corner-$(corner)))
+
+$(PART_CORNER_SESSIONS): part-corner-%:
+	$(PART_VIEW_RUN) RUN_SCRIPT=$(PART_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
+	  VIEW_CORNER=$* VIEW_SLEWS="$(PART_SLEWS)" VIEW_LOADS="$(PART_LOADS)"
+
+# The stem is the corner and the clock slew (slow-90). The outputs of
+# an earlier run are removed first, so that a session that fails to
+# write them stops model_tables.py.
+$(PART_SLEW_SESSIONS): part-slew-%:
+	rm -f $(PART_RESULTS)/$(MASTER)_$(subst -,_etm_,$*).lib $(PART_RESULTS)/$(MASTER)_$(subst -,_checks_,$*).txt
+	$(PART_VIEW_RUN) NUM_CORES=$(PART_VIEW_CORES) RUN_SCRIPT=$(PART_FLOW)/views_slew.tcl \
+	  RUN_LOG_NAME_STEM=7_views_$(subst -,_,$*) VIEW_CORNER=$(firstword $(subst -, ,$*)) \
+	  VIEW_SLEW=$(lastword $(subst -, ,$*))
+
+$(PART_CORNER_VIEWS): part-view-%:
+	python3 $(PART_FLOW)/model_tables.py $(PART_MODEL) $(PART_RESULTS)/$(MASTER)_$*_checks \
 	  $(PART_MODEL).lib $(PART_SLEWS) -- $(PART_DATA_SLEWS)
 	python3 $(PART_FLOW)/clock_tree_path.py $(PART_MODEL).lib \
 	  $(PART_VIEWS)/$(MASTER)_$*.insertion.json $(PART_VIEWS)/$(MASTER)_$*.lib

@@ -2,12 +2,13 @@
 # ------------------------------------------------------------------
 # model_tables.py: merge per-slew timing models into slew tables
 # ------------------------------------------------------------------
-"""Usage: model_tables.py MODEL_STEM CHECKS OUT.lib SLEW... -- DATA_SLEW...
+"""Usage: model_tables.py MODEL_STEM CHECKS_STEM OUT.lib SLEW... -- DATA_SLEW...
 
 Reads MODEL_STEM_SLEW.lib for every clock slew, each written by
 write_timing_model with the partition's clock pins at that slew, and
-CHECKS, the setup and hold margins timed with the derate at the same
-clock slews and at every data slew. Writes one model in which every
+CHECKS_STEM_SLEW.txt, the setup and hold margins timed with the derate
+at the same clock slew and at every data slew. Joins the margins into
+CHECKS_STEM.txt in clock slew order. Writes one model in which every
 clocked output arc is a table over the clock pin slew and the output
 load, and every setup and hold arc a table over the clock pin slew and
 the data pin slew that holds the derated margin.
@@ -33,6 +34,23 @@ VALUES = re.compile(r'^(\s*)values\("([^"]*)"\);\s*$')
 
 def numbers(values, scale):
     return ", ".join(f"{value / scale:.4f}" for value in values)
+
+
+def join_checks(stem, slew_names):
+    """Text of the corner's checks file: the common header, then every slew's margins."""
+    header = None
+    lines = []
+    for slew in slew_names:
+        path = f"{stem}_{slew}.txt"
+        with open(path) as handle:
+            head, *body = handle.read().splitlines() or [""]
+        if not head.startswith("#"):
+            raise ValueError(f"{path} has no header line")
+        if header not in (None, head):
+            raise ValueError(f"{path}: header differs from the {slew_names[0]} ps file's")
+        header = head
+        lines += [line for line in body if line]
+    return header + "\n" + "\n".join(lines) + "\n"
 
 
 def read_checks(path, slews, data_slews):
@@ -192,17 +210,20 @@ def main(argv):
     if "--" not in argv or len(argv) < 6:
         sys.exit(__doc__)
     split = argv.index("--")
-    stem, checks, output = argv[:3]
+    stem, checks_stem, output = argv[:3]
     slew_names = argv[3:split]
     slews = [float(slew) for slew in slew_names]
     data_slews = [float(slew) for slew in argv[split + 1:]]
     if not slews or not data_slews:
         sys.exit(__doc__)
-    texts = []
-    for slew in slew_names:
-        with open(f"{stem}_{slew}.lib") as handle:
-            texts.append(handle.read())
+    checks = f"{checks_stem}.txt"
     try:
+        texts = []
+        for slew in slew_names:
+            with open(f"{stem}_{slew}.lib") as handle:
+                texts.append(handle.read())
+        with open(checks, "w") as handle:
+            handle.write(join_checks(checks_stem, slew_names))
         text = merge(texts, slews, data_slews, read_checks(checks, slews, data_slews))
     except (OSError, ValueError) as error:
         sys.exit(f"model_tables.py: {stem}: {error}")

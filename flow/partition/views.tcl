@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# views.tcl: one corner's parasitics, timing model and insertion
+# views.tcl: one corner's parasitics, abstract and insertion
 # ------------------------------------------------------------------
 
 set corner $::env(VIEW_CORNER)
@@ -16,126 +16,20 @@ set_cmd_units -time ps -capacitance fF
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # ------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ------------------------------------------------------------------
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/${name}_$corner.spef
 read_spef $views/${name}_$corner.spef
 
-# ------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------
-# The constraints carry no driving cell, because write_timing_model
-# would count it into every arc of the model. Port budgets are left out
-# as well: write_timing_model sets each port's arrival itself, and an
-# input delay with a reference pin can never be replaced afterwards.
-set ::clock_tree_built 1
-rename set_input_delay sdc_set_input_delay
-rename set_output_delay sdc_set_output_delay
-proc set_input_delay { args } {}
-proc set_output_delay { args } {}
-read_sdc $::env(PARTITION_SDC)
-rename set_input_delay {}
-rename set_output_delay {}
-rename sdc_set_input_delay set_input_delay
-rename sdc_set_output_delay set_output_delay
-
-# The model holds the partition's own delays. Source latency, such as
-# the channel's clk_div window, belongs to the top. A generated clock
-# keeps the latency that the timer traces from its master.
-set port_clocks {}
-set clock_ports {}
-foreach clock [all_clocks] {
-  if { ![get_property $clock is_generated] && ![get_property $clock is_virtual] } {
-    set_clock_latency -source 0 $clock
-    lappend port_clocks $clock
-    lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
-  }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-  if { [get_full_name $port] ni $clock_ports } {
-    lappend data_inputs $port
-  }
-}
+source [file dirname [info script]]/views_constraints.tcl
 
 # ------------------------------------------------------------------
-# Timing model over clock and data slew
+# Abstract
 # ------------------------------------------------------------------
-# write_timing_model times every arc at the clock slew of the session,
-# with the data inputs at zero slew, and drops set_timing_derate, so one
-# model is written at each clock slew of the index. The top derates the
-# delay arcs of a model but never its check arcs, and a partition's
-# first cells behind an input slow down with the slew that the top
-# delivers (a hold delay cell took 47 ps more at 131 ps than at zero),
-# so the setup and hold margins are timed again here with the derate
-# set, at every data slew, and replace the model's own (model_tables.py).
-proc check_margins { slew data_slew } {
-  set lines {}
-  foreach clock $::port_clocks {
-    set clock_name [get_name $clock]
-    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
-    set_input_delay 0 -clock $clock $::data_inputs
-    foreach port $::data_inputs {
-      foreach edge {rise fall} {
-        set worst [dict create]
-        foreach end [find_timing_paths -${edge}_from $port -path_delay min_max \
-                       -group_path_count 20 -endpoint_path_count 1] {
-          if { [get_name [$end target_clk]] != $clock_name } {
-            continue
-          }
-          # A reset's max_delay ignores clock latency, in this SDC and in
-          # the top's, so its margin leaves the latency out as well
-          set arrival [$end data_arrival_time]
-          set latency [expr { [$end is_path_delay] ? 0 : [$end target_clk_delay] }]
-          if { [$end min_max] == "max" } {
-            set check setup
-            set margin [expr { $arrival - $latency + [$end margin] }]
-          } else {
-            set check hold
-            set margin [expr { $latency - $arrival + [$end margin] }]
-          }
-          set key "$check [[$end target_clk_edge] transition]"
-          if { ![dict exists $worst $key] || [dict get $worst $key] < $margin } {
-            dict set worst $key $margin
-          }
-        }
-        dict for {key margin} $worst {
-          lappend lines "$slew $data_slew [get_full_name $port] $clock_port $key $edge\
-            [format %.4f [expr { $margin * 1e12 }]]"
-        }
-      }
-    }
-    unset_input_delay -clock $clock $::data_inputs
-  }
-  return $lines
-}
-
-set slews      $::env(VIEW_SLEWS)
-set data_slews $::env(VIEW_DATA_SLEWS)
-set derate     $::env(VIEW_DERATE)
-set margins {}
-foreach slew $slews {
-  set_input_transition $slew [get_ports $clock_ports]
-  write_timing_model -library_name ${name}_$corner -cell_name $name \
-    $::env(RESULTS_DIR)/${name}_${corner}_etm_$slew.lib
-  set_timing_derate -early [expr { 1 - $derate }]
-  set_timing_derate -late [expr { 1 + $derate }]
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $data_inputs
-    lappend margins {*}[check_margins $slew $data_slew]
-  }
-  set_input_transition 0 $data_inputs
-  unset_timing_derate
-}
-set_input_transition 0 [get_ports $clock_ports]
-
-set stream [open $::env(RESULTS_DIR)/${name}_${corner}_checks.txt w]
-puts $stream "# clock_slew data_slew port clock_pin check clock_edge data_edge margin, ps, derate $derate"
-puts $stream [join $margins "\n"]
-close $stream
-
+# The timing model and the check margins of each clock slew are written
+# by views_slew.tcl, in sessions of their own that read the SPEF above.
 if { $corner == [lindex $::env(CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
@@ -153,6 +47,7 @@ proc json_list { values } {
   return "\[[join [lmap value $values { format %.3f $value }] {, }]\]"
 }
 
+set slews      $::env(VIEW_SLEWS)
 set clock_pins [get_pins -of_objects [get_cells *] -filter "is_clock"]
 
 # A register that makes a generated clock (the front end's divider) is
@@ -236,6 +131,7 @@ foreach clock [all_clocks] {
 # and with clk_div at the centre of this corner's lag window. The top
 # moves the lag and each slack with it, one ps per ps. The slack is the
 # worst over the slews of the index, both pins at the same slew.
+set derate    $::env(VIEW_DERATE)
 set crossings {}
 set lag 0.0
 if { [llength $port_clocks] > 1 } {

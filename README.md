@@ -458,9 +458,14 @@ part not yet built, each with its reason.
     estimated at eight to nine hours, more than a session can hold with
     its record. Commit 64cddfb skips drc and lvs on a rerun whose layout
     equals its baseline's (the GDS compared with its dates cleared),
-    which removes three of the nine drc runs; the front end's views (70
-    and 88 minutes here, most of it in the check-arc sweep of every clock
-    slew in one session) are the next part to shorten. The run also
+    which removes three of the nine drc runs. The front end's views (70
+    and 88 minutes there, most of it in the check-arc sweep of every clock
+    slew in one session) now write each clock slew in a session of its
+    own, eight at a time (PART_VIEW_JOBS). On the release 2.0 run's routed
+    front end every view and every per-slew model came out byte for byte
+    as before, the SPEF but for its date line, in 76 minutes for both
+    corners on a machine loaded to 16 to 20 by other runs, so the gain on
+    a quiet machine is not yet measured. The run also
     showed that each judge ran beside its own signoff run under the
     parent's job server and found no signoff report; commit 54c2930 runs
     them in order. None of these three changes has been through a
