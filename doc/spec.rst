@@ -808,7 +808,7 @@ worst slack to the largest, because offsets that move the worst path
 furthest can cost the other paths more TNS than they gain, and zero
 offsets are kept when every try fails. A try whose offsets push a
 clock's planned spread past its planning target is repeated once at
-the same share with that clock's range narrowed by the excess, and five
+the same share with that clock's range narrowed by the excess and 1 ps, and five
 tries are made at most. The report's worst slack after the schedule is
 the slack that the kept offsets aim at, and with the tns objective
 the replanned trunk's. The path slacks are

@@ -443,7 +443,12 @@ part not yet built, each with its reason.
     differences as signoff. Mini's masters are hardened with mini
     parameters, so signoff's macros check would fail on them for the
     same reason; CI does not run it. signoff's electrical check fails on
-    chip11's host port slew (32 pins at SS); its cause was not examined.
+    chip11's host port slew (32 pins at SS) on the baseline and the
+    tool's run alike. The host ports lie on the die's top edge, about
+    168 um above their output buffers, which the flow places beside the
+    front end (host_rsp_data[9]: BUFx12f at y = 169.3 um, port at y =
+    337.4 um on the rerun's database), and no repeater was inserted on
+    those nets. Why the flow's repair left them was not examined.
 23. Release 2.0 is not made. The release target of commit e6b49b5 was
     run once from a clean clone into an empty build folder on a new
     machine (`runs/release-2.0.md`). Its partitions and chip9's and
@@ -482,9 +487,7 @@ part not yet built, each with its reason.
     sink, so on a two-clock case it claimed +3.99 ps and returned no
     offsets (found while tests of the pair rooms were written; make_plan
     refuses such a result, and the test chip plans with the tns
-    objective). The specification's wns try narrows a range "by the
-    excess" while the code takes the excess and 1 ps, as the tns try
-    does.
+    objective).
 26. The review of the eco target (doc/design_review.rst, section 12)
     leaves six findings open. window.eco_target may be set up to 1,
     where the window keeps no growth or reserve (T3). The clocks group
