@@ -469,8 +469,19 @@ part not yet built, each with its reason.
     own, eight at a time (PART_VIEW_JOBS). On the release 2.0 run's routed
     front end every view and every per-slew model came out byte for byte
     as before, the SPEF but for its date line, in 76 minutes for both
-    corners on a machine loaded to 16 to 20 by other runs, so the gain on
-    a quiet machine is not yet measured. The run also
+    corners on a machine loaded to 16 to 20 by other runs and with six
+    sessions at a time, against about 72 minutes serially. A slew session
+    takes 20 to 33 minutes on one thread, where the serial session took
+    7.5 to 9.5 minutes a slew on four, so the split spreads the work but
+    does not cut it, and two rounds of eight are estimated to save 25 to
+    40 minutes, not the hour first expected. The cost of the check-arc
+    search itself (one search for each port, edge and clock) is the part
+    left to cut. On mini, one figure of mc_channel's slow insertion view
+    came out 0.001 ps apart (a crossing's setup slack, 412.311 against
+    412.312 ps), because OpenSTA's incremental delay calculation gave a
+    buffer's slew 0.0006 ps apart after a different history of timing
+    calls in the session; the full-size views, whose digests are frozen,
+    are equal. The run also
     showed that each judge ran beside its own signoff run under the
     parent's job server and found no signoff report; commit 54c2930 runs
     them in order. None of these three changes has been through a

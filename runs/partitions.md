@@ -48,7 +48,7 @@ Every interface port is budgeted against its own clock: 40% of the period is lef
 
 ## 4 Views
 
-The views of each master are written to build/views/SIZE/NAME/, one openroad session for each corner with only that corner's libraries read. They are listed in the table below.
+The views of each master are written to build/views/SIZE/NAME/, in openroad sessions that read only one corner's libraries each. From commit 3ae0097 on, one session a corner writes the SPEF, the abstract and the insertion figures, and each clock slew's model and check margins take a session of their own, eight at a time. They are listed in the table below.
 
 | File | Contents |
 |---|---|
