@@ -95,7 +95,15 @@ with an empty HOME passed in 4,242 s while signoff runs of the release
 40, mini end to end with the judge now reading signoff's reports
 (mini's setup +61.0 ps on the tool's run against +102.8 ps, every other
 check within the baseline's), and the fault campaign with 20 rows
-caught and D3 on its pending list.
+caught and D3 on its pending list. A clean-clone trial of commit
+4b01518 (the eco target and the schedule's output-port retry, before
+the per-slew views) with an empty HOME passed in 7,330 s while the
+release run and a views experiment loaded the machine to about 25:
+smoke testbench 102,580 checks, flow tests 175 and one skip, unit tests
+1,113 and 11 expected failures, mock top 40, mini end to end (setup
++61.0 ps on the tool's run against +102.8 ps, trunk check 3
+mismatches), and the fault campaign with 20 rows caught and D3 on its
+pending list.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
