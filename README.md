@@ -153,6 +153,7 @@ names the commit and run it comes from, and each run has its record in
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
+| Release 2.0 (target of commit 3ae0097) | second run started from a clean clone at 22:50 UTC on 2026-12-24, not ended at this writing | `runs/release-2.0.md`, section 9 |
 | Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
@@ -494,7 +495,11 @@ part not yet built, each with its reason.
     parent's job server and found no signoff report; commit 54c2930 runs
     them in order. None of these three changes has been through a
     full-size run. chip9-ecc2's eco and chip11's tool run at this commit
-    give the same figures as their earlier runs (items 14 and 22).
+    give the same figures as their earlier runs (items 14 and 22). A
+    second run of the release target, at commit 3ae0097, was started
+    from a clean clone into an empty build folder at 22:50 UTC on
+    2026-12-24 and had not ended when this was written
+    (`runs/release-2.0.md`, section 9).
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and

@@ -244,3 +244,21 @@ floorplan condition and its comparison were not run, and neither was
 signoff's logic run (macros, equiv, crossings) on chip9's and chip11's
 tool runs. The reruns' judges of chip9 and chip9-ecc2 were stopped by
 hand. The calibration test was not run.
+
+## 9 Second run, started
+
+The release target of commit 3ae0097 was started from a clean clone
+into an empty build folder at 22:50:35 UTC on 2026-12-24, on the same
+machine. Against commit e6b49b5 it routes every top run before any
+judge, runs at most four judges at once, skips drc and lvs on a rerun
+whose layout equals its baseline's, runs each judge after its signoff
+run, writes the partitions' views one clock slew a session, and plans
+chip9-ecc2's eco at the eco target. A clean-clone CI trial of commit
+4b01518 and a second trial of commit 2928038 shared the machine with
+it, so its stage times are longer than on a quiet machine.
+
+At 00:37 UTC every master was routed, the channel's and both ECC
+slices' views were written, and the two front ends' views had started
+at 00:09 and 00:20. The run goes on past the end of this record, and
+its figures follow in the next section when it ends.
+
