@@ -259,6 +259,9 @@ it, so its stage times are longer than on a quiet machine.
 
 At 00:37 UTC every master was routed, the channel's and both ECC
 slices' views were written, and the two front ends' views had started
-at 00:09 and 00:20. The run goes on past the end of this record, and
+at 00:09 and 00:20. The base front end's views ended at 01:22, 73
+minutes with eight slew sessions at a time under a load of 20 to 25,
+against 70 minutes at the first run, so on this loaded machine the
+split gained nothing. The run goes on past the end of this record, and
 its figures follow in the next section when it ends.
 
