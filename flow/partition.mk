@@ -97,8 +97,8 @@ part-views:
 	$(PART_STAGE) $(PART_STAMPS)/finish --in $(PART_STAMPS)/route $(PART_FLOW)/corner_report.tcl $(PART_ENV) -- \
 	  $(PART_ORFS) SKIP_REPORT_METRICS=0 do-finish do-gds
 	$(PART_STAGE) $(PART_STAMPS)/views --in $(PART_STAMPS)/finish $(PART_FLOW)/views.tcl \
-	  $(PART_FLOW)/views_slew.tcl $(PART_FLOW)/views_constraints.tcl $(PART_FLOW)/model_tables.py \
-	  $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
+	  $(PART_FLOW)/views_load.tcl $(PART_FLOW)/views_slew.tcl $(PART_FLOW)/views_constraints.tcl \
+	  $(PART_FLOW)/model_tables.py $(PART_FLOW)/clock_tree_path.py $(PART_REPO)/flow/partition.mk -- \
 	  $(MAKE) --no-print-directory -f $(PART_REPO)/flow/partition.mk part-write-views \
 	  MASTER=$(MASTER) SIZE=$(SIZE) VARIANT=$(VARIANT)
 

@@ -2,18 +2,8 @@
 # views_slew.tcl: timing model and check margins at one clock slew
 # ------------------------------------------------------------------
 
-set corner $::env(VIEW_CORNER)
-set name   $::env(DESIGN_NAME)
-set views  $::env(VIEWS_DIR)
-set slew   $::env(VIEW_SLEW)
-
-# Only this corner's libraries
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-set_cmd_units -time ps -capacitance fF
-read_db $::env(RESULTS_DIR)/6_final.odb
+source [file dirname [info script]]/views_load.tcl
+set slew $::env(VIEW_SLEW)
 
 # ------------------------------------------------------------------
 # Parasitics and constraints
