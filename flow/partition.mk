@@ -61,9 +61,9 @@ PART_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(PART_DONT_USE)" SKIP_REPORT_METRICS=1 $(PART_VARIANT_FLOW_$(VARIANT))
 
 # The full channel carries about 1,800 hold delay cells for the clk_div
-# window and lost 10 to 26 ps of setup between global and detailed
+# window and lost 10 to 57 ps of setup between global and detailed
 # routing, so its repairs keep a larger margin.
-PART_MARGINS_full_mc_channel = SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20
+PART_MARGINS_full_mc_channel = SETUP_SLACK_MARGIN=60 HOLD_SLACK_MARGIN=20
 
 # Each stage reruns when the content of its inputs changes. A stage's
 # stamp is an input of the next, so a rerun carries down the chain.
@@ -72,7 +72,9 @@ PART_MARGINS_full_mc_channel = SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=20
 PART_STAGE = env $(PART_MARGINS_$(SIZE)_$(MASTER)) $(PART_VARIANT_FLOW_$(VARIANT)) python3 $(PART_REPO)/flow/stage.py
 PART_ENV   = --env CORE_UTILIZATION SYNTH_ARGS ASAP7_USE_VT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
              $(PART_VARIANT_ENV_$(VARIANT))
-PART_RTL   = $(PART_REPO)/tests/cases/rtl
+# The files of the master's hierarchy alone, and the script that lists them
+PART_RTL   = $(shell python3 $(PART_REPO)/flow/rtl_files.py $(PART_REPO)/tests/cases/rtl $(MASTER)) \
+             $(PART_REPO)/flow/rtl_files.py
 PART_SETUP = $(PART_FLOW)/config.mk $(PART_FLOW)/masters.mk $(PART_FLOW)/$(MASTER).sdc
 
 # ------------------------------------------------------------------
@@ -80,6 +82,7 @@ PART_SETUP = $(PART_FLOW)/config.mk $(PART_FLOW)/masters.mk $(PART_FLOW)/$(MASTE
 # ------------------------------------------------------------------
 .PHONY: part-views part-clean
 part-views:
+	@test -n "$(filter %.sv,$(PART_RTL))" || { echo "no RTL files found for $(MASTER)"; exit 2; }
 	@mkdir -p $(PART_STAMPS) $(PART_VIEWS)
 	$(PART_STAGE) $(PART_STAMPS)/synth --in $(PART_RTL) $(PART_SETUP) $(PART_ENV) -- \
 	  $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -25,8 +25,9 @@ export DESIGN_NAME        = $(MASTER)
 export DESIGN_NICKNAME    = $(MASTER)
 
 RTL_DIR                   = $(REPO_DIR)/tests/cases/rtl
-RTL_FILES                ?= $(RTL_DIR)/mc_pkg.sv \
-                            $(filter-out %/mc_pkg.sv %/mc_chip.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The master's own hierarchy (flow/rtl_files.py), so that a change to
+# another master's RTL does not rerun this one.
+RTL_FILES                ?= $(shell python3 $(REPO_DIR)/flow/rtl_files.py $(RTL_DIR) $(MASTER))
 export VERILOG_FILES      = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = $(PARAMS_$(SIZE)_$(MASTER))
