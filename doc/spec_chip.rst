@@ -93,11 +93,14 @@ The clock periods of both modes are given in the following table.
 
 clk_host is asynchronous to clk_ctrl. clk_div is synchronous to
 clk_ctrl and lags it by the divider and its buffer, so paths between
-the two are timed as ordinary paths. Data cross between clk_ctrl and
-clk_div through FIFOs whose binary pointers are registered once by the
-other side before they are compared (mc_related_fifo), so that every
-path between the two clocks runs from one register to one register, and between clk_host and clk_ctrl through
-Gray-pointer FIFOs with two-stage synchronizers (mc_async_fifo).
+the two are timed as ordinary paths. Data cross between any two of the
+clocks through Gray-pointer FIFOs (mc_async_fifo). Each end of such a
+FIFO announces its pointer in Gray code and its state in two bits
+(section 19), and the other end reads the pointer through three
+synchronizer stages and the state through two. A slot is written at
+the edge that announces it, so it has settled two reader cycles before
+the reader can see it. Every path between two clocks therefore runs
+from one register to one register.
 
 The DRAM device sees only the pad clocks. div_phase is a clk_ctrl
 register that holds the same value as clk_div_reg. clk_div rises at a
@@ -515,7 +518,8 @@ The ports of mc_channel are listed in the following table.
 ==========================
 
 The host port uses valid/ready on clk_host. The host must not make
-host_req_valid depend on host_req_ready. Reads and error log reads
+host_req_valid depend on host_req_ready. The host may withdraw or
+change a request until it is taken. Reads and error log reads
 carry a tag, and a tag must not be reused until its response has been
 taken. Writes are posted and get no response, so their tag is ignored.
 
@@ -533,10 +537,12 @@ The following rules hold at every interface.
 * mc_frontend dispatches the command and the data of a write in the
   same cycle, and the channel pairs the n-th write command with the
   n-th code word from its ECC slice.
-* Read returns of a channel leave mc_channel in command order.
+* Read returns of a channel leave mc_channel in command order, and
+  read responses of one channel reach the host in command order.
   Responses of different channels can reach the host in any order.
 * An error log read is answered by the ECC slice, so it can overtake
-  reads of its channel that are still in the channel.
+  reads of its channel that are still in the channel. It sees every
+  read answered before it was accepted, and none accepted after it.
 * The channel issues column commands in order. Row commands (ACT and
   PRE) for younger commands in the window can go ahead when no older
   command in the window uses the same bank.
@@ -557,11 +563,16 @@ Responses carry one of the status values in the following table.
    * - 3
      - aborted by a reset, data zero
 
+An error log read is answered with status 0, or 3 when a reset aborts
+it.
+
 17 Error log
 ============
 
 Each ECC slice decodes an extended Hamming code (bit 0 of the code word
-is the overall parity, bit p at p >= 1 is Hamming position p). A
+is the overall parity, bit p at p >= 1 is Hamming position p). Data
+bit i sits at the i-th Hamming position that is not a power of two. A
+syndrome that points past the code word is uncorrectable. A
 corrected or uncorrectable read writes a record to a circular log in
 the slice's SRAM and updates the counters. Aborted reads are not
 decoded. Counters saturate at 2^COUNT_W - 1. A record is
@@ -599,11 +610,11 @@ bits.
      -
      - {wrapped, next entry to be written}
    * - 2
-     - bank
+     - DRAM bank
      - 0
      - corrected errors of that bank
    * - 2
-     - bank
+     - DRAM bank
      - 1
      - uncorrectable errors of that bank
    * - 3
@@ -619,9 +630,15 @@ bits.
      -
      - zero
 
+The part bit of a one-part value and the address bits above the space
+field are ignored, and an index past the table reads zero. The DRAM
+bank of space 2 is the bank sent to the DRAM (section 16), the one in
+rd_addr.
+
 The repeat tracker holds the addresses that had an error most
-recently and counts further errors at each of them, up to 15. A new
-address replaces the oldest entry. The log pointer and every counter
+recently and counts the errors at each of them, 1 when the address is
+entered, up to 15. A new address replaces the entry entered longest
+ago. The log pointer and every counter
 are cleared by a clk_ctrl reset, while the SRAM content is not.
 
 18 DRAM port
@@ -649,11 +666,11 @@ are given in the following table.
    * - 2
      - RD, read a code word from the open row
      - bank
-     - column
+     - column, zero-extended
    * - 3
      - WR, write a code word to the open row
      - bank
-     - column
+     - column, zero-extended
    * - 4
      - PRE, close the bank
      - bank
@@ -696,13 +713,13 @@ DRAM model checks every one of them.
      - PRE or PREA to ACT or REF
    * - T_RAS
      - 8
-     - ACT to PRE, same bank
+     - ACT to PRE or PREA, same bank
    * - T_RTP
      - 2
-     - RD to PRE, same bank
+     - RD to PRE or PREA, same bank
    * - T_WR
      - 4
-     - end of write burst (WR + BURST) to PRE, same bank
+     - end of write burst (WR + BURST) to PRE or PREA, same bank
    * - T_WTR
      - 2
      - end of write burst to RD
@@ -722,26 +739,78 @@ DRAM model checks every one of them.
      - RL + BURST
      - RD to WR, leaving one idle half cycle on a shared DQ bus
 
-A refresh falls due every T_REFI cycles. The controller then stops
-issuing ACT and column commands, closes all banks with PREA and issues
-REF. After every clk_div reset the controller starts with all timers at
+A refresh falls due every T_REFI cycles counted from the clk_div
+reset. The controller then stops issuing ACT and column commands,
+closes all banks with PREA and issues REF, which the device samples
+within T_RAS + T_RP + 3 cycles of the edge at which the refresh fell
+due (14 cycles at both sizes, when an ACT is issued at that edge). After every clk_div reset the controller starts with all timers at
 their longest value and issues PREA before any other command.
 
 19 Resets
 =========
 
-Each clock domain has a pad reset, and por_n resets every domain. Every
-reset is asserted asynchronously and released through a two-stage
-synchronizer in each partition that has the domain, so the logic
-leaves reset two cycles of its own clock after the pad rises. The FIFOs
-between two domains are cleared at both ends when either domain is in
-reset. While the logic behind a port is in reset its ready is low and
-its valid is ignored.
+Each clock domain has a pad reset, and por_n resets every domain. A
+reset is asserted asynchronously in the domains that it clears and
+released through a two-stage synchronizer in each partition that has
+the domain, so the logic leaves reset two cycles of its own clock after
+the pad rises. A domain that a reset does not clear sees it only
+through a two-stage synchronizer of its own clock, whose output falls
+at the domain's take-up edge, the second edge of its clock after the
+pad falls (the third when the first stage misses the fall). The
+take-up edge is the last edge at which a transfer through the domain's
+ports or crossings can complete, and the registers that the reset
+empties are cleared at the edge after it. Each pad reset must be
+held low for at least three cycles of every clock in the chip (7.5 ns
+in bypass mode). While the logic behind a port is in reset its ready
+is low and its valid is ignored.
 
 por_n also holds the clock divider, so clk_div stays low during
 power-on reset. The divider is never stopped by rst_ctrl_n, to avoid a
-runt clk_div pulse. The effect of a reset of one domain alone is given
-in the following table.
+runt clk_div pulse.
+
+The FIFOs between two domains are emptied at both ends when either
+domain is reset, and pass no data until both ends have restarted. Each
+end moves through the states of the following table. A reset of the
+end's own domain puts it in BLOCK at once, with an empty pointer. The
+other end is seen through its state and pointer synchronizers, and the
+other domain's reset at the take-up edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - End
+     - Next state
+   * - RUN
+     - 00
+     - transfers
+     - BLOCK when the other domain's reset is taken, or the other end
+       is seen in BLOCK or CLEAR
+   * - BLOCK
+     - 01
+     - stops
+     - CLEAR, with the pointer emptied, when the other end is seen out
+       of RUN
+   * - CLEAR
+     - 11
+     - empty
+     - READY when the other domain is out of reset, the other end is
+       seen in CLEAR or READY, and its pointer reads zero in all three
+       synchronizer stages
+   * - READY
+     - 10
+     - waits
+     - CLEAR when the other domain's reset is taken or the other end is
+       seen in BLOCK, otherwise RUN when the other end is seen in READY
+       or RUN
+
+An end transfers only in RUN while the other domain's reset is not
+taken. The DRAM engine takes commands only while its read return FIFO
+runs, so that no read data arrives at a stopped end.
+
+The effect of a reset of one domain alone is given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -752,34 +821,44 @@ in the following table.
      - Requests in flight
    * - rst_host_n
      - mc_frontend host side (request queue, tag table, response
-       register) and both clk_host crossing FIFOs
+       register) and the clk_host ends of both host FIFOs
      - all clk_ctrl and clk_div state
-     - Requests not yet dispatched to a channel are dropped. Dispatched
-       requests complete and their writes reach the DRAM. Responses
-       owed from before the reset are discarded, and new requests for
-       a channel wait until that channel owes none.
+     - Requests not yet dispatched to a channel are dropped. No
+       request is dispatched after the clk_ctrl take-up edge, and the
+       responses owed at that edge are discarded. New requests for a
+       channel wait until that channel owes none. Dispatched requests
+       complete and their writes reach the DRAM.
    * - rst_ctrl_n
-     - every clk_ctrl register in all partitions (dispatch, slots,
-       ECC slices with log pointer and counters, channel queues), the
-       crossing FIFOs to clk_host and clk_div, and the mc_frontend
-       request queue
+     - every clk_ctrl register in all partitions (dispatch, slots, ECC
+       slices with log pointer and counters, channel queues) and the
+       clk_ctrl ends of all FIFOs. The mc_frontend request queue is
+       emptied at the clk_host take-up edge.
      - clock divider, DRAM engine with bank state, timers and
-       refresh, host side tag table
-     - Every read the host port accepted and has not answered gets a
-       status 3 response from mc_frontend, in ascending tag order,
-       and the host port stays closed until all are sent. Writes not
-       yet on the DRAM pins are lost. Bursts already on the pins
-       complete, and their read data is discarded.
+       refresh, host side tag table and response register
+     - The host port closes after the clk_host take-up edge and stays
+       closed while rst_ctrl_n is asserted. Requests taken after the
+       pad falls, up to that edge, are dropped. Responses already in the host
+       response register (two entries) are delivered as they are.
+       Every other read and error log read that the host port accepted
+       gets a status 3 response from mc_frontend, in ascending tag
+       order, and the host port stays closed until the last of them has
+       entered the response register. No command leaves the window
+       after the clk_div take-up edge, and the window is emptied at the
+       edge after it, so writes not yet on the DRAM pins by the take-up
+       edge are lost. Bursts already on the pins complete, and their
+       read data is discarded.
    * - rst_div_n
-     - DRAM engine, command window, read capture and the crossing
-       FIFOs between clk_ctrl and clk_div
+     - DRAM engine, command window, read capture and the clk_div ends
+       of the channel FIFOs
      - channel command and data queues, all clk_ctrl and clk_host
        state
-     - Commands in the window or crossing are dropped. Each read among
-       them gets a status 3 response from the channel in order, and
-       each write among them is lost. A write burst cut by the reset
-       leaves that DRAM word undefined. Queued commands run after the
-       reset. No refresh is issued during the reset.
+     - Commands in the window or crossing are dropped. No command is
+       issued to clk_div after the clk_ctrl take-up edge, and each read
+       issued and not yet returned by then gets a status 3 response
+       from the channel, in order. Each dropped write is lost, and a write
+       burst cut by the reset leaves that DRAM word undefined. Queued
+       commands run after the reset. No refresh is issued during the
+       reset.
 
 While rst_div_n is asserted, dram_cmd is NOP and dram_dq_oe is low.
 The host port stays open during a clk_div reset.

@@ -98,8 +98,8 @@ loads both corners with one SDC, so the window is written as one source
 latency on clk_div (the FF maximum) and one clock uncertainty for each
 check between clk_ctrl and clk_div, so that setup between the clocks is
 checked over the SS window and hold over the FF window. A lag inside the
-window then costs the channel no logic depth, because mc_related_fifo
-compares each side's pointer with a registered copy of the other side's.
+window then costs the channel no logic depth, because each crossing FIFO
+compares its pointer only with synchronizer copies of the other end's.
 Setup at FF and hold at SS between the two clocks, which the SDC checks
 with the other corner's window, are timed on the routed channel at both
 ends of each corner's own window, one corner a session (view test
@@ -255,8 +255,9 @@ channel's registers (roughly 880 ps at SS and 600 ps at FF on chip9),
 which the top's hold repair inserts.
 
 Each reset (por_n, rst_ctrl_n, rst_div_n, rst_host_n) is asserted
-asynchronously and released through a two-stage synchronizer in every
-domain that it reaches. From its pin to the first stage it keeps a bound
+asynchronously in the domains that it clears, reaches every other
+domain through a two-stage synchronizer, and is released through a
+two-stage synchronizer everywhere. From its pin to the first stage it keeps a bound
 of one controller period in the mode (1000 ps in func, 1250 ps in
 bypass), with clock latency ignored, and no hold check. The bound covers
 the crossing of por_n and rst_ctrl_n into the clk_host domain of u_fe and
@@ -265,9 +266,16 @@ of rst_host_n into its clk_ctrl domain.
 Every partition SDC times each port against the mean clock arrival of
 the partition's own registers (signoff's at_mean_arrival), with 40% of
 the period taken outside the port and zero as the minimum. Its resets
-keep a bound of half the controller period with clock latency ignored
-and no hold check, and the channel's clk_div carries the lag window of
-section 11.2 as source latency and uncertainty. A partition SDC sets no
+carry no input delay and keep a bound of half the controller period
+into every domain, with clock latency ignored and no hold check, and
+the channel's clk_div carries the lag window of section 11.2 as source
+latency and uncertainty. In the front end every path between clk_host
+and clk_ctrl runs through the Gray-pointer FIFOs, and each is bounded
+by the period of its launching clock with clock latency ignored and no
+hold check. The bound keeps the bits of a pointer or state within one
+source period of each other at the first synchronizer stage, and lets
+a slot settle at its readers before the pointer that announces it has
+crossed. A partition SDC sets no
 uncertainty, derate, driving cell or load. The partitions were hardened
 without them, and the top applies its uncertainty and derate once, to
 flat timing and to the models alike. The models carry the derate of the

@@ -1,21 +1,28 @@
 // ====================================================================
-// mc_async_fifo.sv        Gray-pointer FIFO between unrelated clocks
+// mc_async_fifo.sv        Gray-pointer FIFO between two clocks
 // ====================================================================
+// A reset of either domain empties both ends. The write end announces
+// a slot in the same edge that writes it, and the reader sees the
+// announcement three of its own edges later, so the slot has settled.
 module mc_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_peer_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_live,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_peer_rst_n,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_live
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -25,60 +32,49 @@ module mc_async_fifo #(
   end
 
   logic [WIDTH-1:0] slots [DEPTH];
-  logic [AW:0]      wr_bin, wr_gray, wr_gray_sync;
-  logic [AW:0]      rd_bin, rd_gray, rd_gray_sync;
-  logic [AW:0]      wr_bin_next, rd_bin_next;
+  logic [1:0]       wr_state, rd_state;
+  logic [AW:0]      wr_note, rd_note;
+  logic [AW:0]      wr_count, rd_count, wr_seen, rd_seen;
   logic             push, pop;
 
-  function automatic logic [AW:0] to_gray(logic [AW:0] value);
-    return value ^ (value >> 1);
-  endfunction
+  // write end
+  assign wr_ready = wr_live && ((wr_count ^ wr_seen) != {1'b1, {AW{1'b0}}});
+  assign push     = wr_valid && wr_ready;
 
-  // write side
-  assign wr_ready    = wr_rst_n &&
-                       (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
-  assign push        = wr_valid && wr_ready;
-  assign wr_bin_next = wr_bin + (AW+1)'(push);
-
-  always_ff @(posedge wr_clk or negedge wr_rst_n)
-    if (!wr_rst_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
-    end
-
-  always_ff @(posedge wr_clk)
-    if (push) slots[wr_bin[AW-1:0]] <= wr_data;
-
-  mc_bit_sync #(.WIDTH(AW+1)) u_rd_gray_sync (
-    .clk      (wr_clk),
-    .rst_n    (wr_rst_n),
-    .in_bits  (rd_gray),
-    .out_bits (rd_gray_sync)
+  mc_xing_end #(.AW(AW)) u_wr_end (
+    .clk        (wr_clk),
+    .rst_n      (wr_rst_n),
+    .peer_rst_n (wr_peer_rst_n),
+    .step       (push),
+    .peer_state (rd_state),
+    .peer_note  (rd_note),
+    .state      (wr_state),
+    .note       (wr_note),
+    .count      (wr_count),
+    .seen       (wr_seen),
+    .live       (wr_live)
   );
 
-  // read side
-  assign rd_valid    = rd_rst_n && (rd_gray != wr_gray_sync);
-  assign rd_data     = slots[rd_bin[AW-1:0]];
-  assign pop         = rd_valid && rd_ready;
-  assign rd_bin_next = rd_bin + (AW+1)'(pop);
+  always_ff @(posedge wr_clk)
+    if (push) slots[wr_count[AW-1:0]] <= wr_data;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n)
-    if (!rd_rst_n) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= to_gray(rd_bin_next);
-    end
+  // read end
+  assign rd_valid = rd_live && (rd_count != rd_seen);
+  assign rd_data  = slots[rd_count[AW-1:0]];
+  assign pop      = rd_valid && rd_ready;
 
-  mc_bit_sync #(.WIDTH(AW+1)) u_wr_gray_sync (
-    .clk      (rd_clk),
-    .rst_n    (rd_rst_n),
-    .in_bits  (wr_gray),
-    .out_bits (wr_gray_sync)
+  mc_xing_end #(.AW(AW)) u_rd_end (
+    .clk        (rd_clk),
+    .rst_n      (rd_rst_n),
+    .peer_rst_n (rd_peer_rst_n),
+    .step       (pop),
+    .peer_state (wr_state),
+    .peer_note  (wr_note),
+    .state      (rd_state),
+    .note       (rd_note),
+    .count      (rd_count),
+    .seen       (rd_seen),
+    .live       (rd_live)
   );
 
 endmodule

@@ -72,9 +72,10 @@ module mc_channel #(
   // ------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------
-  // The FIFOs between clk_ctrl and clk_div clear on either reset, so
-  // both of their ends always start empty together.
-  logic ctrl_rst_n, div_rst_n, xing_ctrl_rst_n, xing_div_rst_n;
+  // A domain that a reset does not clear sees it only through a
+  // synchronizer of its own clock, so all its registers take it at one
+  // edge.
+  logic ctrl_rst_n, div_rst_n, div_rst_at_ctrl_n, ctrl_rst_at_div_n;
 
   mc_reset_sync u_ctrl_rst_sync (
     .clk       (clk_ctrl),
@@ -88,16 +89,20 @@ module mc_channel #(
     .rst_out_n (div_rst_n)
   );
 
-  mc_reset_sync u_xing_ctrl_rst_sync (
-    .clk       (clk_ctrl),
-    .rst_in_n  (rst_ctrl_n & rst_div_n & por_n),
-    .rst_out_n (xing_ctrl_rst_n)
+  mc_bit_sync u_div_rst_at_ctrl (
+    .clk      (clk_ctrl),
+    .rst_n    (ctrl_rst_n),
+    .in_bits  (rst_div_n),
+    .out_bits (div_rst_at_ctrl_n),
+    .all_zero ()
   );
 
-  mc_reset_sync u_xing_div_rst_sync (
-    .clk       (clk_div),
-    .rst_in_n  (rst_ctrl_n & rst_div_n & por_n),
-    .rst_out_n (xing_div_rst_n)
+  mc_bit_sync u_ctrl_rst_at_div (
+    .clk      (clk_div),
+    .rst_n    (div_rst_n),
+    .in_bits  (rst_ctrl_n),
+    .out_bits (ctrl_rst_at_div_n),
+    .all_zero ()
   );
 
   // ------------------------------------------------------------------
@@ -114,6 +119,7 @@ module mc_channel #(
   mc_sram_fifo #(.WIDTH(CMD_W), .DEPTH(QUEUE_DEPTH)) u_cmd_queue (
     .clk       (clk_ctrl),
     .rst_n     (ctrl_rst_n),
+    .clear     (1'b0),
     .in_valid  (cmd_valid),
     .in_ready  (cmd_ready),
     .in_data   ({cmd_write, cmd_bank, cmd_row, cmd_col, cmd_tag}),
@@ -125,6 +131,7 @@ module mc_channel #(
   mc_sram_fifo #(.WIDTH(CODE_W), .DEPTH(QUEUE_DEPTH)) u_data_queue (
     .clk       (clk_ctrl),
     .rst_n     (ctrl_rst_n),
+    .clear     (1'b0),
     .in_valid  (wr_valid),
     .in_ready  (wr_ready),
     .in_data   (wr_code),
@@ -143,7 +150,7 @@ module mc_channel #(
   logic [TCW-1:0]     track_count, abort_count;
   logic               aborting;
 
-  assign aborting   = !xing_ctrl_rst_n || (abort_count != '0);
+  assign aborting   = !div_rst_at_ctrl_n || (abort_count != '0);
   assign issue      = head_valid && !aborting && xfer_ready &&
                       (head_write ? data_valid : track_in_ready);
   assign head_ready = issue;
@@ -155,18 +162,22 @@ module mc_channel #(
   logic [COL_W-1:0]   div_cmd_col;
   logic [CODE_W-1:0]  div_cmd_code;
 
-  mc_related_fifo #(.WIDTH(XFER_W), .DEPTH(4)) u_cmd_xfer (
-    .wr_clk   (clk_ctrl),
-    .wr_rst_n (xing_ctrl_rst_n),
-    .wr_valid (issue),
-    .wr_ready (xfer_ready),
-    .wr_data  ({head_write, head_bank, head_row, head_col,
-                head_write ? data_code : CODE_W'(0)}),
-    .rd_clk   (clk_div),
-    .rd_rst_n (xing_div_rst_n),
-    .rd_valid (div_cmd_valid),
-    .rd_ready (div_cmd_ready),
-    .rd_data  ({div_cmd_write, div_cmd_bank, div_cmd_row, div_cmd_col, div_cmd_code})
+  mc_async_fifo #(.WIDTH(XFER_W), .DEPTH(4)) u_cmd_xfer (
+    .wr_clk        (clk_ctrl),
+    .wr_rst_n      (ctrl_rst_n),
+    .wr_peer_rst_n (div_rst_at_ctrl_n),
+    .wr_valid      (issue),
+    .wr_ready      (xfer_ready),
+    .wr_data       ({head_write, head_bank, head_row, head_col,
+                     head_write ? data_code : CODE_W'(0)}),
+    .wr_live       (),
+    .rd_clk        (clk_div),
+    .rd_rst_n      (div_rst_n),
+    .rd_peer_rst_n (ctrl_rst_at_div_n),
+    .rd_valid      (div_cmd_valid),
+    .rd_ready      (div_cmd_ready),
+    .rd_data       ({div_cmd_write, div_cmd_bank, div_cmd_row, div_cmd_col, div_cmd_code}),
+    .rd_live       ()
   );
 
   // Reads in flight below clk_ctrl, oldest first. Its depth bounds
@@ -186,7 +197,7 @@ module mc_channel #(
   // ------------------------------------------------------------------
   // DRAM engine
   // ------------------------------------------------------------------
-  logic              ret_valid;
+  logic              ret_valid, ret_live;
   logic [CODE_W-1:0] ret_code;
 
   mc_dram_engine #(
@@ -210,7 +221,8 @@ module mc_channel #(
   ) u_engine (
     .clk_div     (clk_div),
     .div_rst_n   (div_rst_n),
-    .xing_rst_n  (xing_div_rst_n),
+    .ctrl_rst_n  (ctrl_rst_at_div_n),
+    .ret_live    (ret_live),
     .cmd_valid   (div_cmd_valid),
     .cmd_ready   (div_cmd_ready),
     .cmd_write   (div_cmd_write),
@@ -234,17 +246,21 @@ module mc_channel #(
   logic              back_valid, back_ready;
   logic [CODE_W-1:0] back_code;
 
-  mc_related_fifo #(.WIDTH(CODE_W), .DEPTH(TRACK_DEPTH)) u_ret_xfer (
-    .wr_clk   (clk_div),
-    .wr_rst_n (xing_div_rst_n),
-    .wr_valid (ret_valid),
-    .wr_ready (),
-    .wr_data  (ret_code),
-    .rd_clk   (clk_ctrl),
-    .rd_rst_n (xing_ctrl_rst_n),
-    .rd_valid (back_valid),
-    .rd_ready (back_ready),
-    .rd_data  (back_code)
+  mc_async_fifo #(.WIDTH(CODE_W), .DEPTH(TRACK_DEPTH)) u_ret_xfer (
+    .wr_clk        (clk_div),
+    .wr_rst_n      (div_rst_n),
+    .wr_peer_rst_n (ctrl_rst_at_div_n),
+    .wr_valid      (ret_valid),
+    .wr_ready      (),
+    .wr_data       (ret_code),
+    .wr_live       (ret_live),
+    .rd_clk        (clk_ctrl),
+    .rd_rst_n      (ctrl_rst_n),
+    .rd_peer_rst_n (div_rst_at_ctrl_n),
+    .rd_valid      (back_valid),
+    .rd_ready      (back_ready),
+    .rd_data       (back_code),
+    .rd_live       ()
   );
 
   // Reads lost to a reset of the crossing are answered as aborted.
@@ -255,7 +271,7 @@ module mc_channel #(
 
   always_ff @(posedge clk_ctrl or negedge ctrl_rst_n)
     if (!ctrl_rst_n)                  abort_count <= '0;
-    else if (!xing_ctrl_rst_n)        abort_count <= track_count - TCW'(track_pop);
+    else if (!div_rst_at_ctrl_n)      abort_count <= track_count - TCW'(track_pop);
     else if (track_pop && aborting)   abort_count <= abort_count - 1'b1;
 
   mc_fifo #(.WIDTH(CODE_W + TRACK_W + 1), .DEPTH(2)) u_rd_out (

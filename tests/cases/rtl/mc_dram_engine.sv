@@ -24,7 +24,8 @@ module mc_dram_engine #(
 ) (
   input  logic              clk_div,
   input  logic              div_rst_n,
-  input  logic              xing_rst_n,
+  input  logic              ctrl_rst_n,
+  input  logic              ret_live,
 
   // commands from clk_ctrl
   input  logic              cmd_valid,
@@ -70,12 +71,16 @@ module mc_dram_engine #(
   logic [WW-1:0]       count;
   logic                fill, retire;
 
-  assign cmd_ready = xing_rst_n && (count < WW'(WINDOW));
+  // A clk_ctrl reset empties the window at the edge after clk_div sees
+  // it, and no command leaves the window in between. Commands are taken
+  // only while read data has a way back.
+  assign cmd_ready = ctrl_rst_n && ret_live && (count < WW'(WINDOW));
   assign fill      = cmd_valid && cmd_ready;
 
-  always_ff @(posedge clk_div or negedge xing_rst_n)
-    if (!xing_rst_n) count <= '0;
-    else             count <= count + WW'(fill) - WW'(retire);
+  always_ff @(posedge clk_div or negedge div_rst_n)
+    if (!div_rst_n)       count <= '0;
+    else if (!ctrl_rst_n) count <= '0;
+    else                  count <= count + WW'(fill) - WW'(retire);
 
   always_ff @(posedge clk_div) begin
     if (retire)
@@ -167,11 +172,13 @@ module mc_dram_engine #(
     else if (ref_pending) begin
       if (bank_open != '0) issue_prea = all_pre_done;
       else                 issue_ref  = all_act_done && rfc_wait == '0;
-    end else if (count != '0 && hit[0] && col_wait[bank_q[0]] == '0 &&
-                 (write_q[0] ? wr_wait == '0 : rd_wait == '0))
-      issue_col = 1'b1;
-    else
-      issue_row = (row_ready != '0);
+    end else if (ctrl_rst_n) begin
+      if (count != '0 && hit[0] && col_wait[bank_q[0]] == '0 &&
+          (write_q[0] ? wr_wait == '0 : rd_wait == '0))
+        issue_col = 1'b1;
+      else
+        issue_row = (row_ready != '0);
+    end
   end
 
   assign retire = issue_col;
@@ -326,9 +333,10 @@ module mc_dram_engine #(
   logic [DQ_W*BURST-1:0] beats;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk_div or negedge xing_rst_n)
-    if (!xing_rst_n) capture <= '0;
-    else             capture <= {capture[CAPTURE-2:0], issue_col && !write_q[0]};
+  always_ff @(posedge clk_div or negedge div_rst_n)
+    if (!div_rst_n)       capture <= '0;
+    else if (!ctrl_rst_n) capture <= '0;
+    else                  capture <= {capture[CAPTURE-2:0], issue_col && !write_q[0]};
 
   always_ff @(posedge clk_div) begin
     dq_in_q <= dram_dq_in;

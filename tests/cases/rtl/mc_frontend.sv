@@ -85,20 +85,16 @@ module mc_frontend #(
   // ------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------
-  // The crossing FIFOs clear on a reset of either side.
-  logic host_rst_n, xing_host_rst_n;
-  logic ctrl_rst_n, xing_ctrl_rst_n, div_rst_n;
+  // A domain that a reset does not clear sees it only through a
+  // synchronizer of its own clock, so all its registers take it at one
+  // edge.
+  logic host_rst_n, ctrl_rst_n, div_rst_n;
+  logic ctrl_rst_at_host_n, host_rst_at_ctrl_n;
 
   mc_reset_sync u_host_rst_sync (
     .clk       (clk_host),
     .rst_in_n  (rst_host_n & por_n),
     .rst_out_n (host_rst_n)
-  );
-
-  mc_reset_sync u_xing_host_rst_sync (
-    .clk       (clk_host),
-    .rst_in_n  (rst_host_n & rst_ctrl_n & por_n),
-    .rst_out_n (xing_host_rst_n)
   );
 
   mc_reset_sync u_ctrl_rst_sync (
@@ -107,16 +103,26 @@ module mc_frontend #(
     .rst_out_n (ctrl_rst_n)
   );
 
-  mc_reset_sync u_xing_ctrl_rst_sync (
-    .clk       (clk_ctrl),
-    .rst_in_n  (rst_host_n & rst_ctrl_n & por_n),
-    .rst_out_n (xing_ctrl_rst_n)
-  );
-
   mc_reset_sync u_div_rst_sync (
     .clk       (clk_ctrl),
     .rst_in_n  (por_n),
     .rst_out_n (div_rst_n)
+  );
+
+  mc_bit_sync u_ctrl_rst_at_host (
+    .clk      (clk_host),
+    .rst_n    (host_rst_n),
+    .in_bits  (rst_ctrl_n),
+    .out_bits (ctrl_rst_at_host_n),
+    .all_zero ()
+  );
+
+  mc_bit_sync u_host_rst_at_ctrl (
+    .clk      (clk_ctrl),
+    .rst_n    (ctrl_rst_n),
+    .in_bits  (rst_host_n),
+    .out_bits (host_rst_at_ctrl_n),
+    .all_zero ()
   );
 
   // ------------------------------------------------------------------
@@ -151,7 +157,8 @@ module mc_frontend #(
 
   mc_sram_fifo #(.WIDTH(REQ_W), .DEPTH(QUEUE_DEPTH)) u_req_queue (
     .clk       (clk_host),
-    .rst_n     (xing_host_rst_n),
+    .rst_n     (host_rst_n),
+    .clear     (!ctrl_rst_at_host_n),
     .in_valid  (host_req_valid && !abort_all),
     .in_ready  (queue_in_ready),
     .in_data   ({host_req_op, host_req_addr, host_req_tag, host_req_data}),
@@ -164,16 +171,20 @@ module mc_frontend #(
   logic [REQ_W-1:0]  req_data;
 
   mc_async_fifo #(.WIDTH(REQ_W), .DEPTH(AFIFO_DEPTH)) u_req_xing (
-    .wr_clk   (clk_host),
-    .wr_rst_n (xing_host_rst_n),
-    .wr_valid (queue_valid),
-    .wr_ready (queue_ready),
-    .wr_data  (queue_data),
-    .rd_clk   (clk_ctrl),
-    .rd_rst_n (xing_ctrl_rst_n),
-    .rd_valid (req_valid),
-    .rd_ready (req_ready),
-    .rd_data  (req_data)
+    .wr_clk        (clk_host),
+    .wr_rst_n      (host_rst_n),
+    .wr_peer_rst_n (ctrl_rst_at_host_n),
+    .wr_valid      (queue_valid),
+    .wr_ready      (queue_ready),
+    .wr_data       (queue_data),
+    .wr_live       (),
+    .rd_clk        (clk_ctrl),
+    .rd_rst_n      (ctrl_rst_n),
+    .rd_peer_rst_n (host_rst_at_ctrl_n),
+    .rd_valid      (req_valid),
+    .rd_ready      (req_ready),
+    .rd_data       (req_data),
+    .rd_live       ()
   );
 
   // Reads waiting for a response, one bit per tag. A clk_ctrl reset
@@ -209,7 +220,7 @@ module mc_frontend #(
           pending[t] <= 1'b1;
         else if (rsp_take && int'(rsp_in_data[2 +: TAG_W]) == t)
           pending[t] <= 1'b0;
-      if (!xing_host_rst_n)     abort_all <= 1'b1;
+      if (!ctrl_rst_at_host_n)  abort_all <= 1'b1;
       else if (pending == '0)   abort_all <= 1'b0;
     end
 
@@ -316,7 +327,7 @@ module mc_frontend #(
       end else begin
         outstanding[c] <= outstanding[c] + OUT_W'(dispatch && to_channel[c] && !req_is_write)
                                          - OUT_W'(taken[c]);
-        if (!xing_ctrl_rst_n)               discard[c] <= outstanding[c] - OUT_W'(taken[c]);
+        if (!host_rst_at_ctrl_n)            discard[c] <= outstanding[c] - OUT_W'(taken[c]);
         else if (taken[c] && discard[c] != '0) discard[c] <= discard[c] - 1'b1;
       end
   end
@@ -375,16 +386,20 @@ module mc_frontend #(
   end
 
   mc_async_fifo #(.WIDTH(RSP_W), .DEPTH(AFIFO_DEPTH)) u_rsp_xing (
-    .wr_clk   (clk_ctrl),
-    .wr_rst_n (xing_ctrl_rst_n),
-    .wr_valid (fwd_valid),
-    .wr_ready (fwd_ready),
-    .wr_data  (fwd_data),
-    .rd_clk   (clk_host),
-    .rd_rst_n (xing_host_rst_n),
-    .rd_valid (back_valid),
-    .rd_ready (back_ready),
-    .rd_data  (back_data)
+    .wr_clk        (clk_ctrl),
+    .wr_rst_n      (ctrl_rst_n),
+    .wr_peer_rst_n (host_rst_at_ctrl_n),
+    .wr_valid      (fwd_valid),
+    .wr_ready      (fwd_ready),
+    .wr_data       (fwd_data),
+    .wr_live       (),
+    .rd_clk        (clk_host),
+    .rd_rst_n      (host_rst_n),
+    .rd_peer_rst_n (ctrl_rst_at_host_n),
+    .rd_valid      (back_valid),
+    .rd_ready      (back_ready),
+    .rd_data       (back_data),
+    .rd_live       ()
   );
 
 endmodule

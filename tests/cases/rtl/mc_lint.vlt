@@ -11,8 +11,3 @@ lint_off -rule SPECIFYIGN
 
 // Outputs that a use of a shared block does not need are left open.
 lint_off -rule PINCONNECTEMPTY
-
-// The crossing resets are also read synchronously, as a flag that the
-// other clock domain is in reset.
-lint_off -rule SYNCASYNCNET -file "*/mc_frontend.sv" -match "*xing_*_rst_n*"
-lint_off -rule SYNCASYNCNET -file "*/mc_channel.sv" -match "*xing_ctrl_rst_n*"

@@ -10,6 +10,7 @@ module mc_sram_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -34,13 +35,18 @@ module mc_sram_fifo #(
   // access choice
   assign pop      = out_valid && out_ready;
   assign fetch    = (stored != '0) && (buffer_count + 2'(fetch_pending) < 2'd2);
-  assign in_ready = rst_n && !fetch && (stored < (AW+1)'(DEPTH));
+  assign in_ready = rst_n && !clear && !fetch && (stored < (AW+1)'(DEPTH));
   assign push     = in_valid && in_ready;
   assign bypass   = push && (stored == '0) && !fetch_pending && (buffer_count < 2'd2);
   assign store    = push && !bypass;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      sram_head     <= '0;
+      sram_tail     <= '0;
+      stored        <= '0;
+      fetch_pending <= 1'b0;
+    end else if (clear) begin
       sram_head     <= '0;
       sram_tail     <= '0;
       stored        <= '0;
@@ -68,6 +74,10 @@ module mc_sram_fifo #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      buffer_count <= 2'd0;
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
+    end else if (clear) begin
       buffer_count <= 2'd0;
       buffer_head  <= 1'b0;
       buffer_tail  <= 1'b0;

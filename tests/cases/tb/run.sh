@@ -2,7 +2,7 @@
 # ====================================================================
 # run.sh        Build and run the mc_chip smoke testbench
 # ====================================================================
-# Usage: run.sh [mini] [full] [mini-nch5] [full-nch5]   (all when no argument is given)
+# Usage: run.sh [mini] [full] [mini-nch5] [full-nch5] [xing]   (all when no argument is given)
 
 set -u
 
@@ -10,7 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=$(cd "$here/../rtl" && pwd)
 build=${MC_TB_BUILD:-$root/build/rtl/tb}
-configs=${*:-mini full mini-nch5 full-nch5}
+configs=${*:-mini full mini-nch5 full-nch5 xing}
 jobs=${MC_TB_JOBS:-3}
 
 total_passed=0
@@ -69,9 +69,11 @@ for cell_file in $cells; do
 done
 
 sources="$rtl/mc_pkg.sv $rtl/mc_reset_sync.sv $rtl/mc_bit_sync.sv $rtl/mc_fifo.sv
-         $rtl/mc_async_fifo.sv $rtl/mc_related_fifo.sv $rtl/mc_sram.sv $rtl/mc_sram_fifo.sv
+         $rtl/mc_xing_end.sv $rtl/mc_async_fifo.sv $rtl/mc_sram.sv $rtl/mc_sram_fifo.sv
          $rtl/mc_secded_enc.sv $rtl/mc_secded_dec.sv $rtl/mc_ecc.sv $rtl/mc_dram_engine.sv
          $rtl/mc_channel.sv $rtl/mc_frontend.sv $rtl/mc_chip.sv"
+xing_sources="$rtl/mc_pkg.sv $rtl/mc_reset_sync.sv $rtl/mc_bit_sync.sv
+              $rtl/mc_xing_end.sv $rtl/mc_async_fifo.sv"
 
 # ----------------------------------------------------------------------
 # Lint, one check per parameter point
@@ -106,6 +108,47 @@ build_one() {
     > "$build/$config.build.log" 2>&1
 }
 
+# The crossing FIFO alone, at two depths
+xing_depths="4 16"
+xing_clocks="ctrl_host host_ctrl ctrl_div div_ctrl"
+
+build_xing() {
+  rm -rf "$build/xing"
+  mkdir -p "$build/xing"
+  for depth in $xing_depths; do
+    verilator --binary --timing -j "$1" --timescale 1ps/1ps \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      --x-assign unique --x-initial unique --no-sched-zero-delay \
+      -Wno-TIMESCALEMOD --top-module tb_xing -GDEPTH=$depth --Mdir "$build/xing/d$depth" -o tb \
+      "$rtl/mc_lint.vlt" $xing_sources "$here/tb_xing.sv" || return 1
+  done > "$build/xing.build.log" 2>&1
+}
+
+# Runs one simulation and adds its result line to the totals
+run_one() {
+  local name=$1 minimum=$2 log=$3 status result passed failed
+  shift 3
+  timeout 300 "$@" +verilator+seed+7 +verilator+rand+reset+2 > "$log" 2>&1
+  status=$?
+  grep -E "^(FAIL|mode |xing |[a-z]+ reset)" "$log"
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [ $status -ne 0 ]; then
+    give_up "$name: simulation exited with status $status (log $log)"
+  fi
+  if ! [[ $result =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+    give_up "$name: no result line (log $log)"
+  fi
+  passed=${BASH_REMATCH[1]}
+  failed=${BASH_REMATCH[2]}
+  echo "   $name: $result"
+  total_passed=$((total_passed + passed))
+  total_failed=$((total_failed + failed))
+  if [ "$passed" -lt "$minimum" ]; then
+    echo "run.sh: $name ran $passed checks, fewer than $minimum" >&2
+    total_failed=$((total_failed + 1))
+  fi
+}
+
 count=$(echo $configs | wc -w)
 for config in $configs; do
   case $config in
@@ -113,44 +156,40 @@ for config in $configs; do
     full)      mini=0 nch=4 ;;
     mini-nch5) mini=1 nch=5 ;;
     full-nch5) mini=0 nch=5 ;;
+    xing)      ;;
     *)         give_up "unknown parameter set $config" ;;
   esac
   share=$(( jobs / count )); [ $share -ge 1 ] || share=1
+
+  # no more builds at once than MC_TB_JOBS
+  while [ "$(jobs -pr | wc -l)" -ge "$jobs" ]; do sleep 1; done
   echo "== $config: building"
-  build_one $config $mini $nch $share &
+  if [ "$config" = xing ]; then
+    build_xing $share &
+  else
+    build_one $config $mini $nch $share &
+  fi
   builder[$config]=$!
 done
 
 for config in $configs; do
-  case $config in
-    mini*) minimum=4000 ;;
-    full*) minimum=6000 ;;
-  esac
   if ! wait ${builder[$config]}; then
     tail -30 "$build/$config.build.log" >&2
     give_up "$config: build failed (log $build/$config.build.log)"
   fi
 
   echo "== $config: running"
-  timeout 300 "$build/$config/tb" +verilator+seed+7 +verilator+rand+reset+2 > "$build/$config.run.log" 2>&1
-  status=$?
-  grep -E "^(FAIL|mode |[a-z]+ reset)" "$build/$config.run.log"
-  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$config.run.log" | tail -n 1)
-  if [ $status -ne 0 ]; then
-    give_up "$config: simulation exited with status $status (log $build/$config.run.log)"
-  fi
-  if ! [[ $result =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-    give_up "$config: no result line (log $build/$config.run.log)"
-  fi
-  passed=${BASH_REMATCH[1]}
-  failed=${BASH_REMATCH[2]}
-  echo "   $config: $result"
-  total_passed=$((total_passed + passed))
-  total_failed=$((total_failed + failed))
-  if [ "$passed" -lt "$minimum" ]; then
-    echo "run.sh: $config ran $passed checks, fewer than $minimum" >&2
-    total_failed=$((total_failed + 1))
-  fi
+  case $config in
+    mini*) run_one $config 4000 "$build/$config.run.log" "$build/$config/tb" ;;
+    full*) run_one $config 6000 "$build/$config.run.log" "$build/$config/tb" ;;
+    xing)
+      for depth in $xing_depths; do
+        for pair in $xing_clocks; do
+          run_one "xing $pair depth $depth" 50000 "$build/xing.$pair.$depth.run.log" \
+            "$build/xing/d$depth/tb" +clocks=$pair
+        done
+      done ;;
+  esac
 done
 
 finish

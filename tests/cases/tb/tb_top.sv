@@ -181,6 +181,7 @@ module tb_top;
   // ------------------------------------------------------------------
   int passed = 0, failed = 0;
   int hits [string];
+  int misses [string];
 
   function automatic void check(bit ok, string name, string detail = "");
     if (!hits.exists(name)) hits[name] = 0;
@@ -189,6 +190,7 @@ module tb_top;
       hits[name]++;
     end else begin
       failed++;
+      misses[name] = misses.exists(name) ? misses[name] + 1 : 1;
       if (failed <= 20) $display("FAIL %s %s (t=%0t)", name, detail, $time);
     end
   endfunction
@@ -227,7 +229,7 @@ module tb_top;
   typedef logic [DATA_W-1:0] word_t;
   typedef word_t             word_set_t [$];
 
-  typedef enum int {K_READ, K_FIRST, K_CORRECTED, K_UNCORR, K_LOG} kind_t;
+  typedef enum int {K_READ, K_FIRST, K_DROPPED, K_CORRECTED, K_UNCORR, K_LOG} kind_t;
 
   typedef struct {
     logic [1:0] op;
@@ -239,10 +241,13 @@ module tb_top;
 
   typedef struct {
     int        addr;
+    int        seq;
     kind_t     kind;
     word_set_t expected;
     bit        unknown;
     bit        may_abort;
+    bit        must_abort;
+    bit        owed;
   } pending_t;
 
   word_set_t allowed [int];
@@ -251,12 +256,30 @@ module tb_top;
   bit        unknown_addr [int];
   pending_t  pending [int];
   bit        tag_busy [NTAG];
+  bit        answered [NTAG];
   word_t     log_data [int];
   logic [1:0] log_status [int];
 
   int accepted_count = 0;
   int reads_checked  = 0;
   int aborts_seen    = 0;
+
+  // reads owed across the reset under test, and what became of them
+  bit ctrl_watch = 0, div_aborts_watch = 0;
+  int owed_total, owed_answered, kept_late, last_abort_tag;
+  bit aborts_begun;
+  int last_abort_seq [NCH];
+  int dropped_reads, dropped_writes;
+  int dropped_addr [$];
+
+  // host response register contents when rst_ctrl_n fell
+  bit         head_watch = 0;
+  logic [TAG_W-1:0]  head_tag;
+  word_t      head_data;
+  logic [1:0] head_status;
+
+  // clk_host edges since rst_ctrl_n last fell and last rose
+  int ctrl_since_fall = 1000, ctrl_since_rise = 1000;
 
   function automatic word_set_t value_now(int addr);
     word_set_t set;
@@ -270,40 +293,90 @@ module tb_top;
     return 0;
   endfunction
 
-  function automatic void on_accept(request_t request);
+  // A request taken while rst_ctrl_n is low but before the clk_host
+  // take-up edge is dropped, so a write never lands and a read aborts.
+  function automatic void on_accept(request_t request, bit dropped);
     int addr = location_of(request.addr);
     accepted_count++;
     if (request.op == OP_WRITE) begin
+      if (dropped) begin
+        dropped_writes++;
+        dropped_addr.push_back(request.addr);
+        return;
+      end
       if (!window_written.exists(addr)) window_before[addr] = value_now(addr);
       window_written[addr].push_back(request.data);
       allowed[addr] = '{request.data};
       if (unknown_addr.exists(addr)) unknown_addr.delete(addr);
     end else begin
       pending_t entry;
-      entry.addr      = addr;
-      entry.kind      = request.kind;
-      entry.expected    = value_now(addr);
-      entry.unknown   = unknown_addr.exists(addr);
-      entry.may_abort = 0;
+      entry.addr       = addr;
+      entry.seq        = accepted_count;
+      entry.kind       = request.kind;
+      entry.expected   = value_now(addr);
+      entry.unknown    = unknown_addr.exists(addr);
+      entry.may_abort  = dropped;
+      entry.must_abort = dropped;
+      entry.owed       = dropped;
+      if (dropped) begin
+        dropped_reads++;
+        owed_total++;
+      end
       check(!pending.exists(request.tag), "tag unique at accept");
-      pending[request.tag] = entry;
+      pending[request.tag]  = entry;
+      answered[request.tag] = 0;
     end
   endfunction
 
   function automatic void on_response(int tag, word_t data, logic [1:0] status);
     pending_t entry;
+    if (head_watch) begin
+      head_watch = 0;
+      check(TAG_W'(tag) == head_tag && data == head_data && status == head_status,
+            "response register kept across ctrl reset",
+            $sformatf("tag %0d data %h status %0d, held tag %0d data %h status %0d",
+                      tag, data, status, head_tag, head_data, head_status));
+    end
     if (!pending.exists(tag)) begin
-      check(0, "response matches a pending read", $sformatf("tag %0d", tag));
+      if (answered[tag]) check(0, "no response delivered twice", $sformatf("tag %0d", tag));
+      else               check(0, "response matches a pending read", $sformatf("tag %0d", tag));
       return;
     end
+    check(1, "no response delivered twice");
     entry = pending[tag];
     pending.delete(tag);
     tag_busy[tag] = 0;
+    answered[tag] = 1;
+
+    // Past the clk_host take-up edge only the two entries of the
+    // response register can still carry data, and they leave first.
+    if (entry.owed) owed_answered++;
+    if (entry.owed && ctrl_watch) begin
+      if (status == ST_ABORT) begin
+        check(tag > last_abort_tag, "aborts in ascending tag order",
+              $sformatf("tag %0d after %0d", tag, last_abort_tag));
+        last_abort_tag = tag;
+        aborts_begun   = 1;
+      end else if (ctrl_since_fall >= 4) begin
+        kept_late++;
+        check(kept_late <= 2, "kept responses at most two", $sformatf("tag %0d", tag));
+        check(!aborts_begun, "kept responses ahead of aborts", $sformatf("tag %0d", tag));
+      end
+      if (entry.must_abort)
+        check(status == ST_ABORT, "read taken in ctrl reset aborted",
+              $sformatf("tag %0d status %0d", tag, status));
+    end
 
     if (status == ST_ABORT) begin
       aborts_seen++;
       check(entry.may_abort, "abort only across a reset", $sformatf("tag %0d", tag));
       if (entry.kind == K_LOG) log_status[tag] = status;
+      if (div_aborts_watch) begin
+        int channel = channel_of(entry.addr);
+        check(entry.seq > last_abort_seq[channel], "div aborts in command order",
+              $sformatf("channel %0d tag %0d", channel, tag));
+        last_abort_seq[channel] = entry.seq;
+      end
       return;
     end
 
@@ -321,6 +394,9 @@ module tb_top;
       K_FIRST:
         check(status == ST_OK && in_set(data, entry.expected), "first access after reset",
               $sformatf("addr %h got %h status %0d", entry.addr, data, status));
+      K_DROPPED:
+        check(status == ST_OK && in_set(data, entry.expected), "write taken in ctrl reset lost",
+              $sformatf("addr %h got %h expected %p status %0d", entry.addr, data, entry.expected, status));
       default:
         if (!entry.unknown) begin
           reads_checked++;
@@ -334,8 +410,11 @@ module tb_top;
 
   // Writes since the last drain may or may not have reached the DRAM
   // when a reset hits, so each of their addresses may hold any value
-  // written since, or the one before.
-  function automatic void widen_window(bit may_abort);
+  // written since, or the one before. A read that still answers with
+  // data across a clk_ctrl reset was executed before it, so it keeps
+  // its own value, while after a clk_div reset it may run behind a
+  // dropped write.
+  function automatic void widen_window(bit may_abort, bit reads_follow);
     foreach (window_written[addr]) begin
       word_set_t set, written;
       set     = window_before[addr];
@@ -344,8 +423,12 @@ module tb_top;
       allowed[addr] = set;
     end
     foreach (pending[tag]) begin
-      pending[tag].expected = value_now(pending[tag].addr);
-      if (may_abort) pending[tag].may_abort = 1;
+      if (reads_follow) pending[tag].expected = value_now(pending[tag].addr);
+      if (may_abort) begin
+        pending[tag].may_abort = 1;
+        pending[tag].owed      = 1;
+        owed_total++;
+      end
     end
   endfunction
 
@@ -362,14 +445,45 @@ module tb_top;
   bit       accepted_last = 0;
   bit       flush_driver  = 0;
   int       rsp_ready_percent = 80;
+  bit       rsp_stall = 0;
   int       port_violations = 0;
   int       bus_violations  = 0;
 
+  // The port may take requests until the clk_host take-up edge of
+  // rst_ctrl_n, the third edge after the fall at the latest, and sees
+  // the release no earlier than the second edge after the rise.
+  bit port_shut;
+  int shut_edges = 0, shut_ready = 0;
+  bit reopen_watch = 0;
+  int owed_now, last_taken_edge;
+
+  always @(negedge rst_ctrl_n) ctrl_since_fall = 0;
+  always @(posedge rst_ctrl_n) ctrl_since_rise = 0;
+
+  longint host_edge_time;
+
   always @(posedge clk_host_i) begin
+    host_edge_time = $time;
+    if (ctrl_since_fall < 1000) ctrl_since_fall++;
+    if (ctrl_since_rise < 1000) ctrl_since_rise++;
+    port_shut = por_n && rst_host_n &&
+                (rst_ctrl_n ? ctrl_since_rise <= 2 : ctrl_since_fall >= 4);
+    if (port_shut) begin
+      shut_edges++;
+      if (host_req_ready) shut_ready++;
+    end
+
     accepted_last = host_req_valid && host_req_ready;
     if (accepted_last) begin
-      on_accept(current);
-      if (!rst_host_n || !rst_ctrl_n || !por_n) port_violations++;
+      if (!rst_host_n || !por_n || port_shut) port_violations++;
+      if (reopen_watch && rst_ctrl_n) begin
+        owed_now = 0;
+        foreach (pending[tag]) if (pending[tag].owed) owed_now++;
+        check(owed_now <= 2, "port reopens after the aborts", $sformatf("%0d still owed", owed_now));
+        reopen_watch = 0;
+      end
+      if (!rst_ctrl_n) last_taken_edge = ctrl_since_fall;
+      on_accept(current, !rst_ctrl_n);
     end
     if (host_rsp_valid && host_rsp_ready) begin
       if (!rst_host_n || !por_n) port_violations++;
@@ -392,7 +506,7 @@ module tb_top;
       end else
         host_req_valid <= 0;
     end
-    host_rsp_ready <= ($urandom_range(0, 99) < rsp_ready_percent);
+    host_rsp_ready <= !rsp_stall && ($urandom_range(0, 99) < rsp_ready_percent);
   end
 
   // responses the frontend still has to drop after a host reset
@@ -421,18 +535,40 @@ module tb_top;
                  u_chip.code_ready, u_chip.rd_ready);
       end
 
-  // DRAM pins idle while clk_div is in reset, then PREA comes first
+  // DRAM pins idle while clk_div is in reset, then PREA comes first.
+  // The command window is empty from the clk_div take-up edge of
+  // rst_ctrl_n, so from the fourth clk_div edge after the fall only
+  // refresh may reach the pins.
   bit [NCH-1:0] expect_prea = '0;
   int           dram_violations = 0;
+  int           window_violations = 0;
+  int           div_since_ctrl_fall = 1000;
 
-  always @(posedge u_chip.clk_div)
+  longint       ctrl_fall_time;
+  string        first_window_violation = "";
+
+  always @(negedge rst_ctrl_n) begin
+    div_since_ctrl_fall = 0;
+    ctrl_fall_time      = $time;
+  end
+
+  always @(posedge u_chip.clk_div) begin
+    if (div_since_ctrl_fall < 1000) div_since_ctrl_fall++;
     for (int c = 0; c < NCH; c++) begin
       if (div_reset_before && (!rst_div_n || !por_n) && dram_cmd[c] != DC_NOP) dram_violations++;
+      if (por_n && !rst_ctrl_n && div_since_ctrl_fall >= 4 &&
+          dram_cmd[c] inside {DC_ACT, DC_RD, DC_WR}) begin
+        if (first_window_violation == "")
+          first_window_violation = $sformatf("command %0d on channel %0d at clk_div edge %0d after the fall at %0t",
+                                             dram_cmd[c], c, div_since_ctrl_fall, ctrl_fall_time);
+        window_violations++;
+      end
       if (expect_prea[c] && rst_div_n && dram_cmd[c] != DC_NOP) begin
         check(dram_cmd[c] == DC_PREA, "PREA first after clk_div reset", $sformatf("cmd %0d", dram_cmd[c]));
         expect_prea[c] = 0;
       end
     end
+  end
 
   // ------------------------------------------------------------------
   // Stimulus helpers
@@ -446,16 +582,23 @@ module tb_top;
     repeat (cycles) @(posedge clk_host_i);
   endtask
 
+  // Tags are handed out in turn, so that a freed tag rests as long as
+  // possible and a late second response for it stands out.
+  int next_tag = 0;
+
   task automatic get_tag(output int tag);
     longint start;
     start = $time;
     forever begin
-      for (int t = 0; t < NTAG; t++)
+      for (int n = 0; n < NTAG; n++) begin
+        int t = (next_tag + n) % NTAG;
         if (!tag_busy[t]) begin
           tag_busy[t] = 1;
-          tag = t;
+          tag         = t;
+          next_tag    = (t + 1) % NTAG;
           return;
         end
+      end
       @(posedge clk_host_i);
       if ($time - start > TIMEOUT_PS) begin
         check(0, "tag available", "no tag freed");
@@ -600,25 +743,68 @@ module tb_top;
   // ------------------------------------------------------------------
   // Reset of one domain in mid-traffic
   // ------------------------------------------------------------------
-  task automatic reset_test(string domain);
-    int start_accepts, first_addr;
-    int violations_before, bus_before, dram_before, aborts_before;
-    bit ready_low_in_reset;
+  // A clk_ctrl reset falls at a random moment, in the half clk_host
+  // cycle before an edge that takes a read or a write, so that a
+  // request taken ahead of the take-up edge is seen in every run, or
+  // with the response register full.
+  typedef enum int {AT_RANDOM, AT_READ, AT_WRITE, AT_FULL} moment_t;
 
-    start_accepts     = accepted_count;
-    violations_before = port_violations;
-    bus_before        = bus_violations;
-    dram_before       = dram_violations;
-    aborts_before     = aborts_seen;
-    first_addr        = golden[2 * $urandom_range(0, NCH - 1)];
+  task automatic wait_port(moment_t moment);
+    repeat (4000) begin
+      @(negedge clk_host_i);
+      #1;
+      if (host_req_valid && host_req_ready && (current.op == OP_WRITE) == (moment == AT_WRITE) &&
+          (moment != AT_READ || host_rsp_valid))
+        return;
+    end
+    $display("no %s at the port to start the reset on", moment.name());
+  endtask
+
+  task automatic reset_test(string domain, moment_t moment = AT_RANDOM);
+    int start_accepts, first_addr, fall_phase;
+    int violations_before, bus_before, dram_before, aborts_before;
+    int shut_edges_before, shut_ready_before, window_violations_before;
+    bit ready_low_in_reset;
+    bit undefined_before [int];
+    string held;
+
+    start_accepts            = accepted_count;
+    violations_before        = port_violations;
+    bus_before               = bus_violations;
+    dram_before              = dram_violations;
+    aborts_before            = aborts_seen;
+    shut_edges_before        = shut_edges;
+    shut_ready_before        = shut_ready;
+    window_violations_before = window_violations;
+    first_addr               = golden[2 * $urandom_range(0, NCH - 1)];
 
     fork
       traffic((MINI != 0) ? 250 : 400);
       begin
         wait (accepted_count >= start_accepts + 60);
-        #(1 + $urandom_range(0, 996));
+        // Responses are held from well before the fall until after the
+        // reset, so that the response register is full at the fall and
+        // the port must wait for the aborts behind it.
+        if (moment == AT_FULL) begin
+          rsp_stall = 1;
+          wait_host(40);
+        end
+        if (moment == AT_RANDOM || moment == AT_FULL)
+          #(1 + $urandom_range(0, 2 * HOST_HALF - 2));
+        else begin
+          wait_port(moment);
+          #(1 + $urandom_range(0, HOST_HALF - 4));
+        end
+        fall_phase         = int'($time - host_edge_time);
         ready_low_in_reset = 1;
         pending_at_reset   = pending.size();
+        owed_total         = 0;
+        owed_answered      = 0;
+        dropped_reads      = 0;
+        dropped_writes     = 0;
+        dropped_addr.delete();
+        last_taken_edge    = 0;
+        first_window_violation = "";
 
         case (domain)
           "host": begin
@@ -627,23 +813,40 @@ module tb_top;
             send_queue.delete();
             pending.delete();
             for (int t = 0; t < NTAG; t++) tag_busy[t] = 0;
-            widen_window(0);
+            widen_window(0, 0);
           end
           "ctrl": begin
-            rst_ctrl_n = 0;
-            widen_window(1);
+            rst_ctrl_n     = 0;
+            kept_late      = 0;
+            last_abort_tag = -1;
+            aborts_begun   = 0;
+            widen_window(1, 0);
+            ctrl_watch     = 1;
+            reopen_watch   = 1;
+            head_watch     = host_rsp_valid;
+            held           = host_rsp_valid ? "a response held" : "no response held";
+            head_tag       = host_rsp_tag;
+            head_data      = host_rsp_data;
+            head_status    = host_rsp_status;
+            if (moment == AT_READ) begin
+              host_rsp_ready = 0;
+              rsp_stall      = 1;
+            end
+            foreach (window_written[addr])
+              undefined_before[addr] = dram_undefined(channel_of(addr), key_of(addr));
           end
           default: begin
             rst_div_n = 0;
-            widen_window(1);
+            widen_window(1, 1);
+            div_aborts_watch = 1;
+            foreach (last_abort_seq[c]) last_abort_seq[c] = 0;
             dram_refresh_checks(0);
           end
         endcase
 
         repeat (12) begin
           @(posedge clk_host_i);
-          if (domain != "div" && host_req_ready) ready_low_in_reset = 0;
-          if (domain == "host" && host_rsp_valid) ready_low_in_reset = 0;
+          if (domain == "host" && (host_req_ready || host_rsp_valid)) ready_low_in_reset = 0;
         end
         discard_at_reset = discard_total;
         pause_traffic = 1;
@@ -653,16 +856,24 @@ module tb_top;
         // The first access waits at the port as the host or clk_ctrl
         // reset ends. For clk_div it is sent as that reset ends.
         if (domain == "div") begin
-          #(1 + $urandom_range(0, 996));
+          #(1 + $urandom_range(0, 2 * HOST_HALF - 2));
           rst_div_n   = 1;
           expect_prea = '1;
           @(negedge clk_host_i);
         end
-        send_read(first_addr, K_FIRST, 1);
+        if (!rsp_stall) send_read(first_addr, K_FIRST, 1);
         wait_host(2);
-        #(1 + $urandom_range(0, 996));
+        #(1 + $urandom_range(0, 2 * HOST_HALF - 2));
         if (domain == "host") rst_host_n = 1;
         if (domain == "ctrl") rst_ctrl_n = 1;
+
+        // Held responses keep every tag busy, so the first access is
+        // sent once they move, and still finds the port closed.
+        if (rsp_stall) begin
+          wait_host(4);
+          rsp_stall = 0;
+          send_read(first_addr, K_FIRST, 1);
+        end
 
         // words cut short on the DRAM pins are no longer known
         if (domain == "div")
@@ -673,19 +884,52 @@ module tb_top;
                 if (pending[tag].addr == addr) pending[tag].unknown = 1;
             end
 
-        if (domain != "div")
-          check(ready_low_in_reset, {"port closed during ", domain, " reset"});
+        // bursts on the pins complete, and dropped writes are read back
+        if (domain == "ctrl") begin
+          foreach (undefined_before[addr])
+            check(undefined_before[addr] || !dram_undefined(channel_of(addr), key_of(addr)),
+                  "write bursts complete across ctrl reset", $sformatf("addr %h", addr));
+          foreach (dropped_addr[i]) send_read(dropped_addr[i], K_DROPPED);
+        end
+
+        if (domain == "host")
+          check(ready_low_in_reset, "port closed during host reset");
         pause_traffic = 0;
       end
     join
 
+    // every read owed across the reset is answered before the drain
+    if (domain != "host") begin
+      longint start = $time;
+      while (owed_answered < owed_total && $time - start <= TIMEOUT_PS) @(posedge clk_host_i);
+      check(owed_answered == owed_total, "each owed read answered",
+            $sformatf("%0d of %0d", owed_answered, owed_total));
+    end
     drain({domain, " reset"});
-    $display("%s reset: %0d reads pending, %0d responses to drop, %0d reads aborted",
-             domain, pending_at_reset, discard_at_reset, aborts_seen - aborts_before);
+    if (domain == "ctrl")
+      $display("ctrl reset: fall %0d ps after a clk_host edge, %0d reads and %0d writes taken before take-up (last at edge %0d), %s, %0d kept, %0d of %0d owed reads aborted",
+               fall_phase, dropped_reads, dropped_writes, last_taken_edge, held,
+               kept_late, aborts_seen - aborts_before, owed_total);
+    else
+      $display("%s reset: fall %0d ps after a clk_host edge, %0d reads pending, %0d responses to drop, %0d reads aborted",
+               domain, fall_phase, pending_at_reset, discard_at_reset, aborts_seen - aborts_before);
     check(port_violations == violations_before, {"no host transfer in reset, ", domain});
     check(bus_violations == bus_before, {"partition ports closed in reset, ", domain});
     check(dram_violations == dram_before, {"DRAM pins idle in reset, ", domain});
-    if (domain == "div") dram_refresh_checks(1);
+    if (domain == "ctrl") begin
+      check(shut_ready == shut_ready_before && shut_edges > shut_edges_before, "port closed during ctrl reset",
+            $sformatf("ready high at %0d of %0d edges", shut_ready - shut_ready_before, shut_edges - shut_edges_before));
+      check(window_violations == window_violations_before, "DRAM commands stop at the clk_div take-up",
+            first_window_violation);
+      check(!reopen_watch, "port reopens after the aborts", "no request taken after the reset");
+      ctrl_watch   = 0;
+      reopen_watch = 0;
+      head_watch   = 0;
+    end
+    if (domain == "div") begin
+      div_aborts_watch = 0;
+      dram_refresh_checks(1);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -772,24 +1016,28 @@ module tb_top;
   // ------------------------------------------------------------------
   // One mode
   // ------------------------------------------------------------------
-  string domains [3] = '{"host", "ctrl", "div"};
-
   task automatic run_mode(bit bypass);
     power_on(bypass);
     check_clocks(bypass);
 
     // traffic, a reset of each domain alone, ECC, traffic again
-    for (int step = 0; step < 6; step++)
-      if (step == 0 || step == 5) begin
-        if (!bypass && step == 0)
-          foreach (golden[i]) send_write(golden[i], golden_value[golden[i]]);
-        foreach (golden[i]) if (i % 2 == 0) send_read(golden[i]);
-        traffic((MINI != 0) ? 300 : 450);
-        drain("traffic");
-      end else if (step == 4)
-        ecc_test();
-      else
-        reset_test(domains[step - 1]);
+    for (int step = 0; step < 9; step++)
+      case (step)
+        0, 8: begin
+          if (!bypass && step == 0)
+            foreach (golden[i]) send_write(golden[i], golden_value[golden[i]]);
+          foreach (golden[i]) if (i % 2 == 0) send_read(golden[i]);
+          traffic((MINI != 0) ? 300 : 450);
+          drain("traffic");
+        end
+        1:       reset_test("host");
+        2:       reset_test("ctrl");
+        3:       reset_test("ctrl", AT_READ);
+        4:       reset_test("ctrl", AT_WRITE);
+        5:       reset_test("ctrl", AT_FULL);
+        6:       reset_test("div");
+        default: ecc_test();
+      endcase
 
     // a short mode may end before the first refresh after a clk_div reset
     for (int n = 0; n < 2 * T_REFI && !all_refreshed(); n++) @(posedge u_chip.clk_div);
@@ -812,6 +1060,11 @@ module tb_top;
     "no host transfer in reset, host", "no host transfer in reset, ctrl",
     "partition ports closed in reset, ctrl", "DRAM pins idle in reset, div",
     "PREA first after clk_div reset", "abort only across a reset", "first access after reset",
+    "read taken in ctrl reset aborted", "write taken in ctrl reset lost",
+    "response register kept across ctrl reset", "kept responses at most two",
+    "kept responses ahead of aborts", "aborts in ascending tag order", "port reopens after the aborts",
+    "each owed read answered", "no response delivered twice", "div aborts in command order",
+    "DRAM commands stop at the clk_div take-up", "write bursts complete across ctrl reset",
     "single-bit error corrected", "corrected data", "double-bit error flagged", "error injected",
     "corrected total counts", "uncorrectable total counts", "bank corrected counter",
     "bank uncorrectable counter", "lane counter", "log entry address", "log entry syndrome",
@@ -826,7 +1079,9 @@ module tb_top;
         failed++;
         $display("FAIL check never passed: %s", required[i]);
       end
-    foreach (hits[name]) $display("  %6d  %s", hits[name], name);
+    foreach (hits[name])
+      if (misses.exists(name)) $display("  %6d  %s, failed %0d", hits[name], name, misses[name]);
+      else                     $display("  %6d  %s", hits[name], name);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
