@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# mc_frontend.sdc: front end clocks and port budgets, in ps
+# mc_frontend.sdc: front end clocks, crossings and port budgets, in ps
 # ------------------------------------------------------------------
 
 # Port budgets count from the registers' mean clock arrival once the
@@ -21,13 +21,27 @@ create_clock -name clk_host -period $host_period [get_ports clk_host]
 create_generated_clock -name clk_div -source [get_ports clk_ctrl] -divide_by 2 \
   [get_pins u_clk_div_buf/Y]
 
-# clk_host has no phase relation to clk_ctrl. Every crossing goes
-# through the asynchronous FIFOs and synchronizers.
-set_clock_groups -asynchronous -group {clk_host} -group {clk_ctrl clk_div}
-
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
+
+# ------------------------------------------------------------------
+# Crossings between clk_host and clk_ctrl
+# ------------------------------------------------------------------
+# clk_host has no phase relation to clk_ctrl, and every path between
+# them runs through the Gray-pointer FIFOs. Instead of a clock group,
+# each path is bounded by the period of its launching clock, without
+# clock latency and without a hold check. The bound keeps the bits of a
+# pointer within one source period of each other at the first
+# synchronizer stage, and lets a slot settle at its readers before the
+# pointer that announces it has crossed. clk_div stays synchronous to
+# clk_ctrl and is counted with it.
+set host_clocks [get_clocks clk_host]
+set ctrl_clocks [get_clocks {clk_ctrl clk_div}]
+set_max_delay $host_period -ignore_clock_latency -from $host_clocks -to $ctrl_clocks
+set_max_delay $ctrl_period -ignore_clock_latency -from $ctrl_clocks -to $host_clocks
+set_false_path -hold -from $host_clocks -to $ctrl_clocks
+set_false_path -hold -from $ctrl_clocks -to $host_clocks
 
 # ------------------------------------------------------------------
 # Host port, clk_host
@@ -70,7 +84,9 @@ set_output_delay {*}$ctrl_clock -min 0                                  $ctrl_ou
 # Each reset is asserted asynchronously and released through a
 # two-stage synchronizer in every domain that it reaches, so its paths
 # keep a delay bound of half the controller period and no hold check.
+# The resets carry no input delay, because each of them reaches clk_host
+# registers as well as clk_ctrl ones, and a launching clock would make
+# the paths into the other domain crossings.
 set resets [get_ports {rst_host_n rst_ctrl_n por_n}]
-set_input_delay 0 -clock clk_ctrl $resets
 set_max_delay [expr { 0.5 * $ctrl_period }] -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
