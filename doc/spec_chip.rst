@@ -99,8 +99,10 @@ FIFO announces its pointer in Gray code and its state in two bits
 (section 19), and the other end reads the pointer through three
 synchronizer stages and the state through two. A slot is written at
 the edge that announces it, so it has settled two reader cycles before
-the reader can see it. Every path between two clocks therefore runs
-from one register to one register.
+the reader can see it. Every pointer and state path between two
+clocks runs from one register to one register. In the channel, the
+commands that cross to clk_div land in the DRAM engine's input
+register before its window.
 
 The DRAM device sees only the pad clocks. div_phase is a clk_ctrl
 register that holds the same value as clk_div_reg. clk_div rises at a
@@ -843,9 +845,9 @@ table.
        gets a status 3 response from mc_frontend, in ascending tag
        order, and the host port stays closed until the last of them has
        entered the response register. No command leaves the window
-       after the clk_div take-up edge, and the window is emptied at the
-       edge after it, so writes not yet on the DRAM pins by the take-up
-       edge are lost. Bursts already on the pins complete, and their
+       after the clk_div take-up edge, and the window and the engine's
+       input register are emptied at the edge after it, so writes not
+       yet on the DRAM pins by the take-up edge are lost. Bursts already on the pins complete, and their
        read data is discarded.
    * - rst_div_n
      - DRAM engine, command window, read capture and the clk_div ends

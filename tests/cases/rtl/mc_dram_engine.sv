@@ -71,11 +71,34 @@ module mc_dram_engine #(
   logic [WW-1:0]       count;
   logic                fill, retire;
 
-  // A clk_ctrl reset empties the window at the edge after clk_div sees
-  // it, and no command leaves the window in between. Commands are taken
-  // only while read data has a way back.
-  assign cmd_ready = ctrl_rst_n && ret_live && (count < WW'(WINDOW));
-  assign fill      = cmd_valid && cmd_ready;
+  // Commands land in a clk_div register before the window, so the hold
+  // delay that the clk_div lag asks of clk_ctrl paths sits in front of
+  // it, and the window's own shift paths carry none.
+  logic                stage_valid, stage_write;
+  logic [BANK_W-1:0]   stage_bank;
+  logic [ROW_W-1:0]    stage_row;
+  logic [COL_W-1:0]    stage_col;
+  logic [CODE_W-1:0]   stage_code;
+
+  // A clk_ctrl reset empties the window and the stage at the edge after
+  // clk_div sees it, and no command leaves the window in between.
+  // Commands are taken only while read data has a way back.
+  assign fill      = stage_valid && ctrl_rst_n && (count < WW'(WINDOW));
+  assign cmd_ready = ctrl_rst_n && ret_live && (!stage_valid || fill);
+
+  always_ff @(posedge clk_div or negedge div_rst_n)
+    if (!div_rst_n)       stage_valid <= 1'b0;
+    else if (!ctrl_rst_n) stage_valid <= 1'b0;
+    else if (cmd_ready)   stage_valid <= cmd_valid;
+
+  always_ff @(posedge clk_div)
+    if (cmd_valid && cmd_ready) begin
+      stage_write <= cmd_write;
+      stage_bank  <= cmd_bank;
+      stage_row   <= cmd_row;
+      stage_col   <= cmd_col;
+      stage_code  <= cmd_code;
+    end
 
   always_ff @(posedge clk_div or negedge div_rst_n)
     if (!div_rst_n)       count <= '0;
@@ -94,11 +117,11 @@ module mc_dram_engine #(
     if (fill)
       for (int i = 0; i < WINDOW; i++)
         if (i == int'(count) - int'(retire)) begin
-          write_q[i] <= cmd_write;
-          bank_q[i]  <= cmd_bank;
-          row_q[i]   <= cmd_row;
-          col_q[i]   <= cmd_col;
-          code_q[i]  <= cmd_code;
+          write_q[i] <= stage_write;
+          bank_q[i]  <= stage_bank;
+          row_q[i]   <= stage_row;
+          col_q[i]   <= stage_col;
+          code_q[i]  <= stage_code;
         end
   end
 
