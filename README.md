@@ -52,9 +52,12 @@ pytest. It runs two groups side by side and prints each one's output
 when it ends:
 
 - the quick checks: the smoke testbench of the test chip at both
-  parameter sets (`bash tests/cases/tb/run.sh`), the planner's unit
+  parameter sets and the crossing FIFO's own testbench
+  (`bash tests/cases/tb/run.sh`), the planner's unit
   tests (`python3 -m pytest tests/unit -q`), the flow tests
-  (`python3 -m pytest tests/flow -q`), the OpenROAD side on its mock top
+  (`python3 -m pytest tests/flow -q`, which include the reset-crossing
+  check of the RTL, `flow/rtl/reset_crossing.py`, and the front end's
+  constraints test), the OpenROAD side on its mock top
   (`python3 tests/cases/mock/run_mock.py`) and the planted-fault
   campaign (`python3 tests/faults/run.py`);
 - mini end to end (`make mini-ci`): the three mini partitions, the
@@ -103,7 +106,15 @@ smoke testbench 102,580 checks, flow tests 175 and one skip, unit tests
 1,113 and 11 expected failures, mock top 40, mini end to end (setup
 +61.0 ps on the tool's run against +102.8 ps, trunk check 3
 mismatches), and the fault campaign with 20 rows caught and D3 on its
-pending list.
+pending list. A clean-clone trial of commit dd1ffe1 (the reset mend,
+before the engine's input register) with an empty HOME passed in 3,900
+s while full-size partitions shared the machine: smoke and crossing
+FIFO testbenches 1,013,768 checks, flow tests 191 and one skip, unit
+tests 1,113 and 11 expected failures, mock top 40, mini end to end on
+the re-hardened mini masters (setup +190.8 ps on the tool's run
+against +188.8 ps, every bar passing, trunk check 2 mismatches on the
+tool's run and 55 on the baseline), and the fault campaign with 20
+rows caught and D3 on its pending list.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -138,8 +149,8 @@ names the commit and run it comes from, and each run has its record in
 | Item | State | Figure and source |
 |---|---|---|
 | Specification and review table | written | `doc/spec.rst`, `doc/spec_bars.rst`, `doc/design_review.rst` (findings from the runs F1 and F2, reviews of sections 6, 7 and 8); every document parses with docutils |
-| Test chip RTL, full and mini | built | smoke testbench 12,001 checks pass (CI trial at commit 9dcdec6) |
-| Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine | close at SS and FF at both sizes (`runs/partitions.md`, section 12) |
+| Test chip RTL, full and mini | built; a reset of one domain reaches the others only through their own synchronizers, and the crossing FIFOs restart by handshake (commit 260469d) | smoke and crossing FIFO testbenches 1,013,768 checks pass; the reset-crossing check passes at the four parameter points and fails on the RTL of commit 88645dd with 165 to 485 registers (`runs/reset-crossings.md`) |
+| Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine; full-size mc_channel and mc_frontend (base, nch5) hardened again from the mended RTL at commit c170cfb in the work build | the frozen masters close at SS and FF at both sizes (`runs/partitions.md`, section 12); the new ones close at SS by 87.1 (channel), 30.0 and 16.9 ps (front end, nch5), FF hold 17.9, 10.2 and 6.9 ps, and the routed front end meets its new reset and crossing bounds at both corners (`runs/reset-crossings.md`, sections 5 and 6) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
 | Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 680 and flow tests 90 pass, mock top 32 |
 | Fault campaign | all 25 rows at commit 0833a57 in the clean-clone trial: 20 caught, 3 equivalent, C1 retired (its line was deleted with the reset budgets) and D3 missed, on the pending list with its reason | `runs/ci-and-faults.md` |
@@ -153,7 +164,7 @@ names the commit and run it comes from, and each run has its record in
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
-| Release 2.0 (target of commit 3ae0097) | second run started from a clean clone at 22:50 UTC on 2026-12-24, not ended at this writing | `runs/release-2.0.md`, section 9 |
+| Release 2.0 (target of commit 3ae0097) | not made: the second run ended with its session, and the machine's build folder was lost with it | no figures beyond section 9 (`runs/release-2.0.md`, section 10) |
 | Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
 | Release 1.0 (commit 4a75f1a) | made: `make chip SIZE=full` from a clean clone into an empty build folder, DRC on all three runs | layouts bit for bit those of the frozen baseline and the tool's run above; balance, lag, hold, trunk, other checks and area pass, setup fails in both modes; `egeria-cts build` 125 s against the 30-minute aim (`runs/release-1.0.md`) |
@@ -498,8 +509,10 @@ part not yet built, each with its reason.
     give the same figures as their earlier runs (items 14 and 22). A
     second run of the release target, at commit 3ae0097, was started
     from a clean clone into an empty build folder at 22:50 UTC on
-    2026-12-24 and had not ended when this was written
-    (`runs/release-2.0.md`, section 9).
+    2026-12-24 and ended with its session; the machine was then laid
+    anew without its build folder, so that run left no figures
+    (`runs/release-2.0.md`, section 10). It was not started again,
+    because the reset mend (item 27) changed the RTL of two masters.
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and
@@ -525,3 +538,18 @@ part not yet built, each with its reason.
     planned totals, while its lags and crossings read the measured
     arrivals (U1, a strict expected failure in
     tests/unit/test_schedule_retry_and_misses.py).
+27. The reset mend of the test chip (commit 260469d,
+    `runs/reset-crossings.md`) changes the RTL of mc_frontend and
+    mc_channel, so every full-size figure of chip9, chip9-ecc2, chip11
+    and the releases in this list and in the status table comes from
+    masters hardened from the earlier RTL. The reset-crossing check
+    covers registers with an asynchronous clear or set. The 40 registers
+    and 106 memories without one at full size (FIFO slots, the engine's
+    window and burst data) are counted and not checked, and the crossing
+    pointers, which change several bits at once when an end is cleared,
+    rest on the handshake (the other end reads the state through two
+    stages and the pointer through three), which the FIFO testbench
+    runs in zero-delay simulation only. Each pad reset must be held for
+    three cycles of every clock (specification, section 19), and no test
+    holds one for less. Two planted FIFO faults and one chip fault went
+    unseen by the testbenches (section 4 of the record).

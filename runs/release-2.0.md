@@ -265,3 +265,12 @@ against 70 minutes at the first run, so on this loaded machine the
 split gained nothing. The run goes on past the end of this record, and
 its figures follow in the next section when it ends.
 
+
+## 10 Second run, stopped
+
+The second run ended with the session that started it. The machine
+was then laid anew, and its build folder did not survive, so the run
+left no figures beyond those of section 9. It was not started again,
+because the test chip's reset mend (`runs/reset-crossings.md`) changes
+the RTL of mc_frontend and mc_channel, so every master of release 2.0
+would have been hardened from RTL that is no longer the design's.

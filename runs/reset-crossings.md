@@ -1,0 +1,171 @@
+# Reset crossings: a reset of one domain alone
+
+## 1 Cause
+
+Each crossing reset came from a synchronizer that the pad cleared at
+once (mc_reset_sync), and its output was then read as logic or data in
+a clock domain that the same pad does not clear. A pad edge inside the
+capture window of that domain's clock lets its registers sample the
+falling net through different paths, so they settle apart or go
+metastable. The places are listed in the table below.
+
+| Reset alone | Synchronizer cleared at once | Read in the kept domain by |
+|---|---|---|
+| rst_host_n | mc_frontend u_xing_ctrl_rst_sync (clk_ctrl) | rd_valid of u_req_xing, so dispatch, the slots and outstanding; discard |
+| rst_div_n | mc_channel u_xing_ctrl_rst_sync (clk_ctrl) | aborting, so issue, the queues' pops, the tracker and u_rd_out; abort_count |
+| rst_ctrl_n | mc_channel u_xing_div_rst_sync (clk_div) | the engine's window count, which the scheduler and every timer read |
+| rst_ctrl_n | mc_frontend u_xing_host_rst_sync (clk_host) | in_ready of u_req_queue, so host_req_ready and pending; rd_valid of u_rsp_xing; abort_all |
+
+Zero-delay simulation cannot show these races, so every reset test of
+the smoke testbench passed, and no timing check covered them, because
+the assertion enters through the registers' clear arcs from a port
+with no clock.
+
+## 2 Check
+
+`flow/rtl/reset_crossing.py` elaborates mc_chip with Yosys at the four
+parameter points and follows each pad reset's assertion through logic
+and through the asynchronous clear of every register it reaches. A
+register with an asynchronous clear or set fails when that event
+reaches its data or enable input and the pad does not clear it. A
+register that copies another register's output or a pad, bit for bit
+and with no enable, is a synchronizer stage and is listed instead.
+Registers without a clear (slots, memories, the engine's window) are
+counted and not checked. It runs in `tests/flow/test_reset_crossing.py`
+with small good and bad cases (tests/cases/rdc).
+
+On the RTL of commit 88645dd the check fails at every point, and it
+finds each place of the table above.
+
+| Point | Violations | rst_ctrl_n | rst_div_n | rst_host_n |
+|---|---|---|---|---|
+| mini | 165 | 84 | 40 | 41 |
+| full | 389 | 308 | 40 | 41 |
+| mini-nch5 | 205 | 104 | 50 | 51 |
+| full-nch5 | 485 | 384 | 50 | 51 |
+
+## 3 Fix
+
+A domain that a reset does not clear now sees it only through a
+two-stage synchronizer of its own clock (u_host_rst_at_ctrl,
+u_ctrl_rst_at_host, u_div_rst_at_ctrl, u_ctrl_rst_at_div), whose data
+input is the pad and whose clear is the domain's own reset, so every
+register of the domain takes the reset at one edge (the take-up edge
+of the specification, section 19). The mc_frontend request queue is
+emptied synchronously at the clk_host take-up edge, and the engine's
+window and read capture at the clk_div take-up edge.
+
+The FIFOs between domains were cleared from both sides by those
+synchronizers. Each end is now cleared at once only by its own
+domain's reset, and the two ends restart through a handshake of four
+states (RUN, BLOCK, CLEAR, READY, coded so that each move changes one
+bit): an end empties its pointer only after the other end has stopped,
+and the other end reads the state through two stages and the pointer
+through three, so it already reads the end as stopped when a cleared
+pointer arrives. The channels' FIFOs between clk_ctrl and clk_div use
+the same FIFO (mc_related_fifo is gone), because their pointers are
+now cleared asynchronously as well. The engine takes commands only
+while its read return FIFO runs, so no read data reaches a stopped
+end.
+
+With the mended RTL the check passes at all four points: 50
+synchronizer stages at four channels and 60 at five, no violation.
+
+## 4 Testbenches
+
+The smoke testbench now checks section 19 of the specification edge by
+edge: the host port closed from the third clk_host edge after
+rst_ctrl_n falls, each read taken before then answered once with
+status 3, the response register's two entries delivered as they were,
+status 3 responses in ascending tag order, no response given twice,
+and no ACT, RD or WR on the DRAM pins after the clk_div take-up edge.
+Its first run against the mended RTL found that the engine still put
+one command from the old window on the pins at the edge after the
+take-up edge, in about half of the clk_ctrl resets. The scheduler now
+issues no column or row command while the take-up is seen, and the
+window is emptied at the next edge.
+
+A unit testbench (tests/cases/tb/tb_xing.sv) drives one crossing FIFO
+between unrelated clocks both ways and between clk_ctrl and clk_div
+both ways, at depths 4 and 16, with 400 resets a run of either domain,
+both and overlapping, at random phases. It checks order, no item
+twice or invented, no item from before a reset read after it, nothing
+lost outside a reset, the state table's moves one bit at a time, and
+recovery: both ends were back in RUN within 10 cycles of the slower
+clock after the later pad rose (bound 16), and the first item reached
+the read port within 4 cycles.
+
+Each new check was seen to fail on a planted fault in a copy of the
+RTL (19 faults in the FIFO, 13 in the chip). Two FIFO faults that drop
+the other domain's reset from the state moves go unseen, because the
+other end's BLOCK is seen at the same edge as the synchronized pad. One
+chip fault (aborts starting one edge early with data responses first)
+went unseen.
+
+| Run | Checks passed | Failed |
+|---|---|---|
+| smoke, mini | 43,959 | 3 before the engine change, 0 after |
+| all five targets (lint, four points, eight FIFO runs) at commit 260469d | 1,013,768 | 0 |
+
+## 5 Front end constraints
+
+The front end's SDC bounded its resets only into clk_ctrl, because
+their input delay sat on clk_ctrl while the clock group cut clk_host,
+and it bounded no path of the host FIFOs. The resets now carry no input
+delay and keep their 500 ps bound into both domains, and every path
+between clk_host and clk_ctrl is bounded by the launching clock's
+period with no hold check. `flow/partition/crossing_report.tcl` read
+the routed full-size front end one corner a session, with the
+following worst slacks in ps. No path between the two clocks lies
+outside the two FIFOs.
+
+| Paths | Endpoints (base, nch5) | Base SS | Base FF | nch5 SS | nch5 FF |
+|---|---|---|---|---|---|
+| resets to clk_host (500) | 3, 3 | 447.4 | 472.9 | 439.2 | 470.6 |
+| resets to clk_ctrl (500) | 5, 5 | 442.4 | 472.7 | 423.7 | 466.1 |
+| u_req_xing pointer and state, host to ctrl (1250) | 7, 7 | 1078.8 | 1171.2 | 1064.9 | 1167.9 |
+| u_req_xing slots, host to ctrl (1250) | 725, 904 | 444.5 | 843.1 | 374.7 | 811.8 |
+| u_rsp_xing pointer and state, host to ctrl (1250) | 7, 7 | 1049.2 | 1158.8 | 1073.1 | 1170.2 |
+| u_req_xing pointer and state, ctrl to host (1000) | 7, 7 | 809.6 | 911.9 | 812.8 | 916.3 |
+| u_rsp_xing pointer and state, ctrl to host (1000) | 7, 7 | 797.6 | 907.3 | 816.3 | 917.1 |
+| u_rsp_xing slots, ctrl to host (1000) | 328, 328 | 217.7 | 642.5 | 128.5 | 570.0 |
+
+## 6 Masters hardened again
+
+The two changed masters and both front-end variants were hardened at
+full size in the work build, side by side with mc_ecc and its ecc2
+variant, which were rebuilt because the stage stamps now hash each
+master's own RTL files. mc_ecc's views came out bit for bit as frozen
+(mc_ecc_slow.lib 74a538271d4b). The final reports are listed in the
+table below, with the frozen masters of `runs/partitions.md` beside
+them.
+
+| Master | Cells (standard) | Utilization (%) | SS setup WNS (ps) | FF hold WNS (ps) | Frozen SS setup, FF hold (ps) |
+|---|---|---|---|---|---|
+| mc_channel, first run | | | -30.9 | | 3.5, 20.4 |
+| mc_channel, final | 33,441 (16,807) | 68.0 | 87.1 | 17.9 | 3.5, 20.4 |
+| mc_frontend | 37,314 (18,602) | 68.2 | 30.0 | 10.2 | 48.6, 6.0 |
+| mc_frontend, nch5 | 40,768 (20,308) | 68.4 | 16.9 | 6.9 | |
+| mc_ecc | 25,857 (13,082) | 69.1 | 9.3 | 7.5 | bit for bit |
+| mc_ecc, ecc2 | 25,858 (13,085) | 69.1 | -3.7 | 6.4 | inputs unchanged |
+
+The channel's first run missed setup at SS by 30.9 ps after detailed
+routing, where global routing had ended the repair at +26.7 ps. The
+worst path ran from the window's bank field through the scheduler to a
+window entry's code bit, and ended in four HB4 cells (460 ps) that the
+hold padding had put on that entry's input for the clk_ctrl paths from
+the command FIFO's slots, which the clk_div lag window asks to be
+slow. The padding had placed 1,721 HB4 cells on 475 window inputs.
+Commands from clk_ctrl now land in a clk_div input register before the
+window (commit c170cfb), so the padding sits in front of that register
+(489 HB4 cells on 69 endpoints), and the window's shift paths carry
+none. The channel's repairs also keep a setup margin of 60 ps (25
+before), for the 57 ps lost between global and detailed routing. A run
+with the larger margin alone ended global routing at +2.2 ps and was
+stopped for the input register. The final run ended global routing at
++68.0 ps and detailed routing at +87.1 ps, with no routing violation.
+
+The ecc2 variant's inputs are those of its frozen build, and its final
+report reads -3.7 ps of setup at SS inside the slice. The frozen
+build's report and view digests were not recorded, so whether this
+build matches it was not checked.
