@@ -916,6 +916,9 @@ address. It runs traffic on every channel in both modes, resets each
 domain alone in mid-traffic with an access in the first cycle after the
 reset ends, injects single-bit and double-bit errors from a DRAM model
 and reads back the error log. It also lints the RTL at four parameter
-points. Its last line gives the number of passed and failed checks, and
-it exits non-zero on any failure, on a build failure or when fewer
+points. A second testbench runs one crossing FIFO between unrelated
+clocks and between clk_ctrl and clk_div, at depths 4 and 16, through
+400 resets of either domain, both or overlapping, at random phases.
+The last line gives the number of passed and failed checks, and the
+script exits non-zero on any failure, on a build failure or when fewer
 checks ran than expected.
