@@ -169,3 +169,50 @@ The ecc2 variant's inputs are those of its frozen build, and its final
 report reads -3.7 ps of setup at SS inside the slice. The frozen
 build's report and view digests were not recorded, so whether this
 build matches it was not checked.
+
+## 7 Tops on the new masters
+
+chip9 (`make chip SIZE=full`), chip11 (`make chip11 SIZE=full`) and
+chip9-ecc2 (`make chip-variant SIZE=full VARIANT=ecc2`) were run in the
+work build at commit c170cfb (chip11 and chip9-ecc2 from d103e53, which
+changes only the specification) on the masters of section 6. Their
+placements with the trunk are runs/chip9-base-c170cfb.png,
+chip9-tool-c170cfb.png, chip11-tool-c170cfb.png and
+chip9-ecc2-tool-c170cfb.png. chip9's rerun came out bit for bit its
+baseline (mc_chip.odb 0a7e0af6b457), so its drc and lvs were skipped.
+`egeria-cts build` took 303 s on chip9 and 710 s on chip11, and
+`egeria-cts eco` 290 s on chip9-ecc2, against the 30-minute aim.
+
+chip9 was judged with signoff, drc and lvs included. Every bar passes
+but setup, as the table below shows (SS, ps).
+
+| Figure | Baseline | Tool | Bar |
+|---|---|---|---|
+| clk_ctrl spread, func late | 123.9 | 14.0 | pass (50) |
+| clk_div spread, func late | 159.4 | 2.8 | pass (100) |
+| clk_div lag, u_ch1 and u_ch3, late | 521.1, 328.7 | 440.2, 452.0 | pass (340 to 500) |
+| hold fails at FF, between partitions and in the channels | 108 | 0 | pass |
+| setup WNS between partitions, func | -69.8 | -78.3 | fail |
+| setup TNS between partitions, func | -837.7 | -1,671.9 | fail |
+| setup WNS between partitions, bypass | +180.2 | +171.7 | fail |
+| crossings inside the channels, setup, func | +69.4 | +119.3 | pass |
+| drc, lvs | pass | pass | pass |
+| trunk check | 93 mismatches | 1 mismatch | listed |
+
+The failing endpoints on both runs are the front end's command bus
+(u_cmd_slot.head) into the channels' command queue SRAMs, 33 paths
+into u_ch1 (-795.1 ps) and 19 into u_ch3 (-770.2 ps) on the tool's run
+against 19 and 16 on the baseline. The plan kept zero offsets, because
+the schedule's offsets dropped a clk_ctrl path to an output port by
+16.0 ps, so the balanced trunk took away the later channel arrivals
+(u_ch3 31 ps after u_fe on the baseline) that had helped those buses.
+The calibration test fails at both corners, as before.
+
+The flow's own final reports of the other two blocks are listed below
+(inter-partition setup at SS, WNS and TNS in ps). Their judges had not
+ended when this was written.
+
+| Block | Baseline | Tool |
+|---|---|---|
+| chip11 | -122.9, -469.8 | -57.9, -358.4 (two offsets kept) |
+| chip9-ecc2 | -73.4, -494.7 | -113.6, -2,085.6 |
