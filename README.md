@@ -550,7 +550,10 @@ part not yet built, each with its reason.
     offsets dropped an output port path by 16.0 ps), and chip11's and
     chip9-ecc2's judges had not ended at this writing
     (`runs/reset-crossings.md`, section 7). The reset-crossing check
-    covers registers with an asynchronous clear or set. The 40 registers
+    covers registers with an asynchronous clear or set, and it takes any
+    register that copies other registers' outputs bit for bit with no
+    enable as a synchronizer stage, so a copy whose output is then used
+    as data after a single stage would pass it. The 40 registers
     and 106 memories without one at full size (FIFO slots, the engine's
     window and burst data) are counted and not checked, and the crossing
     pointers, which change several bits at once when an end is cleared,
