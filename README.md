@@ -114,7 +114,14 @@ tests 1,113 and 11 expected failures, mock top 40, mini end to end on
 the re-hardened mini masters (setup +190.8 ps on the tool's run
 against +188.8 ps, every bar passing, trunk check 2 mismatches on the
 tool's run and 55 on the baseline), and the fault campaign with 20
-rows caught and D3 on its pending list.
+rows caught and D3 on its pending list. A clean-clone trial of commit
+dd55afd (with the engine's input register) passed in 3,214 s while
+full-size judges shared the machine: testbenches 1,014,556 checks, flow
+tests 191 and one skip, unit tests 1,113 and 11 expected failures, mock
+top 40, mini end to end (setup +114.5 ps on the tool's run against
++138.8 ps, a miss that mini's comparison prints; trunk check 1 mismatch
+on the tool's run and 37 on the baseline), and the fault campaign with
+20 rows caught and D3 on its pending list.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -162,7 +169,7 @@ names the commit and run it comes from, and each run has its record in
 | chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6); the same figures from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 5) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
-| Tops on the mended masters (commit c170cfb, work build) | chip9 routed and judged with drc and lvs; chip11 and chip9-ecc2 routed, their judges not ended at this writing | chip9: every bar but setup passes (clk_ctrl spread 123.9 to 14.0 ps at SS, hold fails 108 to 0); setup -78.3 ps (TNS -1,671.9) against -69.8 ps (TNS -837.7), bypass +171.7 against +180.2; flow reports chip11 -57.9 ps against -122.9, chip9-ecc2 -113.6 against -73.4 (`runs/reset-crossings.md`, section 7) |
+| Tops on the mended masters (commit c170cfb, work build) | chip9 and chip11 routed and judged with drc and lvs; chip9-ecc2 routed, its judges not ended at this writing | chip9: every bar but setup passes (clk_ctrl spread 123.9 to 14.0 ps at SS, hold fails 108 to 0); setup -78.3 ps (TNS -1,671.9) against -69.8 ps (TNS -837.7), bypass +171.7 against +180.2. chip11: setup passes (-71.9 against -124.9 ps, TNS -560.5 against -979.4), balance, hold, trunk, area, drc and lvs pass; lag at FF misses by 3.6 and 4.5 ps at u_ch2 and u_ch3, and signoff's slack check lists 4 items against 3. chip9-ecc2's flow report -113.6 against -73.4 ps (`runs/reset-crossings.md`, section 7) |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
 | Release 2.0 (target of commit 3ae0097) | not made: the second run ended with its session, and the machine's build folder was lost with it | no figures beyond section 9 (`runs/release-2.0.md`, section 10) |
@@ -547,9 +554,11 @@ part not yet built, each with its reason.
     meets every bar but setup (-78.3 ps WNS and -1,671.9 ps TNS against
     the baseline's -69.8 and -837.7, on the front end's command bus into
     u_ch1 and u_ch3, with zero offsets kept because the schedule's
-    offsets dropped an output port path by 16.0 ps), and chip11's and
-    chip9-ecc2's judges had not ended at this writing
-    (`runs/reset-crossings.md`, section 7). The reset-crossing check
+    offsets dropped an output port path by 16.0 ps). chip11 meets setup
+    (-71.9 ps against -124.9) and misses lag at FF at u_ch2 and u_ch3
+    (175.5 and 176.4 ps against 180) and signoff's slack check (4 items
+    against 3), neither examined yet. chip9-ecc2's judges had not ended
+    at this writing (`runs/reset-crossings.md`, section 7). The reset-crossing check
     covers registers with an asynchronous clear or set, and it takes any
     register that copies other registers' outputs bit for bit with no
     enable as a synchronizer stage, so a copy whose output is then used

@@ -208,9 +208,20 @@ the schedule's offsets dropped a clk_ctrl path to an output port by
 (u_ch3 31 ps after u_fe on the baseline) that had helped those buses.
 The calibration test fails at both corners, as before.
 
-The flow's own final reports of the other two blocks are listed below
-(inter-partition setup at SS, WNS and TNS in ps). Their judges had not
-ended when this was written.
+chip11 was judged with signoff, drc and lvs included, at 16:14 UTC
+(rerun bit for bit its baseline, mc_chip.odb 2c7200fa6694). The tool's
+run passes balance (clk_ctrl spread at SS 199.5 to 24.7 ps), hold,
+trunk, area and setup (func -71.9 ps, TNS -560.5, against -124.9 and
+-979.4; bypass +178.1 against +125.1), drc and lvs. It misses lag at
+FF, where u_ch2 and u_ch3 read 175.5 and 176.4 ps early against the
+window's 180 (the baseline 120.0 and 68.1), and other checks, where
+signoff's slack check lists 4 failing items against the baseline's 3.
+Neither miss was examined before landing. The trunk check finds 3
+mismatches on the tool's run.
+
+The flow's own final reports are listed below (inter-partition setup
+at SS, WNS and TNS in ps). chip9-ecc2's judges had not ended when this
+was written.
 
 | Block | Baseline | Tool |
 |---|---|---|
