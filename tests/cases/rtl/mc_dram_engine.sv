@@ -89,7 +89,7 @@ module mc_dram_engine #(
   always_ff @(posedge clk_div or negedge div_rst_n)
     if (!div_rst_n)       stage_valid <= 1'b0;
     else if (!ctrl_rst_n) stage_valid <= 1'b0;
-    else if (cmd_ready)   stage_valid <= cmd_valid;
+    else                  stage_valid <= (stage_valid && !fill) || (cmd_valid && cmd_ready);
 
   always_ff @(posedge clk_div)
     if (cmd_valid && cmd_ready) begin

@@ -571,4 +571,11 @@ part not yet built, each with its reason.
     runs in zero-delay simulation only. Each pad reset must be held for
     three cycles of every clock (specification, section 19), and no test
     holds one for less. Two planted FIFO faults and one chip fault went
-    unseen by the testbenches (section 4 of the record).
+    unseen by the testbenches (section 4 of the record). The full-size
+    channel and every top above were built at commit c170cfb, before a
+    review of the engine's input register found that it stayed valid
+    when its command entered the window in a cycle where the read return
+    FIFO had already stopped (the clk_div end of that FIFO can see a
+    clk_ctrl reset one edge before the take-up edge), so the command
+    could enter the window twice. The RTL is mended after them, and the
+    channel has not been hardened again with it.
