@@ -847,8 +847,8 @@ table.
        entered the response register. No command leaves the window
        after the clk_div take-up edge, and the window and the engine's
        input register are emptied at the edge after it, so writes not
-       yet on the DRAM pins by the take-up edge are lost. Bursts already on the pins complete, and their
-       read data is discarded.
+       yet on the DRAM pins by the take-up edge are lost. Bursts already
+       on the pins complete, and their read data is discarded.
    * - rst_div_n
      - DRAM engine, command window, read capture and the clk_div ends
        of the channel FIFOs
