@@ -849,6 +849,10 @@ which the search's fixed port side sees (chip11's first run kept zero
 offsets on a 19.1 ps loss on a clk_div path to an output port). Each
 clock's loss narrows its own range and its master's, so a master can be
 narrowed twice in one try, and a loss of up to 0.05 ps is not counted.
+When the schedule gives up after such a try, the note of the report
+names the clock with the largest loss, the sink that launches its worst
+path and that path's endpoint, for example "an output port path of
+clock clk_div (u_ch3/clk_div to dram_cmd[0]) drops by 38.8 ps".
 
 6.5.1 Flat schedule
 -------------------

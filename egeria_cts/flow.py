@@ -306,8 +306,10 @@ def _schedule_tns(problem, plan0, before, ratio, spread, ranges, info, correctio
         # makes that clock's output ports later, which the search did not see.
         # A generated clock moves with its master's offsets, so both narrow.
         if trial.output_drops:
-            name = min(trial.output_drops)
-            why = f"an output port path of clock {name} drops by {-trial.output_drops[name]:.1f} ps"
+            name = min(trial.output_drops, key=lambda clock: (trial.output_drops[clock], clock))
+            path = getattr(trial, "output_paths", {}).get(name)
+            where = f" ({path.launch} to {getattr(path, 'worst_end', None) or 'a port'})" if path else ""
+            why = f"an output port path of clock {name}{where} drops by {-trial.output_drops[name]:.1f} ps"
             for name, drop in trial.output_drops.items():
                 generated = problem.clocks[name].generated
                 for clock in {name, generated.master if generated else name}:

@@ -16,6 +16,7 @@ class Slacks:
     def __init__(self, problem, clock_terms, paths=None):
         self.modes = {}
         self.output_drops = {}
+        self.output_paths = {}
         for mode in problem.modes:
             setups, holds, slow_holds, drops, total = [], [], [], [], 0.0
             for path in scheduled(problem, paths):
@@ -33,7 +34,9 @@ class Slacks:
                     drops.append(drop)
                     if path.launch is not None and drop < -0.05:
                         clock = problem.sinks[path.launch].clock
-                        self.output_drops[clock] = min(self.output_drops.get(clock, 0.0), drop)
+                        if drop < self.output_drops.get(clock, 0.0):
+                            self.output_drops[clock] = drop
+                            self.output_paths[clock] = path
                     continue
                 setups.append(path.setup + terms[0])
                 total += sum(min(0.0, value + terms[0]) for value in path.setup_ends)

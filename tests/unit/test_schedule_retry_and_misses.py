@@ -288,6 +288,45 @@ def test_generated_clock_narrows_its_master_too(monkeypatch):
     assert info["kept"] and plan is trials[1], info["note"]
 
 
+def output_paths(outputs):
+    """two_clock_paths with each output given as sink: (setup, endpoint)."""
+    paths = two_clock_paths({})
+    paths += [FlatPath(sink, None, "func", [setup], 300.0, 300.0, end) for sink, (setup, end) in outputs.items()]
+    return paths
+
+
+def test_given_up_note_names_the_clock_with_the_largest_loss(monkeypatch):
+    # clk_ctrl comes first in name order but loses only 2 ps at every try.
+    problem = stub_clocks({"clk_ctrl": ["a1", "a2"], "clk_div": ["b1", "b2"]})
+    paths = output_paths({"a2": (2.0, "rsp_out[1]"), "b2": (1.0, "dram_cmd[0]")})
+    later = {"a2": 4.0, "b2": 7.84}
+    plan, info, ranges, trials = run_stub_schedule(monkeypatch, problem, paths, [later] * 5)
+    assert len(trials) >= 2 and not info["kept"], f"{len(trials)} tries: {info['note']}"
+    assert info["offsets"] == 0 and all(plan is not trial for trial in trials), info["note"]
+
+    note = info["note"]
+    assert "clock clk_div (b2 to dram_cmd[0])" in note, note
+    assert "drops by 6.8 ps" in note, note
+    assert "clk_ctrl" not in note and "rsp_out[1]" not in note, note
+
+
+def test_given_up_note_takes_the_loss_below_the_floor(monkeypatch):
+    # clk_ctrl's output reads 11.5 ps later but had 8 ps to spare, so it
+    # loses 3.5 ps. b3 reads later than b2, but b2 was failing already and
+    # loses 5.2 ps below its own slack.
+    problem = stub_clocks({"clk_ctrl": ["a1", "a2"], "clk_div": ["b1", "b2", "b3"]})
+    paths = output_paths({"a2": (8.0, "rsp_out[1]"), "b2": (-6.0, "dram_cmd[0]"), "b3": (3.0, "dram_cmd[1]")})
+    later = {"a2": 11.5, "b2": 5.2, "b3": 7.0}
+    plan, info, ranges, trials = run_stub_schedule(monkeypatch, problem, paths, [later] * 5)
+    assert len(trials) >= 2 and not info["kept"], f"{len(trials)} tries: {info['note']}"
+    assert info["offsets"] == 0 and all(plan is not trial for trial in trials), info["note"]
+
+    note = info["note"]
+    assert "clock clk_div (b2 to dram_cmd[0])" in note, note
+    assert "drops by 5.2 ps" in note, note
+    assert "clk_ctrl" not in note and "b3" not in note, note
+
+
 # ==================================================================
 # Measured misses of an eco pass
 # ==================================================================

@@ -227,3 +227,53 @@ was written.
 |---|---|---|
 | chip11 | -122.9, -469.8 | -57.9, -358.4 (two offsets kept) |
 | chip9-ecc2 | -73.4, -494.7 | -113.6, -2,085.6 |
+
+## 8 Misses of section 7 examined
+
+The databases of section 7 were read again after landing. Nothing was
+changed in the tool or the flow for these findings.
+
+chip11's lag at FF. The routed clk_ctrl reaches u_ch2 and u_ch3 about
+19 ps later at SS than the plan's refinement timed it, while the other
+sinks lie within 5 ps. A session of OpenSTA on the tool run's netlist
+and SPEF, reading the rise arrival at every trunk buffer input, puts
+the difference on two stages of the branch that feeds both channels,
+listed in the table below (SS, ps).
+
+| Stage | Planned | Routed |
+|---|---|---|
+| egeria_clk_ctrl_buf5 to buf6 (egeria_clk_ctrl_net5) | 53.2 | 67.2 |
+| egeria_clk_ctrl_buf6 to buf7 and buf8 | 37.6, 37.9 | 47.1 |
+| every other stage to u_ch2, u_ch3, u_ch0 and u_ch4 | | within 2.8 of the plan |
+
+The trunk check lists egeria_clk_ctrl_net5 at 151.4 um routed against
+125.0 um planned, 13.2 um of it on M7, so the router left the guide on
+that net. The plan aimed the lag near the low end of the range that
+the channel's own clk_ctrl to clk_div hold crossing leaves at FF
+(189.5 to 234.4 ps without derate, u_ch2 planned at 205.7), so 16 ps
+of extra clk_ctrl delay took the early lag 4.5 ps under the window.
+The register lag (clk_div to clk_ctrl at the registers, insertion
+included) reads 194.4 ps there and is inside the window.
+
+chip11's slack check. The fourth item is the host inputs in bypass at
+SS (host_req_op[0] to the front end, -3.2 ps on 2 of 1,304 endpoints,
++10.8 ps on the baseline). The tool's clk_host trunk reaches u_fe 16.4
+ps earlier than the stock net (97.8 against 114.2 ps at SS, slew 94.2
+against 130.9 ps), which moves that much slack from the host inputs to
+the host outputs: output setup in bypass goes from -144.4 ps on 9
+endpoints to -115.5 ps on 4. The tool plans no latency for a clock
+with one sink against its port paths, so this is listed as a weakness.
+
+chip9's zero offsets. The schedule was run again on chip9's inputs
+with a probe that prints every port path whose setup the trial offsets
+lower, and it came to the same decision ("rejected, an output port
+path of clock clk_ctrl drops by 16.0 ps"). Its one trial put the
+channels' clk_div paths to the DRAM output ports 34.8 to 38.8 ps
+later, where they already read -9.1 to -16.0 ps at zero offsets, and
+the front end's div_phase port path 16.0 ps later (-253.7 ps at zero
+offsets, listed as unfixable). The narrowed ranges left no offset with
+a gain, and the note names the first clock in name order rather than
+the larger drop, which was clk_div's. The planned balance therefore
+kept the channels level with the front end, where the stock tree had
+them up to 31 ps later, and the front end's command bus lost that
+skew.
