@@ -274,3 +274,35 @@ left no figures beyond those of section 9. It was not started again,
 because the test chip's reset mend (`runs/reset-crossings.md`) changes
 the RTL of mc_frontend and mc_channel, so every master of release 2.0
 would have been hardened from RTL that is no longer the design's.
+
+## 11 Third run, partitions
+
+The release target of commit f1672b0, which holds the reset mend and
+the engine's input register change, was started from a clean clone
+into an empty build folder at 17:00:34 UTC on 2026-12-25. Beside it
+the work build hardened the channel again (17:00 to 17:41) and then
+ran chip9 and chip11 (`runs/reset-crossings.md`, section 9). The five
+masters and their views were done at 18:32:54, 1 h 32 min after the
+start, against 2 h 33 min at the first run.
+
+The run was then stopped by hand (SIGSTOP on its processes) as it
+began to place the three tops, because its nine top routes and the
+work build's routes and signoff runs together would have gone past
+the machine's 47 GB, the cause of the first run's stop. The stopped
+processes end with the session, and the target, run again in the
+same clone and build folder, starts from the placement, since the
+stage stamps hash the inputs' content.
+
+Every .lib, .lef, .v and insertion file of the three view folders
+(full, full-nch5, full-ecc2) is byte for byte that of the work build,
+30 files in all. The slow views' digests are listed in the table below
+(sha256, first 12 digits).
+
+| View | Digest |
+|---|---|
+| full/mc_channel/mc_channel_slow.lib | dc4403a8ffc3 |
+| full/mc_channel/mc_channel_fast.lib | c17c22313146 |
+| full/mc_ecc/mc_ecc_slow.lib | 74a538271d4b (frozen) |
+| full/mc_frontend/mc_frontend_slow.lib | e28530413d5f |
+| full-nch5/mc_frontend/mc_frontend_slow.lib | 1876ab9d0bec |
+| full-ecc2/mc_ecc/mc_ecc_slow.lib | 716a0f0b4706 |
