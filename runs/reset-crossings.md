@@ -277,3 +277,59 @@ the larger drop, which was clk_div's. The planned balance therefore
 kept the channels level with the front end, where the stock tree had
 them up to 31 ps later, and the front end's command bus lost that
 skew.
+
+## 9 Channel hardened again and the tops run again
+
+The full channel was hardened again at commit e127549 in the work
+build, and its final report closes both corners with no routing
+violation (SS setup +95.4 ps, FF hold +19.7 ps, 16,723 standard cells,
+611 HB4 cells, utilization 67.8%). The release run of commit f1672b0
+built the same views byte for byte from a clean clone
+(`runs/release-2.0.md`, section 11). chip9, chip11 and chip9-ecc2 were
+then run in the work build at commit 340d8ea, whose tool differs from
+c170cfb's only in the wording of the schedule's note. Their placements
+with the trunk are runs/chip9-base-340d8ea.png and
+chip9-tool-340d8ea.png.
+
+chip9 (`make chip SIZE=full`, 17:41 to 19:32 UTC) was judged with
+signoff, drc and lvs included. The rerun came out bit for bit its
+baseline (mc_chip.odb 7ac70c8f94bb), so its drc and lvs were skipped.
+The new baseline reads -97.7 ps, inside the floorplan condition's -50
+to -100 ps. Every bar passes but setup TNS, as the table below shows
+(SS, ps).
+
+| Figure | Baseline | Tool | Bar |
+|---|---|---|---|
+| clk_ctrl spread, func late | 124.2 | 7.1 | pass (50) |
+| clk_div spread, func late | 99.8 | 6.5 | pass (100) |
+| clk_div lag at FF early, lowest | 206.5 (u_ch3) | 202.6 (u_ch0) | pass (180 to 280) |
+| clk_div lag at SS late, highest | 504.5 (u_ch1) | 442.8 (u_ch3) | pass (340 to 500) |
+| hold fails at FF, between partitions and in the channels | 128 | 0 | pass |
+| setup WNS between partitions, func | -97.7 | -96.6 | pass |
+| setup TNS between partitions, func | -868.6 | -1,209.3 | fail |
+| setup WNS between partitions, bypass | +152.3 | +153.4 | pass |
+| crossings inside the channels, setup, func | +49.1 | +114.3 | pass |
+| other checks, failing items (electrical, slack) | 4, 6 | 2, 3 | pass |
+| drc, lvs | pass | pass | pass |
+| chip standard cell area (um2) | 18,618.0 | 18,630.4 | pass (19,176.6) |
+| trunk check | 87 mismatches | 2 mismatches | listed |
+
+The failing endpoints are again the front end's command bus
+(u_cmd_slot.head) into the command queue SRAMs of u_ch1 and u_ch3, 58
+on the tool's run against 52. The plan kept zero offsets. Its tns
+schedule raised the planned endpoint TNS from -1,603.9 to -176.2 ps,
+and the flat timing refused it. The note keeps the reason of the
+second try only, at half size, where the DRAM address output
+dram_addr[27] fell from 11.5 ps at zero offsets to -6.8 ps. Two probes
+with tool changes that were not committed (a second try at the share
+that the first try's endpoints allow, and port holds below the margin
+left free) timed the full offsets at -76.3 ps WNS and -322.0 ps TNS
+between partitions. Their bound endpoints were the channels' clk_div
+paths to the DRAM address outputs (dram_addr[51] from 9.9 to -4.7 ps,
+dram_addr[38] from 10.3 to -2.6 ps) and clk_host's, although clk_host
+has no offset: host_req_ready fell from -20.1 to -21.5 ps and two host
+inputs' hold at SS from 20.5 to 19.0 ps, which fits clk_host reaching
+u_fe about 1.4 ps later in the plan with offsets. Where that change
+comes from in the planner was not examined. Neither probe found a
+share of the offsets that keeps every floor, so the changes were
+dropped. The calibration test fails at both corners, as before.
