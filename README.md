@@ -157,7 +157,7 @@ names the commit and run it comes from, and each run has its record in
 |---|---|---|
 | Specification and review table | written | `doc/spec.rst`, `doc/spec_bars.rst`, `doc/design_review.rst` (findings from the runs F1 and F2, reviews of sections 6, 7 and 8); every document parses with docutils |
 | Test chip RTL, full and mini | built; a reset of one domain reaches the others only through their own synchronizers, and the crossing FIFOs restart by handshake (commit 260469d) | smoke and crossing FIFO testbenches 1,013,768 checks pass; the reset-crossing check passes at the four parameter points and fails on the RTL of commit 88645dd with 165 to 485 registers (`runs/reset-crossings.md`) |
-| Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine; full-size mc_channel and mc_frontend (base, nch5) hardened again from the mended RTL at commit c170cfb in the work build | the frozen masters close at SS and FF at both sizes (`runs/partitions.md`, section 12); the new ones close at SS by 87.1 (channel), 30.0 and 16.9 ps (front end, nch5), FF hold 17.9, 10.2 and 6.9 ps, and the routed front end meets its new reset and crossing bounds at both corners (`runs/reset-crossings.md`, sections 5 and 6) |
+| Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine; full-size mc_frontend (base, nch5) hardened again from the mended RTL at commit c170cfb and mc_channel at commit e127549 in the work build; the release run of commit f1672b0 built every full-size view byte for byte the same from a clean clone | the frozen masters close at SS and FF at both sizes (`runs/partitions.md`, section 12); the new ones close at SS by 95.4 (channel), 30.0 and 16.9 ps (front end, nch5), FF hold 19.7, 10.2 and 6.9 ps, and the routed front end meets its new reset and crossing bounds at both corners (`runs/reset-crossings.md`, sections 5, 6 and 9; `runs/release-2.0.md`, section 11) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
 | Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 680 and flow tests 90 pass, mock top 32 |
 | Fault campaign | all 25 rows at commit 0833a57 in the clean-clone trial: 20 caught, 3 equivalent, C1 retired (its line was deleted with the reset budgets) and D3 missed, on the pending list with its reason | `runs/ci-and-faults.md` |
@@ -169,9 +169,10 @@ names the commit and run it comes from, and each run has its record in
 | chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6); the same figures from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 5) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
-| Tops on the mended masters (commit c170cfb, work build) | chip9 and chip11 routed and judged with drc and lvs; chip9-ecc2 routed, its judges not ended at this writing | chip9: every bar but setup passes (clk_ctrl spread 123.9 to 14.0 ps at SS, hold fails 108 to 0); setup -78.3 ps (TNS -1,671.9) against -69.8 ps (TNS -837.7), bypass +171.7 against +180.2. chip11: setup passes (-71.9 against -124.9 ps, TNS -560.5 against -979.4), balance, hold, trunk, area, drc and lvs pass; lag at FF misses by 3.6 and 4.5 ps at u_ch2 and u_ch3, and signoff's slack check lists 4 items against 3. chip9-ecc2's flow report -113.6 against -73.4 ps (`runs/reset-crossings.md`, section 7) |
+| Tops on the mended masters (commit 340d8ea, work build, channel of commit e127549) | chip9 routed and judged with drc and lvs; chip11 and chip9-ecc2 not yet judged at this writing | chip9: every bar but setup TNS passes (clk_ctrl spread 124.2 to 7.1 ps at SS, hold fails 128 to 0, setup WNS -96.6 against -97.7 ps, bypass +153.4 against +152.3); TNS -1,209.3 against -868.6 ps, on the front end's command bus into u_ch1 and u_ch3 with zero offsets kept (`runs/reset-crossings.md`, section 9). The runs at commit c170cfb, before the channel's last change, are in section 7 of that record |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
+| Release 2.0 (target of commit f1672b0) | not made: run from a clean clone, stopped by hand after the partitions so that the work build's tops had the machine's memory | five masters and views in 1 h 32 min, byte for byte the work build's (`runs/release-2.0.md`, section 11) |
 | Release 2.0 (target of commit 3ae0097) | not made: the second run ended with its session, and the machine's build folder was lost with it | no figures beyond section 9 (`runs/release-2.0.md`, section 10) |
 | Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
@@ -519,8 +520,13 @@ part not yet built, each with its reason.
     from a clean clone into an empty build folder at 22:50 UTC on
     2026-12-24 and ended with its session; the machine was then laid
     anew without its build folder, so that run left no figures
-    (`runs/release-2.0.md`, section 10). It was not started again,
-    because the reset mend (item 27) changed the RTL of two masters.
+    (`runs/release-2.0.md`, section 10). A third run, of commit f1672b0,
+    was started from a clean clone into an empty build folder at 17:00
+    UTC on 2026-12-25. Its five masters and views took 1 h 32 min and
+    came out byte for byte those of the work build, and it was stopped
+    by hand as it began to place the tops, so that the work build's
+    tops could have the machine's memory (`runs/release-2.0.md`,
+    section 11). Its tops, their routes and judges have not run.
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and
@@ -549,16 +555,28 @@ part not yet built, each with its reason.
 27. The reset mend of the test chip (commit 260469d,
     `runs/reset-crossings.md`) changes the RTL of mc_frontend and
     mc_channel, so every full-size figure of chip9, chip9-ecc2, chip11
-    and the releases in this list and in the status table comes from
-    masters hardened from the earlier RTL. On the mended masters chip9
-    meets every bar but setup (-78.3 ps WNS and -1,671.9 ps TNS against
-    the baseline's -69.8 and -837.7, on the front end's command bus into
-    u_ch1 and u_ch3, with zero offsets kept because the schedule's
-    offsets dropped an output port path by 16.0 ps). chip11 meets setup
-    (-71.9 ps against -124.9) and misses lag at FF at u_ch2 and u_ch3
-    (175.5 and 176.4 ps against 180) and signoff's slack check (4 items
-    against 3), neither examined yet. chip9-ecc2's judges had not ended
-    at this writing (`runs/reset-crossings.md`, section 7). The reset-crossing check
+    and the releases in this list and in the status table, other than
+    those of sections 7 to 9 of that record, comes from masters hardened
+    from the earlier RTL. The full channel was hardened a second time at
+    commit e127549, whose engine input register no longer lets a
+    command enter the window twice. On it, at commit 340d8ea, chip9
+    meets every bar but setup TNS (-1,209.3 ps against the baseline's
+    -868.6, WNS -96.6 against -97.7), on the front end's command bus into
+    u_ch1 and u_ch3. The plan kept zero offsets because the flat timing
+    refused the schedule's offsets on the DRAM address outputs, which
+    the offsets took below zero at full and at half size, and probes
+    showed clk_host, which has no offset, reaching u_fe about 1.4 ps
+    later in the plan with offsets, which was not examined (section 9).
+    chip11 and chip9-ecc2 on this channel had not been judged at this
+    writing. On the channel of commit c170cfb (section 7) chip9 missed setup WNS
+    and TNS, and chip11 met setup and missed lag at FF at u_ch2 and
+    u_ch3 (175.5 and 176.4 ps against 180), because the router took
+    egeria_clk_ctrl_net5 26 um past its guide, partly on M7, which made
+    clk_ctrl 19 ps late at both channels. Its slack check listed one
+    item more than the baseline's, the host inputs in bypass at -3.2
+    ps, because the tool's clk_host trunk reaches u_fe 16.4 ps earlier
+    than the stock net, and the tool plans no latency for a clock with
+    one sink against its port paths (section 8). The reset-crossing check
     covers registers with an asynchronous clear or set, and it takes any
     register that copies other registers' outputs bit for bit with no
     enable as a synchronizer stage, so a copy whose output is then used
@@ -571,11 +589,4 @@ part not yet built, each with its reason.
     runs in zero-delay simulation only. Each pad reset must be held for
     three cycles of every clock (specification, section 19), and no test
     holds one for less. Two planted FIFO faults and one chip fault went
-    unseen by the testbenches (section 4 of the record). The full-size
-    channel and every top above were built at commit c170cfb, before a
-    review of the engine's input register found that it stayed valid
-    when its command entered the window in a cycle where the read return
-    FIFO had already stopped (the clk_div end of that FIFO can see a
-    clk_ctrl reset one edge before the take-up edge), so the command
-    could enter the window twice. The RTL is mended after them, and the
-    channel has not been hardened again with it.
+    unseen by the testbenches (section 4 of the record).
