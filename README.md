@@ -564,9 +564,12 @@ part not yet built, each with its reason.
     -868.6, WNS -96.6 against -97.7), on the front end's command bus into
     u_ch1 and u_ch3. The plan kept zero offsets because the flat timing
     refused the schedule's offsets on the DRAM address outputs, which
-    the offsets took below zero at full and at half size, and probes
+    the offsets took below zero at full and at half size. Probes also
     showed clk_host, which has no offset, reaching u_fe about 1.4 ps
-    later in the plan with offsets, which was not examined (section 9).
+    later in the plan with the full offsets, because the lanes, assigned
+    after the balance, moved its trunk net off a grid line that a
+    clk_ctrl run then claimed (item 20), and that loss alone would also
+    have refused the offsets (section 9).
     chip11 and chip9-ecc2 on this channel had not been judged at this
     writing. On the channel of commit c170cfb (section 7) chip9 missed setup WNS
     and TNS, and chip11 met setup and missed lag at FF at u_ch2 and

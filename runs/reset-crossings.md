@@ -328,8 +328,13 @@ between partitions. Their bound endpoints were the channels' clk_div
 paths to the DRAM address outputs (dram_addr[51] from 9.9 to -4.7 ps,
 dram_addr[38] from 10.3 to -2.6 ps) and clk_host's, although clk_host
 has no offset: host_req_ready fell from -20.1 to -21.5 ps and two host
-inputs' hold at SS from 20.5 to 19.0 ps, which fits clk_host reaching
-u_fe about 1.4 ps later in the plan with offsets. Where that change
-comes from in the planner was not examined. Neither probe found a
+inputs' hold at SS from 20.5 to 19.0 ps. A third probe printed the
+clk_host trunk of each plan that the flat timing read. Its planned
+arrival is the same in all three (125.9 ps at SS), but in the plan
+with the full offsets the lanes, which are assigned after the balance,
+moved the run of egeria_clk_host_net0 from x = 245.655 to 248.040 um,
+off a grid line that a clk_ctrl run of that plan claimed, with two
+jogs of 2.4 um, and the refinement does not correct a clock with one
+sink. Neither probe found a
 share of the offsets that keeps every floor, so the changes were
 dropped. The calibration test fails at both corners, as before.
