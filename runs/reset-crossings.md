@@ -338,3 +338,40 @@ jogs of 2.4 um, and the refinement does not correct a clock with one
 sink. Neither probe found a
 share of the offsets that keeps every floor, so the changes were
 dropped. The calibration test fails at both corners, as before.
+
+chip11 (`make chip11 SIZE=full`, 18:44 to 20:54 UTC) was judged the
+same way; its rerun came out bit for bit its baseline. A first start at
+18:33 planned the tool's run while uncommitted probe changes were in
+the checkout, so it was stopped before routing and started again. The
+new baseline reads -106.2 ps, 6.2 ps outside the floorplan condition,
+as on every chip11 floorplan before (item 22 of the README). The
+tool's run passes every bar but setup, as the table below shows (SS,
+ps); runs/chip11-base-340d8ea.png and chip11-tool-340d8ea.png show the
+placements.
+
+| Figure | Baseline | Tool | Bar |
+|---|---|---|---|
+| clk_ctrl spread, func late | 203.2 | 24.6 | pass (50) |
+| clk_div lag at FF early, u_ch2 and u_ch3 | | 184.4, 184.0 | pass (180 to 280) |
+| hold fails at FF | 0 | 0 | pass |
+| setup WNS between partitions, func | -106.2 | -125.7 | fail |
+| setup TNS between partitions, func | -548.6 | -905.7 | fail |
+| setup WNS between partitions, bypass | +143.8 | +124.3 | fail |
+| other checks, failing items (slack, electrical, macros) | 3, 4, 1 | 3, 4, 1 | pass |
+| drc, lvs | pass | pass | pass |
+| chip standard cell area (um2) | 22,820.5 | 22,819.6 | pass (23,505.1) |
+| trunk check | 103 mismatches | 3 mismatches | listed |
+
+The plan kept zero offsets ("an output port path of clock clk_div
+(u_ch1/clk_div to dram_addr[14]) drops by 19.7 ps"), and its trunk is
+the one of section 7, with the same three nets flagged by the trunk
+check (egeria_clk_ctrl_net5 again 151.4 um routed against 125.0 um).
+u_ch2 and u_ch3 again read their lag about 17 ps under the plan, which
+this time left 4 ps above the window. The worst paths are the front
+end's command bus into u_ch1's command queue SRAM (-125.7 ps, 25
+failing endpoints), where the baseline's are the channels' cmd_ready
+into the front end (-106.2 ps, 10 endpoints), since the stock tree
+reaches the channels late. At commit c170cfb the same plan routed at
+-71.9 ps against a baseline of -124.9 ps, so on this floorplan too the
+setup bar is decided by the flow's variation around a balanced trunk
+(README, item 1).
