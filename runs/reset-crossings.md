@@ -352,7 +352,7 @@ placements.
 | Figure | Baseline | Tool | Bar |
 |---|---|---|---|
 | clk_ctrl spread, func late | 203.2 | 24.6 | pass (50) |
-| clk_div lag at FF early, u_ch2 and u_ch3 | | 184.4, 184.0 | pass (180 to 280) |
+| clk_div lag at FF early, u_ch2 and u_ch3 | 121.7, 69.5 | 184.4, 184.0 | pass (180 to 280) |
 | hold fails at FF | 0 | 0 | pass |
 | setup WNS between partitions, func | -106.2 | -125.7 | fail |
 | setup TNS between partitions, func | -548.6 | -905.7 | fail |
