@@ -237,7 +237,9 @@ part not yet built, each with its reason.
    b7ce369) would give the room, but the offsets they allowed moved the
    clock's target and a port path on replanning, so run K at commit
    4911080 fell back to run I's list, and they were taken out again
-   (`runs/chip9.md`, section 12.5).
+   (`runs/chip9.md`, section 12.5). The runs on the
+   mended masters, where chip9 misses TNS and chip11 misses WNS and TNS
+   with zero offsets on the front end's command bus, are in item 27.
 2. The schedule plans on the flat boundary timing of the planned trunk
    (specification, section 6.5.1), which is taken at the clock-tree
    step with the top's signal wires estimated from placement. Without
@@ -410,8 +412,14 @@ part not yet built, each with its reason.
     are assigned after the balance, so the plan's own figures lack their
     wire (1.8 to 6.6 ps on a 135 um stage) until the refinement measures
     it, and a run that changes length between passes can swap lanes with
-    another (J3). The via fit counts the router's vias, while the model
-    puts one at each planned corner (J4). J6 (the crossings and the
+    another (J3). A lane move also reaches a clock that the refinement
+    does not correct: in chip9's plan with the full offsets at commit
+    340d8ea the lanes moved clk_host's trunk net 2.4 um off a line that
+    a clk_ctrl run took, which made clk_host about 1.4 ps later at u_fe,
+    and its port paths alone would have refused the offsets
+    (`runs/reset-crossings.md`, section 9). The via fit counts the
+    router's vias, while the model puts one at each planned corner
+    (J4). J6 (the crossings and the
     second check that the flat timing left out) and J7 (two edges of an
     estimated signal tree over one stretch) are mended after the release
     commit.
