@@ -169,7 +169,7 @@ names the commit and run it comes from, and each run has its record in
 | chip9-ecc2: baseline and the tool's eco | baseline bit for bit as frozen (commit facdcf6) on a new machine; eco at commit 1fceecb routed and judged without drc and lvs | eco replans clk_ctrl; balance, lag, hold, trunk and area pass, setup -85.0 ps (TNS -1,035.2) against -57.1 ps (TNS -381.8) (`runs/chip9-ecc2.md`, section 6); the same figures from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 5) |
 | chip9: tool run on the frozen baseline | routed and judged at release 1.1 (commit 8762a49), drc and lvs included; every bar passes | clk_ctrl spread at SS 140.1 ps stock, 33.1 ps tool; flat setup -60.0 ps (TNS -439.9) stock, -59.5 ps (TNS -368.9) tool; bypass +190.0 stock, +190.5 tool; hold inside the channels 47 failing stock, none tool (+21.6 ps) (`runs/release-1.1.md`); run E at commit 8f3bb5f missed setup WNS by 5.0 ps (`runs/chip9.md`, section 10) |
 | chip11: baseline, rerun, tool's first run | frozen on try E of the arrangement (commit 2ce70fc) by `make chip11 SIZE=full`; rerun bit for bit equal; the tool's first run made at that commit | flat setup at SS -117.7 ps stock, outside the condition's -50 to -100 ps after nine tries; the tool's run -160.9 ps with zero offsets (`runs/chip11.md`, sections 7 and 8); the same figures, lvs passing, from the release 2.0 run at commit e6b49b5 (`runs/release-2.0.md`, section 6) |
-| Tops on the mended masters (commit 340d8ea, work build, channel of commit e127549) | chip9 and chip11 routed and judged with drc and lvs; chip9-ecc2 not yet judged at this writing | chip9: every bar but setup TNS passes (clk_ctrl spread 124.2 to 7.1 ps at SS, hold fails 128 to 0, setup WNS -96.6 against -97.7 ps, bypass +153.4 against +152.3); TNS -1,209.3 against -868.6 ps, on the front end's command bus into u_ch1 and u_ch3 with zero offsets kept. chip11: every bar but setup passes (clk_ctrl spread 203.2 to 24.6 ps, lag, hold, trunk, other checks, area); setup -125.7 ps (TNS -905.7) against -106.2 ps (TNS -548.6), bypass +124.3 against +143.8, on the same bus into u_ch1 (`runs/reset-crossings.md`, section 9). The runs at commit c170cfb, before the channel's last change, are in section 7 of that record |
+| Tops on the mended masters (commit 340d8ea, work build, channel of commit e127549) | chip9, chip11 and chip9-ecc2 routed and judged with drc and lvs | chip9: every bar but setup TNS passes (clk_ctrl spread 124.2 to 7.1 ps at SS, hold fails 128 to 0, setup WNS -96.6 against -97.7 ps, bypass +153.4 against +152.3); TNS -1,209.3 against -868.6 ps, on the front end's command bus into u_ch1 and u_ch3 with zero offsets kept. chip11: every bar but setup passes (clk_ctrl spread 203.2 to 24.6 ps, lag, hold, trunk, other checks, area); setup -125.7 ps (TNS -905.7) against -106.2 ps (TNS -548.6), bypass +124.3 against +143.8, on the same bus into u_ch1. chip9-ecc2 (eco on chip9's plan, commit 6d1a494 with the tool of 340d8ea): every bar but setup passes (clk_ctrl spread 87.1 to 15.4 ps, hold fails 138 to 0); setup -103.8 ps (TNS -1,641.5) against -69.1 ps (TNS -632.5), bypass +146.2 against +180.9 (`runs/reset-crossings.md`, section 9). The runs at commit c170cfb, before the channel's last change, are in section 7 of that record |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
 | Release 2.0 (target of commit f1672b0) | not made: run from a clean clone, stopped by hand after the partitions so that the work build's tops had the machine's memory | five masters and views in 1 h 32 min, byte for byte the work build's (`runs/release-2.0.md`, section 11) |
@@ -582,8 +582,11 @@ part not yet built, each with its reason.
     -905.7 ps TNS against -106.2 and -548.6, bypass +124.3 against
     +143.8), with the same plan as at commit c170cfb and the worst path
     on the front end's command bus into u_ch1, where the same plan had
-    routed at -71.9 ps against a baseline of -124.9 ps. chip9-ecc2 on
-    this channel had not been judged at this writing. On the channel of commit c170cfb (section 7) chip9 missed setup WNS
+    routed at -71.9 ps against a baseline of -124.9 ps. chip9-ecc2's eco
+    on this channel meets every bar but setup (-103.8 ps WNS and
+    -1,641.5 ps TNS against -69.1 and -632.5, bypass +146.2 against
+    +180.9), on the same bus into u_ch1, with the zero offsets of chip9's
+    list kept. On the channel of commit c170cfb (section 7) chip9 missed setup WNS
     and TNS, and chip11 met setup and missed lag at FF at u_ch2 and
     u_ch3 (175.5 and 176.4 ps against 180), because the router took
     egeria_clk_ctrl_net5 26 um past its guide, partly on M7, which made

@@ -375,3 +375,32 @@ reaches the channels late. At commit c170cfb the same plan routed at
 -71.9 ps against a baseline of -124.9 ps, so on this floorplan too the
 setup bar is decided by the flow's variation around a balanced trunk
 (README, item 1).
+
+chip9-ecc2 (`make chip-variant SIZE=full VARIANT=ecc2`, 19:32 to 21:11
+UTC, commit 6d1a494, whose tool is that of 340d8ea) was judged the
+same way, on chip9's plan above; its rerun came out bit for bit its
+baseline. `egeria-cts eco` took 221 s. The re-hardened ECC slices
+arrived 62 ps later at SS than planned (241.8 against 179.8 ps), the
+local level left 46.7 ps of spread against the eco target of 41.0 ps,
+and the target level kept 32 of the 42 buffers (7 moved, 5 added, 3
+removed). Every bar but setup passes, as the table below shows (SS,
+ps); runs/chip9-ecc2-tool-6d1a494.png shows the placement.
+
+| Figure | Baseline | Tool | Bar |
+|---|---|---|---|
+| clk_ctrl spread, func late | 87.1 | 15.4 | pass (50) |
+| clk_div spread, func late | 102.2 | 6.5 | pass (100) |
+| hold fails at FF | 138 | 0 | pass |
+| setup WNS between partitions, func | -69.1 | -103.8 | fail |
+| setup TNS between partitions, func | -632.5 | -1,641.5 | fail |
+| setup WNS between partitions, bypass | +180.9 | +146.2 | fail |
+| other checks, failing items (electrical, slack) | 4, 6 | 2, 3 | pass |
+| drc, lvs | pass | pass | pass |
+| chip standard cell area (um2) | 18,618.4 | 18,624.0 | pass (19,176.9) |
+| trunk check | 91 mismatches | 1 mismatch | listed |
+
+The eco keeps the previous list's offsets, which are zero, so the
+balanced trunk again takes away the skew that the stock tree gives
+the front end's command bus: the worst path is that bus into u_ch1's
+command queue SRAM on both runs (-103.8 ps and 73 failing endpoints on
+the tool's run, -69.1 ps and 42 on the baseline).
