@@ -172,7 +172,7 @@ names the commit and run it comes from, and each run has its record in
 | Tops on the mended masters (commit 340d8ea, work build, channel of commit e127549) | chip9, chip11 and chip9-ecc2 routed and judged with drc and lvs | chip9: every bar but setup TNS passes (clk_ctrl spread 124.2 to 7.1 ps at SS, hold fails 128 to 0, setup WNS -96.6 against -97.7 ps, bypass +153.4 against +152.3); TNS -1,209.3 against -868.6 ps, on the front end's command bus into u_ch1 and u_ch3 with zero offsets kept. chip11: every bar but setup passes (clk_ctrl spread 203.2 to 24.6 ps, lag, hold, trunk, other checks, area); setup -125.7 ps (TNS -905.7) against -106.2 ps (TNS -548.6), bypass +124.3 against +143.8, on the same bus into u_ch1. chip9-ecc2 (eco on chip9's plan, commit 6d1a494 with the tool of 340d8ea): every bar but setup passes (clk_ctrl spread 87.1 to 15.4 ps, hold fails 138 to 0); setup -103.8 ps (TNS -1,641.5) against -69.1 ps (TNS -632.5), bypass +146.2 against +180.9 (`runs/reset-crossings.md`, section 9). The runs at commit c170cfb, before the channel's last change, are in section 7 of that record |
 | Mini: baseline and tool run | routed and judged in the CI trial at commit 9c10c42 | flat setup +102.8 ps stock and +66.5 ps tool, zero offsets kept (mini is not a bar) |
 | Trunk check on a routed chip | runs | chip9: 87 mismatches on the stock trunk, 1 net flagged on the tool's run of release 1.1 |
-| Release 2.0 (target of commit f1672b0) | not made: run from a clean clone, stopped by hand after the partitions so that the work build's tops had the machine's memory | five masters and views in 1 h 32 min, byte for byte the work build's (`runs/release-2.0.md`, section 11) |
+| Release 2.0 (target of commit f1672b0) | not made: run from a clean clone, paused by hand after the partitions so that the work build's tops had the machine's memory, resumed at 21:11 UTC and running at this writing | five masters and views in 1 h 32 min, byte for byte the work build's (`runs/release-2.0.md`, section 11) |
 | Release 2.0 (target of commit 3ae0097) | not made: the second run ended with its session, and the machine's build folder was lost with it | no figures beyond section 9 (`runs/release-2.0.md`, section 10) |
 | Release 2.0 (target of commit e6b49b5) | not made: run once from a clean clone, stopped by memory in chip11's baseline route and in chip9's signoff runs | partitions, chip9 and chip9-ecc2 baselines and reruns and chip11's rerun bit for bit as frozen; chip9's judge without signoff gives run I's figures; `egeria-cts` 547 to 1,008 s on a fully loaded machine (`runs/release-2.0.md`) |
 | Release 1.1 (commit 8762a49) | made: `make chip SIZE=full` from a clean clone into an empty build folder, drc and lvs on all three runs, 2 h 47 min | partitions and baseline bit for bit as before; every bar passes in both modes at both corners, setup by 0.6 ps of WNS; `egeria-cts build` 194 s against the 30-minute aim (`runs/release-1.1.md`) |
@@ -534,7 +534,9 @@ part not yet built, each with its reason.
     came out byte for byte those of the work build, and it was stopped
     by hand as it began to place the tops, so that the work build's
     tops could have the machine's memory (`runs/release-2.0.md`,
-    section 11). Its tops, their routes and judges have not run.
+    section 11). It was resumed at 21:11 UTC, once the work build's
+    runs had ended, and its tops were being placed and routed when this
+    was written; its judges cannot end within this session.
 24. Built again on a new machine, mc_channel_fast.lib has digest
     ca4102ea14af where the frozen chip9 record lists c7f4e3e87d4c. Every
     LEF, netlist and other Liberty file matches, and chip9's and

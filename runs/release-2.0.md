@@ -288,10 +288,12 @@ start, against 2 h 33 min at the first run.
 The run was then stopped by hand (SIGSTOP on its processes) as it
 began to place the three tops, because its nine top routes and the
 work build's routes and signoff runs together would have gone past
-the machine's 47 GB, the cause of the first run's stop. The stopped
-processes end with the session, and the target, run again in the
-same clone and build folder, starts from the placement, since the
-stage stamps hash the inputs' content.
+the machine's 47 GB, the cause of the first run's stop. It was resumed
+at 21:11, once the work build's runs had ended, and was placing and
+routing the tops when this was written. Its processes end with the
+session, and the target, run again in the same clone and build folder,
+goes on from the last finished stage, since the stage stamps hash the
+inputs' content.
 
 Every .lib, .lef, .v and insertion file of the three view folders
 (full, full-nch5, full-ecc2) is byte for byte that of the work build,
