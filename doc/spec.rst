@@ -876,7 +876,9 @@ and runs in the steps below.
 6. The flat sessions time the plan with the offsets, and the offsets
    are kept when the keep rule below passes. Otherwise steps 5 and 6
    are repeated once with every offset halved, and when that fails too
-   the zero-offset plan and its flat figures are the result.
+   the zero-offset plan and its flat figures are the result. The note
+   of the report then gives the reason of each try, the full size
+   first (on chip9 the DRAM address outputs refused both).
 
 When step 4 finds no offsets that gain, steps 5 and 6 are skipped. The
 refinement's bound (section 6.7) applies to each run, and the status

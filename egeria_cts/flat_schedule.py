@@ -268,7 +268,7 @@ def run(config, config_json, problem, staging, iterations):
 
     # The offsets refined and timed, and once more at half their size when they fail
     offsets = dict(plan1.offsets)
-    why = None
+    tries = []
     for attempt, share in enumerate((1.0, 0.5)):
         trial = {name: {corner: round(value * share, 2) for corner, value in values.items()}
                  for name, values in offsets.items()}
@@ -276,10 +276,10 @@ def run(config, config_json, problem, staging, iterations):
         try:
             plan2, _, refinement1, bound1, _ = _planned(problem, config_json, folder, iterations, trial, state)
         except InputError as error:
-            why = f"the refined offsets break a lag window ({error})"
+            tries.append((share, f"the refined offsets break a lag window ({error})"))
             continue
         if STATUS_ORDER.index(status_of(problem, plan2, bound1)) > zero_status:
-            why = f"the plan with the offsets ends {status_of(problem, plan2, bound1)}"
+            tries.append((share, f"the plan with the offsets ends {status_of(problem, plan2, bound1)}"))
             continue
         data1, timed1 = boundary.time_plan(config, config_json, problem, plan2,
                                            os.path.join(staging, "flat", f"offsets_{attempt + 1}"), boundary.FLAT_NOTE)
@@ -292,7 +292,11 @@ def run(config, config_json, problem, staging, iterations):
             share_note = "" if share == 1.0 else f" at {share:g} of their size"
             info["note"] += f"; kept on the flat timing{share_note}"
             return plan2, info, refinement1, bound1, data1, folder
-    _reject(info, why)
+        tries.append((share, why))
+
+    # every try's reason
+    sizes = {1.0: "at full size"}
+    _reject(info, ", and ".join(f"{sizes.get(share, f'at {share:g} of their size')} {why}" for share, why in tries))
     return zero
 
 

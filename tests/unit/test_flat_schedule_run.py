@@ -275,3 +275,36 @@ def test_schedule_figures_name_flat_timing_and_left_out_paths(monkeypatch, tmp_p
         assert planned["wns"] == pytest.approx(-80.0, abs=0.01), f"{mode}: {planned}"
         for key in ("paths", "tns", "hold_worst", "hold_slow_worst"):
             assert key in planned, f"{mode}: no {key} in {planned}"
+
+
+# ==================================================================
+# Report note
+# ==================================================================
+
+def dram_outputs(*failing):
+    """Setup at SS of two DRAM address outputs from u_ch0, those named failing at -5 ps."""
+    return [record("func", "ss", "to_ports", "setup", "u_ch0/tx_reg/CLK", end, -5.0 if end in failing else 10.0)
+            for end in ("dram_addr[0]", "dram_addr[1]")]
+
+
+def test_note_gives_each_refusal_full_size_first(monkeypatch, tmp_path):
+    full = loop_records(forward=-70.0, extra=dram_outputs("dram_addr[0]"))
+    half = loop_records(forward=-70.0, extra=dram_outputs("dram_addr[1]"))
+    bench = Bench(monkeypatch, [loop_records(extra=dram_outputs()), full, half])
+    _, info, _, _ = bench.run(tmp_path)
+    note = info["note"]
+    assert not info["kept"] and info["offsets"] == 0, note
+    assert note.endswith("zero offsets kept"), note
+    positions = [note.find(text) for text in ("at full size", "dram_addr[0]", "at 0.5 of their size", "dram_addr[1]")]
+    assert -1 not in positions and positions == sorted(positions), note
+
+
+def test_note_of_offsets_kept_at_half_size(monkeypatch, tmp_path):
+    full = loop_records(forward=-70.0, extra=dram_outputs("dram_addr[0]"))
+    half = loop_records(forward=-70.0, extra=dram_outputs())
+    bench = Bench(monkeypatch, [loop_records(extra=dram_outputs()), full, half])
+    _, info, _, _ = bench.run(tmp_path)
+    note = info["note"]
+    assert info["kept"], note
+    assert note.endswith("kept on the flat timing at 0.5 of their size"), note
+    assert "rejected" not in note and "dram_addr" not in note, note
