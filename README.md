@@ -123,9 +123,9 @@ top 40, mini end to end (setup +114.5 ps on the tool's run against
 on the tool's run and 37 on the baseline), and the fault campaign with
 20 rows caught and D3 on its pending list.
 The CI run of commit f1672b0 at its landing passed in 2,237 s. At
-commit 340d8ea (the schedule note's wording) the unit tests (1,115 and
-11 expected failures) and the flow tests (191 and one skip) were run
-in the checkout and pass.
+commit f581b3b (the schedule's notes) the unit tests (1,117 and 11
+expected failures) and the flow tests (191 and one skip) were run in
+the checkout and pass.
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
@@ -163,7 +163,7 @@ names the commit and run it comes from, and each run has its record in
 | Test chip RTL, full and mini | built; a reset of one domain reaches the others only through their own synchronizers, and the crossing FIFOs restart by handshake (commit 260469d) | smoke and crossing FIFO testbenches 1,014,556 checks pass in the clean-clone trial of commit dd55afd; the reset-crossing check passes at the four parameter points and fails on the RTL of commit 88645dd with 165 to 485 registers (`runs/reset-crossings.md`) |
 | Partitions, both sizes | hardened a third time; reproduced bit for bit on a new machine; full-size mc_frontend (base, nch5) hardened again from the mended RTL at commit c170cfb and mc_channel at commit e127549 in the work build; the release run of commit f1672b0 built every full-size view byte for byte the same from a clean clone | the frozen masters close at SS and FF at both sizes (`runs/partitions.md`, section 12); the new ones close at SS by 95.4 (channel), 30.0 and 16.9 ps (front end, nch5), FF hold 19.7, 10.2 and 6.9 ps, and the routed front end meets its new reset and crossing bounds at both corners (`runs/reset-crossings.md`, sections 5, 6 and 9; `runs/release-2.0.md`, section 11) |
 | Partition views | check arcs over clock slew by data slew (commit 74c5b05) | view tests 18 of 18 at each size, model against flat within 1.26 ps at data slews of 0, 60 and 200 ps; the earlier views fail them by up to 74 ps (`doc/spec_bars.rst`, section 10.4) |
-| Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 1,115 (11 expected failures) and flow tests 191 pass at commit 340d8ea, mock top 40 in the trial of commit dd55afd |
+| Planner, extractor, replay, refinement, trunk check | built | trunk runs of different nets on one grid line get lanes of their own (commit 434dfdc); vias and pin access in the wire model (commit 1865b96); flat boundary timing of the planned trunk (commit a18c9ca); reviewed (design review section 8, J1 to J7); the flat schedule (commit d92c563), reviewed before its first run (section 9, K1 to K11); unit tests 1,117 (11 expected failures) and flow tests 191 pass at commit f581b3b, mock top 40 in the trial of commit dd55afd |
 | Fault campaign | all 25 rows at commit 0833a57 in the clean-clone trial: 20 caught, 3 equivalent, C1 retired (its line was deleted with the reset budgets) and D3 missed, on the pending list with its reason | `runs/ci-and-faults.md` |
 | Top constraints | sign-off uncertainty, derate, drivers, loads, pad-clock budgets, reset bounds | signoff sdc and constrained pass on chip9's baseline; exceptions open on the clock groups that flat timing alone needs (commit 5a342df) |
 | chip9: baseline, rerun | built again from the new views, judged, frozen (commit 9ecc95c); built once more on a new machine at commit 9587cb4, bit for bit the frozen database | flat setup between partitions at SS -60.0 ps (TNS -439.9), inside the condition's -50 to -100 ps; the flow's report -57.4 ps; rerun bit for bit equal (`runs/chip9.md`, sections 8 and 12.1) |

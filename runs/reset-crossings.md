@@ -318,9 +318,10 @@ The failing endpoints are again the front end's command bus
 (u_cmd_slot.head) into the command queue SRAMs of u_ch1 and u_ch3, 58
 on the tool's run against 52. The plan kept zero offsets. Its tns
 schedule raised the planned endpoint TNS from -1,603.9 to -176.2 ps,
-and the flat timing refused it. The note keeps the reason of the
-second try only, at half size, where the DRAM address output
-dram_addr[27] fell from 11.5 ps at zero offsets to -6.8 ps. Two probes
+and the flat timing refused it. The note of this run keeps the
+reason of the second try only, at half size, where the DRAM address
+output dram_addr[27] fell from 11.5 ps at zero offsets to -6.8 ps
+(from commit f581b3b it gives both tries). Two probes
 with tool changes that were not committed (a second try at the share
 that the first try's endpoints allow, and port holds below the margin
 left free) timed the full offsets at -76.3 ps WNS and -322.0 ps TNS
