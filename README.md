@@ -445,7 +445,10 @@ part not yet built, each with its reason.
     ps against the condition's -50 to -100 ps, decided each time by
     u_ch2's cmd_ready into the front end, which the stock tree reaches
     late. The condition stays listed with try E's figure, and chip11 is
-    frozen on that arrangement with a bit-for-bit rerun. The tool's first
+    frozen on that arrangement with a bit-for-bit rerun. On the mended
+    masters the same arrangement's baseline reads -124.9 ps (channel of
+    commit c170cfb) and -106.2 ps (channel of commit e127549), both
+    outside the condition (`runs/reset-crossings.md`, sections 7 and 9). The tool's first
     run on it, at commit 2ce70fc, kept zero offsets (a port path's setup
     would have fallen by 19.1 ps) and ended `outside`, with u_ch2's
     crossing setup planned 0.1 ps short. It routed at -160.9 ps flat
