@@ -122,10 +122,15 @@ top 40, mini end to end (setup +114.5 ps on the tool's run against
 +138.8 ps, a miss that mini's comparison prints; trunk check 1 mismatch
 on the tool's run and 37 on the baseline), and the fault campaign with
 20 rows caught and D3 on its pending list.
-The CI run of commit f1672b0 at its landing passed in 2,237 s. At
-commit f581b3b (the schedule's notes) the unit tests (1,117 and 11
-expected failures) and the flow tests (191 and one skip) were run in
-the checkout and pass.
+The CI run of commit f1672b0 at its landing passed in 2,237 s. A
+clean-clone trial of commit 4dc01d0 (the schedule's notes) with an
+empty HOME passed in 3,650 s while the release run routed the
+full-size tops: testbenches 1,014,556 checks, flow tests 191 and one
+skip, unit tests 1,117 and 11 expected failures, mini end to end, and
+the fault campaign with 20 rows caught. Mini's comparison printed two
+misses there (mini is not a bar): flat setup +194.1 ps on the tool's
+run against +234.9 ps, and signoff's slack check one item against
+none, div_phase's pad budget at -0.9 ps (item 4 of the known issues).
 
 Mini is not a bar. A bar that mini's comparison fails is printed and
 does not stop CI, while a judge, comparison or trunk check that cannot
