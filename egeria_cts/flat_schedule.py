@@ -289,15 +289,16 @@ def run(config, config_json, problem, staging, iterations):
         why = keep_rule(problem, before, after, zero_ends, endpoints(timed1), objective, margin)
         if why is None:
             info["offsets"] = sum(1 for values in trial.values() if any(abs(value) >= 0.05 for value in values.values()))
-            share_note = "" if share == 1.0 else f" at {share:g} of their size"
+            share_note = "" if share == 1.0 else f" {_size(share)}"
             info["note"] += f"; kept on the flat timing{share_note}"
             return plan2, info, refinement1, bound1, data1, folder
         tries.append((share, why))
-
-    # every try's reason
-    sizes = {1.0: "at full size"}
-    _reject(info, ", and ".join(f"{sizes.get(share, f'at {share:g} of their size')} {why}" for share, why in tries))
+    _reject(info, ", and ".join(f"{_size(share)} {why}" for share, why in tries))
     return zero
+
+
+def _size(share):
+    return "at full size" if share == 1.0 else f"at {share:g} of their size"
 
 
 def _reject(info, why):
